@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by readers who had only the
+requirements and the plan. Each worked concrete cases through it: ordinary
+operation, limits and mode changes, and the budgets. Only faults shown with a
+failing case were kept, and the plan was fixed for each. The table gives the
+fault, its severity, the fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Buffer capacity. With bank = view mod 4, ``N`` = 9 and ``W`` = 226
+       (``N x W`` = 2,034, allowed) views 0, 4 and 8 put 339 words in bank 0
+       against 256 per buffer, so writes alias into the other buffer. 44 of
+       the 57 view counts overflow at their largest allowed width, and an odd
+       width adds a pair per view.
+     - serious
+     - Linear packing, ``L = j x N + view``, bank ``L mod 4``, address
+       ``{buffer, L div 4}``. The capacity rule is ``N x P <= 1024``. A row
+       that does not fit sets a configuration error, writes past the buffer
+       are dropped and the output is black.
+     - Partition bench runs ``test=capacity`` (``N`` = 9 with ``W`` = 226 and
+       ``N`` = 64 with ``W`` = 32, bit-exact) and ``test=overflow`` (error
+       bit, dropped writes, black output).
+   * - R2
+     - Bank load at odd ``N``. Under view mod 4, ``N`` = 9 at pitch 1 loads
+       bank 0 with three reads per three pixels and gives about 15 black
+       pixels per line, and writes to bank 0 starve.
+     - serious
+     - Linear packing spreads the views over the banks, and every window
+       request that matches the last word read or a word in flight is served
+       without a read.
+     - Partition bench run ``test=views`` at ``N`` = 9, 10, 63 and 64, pitch
+       1, rows at the full port rate: no miss, each row filled within its
+       four lines. ``test=workload`` prints ``FIGURE pixels_per_cycle``.
+   * - R3
+     - Clock edges at a ``scan_en`` change. Two staggered phases are always
+       high, so switching at the divider wrap leaves phases 2 and 3 high
+       with no capture edge, and gives phase 3 an extra edge back in shift.
+     - serious
+     - All four phases are held low for one 40 ns period on every change,
+       and each restarts at its own first rising edge through a per-phase
+       enable that changes only while that phase is low. ``scan_en`` is
+       steady for eight test clock cycles around a change.
+     - Staggered scan simulation on the final netlist (shift, capture,
+       shift), counting each partition's clock edges and checking every
+       captured bit. Not yet run: it needs the stitched netlist.
+   * - R4
+     - Source column offset and region seams. The column offset was applied
+       twice, so region 1 read view 4 for view 0, and a pair straddling two
+       regions went to one partition only.
+     - serious
+     - The partition applies the region's first column once; the router
+       sends a pair to every region whose columns hold either of its two
+       columns, in one port cycle.
+     - Top bench run ``test=seams`` with odd first columns and a straddling
+       pair, bit-exact across every seam.
+   * - R5
+     - Renderer overrun. A renderer at full rate gains 160 cycles a row and
+       after seven rows overwrites words still being read.
+     - serious
+     - Writes tagged for the buffer being read are held until the swap, which
+       comes at a line start after 40 blanking cycles (longer than the
+       longest latency of 23). Buffer 0 is read first after reset.
+     - Top bench run ``test=ahead``: no pixel shows a later row, and the hold
+       is seen on ``src_ready``.
+   * - R6
+     - Configuration change across frames. Row 0 of the next frame was
+       written before the shadow registers loaded, so a change from 8 to 64
+       views filed it with the old layout.
+     - minor
+     - Every write is held from the last swap of a frame to the end of its
+       active video, where the configuration loads for reads and writes
+       together. Row 0 is written in vertical blanking.
+     - Top bench run ``test=reconfig`` (``N`` from 8 to 64 between frames),
+       bit-exact on the first lines of the new frame.
+   * - R7
+     - Latency table. The stages summed to ``10 + D`` against the stated
+       ``11 + D``, and syncs built from one figure would sit a cycle off DE.
+     - minor
+     - The read return is four cycles. The total is ``11 + D`` from
+       ``tim_de`` to ``out_rgb`` at the partition pins, and one constant in
+       ``mvi_pkg`` drives the sync delay and the benches.
+     - Every partition bench run checks syncs and DE against the pixels;
+       ``test=workload`` prints ``FIGURE latency_cycles`` and ``FIGURE
+       window_depth``, held by the sign-off goal on their difference.
+
+The reviewers also recomputed and found sound: the frame and clock figures
+(472.84 MHz, 8.4595 ns, a 1,064-cycle region line, 96% port load), 0.600 mm2
+of macros and 53% utilization near 1,120 x 1,690 um, the top near 4,880 x
+2,440 um with a 70 um gap under the keep-out, pin counts against the edges,
+the SRAM read path, the lockup latch margins (10 ns hold, 30 ns setup), the IR
+split and the hold repair of the SRAM data inputs.

@@ -1,0 +1,453 @@
+Nyons-MVI specification
+=======================
+
+Nyons-MVI is the multiview subpixel interleaver of the display processor. It
+keeps one source row of every rendered view and, for each subpixel of the
+lenticular panel, blends the two views that the lens places over it. The panel
+is 4096 x 2160 at 50 Hz, driven as four vertical regions of 1,024 columns. One
+region partition, ``mvi_region``, is hardened and placed four times under the
+top, ``mvi_top``, in IHP SG13G2. The core clock is 118.21 MHz.
+
+Ports and registers are listed in the interface document (*Nyons-MVI
+interface*). This document gives the function, the timing of the pipeline, the
+clocking and test scheme, and the derivation of the main sizes.
+
+Frame and rates
+---------------
+
+- The panel frame is 4256 x 2222 total at 50 Hz, a 472.84 MHz pixel clock. The
+  core clock is a quarter of that, 118.21 MHz (8.4595 ns).
+- A region line is 1,064 core cycles, of which 1,024 are active and 40 are
+  horizontal blanking. Each partition gives one pixel per cycle, the block four
+  (472.84 Mpixel/s).
+- A line starts with its horizontal blanking. Cycle ``h`` of a line runs from 0
+  to ``H_TOTAL - 1``, and the last ``H_ACTIVE`` cycles are active. Line ``v`` of
+  a frame runs from 0 to ``V_TOTAL - 1``, and the first ``V_ACTIVE`` lines are
+  active. The reset values give the 1,064 x 2,222 region frame.
+- A source row serves ``ROW_REPEAT`` panel lines (at least four). The renderer
+  therefore has 4 x 1,064 = 4,256 cycles to fill the other buffer, at most
+  1,024 words per partition and 4,096 pairs for the block. The source port is
+  then 96% busy, so the write path must not stall it in normal operation.
+
+Interleaving arithmetic
+-----------------------
+
+All positions are unsigned fixed point with 16 fraction bits. ``N`` is the
+view count (8 to 64). For subpixel ``k = 3x + c`` (``c`` = 0, 1, 2 for R, G, B)
+of region-relative pixel ``x`` on active line ``l``:
+
+.. code-block:: text
+
+   pos(l, x, c) = (PHASE + l * SLANT + (3x + c) * PITCH) mod (N * 2^16)
+   view  v      = pos >> 16                   (0 .. N-1)
+   phase f      = pos[15:10]                  (0 .. 63)
+   column s     = (FIRST_COL * 2^16 + x * SCALE) >> 16
+
+``PHASE`` is the region's own ``REGION_PHASE`` register. ``PITCH`` and
+``SCALE`` are U1.16, ``SLANT`` and ``REGION_PHASE`` U6.16, ``FIRST_COL`` an
+integer column of the whole source row. The hardware computes every term with
+accumulators that add a step and subtract ``N * 2^16`` once when the sum
+reaches it. This is exact because every step is below ``N * 2^16``: ``PITCH``
+and ``3 * PITCH`` are below 6 views and ``N`` is at least 8, and ``SLANT`` and
+``REGION_PHASE`` must be below ``N`` (otherwise the configuration is in error).
+The column accumulator starts at ``FIRST_COL * 2^16`` on each line and adds
+``SCALE`` per pixel, with 28 bits, so it never wraps.
+
+Operands. Subpixel ``c`` of pixel ``x`` blends component ``c`` of source
+column ``s`` of views ``a = v`` and ``b = (v + 1) mod N``. R is bits 29:20 of a
+pixel, G bits 19:10 and B bits 9:0.
+
+Blend. With ``A`` and ``B`` the two 10-bit components:
+
+.. code-block:: text
+
+   out = (64 * A + f * (B - A) + 32) >> 6      (signed arithmetic, floor shift)
+
+The result always lies between ``A`` and ``B``, so it fits ten bits. The output
+pixel carries R, G and B in bits 29:20, 19:10 and 9:0.
+
+The supported range is ``PITCH`` at most 1.0 view per subpixel. A pixel then
+needs views ``v`` to ``v + 3`` only. Above 1.0 a pixel can need six different
+words, more than four banks deliver in time, and pixels that miss an operand
+are output black and counted (see *Gather misses*).
+
+Buffers and word packing
+------------------------
+
+Each partition has four banks of 512 x 64 bits. A word holds a source pixel
+pair: the even column in bits 29:0 and the odd column in bits 61:32. Bits 31:30
+and 63:62 are stored and never read. A bank address is ``{buffer, index}``, with
+256 words per bank and buffer, so a buffer holds 1,024 words.
+
+Words are packed linearly. Pair ``j`` of the region (counted from the pair that
+holds ``FIRST_COL``) of view ``w`` is word
+
+.. code-block:: text
+
+   L    = j * N + w
+   bank = L mod 4,   address = {buffer, L div 4}
+
+For ``N`` a multiple of four this puts view ``w`` in bank ``w mod 4``. For
+other ``N`` a view's pairs are spread over the banks, so that any row with
+``N * P <= 1024`` fits a buffer. ``P`` is the number of pairs that the region's
+source columns ``FIRST_COL`` to ``FIRST_COL + SRC_WIDTH - 1`` touch:
+
+.. code-block:: text
+
+   P = (FIRST_COL + SRC_WIDTH - 1) div 2 - FIRST_COL div 2 + 1
+
+Mapping by view alone would overflow: 9 views of 226 columns would put 339
+words in bank 0, against 256.
+
+A read of pixel column ``s`` uses pair ``j = s div 2 - FIRST_COL div 2`` and
+half ``s mod 2``. The read index is not checked against ``P``. The
+configuration must keep ``FIRST_COL + 1023 * SCALE / 2^16`` within the region's
+columns. Otherwise pixels read other words of the buffer.
+
+Configuration error
+-------------------
+
+A partition is in configuration error when any of these holds for the
+configuration in effect:
+
+- ``VIEWS`` is below 8 or above 64,
+- ``N * P`` exceeds 1,024,
+- ``SLANT`` or ``REGION_PHASE`` is ``N * 2^16`` or more.
+
+While in error the partition outputs black pixels with ``out_de`` and the
+syncs as usual, pulses no ``sts_miss``, raises ``sts_cfg_err``, and drops every
+source write whose word index reaches 1,024. The status register shows the
+error of each region. The error ends when a fitting configuration takes effect.
+
+Partition pipeline
+------------------
+
+The latency from ``tim_de`` at the partition's input pins to the pixel at its
+``out_rgb`` pins is fixed at ``11 + WINDOW_DEPTH`` cycles. ``WINDOW_DEPTH``
+(4 to 12) is set in the package ``mvi_pkg``, which also derives the latency
+constant ``LATENCY`` used by the sync delay and the benches. The planned depth
+is 8, which gives 19 cycles. ``out_de``, ``out_hsync`` and ``out_vsync`` are
+``tim_de``, ``tim_hsync`` and ``tim_vsync`` delayed by the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Unit
+     - Work
+   * - input
+     - 1
+     - ``region_input``
+     - registers for timing, write port, configuration and BIST inputs
+   * - phase
+     - 2
+     - ``phase_unit``
+     - row and pixel accumulators, three views and phases, source column
+   * - request
+     - 1
+     - ``request_gen``
+     - six operand word indices and halves
+   * - window
+     - ``WINDOW_DEPTH``
+     - ``gather_window``, ``bank_arbiter``
+     - served-word matching, grants, operand capture
+   * - read return
+     - 4
+     - ``sram_512x64``, ``read_crossbar``
+     - address register, macro access, read register at the macro edge,
+       capture into the window
+   * - blend
+     - 2
+     - ``blend_unit``
+     - three ``A + f(B - A)`` with rounding
+   * - output
+     - 1
+     - ``region_output``
+     - registers at the south edge
+
+The phase unit updates its accumulators at ``tim_line`` and ``tim_frame``,
+which arrive at the start of each active line, in its horizontal blanking. At
+``tim_frame`` (line 0) the row position is loaded with ``REGION_PHASE``; at
+every other ``tim_line`` ``SLANT`` is added. At each ``tim_line`` the pixel
+position restarts from the row position and the column accumulator from
+``FIRST_COL``. Each ``tim_de`` takes one pixel and advances the accumulators.
+
+Gather window and bank arbiter
+------------------------------
+
+Each pixel holds a window entry for ``WINDOW_DEPTH`` cycles in which its
+operands can be granted reads, then four cycles in which granted reads return,
+and then retires to the blend in the order it entered. Each entry has six
+operands (``A`` and ``B`` of R, G and B), each a word index and a half.
+
+Every cycle, for each bank:
+
+1. Every pending operand whose word equals the bank's *last word read* takes
+   its component from that word at once.
+2. Every pending operand whose word equals a word whose read is in flight
+   takes its component when that read returns.
+3. Of the remaining operands, the one in the oldest entry is granted a read
+   (within an entry, the lowest of A0, B0, A1, B1, A2, B2).
+4. If no read is granted, the bank's slot goes to the write queue.
+
+The last word read of each bank is the data of its newest completed read. It
+is forgotten at every ``tim_line``, because the read buffer can change there and
+writes to the other buffer may go on in blanking. All four banks are decided
+against every window entry in one cycle.
+
+Within the supported range a pixel needs at most one new word per bank, apart
+from the wrap from view ``N - 1`` to view 0 when ``N`` is not a multiple of
+four, where two words of a pixel can share a bank. The window absorbs the extra
+reads: with ``WINDOW_DEPTH`` 8 no operand is missed for any ``N`` from 8 to 64
+at ``PITCH`` up to 1.0 and source writes at the full port rate. The partition
+bench shows this for ``N`` = 8, 9, 10, 63 and 64.
+
+Gather misses
+-------------
+
+A pixel that retires with an operand missing is output black with ``out_de``
+as usual, and the partition pulses ``sts_miss`` in the cycle that the black
+pixel is on ``out_rgb``. The top counts these pulses in ``MISS_COUNT``. Within
+the supported range this does not happen. Above it the count of missed pixels
+depends on the schedule, so the benches check that each output pixel is either
+the exact blend or black together with ``sts_miss``.
+
+Source writes
+-------------
+
+The renderer sends each source row region-interleaved and view-rotated: for
+each column pair, for each view, one pair for each region in turn. A pair is
+tagged with its view, its pair index in the whole source row (``src_col``, the
+even column divided by two) and the buffer. The top's ``src_router`` forwards
+each pair to every partition whose columns hold either of its two columns (at
+most two partitions, in the same port cycle) and drops and counts a pair that
+falls in no region.
+
+In the partition a write enters the write queue (eight entries). At its head it
+waits while its buffer is held (below). It then gets its word index
+``L = j * N + view``, with ``j = wr_col - FIRST_COL div 2``, from the
+configuration in effect at that moment, and takes free slots of its bank, in
+order for each bank. A write with ``j`` outside 0 to ``P - 1``, a view of ``N``
+or more, or ``L`` of 1,024 or more is dropped. ``wr_ready`` is low while the
+queue is full, during reset and while the memory BIST runs.
+
+With the order above, a partition sees a quarter of the port rate spread over
+its four banks, and the port is never stalled. Any other order is written
+correctly. In the worst order, every word of a row in one bank, the row fills at
+that bank's free slots, about a quarter of the active cycles at the 64-view
+full-rate gather plus all of blanking. That is about 3,600 cycles for the
+1,024 words of a partition (an estimate from the slot count, not a bench
+figure), and the port stalls for that time.
+
+Buffer swap and write holds
+---------------------------
+
+Active line ``v`` shows source row ``q = v div ROW_REPEAT``, read from buffer
+``q mod 2``, so row 0 of every frame is read from buffer 0. The read buffer
+changes at the start of a line, in its horizontal blanking. The 40 blanking
+cycles exceed the longest latency (23), so no read of the old buffer is in
+flight when writes to it resume.
+
+- During active video, a write tagged for the buffer being read is held at the
+  head of the write queue until the swap. Once the queue is full, ``wr_ready``
+  falls.
+- From the last swap of a frame until the end of its active video every write
+  is held, and the top's ``src_ready`` is low.
+- At the end of active video (the first cycle of line ``V_ACTIVE``) the
+  configuration shadow registers load, for reads and writes together, and the
+  holds end. The renderer fills the next frame's row 0 during vertical
+  blanking, with the new layout.
+
+A renderer that runs ahead at the full rate gains 160 cycles a row and would
+overwrite a row still being read after seven rows. The hold stops it instead.
+The renderer must deliver each row completely before its swap. A row delivered
+late shows its old words for the missing part.
+
+Configuration timing
+--------------------
+
+Registers are written in the core domain. The configuration registers and the
+panel timing registers have shadow copies, which load at the end of active
+video (the first cycle of vertical blanking) and, while ``CTRL.RUN`` is 0, in
+every cycle. Everything that the partitions and the router use comes from the
+shadow copies. A register write in the cycle of the load takes effect at the
+next load.
+
+While ``CTRL.RUN`` is 0 the panel timing is idle at the first line of vertical
+blanking: no ``out_de``, syncs low, no write hold. Setting ``RUN`` starts the
+frame there, so that row 0 can be written during the first vertical blanking.
+Clearing ``RUN`` returns the timing to idle at once. Pixels already in the
+pipelines still come out.
+
+Panel timing
+------------
+
+``panel_timing`` counts cycles ``h`` and lines ``v`` and gives, to all four
+partitions together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - ``tim_de``
+     - active line and ``h >= H_TOTAL - H_ACTIVE``
+   * - ``tim_hsync``
+     - ``HSYNC_START <= h < HSYNC_END``, in every line
+   * - ``tim_vsync``
+     - ``VSYNC_START <= v < VSYNC_END``, whole lines
+   * - ``tim_line``
+     - pulse at ``h = 0`` of each active line
+   * - ``tim_frame``
+     - pulse at ``h = 0`` of line 0
+   * - ``tim_rdbuf``
+     - read buffer, ``(v div ROW_REPEAT) mod 2``, changes at ``h = 0``
+   * - ``tim_hold[1:0]``
+     - bit ``b`` held: active video and ``tim_rdbuf = b``, or from the last
+       swap of the frame to the end of active video
+
+``ROW_REPEAT`` below 4 counts as 4. ``H_TOTAL - H_ACTIVE`` must be at least 32
+so that the swap rule above holds.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``clk_reg``. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` steady; the block raises ``reg_ack``, with ``reg_rdata`` valid for
+a read; the requester drops ``reg_req``; the block drops ``reg_ack``. The front
+end in the register clock domain passes the request level to the core domain
+through a synchronizer, the core domain performs the access, and its
+acknowledge level returns through another synchronizer. Address, write data
+and read data cross as held data, qualified by the synchronized levels.
+
+Memory BIST
+-----------
+
+``mbist_ctrl`` runs March C- on all 16 macros in parallel through their BIST
+ports, with solid backgrounds (all zeros, all ones) over the 512 words:
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0)
+
+Each operation takes one cycle, so a run takes 5,120 cycles plus the pipeline.
+Commands are broadcast to the partitions, whose ``bist_collar`` drives the four
+macros' BIST ports and compares each read with the expected value a fixed
+number of cycles later, setting a sticky fail bit per macro. Writing 1 to
+``BIST_CTRL`` bit 0 clears the fail bits and starts a run. While it runs the
+macros belong to the BIST, the partitions output black pixels and accept no
+writes, and ``src_ready`` is low. A run leaves all words zero, so the rows must
+be written again afterwards.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Top clocks (SDC names)
+     - Partition clock at ``clk``
+   * - ``func``
+     - 0, 0
+     - ``core_clk`` 8.4595 ns, ``reg_clk`` 50 ns, ``test_clk`` 10 ns
+     - ``core_clk`` 8.4595 ns
+   * - ``shift``
+     - 1, 1
+     - ``test_clk``; ``shift_clk0`` to ``shift_clk3``, 40 ns, phase ``p``
+       rising at ``10p`` ns
+     - ``shift_clk`` 40 ns
+   * - ``capture``
+     - 1, 0
+     - ``test_clk``; ``capture_clk0`` to ``capture_clk3``, 40 ns, aligned
+     - ``capture_clk`` 40 ns
+
+``test_clocking`` divides ``clk_test`` by four with a two-bit count. In shift,
+phase ``p`` is high while the count is ``p`` or ``p + 1`` (mod 4), so two
+staggered phases are high at any instant. In capture every phase is high while
+the count is 0 or 1. Each phase comes from its own register.
+
+No single switching instant moves from staggered to aligned phases without
+losing or adding an edge. On every change of ``scan_en`` (synchronized to
+``clk_test``) all four phases are therefore held low for one full 40 ns period.
+Each then restarts at its own first rising edge in the new alignment, through a
+per-phase enable that changes only while that phase is low. Every partition
+then gets exactly one capture edge and no extra shift edge. ``scan_en`` must be
+steady for at least eight test clock cycles around a change.
+
+In test mode partition ``p`` runs on phase ``p`` and the top's own registers,
+core and register domain, on phase 0, selected by clock multiplexers behind the
+``clock_mux`` wrapper. The divider's registers run on ``clk_test`` in every
+mode and are not scanned. In shift the SRAM enables are forced low. Clock gates
+pass the clock while ``scan_en`` is high. In test mode the reset synchronizers
+are bypassed so that the reset ports control the registers directly.
+
+Resets
+------
+
+Each clock domain has its own reset port and synchronizer (asynchronous assert,
+synchronous release over two registers). ``mvi_region`` has its own
+synchronizer on ``rst_n``, which the top drives from ``rst_core_n``.
+
+- Core reset alone returns every core register to its reset value, including
+  the configuration and status registers and the partitions. ``src_ready`` is
+  low, and a register access waits: ``reg_ack`` stays low until the core domain
+  has left reset and served the access.
+- Register clock reset alone clears the front end. A request in progress is
+  abandoned (its write may or may not have taken effect), ``reg_ack`` is low,
+  and the core domain sees the request level fall and drops its acknowledge.
+- Test clock reset alone stops the divider with all phases low. It does not
+  affect functional mode.
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+offered in the first cycle after a reset ends is accepted once the port's ready
+or acknowledge rises, as described in the interface document.
+
+Scan
+----
+
+There are eight chains. Chain ``k`` runs from ``scan_in[k]`` through the top's
+segment ``k``, then partitions 0, 1, 2 and 3, to ``scan_out[k]``. Each partition
+chain and each top segment ends in a lockup latch that is transparent while its
+own clock is low, so a chain crosses a 10 ns phase step only through a latch
+that holds for 20 ns: 10 ns of hold margin and 30 ns of setup margin. Scan flops
+are put in by the flow before the power grid and stitched by location after
+global placement. Scan ports stand in the RTL with the outputs tied low.
+
+Port budgets of the partition
+-----------------------------
+
+The partition's inputs come from registers of the top, the farthest from
+``src_router`` about 3.9 mm away, and its outputs go to the top's ports or
+registers. Its own budgets, counted from the mean clock arrival, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input (min, max)
+     - Output (min, max)
+   * - ``wr_*``, ``tim_*``, ``cfg_*``, ``bist_*``
+     - ``func``
+     - 0.0, 5.0 ns
+     - 0.0, 5.0 ns
+   * - ``out_*``
+     - ``func``
+     -
+     - 0.0, 5.0 ns
+   * - ``sts_*``
+     - ``func``
+     -
+     - 0.0, 5.0 ns
+   * - every port
+     - ``shift``, ``capture``
+     - 0.0, 10.0 ns
+     - 0.0, 10.0 ns
+
+The output budget follows from the top's 4.2 ns region output delay plus
+about 0.8 ns from the partition's south pins to the top's ports. The input
+budget leaves 3.2 ns inside the partition to its input registers.

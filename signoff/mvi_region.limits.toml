@@ -1,0 +1,37 @@
+# Region partition: one copy per display region, four placed under the top.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.4595
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "shift_clk*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "capture_clk*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "latency_over_window"
+value = "bench_latency_cycles - bench_window_depth"
+max = 11

@@ -1,0 +1,74 @@
+// Register port front end in the register clock domain.
+module reg_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // REGISTER PORT
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_ack,
+
+  // CORE DOMAIN
+  output logic        request_level,
+  output logic        hold_we,
+  output logic [7:0]  hold_addr,
+  output logic [31:0] hold_wdata,
+  input  logic        core_ack_level,
+  input  logic [31:0] core_read_data
+);
+
+  // ACKNOWLEDGE SYNCHRONIZER
+  logic ack_sync;
+
+  sync_cell u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_ack_level),
+    .q     (ack_sync)
+  );
+
+  // IDLE
+  // A new request starts only after the previous handshake has fully
+  // returned to zero on both sides.
+  logic start;
+
+  assign start = reg_req && !request_level && !reg_ack && !ack_sync;
+
+  // REQUEST
+  // Address and data stay in these registers until the next request, so the
+  // core domain samples them steady once it sees the request level.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_level <= 1'b0;
+      hold_we <= 1'b0;
+      hold_addr <= 8'd0;
+      hold_wdata <= 32'd0;
+    end else if (start) begin
+      request_level <= 1'b1;
+      hold_we <= reg_we;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end else if (!reg_req) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  // ACKNOWLEDGE
+  // The core read data is steady from before its acknowledge rises until the
+  // next request, so it is loaded here once the synchronized level is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else if (request_level && reg_req && ack_sync && !reg_ack) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= core_read_data;
+    end else if (!reg_req && !ack_sync) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+endmodule

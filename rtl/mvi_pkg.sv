@@ -2,7 +2,7 @@
 package mvi_pkg;
 
   // WINDOW
-  localparam int WINDOW_DEPTH = 8;                 // reorder window, 4 to 12
+  localparam int WINDOW_DEPTH = 4;                 // reorder window, 4 to 12
   localparam int READ_RETURN = 4;
   localparam int LATENCY = 11 + WINDOW_DEPTH;      // tim_de to out_rgb at the partition pins
 

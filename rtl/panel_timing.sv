@@ -63,7 +63,9 @@ module panel_timing (
   logic        active;             // line v is an active line
   logic [7:0]  row_line;
   logic        rdbuf;
+  logic        first_row;          // no row shown since RUN was set
   logic        holdall;
+  logic        load_pending;
   logic        line_end;
   logic        frame_end;
   logic        row_end;
@@ -76,6 +78,11 @@ module panel_timing (
   assign v_next = frame_end ? 12'd0 : v + 12'd1;
   assign active_next = frame_end ? (v_active != 12'd0) : (active && (v_next != v_active));
 
+  // The configuration loads 32 cycles into vertical blanking rather than at
+  // its first cycle, so that the last pixels of the frame have left the phase
+  // pipelines of the partitions before their configuration changes.
+  localparam logic [10:0] LOAD_CYCLE = 11'd31;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h <= 11'd0;
@@ -83,7 +90,9 @@ module panel_timing (
       active <= 1'b0;
       row_line <= 8'd0;
       rdbuf <= 1'b0;
+      first_row <= 1'b1;
       holdall <= 1'b0;
+      load_pending <= 1'b0;
       cfg_load <= 1'b0;
     end else if (!run) begin
       h <= 11'd0;
@@ -91,30 +100,50 @@ module panel_timing (
       active <= 1'b0;
       row_line <= 8'd0;
       rdbuf <= 1'b0;
+      first_row <= 1'b1;
       holdall <= 1'b0;
+      load_pending <= 1'b0;
       cfg_load <= 1'b0;
     end else begin
-      cfg_load <= line_end && active && !active_next;
+      cfg_load <= load_pending && (h == LOAD_CYCLE);
+
+      // CONFIGURATION LOAD
+      if (line_end && active && !active_next) begin
+        load_pending <= 1'b1;
+      end else if (h == LOAD_CYCLE) begin
+        load_pending <= 1'b0;
+      end
+
+      // LINES, ROWS AND BUFFERS
+      // The read buffer alternates at every row start, across frame ends too,
+      // so that the row after the last of a frame never shares its buffer.
       if (line_end) begin
         h <= 11'd0;
         v <= v_next;
         active <= active_next;
         if (frame_end) begin
           row_line <= 8'd0;
-          rdbuf <= 1'b0;
+          first_row <= 1'b0;
+          if (!first_row) begin
+            rdbuf <= !rdbuf;
+          end
         end else if (row_end) begin
           row_line <= 8'd0;
-          rdbuf <= !rdbuf;
+          if (active_next) begin
+            rdbuf <= !rdbuf;
+          end
         end else begin
           row_line <= row_line + 8'd1;
         end
-        if (!active_next) begin
-          holdall <= 1'b0;
-        end else if (frame_end || row_end) begin
-          holdall <= v_next >= last_row_line;
-        end
       end else begin
         h <= h + 11'd1;
+      end
+
+      // END OF FRAME HOLD
+      if (load_pending && (h == LOAD_CYCLE)) begin
+        holdall <= 1'b0;
+      end else if (line_end && active_next && (frame_end || row_end)) begin
+        holdall <= v_next >= last_row_line;
       end
     end
   end
@@ -138,8 +167,8 @@ module panel_timing (
       tim_line <= run && active && (h == 11'd0);
       tim_frame <= run && active && (v == 12'd0) && (h == 11'd0);
       tim_rdbuf <= run && rdbuf;
-      tim_hold[0] <= run && active && (!rdbuf || holdall);
-      tim_hold[1] <= run && active && (rdbuf || holdall);
+      tim_hold[0] <= run && ((active && !rdbuf) || holdall);
+      tim_hold[1] <= run && ((active && rdbuf) || holdall);
     end
   end
 

@@ -36,15 +36,25 @@
   "bench": {
     "top": "mvi_region_tb",
     "files": [
+      "tb/sram_model.sv",
       "tb/mvi_region_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/region"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fill",
+      "+test=views",
+      "+test=edges",
+      "+test=limits",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_bank2 +sram_fault_bit=63",
+      "+test=reset",
+      "+test=random",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,15 +65,25 @@
   "bench": {
     "top": "mvi_top_tb",
     "files": [
+      "tb/sram_model.sv",
       "tb/mvi_top_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/top"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=seams",
+      "+test=runahead",
+      "+test=reconfig",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_region2.u_bank1.u_macro +sram_fault_bit=13 +bist_fail=0200",
+      "+test=resets",
+      "+test=shift",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

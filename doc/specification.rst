@@ -125,8 +125,8 @@ Partition pipeline
 The latency from ``tim_de`` at the partition's input pins to the pixel at its
 ``out_rgb`` pins is fixed at ``11 + WINDOW_DEPTH`` cycles. ``WINDOW_DEPTH``
 (4 to 12) is set in the package ``mvi_pkg``, which also derives the latency
-constant ``LATENCY`` used by the sync delay and the benches. The planned depth
-is 8, which gives 19 cycles. ``out_de``, ``out_hsync`` and ``out_vsync`` are
+constant ``LATENCY`` used by the sync delay and the benches. The depth is 4,
+which gives 15 cycles (see *Window depth*). ``out_de``, ``out_hsync`` and ``out_vsync`` are
 ``tim_de``, ``tim_hsync`` and ``tim_vsync`` delayed by the same latency.
 
 .. list-table::
@@ -199,9 +199,47 @@ against every window entry in one cycle.
 Within the supported range a pixel needs at most one new word per bank, apart
 from the wrap from view ``N - 1`` to view 0 when ``N`` is not a multiple of
 four, where two words of a pixel can share a bank. The window absorbs the extra
-reads: with ``WINDOW_DEPTH`` 8 no operand is missed for any ``N`` from 8 to 64
+reads: with ``WINDOW_DEPTH`` 4 no operand is missed for any ``N`` from 8 to 64
 at ``PITCH`` up to 1.0 and source writes at the full port rate. The partition
 bench shows this for ``N`` = 8, 9, 10, 63 and 64.
+
+Window depth
+------------
+
+The window depth moves the partition's size most, and the plan allowed 4 to
+12 with 8 planned. We synthesized the partition at several depths with the
+flow's synthesis script (slow corner, delay-mapped, before scan) and took the
+depth nearest the partition estimate of 16,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - Cells
+     - Cells without buffers
+     - Latency
+   * - 4
+     - 20,911
+     - 18,956
+     - 15
+   * - 6
+     - 23,782
+     - 21,518
+     - 17
+   * - 8
+     - 26,809
+     - 24,287
+     - 19
+   * - 12
+     - 33,006
+     - 29,709
+     - 23
+
+Each entry holds six operands of ten bits, their word indices and a
+selection for the returning bank word, for ``WINDOW_DEPTH + 4`` cycles, so the
+window and the read crossbar grow by about 1,500 cells per step of one. At a
+depth of 4 no miss was seen in the supported range in any of the runs listed
+under *Gather window and bank arbiter*.
 
 Gather misses
 -------------
@@ -243,20 +281,30 @@ figure), and the port stalls for that time.
 Buffer swap and write holds
 ---------------------------
 
-Active line ``v`` shows source row ``q = v div ROW_REPEAT``, read from buffer
-``q mod 2``, so row 0 of every frame is read from buffer 0. The read buffer
-changes at the start of a line, in its horizontal blanking. The 40 blanking
-cycles exceed the longest latency (23), so no read of the old buffer is in
-flight when writes to it resume.
+Active line ``v`` shows source row ``v div ROW_REPEAT`` of its frame. The
+read buffer alternates at every row start, frame ends included, starting from
+buffer 0 for the first row after ``RUN`` is set. Source row ``r``, counted
+from that row over all frames, is therefore read from buffer ``r mod 2``, and
+the next frame's row 0 never shares a buffer with the frame's last row, even
+when a frame has an odd number of rows. The renderer alternates its buffer tag
+in the same way.
+
+The read buffer changes at the start of a line, which is the start of its
+horizontal blanking and directly follows the previous line's last pixel. The
+partition therefore keeps a released buffer held for a further
+``WINDOW_DEPTH + 4`` cycles, until the last reads of the previous line are
+done. The 40 blanking cycles exceed that (at most 16), so the new line's
+first read follows the swap as usual.
 
 - During active video, a write tagged for the buffer being read is held at the
   head of the write queue until the swap. Once the queue is full, ``wr_ready``
   falls.
 - From the last swap of a frame until the end of its active video every write
   is held, and the top's ``src_ready`` is low.
-- At the end of active video (the first cycle of line ``V_ACTIVE``) the
-  configuration shadow registers load, for reads and writes together, and the
-  holds end. The renderer fills the next frame's row 0 during vertical
+- At the end of active video (cycle 32 of line ``V_ACTIVE``, the first line
+  of vertical blanking) the configuration shadow registers load, for reads
+  and writes together, and the holds end. The 32 cycles let the frame's last
+  pixels leave the phase pipelines before the configuration changes. The renderer fills the next frame's row 0 during vertical
   blanking, with the new layout.
 
 A renderer that runs ahead at the full rate gains 160 cycles a row and would
@@ -269,7 +317,7 @@ Configuration timing
 
 Registers are written in the core domain. The configuration registers and the
 panel timing registers have shadow copies, which load at the end of active
-video (the first cycle of vertical blanking) and, while ``CTRL.RUN`` is 0, in
+video (cycle 32 of the first line of vertical blanking) and, while ``CTRL.RUN`` is 0, in
 every cycle. Everything that the partitions and the router use comes from the
 shadow copies. A register write in the cycle of the load takes effect at the
 next load.
@@ -302,10 +350,10 @@ partitions together:
    * - ``tim_frame``
      - pulse at ``h = 0`` of line 0
    * - ``tim_rdbuf``
-     - read buffer, ``(v div ROW_REPEAT) mod 2``, changes at ``h = 0``
+     - read buffer, toggled at ``h = 0`` of every line that starts a row
    * - ``tim_hold[1:0]``
      - bit ``b`` held: active video and ``tim_rdbuf = b``, or from the last
-       swap of the frame to the end of active video
+       swap of the frame to the configuration load
 
 ``ROW_REPEAT`` below 4 counts as 4. ``H_TOTAL - H_ACTIVE`` must be at least 32
 so that the swap rule above holds.

@@ -177,7 +177,7 @@ module region_input
 
   // CONFIGURATION CHECKS
   // The pair count reduces to SRC_WIDTH div 2, plus one when the width or the first column is odd.
-  // The view checks are masked in the first cycle after reset, because the reset value of views would flag a spurious error.
+  // The range, slant and phase checks are masked in the first cycle after reset, because views at its reset value would flag them.
   logic       config_loaded;
   logic [7:0] pair_limit;
   logic       setting_error;

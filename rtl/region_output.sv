@@ -54,7 +54,7 @@ module region_output
     end
   end
 
-  // The window retires one pixel for every de, in step with the delay line. Both sides are low in reset.
-  pixel_follows_de: assert property (@(posedge clk) pixel_valid == de_delay[SYNC_DELAY-2]);
+  // The window retires one pixel for every de, in step with the delay line.
+  pixel_follows_de: assert property (@(posedge clk) disable iff (!rst_n) pixel_valid == de_delay[SYNC_DELAY-2]);
 
 endmodule

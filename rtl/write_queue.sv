@@ -61,6 +61,9 @@ module write_queue
       held[buffer] = hold[buffer] || hold_count[buffer] != '0;
   end
 
+  // The BIST overwrites every word, so writes still queued when it starts
+  // are dropped rather than written over its result.
+
   // ENTRY ALLOCATION
   logic [ENTRIES-1:0]                            entry_free;
   logic [ENTRIES-1:0]                            allocate;
@@ -91,6 +94,9 @@ module write_queue
     if (!rst_n) begin
       entry_free <= '1;
       ready <= 1'b0;
+    end else if (bist_en) begin
+      entry_free <= '1;
+      ready <= 1'b1;
     end else begin
       entry_free <= free_next;
       ready <= |free_next;
@@ -154,6 +160,9 @@ module write_queue
       order <= '0;
       order_write <= '0;
       order_read <= '0;
+    end else if (bist_en) begin
+      order_write <= '0;
+      order_read <= '0;
     end else begin
       if (accept) begin
         order[order_write[POINTER_BITS-1:0]] <= allocate_index;
@@ -181,7 +190,7 @@ module write_queue
       pair_view <= '0;
       pair_buf <= 1'b0;
     end else begin
-      pair_valid <= advance;
+      pair_valid <= advance && !bist_en;
       if (advance) begin
         pair_entry <= head;
         pair_index <= {1'b0, entry_col[head]} - {1'b0, first_pair};
@@ -208,7 +217,7 @@ module write_queue
       product_view <= '0;
       product_buf <= 1'b0;
     end else begin
-      product_valid <= pair_valid;
+      product_valid <= pair_valid && !bist_en;
       if (pair_valid) begin
         product_fits <= !pair_index[PAIR_BITS] && {1'b0, pair_index[PAIR_BITS-1:0]} < pairs && {1'b0, pair_view} < views;
         product_entry <= pair_entry;
@@ -255,6 +264,9 @@ module write_queue
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_order[b] <= '0;
+        bank_write[b] <= '0;
+        bank_read[b] <= '0;
+      end else if (bist_en) begin
         bank_write[b] <= '0;
         bank_read[b] <= '0;
       end else begin

@@ -53,11 +53,11 @@ step region_function signoff_only signoff/mvi_region.toml lock,design,bench,muta
 step top_function signoff_only signoff/mvi_top.toml lock,design,bench,mutants build/check/signoff_top
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step region_place make ci-place
-step region_floorplan make check-floorplan
+step region_place make synth place
+step region_layout make check-layout
 
 # CONSTRAINTS BEFORE ROUTING
-step region_early signoff_early signoff/mvi_region.toml build/mvi_region/3_1_place_gp.odb build/check/early_region.log
+step region_early signoff_early signoff/mvi_region.toml build/mvi_region/5_global_place.odb build/check/early_region.log
 step top_early signoff_early signoff/mvi_top.toml build/mvi_top/synth.v build/check/early_top.log
 
 echo "${passed} passed, ${failed} failed"

@@ -1,0 +1,101 @@
+THREADS ?= 4
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+YOSYS := yosys
+PYTHON_EXE ?= python3
+
+include flow/mvi_region.mk flow/mvi_top.mk
+
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
+
+REGION := build/mvi_region
+TOP := build/mvi_top
+
+.PHONY: all synth floorplan scan pdn global_place stitch place report picture check check-layout ci clean
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+all: place report picture
+
+synth: $(REGION)/synth.v $(TOP)/synth.v
+floorplan: $(REGION)/2_floorplan.odb
+scan: $(REGION)/3_scan.odb
+pdn: $(REGION)/4_pdn.odb
+global_place: $(REGION)/5_global_place.odb
+stitch: $(REGION)/6_scan_stitch.odb
+place: $(REGION)/7_detail_place.odb
+report: $(REGION)/reports/place_timing.txt
+picture: $(REGION)/place.png
+
+# SYNTHESIS
+build/%/synth.v: $$(call design_field,$$*,files) designs/%.json flow/synth.tcl flow/%.mk
+	@mkdir -p build/$*/logs
+	DESIGN=$* BUILD_DIR=build/$* \
+	RTL_FILES="$(call design_field,$*,files)" RTL_INCLUDES="$(call design_field,$*,inc)" \
+	BLACKBOXES="$($*_BLACKBOXES)" SYNC_MODULES="$($*_SYNC_MODULES)" CLOCK_PERIOD_PS=$($*_CLOCK_PERIOD_PS) \
+	$(YOSYS) -c flow/synth.tcl > build/$*/logs/1_synth.log 2>&1 || { tail -20 build/$*/logs/1_synth.log; exit 1; }
+	@cat build/$*/reports/synth_cells.txt
+
+# PHYSICAL STAGES
+stage = DESIGN=$* BUILD_DIR=build/$* FLOW_DIR=flow THREADS=$(THREADS) \
+	FLOW_SDC=$($*_SDC_FLOW) PLACE_DENSITY=$($*_PLACE_DENSITY) TIMING_DRIVEN=$($*_TIMING_DRIVEN) \
+	$(OPENROAD) flow/$(1).tcl > build/$*/logs/$(2).log 2>&1 || { tail -20 build/$*/logs/$(2).log; exit 1; }
+
+build/%/2_floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/platform.tcl
+	$(call stage,floorplan,2_floorplan)
+	@cat build/$*/reports/floorplan.txt
+
+build/%/3_scan.odb: build/%/2_floorplan.odb flow/scan.tcl flow/platform.tcl
+	$(call stage,scan,3_scan)
+
+build/%/4_pdn.odb: build/%/3_scan.odb flow/pdn.tcl flow/platform.tcl
+	$(call stage,pdn,4_pdn)
+
+build/%/5_global_place.odb: build/%/4_pdn.odb flow/global_place.tcl flow/platform.tcl $$($$*_SDC_FLOW)
+	$(call stage,global_place,5_global_place)
+
+build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl flow/platform.tcl
+	$(call stage,scan_stitch,6_scan_stitch)
+
+build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/platform.tcl $$($$*_SDC_FLOW)
+	$(call stage,detail_place,7_detail_place)
+
+# REPORTS
+build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/%/func.sdc
+	SIGNOFF_SDC=constraints/$*/func.sdc $(call stage,report_place,report_place)
+	@cat build/$*/reports/place_summary.txt
+
+build/%/place.png: build/%/7_detail_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py build/$*/7_detail_place.def build/$*/place.png > build/$*/logs/picture.log 2>&1 \
+		|| { tail -20 build/$*/logs/picture.log; exit 1; }
+
+# CHECKS
+# Every mode's SDC is read on the placed database, then the layout and the
+# floorplan and scan targets are checked. Each check runs even if an
+# earlier one failed, and the target fails if any did.
+check-layout: $(REGION)/7_detail_place.odb
+	@status=0; \
+	for mode in $(mvi_region_SDC_MODES) flow; do \
+		echo "== SDC $$mode"; \
+		CHECK_SDC=constraints/mvi_region/$$mode.sdc $(call check,mvi_region,check_sdc,flow/check_sdc.tcl) || status=1; \
+	done; \
+	unset mode; \
+	echo "== layout"; \
+	$(call check,mvi_region,check_layout,flow/check_layout.tcl) || status=1; \
+	echo "== floorplan and scan"; \
+	$(call check,mvi_region,check_floorplan,scripts/check_floorplan.tcl) || status=1; \
+	exit $$status
+
+check = DESIGN=$(1) BUILD_DIR=build/$(1) FLOW_DIR=flow THREADS=$(THREADS) \
+	CHECK_ODB=build/$(1)/7_detail_place.odb \
+	$(OPENROAD) $(3) > build/$(1)/logs/$(2)$${mode:+_$$mode}.log 2>&1; \
+	result=$$?; grep -h "^\(PASS\|FAIL\)" build/$(1)/logs/$(2)$${mode:+_$$mode}.log; \
+	test $$result -eq 0 || { echo "FAIL build/$(1)/logs/$(2)$${mode:+_$$mode}.log ends with exit status $$result"; false; }
+
+ci: place check-layout
+
+# CI: function, flow through placement, layout and early constraint checks
+check:
+	scripts/check.sh
+
+clean:
+	rm -rf $(REGION) $(TOP)

@@ -1,0 +1,46 @@
+set build $::env(BUILD_DIR)
+
+source $::env(FLOW_DIR)/platform.tcl
+read_db $build/3_scan.odb
+source $platform/setRC.tcl
+
+# SUPPLY NETS
+# The SRAM array supply VDDARRAY! is tied to the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails under the rows, horizontal Metal5 straps, and vertical
+# TopMetal1 straps that are the partition's supply pins. The top reaches
+# them from its TopMetal2 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# A Metal5 strap lies midway between two rails, because the via stacks from
+# the rails to TopMetal1 need about 1.2 um of clearance to it. VDD and VSS
+# straps alternate every seven rows.
+set row_height 3.78
+set strap_width 1.4
+set strap_offset [expr {3 * $row_height + ($row_height - $strap_width) / 2}]
+add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing [expr {7 * $row_height - $strap_width}] \
+    -pitch [expr {14 * $row_height}] -offset $strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 33.8 -pitch 75.6 -offset 18.9
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+# The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, VDD! only
+# in the 39 um periphery band at the pin edge. Metal5 straps at 12.6 um cross
+# that band three times and the array band about twelve times.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram -halo {4.8 3.78 4.8 3.78}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 4.3 -pitch 12.6 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+write_db $build/4_pdn.odb

@@ -1,0 +1,458 @@
+import os
+import re
+from dataclasses import dataclass, replace
+from typing import NamedTuple, Sequence
+
+# SIZES
+FRACTION_BITS = 16
+ONE = 1 << FRACTION_BITS
+COMPONENT_BITS = 10
+COMPONENT_MASK = (1 << COMPONENT_BITS) - 1
+PIXEL_MASK = (1 << 30) - 1
+REGIONS = 4
+BANKS = 4
+BUFFER_WORDS = 1024
+BANK_WORDS = BUFFER_WORDS // BANKS            # per bank and buffer
+MIN_VIEWS = 8
+MAX_VIEWS = 64
+MIN_ROW_REPEAT = 4
+WRITE_QUEUE = 8
+
+
+# PIPELINE
+def _window_depth() -> int:
+    # the package sets the depth; 8 is the planned value
+    package = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "mvi_pkg.sv")
+    try:
+        with open(package) as handle:
+            found = re.search(r"WINDOW_DEPTH\s*=\s*(\d+)", handle.read())
+    except OSError:
+        found = None
+    return int(found.group(1)) if found else 8
+
+
+WINDOW_DEPTH = _window_depth()
+LATENCY = 11 + WINDOW_DEPTH
+
+# FIELD WIDTHS AT THE PARTITION PORTS
+VIEWS_BITS = 7
+PITCH_BITS = 17
+SLANT_BITS = 22
+SCALE_BITS = 17
+COLUMN_BITS = 11
+PAIR_BITS = 10
+VIEW_BITS = 6
+
+
+@dataclass(frozen=True)
+class Config:
+    views: int = 8
+    pitch: int = 0x10000
+    slant: int = 0
+    scale: int = 0x04000
+    width: int = 256
+    first_col: tuple[int, ...] = (0, 256, 512, 768)
+    phase: tuple[int, ...] = (0, 0, 0, 0)
+    row_repeat: int = 4
+    h_total: int = 1064
+    h_active: int = 1024
+    hsync_start: int = 4
+    hsync_end: int = 26
+    v_total: int = 2222
+    v_active: int = 2160
+    vsync_start: int = 2164
+    vsync_end: int = 2174
+
+    def with_region(self, region: int, first_col: int, phase: int = 0) -> "Config":
+        columns = list(self.first_col)
+        phases = list(self.phase)
+        columns[region] = first_col
+        phases[region] = phase
+        return replace(self, first_col=tuple(columns), phase=tuple(phases))
+
+
+# REGISTERS
+# name: (address, bits, reset)
+REGISTERS = {
+    "ID": (0x00, 32, 0x4D564931),
+    "CTRL": (0x01, 1, 0),
+    "STATUS": (0x02, 7, 0),
+    "MISS_COUNT": (0x03, 32, 0),
+    "DROP_COUNT": (0x04, 32, 0),
+    "BIST_CTRL": (0x05, 1, 0),
+    "BIST_FAIL": (0x06, 16, 0),
+    "VIEWS": (0x08, 7, 8),
+    "PITCH": (0x09, 17, 0x10000),
+    "SLANT": (0x0A, 22, 0),
+    "SCALE": (0x0B, 17, 0x04000),
+    "SRC_WIDTH": (0x0C, 11, 256),
+    "ROW_REPEAT": (0x0D, 8, 4),
+    "FIRST_COL0": (0x10, 11, 0),
+    "FIRST_COL1": (0x11, 11, 256),
+    "FIRST_COL2": (0x12, 11, 512),
+    "FIRST_COL3": (0x13, 11, 768),
+    "REGION_PHASE0": (0x14, 22, 0),
+    "REGION_PHASE1": (0x15, 22, 0),
+    "REGION_PHASE2": (0x16, 22, 0),
+    "REGION_PHASE3": (0x17, 22, 0),
+    "H_TOTAL": (0x20, 11, 1064),
+    "H_ACTIVE": (0x21, 11, 1024),
+    "HSYNC_START": (0x22, 11, 4),
+    "HSYNC_END": (0x23, 11, 26),
+    "V_TOTAL": (0x24, 12, 2222),
+    "V_ACTIVE": (0x25, 12, 2160),
+    "VSYNC_START": (0x26, 12, 2164),
+    "VSYNC_END": (0x27, 12, 2174),
+}
+
+_CONFIG_FIELDS = {
+    "VIEWS": "views",
+    "PITCH": "pitch",
+    "SLANT": "slant",
+    "SCALE": "scale",
+    "SRC_WIDTH": "width",
+    "ROW_REPEAT": "row_repeat",
+    "H_TOTAL": "h_total",
+    "H_ACTIVE": "h_active",
+    "HSYNC_START": "hsync_start",
+    "HSYNC_END": "hsync_end",
+    "V_TOTAL": "v_total",
+    "V_ACTIVE": "v_active",
+    "VSYNC_START": "vsync_start",
+    "VSYNC_END": "vsync_end",
+}
+
+
+def register_values(cfg: Config) -> dict[int, int]:
+    values = {}
+    for name, field in _CONFIG_FIELDS.items():
+        address, bits, _ = REGISTERS[name]
+        values[address] = getattr(cfg, field) & ((1 << bits) - 1)
+    for region in range(REGIONS):
+        address, bits, _ = REGISTERS[f"FIRST_COL{region}"]
+        values[address] = cfg.first_col[region] & ((1 << bits) - 1)
+        address, bits, _ = REGISTERS[f"REGION_PHASE{region}"]
+        values[address] = cfg.phase[region] & ((1 << bits) - 1)
+    return values
+
+
+def config_from_registers(values: dict[int, int]) -> Config:
+    fields = {}
+    for name, field in _CONFIG_FIELDS.items():
+        address, bits, reset = REGISTERS[name]
+        fields[field] = values.get(address, reset) & ((1 << bits) - 1)
+    columns = []
+    phases = []
+    for region in range(REGIONS):
+        address, bits, reset = REGISTERS[f"FIRST_COL{region}"]
+        columns.append(values.get(address, reset) & ((1 << bits) - 1))
+        address, bits, reset = REGISTERS[f"REGION_PHASE{region}"]
+        phases.append(values.get(address, reset) & ((1 << bits) - 1))
+    return Config(first_col=tuple(columns), phase=tuple(phases), **fields)
+
+
+def register_read(address: int, value: int) -> int:
+    for reg_address, bits, _ in REGISTERS.values():
+        if reg_address == address:
+            return value & ((1 << bits) - 1)
+    return 0
+
+
+# LAYOUT
+def row_repeat(cfg: Config) -> int:
+    return max(MIN_ROW_REPEAT, cfg.row_repeat)
+
+
+def pairs(cfg: Config, region: int = 0) -> int:
+    first = cfg.first_col[region]
+    return (first + cfg.width - 1) // 2 - first // 2 + 1
+
+
+def config_error(cfg: Config, region: int = 0) -> bool:
+    views = cfg.views
+    if views < MIN_VIEWS or views > MAX_VIEWS:
+        return True
+    if views * pairs(cfg, region) > BUFFER_WORDS:
+        return True
+    limit = views << FRACTION_BITS
+    return cfg.slant >= limit or cfg.phase[region] >= limit
+
+
+def word_index(cfg: Config, pair: int, view: int) -> int:
+    return pair * cfg.views + view
+
+
+def bank_address(index: int, buffer: int) -> tuple[int, int]:
+    return index % BANKS, (buffer << 8) | ((index // BANKS) & (BANK_WORDS - 1))
+
+
+def pack_pair(even: int, odd: int) -> int:
+    return (even & PIXEL_MASK) | ((odd & PIXEL_MASK) << 32)
+
+
+def unpack_pair(word: int) -> tuple[int, int]:
+    return word & PIXEL_MASK, (word >> 32) & PIXEL_MASK
+
+
+def pack_pixel(red: int, green: int, blue: int) -> int:
+    return ((red & COMPONENT_MASK) << 20) | ((green & COMPONENT_MASK) << 10) | (blue & COMPONENT_MASK)
+
+
+def component(pixel: int, color: int) -> int:
+    return (pixel >> (20 - 10 * color)) & COMPONENT_MASK
+
+
+# SOURCE WRITES
+def regions_of_pair(cfg: Config, col: int) -> list[int]:
+    even = 2 * col
+    hits = []
+    for region in range(REGIONS):
+        first = cfg.first_col[region]
+        last = first + cfg.width - 1
+        if even <= last and even + 1 >= first:
+            hits.append(region)
+    return hits
+
+
+def write_index(cfg: Config, region: int, view: int, col: int) -> int | None:
+    pair = col - cfg.first_col[region] // 2
+    if pair < 0 or pair >= pairs(cfg, region) or view >= cfg.views:
+        return None
+    index = word_index(cfg, pair, view)
+    if index >= BUFFER_WORDS:
+        return None
+    return index
+
+
+def region_write_order(cfg: Config, region: int = 0) -> list[tuple[int, int]]:
+    base = cfg.first_col[region] // 2
+    return [(view, base + pair) for pair in range(pairs(cfg, region)) for view in range(cfg.views)]
+
+
+def source_write_order(cfg: Config) -> list[tuple[int, int, int]]:
+    order = []
+    counts = [pairs(cfg, region) for region in range(REGIONS)]
+    for pair in range(max(counts)):
+        for view in range(cfg.views):
+            for region in range(REGIONS):
+                if pair < counts[region]:
+                    order.append((region, view, cfg.first_col[region] // 2 + pair))
+    return order
+
+
+class RegionMemory:
+    def __init__(self, fill: int = 0):
+        self.banks = [[fill] * (2 * BANK_WORDS) for _ in range(BANKS)]
+
+    def write(self, cfg: Config, region: int, buffer: int, view: int, col: int, data: int) -> bool:
+        index = write_index(cfg, region, view, col)
+        if index is None:
+            return False
+        bank, address = bank_address(index, buffer)
+        self.banks[bank][address] = data & ((1 << 64) - 1)
+        return True
+
+    def read(self, index: int, buffer: int) -> int:
+        bank, address = bank_address(index % BUFFER_WORDS, buffer)
+        return self.banks[bank][address]
+
+    def words(self, buffer: int) -> list[int]:
+        return [self.read(index, buffer) for index in range(BUFFER_WORDS)]
+
+    def clear(self) -> None:
+        for bank in self.banks:
+            bank[:] = [0] * len(bank)
+
+
+# POSITIONS
+def _wrap_add(value: int, step: int, limit: int) -> int:
+    value += step
+    if value >= limit:
+        value -= limit
+    return value
+
+
+def row_positions(cfg: Config, region: int, lines: int) -> list[int]:
+    limit = cfg.views << FRACTION_BITS
+    position = cfg.phase[region]
+    result = [position]
+    for _ in range(1, lines):
+        position = _wrap_add(position, cfg.slant, limit)
+        result.append(position)
+    return result
+
+
+def row_position(cfg: Config, region: int, line: int) -> int:
+    return row_positions(cfg, region, line + 1)[line]
+
+
+def line_positions(cfg: Config, region: int, line: int, row: int | None = None) -> list[tuple[tuple[int, int, int], int]]:
+    # accumulator form: per pixel (three subpixel positions, source column)
+    limit = cfg.views << FRACTION_BITS
+    position = row_position(cfg, region, line) if row is None else row
+    column = cfg.first_col[region] << FRACTION_BITS
+    result = []
+    for _ in range(cfg.h_active):
+        green = _wrap_add(position, cfg.pitch, limit)
+        blue = _wrap_add(position, 2 * cfg.pitch, limit)
+        result.append(((position, green, blue), column >> FRACTION_BITS))
+        position = _wrap_add(position, 3 * cfg.pitch, limit)
+        column += cfg.scale
+    return result
+
+
+def position(cfg: Config, region: int, line: int, x: int, color: int) -> int:
+    total = cfg.phase[region] + line * cfg.slant + (3 * x + color) * cfg.pitch
+    return total % (cfg.views << FRACTION_BITS)
+
+
+def column(cfg: Config, region: int, x: int) -> int:
+    return ((cfg.first_col[region] << FRACTION_BITS) + x * cfg.scale) >> FRACTION_BITS
+
+
+def view_of(pos: int) -> int:
+    return pos >> FRACTION_BITS
+
+
+def phase_of(pos: int) -> int:
+    return (pos >> 10) & 0x3F
+
+
+def subpixel(cfg: Config, region: int, line: int, x: int, color: int) -> tuple[int, int, int]:
+    pos = position(cfg, region, line, x, color)
+    return view_of(pos), phase_of(pos), column(cfg, region, x)
+
+
+def operands(cfg: Config, region: int, view: int, source_column: int) -> tuple[tuple[int, int], tuple[int, int]]:
+    pair = source_column // 2 - cfg.first_col[region] // 2
+    half = source_column % 2
+    other = view + 1 if view + 1 < cfg.views else 0
+    return (word_index(cfg, pair, view), half), (word_index(cfg, pair, other), half)
+
+
+# BLEND
+def blend(a: int, b: int, phase: int) -> int:
+    return (64 * a + phase * (b - a) + 32) >> 6
+
+
+def blend_pixel(cfg: Config, region: int, positions: Sequence[int], source_column: int, words: Sequence[int]) -> int:
+    result = 0
+    for color, pos in enumerate(positions):
+        (index_a, half), (index_b, _) = operands(cfg, region, view_of(pos), source_column)
+        word_a = words[index_a % BUFFER_WORDS]
+        word_b = words[index_b % BUFFER_WORDS]
+        a = component(unpack_pair(word_a)[half], color)
+        b = component(unpack_pair(word_b)[half], color)
+        result |= blend(a, b, phase_of(pos)) << (20 - 10 * color)
+    return result
+
+
+def line_pixels(cfg: Config, region: int, line: int, words: Sequence[int], row: int | None = None) -> list[int]:
+    if config_error(cfg, region):
+        return [0] * cfg.h_active
+    return [blend_pixel(cfg, region, positions, source_column, words)
+            for positions, source_column in line_positions(cfg, region, line, row)]
+
+
+def pack_row(cfg: Config, region: int, row: Sequence[Sequence[int]]) -> list[int]:
+    # row[view][column] over the whole source row; missing columns read as 0
+    words = [0] * BUFFER_WORDS
+    for view, col in region_write_order(cfg, region):
+        index = write_index(cfg, region, view, col)
+        if index is None:
+            continue
+        pixels = row[view] if view < len(row) else ()
+        even = pixels[2 * col] if 2 * col < len(pixels) else 0
+        odd = pixels[2 * col + 1] if 2 * col + 1 < len(pixels) else 0
+        words[index] = pack_pair(even, odd)
+    return words
+
+
+def region_line(cfg: Config, region: int, line: int, row: Sequence[Sequence[int]]) -> list[int]:
+    return line_pixels(cfg, region, line, pack_row(cfg, region, row))
+
+
+# PANEL TIMING
+class Timing(NamedTuple):
+    de: int
+    hsync: int
+    vsync: int
+    line: int
+    frame: int
+    rdbuf: int
+    hold: int
+
+
+def source_row(cfg: Config, line: int) -> int:
+    return line // row_repeat(cfg)
+
+
+def read_buffer(cfg: Config, line: int) -> int:
+    return source_row(cfg, line) % 2
+
+
+def last_swap_line(cfg: Config) -> int:
+    repeat = row_repeat(cfg)
+    return ((cfg.v_active - 1) // repeat) * repeat
+
+
+def timing(cfg: Config, v: int, h: int) -> Timing:
+    active = v < cfg.v_active
+    rdbuf = read_buffer(cfg, v)
+    hold = 0
+    if active:
+        hold = 3 if v >= last_swap_line(cfg) else 1 << rdbuf
+    return Timing(
+        de=int(active and h >= cfg.h_total - cfg.h_active),
+        hsync=int(cfg.hsync_start <= h < cfg.hsync_end),
+        vsync=int(cfg.vsync_start <= v < cfg.vsync_end),
+        line=int(active and h == 0),
+        frame=int(v == 0 and h == 0),
+        rdbuf=rdbuf,
+        hold=hold,
+    )
+
+
+IDLE = Timing(de=0, hsync=0, vsync=0, line=0, frame=0, rdbuf=0, hold=0)
+
+
+def idle_timing(cfg: Config) -> Timing:
+    return IDLE._replace(rdbuf=read_buffer(cfg, cfg.v_active))
+
+
+# SELF CHECK
+def _check() -> None:
+    import random
+    generator = random.Random(1)
+    for _ in range(200):
+        views = generator.randint(MIN_VIEWS, MAX_VIEWS)
+        cfg = Config(
+            views=views,
+            pitch=generator.randint(0, (1 << PITCH_BITS) - 1),
+            slant=generator.randint(0, (views << FRACTION_BITS) - 1),
+            scale=generator.randint(0, (1 << SCALE_BITS) - 1),
+            first_col=(generator.randint(0, 1023), 0, 0, 0),
+            phase=(generator.randint(0, (views << FRACTION_BITS) - 1), 0, 0, 0),
+        )
+        line = generator.randint(0, 40)
+        accumulated = line_positions(cfg, 0, line)
+        for x in range(0, cfg.h_active, 37):
+            positions, source_column = accumulated[x]
+            for color in range(3):
+                assert positions[color] == position(cfg, 0, line, x, color)
+            assert source_column == column(cfg, 0, x)
+    for a in range(0, 1024, 31):
+        for b in range(0, 1024, 29):
+            for phase in range(64):
+                value = blend(a, b, phase)
+                assert min(a, b) <= value <= max(a, b)
+    cfg = Config(views=9, width=226)
+    assert pairs(cfg) == 113 and not config_error(cfg)
+    assert config_error(replace(cfg, first_col=(257, 0, 0, 0)))
+    assert regions_of_pair(Config(width=255, first_col=(0, 255, 510, 765)), 127) == [0, 1]
+    assert regions_of_pair(Config(), 127) == [0]
+
+
+if __name__ == "__main__":
+    _check()
+    print("mvi_model self check passed")

@@ -1,0 +1,1104 @@
+// Self-checking bench of the interleaver top against the vectors of model/gen_top_cases.py.
+`timescale 1ns / 1ps
+
+module mvi_top_tb;
+  import mvi_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CTRL = 8'h01;
+  localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] MISS_COUNT = 8'h03;
+  localparam logic [7:0] DROP_COUNT = 8'h04;
+  localparam logic [7:0] BIST_CTRL = 8'h05;
+  localparam logic [7:0] BIST_FAIL = 8'h06;
+  localparam logic [7:0] VIEWS = 8'h08;
+  localparam logic [7:0] SLANT = 8'h0A;
+  localparam logic [7:0] SRC_WIDTH = 8'h0C;
+  localparam logic [7:0] FIRST_COL0 = 8'h10;
+  localparam logic [7:0] REGION_PHASE0 = 8'h14;
+
+  localparam logic [31:0] STATUS_BUSY = 32'h10;
+  localparam logic [31:0] STATUS_DONE = 32'h20;
+  localparam logic [31:0] STATUS_PASS = 32'h40;
+
+  localparam int UNLISTED = 0;
+  localparam int READ_ONLY = 1;
+  localparam int READ_WRITE = 2;
+  localparam int WRITE_CLEARS = 3;
+  localparam int WRITE_ONLY = 4;
+
+  // VECTOR FILES
+  localparam int PARAM_WORDS = 17;
+  localparam int REGISTER_WORDS = 256;
+  localparam int ROW_WORDS = 64;
+  localparam int SOURCE_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 16384;
+  localparam logic [39:0] GROUP_END = 40'hFF_FFFF_FFFF;
+
+  localparam int BIST_CYCLES = 5120;
+  localparam int BLACK_MARGIN = LATENCY + 16;     // BIST start to black pixels, after reg_ack
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic clk_test = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic rst_test_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic src_valid;
+  logic src_ready;
+  logic [WORD_BITS-1:0] src_data;
+  logic [VIEW_BITS-1:0] src_view;
+  logic [PAIR_BITS-1:0] src_col;
+  logic src_buf;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic reg_ack;
+  logic [PIXEL_BITS-1:0] out_rgb0;
+  logic [PIXEL_BITS-1:0] out_rgb1;
+  logic [PIXEL_BITS-1:0] out_rgb2;
+  logic [PIXEL_BITS-1:0] out_rgb3;
+  logic out_de0;
+  logic out_de1;
+  logic out_de2;
+  logic out_de3;
+  logic out_hsync;
+  logic out_vsync;
+
+  mvi_top dut (
+    .clk_core   (clk_core),
+    .clk_reg    (clk_reg),
+    .clk_test   (clk_test),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n  (rst_reg_n),
+    .rst_test_n (rst_test_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .src_valid  (src_valid),
+    .src_ready  (src_ready),
+    .src_data   (src_data),
+    .src_view   (src_view),
+    .src_col    (src_col),
+    .src_buf    (src_buf),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_ack    (reg_ack),
+    .out_rgb0   (out_rgb0),
+    .out_de0    (out_de0),
+    .out_rgb1   (out_rgb1),
+    .out_de1    (out_de1),
+    .out_rgb2   (out_rgb2),
+    .out_de2    (out_de2),
+    .out_rgb3   (out_rgb3),
+    .out_de3    (out_de3),
+    .out_hsync  (out_hsync),
+    .out_vsync  (out_vsync)
+  );
+
+  // RESULTS
+  int errors = 0;
+  string first_error = "";
+  longint unsigned cycle = 0;
+
+  function automatic void fail(string message);
+    if (errors == 0)
+      first_error = message;
+    if (errors < 20)
+      $display("%0d ns ERROR %s", $time, message);
+    errors++;
+  endfunction
+
+  // $finish ends the run at the end of the time step, so the caller waits here.
+  logic finished = 1'b0;
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+      $finish;
+    end
+    forever #1000;
+  endtask
+
+  task automatic give_up(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // VECTORS
+  string test_name = "workload";
+  string case_dir = "";
+  logic [31:0] params [PARAM_WORDS];
+  logic [39:0] register_words [REGISTER_WORDS];
+  logic [31:0] row_start [ROW_WORDS];
+  logic [80:0] source_words [SOURCE_DEPTH];
+  logic [119:0] expect_words [EXPECT_DEPTH];
+  int group_start [8];
+
+  int h_total = 0;
+  int h_active = 0;
+  int hsync_start = 0;
+  int hsync_end = 0;
+  int v_total = 0;
+  int v_active = 0;
+  int vsync_start = 0;
+  int vsync_end = 0;
+  int row_repeat = 4;
+  int rows = 0;
+  int pixels = 0;
+  int drops = 0;
+  logic [3:0] miss_mask = '0;
+  int mark [4] = '{0, 0, 0, 0};
+
+  task automatic read_vectors(string name, output logic missing);
+    int handle;
+    handle = $fopen({case_dir, "/", name}, "r");
+    missing = handle == 0;
+    if (missing)
+      fail($sformatf("vector file %s/%s missing, run model/gen_top_cases.py", case_dir, name));
+    else
+      $fclose(handle);
+  endtask
+
+  task automatic load_case();
+    logic missing;
+    int group;
+    case_dir = {"tests/cases/top/", test_name};
+    foreach (params[index])
+      params[index] = '0;
+    foreach (register_words[index])
+      register_words[index] = GROUP_END;
+
+    read_vectors("params.hex", missing);
+    if (!missing)
+      $readmemh({case_dir, "/params.hex"}, params);
+    read_vectors("regs.hex", missing);
+    if (!missing)
+      $readmemh({case_dir, "/regs.hex"}, register_words);
+    read_vectors("rows.hex", missing);
+    if (!missing)
+      $readmemh({case_dir, "/rows.hex"}, row_start);
+    read_vectors("source.hex", missing);
+    if (!missing)
+      $readmemh({case_dir, "/source.hex"}, source_words);
+    read_vectors("expect.hex", missing);
+    if (!missing)
+      $readmemh({case_dir, "/expect.hex"}, expect_words);
+    if (errors != 0)
+      finish_run();
+
+    h_total = params[0];
+    h_active = params[1];
+    hsync_start = params[2];
+    hsync_end = params[3];
+    v_total = params[4];
+    v_active = params[5];
+    vsync_start = params[6];
+    vsync_end = params[7];
+    row_repeat = params[8];
+    rows = params[9];
+    pixels = params[10];
+    drops = params[11];
+    miss_mask = params[12][3:0];
+    for (int index = 0; index < 4; index++)
+      mark[index] = params[13 + index];
+    if (rows + 1 > ROW_WORDS || row_start[rows] > SOURCE_DEPTH || pixels > EXPECT_DEPTH || h_total == 0)
+      give_up($sformatf("vectors of %s do not fit the bench", test_name));
+
+    group = 0;
+    group_start[0] = 0;
+    for (int index = 0; index < REGISTER_WORDS && group < 7; index++) begin
+      if (register_words[index] == GROUP_END) begin
+        group++;
+        group_start[group] = index + 1;
+      end
+    end
+  endtask
+
+  // CLOCKS
+  real core_period_ns = 8.4595;
+  real reg_period_ns = 50.0;
+  real reg_offset_ns = 3.1;
+  real test_period_ns = 10.0;
+
+  task automatic start_clocks();
+    fork
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(reg_offset_ns);
+        forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+      end
+      begin
+        #1.7;
+        forever #(test_period_ns / 2.0) clk_test = ~clk_test;
+      end
+    join_none
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+    #1;
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(posedge clk_reg);
+    #1;
+  endtask
+
+  // SOURCE PORT
+  // The flow moves the stream by raising source_load_count, so that only this
+  // block writes source_index.
+  int source_index = 0;
+  int source_end = 0;
+  int source_load_index = 0;
+  int source_load_count = 0;
+  int source_load_seen = 0;
+  longint unsigned stalls = 0;
+  logic [80:0] source_word;
+
+  assign source_word = source_index < SOURCE_DEPTH ? source_words[source_index] : '0;
+  assign src_valid = source_index < source_end;
+  assign src_buf = source_word[80];
+  assign src_col = source_word[79:70];
+  assign src_view = source_word[69:64];
+  assign src_data = source_word[63:0];
+
+  always @(posedge clk_core) begin
+    if (source_load_count != source_load_seen) begin
+      source_index <= source_load_index;
+      source_load_seen <= source_load_count;
+    end else if (src_valid && src_ready) begin
+      source_index <= source_index + 1;
+    end
+    if (src_valid && !src_ready && rst_core_n)
+      stalls <= stalls + 1;
+  end
+
+  task automatic send_rows(int first, int last);
+    if (source_index != row_start[first])
+      fail($sformatf("stream at pair %0d, row %0d starts at %0d", source_index, first, row_start[first]));
+    source_end = row_start[last + 1];
+  endtask
+
+  task automatic wait_stream(int limit = 0);
+    int waited = 0;
+    if (limit == 0)
+      limit = 2 * (source_end - source_index) + 1000;
+    while (source_index < source_end) begin
+      core_cycles(1);
+      if (++waited > limit)
+        give_up($sformatf("source stream stuck at pair %0d of %0d", source_index, source_end));
+    end
+  endtask
+
+  // PIXEL CHECKERS
+  // Every out_de0 cycle takes the next entry of expect.hex. Regions in
+  // miss_mask may show black for a gather miss. Before window_end, relax
+  // allows black and blackout requires it (memory BIST).
+  logic check_on = 1'b0;
+  logic relax = 1'b0;
+  logic blackout = 1'b0;
+  int window_end = 0;
+  int expect_index = 0;
+  int expect_load_index = 0;
+  int expect_load_count = 0;
+  int expect_load_seen = 0;
+  longint unsigned first_pixel_cycle = 0;
+  longint unsigned exact_pixels = 0;
+  longint unsigned missed_pixels = 0;
+  longint unsigned blackout_pixels = 0;
+  logic [PIXEL_BITS-1:0] region_rgb [REGIONS];
+
+  assign region_rgb[0] = out_rgb0;
+  assign region_rgb[1] = out_rgb1;
+  assign region_rgb[2] = out_rgb2;
+  assign region_rgb[3] = out_rgb3;
+
+  always @(posedge clk_core) begin
+    logic [PIXEL_BITS-1:0] want;
+    logic [PIXEL_BITS-1:0] seen;
+    logic in_window;
+    logic good;
+    if (expect_load_count != expect_load_seen) begin
+      expect_index <= expect_load_index;
+      expect_load_seen <= expect_load_count;
+    end else if (check_on && rst_core_n && out_de0 && expect_index < pixels) begin
+      in_window = expect_index < window_end;
+      for (int region = 0; region < REGIONS; region++) begin
+        want = expect_words[expect_index][PIXEL_BITS*region +: PIXEL_BITS];
+        seen = region_rgb[region];
+        if (in_window && blackout) begin
+          good = seen == '0;
+          blackout_pixels++;
+        end else if ((in_window && relax) || miss_mask[region]) begin
+          good = seen == want || seen == '0;
+          if (miss_mask[region] && seen == '0 && want != '0)
+            missed_pixels++;
+        end else begin
+          good = seen == want;
+        end
+        if (seen == want)
+          exact_pixels++;
+        if (!good)
+          fail($sformatf("region %0d pixel %0d (line %0d, x %0d): expected %08h, seen %08h",
+                         region, expect_index, expect_index / h_active, expect_index % h_active, want, seen));
+      end
+      if (expect_index == 0)
+        first_pixel_cycle <= cycle;
+      expect_index <= expect_index + 1;
+    end
+  end
+
+  task automatic wait_pixels(int count, int limit);
+    int waited = 0;
+    while (expect_index < count) begin
+      core_cycles(1);
+      if (++waited > limit)
+        give_up($sformatf("display stuck at pixel %0d, waiting for %0d", expect_index, count));
+    end
+  endtask
+
+  task automatic move_checker(int index);
+    expect_load_index = index;
+    expect_load_count++;
+    core_cycles(2);
+  endtask
+
+  task automatic move_stream(int index);
+    source_load_index = index;
+    source_load_count++;
+    core_cycles(2);
+  endtask
+
+  // TIMING MONITOR
+  // Locks on the first out_hsync after RUN, which is HSYNC_START of line
+  // V_ACTIVE, and then predicts out_de0 to out_de3 and both syncs.
+  logic monitor_arm = 1'b0;
+  logic quiet_check = 1'b0;
+  logic locked = 1'b0;
+  int monitor_h = 0;
+  int monitor_v = 0;
+
+  always @(posedge clk_core) begin
+    logic want_de;
+    logic want_hsync;
+    logic want_vsync;
+    if (quiet_check && rst_core_n && (out_de0 || out_de1 || out_de2 || out_de3 || out_hsync || out_vsync))
+      fail("out_de or sync high while the timing is idle");
+    if (!rst_core_n || !monitor_arm) begin
+      locked <= 1'b0;
+    end else if (!locked) begin
+      if (out_de0 || out_de1 || out_de2 || out_de3 || out_vsync)
+        fail("out_de or out_vsync before the first horizontal sync after RUN");
+      if (out_hsync) begin
+        locked <= 1'b1;
+        monitor_h <= hsync_start + 1;
+        monitor_v <= v_active;
+      end
+    end else begin
+      want_de = monitor_v < v_active && monitor_h >= h_total - h_active;
+      want_hsync = monitor_h >= hsync_start && monitor_h < hsync_end;
+      want_vsync = monitor_v >= vsync_start && monitor_v < vsync_end;
+      if (out_de0 != want_de)
+        fail($sformatf("out_de0 %0b at line %0d cycle %0d", out_de0, monitor_v, monitor_h));
+      if ({out_de3, out_de2, out_de1} != {3{out_de0}})
+        fail($sformatf("out_de3..0 %b not aligned at line %0d cycle %0d",
+                       {out_de3, out_de2, out_de1, out_de0}, monitor_v, monitor_h));
+      if (out_hsync != want_hsync)
+        fail($sformatf("out_hsync %0b at line %0d cycle %0d", out_hsync, monitor_v, monitor_h));
+      if (out_vsync != want_vsync)
+        fail($sformatf("out_vsync %0b at line %0d cycle %0d", out_vsync, monitor_v, monitor_h));
+      if (monitor_h + 1 < h_total) begin
+        monitor_h <= monitor_h + 1;
+      end else begin
+        monitor_h <= 0;
+        monitor_v <= monitor_v + 1 < v_total ? monitor_v + 1 : 0;
+      end
+    end
+  end
+
+  // REGISTER PORT
+  // Drives and samples 1 ns after each clk_reg edge. The monitor checks the
+  // four-phase order at the edges.
+  logic reg_monitor = 1'b0;
+  logic ack_last = 1'b0;
+  logic req_last = 1'b0;
+  int reg_timeout = 100;
+  longint unsigned request_cycle = 0;
+  longint unsigned acknowledge_cycle = 0;
+
+  always @(posedge clk_reg) begin
+    if (reg_monitor) begin
+      if (!rst_reg_n && reg_ack)
+        fail("reg_ack high in register port reset");
+      else if (rst_reg_n && reg_ack && !ack_last && !req_last)
+        fail("reg_ack rose without reg_req");
+      else if (rst_reg_n && !reg_ack && ack_last && req_last)
+        fail("reg_ack fell while reg_req was high");
+    end
+    ack_last <= reg_ack;
+    req_last <= reg_req;
+  end
+
+  task automatic raise_request(input logic write, input logic [7:0] address, input logic [31:0] data);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_cycle = cycle;
+  endtask
+
+  // Completes the request on the port: waits for reg_ack, drops reg_req and
+  // waits for reg_ack to fall.
+  task automatic finish_request(output logic [31:0] value);
+    int waited = 0;
+    while (!reg_ack) begin
+      reg_cycles(1);
+      if (++waited > reg_timeout)
+        give_up($sformatf("no reg_ack for %s of 0x%02h", reg_we ? "write" : "read", reg_addr));
+    end
+    value = reg_rdata;
+    acknowledge_cycle = cycle;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack) begin
+      if (!reg_we && reg_rdata != value)
+        fail($sformatf("reg_rdata of 0x%02h changed while reg_ack was high", reg_addr));
+      reg_cycles(1);
+      if (++waited > reg_timeout)
+        give_up($sformatf("reg_ack of 0x%02h stays high", reg_addr));
+    end
+  endtask
+
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
+    reg_cycles(1);
+    raise_request(write, address, data);
+    finish_request(value);
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, '0, value);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] want, string what = "");
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== want)
+      fail($sformatf("register 0x%02h %s reads %08h, expected %08h", address, what, value, want));
+  endtask
+
+  function automatic logic [31:0] written_value(int group, logic [7:0] address);
+    for (int index = group_start[group]; register_words[index] != GROUP_END; index++)
+      if (register_words[index][39:32] == address)
+        return register_words[index][31:0];
+    fail($sformatf("regs.hex group %0d does not write 0x%02h", group, address));
+    return '0;
+  endfunction
+
+  task automatic program_group(int group);
+    for (int index = group_start[group]; register_words[index] != GROUP_END; index++)
+      reg_write(register_words[index][39:32], register_words[index][31:0]);
+  endtask
+
+  // Reset values and access from the register table of the interface
+  function automatic int register_info(logic [7:0] address, output logic [31:0] mask, output logic [31:0] reset);
+    mask = '0;
+    reset = '0;
+    case (address)
+      8'h00: begin mask = 32'hFFFF_FFFF; reset = 32'h4D56_4931; return READ_ONLY; end
+      8'h01: begin mask = 32'h1; return READ_WRITE; end
+      8'h02: begin mask = 32'h7F; return READ_ONLY; end
+      8'h03: begin mask = 32'hFFFF_FFFF; return WRITE_CLEARS; end
+      8'h04: begin mask = 32'hFFFF_FFFF; return WRITE_CLEARS; end
+      8'h05: begin mask = 32'h1; return WRITE_ONLY; end
+      8'h06: begin mask = 32'hFFFF; return READ_ONLY; end
+      8'h08: begin mask = 32'h7F; reset = 8; return READ_WRITE; end
+      8'h09: begin mask = 32'h1_FFFF; reset = 32'h1_0000; return READ_WRITE; end
+      8'h0A: begin mask = 32'h3F_FFFF; return READ_WRITE; end
+      8'h0B: begin mask = 32'h1_FFFF; reset = 32'h0_4000; return READ_WRITE; end
+      8'h0C: begin mask = 32'h7FF; reset = 256; return READ_WRITE; end
+      8'h0D: begin mask = 32'hFF; reset = 4; return READ_WRITE; end
+      8'h10: begin mask = 32'h7FF; reset = 0; return READ_WRITE; end
+      8'h11: begin mask = 32'h7FF; reset = 256; return READ_WRITE; end
+      8'h12: begin mask = 32'h7FF; reset = 512; return READ_WRITE; end
+      8'h13: begin mask = 32'h7FF; reset = 768; return READ_WRITE; end
+      8'h14, 8'h15, 8'h16, 8'h17: begin mask = 32'h3F_FFFF; return READ_WRITE; end
+      8'h20: begin mask = 32'h7FF; reset = 1064; return READ_WRITE; end
+      8'h21: begin mask = 32'h7FF; reset = 1024; return READ_WRITE; end
+      8'h22: begin mask = 32'h7FF; reset = 4; return READ_WRITE; end
+      8'h23: begin mask = 32'h7FF; reset = 26; return READ_WRITE; end
+      8'h24: begin mask = 32'hFFF; reset = 2222; return READ_WRITE; end
+      8'h25: begin mask = 32'hFFF; reset = 2160; return READ_WRITE; end
+      8'h26: begin mask = 32'hFFF; reset = 2164; return READ_WRITE; end
+      8'h27: begin mask = 32'hFFF; reset = 2174; return READ_WRITE; end
+      default: return UNLISTED;
+    endcase
+  endfunction
+
+  task automatic expect_reset_values(logic [7:0] first, logic [7:0] last);
+    logic [31:0] mask;
+    logic [31:0] reset;
+    int kind;
+    for (int address = first; address <= last; address++) begin
+      kind = register_info(address[7:0], mask, reset);
+      reg_expect(address[7:0], reset, "after reset");
+    end
+  endtask
+
+  // DISPLAY CONTROL
+  task automatic run_display();
+    quiet_check = 1'b0;
+    monitor_arm = 1'b1;
+    reg_write(CTRL, 32'h1);
+  endtask
+
+  task automatic stop_display();
+    monitor_arm = 1'b0;
+    reg_write(CTRL, 32'h0);
+    core_cycles(LATENCY + 24);
+    quiet_check = 1'b1;
+  endtask
+
+  // The resets fall only after the synchronizers have released once, so that
+  // every register with an asynchronous reset sees a falling reset edge even
+  // when the simulation starts from zeros.
+  task automatic reset_all();
+    #150;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_test_n = 1'b0;
+    #200;
+    rst_test_n = 1'b1;
+    #13.3;
+    rst_reg_n = 1'b1;
+    #7.1;
+    rst_core_n = 1'b1;
+    reg_monitor = !test_mode;
+    core_cycles(8);
+    quiet_check = !test_mode;
+  endtask
+
+  // Polls STATUS until the BIST is no longer busy. Gives the request cycle of
+  // the last busy read and the acknowledge cycle of the first idle one.
+  task automatic wait_bist(output longint unsigned last_busy, output longint unsigned first_idle,
+                           output logic [31:0] status);
+    int polls = 0;
+    last_busy = 0;
+    forever begin
+      reg_read(STATUS, status);
+      if (!(status & STATUS_BUSY))
+        break;
+      last_busy = request_cycle;
+      if (++polls > 400)
+        give_up("memory BIST does not finish");
+    end
+    first_idle = acknowledge_cycle;
+  endtask
+
+  // Records the first cycle from the next one on in which src_ready is high
+  longint unsigned ready_rise = 0;
+
+  task automatic watch_ready(int limit);
+    int waited = 0;
+    ready_rise = 0;
+    core_cycles(1);
+    while (!src_ready) begin
+      core_cycles(1);
+      if (++waited > limit)
+        give_up("src_ready does not return");
+    end
+    ready_rise = cycle;
+  endtask
+
+  task automatic wait_ready_rise();
+    while (ready_rise == 0)
+      core_cycles(1);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint unsigned period;
+    longint unsigned held_before;
+    real ratio;
+    program_group(0);
+    send_rows(0, 0);
+    wait_stream();
+    run_display();
+    wait_pixels(1, 4 * h_total * v_total);
+    $display("FIGURE workload_start_ns %0d", $time);
+
+    // rows 1 and up at the full port rate, one row per row period
+    period = row_repeat * h_total;
+    for (int row = 1; row < rows; row++) begin
+      while (cycle < first_pixel_cycle + (row - 1) * period)
+        core_cycles(1);
+      held_before = stalls;
+      send_rows(row, row);
+      wait_stream(period);
+      if (stalls != held_before)
+        fail($sformatf("source port stalled %0d cycles in row %0d", stalls - held_before, row));
+    end
+
+    wait_pixels(pixels, 2 * h_total * v_total);
+    $display("FIGURE workload_end_ns %0d", $time);
+    ratio = real'(exact_pixels) / real'(expect_index);
+    $display("FIGURE pixels_per_cycle %0.4f", ratio);
+    stop_display();
+  endtask
+
+  task automatic test_seams();
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    core_cycles(16);
+    reg_expect(DROP_COUNT, drops, "DROP_COUNT");
+    run_display();
+    wait_pixels(pixels, 2 * h_total * v_total);
+    stop_display();
+    reg_write(DROP_COUNT, 32'h1);
+    reg_expect(DROP_COUNT, 0, "DROP_COUNT after clear");
+  endtask
+
+  task automatic test_runahead();
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    run_display();
+    wait_pixels(1, 4 * h_total * v_total);
+    send_rows(2, rows - 1);
+    wait_pixels(pixels, 3 * h_total * v_total);
+    if (stalls == 0)
+      fail("src_ready never held the renderer");
+    $display("NOTE renderer held for %0d cycles", stalls);
+    source_end = source_index;
+    stop_display();
+  endtask
+
+  task automatic test_reconfig();
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    run_display();
+    wait_pixels(1, 4 * h_total * v_total);
+    send_rows(2, rows - 1);
+    wait_pixels(mark[1], 2 * h_total * v_total);
+    program_group(1);
+    reg_expect(VIEWS, 64, "VIEWS");
+    if (expect_index >= mark[0])
+      fail("VIEWS written after the end of active video");
+    wait_pixels(pixels, 3 * h_total * v_total);
+    if (stalls == 0)
+      fail("src_ready never held the next frame's row");
+    source_end = source_index;
+    stop_display();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] mask;
+    logic [31:0] reset;
+    logic [31:0] pattern;
+    int kind;
+
+    // RESET VALUES
+    // Read-only and unlisted addresses are written with ones first.
+    for (int address = 0; address < 256; address++) begin
+      kind = register_info(address[7:0], mask, reset);
+      if (kind == UNLISTED || kind == READ_ONLY)
+        reg_write(address[7:0], 32'hFFFF_FFFF);
+    end
+    expect_reset_values(8'h00, 8'hFF);
+
+    // READ AND WRITE
+    for (int address = 8'h08; address < 256; address++) begin
+      kind = register_info(address[7:0], mask, reset);
+      if (kind != READ_WRITE)
+        continue;
+      pattern = $urandom();
+      reg_write(address[7:0], 32'hFFFF_FFFF);
+      reg_expect(address[7:0], mask, "after writing ones");
+      reg_write(address[7:0], pattern);
+      reg_expect(address[7:0], pattern & mask, "after writing a pattern");
+      reg_write(address[7:0], reset);
+    end
+    reg_write(BIST_CTRL, 32'h0);
+    reg_expect(BIST_CTRL, 0, "BIST_CTRL");
+    reg_expect(STATUS, 0, "STATUS after BIST_CTRL = 0");
+    quiet_check = 1'b0;
+    reg_write(CTRL, 32'hFFFF_FFFF);
+    reg_expect(CTRL, 1, "CTRL");
+    reg_write(CTRL, 32'h0);
+    reg_expect(CTRL, 0, "CTRL");
+    core_cycles(LATENCY + 24);
+    quiet_check = 1'b1;
+
+    // CONFIGURATION ERRORS
+    reg_write(VIEWS, 7);
+    core_cycles(24);
+    reg_expect(STATUS, 32'hF, "STATUS with 7 views");
+    reg_write(VIEWS, 65);
+    core_cycles(24);
+    reg_expect(STATUS, 32'hF, "STATUS with 65 views");
+    reg_write(VIEWS, 64);
+    reg_write(SRC_WIDTH, 32);
+    for (int region = 0; region < REGIONS; region++)
+      reg_write(FIRST_COL0 + region, 32 * region);
+    core_cycles(24);
+    reg_expect(STATUS, 32'h0, "STATUS with 64 views of 32 columns");
+    reg_write(FIRST_COL0 + 1, 33);
+    core_cycles(24);
+    reg_expect(STATUS, 32'h2, "STATUS with region 1 at 17 pairs");
+    reg_write(VIEWS, 40);
+    core_cycles(24);
+    reg_expect(STATUS, 32'h0, "STATUS with 40 views");
+    reg_write(REGION_PHASE0 + 2, 40 << 16);
+    core_cycles(24);
+    reg_expect(STATUS, 32'h4, "STATUS with REGION_PHASE2 = N");
+    reg_write(SLANT, 40 << 16);
+    core_cycles(24);
+    reg_expect(STATUS, 32'hF, "STATUS with SLANT = N");
+
+    // DROPS AND MISSES
+    program_group(0);
+    core_cycles(24);
+    reg_expect(STATUS, 32'h2, "STATUS with region 1 in error");
+    send_rows(0, 0);
+    wait_stream();
+    core_cycles(16);
+    reg_expect(DROP_COUNT, drops, "DROP_COUNT");
+    reg_write(DROP_COUNT, 32'hFFFF_FFFF);
+    reg_expect(DROP_COUNT, 0, "DROP_COUNT after clear");
+    run_display();
+    wait_pixels(pixels, 3 * h_total * v_total);
+    stop_display();
+    $display("NOTE %0d pixels missed", missed_pixels);
+    if (missed_pixels == 0)
+      fail("no gather miss at PITCH 1.875, so MISS_COUNT is not tested");
+    reg_expect(MISS_COUNT, missed_pixels, "MISS_COUNT");
+    reg_write(MISS_COUNT, 32'h0);
+    reg_expect(MISS_COUNT, 0, "MISS_COUNT after clear");
+    reg_expect(STATUS, 32'h2, "STATUS after the frame");
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    longint unsigned start_request;
+    longint unsigned start_ack;
+    longint unsigned last_busy;
+    longint unsigned first_idle;
+
+    // PASS, WITH A RESTART
+    reg_write(BIST_CTRL, 32'h1);
+    ready_rise = 0;
+    fork
+      watch_ready(3 * BIST_CYCLES);
+    join_none
+    reg_read(STATUS, status);
+    if (status != STATUS_BUSY)
+      fail($sformatf("STATUS %02h after BIST start, expected busy", status));
+    core_cycles(1500);
+    reg_write(BIST_CTRL, 32'h1);
+    start_request = request_cycle;
+    start_ack = acknowledge_cycle;
+    wait_bist(last_busy, first_idle, status);
+    if (status != (STATUS_DONE | STATUS_PASS))
+      fail($sformatf("STATUS %02h after BIST, expected done and passed", status));
+    if (first_idle - start_request < BIST_CYCLES || last_busy - start_ack > BIST_CYCLES + 64)
+      fail($sformatf("BIST restart took %0d to %0d cycles", last_busy - start_ack, first_idle - start_request));
+    wait_ready_rise();
+    if (ready_rise <= last_busy)
+      fail($sformatf("src_ready high in cycle %0d while the BIST ran", ready_rise));
+    reg_expect(BIST_FAIL, 0, "BIST_FAIL");
+
+    // START WHILE THE DISPLAY RUNS
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    run_display();
+    wait_pixels(mark[1], 4 * h_total * v_total);
+    window_end = mark[0];
+    relax = 1'b1;
+    reg_write(BIST_CTRL, 32'h1);
+    start_ack = acknowledge_cycle;
+    ready_rise = 0;
+    fork
+      watch_ready(4 * BIST_CYCLES);
+    join_none
+    send_rows(2, 3);
+    fork
+      begin
+        while (cycle < start_ack + BLACK_MARGIN)
+          core_cycles(1);
+        blackout = 1'b1;
+      end
+    join_none
+    wait_bist(last_busy, first_idle, status);
+    if (status != (STATUS_DONE | STATUS_PASS))
+      fail($sformatf("STATUS %02h after BIST in display, expected done and passed", status));
+    wait_ready_rise();
+    if (ready_rise <= last_busy)
+      fail($sformatf("src_ready high in cycle %0d while the BIST ran", ready_rise));
+    if (blackout_pixels == 0)
+      fail("BIST started after the last line of the frame");
+    wait_pixels(pixels, 4 * h_total * v_total);
+    stop_display();
+  endtask
+
+  task automatic test_bist_fault();
+    logic [31:0] status;
+    logic [31:0] want = '0;
+    longint unsigned last_busy;
+    longint unsigned first_idle;
+    if (!$value$plusargs("bist_fail=%h", want) || want == 0)
+      give_up("+bist_fail=<expected BIST_FAIL> missing");
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(BIST_CTRL, 32'h1);
+      reg_expect(BIST_FAIL, 0, "BIST_FAIL after start");
+      wait_bist(last_busy, first_idle, status);
+      if (status != STATUS_DONE)
+        fail($sformatf("STATUS %02h after BIST with a fault, expected done and not passed", status));
+      reg_expect(BIST_FAIL, want, "BIST_FAIL");
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] reset;
+    int kind;
+
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    run_display();
+    wait_pixels(1, 4 * h_total * v_total);
+    send_rows(2, 3);
+
+    // REGISTER PORT RESET
+    // A write of SLANT with its own value is abandoned, and a read raised in
+    // the reset is taken after it. After a second reset a read is raised in
+    // the first clk_reg cycle.
+    wait_pixels(mark[1], 2 * h_total * v_total);
+    reg_cycles(1);
+    raise_request(1'b1, SLANT, written_value(0, SLANT));
+    reg_cycles(1);
+    #19;
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_cycles(2);
+    raise_request(1'b0, VIEWS, '0);
+    reg_cycles(2);
+    #17;
+    rst_reg_n = 1'b1;
+    finish_request(value);
+    if (value != written_value(0, VIEWS))
+      fail($sformatf("VIEWS %0d read across a register port reset, expected %0d", value, written_value(0, VIEWS)));
+    reg_cycles(1);
+    #19;
+    rst_reg_n = 1'b0;
+    reg_cycles(3);
+    #17;
+    rst_reg_n = 1'b1;
+    reg_expect(FIRST_COL0 + 2, written_value(0, FIRST_COL0 + 2), "FIRST_COL2 after register port reset");
+
+    // TEST CLOCK RESET
+    wait_pixels(mark[2], 2 * h_total * v_total);
+    #3.3;
+    rst_test_n = 1'b0;
+    #107.9;
+    rst_test_n = 1'b1;
+    reg_expect(FIRST_COL0 + 3, written_value(0, FIRST_COL0 + 3), "FIRST_COL3 after test reset");
+
+    // CORE RESET
+    wait_pixels(mark[3], 2 * h_total * v_total);
+    if (source_index >= source_end)
+      fail("renderer idle at the core reset");
+    check_on = 1'b0;
+    monitor_arm = 1'b0;
+    #2;
+    rst_core_n = 1'b0;
+    core_cycles(1);
+    for (int count = 0; count < 6; count++) begin
+      if (src_ready || out_de0 || out_de1 || out_de2 || out_de3 || out_hsync || out_vsync)
+        fail("src_ready, out_de or sync high in core reset");
+      core_cycles(1);
+    end
+
+    // The next row is offered through the reset and its release.
+    move_stream(row_start[rows / 2]);
+    source_end = row_start[rows / 2 + 2];
+    reg_cycles(1);
+    raise_request(1'b0, VIEWS, '0);
+    for (int count = 0; count < 3; count++) begin
+      reg_cycles(1);
+      if (reg_ack)
+        fail("reg_ack high while the core is in reset");
+      if (src_ready || out_de0 || out_hsync || out_vsync)
+        fail("src_ready, out_de or sync high in core reset");
+    end
+    @(posedge clk_core);
+    #3;
+    rst_core_n = 1'b1;
+    for (int count = 1; count <= 3; count++) begin
+      @(posedge clk_core);
+      #1;
+      if (src_ready != (count == 3))
+        fail($sformatf("src_ready %0b after clock edge %0d past core reset, rises at edge 3", src_ready, count));
+      if (source_index != row_start[rows / 2])
+        fail($sformatf("pair taken before src_ready rose, edge %0d", count));
+    end
+    finish_request(value);
+    kind = register_info(VIEWS, mask, reset);
+    if (value != reset)
+      fail($sformatf("VIEWS %0d after core reset, expected %0d", value, reset));
+    core_cycles(4);
+    quiet_check = 1'b1;
+    foreach (register_words[index]) begin
+      if (index >= group_start[0] && index < group_start[1] - 1) begin
+        kind = register_info(register_words[index][39:32], mask, reset);
+        reg_expect(register_words[index][39:32], reset, "after core reset");
+      end
+    end
+    reg_expect(CTRL, 0, "CTRL after core reset");
+    reg_expect(MISS_COUNT, 0, "MISS_COUNT after core reset");
+    reg_expect(DROP_COUNT, 0, "DROP_COUNT after core reset");
+    reg_expect(STATUS, 0, "STATUS after core reset");
+
+    // AFTER THE CORE RESET
+    // Reset configuration with the short frame, the next frame from mark0.
+    program_group(1);
+    wait_stream();
+    move_checker(mark[0]);
+    check_on = 1'b1;
+    run_display();
+    wait_pixels(mark[0] + 1, 4 * h_total * v_total);
+    send_rows(rows / 2 + 2, rows - 1);
+    wait_pixels(pixels, 2 * h_total * v_total);
+    stop_display();
+  endtask
+
+  task automatic test_shift();
+    int shifts = 0;
+    repeat (200) begin
+      repeat (4) @(negedge clk_test);
+      scan_in = $urandom();
+      shifts++;
+      if ($isunknown(scan_out))
+        fail($sformatf("scan_out unknown: %b", scan_out));
+    end
+    $display("FIGURE shift_cycles %0d", shifts);
+  endtask
+
+  // Shift, capture with a register check, a test clock reset, and shift again.
+  // Test mode bypasses the reset synchronizers, so the resets in capture act
+  // directly and clear whatever the shift left in the registers.
+  task automatic test_capture();
+    logic [31:0] pattern;
+    repeat (24) begin
+      @(negedge clk_test);
+      scan_in = $urandom();
+    end
+    scan_en = 1'b0;
+    repeat (48) @(negedge clk_test);
+    #3;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #100;
+    rst_reg_n = 1'b1;
+    rst_core_n = 1'b1;
+    reg_monitor = 1'b1;
+    reg_expect(ID, 32'h4D56_4931, "ID in capture");
+    reg_expect(VIEWS, 8, "VIEWS in capture");
+    pattern = $urandom();
+    reg_write(SLANT, pattern);
+    reg_expect(SLANT, pattern & 32'h3F_FFFF, "SLANT in capture");
+
+    // The phases stop in the test clock reset and restart in the capture alignment.
+    #3;
+    rst_test_n = 1'b0;
+    #200;
+    rst_test_n = 1'b1;
+    reg_write(REGION_PHASE0 + 3, ~pattern);
+    reg_expect(REGION_PHASE0 + 3, ~pattern & 32'h3F_FFFF, "REGION_PHASE3 after test clock reset");
+
+    reg_monitor = 1'b0;
+    @(negedge clk_test);
+    scan_en = 1'b1;
+    repeat (48) begin
+      @(negedge clk_test);
+      scan_in = $urandom();
+      if ($isunknown(scan_out))
+        fail($sformatf("scan_out unknown: %b", scan_out));
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    longint unsigned watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (test_name == "registers") begin
+      reg_period_ns = 50.3;
+      reg_offset_ns = 7.7;
+    end
+    if (test_name == "shift" || test_name == "capture") begin
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+    end
+    watchdog_ns = 1_500_000;
+    start_clocks();
+    fork
+      begin
+        #(watchdog_ns);
+        give_up($sformatf("watchdog after %0d ns", watchdog_ns));
+      end
+    join_none
+
+    if (test_name != "shift" && test_name != "capture" && test_name != "bist_fault")
+      load_case();
+    reset_all();
+    check_on = 1'b1;
+    case (test_name)
+      "workload": test_workload();
+      "seams": test_seams();
+      "runahead": test_runahead();
+      "reconfig": test_reconfig();
+      "registers": test_registers();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "resets": test_resets();
+      "shift": test_shift();
+      "capture": test_capture();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (expect_index != pixels)
+      fail($sformatf("%0d of %0d pixels checked", expect_index, pixels));
+    finish_run();
+  end
+
+endmodule

@@ -10,7 +10,8 @@ design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 REGION := build/mvi_region
 TOP := build/mvi_top
 
-.PHONY: all synth floorplan scan pdn global_place stitch place report picture check check-layout ci clean
+.PHONY: all synth floorplan scan pdn global_place stitch place report picture cts global_route detail_route route views \
+	check check-layout ci clean
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -23,6 +24,11 @@ pdn: $(REGION)/4_pdn.odb
 global_place: $(REGION)/5_global_place.odb
 stitch: $(REGION)/6_scan_stitch.odb
 place: $(REGION)/7_detail_place.odb
+cts: $(REGION)/8_cts.odb
+global_route: $(REGION)/9_global_route.odb
+detail_route: $(REGION)/10_detail_route.odb
+route: $(REGION)/final.odb $(REGION)/final.gds $(REGION)/route.png
+views: $(REGION)/views/mvi_region.lef $(foreach corner,slow typ fast,$(REGION)/views/mvi_region_$(corner).lib)
 report: $(REGION)/reports/place_timing.txt
 picture: $(REGION)/place.png
 
@@ -58,6 +64,46 @@ build/%/6_scan_stitch.odb: build/%/5_global_place.odb flow/scan_stitch.tcl flow/
 
 build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow/platform.tcl $$($$*_SDC_FLOW)
 	$(call stage,detail_place,7_detail_place)
+
+# ROUTING
+# From the clock tree on, timing is repaired at the slow and fast corners
+# in one session.
+build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/corners.tcl $$($$*_SDC_FLOW)
+	CORNERS="slow fast" $(call stage,cts,8_cts)
+	@cat build/$*/reports/cts_summary.txt
+
+build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/corners.tcl $$($$*_SDC_FLOW)
+	CORNERS="slow fast" $(call stage,global_route,9_global_route)
+	@cat build/$*/reports/global_route_summary.txt
+
+build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl flow/corners.tcl
+	CORNERS="slow fast" $(call stage,detail_route,10_detail_route)
+	@cat build/$*/reports/detail_route_summary.txt
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/10_detail_route.odb flow/finish.tcl flow/corners.tcl
+	CORNERS="slow fast" $(call stage,finish,11_finish)
+
+build/%/final.gds: build/%/final.def flow/stream.py
+	$(PYTHON_EXE) flow/stream.py build/$*/final.def $* $@ > build/$*/logs/12_stream.log 2>&1 \
+		|| { tail -20 build/$*/logs/12_stream.log; exit 1; }
+
+build/%/route.png: build/%/final.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py build/$*/final.def $@ > build/$*/logs/route_picture.log 2>&1 \
+		|| { tail -20 build/$*/logs/route_picture.log; exit 1; }
+
+# ABSTRACTS
+# Each corner's timing view is written in a session of its own, because
+# with several corners loaded every view gets the slow clock-to-output.
+abstract = DESIGN=$(1) BUILD_DIR=build/$(1) FLOW_DIR=flow THREADS=$(THREADS) SIGNOFF_SDC=constraints/$(1)/func.sdc \
+	$(OPENROAD) flow/abstract.tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
+
+$(REGION)/views/mvi_region.lef: $(REGION)/final.odb flow/abstract.tcl flow/corners.tcl
+	@mkdir -p $(@D)
+	CORNERS=typ ABSTRACT=lef $(call abstract,mvi_region,13_abstract_lef)
+
+$(REGION)/views/mvi_region_%.lib: $(REGION)/final.odb $(REGION)/final.spef flow/abstract.tcl flow/corners.tcl constraints/mvi_region/func.sdc
+	@mkdir -p $(@D)
+	CORNERS=$* ABSTRACT=lib $(call abstract,mvi_region,13_abstract_$*)
 
 # REPORTS
 build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/%/func.sdc

@@ -27,9 +27,10 @@ fault, its severity, the fix, and the test or run that covers it.
        ``{buffer, L div 4}``. The capacity rule is ``N x P <= 1024``. A row
        that does not fit sets a configuration error, writes past the buffer
        are dropped and the output is black.
-     - Partition bench runs ``test=capacity`` (``N`` = 9 with ``W`` = 226 and
-       ``N`` = 64 with ``W`` = 32, bit-exact) and ``test=overflow`` (error
-       bit, dropped writes, black output).
+     - Partition bench runs ``test=workload`` (``N`` = 64 with ``W`` = 32,
+       full buffers, bit-exact) and ``test=fill`` (``N`` = 9 with ``W`` = 226,
+       ``N`` = 64 with ``W`` = 31 at an odd first column, and ``N`` = 41 with
+       ``W`` = 50 past the limit: error bit, dropped write, black output).
    * - R2
      - Bank load at odd ``N``. Under view mod 4, ``N`` = 9 at pitch 1 loads
        bank 0 with three reads per three pixels and gives about 15 black
@@ -38,9 +39,11 @@ fault, its severity, the fix, and the test or run that covers it.
      - Linear packing spreads the views over the banks, and every window
        request that matches the last word read or a word in flight is served
        without a read.
-     - Partition bench run ``test=views`` at ``N`` = 9, 10, 63 and 64, pitch
-       1, rows at the full port rate: no miss, each row filled within its
-       four lines. ``test=workload`` prints ``FIGURE pixels_per_cycle``.
+     - Partition bench runs ``test=views`` (``N`` = 8, 10, 11, 63) and
+       ``test=sweep`` (every ``N`` from 8 to 64, among them 9, 10, 63 and 64,
+       at its fullest buffer), pitch 1, rows at the full port rate: no miss,
+       each row filled within its four lines. ``test=workload`` prints
+       ``FIGURE pixels_per_cycle``.
    * - R3
      - Clock edges at a ``scan_en`` change. Two staggered phases are always
        high, so switching at the divider wrap leaves phases 2 and 3 high
@@ -62,7 +65,7 @@ fault, its severity, the fix, and the test or run that covers it.
        sends a pair to every region whose columns hold either of its two
        columns, in one port cycle.
      - Top bench run ``test=seams`` with odd first columns and a straddling
-       pair, bit-exact across every seam.
+       pair, bit-exact across every seam, and a pair in no region counted.
    * - R5
      - Renderer overrun. A renderer at full rate gains 160 cycles a row and
        after seven rows overwrites words still being read.
@@ -70,8 +73,8 @@ fault, its severity, the fix, and the test or run that covers it.
      - Writes tagged for the buffer being read are held until the swap, which
        comes at a line start after 40 blanking cycles (longer than the
        longest latency of 23). Buffer 0 is read first after reset.
-     - Top bench run ``test=ahead``: no pixel shows a later row, and the hold
-       is seen on ``src_ready``.
+     - Top bench run ``test=runahead``: no pixel shows a later row, and the
+       hold is seen on ``src_ready``.
    * - R6
      - Configuration change across frames. Row 0 of the next frame was
        written before the shadow registers loaded, so a change from 8 to 64
@@ -89,7 +92,7 @@ fault, its severity, the fix, and the test or run that covers it.
      - The read return is four cycles. The total is ``11 + D`` from
        ``tim_de`` to ``out_rgb`` at the partition pins, and one constant in
        ``mvi_pkg`` drives the sync delay and the benches.
-     - Every partition bench run checks syncs and DE against the pixels;
+     - Every partition bench run checks syncs and DE against the pixels.
        ``test=workload`` prints ``FIGURE latency_cycles`` and ``FIGURE
        window_depth``, held by the sign-off goal on their difference.
 

@@ -465,6 +465,53 @@ that holds for 20 ns: 10 ns of hold margin and 30 ns of setup margin. Scan flops
 are put in by the flow before the power grid and stitched by location after
 global placement. Scan ports stand in the RTL with the outputs tied low.
 
+Floorplan and sizes
+-------------------
+
+Partition. The synthesized partition at a window depth of 4 has 311,257 um2
+of cells with 3,333 flops. Scan flops add 48,379 um2, and we allow 15% more
+for the clock tree and repair, which gives 413,581 um2 of cells. The four
+macros (784.48 x 191.34 um each) add 600,410 um2. At 53% utilization, counted
+as cells and macros over the core, the core is 1.917 mm2, and at 1:1.5 it is
+1,129.44 x 1,697.22 um (die 1,149.60 x 1,719.90 um). These figures come from
+the floorplan report of the flow (the run recorded in runs/ as
+``region-place-1``).
+
+The macros sit in a column along the west edge as two facing pairs: bank 1
+(mirrored, pins up) and bank 0 (pins down) around channel A, then bank 3 and
+bank 2 around channel B, with banks 0 and 3 back to back. A channel holds the
+179 address, control and read registers of its two macros (24.2 um of rows)
+and 232 nets across it (69.6 um of tracks), which with the halos gives
+79.38 um. Read data runs east along the channels to the window, arbiter and
+crossbar in the east column, so no read bit crosses a macro. Inputs are on the
+north edge and the region output on the south edge.
+
+Top. The partitions sit in a row along the south edge, R0, 40 um apart, with
+margins of 100 um west and east and 20 um south, which gives a width of
+4 x 1,149.60 + 3 x 40 + 2 x 100 = 4,918.4 um and, at 2:1, a height of
+2,459.2 um. The keep-out is a square of 307.4 um (an eighth of the height)
+centred at (1,967.4, 1,967.4) um, so its south side is at 1,813.7 um, 73.8 um
+above the partitions' north edge at 1,739.9 um. We keep that gap at 50 um or
+more.
+
+Power grid and IR budget
+------------------------
+
+The partition grid is Metal1 rails, Metal5 horizontal straps over cells and
+macros (crossing the macros' upright Metal4 supply pins) and TopMetal1
+vertical straps, which are its supply pins. The top adds TopMetal2 horizontal
+straps over everything and TopMetal1 straps in its own area. Each rail has six
+taps from the chip ring, three on the north edge and three on the south, at
+one sixth, one half and five sixths of the width, which are the top's power
+sources.
+
+The limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the power of each
+workload. The drop scales with power and the drops of the two levels add, so
+at the workload's own power each level is allowed 0.8%: 2 x 0.8% x 1.25 = 2%.
+The workloads are the full-rate 64-view gather (the benches' ``test=workload``
+runs) and 25 MHz shift with random scan data (the top bench's
+``test=shift``).
+
 Port budgets of the partition
 -----------------------------
 

@@ -16,3 +16,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are put in before the power grid and the chains are stitched after global placement"
+
+# PARTITIONS
+[[macro]]
+name = "mvi_region"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mvi_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvi_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mvi_top/capture.sdc"]
+
+# PORT BUDGETS
+# The scan ports carry no data in function. They get a quarter of the core
+# period, the share that the 10 ns shift budget takes of the 40 ns phase.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.1]
+output_ns = [0.0, 2.1]

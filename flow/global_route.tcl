@@ -1,0 +1,91 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $build/8_cts.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# PORT DIODES
+# The abstract LEF of the partition carries no antenna values, so the top
+# cannot see the metal it adds to a net that enters here. Every input but
+# the clock gets a diode in the row below its pin.
+set diode [$db findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] > [$core yMax]} {
+        set y [expr {[$core yMax] - $row_height}]
+    } else {
+        set y [$core yMin]
+    }
+    set inst [odb::dbInst_create $block $diode port_diode_$count]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+}
+puts "port diodes $count"
+detailed_placement
+global_connect
+
+# ROUTING LAYERS
+# Metal2 to Metal5 keep 70% of their tracks, as the floorplan's channel
+# widths and the placer's congestion model assume.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# GLOBAL ROUTE
+# The router stops with an error while any edge overflows.
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON ROUTED PARASITICS
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 0.02 -max_buffer_percent 10 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/global_route_antennas.txt
+
+# REPORT
+estimate_parasitics -global_routing
+set handle [open $reports/global_route_summary.txt w]
+puts $handle "port diodes $count"
+close $handle
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $reports/global_route_summary.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $reports/global_route_summary.txt
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/global_route_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/global_route_hold.txt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/9_global_route.odb

@@ -1,0 +1,86 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+source $::env(FLOW_DIR)/platform.tcl
+read_db $build/3_scan.odb
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails in the top's own rows, TopMetal1 straps over the top's own
+# area and TopMetal2 straps over the whole die. The rows and the keep-out's
+# obstructions keep the rails and their vias out of the partitions and the
+# keep-out.
+set row_height 3.78
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 33.8 -pitch 75.6 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 23.8 -pitch 75.6 -offset 2.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# PARTITIONS
+# The partitions' supply pins are their TopMetal1 straps. The top's
+# TopMetal2 straps cross them, so their grid has a connection and no straps
+# of its own. The halo keeps the top's TopMetal1 straps off the partitions,
+# and reaches down to the die edge: stubs of them in the south margin would
+# only meet the first TopMetal2 strap in slivers too small for a via.
+set south [expr {[[[$block findInst u_region0] getBBox] yMin] / double($dbu)}]
+define_pdn_grid -name region -voltage_domains CORE -macro -cells mvi_region -halo [list 4.8 $south 4.8 $row_height]
+add_pdn_connect -grid region -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# POWER SOURCES
+# Each rail is fed from the chip ring at three points on the north edge and
+# three on the south, at a sixth, a half and five sixths of the width. They
+# are placed on the outermost TopMetal2 strap of each net.
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set handle [open $reports/power_sources.txt w]
+foreach net_name {VDD VSS} {
+    set low {}
+    set high {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] < [$box getDY]} {
+                continue
+            }
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$low eq "" || $y < [lindex $low 0]} {
+                set low [list $y [$box xMin] [$box xMax]]
+            }
+            if {$high eq "" || $y > [lindex $high 0]} {
+                set high [list $y [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    if {$low eq ""} {
+        error "no TopMetal2 strap on $net_name"
+    }
+    set points {}
+    foreach strap [list $high $low] {
+        lassign $strap y x_low x_high
+        foreach share {1 3 5} {
+            set x [expr {round($width * $share / 6.0 * 100) / 100.0}]
+            if {$x * $dbu < $x_low || $x * $dbu > $x_high} {
+                error "source at x $x um misses the TopMetal2 strap of $net_name"
+            }
+            lappend points [format {["TopMetal2", %.2f, %.2f]} $x [expr {$y / double($dbu)}]]
+        }
+    }
+    set line "sources.$net_name = \[[join $points {, }]\]"
+    puts $line
+    puts $handle $line
+}
+close $handle
+
+write_db $build/4_pdn.odb

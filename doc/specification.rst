@@ -468,14 +468,13 @@ global placement. Scan ports stand in the RTL with the outputs tied low.
 Floorplan and sizes
 -------------------
 
-Partition. The synthesized partition at a window depth of 4 has 311,257 um2
+Partition. The synthesized partition at a window depth of 4 has 312,008 um2
 of cells with 3,333 flops. Scan flops add 48,379 um2, and we allow 15% more
-for the clock tree and repair, which gives 413,581 um2 of cells. The four
+for the clock tree and repair, which gives 414,445 um2 of cells. The four
 macros (784.48 x 191.34 um each) add 600,410 um2. At 53% utilization, counted
-as cells and macros over the core, the core is 1.917 mm2, and at 1:1.5 it is
-1,129.44 x 1,697.22 um (die 1,149.60 x 1,719.90 um). These figures come from
-the floorplan report of the flow (the run recorded in runs/ as
-``region-place-1``).
+as cells and macros over the core, the core is 1.918 mm2, and at 1:1.5 it is
+1,129.92 x 1,697.22 um (die 1,150.08 x 1,719.90 um). These figures come from
+the floorplan report of run ``region-place-2`` (see runs/).
 
 The macros sit in a column along the west edge as two facing pairs: bank 1
 (mirrored, pins up) and bank 0 (pins down) around channel A, then bank 3 and
@@ -488,9 +487,9 @@ north edge and the region output on the south edge.
 
 Top. The partitions sit in a row along the south edge, R0, 40 um apart, with
 margins of 100 um west and east and 20 um south, which gives a width of
-4 x 1,149.60 + 3 x 40 + 2 x 100 = 4,918.4 um and, at 2:1, a height of
-2,459.2 um. The keep-out is a square of 307.4 um (an eighth of the height)
-centred at (1,967.4, 1,967.4) um, so its south side is at 1,813.7 um, 73.8 um
+4 x 1,150.08 + 3 x 40 + 2 x 100 = 4,920.3 um and, at 2:1, a height of
+2,460.2 um. The keep-out is a square of 307.5 um (an eighth of the height)
+centred at (1,968.1, 1,968.1) um, so its south side is at 1,814.4 um, 74.5 um
 above the partitions' north edge at 1,739.9 um. We keep that gap at 50 um or
 more.
 

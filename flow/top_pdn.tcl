@@ -39,6 +39,57 @@ add_pdn_connect -grid region -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# TRIM AT THE PARTITIONS
+# pdngen cuts the top's TopMetal1 straps only at the partitions' own
+# obstructions, which leave a margin of about 10 um along their east and
+# west edges. Straps that fall in such a margin are cut back to the top's
+# area north of the partition, together with their vias.
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] - round(4.8 * $dbu)}] [[$block getDieArea] yMin] \
+            [expr {[$box xMax] + round(4.8 * $dbu)}] [expr {[$box yMax] + round($row_height * $dbu)}]]
+    }
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set straps {}
+        set vias {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias $box
+            } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                lappend straps $box
+            }
+        }
+        foreach box $straps {
+            foreach area $keep_out {
+                lassign $area x1 y1 x2 y2
+                if {[$box xMin] >= $x2 || [$box xMax] <= $x1 || [$box yMin] >= $y2 || [$box yMax] <= $y1} {
+                    continue
+                }
+                foreach via $vias {
+                    if {[$via xMin] >= [$box xMin] && [$via xMax] <= [$box xMax] && [$via yMax] <= $y2} {
+                        odb::dbSBox_destroy $via
+                        set vias [lsearch -all -inline -not -exact $vias $via]
+                    }
+                }
+                set layer [$box getTechLayer]
+                lassign [list [$box xMin] [$box xMax] [$box yMax]] strap_x1 strap_x2 strap_y2
+                odb::dbSBox_destroy $box
+                if {$strap_y2 > $y2} {
+                    odb::dbSBox_create $swire $layer $strap_x1 $y2 $strap_x2 $strap_y2 STRIPE
+                }
+                incr trimmed
+                break
+            }
+        }
+    }
+}
+puts "TopMetal1 straps cut back at the partitions $trimmed"
+
 # POWER SOURCES
 # Each rail is fed from the chip ring at three points on the north edge and
 # three on the south, at a sixth, a half and five sixths of the width. They

@@ -1,0 +1,63 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+definition, region_lef, image = sys.argv[1], sys.argv[2], sys.argv[3]
+platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
+
+# LAYOUT
+# Partitions and cells as outlines, the keep-out's obstructions and the
+# TopMetal2 straps, without labels.
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [
+    f"{platform}/lef/sg13g2_tech.lef",
+    f"{platform}/lef/sg13g2_stdcell.lef",
+    region_lef,
+]
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.macro_resolution_mode = 1
+config.cell_outline_layer = "OUTLINE"
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_lef_pins = False
+config.produce_obstructions = True
+config.produce_blockages = True
+config.produce_via_geometry = False
+config.produce_routing = False
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.load_layout(definition, options, True)
+view.max_hier()
+
+# COLOURS
+# The partitions' own obstructions are hidden (their cells are not in the
+# abstract), so only the top's blockages show on Metal1.
+shown = {
+    "OUTLINE": 0x4060c0,
+    "TopMetal2": 0xd08030,
+    "Metal1.BLK": 0xc03030,
+    "PLACEMENT_BLK": 0xc03030,
+}
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    name = view.cellview(0).layout().get_info(properties.layer_index()).name
+    key = name if name in shown else name.split(".")[0]
+    properties.visible = key in shown and not name.endswith(".OBS")
+    if properties.visible:
+        properties.fill_color = shown[key]
+        properties.frame_color = shown[key]
+        properties.dither_pattern = 1 if key == "OUTLINE" else 0
+    view.set_layer_properties(layers, properties)
+    layers.next()
+
+view.zoom_fit()
+view.save_image(image, 1600, 820)

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV derates and 0.25 ns setup uncertainty, on
+estimated parasitics before the clock tree. Hold is before hold repair and
+the clock tree. Area is placed cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``region-place-1``
+     - working tree before ``fabd5b8`` (window depth 8)
+     - detailed placement
+     - +0.078
+     - 0
+     - -0.214
+     - not routed
+     - not run
+     - 487,018
+   * - ``region-place-2``
+     - ``fe05d76`` (window depth 4)
+     - detailed placement
+     - +0.818
+     - 0
+     - -0.172
+     - not routed
+     - not run
+     - 387,509
+
+Records: ``region-place.rst``.

@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+Nyons-MVI is one hard block, ``mvi_top``, with four copies of the region
+partition inside. These notes give what the chip needs around it. Ports and
+registers are in *Nyons-MVI interface*.
+
+Clocks and resets
+-----------------
+
+- ``clk_core`` is the core clock, 118.21 MHz (a quarter of the 472.84 MHz
+  pixel clock). ``clk_reg`` is the register port clock, up to 20 MHz and
+  asynchronous to the core clock. ``clk_test`` is the 100 MHz test clock and
+  may run in function.
+- Each reset is asserted asynchronously and released inside the block through
+  its own synchronizer. The resets can be released in any order.
+- After ``rst_core_n`` is released, ``src_ready`` rises three cycles later.
+
+Bring-up
+--------
+
+1. Release the resets. The panel timing is idle (``CTRL.RUN`` = 0) and the
+   configuration follows the registers directly.
+2. Write the view count, pitch, slant, scale, source width, row repeat, the
+   first column and phase of each region, and the panel timing if it differs
+   from the reset values.
+3. Optionally run the memory BIST (``BIST_CTRL``) and poll ``STATUS``.
+4. Set ``CTRL.RUN``. The frame starts at its first line of vertical blanking,
+   and the renderer writes row 0 to buffer 0 in that blanking.
+
+Renderer
+--------
+
+- Rows are sent region-interleaved and view-rotated: for each column pair,
+  for each view, one pair for each region in turn. Any order is written
+  correctly, but only this one keeps the port from stalling.
+- Rows alternate between buffer 0 and buffer 1, starting with buffer 0 for the
+  first row after ``RUN`` is set and going on across frame ends.
+- Each row must be delivered completely before its swap. The block holds
+  ``src_ready`` low while the renderer runs ahead, so it never overwrites a
+  row that is still shown.
+- A configuration written during a frame takes effect in its vertical
+  blanking, for the rows of the next frame.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+   * - ``src_*``
+     - ``clk_core``
+     - 3.8 ns input delay
+   * - ``out_*``
+     - ``clk_core``
+     - 4.2 ns output delay, to transmitters at the chip edge
+   * - ``reg_*``
+     - ``clk_reg``
+     - 20 ns each way
+   * - every port in shift and capture
+     - test phases
+     - 10 ns each way
+
+Test
+----
+
+- ``test_mode`` selects the test clocks: partition ``p`` runs on phase ``p``
+  of ``clk_test`` divided by four, and the top's registers on phase 0.
+- In shift (``scan_en`` = 1) the phases are 10 ns apart; in capture they are
+  aligned. ``scan_en`` must stay steady for at least eight test clock cycles
+  around a change, and all phases stop for a 40 ns period at each change.
+- Eight chains run from ``scan_in[k]`` through the top's segment and the four
+  partitions to ``scan_out[k]``. The chain description is written by the flow.
+
+Power
+-----
+
+Supply comes from the chip ring through six taps per rail, three on the north
+edge and three on the south, at one sixth, one half and five sixths of the
+block's width. The keep-out for the process and temperature monitor has no
+cells and no routing below TopMetal1.

@@ -469,7 +469,9 @@ Resets at the ports
        reset values. ``src_ready`` is low. A register access waits.
      - ``src_ready`` rises three cycles after release (synchronizer and
        router); a pair offered earlier waits. A waiting register access is
-       served and acknowledged.
+       served and acknowledged. An access that the core had served before
+       the reset, with ``reg_req`` still high, is served again, so a write
+       lands in the register after its reset value.
    * - ``rst_reg_n``
      - The front end is cleared and ``reg_ack`` is low. A request in progress
        is abandoned; the core domain keeps its registers.

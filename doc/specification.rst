@@ -426,6 +426,13 @@ per-phase enable that changes only while that phase is low. Every partition
 then gets exactly one capture edge and no extra shift edge. ``scan_en`` must be
 steady for at least eight test clock cycles around a change.
 
+The sequencer decides once per 40 ns period, so a change is served at the
+next decision, followed by a quiet period and the restart. A change that comes
+back during the quiet period of the previous one still gives its own round of
+edges. For a fixed number of shift edges, the tester keeps its ``scan_en``
+changes aligned to the 40 ns period of the divider. Otherwise the count of
+shift edges after a capture varies by one with the offset.
+
 In test mode partition ``p`` runs on phase ``p`` and the top's own registers,
 core and register domain, on phase 0, selected by clock multiplexers behind the
 ``clock_mux`` wrapper. The divider's registers run on ``clk_test`` in every

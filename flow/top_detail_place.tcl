@@ -12,7 +12,10 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
-detailed_placement
+# Buffers on the long nets between the top logic and partitions 2 and 3 are
+# put down over the partitions, which have no rows, so they may travel up to
+# the partition's half width to reach the north band or a channel.
+detailed_placement -max_displacement {2500 500}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -49,8 +49,8 @@ signoff_early() {
 step cases python3 model/check_cases.py
 
 # FUNCTION
-step region_function signoff_only signoff/mvi_region.toml lock,design,bench,mutants build/check/signoff_region
-step top_function signoff_only signoff/mvi_top.toml lock,design,bench,mutants build/check/signoff_top
+step region_function signoff_only signoff/mvi_region.toml lock,design,bench,coverage,mutants build/check/signoff_region
+step top_function signoff_only signoff/mvi_top.toml lock,design,bench,coverage,mutants build/check/signoff_top
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step region_place make synth place

@@ -17,6 +17,12 @@ module mvi_top_tb;
   localparam logic [7:0] SRC_WIDTH = 8'h0C;
   localparam logic [7:0] FIRST_COL0 = 8'h10;
   localparam logic [7:0] REGION_PHASE0 = 8'h14;
+  localparam logic [7:0] H_TOTAL = 8'h20;
+  localparam logic [7:0] H_ACTIVE = 8'h21;
+  localparam logic [7:0] V_TOTAL = 8'h24;
+  localparam logic [7:0] V_ACTIVE = 8'h25;
+  localparam logic [7:0] VSYNC_START = 8'h26;
+  localparam logic [7:0] VSYNC_END = 8'h27;
 
   localparam logic [31:0] STATUS_BUSY = 32'h10;
   localparam logic [31:0] STATUS_DONE = 32'h20;
@@ -389,6 +395,123 @@ module mvi_top_tb;
     source_load_count++;
     core_cycles(2);
   endtask
+
+  // TEST CLOCK PHASES
+  // Copy of the divider count. The reset synchronizer releases over two
+  // clk_test edges, and the count then steps from 0 at every edge, so phase p
+  // rises where the count becomes p in shift and 0 in capture.
+  localparam int TOP = REGIONS;
+  localparam int CHANGEOVER_EDGES = 24;        // scan_en change to the last edge that may keep the old alignment
+  localparam real PHASE_NS = 40.0;
+
+  logic [1:0] test_release = '0;
+  logic [1:0] test_count = '0;
+
+  always @(posedge clk_test or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      test_release <= '0;
+      test_count <= '0;
+    end else begin
+      test_release <= {test_release[0], 1'b1};
+      if (test_release[1])
+        test_count <= test_count + 2'd1;
+    end
+  end
+
+  // PHASE MONITOR
+  // In test mode the outputs of partition p change only at a rising edge of
+  // phase p. The syncs come from partition 0, and src_ready and the register
+  // port from the top, which runs on phase 0. A netlist shifts scan data
+  // through the same registers, so only the instants are checked here.
+  logic phase_check = 1'b0;
+  logic scan_en_seen = 1'b0;
+  int changeover = 0;
+  logic changed [REGIONS + 1] = '{default: 1'b0};
+  realtime change_ns [REGIONS + 1];
+
+  function automatic void note_change(int group);
+    if (phase_check && rst_core_n && rst_reg_n) begin
+      changed[group] = 1'b1;
+      change_ns[group] = $realtime;
+    end
+  endfunction
+
+  always @(out_de0 or out_rgb0 or out_hsync or out_vsync)
+    note_change(0);
+  always @(out_de1 or out_rgb1)
+    note_change(1);
+  always @(out_de2 or out_rgb2)
+    note_change(2);
+  always @(out_de3 or out_rgb3)
+    note_change(3);
+  always @(src_ready or reg_ack or reg_rdata)
+    note_change(TOP);
+
+  function automatic string group_name(int group);
+    return group == TOP ? "top" : $sformatf("partition %0d", group);
+  endfunction
+
+  always @(posedge clk_test) begin
+    realtime edge_ns;
+    logic shift_edge;
+    logic capture_edge;
+    edge_ns = $realtime;
+    if (scan_en != scan_en_seen) begin
+      scan_en_seen = scan_en;
+      changeover = CHANGEOVER_EDGES;
+    end else if (changeover > 0) begin
+      changeover--;
+    end
+    #1;
+    for (int group = 0; group <= TOP; group++) begin
+      if (!changed[group])
+        continue;
+      changed[group] = 1'b0;
+      shift_edge = group < TOP && test_count == 2'(group);
+      capture_edge = test_count == 2'd0;
+      if (change_ns[group] != edge_ns)
+        fail($sformatf("%s outputs changed at %0.1f ns, between test clock edges", group_name(group), change_ns[group]));
+      else if (!((shift_edge && (scan_en_seen || changeover > 0)) || (capture_edge && (!scan_en_seen || changeover > 0))))
+        fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count,
+                       scan_en_seen ? "shift" : "capture"));
+    end
+  end
+
+  // CAPTURE DISPLAY MONITOR
+  // With aligned clocks every partition sees the same timing, so the four
+  // out_de agree between edges. A pulse of out_de0 lasts H_ACTIVE phase
+  // periods and starts a whole number of lines after the previous one.
+  logic de_compare = 1'b0;
+  int de_rises [REGIONS] = '{0, 0, 0, 0};
+  int compare_h_total = 0;
+  int compare_h_active = 0;
+  realtime de_rise_ns = 0;
+
+  always @(negedge clk_test) begin
+    if (de_compare && {out_de3, out_de2, out_de1} != {3{out_de0}})
+      fail($sformatf("out_de3..0 %b in capture", {out_de3, out_de2, out_de1, out_de0}));
+  end
+
+  always @(posedge out_de0) begin
+    realtime line_ns;
+    if (de_compare) begin
+      line_ns = compare_h_total * PHASE_NS;
+      if (de_rises[0] > 0 && $rtoi($realtime - de_rise_ns) % $rtoi(line_ns) != 0)
+        fail($sformatf("out_de0 rose %0.1f ns after its last rise, lines of %0.1f ns", $realtime - de_rise_ns, line_ns));
+      de_rise_ns = $realtime;
+      de_rises[0]++;
+    end
+  end
+
+  always @(negedge out_de0) begin
+    if (de_compare && de_rises[0] > 0 && $realtime - de_rise_ns != compare_h_active * PHASE_NS)
+      fail($sformatf("out_de0 high for %0.1f ns, expected %0.1f ns", $realtime - de_rise_ns,
+                     compare_h_active * PHASE_NS));
+  end
+
+  always @(posedge out_de1) if (de_compare) de_rises[1]++;
+  always @(posedge out_de2) if (de_compare) de_rises[2]++;
+  always @(posedge out_de3) if (de_compare) de_rises[3]++;
 
   // TIMING MONITOR
   // Locks on the first out_hsync after RUN, which is HSYNC_START of line

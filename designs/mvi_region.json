@@ -54,7 +54,8 @@
       "+test=bist_fault +sram_fault=u_bank2 +sram_fault_bit=63",
       "+test=reset",
       "+test=random",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=worst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -191,6 +191,13 @@ Every cycle, for each bank:
    (within an entry, the lowest of A0, B0, A1, B1, A2, B2).
 4. If no read is granted, the bank's slot goes to the write queue.
 
+Above the supported pitch the reads can take every slot of a bank, and rows
+would then be incomplete at their swap. There, a full write queue takes the
+slot of the bank that its oldest waiting write needs before any read, so the
+rows stay whole and the pixels that lose an operand are black and counted.
+Within the supported range reads always go first, so writes crowded into one
+bank stall the port rather than cost misses.
+
 The last word read of each bank is the data of its newest completed read. It
 is forgotten at every ``tim_line``, because the read buffer can change there and
 writes to the other buffer may go on in blanking. All four banks are decided
@@ -276,7 +283,9 @@ correctly. In the worst order, every word of a row in one bank, the row fills at
 that bank's free slots, about a quarter of the active cycles at the 64-view
 full-rate gather plus all of blanking. That is about 3,600 cycles for the
 1,024 words of a partition (an estimate from the slot count, not a bench
-figure), and the port stalls for that time.
+figure), and the port stalls for that time. The partition bench's
+``test=worst`` run writes rows in this order, each with another bank first,
+and sees no miss and no late row.
 
 Buffer swap and write holds
 ---------------------------

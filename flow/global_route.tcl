@@ -43,15 +43,29 @@ detailed_placement
 global_connect
 
 # ROUTING LAYERS
-# Metal2 to Metal5 keep 70% of their tracks, as the floorplan's channel
-# widths and the placer's congestion model assume.
+# The horizontal layers keep all their tracks. Over the macros only Metal5
+# runs east to west, between straps 6.3 um apart, and the mouths of the
+# channels between banks overflowed with any derating there.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.0
+set_global_routing_layer_adjustment Metal4 0.3
+set_global_routing_layer_adjustment Metal5 0.0
+
+# CLOCK NET RULES
+# The tree's non-default rules widen the spacing of its upper nets. The
+# router dropped them one at a time at the channel mouths without clearing
+# the overflow, so they are taken off before routing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 
 # GLOBAL ROUTE
 # The router stops with an error while any edge overflows.
 pin_access
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -37,12 +37,21 @@ view.set_config("ghost-cells-visible", "false")
 view.load_layout(definition, options, True)
 view.max_hier()
 
+# The abstract draws no outline of its own, so each partition gets a box.
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
+partition_layer = layout.layer(db.LayerInfo("PARTITION"))
+for instance in top.each_inst():
+    if instance.cell.name == "mvi_region":
+        top.shapes(partition_layer).insert(instance.bbox())
+
 # COLOURS
 # The partitions' own obstructions are hidden (their cells are not in the
 # abstract), so only the top's blockages show on Metal1.
 shown = {
     "OUTLINE": 0x4060c0,
-    "TopMetal2": 0xd08030,
+    "PARTITION": 0x808080,
+    "TopMetal2": 0xf0d0a0,
     "Metal1.BLK": 0xc03030,
     "PLACEMENT_BLK": 0xc03030,
 }
@@ -55,7 +64,7 @@ while not layers.at_end():
     if properties.visible:
         properties.fill_color = shown[key]
         properties.frame_color = shown[key]
-        properties.dither_pattern = 1 if key == "OUTLINE" else 0
+        properties.dither_pattern = 1 if key in ("OUTLINE", "PARTITION") else 0
     view.set_layer_properties(layers, properties)
     layers.next()
 

@@ -62,6 +62,7 @@ class Case:
         self.end_ordinal = 0
         self.reset: tuple[int, int, int] | None = None
         self.workload = False
+        self.steady = gap == WRITE_GAP        # the port never stalls in the normal order
 
     # FRAMES
     def frame(self, views: int, width: int, first_col: int, pitch: int = 0x10000, slant: int = 0,
@@ -117,7 +118,8 @@ class Case:
         self.bist_runs += 1
 
     # SOURCE ROWS
-    def write_row(self, frame: int, row: int, shuffle: bool = False, skip: tuple = (), junk: bool = False) -> None:
+    def write_row(self, frame: int, row: int, shuffle: bool = False, skip: tuple = (), junk: bool = False,
+                  bank_first: int | None = None) -> None:
         cfg = self.config(frame)
         buffer = row % 2
         previous = self.occupant[buffer]
@@ -137,6 +139,10 @@ class Case:
         order = [(view, col) for view, col in order if view < 64]
         if shuffle:
             self.random.shuffle(order)
+        if bank_first is not None:
+            # every word of one bank first, the worst order for the write path
+            first_pair = cfg.first_col[0] // 2
+            order.sort(key=lambda vc: (model.word_index(cfg, vc[1] - first_pair, vc[0]) - bank_first) % 4)
         for view, col in order:
             if (view, col - cfg.first_col[0] // 2) in skip:
                 self.stale.add((frame, row))
@@ -233,7 +239,7 @@ class Case:
         setup = [t["h_total"], t["h_active"], t["hsync_start"], t["hsync_end"], t["v_total"], t["v_active"],
                  t["vsync_start"], t["vsync_end"], t["row_repeat"], len(self.frames), len(pixels), self.gap,
                  2 * cycles + 20000, int(self.reset is not None), reset_line, reset_h, reset_cycles,
-                 second_session, int(self.workload), len(self.commands)]
+                 second_session, int(self.workload), len(self.commands), int(self.steady)]
         frames = []
         for cfg, flags in self.frames:
             frames += [cfg.views, cfg.pitch, cfg.slant, cfg.scale, cfg.width, cfg.first_col[0], cfg.phase[0], flags]
@@ -321,6 +327,12 @@ def views() -> Case:
         limit = views_count << 16
         frames.append(case.frame(views_count, width, first_col, slant=generator.randrange(limit),
                                  phase=generator.randrange(limit)))
+
+    # With every pixel on one pair, the last reads of a buffer 1 row and the
+    # first pixel of the next buffer 0 row use the same bank addresses but for
+    # the buffer bit, so a word kept across the swap shows as a wrong pixel.
+    frames.append(case.frame(8, 2, 0, scale=0, slant=0x2A000, phase=0x13000))
+    frames.append(case.frame(8, 2, 0, scale=0, slant=0x51000, phase=0x46000))
     play(case, frames)
     return case
 
@@ -339,6 +351,7 @@ def edges() -> Case:
 
 def limits() -> Case:
     case = Case("limits", rows=1, seed=5)
+    case.steady = False                       # above the supported pitch reads take every slot
     frames = [
         case.frame(20, 51, 7),
         case.frame(7, 51, 7),
@@ -437,12 +450,29 @@ def sweep() -> Case:
     return case
 
 
+def worst() -> Case:
+    # The specification allows stalls in this order but no miss and no late row.
+    case = Case("worst", rows=3, seed=12)
+    case.steady = False
+    frames = [case.frame(64, 32, 0, slant=0x15555, phase=0x32000) for _ in range(3)]
+    case.begin_session(frames[0])
+    case.write_row(frames[0], 0, bank_first=0)
+    case.start(len(frames))
+    for frame in frames:
+        for row in range(case.rows):
+            if frame == frames[0] and row == 0:
+                continue
+            case.write_row(frame, row, bank_first=(frame + row) % 4)
+    case.end()
+    return case
+
+
 def main() -> None:
     model._check()
     if os.path.isdir(OUTPUT):
         shutil.rmtree(OUTPUT)
     total = 0
-    for build in (workload, fill, views, edges, limits, bist, bist_fault, reset, randomized, sweep):
+    for build in (workload, fill, views, edges, limits, bist, bist_fault, reset, randomized, sweep, worst):
         case = build()
         size = case.write()
         total += size

@@ -258,6 +258,19 @@ module mvi_region
   );
 
   // BANK ARBITER
+  // A full write queue takes a slot before reads only above the supported
+  // pitch. There reads can fill every slot and would leave rows incomplete;
+  // within the range it would cost misses when writes crowd one bank.
+  logic                                                       above_range;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      above_range <= 1'b0;
+    end else begin
+      above_range <= pitch > PITCH_BITS'(1 << FRACTION_BITS);
+    end
+  end
+
   logic [BANKS-1:0]                                           bank_write_valid;
   logic [BANKS-1:0][BANK_ADDR_BITS-1:0]                       bank_write_addr;
   logic [BANKS-1:0]                                           bank_write_take;
@@ -275,7 +288,7 @@ module mvi_region
     .write_valid  (bank_write_valid),
     .write_addr   (bank_write_addr),
     .write_take   (bank_write_take),
-    .write_urgent (bank_write_urgent),
+    .write_urgent (bank_write_urgent && above_range),
     .line_start   (line || frame),
     .bist_en      (bist_en_q),
     .mem_enable   (mem_enable),

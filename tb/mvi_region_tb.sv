@@ -8,6 +8,9 @@ module mvi_region_tb;
   localparam int MAX_FRAMES = 64;
   localparam int HISTORY = 64;
 
+  // CONFIGURATION LOAD, CYCLE OF THE FIRST BLANKING LINE
+  localparam int LOAD_CYCLE = 32;
+
   // COMMAND CODES
   localparam logic [3:0] WRITE = 4'd0;
   localparam logic [3:0] WAIT = 4'd1;
@@ -128,6 +131,7 @@ module mvi_region_tb;
   int second_session;
   int workload;
   int command_count;
+  int steady;
 
   // BENCH STATE
   longint cycle;
@@ -218,6 +222,7 @@ module mvi_region_tb;
     second_session = int'(setup[17]);
     workload = int'(setup[18]);
     command_count = int'(setup[19]);
+    steady = int'(setup[20]);
     last_swap = ((v_active - 1) / row_repeat) * row_repeat;
     if (h_total == 0 || command_count == 0 || commands[command_count-1][95:92] != FINISH) begin
       $display("BENCH FAIL vectors of test %s missing or incomplete", test);
@@ -461,11 +466,14 @@ module mvi_region_tb;
         v++;
         if (v == v_total)
           v = 0;
-        if (v == v_active) begin
-          frame++;
-          if (frame < frame_count)
-            apply_config(frame);
-        end
+      end
+
+      // The next frame's configuration and the end of the holds wait for the
+      // load cycle, so that the frame's last pixels leave the phase stages first.
+      if (v == v_active && h == LOAD_CYCLE && ordinal > 0) begin
+        frame++;
+        if (frame < frame_count)
+          apply_config(frame);
       end
     end
 
@@ -477,7 +485,7 @@ module mvi_region_tb;
     tim_line <= running && v < v_active && h == 0;
     tim_frame <= running && v == 0 && h == 0;
     tim_rdbuf <= rdbuf;
-    if (running && v < v_active)
+    if (running && (v < v_active || (v == v_active && h < LOAD_CYCLE && ordinal > 0)))
       tim_hold <= v >= last_swap ? 2'b11 : (rdbuf ? 2'b10 : 2'b01);
     else
       tim_hold <= 2'b00;
@@ -493,6 +501,45 @@ module mvi_region_tb;
       active_cycles++;
       if (first_de_cycle < 0)
         first_de_cycle = cycle;
+    end
+  end
+
+  // WRITE PORT STALLS
+  // In the normal write order the port may stop only for a held buffer. The
+  // last eight writes taken stand for the queue, and a buffer stays excused for
+  // the hold extension and the drain of a full queue after its hold ends.
+  localparam int QUEUE_ENTRIES = 8;
+  localparam int DRAIN_CYCLES = WINDOW_DEPTH + READ_RETURN + 2 * QUEUE_ENTRIES;
+
+  longint held_cycle [2];
+  longint quiet_cycle;
+  bit     queued_buf [QUEUE_ENTRIES];
+  int     queued_next;
+
+  initial begin
+    held_cycle[0] = 0;
+    held_cycle[1] = 0;
+    quiet_cycle = 0;
+    queued_next = 0;
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      queued_buf[i] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bit excused;
+    for (int b = 0; b < 2; b++)
+      if (tim_hold[b])
+        held_cycle[b] = cycle;
+    if (!rst_n || bist_en)
+      quiet_cycle = cycle;
+    excused = cycle - quiet_cycle <= DRAIN_CYCLES || cycle - held_cycle[wr_buf] <= DRAIN_CYCLES;
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      excused |= cycle - held_cycle[queued_buf[i]] <= DRAIN_CYCLES;
+    if (steady != 0 && wr_valid && !wr_ready && !excused)
+      fail($sformatf("write port stalled in frame %0d line %0d, buffer %0d", frame, v, wr_buf));
+    if (rst_n && wr_valid && wr_ready) begin
+      queued_buf[queued_next] = wr_buf;
+      queued_next = (queued_next + 1) % QUEUE_ENTRIES;
     end
   end
 

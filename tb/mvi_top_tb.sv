@@ -44,6 +44,7 @@ module mvi_top_tb;
 
   localparam int BIST_CYCLES = 5120;
   localparam int BLACK_MARGIN = LATENCY + 16;     // BIST start to black pixels, after reg_ack
+  localparam int FLUSH_LIMIT = 4096;              // shift cycles, above the longest scan chain
 
   // PORTS
   logic clk_core = 1'b0;
@@ -455,6 +456,7 @@ module mvi_top_tb;
     realtime edge_ns;
     logic shift_edge;
     logic capture_edge;
+    string mode;
     edge_ns = $realtime;
     if (scan_en != scan_en_seen) begin
       scan_en_seen = scan_en;
@@ -467,13 +469,13 @@ module mvi_top_tb;
       if (!changed[group])
         continue;
       changed[group] = 1'b0;
-      shift_edge = group < TOP && test_count == 2'(group);
+      shift_edge = test_count == (group == TOP ? 2'd0 : 2'(group));
       capture_edge = test_count == 2'd0;
+      mode = scan_en_seen ? "shift" : "capture";
       if (change_ns[group] != edge_ns)
         fail($sformatf("%s outputs changed at %0.1f ns, between test clock edges", group_name(group), change_ns[group]));
       else if (!((shift_edge && (scan_en_seen || changeover > 0)) || (capture_edge && (!scan_en_seen || changeover > 0))))
-        fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count,
-                       scan_en_seen ? "shift" : "capture"));
+        fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count, mode));
     end
   end
 
@@ -482,6 +484,7 @@ module mvi_top_tb;
   // out_de agree between edges. A pulse of out_de0 lasts H_ACTIVE phase
   // periods and starts a whole number of lines after the previous one.
   logic de_compare = 1'b0;
+  logic de_timing = 1'b0;
   int de_rises [REGIONS] = '{0, 0, 0, 0};
   int compare_h_total = 0;
   int compare_h_active = 0;
@@ -492,26 +495,30 @@ module mvi_top_tb;
       fail($sformatf("out_de3..0 %b in capture", {out_de3, out_de2, out_de1, out_de0}));
   end
 
+  function automatic int since_ns(realtime start);
+    return $rtoi($realtime - start + 0.5);
+  endfunction
+
   always @(posedge out_de0) begin
-    realtime line_ns;
-    if (de_compare) begin
-      line_ns = compare_h_total * PHASE_NS;
-      if (de_rises[0] > 0 && $rtoi($realtime - de_rise_ns) % $rtoi(line_ns) != 0)
-        fail($sformatf("out_de0 rose %0.1f ns after its last rise, lines of %0.1f ns", $realtime - de_rise_ns, line_ns));
+    int line_ns;
+    if (de_timing) begin
+      line_ns = compare_h_total * $rtoi(PHASE_NS);
+      if (de_rises[0] > 0 && since_ns(de_rise_ns) % line_ns != 0)
+        fail($sformatf("out_de0 rose %0d ns after its last rise, lines of %0d ns", since_ns(de_rise_ns), line_ns));
       de_rise_ns = $realtime;
       de_rises[0]++;
     end
   end
 
   always @(negedge out_de0) begin
-    if (de_compare && de_rises[0] > 0 && $realtime - de_rise_ns != compare_h_active * PHASE_NS)
-      fail($sformatf("out_de0 high for %0.1f ns, expected %0.1f ns", $realtime - de_rise_ns,
-                     compare_h_active * PHASE_NS));
+    if (de_timing && de_rises[0] > 0 && since_ns(de_rise_ns) != compare_h_active * $rtoi(PHASE_NS))
+      fail($sformatf("out_de0 high for %0d ns, expected %0d ns", since_ns(de_rise_ns),
+                     compare_h_active * $rtoi(PHASE_NS)));
   end
 
-  always @(posedge out_de1) if (de_compare) de_rises[1]++;
-  always @(posedge out_de2) if (de_compare) de_rises[2]++;
-  always @(posedge out_de3) if (de_compare) de_rises[3]++;
+  always @(posedge out_de1) if (de_timing) de_rises[1]++;
+  always @(posedge out_de2) if (de_timing) de_rises[2]++;
+  always @(posedge out_de3) if (de_timing) de_rises[3]++;
 
   // TIMING MONITOR
   // Locks on the first out_hsync after RUN, which is HSYNC_START of line
@@ -725,6 +732,7 @@ module mvi_top_tb;
     reg_monitor = !test_mode;
     core_cycles(8);
     quiet_check = !test_mode;
+    phase_check = test_mode;
   endtask
 
   // Polls STATUS until the BIST is no longer busy. Gives the request cycle of
@@ -1142,6 +1150,8 @@ module mvi_top_tb;
   // directly and clear whatever the shift left in the registers.
   task automatic test_capture();
     logic [31:0] pattern;
+    int waited;
+    int flushes;
     repeat (24) begin
       @(negedge clk_test);
       scan_in = $urandom();
@@ -1169,8 +1179,55 @@ module mvi_top_tb;
     reg_write(REGION_PHASE0 + 3, ~pattern);
     reg_expect(REGION_PHASE0 + 3, ~pattern & 32'h3F_FFFF, "REGION_PHASE3 after test clock reset");
 
+    // DISPLAY IN CAPTURE
+    // Frames of 12 lines of 40 cycles, 10 of them active with 8 pixels
+    compare_h_total = 40;
+    compare_h_active = 8;
+    reg_write(H_TOTAL, compare_h_total);
+    reg_write(H_ACTIVE, compare_h_active);
+    reg_write(V_TOTAL, 12);
+    reg_write(V_ACTIVE, 10);
+    reg_write(VSYNC_START, 10);
+    reg_write(VSYNC_END, 11);
+    reg_write(CTRL, 32'h1);
     reg_monitor = 1'b0;
+    de_compare = 1'b1;
+    de_timing = 1'b1;
+    waited = 0;
+    while (de_rises[0] < 11) begin
+      @(negedge clk_test);
+      if (++waited > 4 * 3 * 12 * compare_h_total)
+        give_up($sformatf("out_de0 rose %0d times in three frames in capture", de_rises[0]));
+    end
+    de_timing = 1'b0;
+    for (int region = 1; region < REGIONS; region++)
+      if (de_rises[region] != de_rises[0])
+        fail($sformatf("out_de%0d rose %0d times, out_de0 %0d times", region, de_rises[region], de_rises[0]));
+
+    // TEST CLOCK RESET IN THE FRAME
+    // Every clock stops and restarts with the same edges, while the end of
+    // the last line is still in the delay lines.
+    @(posedge out_de0);
     @(negedge clk_test);
+    rst_test_n = 1'b0;
+    #200;
+    rst_test_n = 1'b1;
+    repeat (4 * compare_h_total) @(negedge clk_test);
+    de_compare = 1'b0;
+
+    // SHORT SHIFT
+    // The top and every partition get the same edges, so once the delay
+    // lines have refilled in capture the four out_de agree again. The RTL
+    // goes on with the frame, and a netlist restarts from the shifted data.
+    scan_en = 1'b1;
+    repeat (8) @(negedge clk_test);
+    scan_en = 1'b0;
+    repeat (CHANGEOVER_EDGES + 4 * (LATENCY + 4)) @(negedge clk_test);
+    de_compare = 1'b1;
+    repeat (4 * 4 * compare_h_total) @(negedge clk_test);
+    de_compare = 1'b0;
+
+    // SHIFT AND SINGLE CAPTURE
     scan_en = 1'b1;
     repeat (48) begin
       @(negedge clk_test);
@@ -1178,6 +1235,26 @@ module mvi_top_tb;
       if ($isunknown(scan_out))
         fail($sformatf("scan_out unknown: %b", scan_out));
     end
+    scan_en = 1'b0;
+    repeat (8) @(negedge clk_test);
+    scan_en = 1'b1;
+    repeat (48) begin
+      @(negedge clk_test);
+      scan_in = $urandom();
+      if ($isunknown(scan_out))
+        fail($sformatf("scan_out unknown: %b", scan_out));
+    end
+
+    // SCAN FLUSH
+    // Zeros at scan_in reach every scan_out once they have passed the longest chain.
+    scan_in = '0;
+    flushes = 0;
+    while (scan_out != '0) begin
+      repeat (4) @(negedge clk_test);
+      if (++flushes > FLUSH_LIMIT)
+        give_up($sformatf("scan_out %b after %0d shift cycles of zeros", scan_out, FLUSH_LIMIT));
+    end
+    $display("NOTE scan_out low after %0d shift cycles of zeros", flushes);
   endtask
 
   // MAIN

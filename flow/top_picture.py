@@ -42,8 +42,9 @@ layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 partition_layer = layout.layer(db.LayerInfo("PARTITION"))
 for instance in top.each_inst():
-    if instance.cell.name == "mvi_region":
+    if instance.cell.name.startswith("mvi_region"):
         top.shapes(partition_layer).insert(instance.bbox())
+view.add_missing_layers()
 
 # COLOURS
 # The partitions' own obstructions are hidden (their cells are not in the

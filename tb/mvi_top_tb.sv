@@ -421,9 +421,11 @@ module mvi_top_tb;
 
   // PHASE MONITOR
   // In test mode the outputs of partition p change only at a rising edge of
-  // phase p. The syncs come from partition 0, and src_ready and the register
-  // port from the top, which runs on phase 0. A netlist shifts scan data
-  // through the same registers, so only the instants are checked here.
+  // phase p, and the syncs, src_ready and the register port at one of phase 0.
+  // For CHANGEOVER_EDGES after a scan_en change either alignment is accepted,
+  // because the divider switches at its own next decision. A netlist shifts
+  // scan data through the same registers, so only the instants are checked.
+  // Changes while a reset is asserted are not clocked and are left out.
   logic phase_check = 1'b0;
   logic scan_en_seen = 1'b0;
   int changeover = 0;
@@ -851,6 +853,7 @@ module mvi_top_tb;
   endtask
 
   task automatic test_registers();
+    logic [31:0] status;
     logic [31:0] mask;
     logic [31:0] reset;
     logic [31:0] pattern;
@@ -918,6 +921,16 @@ module mvi_top_tb;
     program_group(0);
     core_cycles(24);
     reg_expect(STATUS, 32'h2, "STATUS with region 1 in error");
+
+    // LONG FRAME
+    // A frame of more than 1,023 lines starts with a long vertical blanking.
+    v_total += 1024;
+    reg_write(V_TOTAL, v_total);
+    run_display();
+    core_cycles(8 * h_total);
+    stop_display();
+    v_total -= 1024;
+    reg_write(V_TOTAL, v_total);
     send_rows(0, 0);
     wait_stream();
     core_cycles(16);
@@ -934,6 +947,21 @@ module mvi_top_tb;
     reg_write(MISS_COUNT, 32'h0);
     reg_expect(MISS_COUNT, 0, "MISS_COUNT after clear");
     reg_expect(STATUS, 32'h2, "STATUS after the frame");
+
+    // CORE RESET WITH A WAITING READ
+    // The reset configuration fits every region, so a STATUS read that waits
+    // through the reset is served in the first cycles after it without error.
+    #2;
+    rst_core_n = 1'b0;
+    reg_cycles(1);
+    raise_request(1'b0, STATUS, '0);
+    reg_cycles(2);
+    @(posedge clk_core);
+    #3;
+    rst_core_n = 1'b1;
+    finish_request(status);
+    if (status != 0)
+      fail($sformatf("STATUS %02h served after core reset, expected 0", status));
   endtask
 
   task automatic test_bist();
@@ -1145,10 +1173,13 @@ module mvi_top_tb;
     $display("FIGURE shift_cycles %0d", shifts);
   endtask
 
-  // Shift, capture with a register check, a test clock reset, and shift again.
-  // Test mode bypasses the reset synchronizers, so the resets in capture act
-  // directly and clear whatever the shift left in the registers.
+  // Shift, capture with register checks and a display, a short shift, shift
+  // again and flush the chains. Test mode bypasses the reset synchronizers, so
+  // the resets in capture act directly and clear whatever the shift left in
+  // the registers.
   task automatic test_capture();
+    localparam int FRAME_LINES = 12;
+    localparam int ACTIVE_LINES = 10;
     logic [31:0] pattern;
     int waited;
     int flushes;
@@ -1180,23 +1211,24 @@ module mvi_top_tb;
     reg_expect(REGION_PHASE0 + 3, ~pattern & 32'h3F_FFFF, "REGION_PHASE3 after test clock reset");
 
     // DISPLAY IN CAPTURE
-    // Frames of 12 lines of 40 cycles, 10 of them active with 8 pixels
+    // Frames of 12 lines of 40 cycles, 10 of them active with 8 pixels. The
+    // checks run over the first frame and into the second.
     compare_h_total = 40;
     compare_h_active = 8;
     reg_write(H_TOTAL, compare_h_total);
     reg_write(H_ACTIVE, compare_h_active);
-    reg_write(V_TOTAL, 12);
-    reg_write(V_ACTIVE, 10);
-    reg_write(VSYNC_START, 10);
-    reg_write(VSYNC_END, 11);
+    reg_write(V_TOTAL, FRAME_LINES);
+    reg_write(V_ACTIVE, ACTIVE_LINES);
+    reg_write(VSYNC_START, ACTIVE_LINES);
+    reg_write(VSYNC_END, ACTIVE_LINES + 1);
     reg_write(CTRL, 32'h1);
     reg_monitor = 1'b0;
     de_compare = 1'b1;
     de_timing = 1'b1;
     waited = 0;
-    while (de_rises[0] < 11) begin
+    while (de_rises[0] <= ACTIVE_LINES) begin
       @(negedge clk_test);
-      if (++waited > 4 * 3 * 12 * compare_h_total)
+      if (++waited > 4 * 3 * FRAME_LINES * compare_h_total)
         give_up($sformatf("out_de0 rose %0d times in three frames in capture", de_rises[0]));
     end
     de_timing = 1'b0;

@@ -145,3 +145,42 @@ check:
 
 clean:
 	rm -rf $(REGION) $(TOP)
+
+# SIMULATION CHECKS
+# Each takes its netlists as variables, so the same targets run on the
+# placed netlists now and on the final ones later. Inputs are copied into
+# build/sim first. An empty SIM_BIST_NETLISTS or SIM_X_NETLISTS runs that
+# check on the RTL of the top, which Icarus 13 can't elaborate yet.
+SIM_REGION_NETLIST ?= $(REGION)/7_detail_place.v
+SIM_REGION_CHAINS ?= $(REGION)/scan_chains.txt
+SIM_TOP_NETLIST ?= $(TOP)/7_detail_place.v
+SIM_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SIM_SCAN_LEVELS ?= region top
+SIM_SCAN_TOP_ARGS ?= +run_length=16 +capture_cycles=8
+SIM_BIST_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
+SIM_BIST_FAULT ?= u_region2.u_bank1.u_macro
+SIM_BIST_FAULT_BIT ?= 13
+SIM_BIST_FAIL_BIT ?= 9
+SIM_X_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
+
+.PHONY: sim-scan sim-bist sim-x
+
+sim-scan:
+	@status=0; \
+	for level in $(SIM_SCAN_LEVELS); do \
+		$(PYTHON_EXE) scripts/scan_flush.py --level $$level --work build/sim/scan_$$level \
+			--region-netlist $(SIM_REGION_NETLIST) --region-chains $(SIM_REGION_CHAINS) \
+			--top-netlist $(SIM_TOP_NETLIST) $(if $(SIM_TOP_CHAINS),--top-chains $(SIM_TOP_CHAINS)) \
+			$$(test $$level = top && echo '$(SIM_SCAN_TOP_ARGS)') \
+			|| status=1; \
+	done; \
+	exit $$status
+
+sim-bist:
+	@$(PYTHON_EXE) scripts/bist_sim.py --work build/sim/bist \
+		$(if $(strip $(SIM_BIST_NETLISTS)),--top-netlist $(word 1,$(SIM_BIST_NETLISTS)) --region-netlist $(word 2,$(SIM_BIST_NETLISTS))) \
+		--fault '$(SIM_BIST_FAULT)' --fault-bit $(SIM_BIST_FAULT_BIT) --fail-bit $(SIM_BIST_FAIL_BIT)
+
+sim-x:
+	@$(PYTHON_EXE) scripts/xcheck_sim.py --work build/sim/xcheck \
+		$(if $(strip $(SIM_X_NETLISTS)),--top-netlist $(word 1,$(SIM_X_NETLISTS)) --region-netlist $(word 2,$(SIM_X_NETLISTS)))

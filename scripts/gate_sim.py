@@ -2,6 +2,7 @@
 
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -30,6 +31,19 @@ def require(paths, label="sim"):
     for path in paths:
         if not path or not os.path.isfile(path):
             fail(f"missing input {path}", label)
+
+
+def snapshot(paths, work, label):
+    """Copy the inputs into the work area, so that a rebuild meanwhile can't change them."""
+    require(paths, label)
+    inputs = os.path.join(work, "inputs")
+    os.makedirs(inputs, exist_ok=True)
+    copies = []
+    for path in paths:
+        copy = os.path.join(inputs, os.path.basename(os.path.dirname(os.path.abspath(path))) + "_" + os.path.basename(path))
+        shutil.copyfile(path, copy)
+        copies.append(copy)
+    return copies
 
 
 def run(command, log, timeout, label):
@@ -66,7 +80,7 @@ def compile_and_run(label, work, top_module, sources, defines, plusargs, timeout
     flags = ["-g2012", "-gsupported-assertions", "-s", top_module, "-I", work, "-o", binary]
     if gate_level:
         flags.append("-gspecify")
-        sources = sources + cell_models()
+    sources = sources + cell_models()
     flags += [f"-D{name}={value}" for name, value in defines.items()]
     compile_seconds = run(["iverilog"] + flags + sources, os.path.join(work, "compile.log"), timeout, label)
     log = os.path.join(work, "sim.log")

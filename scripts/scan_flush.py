@@ -84,9 +84,9 @@ def main():
     args = parser.parse_args()
 
     tests = os.path.join(gate_sim.ROOT, "tests", "scan")
-    gate_sim.require([args.region_netlist, args.region_chains], LABEL)
-    region = read_chains(args.region_chains, top=False)
     os.makedirs(args.work, exist_ok=True)
+    args.region_netlist, args.region_chains = gate_sim.snapshot([args.region_netlist, args.region_chains], args.work, LABEL)
+    region = read_chains(args.region_chains, top=False)
 
     if args.level == "region":
         chains = {k: [reference("dut.", name) for name in region[k]["flops"]] for k in range(CHAINS)}
@@ -94,9 +94,9 @@ def main():
         bench = "region_scan_tb"
         sdf_top = "mvi_region"
     else:
-        gate_sim.require([args.top_netlist], LABEL)
+        [args.top_netlist] = gate_sim.snapshot([args.top_netlist], args.work, LABEL)
         if args.top_chains:
-            gate_sim.require([args.top_chains], LABEL)
+            [args.top_chains] = gate_sim.snapshot([args.top_chains], args.work, LABEL)
             top = read_chains(args.top_chains, top=True)
         else:
             # An unstitched top passes scan_in straight to its lockup latches.

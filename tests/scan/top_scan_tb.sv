@@ -144,19 +144,27 @@ module top_scan_tb;
 
   initial begin
     int capture_cycles;
+    int run_length;
     int total;
     int captured;
 
     if (!$value$plusargs("capture_cycles=%d", capture_cycles))
       capture_cycles = 8;
+    if (!$value$plusargs("run_length=%d", run_length))
+      run_length = 1;
     total = 0;
     for (int k = 0; k < CHAINS; k++)
       total += LENGTH[k];
-    $display("NOTE %0d chains, %0d flops, lengths %0d to %0d, scan_en low for %0d test clock cycles",
-             CHAINS, total, MIN_LENGTH, MAX_LENGTH, capture_cycles);
+    $display("NOTE %0d chains, %0d flops, lengths %0d to %0d, scan_en low for %0d test clock cycles, mean run %0d",
+             CHAINS, total, MIN_LENGTH, MAX_LENGTH, capture_cycles, run_length);
+    // A run length above one flips the stream at random with probability
+    // 1/run_length, which keeps the gate activity, and so the run time, down.
     for (int k = 0; k < CHAINS; k++)
       for (int b = 0; b < HISTORY; b++)
-        history[k][b] = 1'($urandom);
+        if (run_length <= 1 || b == 0)
+          history[k][b] = 1'($urandom);
+        else
+          history[k][b] = history[k][b - 1] ^ ($urandom % run_length == 0);
     for (int k = 0; k < CHAINS; k++)
       scan_in[k] = history[k][0];
 
@@ -164,11 +172,18 @@ module top_scan_tb;
     repeat (3) @(negedge clk_test);
     rst_test_n = 1'b1;
     checking = 1'b1;
+    fork
+      forever begin
+        #20us;
+        $display("NOTE %0.0f us: %0d shift edges", $realtime / 1000.0, shift_edges[3]);
+        $fflush;
+      end
+    join_none
 
     // LOAD
     // scan_en falls at the falling test clock edge after a phase 3 edge, so
     // the change is aligned to the divider's round.
-    wait_phase3_shift_edges(MAX_LENGTH + 64);
+    wait_phase3_shift_edges(MAX_LENGTH + 16);
     @(negedge clk_test);
     for (int k = 0; k < CHAINS; k++)
       for (int i = 0; i < LENGTH[k]; i++)
@@ -183,14 +198,14 @@ module top_scan_tb;
     scan_en = 1'b1;
 
     // UNLOAD
-    wait_phase3_shift_edges(loaded + MAX_LENGTH + 64);
+    wait_phase3_shift_edges(loaded + MAX_LENGTH + 16);
     checking = 1'b0;
     #(TEST_PERIOD_NS);
 
     // EDGE COUNTS
     for (int p = 0; p < REGIONS; p++) begin
-      $display("NOTE partition %0d clock: %0d shift edges, %0d capture edges%s", p, shift_edges[p], capture_count[p],
-               capture_count[p] == 1 ? $sformatf(" (at %0.1f ns)", capture_ns[p]) : "");
+      $display("NOTE partition %0d clock: %0d shift edges, %0d capture edges, the last at %0.1f ns",
+               p, shift_edges[p], capture_count[p], capture_ns[p]);
       if (capture_count[p] != 1)
         fail($sformatf("partition %0d clock has %0d rising edges with scan_en low, expected exactly one", p, capture_count[p]));
       else if (capture_count[0] == 1 && capture_ns[p] != capture_ns[0])

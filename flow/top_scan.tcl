@@ -24,7 +24,12 @@ foreach inst $divider {
     }
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The scan registers take the test clocking's alignment, which changes only
+# while every phase is low, rather than the scan_en port.
+set scan_enable [$block findNet scan_shift]
+if {$scan_enable eq "NULL"} {
+    error "no net scan_shift from the test clocking"
+}
 set count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

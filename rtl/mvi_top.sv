@@ -50,6 +50,8 @@ module mvi_top
   logic               reg_clk;
   logic [REGIONS-1:0] region_clk;
 
+  logic               scan_shift;
+
   test_clocking u_test_clocking (
     .clk_core   (clk_core),
     .clk_reg    (clk_reg),
@@ -59,7 +61,8 @@ module mvi_top
     .scan_en    (scan_en),
     .core_clk   (core_clk),
     .reg_clk    (reg_clk),
-    .region_clk (region_clk)
+    .region_clk (region_clk),
+    .scan_shift (scan_shift)
   );
 
   // RESETS
@@ -136,7 +139,7 @@ module mvi_top
   reg_file u_reg_file (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_shift),
     .request_level  (request_level),
     .hold_we        (hold_we),
     .hold_addr      (hold_addr),
@@ -291,7 +294,7 @@ module mvi_top
     .clk           (region_clk[0]),
     .rst_n         (rst_core_n),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
     .scan_in       (top_scan_out),
     .scan_out      (region_scan_out[0]),
     .wr_valid      (wr_valid[0]),
@@ -333,7 +336,7 @@ module mvi_top
     .clk           (region_clk[1]),
     .rst_n         (rst_core_n),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
     .scan_in       (region_scan_out[0]),
     .scan_out      (region_scan_out[1]),
     .wr_valid      (wr_valid[1]),
@@ -375,7 +378,7 @@ module mvi_top
     .clk           (region_clk[2]),
     .rst_n         (rst_core_n),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
     .scan_in       (region_scan_out[1]),
     .scan_out      (region_scan_out[2]),
     .wr_valid      (wr_valid[2]),
@@ -417,7 +420,7 @@ module mvi_top
     .clk           (region_clk[3]),
     .rst_n         (rst_core_n),
     .test_mode     (test_mode),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
     .scan_in       (region_scan_out[2]),
     .scan_out      (region_scan_out[3]),
     .wr_valid      (wr_valid[3]),

@@ -10,7 +10,8 @@ module test_clocking
   input  logic               scan_en,
   output logic               core_clk,
   output logic               reg_clk,
-  output logic [REGIONS-1:0] region_clk
+  output logic [REGIONS-1:0] region_clk,
+  output logic               scan_shift
 );
 
   // DIVIDER RESET
@@ -140,6 +141,13 @@ module test_clocking
       end
     end
   end
+
+  // SCAN ENABLE TO THE REGISTERS
+  // The registers take the alignment, not the scan_en port. The alignment
+  // changes only at a restart, while every phase is low, so the last round
+  // of staggered edges after a change still shifts and the first aligned
+  // round captures.
+  assign scan_shift = test_mode && staggered;
 
   // CLOCK SELECTS
   clock_mux u_core_clock_mux (

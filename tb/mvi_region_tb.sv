@@ -61,12 +61,22 @@ module mvi_region_tb;
   logic                      out_hsync;
   logic                      out_vsync;
 
+  // SCAN
+  // Every run ends by shifting zeros through the chains. The chain-end
+  // latches pass them to scan_out, in RTL where the latch inputs are tied
+  // low and on a stitched netlist alike.
+  localparam int SCAN_FLUSH = 1024;                // longer than any partition chain
+
+  logic                      test_mode = 1'b0;
+  logic                      scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]    scan_in = '0;
+
   mvi_region dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       ('0),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out),
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),
@@ -693,6 +703,14 @@ module mvi_region_tb;
             $display("FIGURE window_depth %0d", WINDOW_DEPTH);
             $display("FIGURE cycles %0d", cycle);
           end
+          checking = 1'b0;
+          test_mode = 1'b1;
+          scan_en = 1'b1;
+          repeat (SCAN_FLUSH) @(negedge clk);
+          if (scan_out !== '0)
+            fail($sformatf("scan_out %b after %0d shifts of zeros", scan_out, SCAN_FLUSH));
+          test_mode = 1'b0;
+          scan_en = 1'b0;
           if (!finished)
             $display("BENCH PASS");
           finished = 1'b1;

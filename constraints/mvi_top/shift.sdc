@@ -26,6 +26,9 @@ set_timing_derate -late -net_delay 1.05
 # core and register resets drive their registers directly.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The scan registers and the partitions take their enable from the
+# alignment register of the test clocking, which follows scan_en.
+set_case_analysis 1 [get_pins u_test_clocking.staggered_reg/Q]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

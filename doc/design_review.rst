@@ -53,9 +53,11 @@ fault, its severity, the fix, and the test or run that covers it.
        and each restarts at its own first rising edge through a per-phase
        enable that changes only while that phase is low. ``scan_en`` is
        steady for eight test clock cycles around a change.
-     - Staggered scan simulation on the final netlist (shift, capture,
-       shift), counting each partition's clock edges and checking every
-       captured bit. Not yet run: it needs the stitched netlist.
+     - Staggered scan simulation (``make sim-scan``) on the stitched top
+       netlist (shift, capture, shift), counting each partition's clock
+       edges and checking every captured bit. Its first run found the
+       capture edges staggered, which led to the scan enable from the
+       alignment register (run record *Staggered capture at the top*).
    * - R4
      - Source column offset and region seams. The column offset was applied
        twice, so region 1 read view 4 for view 0, and a pair straddling two

@@ -10,15 +10,26 @@ set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# TIMING REPAIR
+# The second pass repairs what legalization of the first pass's buffers and
+# resized cells undid.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 
 # LEGALIZATION
-# Buffers on the long nets between the top logic and partitions 2 and 3 are
-# put down over the partitions, which have no rows, so they may travel up to
-# the partition's half width to reach the north band or a channel.
-detailed_placement -max_displacement {2500 500}
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
 
 write_db $build/7_detail_place.odb
 write_verilog $build/7_detail_place.v

@@ -142,20 +142,15 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1} {
     odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
 }
 
-# TOP LOGIC REGION
-# The top's cells are kept to the north band west of the keep-out, next to
-# their pins. Repair buffers join no group and may go anywhere.
+# TOP LOGIC BAND
+# A blockage over the partition row, its channels and its side margins keeps
+# every top cell in the north band, over its whole width. A fence region is
+# not used, because the buffers that timing-driven placement and repair add
+# join no group and would be legalized outside the fence, far from their
+# nets. The south margin stays open for output buffers.
 set logic_box [list $core_margin_x [expr {$region_top + $row_height}] \
-    [expr {$keepout_x1 - 10 * $row_height}] [expr {$die_height - $core_margin_y}]]
-set logic_region [odb::dbRegion_create $block top_logic]
-lassign [lmap value $logic_box {expr {round($value * $dbu)}}] x1 y1 x2 y2
-odb::dbBox_create $logic_region $x1 $y1 $x2 $y2
-set logic_group [odb::dbGroup_create $logic_region top_logic]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        $logic_group addInst $inst
-    }
-}
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+create_blockage -region [list $core_margin_x $margin_south [expr {$die_width - $core_margin_x}] [lindex $logic_box 1]]
 
 # PINS
 # West edge, north of the partitions from north to south: clocks and
@@ -247,7 +242,7 @@ foreach out [list stdout $handle] {
         $die_height $keepout_side $die_width $die_height $keepout_x $keepout_y]
     puts $out [format "keep-out on grid    (%.2f, %.2f) to (%.2f, %.2f)" {*}$keepout]
     puts $out [format "keep-out gap        %.2f - %.2f = %.2f um above the partitions" $keepout_y1 $region_top $keepout_gap]
-    puts $out [format "top logic region    (%.2f, %.2f) to (%.2f, %.2f)" {*}$logic_box]
+    puts $out [format "top logic band      (%.2f, %.2f) to (%.2f, %.2f)" {*}$logic_box]
     puts $out [format "partition outputs   %.2f to %.2f um from each partition's west edge" $output_low $output_high]
 }
 close $handle

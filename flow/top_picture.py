@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -37,13 +38,17 @@ view.set_config("ghost-cells-visible", "false")
 view.load_layout(definition, options, True)
 view.max_hier()
 
-# The abstract draws no outline of its own, so each partition gets a box.
+# The abstract has no shapes that are drawn, so its instances have an empty
+# bounding box. Each partition gets a box of the size given in its LEF.
+with open(region_lef) as handle:
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read())
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
+outline = db.Box(0, 0, round(float(size.group(1)) / layout.dbu), round(float(size.group(2)) / layout.dbu))
 partition_layer = layout.layer(db.LayerInfo("PARTITION"))
 for instance in top.each_inst():
     if instance.cell.name.startswith("mvi_region"):
-        top.shapes(partition_layer).insert(instance.bbox())
+        top.shapes(partition_layer).insert(outline.transformed(instance.trans))
 view.add_missing_layers()
 
 # COLOURS
@@ -56,6 +61,7 @@ shown = {
     "Metal1.BLK": 0xc03030,
     "PLACEMENT_BLK": 0xc03030,
 }
+hollow = ("OUTLINE", "PARTITION", "PLACEMENT_BLK")
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()
@@ -65,7 +71,7 @@ while not layers.at_end():
     if properties.visible:
         properties.fill_color = shown[key]
         properties.frame_color = shown[key]
-        properties.dither_pattern = 1 if key in ("OUTLINE", "PARTITION") else 0
+        properties.dither_pattern = 1 if key in hollow else 0
     view.set_layer_properties(layers, properties)
     layers.next()
 

@@ -37,4 +37,25 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 387,509
 
-Records: ``region-place.rst``.
+   * - ``top-place-1``
+     - ``8e54c7d`` scripts before the north band (interim partition views)
+     - detailed placement
+     - -8.167
+     - -4,770.8
+     - +0.228
+     - not routed
+     - not run
+     - 181,990
+   * - ``top-place-2``
+     - the commit that adds this row (interim partition views)
+     - detailed placement
+     - -0.207
+     - -0.429
+     - +0.228
+     - not routed
+     - not run
+     - 187,163
+
+Records: ``region-place.rst``, ``top-place.rst``, ``top-scan-capture.rst``,
+``own-checks.rst``. Top figures use an interim abstract and slow timing model
+of the placed partition, so they are estimates.

@@ -78,3 +78,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks test_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks test_clk]
+
+# The scan registers take scan_shift from the alignment register, which runs
+# on test_clk. In function test_mode holds scan_shift low, and in the test
+# modes the registers run on the test phases, which the shift and capture
+# SDCs time against it. Its paths to the functional clocks exist only here,
+# where test_mode is left free.
+set_false_path -from [get_pins u_test_clocking.staggered_reg/CLK] -to [get_clocks {core_clk reg_clk}]

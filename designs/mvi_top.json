@@ -89,7 +89,8 @@
   "spec": "doc/specification.rst",
   "model": "model/mvi_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "mvi_region"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -36,13 +36,32 @@ analysis.
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - Before (``f3cbd62``)
+     - After (``8e54c7d``)
    * - Capture edges per partition
      - 1
-     - not yet rerun
-   * - Spread of the capture edges
-     - 30 ns (staggered)
-     - not yet rerun
+     - 1
+   * - Capture edge times (ns)
+     - 76485.1, 76495.1, 76505.1, 76515.1
+     - 76605.1 for all four
+   * - Chains shifted intact
+     - yes
+     - yes (8 chains of 1,889 to 1,893 flops)
+   * - Flops that captured
+     - 12,057
+     - 12,057
+   * - Verdict
+     - ``FAIL scan top``
+     - ``PASS scan top``
 
-The simulation has to be rerun on the top netlist built from the new RTL.
+The simulation now takes the registers' scan enable from the netlist's
+``scan_shift`` net, since that, not the port, tells when they shift. It holds
+``scan_en`` low for eight test clock cycles, and the one aligned round of
+the phases comes after ``scan_en`` is back high. Held low longer, the
+sequencer gives an aligned round for every 40 ns period, and the check then
+reports several capture edges, as it did in a trial run with ``scan_en`` low
+until the registers had left shift.
+
+The after figures come from ``make sim-scan SIM_SCAN_LEVELS=top`` on the top
+placed with the interim partition views and the partition netlist of its
+detailed placement (compile 55 s, run about 8 minutes).

@@ -50,6 +50,10 @@ module top_scan_tb;
 
   wire [REGIONS-1:0] phase = {dut.u_region3.clk, dut.u_region2.clk, dut.u_region1.clk, dut.u_region0.clk};
 
+  // The scan registers take the test clocking's alignment, which follows
+  // scan_en only at a restart of the phases.
+  wire               flop_shift = dut.scan_shift;
+
   // CAPTURE RECORD
   // Every flop notes the value at its D pin on each of its own rising edges
   // with scan_en low. A flop behind a closed clock gate keeps its loaded bit.
@@ -58,7 +62,7 @@ module top_scan_tb;
   int   capture_edges [8][4096];
 
   function automatic void flop_edge(int chain, int position, logic d);
-    if (!scan_en) begin
+    if (!flop_shift) begin
       expected[chain][position] = d;
       capture_edges[chain][position]++;
     end
@@ -91,7 +95,7 @@ module top_scan_tb;
 
   for (genvar p = 0; p < REGIONS; p++) begin : gen_phase
     always @(posedge phase[p]) begin
-      if (!scan_en) begin
+      if (!flop_shift) begin
         capture_count[p]++;
         capture_ns[p] = $realtime;
       end else begin
@@ -104,7 +108,7 @@ module top_scan_tb;
   end
 
   always @(posedge phase[0]) begin
-    if (scan_en) begin
+    if (flop_shift) begin
       #(TEST_PERIOD_NS / 2.0);
       for (int k = 0; k < CHAINS; k++)
         scan_in[k] = history[k][shift_edges[0]];
@@ -182,9 +186,18 @@ module top_scan_tb;
 
     // LOAD
     // scan_en falls at the falling test clock edge after a phase 3 edge, so
-    // the change is aligned to the divider's round.
+    // the change is aligned to the divider's round. The chains hold their
+    // load once the registers leave shift, after the last staggered round.
     wait_phase3_shift_edges(MAX_LENGTH + 16);
     @(negedge clk_test);
+    scan_en = 1'b0;
+    fork
+      begin
+        repeat (capture_cycles) @(negedge clk_test);
+        scan_en = 1'b1;
+      end
+    join_none
+    @(negedge flop_shift);
     for (int k = 0; k < CHAINS; k++)
       for (int i = 0; i < LENGTH[k]; i++)
         expected[k][i] = history[k][shift_edges[0] - 1 - i];
@@ -193,9 +206,8 @@ module top_scan_tb;
       fail($sformatf("phase 0 has %0d shift edges and phase 3 %0d before the capture", shift_edges[0], loaded));
 
     // CAPTURE
-    scan_en = 1'b0;
-    repeat (capture_cycles) @(negedge clk_test);
-    scan_en = 1'b1;
+    // scan_en is back high after its capture window, and the one aligned
+    // round of the phases comes after that.
 
     // UNLOAD
     wait_phase3_shift_edges(loaded + MAX_LENGTH + 16);
@@ -207,7 +219,7 @@ module top_scan_tb;
       $display("NOTE partition %0d clock: %0d shift edges, %0d capture edges, the last at %0.1f ns",
                p, shift_edges[p], capture_count[p], capture_ns[p]);
       if (capture_count[p] != 1)
-        fail($sformatf("partition %0d clock has %0d rising edges with scan_en low, expected exactly one", p, capture_count[p]));
+        fail($sformatf("partition %0d clock has %0d rising edges out of shift, expected exactly one", p, capture_count[p]));
       else if (capture_count[0] == 1 && capture_ns[p] != capture_ns[0])
         fail($sformatf("partition %0d captures at %0.1f ns and partition 0 at %0.1f ns, not aligned", p, capture_ns[p], capture_ns[0]));
       if (shift_edges[p] != shift_edges[0])

@@ -438,8 +438,14 @@ steady for at least eight test clock cycles around a change.
 The sequencer decides once per 40 ns period, so a change is served at the
 next decision, followed by a quiet period and the restart. A change that comes
 back during the quiet period of the previous one still gives its own round of
-edges. For a fixed number of shift edges, the tester keeps its ``scan_en``
-changes aligned to the 40 ns period of the divider. Otherwise the count of
+edges. The scan registers of the top and the partitions do not take ``scan_en``
+from the port. They take the sequencer's alignment (``scan_shift``: high in
+the staggered alignment, gated by ``test_mode``), which changes only at a
+restart while every phase is low. The last staggered round after ``scan_en``
+falls therefore still shifts, and the first aligned round captures. With
+``scan_en`` low for eight to twelve test clock cycles every partition gets
+exactly one capture edge. For a fixed number of shift edges, the tester keeps
+its ``scan_en`` changes aligned to the 40 ns period of the divider. Otherwise the count of
 shift edges after a capture varies by one with the offset.
 
 In test mode partition ``p`` runs on phase ``p`` and the top's own registers,

@@ -43,7 +43,7 @@ set area_before [cell_area $block $dbu]
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 set area_setup [cell_area $block $dbu]
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 set area_after [cell_area $block $dbu]
 detailed_placement
 optimize_mirroring

@@ -6,6 +6,7 @@ read_db $build/9_global_route.odb
 source $platform/setRC.tcl
 
 # DETAILED ROUTE
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set route_options [list -output_drc $reports/detail_route_drc.rpt -output_maze $build/maze.log \
     -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
@@ -19,6 +20,13 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 set antenna_nets [check_antennas -report_file $reports/detail_route_antennas.txt]
+
+# MACRO COVER
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal4"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
 
 # FILL
 # Plain fill cells only, because the decap cells break M1.b beside the

@@ -98,7 +98,10 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# The technology LEF gives TopMetal1 a pitch of 2.28 um, but its wires are
+# 1.64 um wide with 1.64 um spacing, and the router left spacing markers on
+# neighbouring tracks. Its tracks follow the wire pitch instead.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
 # MACROS BY BANK

@@ -52,6 +52,19 @@ set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.3
 set_global_routing_layer_adjustment Metal5 0.0
 
+# MACRO COVER
+# Metal4 is closed over the macros, so that nets cross them on TopMetal1.
+# Their supply pins there are 2.81 um wide at a 5.62 um pitch, and the
+# detailed router left over a thousand shorts to them in the gaps. The
+# obstructions are removed again after detailed routing.
+set metal4 [[$db getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # CLOCK NET RULES
 # The tree's non-default rules widen the spacing of its upper nets. The
 # router dropped them one at a time at the channel mouths without clearing

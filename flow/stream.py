@@ -33,9 +33,11 @@ if top is None:
 # CELL LAYOUTS
 # The cells read from LEF are emptied and filled again from the kit's GDS.
 # The via cells made from the DEF are kept.
+placed_cells = []
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        placed_cells.append(cell.name)
 for path in cell_streams:
     print(f"reading {path}")
     layout.read(path)
@@ -44,12 +46,15 @@ merged = db.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(design).copy_tree(top)
 
+# The SRAM's bit cells are empty in the kit's GDS, so only the cells that
+# the DEF places are checked for layout.
 errors = 0
-for cell in merged.each_cell():
-    if cell.is_empty():
-        print(f"ERROR cell {cell.name} has no layout")
+for name in placed_cells:
+    if merged.cell(name) is None or merged.cell(name).is_empty():
+        print(f"ERROR cell {name} has no layout")
         errors += 1
-    elif cell.name != design and cell.parent_cells() == 0:
+for cell in merged.each_cell():
+    if cell.name != design and cell.parent_cells() == 0:
         print(f"ERROR orphan cell {cell.name}")
         errors += 1
 via_cells = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))

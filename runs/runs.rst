@@ -37,6 +37,15 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 387,509
 
+   * - ``region-route-1``
+     - working tree between ``fabd5b8`` and ``d8a0091`` (placed database of 14:39)
+     - detailed route, stopped in iteration 5
+     - -0.07 (flow SDC, global route)
+     - n/a
+     - +0.02 (global route)
+     - 0
+     - 2,118 router markers
+     - 435,026 after hold repair
    * - ``top-place-1``
      - ``8e54c7d`` scripts before the north band (interim partition views)
      - detailed placement
@@ -56,6 +65,6 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 187,163
 
-Records: ``region-place.rst``, ``top-place.rst``, ``top-scan-capture.rst``,
+Records: ``region-place.rst``, ``region-route.rst``, ``top-place.rst``, ``top-scan-capture.rst``,
 ``own-checks.rst``. Top figures use an interim abstract and slow timing model
 of the placed partition, so they are estimates.

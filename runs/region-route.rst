@@ -151,3 +151,49 @@ Detailed routing to the end, antenna repair after it, fill, the final
 database, GDS, netlist, abstracts and every sign-off check. These stages ran
 on the placed database of the RTL before the change to the write urgency, so
 the whole flow must run again from synthesis.
+
+Second attempt
+--------------
+
+Run ``region-route-2`` ran the whole flow from synthesis at commit
+``d8a0091`` (``make route`` in a clean clone, 4 threads). The clock tree
+inserted 545 hold buffers at the 0.05 ns margin (400 at 0.02 ns before).
+Global routing then failed with overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          233199         87697           37.61%             0 /  1 / 211
+   Metal3          441980        112802           25.52%             2 /  0 / 15
+   Metal4          234777         36116           15.38%             1 /  2 / 373
+   Metal5          473498         41340            8.73%             4 /  1 / 148
+   TopMetal1        65487          7050           10.77%             1 /  1 / 11
+   Total          1448941        285005           19.67%             8 /  5 / 758
+   [INFO GRT-0018] Total wirelength: 2638497 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The wirelength rose from 2,225,023 to 2,638,497 um (+19%) against the first
+attempt, on a new placement of the current RTL with 24,611 cells, and most of
+the overflow moved to Metal4 and Metal2, not to TopMetal1, whose tracks fell
+by a third. The congestion map of this run was not read before the session
+ended, so the cause is not yet known. Detailed routing and everything after
+it did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``region-route-1``
+     - ``region-route-2``
+   * - Hold buffers after the tree
+     - 400
+     - 545
+   * - Global route overflow
+     - 0
+     - 758
+   * - Global route wirelength (um)
+     - 2,225,023
+     - 2,638,497
+   * - Detailed route markers
+     - 2,118 (stopped)
+     - not run

@@ -46,6 +46,15 @@ the clock tree. Area is placed cell area without the macros.
      - 0
      - 2,118 router markers
      - 435,026 after hold repair
+   * - ``region-route-2``
+     - ``d8a0091``
+     - global route, failed with overflow
+     - not read
+     - not read
+     - not read
+     - 758
+     - not run
+     - not read
    * - ``top-place-1``
      - ``8e54c7d`` scripts before the north band (interim partition views)
      - detailed placement

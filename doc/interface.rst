@@ -448,6 +448,7 @@ Where requests meet
    * - A BIST start while the display runs
      - The BIST starts at once. The partitions output black, source writes
        are held, the timing goes on, and the rows must be written again.
+       Writes still in a partition's write queue are dropped.
    * - A BIST start while a BIST runs
      - Restarts the BIST from the first element with cleared fail bits.
    * - A source write while the core is in reset

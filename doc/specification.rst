@@ -395,8 +395,9 @@ macros' BIST ports and compares each read with the expected value a fixed
 number of cycles later, setting a sticky fail bit per macro. Writing 1 to
 ``BIST_CTRL`` bit 0 clears the fail bits and starts a run. While it runs the
 macros belong to the BIST, the partitions output black pixels and accept no
-writes, and ``src_ready`` is low. A run leaves all words zero, so the rows must
-be written again afterwards.
+writes, and ``src_ready`` is low. Writes still in a write queue when it
+starts are dropped. A run leaves all words zero, so the rows must be written
+again afterwards.
 
 Clocks and modes
 ----------------

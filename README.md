@@ -16,28 +16,39 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Not signed off. The RTL of both levels passes both testbenches, and the
-partition is placed on its floorplan. Clock tree, routing, GDS and the top's
-physical design are not done yet, so most sign-off checks have not run. Open
-items are listed in `signoff/pending` and below.
+Not signed off. The RTL of both levels passes both testbenches, coverage and
+the mutant bars. The partition is placed on its floorplan and its clock tree
+and global route run, but detailed routing has not converged yet, so there is
+no routed database or GDS and the sign-off checks after placement have not
+run. The top is floorplanned and placed against an interim abstract of the
+placed partition. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures from commit `fe05d76` unless a run is named (runs are in `runs/`).
+Figures are from the runs named (see `runs/runs.rst`), or from CI at the
+commit that carries this README.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Partition throughput | 1 pixel per cycle | 1.0 | partition bench, `test=workload` |
 | Block throughput | 4 pixels per cycle (472.8 Mpixel/s) | 4.0 | top bench, `test=workload` |
 | Pixel latency | 11 + window depth (window 4 to 12) | 15 at depth 4 | partition bench |
-| Partition size | about 16,000 cells | 21,088 cells after synthesis (19,098 without buffers) | `region-place-2` |
-| Top size | about 10,000 cells | 7,804 cells after synthesis | flow synthesis |
-| Partition utilization | 53% | 51.5% placed, before clock tree | `region-place-2` |
-| Partition setup, slow corner, 5% OCV | 0 ns | +0.818 ns placed, estimated parasitics | `region-place-2` |
-| Hold, slow and fast | 0 ns | not yet run (no clock tree) | |
-| Hold buffer area | under 10% of cell area | not yet run | |
+| Misses in the supported range | none | none, every view count 8 to 64, worst write order | partition bench, `test=sweep`, `test=worst` |
+| Partition size | about 16,000 cells | 21,088 after synthesis (19,098 without buffers) | `region-place-2` |
+| Top size | about 10,000 cells | 7,804 after synthesis | flow synthesis |
+| Partition utilization | 53% | 51.5% placed, before the clock tree | `region-place-2` |
+| Partition setup, slow corner, 5% OCV | 0 ns | +0.818 ns placed (estimated parasitics) | `region-place-2` |
+| Top setup, slow corner, 5% OCV | 0 ns | -0.207 ns placed (interim partition model) | `top-place-2` |
+| Hold, slow and fast | 0 ns | +0.02 ns at global route (flow SDC) | `region-route-1` |
+| Hold buffer area | under 10% of cell area | 1.5% after the clock tree | `region-route-1` |
+| Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 4,920 x 2,461 um | `check-top-layout` |
+| Staggered scan, one aligned capture edge | exactly one per partition | one, all four at 76,605.1 ns; 8 chains intact | `make sim-scan` (placed netlists) |
+| Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` (placed netlists) |
+| No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` (placed netlists) |
+| Coverage | 90% of lines and branches | passed at both levels | CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 26 of 30, top 27 of 30 and 19 of 20 | CI |
 | Static IR drop | 24 mV per rail at 1.25x | not yet run | |
-| Mutants (sign-off) | 26 of 30 and 14 of 20 | partition 24 of 30, top 23 of 30 | CI |
+| Routing, DRC, LVS, sign-off timing | clean | not yet run | |
 
 ## Tools
 
@@ -65,9 +76,15 @@ Results go to `build/`, which should be a link to a scratch folder.
 
 ## Open items
 
-- Mutant survivors at both levels (`signoff/pending`).
-- Clock tree, routing, GDS, abstracts and sign-off of the partition.
-- Floorplan, power grid, placement and routing of the top.
-- The project's own checks that need final netlists: scan shift simulation
-  through every chain, memory BIST on the netlist, four-state simulation, flat
-  timing and the IR figures of both workloads.
+- Detailed routing of the partition has not converged (`region-route-1`:
+  2,118 markers when stopped, mostly Metal4 shorts to the macros' supply pins
+  and TopMetal1 spacing). The second attempt overflowed in global routing
+  (`region-route-2`).
+- No GDS, abstracts or final netlists yet, so the sign-off checks after
+  placement (timing with extracted parasitics, electrical, layout, IR, DRC,
+  LVS, gate-level simulation, equivalence) have not run at either level.
+- The top is placed against an interim abstract and slow timing model of the
+  placed partition. Its clock tree and routing are being added.
+- The own checks (`make sim-scan sim-bist sim-x`) ran on the placed netlists,
+  not on final ones. Flat timing across the levels and the IR figures of both
+  workloads have no script yet.

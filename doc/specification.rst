@@ -242,6 +242,10 @@ depth nearest the partition estimate of 16,000 cells:
      - 29,709
      - 23
 
+The counts are of the partition RTL as first integrated. The later changes
+to the write queue and the arbiter brought depth 4 to 21,088 cells (run
+``region-place-2``).
+
 Each entry holds six operands of ten bits, their word indices and a
 selection for the returning bank word, for ``WINDOW_DEPTH + 4`` cycles, so the
 window and the read crossbar grow by about 1,500 cells per step of one. At a

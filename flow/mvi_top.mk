@@ -7,36 +7,45 @@ mvi_top_PLACE_DENSITY := 0.60
 mvi_top_TIMING_DRIVEN := 1
 
 # PARTITION VIEWS
-# Until the partition is routed, the top is built on an abstract and a
-# timing model written from its placed database. Point these at the
-# partition's own views once they exist.
+# Until the partition is routed, the top is built on an abstract of its
+# placed database and a timing model of its clock tree database. Point these
+# at the partition's own views once they exist. The top's clock tree is
+# balanced to the clk pin latency that the slow view gives.
+mvi_top_INTERIM_TREE ?= build/mvi_region/8_cts.odb
 mvi_top_REGION_LEF ?= build/mvi_top/interim/mvi_region.lef
 mvi_top_REGION_LIB ?= build/mvi_top/interim/mvi_region_slow.lib
+mvi_top_REGION_LIB_FAST ?= build/mvi_top/interim/mvi_region_fast.lib
+mvi_top_REGION_GDS ?= build/mvi_region/final.gds
 
 # TOP LAYOUT
-.PHONY: top_views top_floorplan top_scan top_pdn top_global_place top_stitch top_place top_report top_picture check-top-layout
+.PHONY: top_views top_floorplan top_scan top_pdn top_global_place top_stitch top_place top_report top_picture check-top-layout \
+	top_cts top_global_route top_detail_route top_route
 
-top_views: build/mvi_top/interim/mvi_region.lef build/mvi_top/interim/mvi_region_slow.lib
+top_views: build/mvi_top/interim/mvi_region.lef build/mvi_top/interim/mvi_region_slow.lib build/mvi_top/interim/mvi_region_fast.lib
 top_floorplan: build/mvi_top/2_floorplan.odb
 top_scan: build/mvi_top/3_scan.odb
 top_pdn: build/mvi_top/4_pdn.odb
 top_global_place: build/mvi_top/5_global_place.odb
 top_stitch: build/mvi_top/6_scan_stitch.odb
 top_place: build/mvi_top/7_detail_place.odb build/mvi_top/reports/place_timing.txt build/mvi_top/place.png
+top_cts: build/mvi_top/8_cts.odb
+top_global_route: build/mvi_top/9_global_route.odb
+top_detail_route: build/mvi_top/10_detail_route.odb
+top_route: build/mvi_top/final.odb build/mvi_top/final.gds build/mvi_top/route.png
 
 top_stage = DESIGN=mvi_top BUILD_DIR=build/mvi_top FLOW_DIR=flow THREADS=$(THREADS) \
-	REGION_LEF=$(mvi_top_REGION_LEF) REGION_LIB=$(mvi_top_REGION_LIB) FLOW_SDC=$(mvi_top_SDC_FLOW) \
+	REGION_LEF=$(mvi_top_REGION_LEF) REGION_LIB=$(mvi_top_REGION_LIB) REGION_LIB_FAST=$(mvi_top_REGION_LIB_FAST) FLOW_SDC=$(mvi_top_SDC_FLOW) \
 	PLACE_DENSITY=$(mvi_top_PLACE_DENSITY) TIMING_DRIVEN=$(mvi_top_TIMING_DRIVEN) \
 	$(OPENROAD) flow/$(1).tcl > build/mvi_top/logs/$(2).log 2>&1 || { tail -20 build/mvi_top/logs/$(2).log; exit 1; }
 
 # Each view is written in a session of its own.
 build/mvi_top/interim/mvi_region.lef: build/mvi_region/7_detail_place.odb flow/interim_views.tcl
 	@mkdir -p build/mvi_top/interim build/mvi_top/logs
-	VIEW=lef PARTITION_ODB=$< $(call top_stage,interim_views,interim_lef)
+	CORNERS=slow VIEW=lef PARTITION_ODB=$< $(call top_stage,interim_views,interim_lef)
 
-build/mvi_top/interim/mvi_region_slow.lib: build/mvi_region/7_detail_place.odb flow/interim_views.tcl constraints/mvi_region/func.sdc
+build/mvi_top/interim/mvi_region_%.lib: $(mvi_top_INTERIM_TREE) flow/interim_views.tcl constraints/mvi_region/func.sdc
 	@mkdir -p build/mvi_top/interim build/mvi_top/logs
-	VIEW=lib PARTITION_ODB=$< PARTITION_SDC=constraints/mvi_region/func.sdc $(call top_stage,interim_views,interim_lib)
+	CORNERS=$* VIEW=lib PARTITION_ODB=$< PARTITION_SDC=constraints/mvi_region/func.sdc $(call top_stage,interim_views,interim_lib_$*)
 
 build/mvi_top/2_floorplan.odb: build/mvi_top/synth.v $(mvi_top_REGION_LEF) $(mvi_top_REGION_LIB) flow/top_floorplan.tcl flow/platform.tcl
 	$(call top_stage,top_floorplan,2_floorplan)
@@ -57,6 +66,37 @@ build/mvi_top/6_scan_stitch.odb: build/mvi_top/5_global_place.odb flow/top_scan_
 
 build/mvi_top/7_detail_place.odb: build/mvi_top/6_scan_stitch.odb flow/top_detail_place.tcl flow/platform.tcl $(mvi_top_SDC_FLOW)
 	$(call top_stage,top_detail_place,7_detail_place)
+
+# TOP ROUTING
+# From the clock tree on, timing is repaired at the slow and fast corners in
+# one session, each with its own view of the partition.
+build/mvi_top/8_cts.odb: build/mvi_top/7_detail_place.odb flow/top_cts.tcl flow/corners.tcl $(mvi_top_SDC_FLOW) \
+		$(mvi_top_REGION_LIB) $(mvi_top_REGION_LIB_FAST)
+	CORNERS="slow fast" $(call top_stage,top_cts,8_cts)
+	@cat build/mvi_top/reports/cts_summary.txt
+
+build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.tcl flow/corners.tcl $(mvi_top_SDC_FLOW)
+	CORNERS="slow fast" $(call top_stage,top_global_route,9_global_route)
+	@cat build/mvi_top/reports/global_route_summary.txt
+
+build/mvi_top/10_detail_route.odb: build/mvi_top/9_global_route.odb flow/top_detail_route.tcl flow/corners.tcl
+	CORNERS="slow fast" $(call top_stage,top_detail_route,10_detail_route)
+	@cat build/mvi_top/reports/detail_route_summary.txt
+
+build/mvi_top/final.odb build/mvi_top/final.def build/mvi_top/final.v &: build/mvi_top/10_detail_route.odb flow/top_finish.tcl flow/corners.tcl
+	CORNERS="slow fast" SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_finish,11_finish)
+	@cat build/mvi_top/reports/final_summary.txt
+
+# The partition's GDS is merged once it exists. Until then its cell stays
+# empty and the stream is incomplete.
+build/mvi_top/final.gds: build/mvi_top/final.def flow/top_stream.py $(wildcard $(mvi_top_REGION_GDS))
+	$(PYTHON_EXE) flow/top_stream.py build/mvi_top/final.def $(mvi_top_REGION_LEF) $(mvi_top_REGION_GDS) $@ \
+		> build/mvi_top/logs/12_stream.log 2>&1 || { tail -20 build/mvi_top/logs/12_stream.log; exit 1; }
+	@tail -3 build/mvi_top/logs/12_stream.log
+
+build/mvi_top/route.png: build/mvi_top/final.def flow/top_picture.py
+	$(PYTHON_EXE) flow/top_picture.py build/mvi_top/final.def $(mvi_top_REGION_LEF) $@ routing \
+		> build/mvi_top/logs/route_picture.log 2>&1 || { tail -20 build/mvi_top/logs/route_picture.log; exit 1; }
 
 build/mvi_top/reports/place_timing.txt: build/mvi_top/7_detail_place.odb flow/top_report_place.tcl constraints/mvi_top/func.sdc
 	SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_report_place,report_place)

@@ -6,11 +6,13 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, region_lef, image = sys.argv[1], sys.argv[2], sys.argv[3]
+routing = len(sys.argv) > 4 and sys.argv[4] == "routing"
 platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 
 # LAYOUT
 # Partitions and cells as outlines, the keep-out's obstructions and the
 # TopMetal2 straps, without labels.
+# The routed view adds the signal wires on Metal2 to Metal5.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [
@@ -28,7 +30,7 @@ config.produce_lef_pins = False
 config.produce_obstructions = True
 config.produce_blockages = True
 config.produce_via_geometry = False
-config.produce_routing = False
+config.produce_routing = routing
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -61,6 +63,8 @@ shown = {
     "Metal1.BLK": 0xc03030,
     "PLACEMENT_BLK": 0xc03030,
 }
+if routing:
+    shown.update({"Metal2": 0xc03030, "Metal3": 0x3050c0, "Metal4": 0x30a050, "Metal5": 0xd08030})
 hollow = ("OUTLINE", "PARTITION", "PLACEMENT_BLK")
 layers = view.begin_layers()
 while not layers.at_end():

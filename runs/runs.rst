@@ -65,7 +65,7 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 181,990
    * - ``top-place-2``
-     - the commit that adds this row (interim partition views)
+     - ``0554419`` (interim partition views)
      - detailed placement
      - -0.207
      - -0.429
@@ -73,7 +73,16 @@ the clock tree. Area is placed cell area without the macros.
      - not routed
      - not run
      - 187,163
+   * - ``top-route-1``
+     - working tree after ``7d6179d`` with the top clock tree and route stages (interim model from the partition's clock tree)
+     - global route, detailed route not started
+     - -1.201 (func, slow)
+     - -132.966
+     - -0.716 (func, slow)
+     - 0
+     - not run
+     - about 221,000 after repair
 
-Records: ``region-place.rst``, ``region-route.rst``, ``top-place.rst``, ``top-scan-capture.rst``,
+Records: ``region-place.rst``, ``region-route.rst``, ``top-place.rst``, ``top-route.rst``, ``top-scan-capture.rst``,
 ``own-checks.rst``. Top figures use an interim abstract and slow timing model
 of the placed partition, so they are estimates.

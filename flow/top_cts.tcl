@@ -1,0 +1,82 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+source $::env(FLOW_DIR)/corners.tcl
+read_liberty -corner slow $::env(REGION_LIB)
+read_liberty -corner fast $::env(REGION_LIB_FAST)
+read_db $build/7_detail_place.odb
+source $platform/setRC.tcl
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc cell_area {block dbu} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    return $area
+}
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 holds for clock nets too, so leaf clusters
+# take at most 8 sinks and the trunks are buffered every 100 um. The tree
+# builder counts each partition's own clock latency, from the clk pin of its
+# slow view (max_clock_tree_path), into the balance.
+# No non-default rule is applied, so that repair after the tree cannot stop
+# on it with ODB-0445.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the mean clock arrival, which is only known
+# once the tree is built, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK LATENCY
+# The partitions' own latency from their views is included.
+report_clock_latency -include_internal_latency > $reports/cts_latency.txt
+report_clock_skew -include_internal_latency > $reports/cts_skew.txt
+
+# TIMING REPAIR
+# Setup and hold are repaired at the slow and fast corners together. Hold
+# gets 30 ps beyond the SDC uncertainty for the change to routed parasitics.
+set area_before [cell_area $block $dbu]
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+set area_setup [cell_area $block $dbu]
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
+set area_after [cell_area $block $dbu]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORT
+estimate_parasitics -placement
+set hold_area [expr {$area_after - $area_setup}]
+set handle [open $reports/cts_summary.txt w]
+puts $handle [format "cell area before repair %.1f um2, after setup repair %.1f um2, after hold repair %.1f um2" \
+    $area_before $area_setup $area_after]
+puts $handle [format "hold repair area %.1f um2 (%.2f%% of cell area)" $hold_area [expr {100.0 * $hold_area / $area_after}]]
+close $handle
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $reports/cts_summary.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $reports/cts_summary.txt
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/cts_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/cts_hold.txt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/8_cts.odb

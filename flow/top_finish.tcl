@@ -1,0 +1,41 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+source $::env(FLOW_DIR)/corners.tcl
+read_liberty -corner slow $::env(REGION_LIB)
+read_liberty -corner fast $::env(REGION_LIB_FAST)
+read_db $build/10_detail_route.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SIGNOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# DATABASE, DEF AND NETLIST
+# They are written ahead of extraction, which drops the router's patches.
+global_connect
+write_db $build/final.odb
+write_def $build/final.def
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# EXTRACTED TIMING
+# Paths inside the partitions are timed by their views only.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+set handle [open $reports/final_summary.txt w]
+puts $handle "partition views $::env(REGION_LIB) $::env(REGION_LIB_FAST)"
+close $handle
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $reports/final_summary.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $reports/final_summary.txt
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/final_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/final_hold.txt
+report_clock_latency -include_internal_latency > $reports/final_latency.txt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,132 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+source $::env(FLOW_DIR)/corners.tcl
+read_liberty -corner slow $::env(REGION_LIB)
+read_liberty -corner fast $::env(REGION_LIB_FAST)
+read_db $build/8_cts.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARTITION DIODES
+# The abstract of the partition carries no antenna values, so the top
+# cannot see the gates that its metal reaches inside a partition, nor the
+# metal inside a partition that reaches a top gate. Each partition input
+# gets a diode in the first row above its pin, and each top gate driven by
+# a partition output gets one beside it.
+set diode [$db findMaster sg13g2_antennanp]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc add_diode {block diode net x y} {
+    global diode_count
+    set inst [odb::dbInst_create $block $diode top_diode_$diode_count]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr diode_count
+}
+set diode_count 0
+set input_diodes 0
+set gate_diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {[$iterm isInputSignal]} {
+            add_diode $block $diode $net $x [expr {[$box yMax] + $row_height}]
+            incr input_diodes
+            continue
+        }
+        foreach sink [$net getITerms] {
+            set gate [$sink getInst]
+            if {[$sink isInputSignal] && ![[$gate getMaster] isBlock]} {
+                lassign [$gate getLocation] gate_x gate_y
+                add_diode $block $diode $net $gate_x $gate_y
+                incr gate_diodes
+            }
+        }
+    }
+}
+puts "partition input diodes $input_diodes, diodes at gates driven by partitions $gate_diodes"
+detailed_placement
+global_connect
+
+# ROUTING LAYERS
+# Signals stay below TopMetal1, whose vias need more than its track pitch
+# and gave the partition's detailed router shorts. The keep-out is passed
+# round on Metal2 to Metal5, which its obstructions close.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# GLOBAL ROUTE
+# The router stops with an error while any edge overflows.
+pin_access
+global_route -congestion_report_file $reports/top_congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# REPAIR ON ROUTED PARASITICS
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+# Setup repair takes the worst path only, without the last pass. The other
+# misses are paths from scan_en and test_mode, which the flow SDC leaves
+# free. A full pass over their 1,700 endpoints ran 250 iterations, and the
+# last pass 600, without moving the worst slack. Hold is repaired after the
+# tree only, because each hold buffer here reroutes its nets, and one pass
+# over 168 endpoints had not ended after 10 minutes.
+repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_timing.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/top_global_route_antennas.txt
+
+# KEEP-OUT
+# Every obstruction of the keep-out must still be there.
+set obstructions 0
+foreach obstruction [$block getObstructions] {
+    incr obstructions
+}
+puts "obstructions $obstructions"
+
+# REPORT
+estimate_parasitics -global_routing
+set handle [open $reports/global_route_summary.txt w]
+puts $handle "partition input diodes $input_diodes, diodes at gates driven by partitions $gate_diodes"
+puts $handle "obstructions $obstructions"
+puts $handle [format "before repair: setup worst slack %.3f ns, hold worst slack %.3f ns" $setup_routed $hold_routed]
+close $handle
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $reports/global_route_summary.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $reports/global_route_summary.txt
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/global_route_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/global_route_hold.txt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/9_global_route.odb

@@ -74,7 +74,7 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 187,163
    * - ``top-route-1``
-     - working tree after ``7d6179d`` with the top clock tree and route stages (interim model from the partition's clock tree)
+     - ``b15e9b9`` (interim model from the partition's clock tree)
      - global route, detailed route not started
      - -1.201 (func, slow)
      - -132.966

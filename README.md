@@ -38,7 +38,7 @@ commit that carries this README.
 | Top size | about 10,000 cells | 7,804 after synthesis | flow synthesis |
 | Partition utilization | 53% | 51.5% placed, before the clock tree | `region-place-2` |
 | Partition setup, slow corner, 5% OCV | 0 ns | +0.818 ns placed (estimated parasitics) | `region-place-2` |
-| Top setup, slow corner, 5% OCV | 0 ns | -0.207 ns placed (interim partition model) | `top-place-2` |
+| Top setup, slow corner, 5% OCV | 0 ns | -0.207 ns placed against a model without clock tree; -1.201 ns at global route against one with it | `top-place-2`, `top-route-1` |
 | Hold, slow and fast | 0 ns | +0.02 ns at global route (flow SDC) | `region-route-1` |
 | Hold buffer area | under 10% of cell area | 1.5% after the clock tree | `region-route-1` |
 | Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 4,920 x 2,461 um | `check-top-layout` |
@@ -83,8 +83,11 @@ Results go to `build/`, which should be a link to a scratch folder.
 - No GDS, abstracts or final netlists yet, so the sign-off checks after
   placement (timing with extracted parasitics, electrical, layout, IR, DRC,
   LVS, gate-level simulation, equivalence) have not run at either level.
-- The top is placed against an interim abstract and slow timing model of the
-  placed partition. Its clock tree and routing are being added.
+- The top runs through its clock tree and global route against an interim
+  abstract and timing model of the partition (`top-route-1`). Its own
+  registers are clocked about 1.5 ns after the partitions', which leaves
+  setup at -1.20 ns and hold at -0.72 ns, so detailed routing has not
+  started.
 - The own checks (`make sim-scan sim-bist sim-x`) ran on the placed netlists,
   not on final ones. Flat timing across the levels and the IR figures of both
   workloads have no script yet.

@@ -184,3 +184,21 @@ sim-bist:
 sim-x:
 	@$(PYTHON_EXE) scripts/xcheck_sim.py --work build/sim/xcheck \
 		$(if $(strip $(SIM_X_NETLISTS)),--top-netlist $(word 1,$(SIM_X_NETLISTS)) --region-netlist $(word 2,$(SIM_X_NETLISTS)))
+
+# SIGN-OFF
+# Rebuilds every level from the RTL to GDS, the top against the partition's
+# final views, then runs the sign-off command on both levels and the
+# project's own simulations on the final netlists. It takes hours.
+FINAL_VIEWS = mvi_top_REGION_LEF=$(REGION)/views/mvi_region.lef \
+	mvi_top_REGION_LIB=$(REGION)/views/mvi_region_slow.lib \
+	mvi_top_REGION_LIB_FAST=$(REGION)/views/mvi_region_fast.lib \
+	mvi_top_REGION_GDS=$(REGION)/final.gds
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) route views
+	$(MAKE) $(FINAL_VIEWS) top_route
+	$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v
+	signoff run signoff/mvi_region.toml --out build/signoff/mvi_region
+	signoff run signoff/mvi_top.toml --out build/signoff/mvi_top

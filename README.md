@@ -71,6 +71,11 @@ both levels. CI (`.ci/run`) runs the same command.
 
     make place report picture      # partition through detailed placement
     make synth                     # both levels
+    make top_place                 # top against an interim partition abstract
+    make signoff                   # every level to GDS, then sign-off and own simulations
+
+`make signoff` stops today at the partition's detailed routing, which has not
+converged yet.
 
 Results go to `build/`, which should be a link to a scratch folder.
 

@@ -175,9 +175,16 @@ Global routing then failed with overflow:
 The wirelength rose from 2,225,023 to 2,638,497 um (+19%) against the first
 attempt, on a new placement of the current RTL with 24,611 cells, and most of
 the overflow moved to Metal4 and Metal2, not to TopMetal1, whose tracks fell
-by a third. The congestion map of this run was not read before the session
-ended, so the cause is not yet known. Detailed routing and everything after
-it did not run.
+by a third. The congestion report of this run places all 210 overflowing gcells over
+the macro column: 129 at its east end (x from 700 to 785 um), 53 at its west
+edge and the rest between, all between y = 400 and 800 um, around channel A.
+There the read data of banks 0 and 1 leaves the channel eastward (the
+``bank_word`` and ``u_bank1.rdata`` nets are the sources listed), and the
+channel also holds the hold buffers of the macros' data inputs, whose count
+rose from 400 to 545 with the higher hold margin. We take that as the likely
+cause, not yet tested: the next attempt keeps the hold buffers of the data
+inputs out of the channel mouths or widens channel A. Detailed routing and
+everything after it did not run.
 
 .. list-table::
    :header-rows: 1

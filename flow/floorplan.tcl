@@ -125,9 +125,12 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # CHANNEL WIDTH
 # A channel holds the address, control, write and read registers of the two
 # macros whose pins face it, and carries their nets along the macros' length
-# on Metal3 and Metal5. Registers are taken as scan flops at 60% row use,
-# nets at 70% of the two layers' 0.42 um tracks. Buses that fan out to every
-# bank (BIST data, say) count once.
+# on Metal3 and Metal5. Registers are taken as scan flops at 60% row use.
+# Every net of the channel leaves it through its east mouth, where pin access
+# and the read data bend upward, so nets are counted at 50% of the two
+# layers' 0.42 um tracks. At 70% the mouths of both channels overflowed in
+# global routing (run region-route-2). Buses that fan out to every bank (BIST
+# data, say) count once.
 set halo_x 4.80
 set halo_y $row_height
 set scan_flop_area 63.504
@@ -163,7 +166,7 @@ foreach pair {{0 1} {2 3}} {
         }
     }
     set register_height [expr {[dict size $registers] * $scan_flop_area / (0.6 * $sram_width)}]
-    set track_height [expr {[dict size $nets] * 0.42 / (2 * 0.7)}]
+    set track_height [expr {[dict size $nets] * 0.42 / (2 * 0.5)}]
     set height [expr {max($register_height, $track_height)}]
     set height [expr {ceil($height / $row_height) * $row_height + 2 * $halo_y}]
     lappend channel $height

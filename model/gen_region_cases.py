@@ -23,6 +23,7 @@ MAX_FRAMES = 64
 VBLANK_LINES = 5
 WRITE_GAP = 3                                 # idle cycles between writes: one write every four cycles
 BIST_CYCLES = 5120 + 64
+LOAD_MARGIN = 16                              # cycles from the configuration load to the first write
 ERROR = 1
 MISSES = 2
 UNCHECKED = 4                                 # only syncs and sts_miss are judged
@@ -84,6 +85,18 @@ class Case:
     def display_start(self, frame: int, row: int) -> int:
         return self.ordinal(frame, row * model.MIN_ROW_REPEAT)
 
+    def release(self, frame: int, row: int) -> tuple[int, int]:
+        line, cycle = model.buffer_release(self.config(frame), row)
+        return self.ordinal(frame, line), cycle
+
+    def wait_release(self, rows: list[tuple[int, int]]) -> None:
+        # The partition drops writes to a held buffer, so each row waits until
+        # the rows before it in its buffer have left the display.
+        ordinal, cycle = max(self.release(*key) for key in rows)
+        self.wait(ordinal)
+        if cycle:
+            self.idle(cycle + LOAD_MARGIN)
+
     # SESSION CONTROL
     def begin_session(self, frame: int) -> None:
         if self.sessions:
@@ -125,7 +138,7 @@ class Case:
         previous = self.occupant[buffer]
         if previous is not None:
             self.finish_row(*previous)
-            self.wait(self.display_start(*previous))
+            self.wait_release([previous])
         if self.frames[frame][1] & UNCHECKED:
             # the bench makes up the data of a row that is never compared
             self.commands.append(command(ROW, (buffer << 16) | frame))
@@ -161,11 +174,11 @@ class Case:
     def write_rows_mixed(self, frame: int) -> None:
         # both rows of a two-row frame, alternating between the buffers in random order
         cfg = self.config(frame)
-        for buffer in (0, 1):
-            previous = self.occupant[buffer]
-            if previous is not None:
-                self.finish_row(*previous)
-                self.wait(self.display_start(*previous))
+        previous = [key for key in self.occupant if key is not None]
+        for key in previous:
+            self.finish_row(*key)
+        if previous:
+            self.wait_release(previous)
         orders = []
         for _ in (0, 1):
             order = [(view, col) for view, col in model.region_write_order(cfg, 0) if view < 64]

@@ -17,6 +17,7 @@ MIN_VIEWS = 8
 MAX_VIEWS = 64
 MIN_ROW_REPEAT = 4
 WRITE_QUEUE = 8
+LOAD_CYCLE = 32                               # configuration load in the first line of vertical blanking
 
 
 # PIPELINE
@@ -416,8 +417,82 @@ def timing(cfg: Config, v: int, h: int) -> Timing:
 IDLE = Timing(de=0, hsync=0, vsync=0, line=0, frame=0, rdbuf=0, hold=0)
 
 
-def idle_timing(cfg: Config) -> Timing:
-    return IDLE._replace(rdbuf=read_buffer(cfg, cfg.v_active))
+def buffer_release(cfg: Config, row: int) -> tuple[int, int]:
+    # (line, cycle) from which the buffer of row `row` of a frame takes writes
+    # again: the start of the next row, or the configuration load when the
+    # next row is the last of the frame
+    line = (row + 1) * row_repeat(cfg)
+    if line >= last_swap_line(cfg):
+        return cfg.v_active, LOAD_CYCLE
+    return line, 0
+
+
+# SOURCE ROWS
+# The router numbers source rows by changes of the buffer tag and panel rows
+# by swaps. lead is the newest source row minus the row being read.
+LATE = "late"
+WRITE = "write"
+HOLD = "hold"
+
+
+class SourceRows:
+    def __init__(self) -> None:
+        self.buffer = 1
+        self.lead = 0
+
+    def offer(self, buffer: int, hold: int) -> str:
+        # state of a pair at the head of the router, given tim_hold
+        if buffer != self.buffer:
+            self.buffer = buffer
+            self.lead += 1
+        if self.lead < 1:
+            return LATE
+        if self.lead >= 3 or hold >> buffer & 1:
+            return HOLD
+        return WRITE
+
+    def swap(self) -> None:
+        self.lead -= 1
+        if self.lead < -1:
+            self.lead = 0
+
+    def stop(self) -> None:
+        self.lead = 0 if self.buffer else 1
+
+
+def partition_late(hold: int, buffer: int) -> bool:
+    # a queued write whose buffer is held by tim_hold is dropped as late
+    return bool(hold >> buffer & 1)
+
+
+def shown_rows(rows: int, late_row: int, pairs: int = 4) -> list[int | None]:
+    # Row r is sent while row r - 1 is shown, except the last pair of
+    # late_row, which comes just after its own swap. Gives the row that each
+    # slot shows, or None for a buffer that holds pairs of other rows.
+    tracker = SourceRows()
+    contents = [[None] * pairs for _ in range(2)]
+    queue = []
+    for row in range(rows):
+        for index in range(pairs):
+            ready = row if row == late_row and index == pairs - 1 else row - 1
+            queue.append((ready, row, index))
+    shown = []
+    for slot in range(-1, rows):
+        hold = 0
+        if slot >= 0:
+            tracker.swap()
+            buffer = contents[slot % 2]
+            shown.append(slot if all(row == slot for row in buffer) else None)
+            hold = 1 << (slot % 2)
+        while queue and queue[0][0] <= slot:
+            _, row, index = queue[0]
+            state = tracker.offer(row % 2, hold)
+            if state == HOLD:
+                break
+            queue.pop(0)
+            if state == WRITE:
+                contents[row % 2][index] = row
+    return shown
 
 
 # SELF CHECK
@@ -451,6 +526,7 @@ def _check() -> None:
     assert config_error(replace(cfg, first_col=(257, 0, 0, 0)))
     assert regions_of_pair(Config(width=255, first_col=(0, 255, 510, 765)), 127) == [0, 1]
     assert regions_of_pair(Config(), 127) == [0]
+    assert shown_rows(540, 101) == [row if row != 101 else None for row in range(540)]
 
 
 if __name__ == "__main__":

@@ -47,6 +47,7 @@ module mvi_region
 
   // STATUS
   output logic                     sts_miss,
+  output logic                     sts_drop,
   output logic                     sts_cfg_err,
 
   // REGION OUTPUT
@@ -341,7 +342,8 @@ module mvi_region
     .bank_addr   (bank_write_addr),
     .bank_take   (bank_write_take),
     .bank_urgent (bank_write_urgent),
-    .write_word  (write_word)
+    .write_word  (write_word),
+    .late_drop   (sts_drop)
   );
 
   // MEMORY BIST

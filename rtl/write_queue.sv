@@ -1,4 +1,4 @@
-// Source write queue: buffer hold, word index from the layout, and in-order issue to each bank's free slots.
+// Source write queue: buffer holds, late drops, word index from the layout, and in-order issue to each bank's free slots.
 module write_queue
   import mvi_pkg::*;
 (
@@ -26,7 +26,8 @@ module write_queue
   output logic [BANKS-1:0][BANK_ADDR_BITS-1:0]   bank_addr,
   input  logic [BANKS-1:0]                       bank_take,       // one bank at most
   output logic                                   bank_urgent,     // queue full: a write goes before reads
-  output logic [WORD_BITS-1:0]                   write_word       // in the cycle after the take
+  output logic [WORD_BITS-1:0]                   write_word,      // in the cycle after the take
+  output logic                                   late_drop        // pulse for each write dropped as late
 );
 
   localparam int ENTRIES = 8;
@@ -150,10 +151,12 @@ module write_queue
   logic [POINTER_BITS-1:0]                       head;
   logic                                          head_valid;
   logic                                          advance;
+  logic                                          head_late;
 
   assign head = order[order_read[POINTER_BITS-1:0]];
   assign head_valid = order_write != order_read;
   assign advance = head_valid && !held[entry_buf[head]];
+  assign head_late = head_valid && hold[entry_buf[head]] && !bist_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,7 +171,7 @@ module write_queue
         order[order_write[POINTER_BITS-1:0]] <= allocate_index;
         order_write <= order_write + 1'b1;
       end
-      if (advance)
+      if (advance || head_late)
         order_read <= order_read + 1'b1;
     end
   end
@@ -255,15 +258,37 @@ module write_queue
   logic [BANKS-1:0][POINTER_BITS:0]                 bank_write;
   logic [BANKS-1:0][POINTER_BITS:0]                 bank_read;
   logic [BANKS-1:0][POINTER_BITS-1:0]               bank_head;
+  logic [BANKS-1:0][ENTRIES-1:0]                    bank_order_buf;  // buffer of each queued write
+  logic [BANKS-1:0]                                 bank_pending;
+  logic [BANKS-1:0]                                 bank_late;
+  logic [BANKS-1:0]                                 bank_drop;
+
+  // LATE WRITES
+  // A write whose buffer is being read belongs to a row whose swap has
+  // passed. It is dropped at the queue head or at the head of its bank queue,
+  // and never written. One drop is reported per cycle, so a second late bank
+  // head waits with its slot request masked.
+  always_comb begin
+    bank_drop = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (bank_late[b] && !head_late && !bist_en) begin
+        bank_drop = '0;
+        bank_drop[b] = 1'b1;
+      end
+    end
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_head[b] = bank_order[b][bank_read[b][POINTER_BITS-1:0]];
-    assign bank_valid[b] = bank_write[b] != bank_read[b];
+    assign bank_pending[b] = bank_write[b] != bank_read[b];
+    assign bank_late[b] = bank_pending[b] && hold[bank_order_buf[b][bank_read[b][POINTER_BITS-1:0]]];
+    assign bank_valid[b] = bank_pending[b] && !bank_late[b];
     assign bank_addr[b] = entry_addr[bank_head[b]];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_order[b] <= '0;
+        bank_order_buf[b] <= '0;
         bank_write[b] <= '0;
         bank_read[b] <= '0;
       end else if (bist_en) begin
@@ -272,9 +297,10 @@ module write_queue
       end else begin
         if (word_keep && word_bank == 2'(b)) begin
           bank_order[b][bank_write[b][POINTER_BITS-1:0]] <= product_entry;
+          bank_order_buf[b][bank_write[b][POINTER_BITS-1:0]] <= product_buf;
           bank_write[b] <= bank_write[b] + 1'b1;
         end
-        if (bank_take[b])
+        if (bank_take[b] || bank_drop[b])
           bank_read[b] <= bank_read[b] + 1'b1;
       end
     end
@@ -315,6 +341,20 @@ module write_queue
       release_entry[product_entry] = 1'b1;
     if (issued)
       release_entry[issued_entry] = 1'b1;
+    if (head_late)
+      release_entry[head] = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_drop[b])
+        release_entry[bank_head[b]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_drop <= 1'b0;
+    end else begin
+      late_drop <= head_late || (bank_drop != '0);
+    end
   end
 
 endmodule

@@ -55,6 +55,7 @@ module mvi_region_tb;
   logic                      bist_clear;
   logic [BANKS-1:0]          bist_fail;
   logic                      sts_miss;
+  logic                      sts_drop;
   logic                      sts_cfg_err;
   logic [PIXEL_BITS-1:0]     out_rgb;
   logic                      out_de;
@@ -106,6 +107,7 @@ module mvi_region_tb;
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail),
     .sts_miss      (sts_miss),
+    .sts_drop      (sts_drop),
     .sts_cfg_err   (sts_cfg_err),
     .out_rgb       (out_rgb),
     .out_de        (out_de),

@@ -44,6 +44,7 @@ module region_scan_tb;
     .bist_clear    (1'b0),
     .bist_fail     (),
     .sts_miss      (),
+    .sts_drop      (),
     .sts_cfg_err   (),
     .out_rgb       (),
     .out_de        (),

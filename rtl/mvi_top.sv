@@ -110,6 +110,7 @@ module mvi_top
 
   // REGISTER FILE
   logic [REGIONS-1:0]       sts_miss;
+  logic [REGIONS-1:0]       sts_drop;
   logic [REGIONS-1:0]       sts_cfg_err;
   logic                     drop;
   logic                     bist_busy;
@@ -149,6 +150,7 @@ module mvi_top
     .sts_miss       (sts_miss),
     .sts_cfg_err    (sts_cfg_err),
     .drop           (drop),
+    .sts_drop       (sts_drop),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
     .bist_pass      (bist_pass),
@@ -182,7 +184,6 @@ module mvi_top
   logic       tim_frame;
   logic       tim_rdbuf;
   logic [1:0] tim_hold;
-  logic       hold_all;
 
   panel_timing u_panel_timing (
     .clk         (core_clk),
@@ -204,7 +205,6 @@ module mvi_top
     .tim_frame   (tim_frame),
     .tim_rdbuf   (tim_rdbuf),
     .tim_hold    (tim_hold),
-    .hold_all    (hold_all),
     .cfg_load    (cfg_load)
   );
 
@@ -227,7 +227,11 @@ module mvi_top
     .src_buf       (src_buf),
     .cfg_first_col (cfg_first_col),
     .cfg_width     (cfg_width),
-    .hold_all      (hold_all),
+    .run           (run),
+    .tim_line      (tim_line),
+    .tim_frame     (tim_frame),
+    .tim_rdbuf     (tim_rdbuf),
+    .tim_hold      (tim_hold),
     .bist_busy     (bist_busy),
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),
@@ -325,6 +329,7 @@ module mvi_top
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail[0]),
     .sts_miss      (sts_miss[0]),
+    .sts_drop      (sts_drop[0]),
     .sts_cfg_err   (sts_cfg_err[0]),
     .out_rgb       (region_rgb[0]),
     .out_de        (region_de[0]),
@@ -367,6 +372,7 @@ module mvi_top
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail[1]),
     .sts_miss      (sts_miss[1]),
+    .sts_drop      (sts_drop[1]),
     .sts_cfg_err   (sts_cfg_err[1]),
     .out_rgb       (region_rgb[1]),
     .out_de        (region_de[1]),
@@ -409,6 +415,7 @@ module mvi_top
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail[2]),
     .sts_miss      (sts_miss[2]),
+    .sts_drop      (sts_drop[2]),
     .sts_cfg_err   (sts_cfg_err[2]),
     .out_rgb       (region_rgb[2]),
     .out_de        (region_de[2]),
@@ -451,6 +458,7 @@ module mvi_top
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail[3]),
     .sts_miss      (sts_miss[3]),
+    .sts_drop      (sts_drop[3]),
     .sts_cfg_err   (sts_cfg_err[3]),
     .out_rgb       (region_rgb[3]),
     .out_de        (region_de[3]),

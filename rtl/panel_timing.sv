@@ -25,7 +25,6 @@ module panel_timing (
   output logic [1:0]  tim_hold,
 
   // TOP
-  output logic        hold_all,
   output logic        cfg_load
 );
 
@@ -147,8 +146,6 @@ module panel_timing (
       end
     end
   end
-
-  assign hold_all = holdall;
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -18,6 +18,7 @@ module reg_file
   input  logic [REGIONS-1:0]        sts_miss,
   input  logic [REGIONS-1:0]        sts_cfg_err,
   input  logic                      drop,
+  input  logic [REGIONS-1:0]        sts_drop,
   input  logic                      bist_busy,
   input  logic                      bist_done,
   input  logic                      bist_pass,
@@ -285,14 +286,17 @@ module reg_file
   // STATUS INPUTS
   logic [REGIONS-1:0] miss_q;
   logic [REGIONS-1:0] cfg_err_q;
+  logic [REGIONS-1:0] late_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_q <= '0;
       cfg_err_q <= '0;
+      late_q <= '0;
     end else begin
       miss_q <= sts_miss;
       cfg_err_q <= sts_cfg_err;
+      late_q <= sts_drop;
     end
   end
 
@@ -332,12 +336,25 @@ module reg_file
   end
 
   // DROP COUNT
+  // The router's drops and the late drops of every partition add up, and a
+  // write clears the count without the drops of that cycle.
+  logic [2:0]  drops;
+  logic [32:0] drop_sum;
   logic [31:0] drop_count;
   logic        drop_count_clk;
 
+  always_comb begin
+    drops = 3'(drop);
+    for (int r = 0; r < REGIONS; r++) begin
+      drops = drops + 3'(late_q[r]);
+    end
+  end
+
+  assign drop_sum = {1'b0, drop_count} + {30'd0, drops};
+
   clock_gate u_drop_count_gate (
     .clk         (clk),
-    .enable      (clear_drop || drop),
+    .enable      (clear_drop || (drops != 3'd0)),
     .test_enable (scan_en),
     .gated_clk   (drop_count_clk)
   );
@@ -347,8 +364,10 @@ module reg_file
       drop_count <= 32'd0;
     end else if (clear_drop) begin
       drop_count <= 32'd0;
-    end else if (drop_count != '1) begin
-      drop_count <= drop_count + 32'd1;
+    end else if (drop_sum[32]) begin
+      drop_count <= '1;
+    end else begin
+      drop_count <= drop_sum[31:0];
     end
   end
 

@@ -13,10 +13,16 @@ module src_router
   input  logic [PAIR_BITS-1:0]   src_col,
   input  logic                   src_buf,
 
-  // REGION RANGES AND HOLDS
+  // REGION RANGES
   input  logic [COLUMN_BITS-1:0] cfg_first_col [REGIONS],
   input  logic [COLUMN_BITS-1:0] cfg_width,
-  input  logic                   hold_all,
+
+  // PANEL ROWS AND HOLDS
+  input  logic                   run,
+  input  logic                   tim_line,
+  input  logic                   tim_frame,
+  input  logic                   tim_rdbuf,
+  input  logic [1:0]             tim_hold,
   input  logic                   bist_busy,
 
   // PARTITION LINKS
@@ -70,9 +76,71 @@ module src_router
         spare_entry <= src_entry;
       end
       spare_valid <= spare_valid_next;
-      src_ready <= !spare_valid_next && !hold_all && !bist_busy;
+      src_ready <= !spare_valid_next && !bist_busy;
     end
   end
+
+  // ROW NUMBERS
+  // Source rows are counted by changes of the buffer tag as pairs reach the
+  // head, panel rows by swaps. lead is the head's row minus the row being
+  // read: 1 for the row written next, 2 for the one after it, and 0 or less
+  // for a row whose swap has passed.
+  logic                  head_load;
+  logic                  load_buf;
+  logic                  new_row;
+  logic                  rdbuf_q;
+  logic                  run_q;
+  logic                  swap;
+  logic                  row_buf;                  // buffer of the newest source row
+  logic signed [2:0]     lead;
+  logic signed [2:0]     lead_next;
+
+  assign head_load = head_free && (spare_valid || accept);
+  assign load_buf = spare_valid ? spare_entry[0] : src_buf;
+  assign new_row = head_load && (load_buf != row_buf);
+  assign swap = tim_frame || (tim_line && (tim_rdbuf != rdbuf_q));
+
+  // A source that stops for rows would fall further behind at every swap.
+  // The lead therefore stops at -1 and steps between -1 and 0, which keeps
+  // its parity with the buffers, so that the next row tagged for the free
+  // buffer is written again.
+  always_comb begin
+    lead_next = lead + 3'(new_row) - 3'(swap);
+    if (lead_next < -3'sd1)
+      lead_next = 3'sd0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdbuf_q <= 1'b0;
+      run_q <= 1'b0;
+      row_buf <= 1'b1;
+      lead <= 3'sd0;
+    end else begin
+      rdbuf_q <= tim_rdbuf;
+      run_q <= run;
+      if (new_row)
+        row_buf <= load_buf;
+
+      // Clearing RUN numbers the rows afresh: the panel is before its row 0
+      // in buffer 0, and the newest source row is row 0 if it is in buffer 0.
+      if (run_q && !run)
+        lead <= (new_row ? load_buf : row_buf) ? 3'sd0 : 3'sd1;
+      else
+        lead <= lead_next;
+    end
+  end
+
+  // A late head is dropped at once. A head whose buffer is still read, or
+  // whose frame waits for its configuration, or that is two rows ahead of
+  // the writable one, waits before the range compare.
+  logic                  head_buf;
+  logic                  late;
+  logic                  writable;
+
+  assign head_buf = head_entry[0];
+  assign late = head_valid && (lead < 3'sd1);
+  assign writable = head_valid && !late && (lead < 3'sd3) && !tim_hold[head_buf];
 
   // REGION MATCH
   // A pair holds columns 2c and 2c+1 and goes to every region whose range
@@ -95,15 +163,19 @@ module src_router
   end
 
   // DISPATCH
-  // The head moves on only when every targeted link can take it. A pair in
-  // no region moves on at once and is counted as dropped.
-  assign advance = head_valid && ((target & ~link_free) == '0);
+  // A writable head moves on only when every targeted link can take it. A
+  // late pair or a pair in no region moves on at once and is counted as
+  // dropped.
+  logic                  forward;
+
+  assign forward = writable && ((target & ~link_free) == '0);
+  assign advance = late || forward;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop <= 1'b0;
     end else begin
-      drop <= advance && (target == '0);
+      drop <= late || (forward && (target == '0));
     end
   end
 
@@ -118,7 +190,7 @@ module src_router
     logic                  spare_valid_q;
     logic [ENTRY_BITS-1:0] spare_entry_q;
 
-    assign push = advance && target[r];
+    assign push = forward && target[r];
     assign pop = wr_valid[r] && wr_ready[r];
     assign out_free = pop || !wr_valid[r];
     assign link_free[r] = !spare_valid_q;
@@ -149,5 +221,9 @@ module src_router
     assign wr_col[r] = out_entry[1 +: PAIR_BITS];
     assign wr_buf[r] = out_entry[0];
   end
+
+  // A head is held at a lead of three, so no fourth row is ever counted.
+  lead_in_range: assert property (@(posedge clk) disable iff (!rst_n) lead <= 3'sd3 && lead >= -3'sd1);
+  no_early_forward: assert property (@(posedge clk) disable iff (!rst_n) forward |-> (lead == 3'sd1 || lead == 3'sd2));
 
 endmodule

@@ -38,7 +38,9 @@ Renderer
   first row after ``RUN`` is set and going on across frame ends.
 - Each row must be delivered completely before its swap. The block holds
   ``src_ready`` low while the renderer runs ahead, so it never overwrites a
-  row that is still shown.
+  row that is still shown. A pair that comes after its row's swap is dropped
+  and counted in ``DROP_COUNT``. That row shows its old words there, and the
+  rows after it are not affected.
 - A configuration written during a frame takes effect in its vertical
   blanking, for the rows of the next frame.
 

@@ -222,7 +222,7 @@ Partition ports
    * - ``tim_hold[1:0]``
      - in
      - 2
-     - writes to buffer ``b`` held
+     - buffer ``b`` held: a queued write to it is late
    * - ``bist_en``
      - in
      - 1
@@ -251,6 +251,10 @@ Partition ports
      - out
      - 1
      - pulse with each black pixel of a gather miss
+   * - ``sts_drop``
+     - out
+     - 1
+     - pulse for each write dropped as late
    * - ``sts_cfg_err``
      - out
      - 1
@@ -310,7 +314,7 @@ timing*).
      - 31:0
      - 0
      - R, write clears
-     - source pairs in no region, saturating
+     - source pairs dropped: in no region, or late; saturating
    * - 0x05
      - ``BIST_CTRL``
      - 0
@@ -429,12 +433,18 @@ Where requests meet
    * - Case
      - Outcome
    * - A read and a write to one word
-     - Banks are single-port, so a read and a write never share a cycle. A
-       write to the buffer being read is held during active video, so a
-       pixel never sees a word written in its own row period.
-   * - A write tagged for the buffer being read
-     - Held at the head of the write queue until the swap; ``wr_ready`` and
-       then ``src_ready`` fall once the queues are full.
+     - Banks are single-port, so a read and a write never share a cycle. No
+       pair is forwarded to a held buffer, and a queued write to it is
+       dropped, so a pixel never sees a word written in its own row period.
+   * - A pair of the row after the next one (early)
+     - Held at the head of the router until its buffer is released;
+       ``src_ready`` falls once the router's input buffer is full.
+   * - A pair of the next frame before the configuration load
+     - Held at the head of the router, then compared with the new region
+       ranges.
+   * - A pair whose row's swap has passed (late)
+     - Accepted, dropped and counted in ``DROP_COUNT``, at the router or in
+       the partition's write queue. The other rows are not affected.
    * - A pair whose columns lie in two regions
      - Written to both partitions in the same port cycle.
    * - A pair in no region

@@ -268,18 +268,30 @@ Source writes
 The renderer sends each source row region-interleaved and view-rotated: for
 each column pair, for each view, one pair for each region in turn. A pair is
 tagged with its view, its pair index in the whole source row (``src_col``, the
-even column divided by two) and the buffer. The top's ``src_router`` forwards
-each pair to every partition whose columns hold either of its two columns (at
-most two partitions, in the same port cycle) and drops and counts a pair that
-falls in no region.
+even column divided by two) and the buffer.
 
-In the partition a write enters the write queue (eight entries). At its head it
-waits while its buffer is held (below). It then gets its word index
+The top's ``src_router`` first decides, for the pair at the head of its
+two-entry input buffer, whether the pair is late, must wait, or can be written
+(see *Buffer swap and write holds*). A late pair is dropped and counted in
+``DROP_COUNT``. A waiting pair is neither compared, dropped nor forwarded. A
+writable pair is compared with the region ranges and forwarded to every
+partition whose columns hold either of its two columns (at most two
+partitions, in the same port cycle), and a pair that falls in no region is
+dropped and counted. Because the compare waits for the holds, a pair of the
+next frame is always routed with the ranges of that frame.
+
+In the partition a write enters the write queue (eight entries). At its head
+it is dropped as late if its buffer is held, and it waits while the buffer is
+in its hold extension (below). It then gets its word index
 ``L = j * N + view``, with ``j = wr_col - FIRST_COL div 2``, from the
 configuration in effect at that moment, and takes free slots of its bank, in
 order for each bank. A write with ``j`` outside 0 to ``P - 1``, a view of ``N``
-or more, or ``L`` of 1,024 or more is dropped. ``wr_ready`` is low while the
-queue is full, during reset and while the memory BIST runs.
+or more, or ``L`` of 1,024 or more is dropped without a count. A write that
+waits for its bank slot is dropped as late when its buffer becomes held. The
+partition pulses ``sts_drop`` once for every write that it drops as late, at
+most once per cycle, and a second late write waits for the next cycle with its
+slot request off. ``wr_ready`` is low while the queue is full, during reset
+and while the memory BIST runs.
 
 With the order above, a partition sees a quarter of the port rate spread over
 its four banks, and the port is never stalled. Any other order is written
@@ -302,28 +314,85 @@ the next frame's row 0 never shares a buffer with the frame's last row, even
 when a frame has an odd number of rows. The renderer alternates its buffer tag
 in the same way.
 
-The read buffer changes at the start of a line, which is the start of its
-horizontal blanking and directly follows the previous line's last pixel. The
-partition therefore keeps a released buffer held for a further
-``WINDOW_DEPTH + 4`` cycles, until the last reads of the previous line are
-done. The 40 blanking cycles exceed that (at most 16), so the new line's
-first read follows the swap as usual.
+The buffer tag alone cannot tell a pair of the row being read, which is late,
+from a pair of the row after the next one, which is early. The router
+therefore numbers the rows on both sides:
 
-- During active video, a write tagged for the buffer being read is held at the
-  head of the write queue until the swap. Once the queue is full, ``wr_ready``
-  falls.
-- From the last swap of a frame until the end of its active video every write
-  is held, and the top's ``src_ready`` is low.
+- A panel row is counted at every swap, the first one at the first row start
+  after ``RUN`` is set. Before it the panel is taken to be at the row before
+  row 0, in buffer 1.
+- A source row is counted at every change of the buffer tag between
+  consecutive pairs, in port order. After reset the newest source row is
+  taken to be in buffer 1, so the first pair in buffer 0 starts row 0.
+- The lead of a pair is its source row minus the panel row being read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead
+     - Row
+     - Router
+   * - 0 or less
+     - late: its swap has passed
+     - dropped and counted
+   * - 1
+     - the row written next
+     - forwarded, unless both buffers are held at the end of the frame
+   * - 2
+     - early: its buffer still holds the row being read
+     - waits while its buffer is held
+   * - 3
+     - two rows ahead
+     - waits for the next swap
+
+The holds come from ``panel_timing`` as ``tim_hold``:
+
+- During active video the buffer being read is held.
+- From the last swap of a frame until the end of its active video both
+  buffers are held, so the next frame's rows wait.
 - At the end of active video (cycle 32 of line ``V_ACTIVE``, the first line
   of vertical blanking) the configuration shadow registers load, for reads
   and writes together, and the holds end. The 32 cycles let the frame's last
-  pixels leave the phase pipelines before the configuration changes. The renderer fills the next frame's row 0 during vertical
-  blanking, with the new layout.
+  pixels leave the phase pipelines before the configuration changes. The
+  router takes the next frame's pairs from the cycle after the load, when the
+  new ranges are in place. The renderer fills the next frame's row 0 during
+  vertical blanking, with the new layout, and can go on with row 1, whose
+  buffer is no longer read.
+- While ``RUN`` is 0 nothing is held, so rows 0 and 1 can be written before
+  the display starts.
 
-A renderer that runs ahead at the full rate gains 160 cycles a row and would
-overwrite a row still being read after seven rows. The hold stops it instead.
-The renderer must deliver each row completely before its swap. A row delivered
-late shows its old words for the missing part.
+A waiting pair stops the router's input, and ``src_ready`` falls once its
+input buffer is full. A late pair or a pair in no region never stops it. A
+renderer that runs ahead at the full rate gains 160 cycles a row and would
+overwrite a row still being read after seven rows, and the hold stops it
+instead. The renderer must deliver each row completely before its swap. A
+late pair is dropped, so a late row shows its old words for the missing part
+and every other row is shown whole. For example, with ``ROW_REPEAT`` 4, a last
+pair of row 101 that arrives just after the swap to buffer 1 has a lead of 0
+and is dropped, and row 102 (lead 1) is written while row 101 is shown.
+
+When no pair arrives for a whole row, the lead would fall at every swap. It
+stops at -1 and then steps between -1 and 0, which keeps its parity with the
+buffers. The next source row tagged for the buffer that is not read then has
+a lead of 1 and is written, and a row tagged for the buffer being read counts
+as late. Clearing ``RUN`` numbers the rows afresh: the panel goes back to the
+row before row 0, and the newest source row becomes row 0 if it is in buffer 0
+and the row before it otherwise.
+
+A pair that the router forwarded can still be in a link or a write queue when
+its row's swap comes. The partition drops such a write, as described under
+*Source writes*, and ``DROP_COUNT`` counts it together with the router's
+drops. A pair sent to two partitions counts once for each partition that
+drops it. A write that its bank took before the partition registered the swap
+is written, at most three cycles after the swap and well before the line's
+first read.
+
+The read buffer changes at the start of a line, which is the start of its
+horizontal blanking and directly follows the previous line's last pixel. The
+partition therefore keeps a released buffer in a hold extension for a further
+``WINDOW_DEPTH + 4`` cycles, until the last reads of the previous line are
+done, and a write to it waits in that time. The 40 blanking cycles exceed
+that (at most 16), so the new line's first read follows the swap as usual.
 
 Configuration timing
 --------------------

@@ -50,7 +50,7 @@ class Case:
         self.frames: list[tuple[Config, int]] = []
         self.commands: list[int] = []
         self.memory = model.RegionMemory()
-        self.written = [[False] * model.BUFFER_WORDS for _ in range(2)]
+        self.written = [[0] * model.BUFFER_WORDS for _ in range(2)]     # halves written
         self.stale: set[tuple[int, int]] = set()
         self.lines: dict[tuple[int, int], list[list[int]]] = {}
         self.occupant: list[tuple[int, int] | None] = [None, None]
@@ -94,7 +94,7 @@ class Case:
         self.session_first = frame
         self.started = False
         self.occupant = [None, None]
-        self.written = [[False] * model.BUFFER_WORDS for _ in range(2)]
+        self.written = [[0] * model.BUFFER_WORDS for _ in range(2)]
         self.sessions.append([])
         self.commands.append(command(CONFIG, frame))
 
@@ -114,7 +114,7 @@ class Case:
             self.finish_row(*key)
         self.commands.append(command(BIST, mask))
         self.memory.clear()
-        self.written = [[True] * model.BUFFER_WORDS for _ in range(2)]
+        self.written = [[3] * model.BUFFER_WORDS for _ in range(2)]
         self.bist_runs += 1
 
     # SOURCE ROWS
@@ -129,7 +129,7 @@ class Case:
         if self.frames[frame][1] & UNCHECKED:
             # the bench makes up the data of a row that is never compared
             self.commands.append(command(ROW, (buffer << 16) | frame))
-            self.written[buffer] = [False] * model.BUFFER_WORDS
+            self.written[buffer] = [0] * model.BUFFER_WORDS
             self.commands.append(command(ROW_END, self.display_start(frame, row)))
             self.occupant[buffer] = (frame, row)
             if not self.started:
@@ -141,8 +141,7 @@ class Case:
             self.random.shuffle(order)
         if bank_first is not None:
             # every word of one bank first, the worst order for the write path
-            first_pair = cfg.first_col[0] // 2
-            order.sort(key=lambda vc: (model.word_index(cfg, vc[1] - first_pair, vc[0]) - bank_first) % 4)
+            order.sort(key=lambda vc: (model.write_parts(cfg, 0, *vc)[0].index - bank_first) % 4)
         for view, col in order:
             if (view, col - cfg.first_col[0] // 2) in skip:
                 self.stale.add((frame, row))
@@ -181,9 +180,8 @@ class Case:
 
     def put(self, cfg: Config, buffer: int, view: int, col: int, data: int) -> None:
         self.commands.append(command(WRITE, (buffer << 80) | (col << 70) | (view << 64) | data))
-        index = model.write_index(cfg, 0, view, col)
-        if self.memory.write(cfg, 0, buffer, view, col, data):
-            self.written[buffer][index] = True
+        for part in self.memory.write(cfg, 0, buffer, view, col, data):
+            self.written[buffer][part.index] |= part.mask
         if not self.started:
             self.idle_writes += 1
 
@@ -207,8 +205,9 @@ class Case:
     def check_written(self, cfg: Config, line: int, buffer: int) -> None:
         for positions, source_column in model.line_positions(cfg, 0, line):
             for pos in positions:
-                for index, _ in model.operands(cfg, 0, model.view_of(pos), source_column):
-                    assert self.written[buffer][index], f"{self.name}: line {line} reads unwritten word {index}"
+                for index, half in model.operands(cfg, 0, model.view_of(pos), source_column):
+                    assert self.written[buffer][index] >> half & 1, \
+                        f"{self.name}: line {line} reads unwritten word {index} half {half}"
 
     def end(self) -> None:
         last = self.sessions[-1][-1]
@@ -275,10 +274,10 @@ def play(case: Case, frames: list[int], **row_options) -> None:
 def random_config(generator: random.Random) -> dict:
     while True:
         views = generator.randint(8, 64)
-        width = generator.randint(2, 2 * (1024 // views))
+        width = generator.randint(2, 2048 // views)
         first_col = generator.randint(0, 2048 - width)
         probe = Config(views=views, width=width, first_col=(first_col, 0, 0, 0))
-        if not model.config_error(probe) and (first_col + width - 1) // 2 < 1024:
+        if not model.config_error(probe):
             break
     limit = views << 16
     return dict(views=views, width=width, first_col=first_col,
@@ -440,12 +439,14 @@ def sweep() -> Case:
     generator = random.Random(100)
     frames = []
     for views_count in range(model.MIN_VIEWS, model.MAX_VIEWS + 1):
-        first_col = generator.randrange(0, 1024)
-        width = 2 * (1024 // views_count) - first_col % 2
+        # An even width starts on an even column, so that the row stays within
+        # one write every four cycles over the four lines of a row.
+        width = 2048 // views_count
+        first_col = generator.randrange(0, 1024) & ~(1 - width % 2)
         limit = views_count << 16
         frames.append(case.frame(views_count, width, first_col, slant=generator.randrange(limit),
                                  phase=generator.randrange(limit), checked=False))
-        assert not case.frames[-1][1] & ERROR and views_count * model.pairs(case.config(frames[-1])) > 1024 - views_count
+        assert not case.frames[-1][1] & ERROR and model.row_words(case.config(frames[-1])) > 1024 - views_count
     play(case, frames)
     return case
 

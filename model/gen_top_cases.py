@@ -45,7 +45,7 @@ def seams() -> top.Case:
                      first_col=(1, 255, 509, 763), phase=(0x12000, 0x34567, 0x50F00, 0x7FFFF),
                      row_repeat=1, v_total=10, v_active=8, vsync_start=9, vsync_end=10, **SHORT)
     for region in range(mvi.REGIONS):
-        assert cfg.views * mvi.pairs(cfg, region) == mvi.BUFFER_WORDS
+        assert not mvi.config_error(cfg, region)
     for region in range(mvi.REGIONS - 1):
         seam = cfg.first_col[region + 1] // 2
         assert mvi.regions_of_pair(cfg, seam) == [region, region + 1]
@@ -103,10 +103,10 @@ def reconfig() -> top.Case:
 
 def registers() -> top.Case:
     # PITCH 1.875 needs six new words a pixel from four banks, so pixels miss.
-    # FIRST_COL1 odd gives region 1 seventeen pairs of 64 views, an error.
+    # REGION_PHASE1 of 63 views puts region 1 alone in error.
     generator = random.Random(505)
-    cfg = mvi.Config(views=64, pitch=0x1E000, slant=0x30000, scale=0x1F00, width=32,
-                     first_col=(0, 33, 64, 96), phase=(0x00000, 0x100000, 0x58000, 0x3A0000),
+    cfg = mvi.Config(views=63, pitch=0x1E000, slant=0x30000, scale=0x1F00, width=32,
+                     first_col=(0, 33, 64, 96), phase=(0x00000, 0x3F0000, 0x58000, 0x3A0000),
                      v_total=6, v_active=4, vsync_start=5, vsync_end=6, **SHORT)
     assert [mvi.config_error(cfg, region) for region in range(mvi.REGIONS)] == [False, True, False, False]
     case = top.Case(cfg, groups=[mvi.register_values(cfg)], miss_mask=0b1101)

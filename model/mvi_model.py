@@ -164,15 +164,20 @@ def row_repeat(cfg: Config) -> int:
 
 
 def pairs(cfg: Config, region: int = 0) -> int:
+    # source pairs that hold a column of the region
     first = cfg.first_col[region]
     return (first + cfg.width - 1) // 2 - first // 2 + 1
+
+
+def row_words(cfg: Config) -> int:
+    return (cfg.views * cfg.width + 1) // 2
 
 
 def config_error(cfg: Config, region: int = 0) -> bool:
     views = cfg.views
     if views < MIN_VIEWS or views > MAX_VIEWS:
         return True
-    if views * pairs(cfg, region) > BUFFER_WORDS:
+    if views * cfg.width > 2 * BUFFER_WORDS:
         return True
     limit = views << FRACTION_BITS
     return cfg.slant >= limit or cfg.phase[region] >= limit
@@ -180,6 +185,19 @@ def config_error(cfg: Config, region: int = 0) -> bool:
 
 def word_index(cfg: Config, pair: int, view: int) -> int:
     return pair * cfg.views + view
+
+
+def last_column(cfg: Config, local_column: int) -> bool:
+    # an odd width leaves a last column that is packed two views to a word
+    return cfg.width % 2 == 1 and local_column == cfg.width - 1
+
+
+def column_word(cfg: Config, local_column: int, view: int) -> tuple[int, int]:
+    # word index and half of one view of a region column, counted from FIRST_COL
+    pair = local_column >> 1
+    if last_column(cfg, local_column):
+        return word_index(cfg, pair, view >> 1), view & 1
+    return word_index(cfg, pair, view), local_column & 1
 
 
 def bank_address(index: int, buffer: int) -> tuple[int, int]:
@@ -214,14 +232,38 @@ def regions_of_pair(cfg: Config, col: int) -> list[int]:
     return hits
 
 
-def write_index(cfg: Config, region: int, view: int, col: int) -> int | None:
-    pair = col - cfg.first_col[region] // 2
-    if pair < 0 or pair >= pairs(cfg, region) or view >= cfg.views:
-        return None
-    index = word_index(cfg, pair, view)
-    if index >= BUFFER_WORDS:
-        return None
-    return index
+class HalfWrite(NamedTuple):
+    index: int
+    mask: int                                 # halves written: 1 low, 2 high, 3 both
+    swap: bool                                # source halves exchanged on the way
+
+
+def write_parts(cfg: Config, region: int, view: int, col: int) -> list[HalfWrite]:
+    # The queue places a pair in one pass when FIRST_COL is even and in two
+    # passes, one for each column, when it is odd. Part p covers source column
+    # 2 * col + p, and a pass of an even FIRST_COL covers the next column too.
+    first = cfg.first_col[region]
+    result = []
+    for part in ((0, 1) if first % 2 else (0,)):
+        local = 2 * col + part - first
+        if local < 0 or local >= cfg.width or view >= cfg.views:
+            continue
+        index, half = column_word(cfg, local, view)
+        if index >= BUFFER_WORDS:
+            continue
+        if first % 2 == 0 and not last_column(cfg, local):
+            result.append(HalfWrite(index, 3, False))
+        else:
+            result.append(HalfWrite(index, 1 << half, half != part))
+    return result
+
+
+def merge_write(word: int, data: int, part: HalfWrite) -> int:
+    data &= (1 << 64) - 1
+    if part.swap:
+        data = (data >> 32) | ((data & 0xFFFFFFFF) << 32)
+    mask = (0xFFFFFFFF if part.mask & 1 else 0) | (0xFFFFFFFF << 32 if part.mask & 2 else 0)
+    return (word & ~mask) | (data & mask)
 
 
 def region_write_order(cfg: Config, region: int = 0) -> list[tuple[int, int]]:
@@ -244,13 +286,12 @@ class RegionMemory:
     def __init__(self, fill: int = 0):
         self.banks = [[fill] * (2 * BANK_WORDS) for _ in range(BANKS)]
 
-    def write(self, cfg: Config, region: int, buffer: int, view: int, col: int, data: int) -> bool:
-        index = write_index(cfg, region, view, col)
-        if index is None:
-            return False
-        bank, address = bank_address(index, buffer)
-        self.banks[bank][address] = data & ((1 << 64) - 1)
-        return True
+    def write(self, cfg: Config, region: int, buffer: int, view: int, col: int, data: int) -> list[HalfWrite]:
+        parts = write_parts(cfg, region, view, col)
+        for part in parts:
+            bank, address = bank_address(part.index, buffer)
+            self.banks[bank][address] = merge_write(self.banks[bank][address], data, part)
+        return parts
 
     def read(self, index: int, buffer: int) -> int:
         bank, address = bank_address(index % BUFFER_WORDS, buffer)
@@ -324,10 +365,9 @@ def subpixel(cfg: Config, region: int, line: int, x: int, color: int) -> tuple[i
 
 
 def operands(cfg: Config, region: int, view: int, source_column: int) -> tuple[tuple[int, int], tuple[int, int]]:
-    pair = source_column // 2 - cfg.first_col[region] // 2
-    half = source_column % 2
+    local = source_column - cfg.first_col[region]
     other = view + 1 if view + 1 < cfg.views else 0
-    return (word_index(cfg, pair, view), half), (word_index(cfg, pair, other), half)
+    return column_word(cfg, local, view), column_word(cfg, local, other)
 
 
 # BLEND
@@ -338,11 +378,11 @@ def blend(a: int, b: int, phase: int) -> int:
 def blend_pixel(cfg: Config, region: int, positions: Sequence[int], source_column: int, words: Sequence[int]) -> int:
     result = 0
     for color, pos in enumerate(positions):
-        (index_a, half), (index_b, _) = operands(cfg, region, view_of(pos), source_column)
+        (index_a, half_a), (index_b, half_b) = operands(cfg, region, view_of(pos), source_column)
         word_a = words[index_a % BUFFER_WORDS]
         word_b = words[index_b % BUFFER_WORDS]
-        a = component(unpack_pair(word_a)[half], color)
-        b = component(unpack_pair(word_b)[half], color)
+        a = component(unpack_pair(word_a)[half_a], color)
+        b = component(unpack_pair(word_b)[half_b], color)
         result |= blend(a, b, phase_of(pos)) << (20 - 10 * color)
     return result
 
@@ -358,13 +398,11 @@ def pack_row(cfg: Config, region: int, row: Sequence[Sequence[int]]) -> list[int
     # row[view][column] over the whole source row; missing columns read as 0
     words = [0] * BUFFER_WORDS
     for view, col in region_write_order(cfg, region):
-        index = write_index(cfg, region, view, col)
-        if index is None:
-            continue
         pixels = row[view] if view < len(row) else ()
         even = pixels[2 * col] if 2 * col < len(pixels) else 0
         odd = pixels[2 * col + 1] if 2 * col + 1 < len(pixels) else 0
-        words[index] = pack_pair(even, odd)
+        for part in write_parts(cfg, region, view, col):
+            words[part.index] = merge_write(words[part.index], pack_pair(even, odd), part)
     return words
 
 
@@ -446,9 +484,22 @@ def _check() -> None:
             for phase in range(64):
                 value = blend(a, b, phase)
                 assert min(a, b) <= value <= max(a, b)
-    cfg = Config(views=9, width=226)
-    assert pairs(cfg) == 113 and not config_error(cfg)
-    assert config_error(replace(cfg, first_col=(257, 0, 0, 0)))
+    cfg = Config(views=9, width=227, first_col=(257, 0, 0, 0))
+    assert row_words(cfg) == 1022 and not config_error(cfg)
+    assert config_error(replace(cfg, width=228))
+    cfg = Config(views=64, width=32, first_col=(1, 33, 65, 97))
+    assert not config_error(cfg) and config_error(replace(cfg, width=33))
+    for cfg in (Config(views=9, width=227, first_col=(256, 0, 0, 0)), Config(views=9, width=227, first_col=(257, 0, 0, 0)),
+                Config(views=13, width=156, first_col=(3, 0, 0, 0)), Config(views=11, width=186, first_col=(2, 0, 0, 0))):
+        halves = set()
+        for view, col in region_write_order(cfg):
+            for part in write_parts(cfg, 0, view, col):
+                for half in (0, 1):
+                    if part.mask >> half & 1:
+                        assert (part.index, half) not in halves
+                        halves.add((part.index, half))
+        wanted = {column_word(cfg, local, view) for local in range(cfg.width) for view in range(cfg.views)}
+        assert halves == wanted and max(index for index, _ in halves) == row_words(cfg) - 1
     assert regions_of_pair(Config(width=255, first_col=(0, 255, 510, 765)), 127) == [0, 1]
     assert regions_of_pair(Config(), 127) == [0]
 

@@ -15,7 +15,7 @@ module gather_window
   // PIXEL REQUESTS
   input  logic                                                       req_valid,
   input  logic [OPERANDS-1:0][WORD_INDEX_BITS-1:0]                   req_word,
-  input  logic                                                       req_half,
+  input  logic [OPERANDS-1:0]                                        req_half,
   input  logic                                                       req_buf,
   input  logic [TAG_BITS-1:0]                                        req_tag,
 
@@ -33,7 +33,7 @@ module gather_window
   input  logic [BANKS-1:0][CANDIDATES-1:0]                           grant,
 
   // OPERAND CAPTURE
-  output logic [CAPTURE_AGES-1:0]                                    capture_half,
+  output logic [CAPTURE_AGES-1:0][OPERANDS-1:0]                      capture_half,
   output logic [CAPTURE_AGES-1:0][OPERANDS-1:0][1:0]                 capture_bank,
   input  logic [CAPTURE_AGES-1:0][OPERANDS-1:0][COMPONENT_BITS-1:0]  capture_data,
 
@@ -51,7 +51,7 @@ module gather_window
   // ENTRIES BY AGE
   logic [CAPTURE_AGES-1:0]                                   entry_valid;
   logic [CAPTURE_AGES-1:0][TAG_BITS-1:0]                     entry_tag;
-  logic [CAPTURE_AGES-1:0]                                   entry_half;
+  logic [CAPTURE_AGES-1:0][OPERANDS-1:0]                     entry_half;
   logic [DEPTH-1:0]                                          entry_buf;
   logic [DEPTH-1:0][SLOTS-1:0][INDEX_BITS-1:0]               slot_index;
   logic [DEPTH-1:0][SLOTS-1:0]                               slot_pending;

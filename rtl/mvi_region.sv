@@ -83,7 +83,7 @@ module mvi_region
   logic [SCALE_BITS-1:0]                                      scale;
   logic [COLUMN_BITS-1:0]                                     first_col;
   logic [SLANT_BITS-1:0]                                      phase;
-  logic [COLUMN_BITS-1:0]                                     pairs;
+  logic [COLUMN_BITS-1:0]                                     width;
   logic                                                       config_error;
   logic                                                       de;
   logic                                                       hsync;
@@ -127,7 +127,7 @@ module mvi_region
     .scale         (scale),
     .first_col     (first_col),
     .phase         (phase),
-    .pairs         (pairs),
+    .width         (width),
     .config_error  (config_error),
     .tim_de        (tim_de),
     .tim_hsync     (tim_hsync),
@@ -166,6 +166,7 @@ module mvi_region
   logic [2:0][PHASE_BITS-1:0]                                 blend_phase;
   logic [WORD_INDEX_BITS-1:0]                                 word_base;
   logic                                                       half;
+  logic                                                       last;
 
   phase_unit u_phase (
     .clk         (clk),
@@ -177,20 +178,21 @@ module mvi_region
     .pitch       (pitch),
     .slant       (slant),
     .scale       (scale),
-    .first_col   (first_col),
+    .width       (width),
     .phase       (phase),
     .pixel_valid (pixel_valid),
     .view_a      (view_a),
     .view_b      (view_b),
     .blend_phase (blend_phase),
     .word_base   (word_base),
-    .half        (half)
+    .half        (half),
+    .last        (last)
   );
 
   // OPERAND REQUESTS
   logic                                                       req_valid;
   logic [OPERANDS-1:0][WORD_INDEX_BITS-1:0]                   req_word;
-  logic                                                       req_half;
+  logic [OPERANDS-1:0]                                        req_half;
   logic                                                       req_buf;
   logic [TAG_BITS-1:0]                                        req_tag;
 
@@ -203,6 +205,7 @@ module mvi_region
     .blend_phase  (blend_phase),
     .word_base    (word_base),
     .half         (half),
+    .last         (last),
     .rdbuf        (rdbuf),
     .config_error (config_error),
     .bist_en_q    (bist_en_q),
@@ -223,7 +226,7 @@ module mvi_region
   logic [BANKS-1:0][CANDIDATES-1:0]                           request;
   logic [BANKS-1:0][CANDIDATES-1:0][BANK_ADDR_BITS-1:0]       request_addr;
   logic [BANKS-1:0][CANDIDATES-1:0]                           grant;
-  logic [CAPTURE_AGES-1:0]                                    capture_half;
+  logic [CAPTURE_AGES-1:0][OPERANDS-1:0]                      capture_half;
   logic [CAPTURE_AGES-1:0][OPERANDS-1:0][1:0]                 capture_bank;
   logic [CAPTURE_AGES-1:0][OPERANDS-1:0][COMPONENT_BITS-1:0]  capture_data;
   logic                                                       ret_valid;
@@ -321,6 +324,7 @@ module mvi_region
 
   // WRITE QUEUE
   logic [WORD_BITS-1:0]                                       write_word;
+  logic [1:0]                                                 write_mask;
 
   write_queue u_write_queue (
     .clk         (clk),
@@ -333,15 +337,16 @@ module mvi_region
     .write_col   (write_col),
     .write_buf   (write_buf),
     .views       (views),
-    .first_pair  (first_col[COLUMN_BITS-1:1]),
-    .pairs       (pairs),
+    .first_col   (first_col),
+    .width       (width),
     .hold        (hold),
     .bist_en     (bist_en_q),
     .bank_valid  (bank_write_valid),
     .bank_addr   (bank_write_addr),
     .bank_take   (bank_write_take),
     .bank_urgent (bank_write_urgent),
-    .write_word  (write_word)
+    .write_word  (write_word),
+    .write_mask  (write_mask)
   );
 
   // MEMORY BIST
@@ -387,6 +392,7 @@ module mvi_region
     .write       (mem_write[0]),
     .addr        (mem_addr[0]),
     .wdata       (write_word),
+    .whalf       (write_mask),
     .rdata       (bank_rdata[0]),
     .bist_en     (macro_bist_en),
     .bist_enable (bank_bist_enable),
@@ -401,6 +407,7 @@ module mvi_region
     .write       (mem_write[1]),
     .addr        (mem_addr[1]),
     .wdata       (write_word),
+    .whalf       (write_mask),
     .rdata       (bank_rdata[1]),
     .bist_en     (macro_bist_en),
     .bist_enable (bank_bist_enable),
@@ -415,6 +422,7 @@ module mvi_region
     .write       (mem_write[2]),
     .addr        (mem_addr[2]),
     .wdata       (write_word),
+    .whalf       (write_mask),
     .rdata       (bank_rdata[2]),
     .bist_en     (macro_bist_en),
     .bist_enable (bank_bist_enable),
@@ -429,6 +437,7 @@ module mvi_region
     .write       (mem_write[3]),
     .addr        (mem_addr[3]),
     .wdata       (write_word),
+    .whalf       (write_mask),
     .rdata       (bank_rdata[3]),
     .bist_en     (macro_bist_en),
     .bist_enable (bank_bist_enable),

@@ -11,14 +11,15 @@ module phase_unit
   input  logic [PITCH_BITS-1:0]                     pitch,
   input  logic [SLANT_BITS-1:0]                     slant,
   input  logic [SCALE_BITS-1:0]                     scale,
-  input  logic [COLUMN_BITS-1:0]                    first_col,
+  input  logic [COLUMN_BITS-1:0]                    width,
   input  logic [SLANT_BITS-1:0]                     phase,
   output logic                                      pixel_valid,
   output logic [2:0][VIEW_BITS-1:0]                 view_a,
   output logic [2:0][VIEW_BITS-1:0]                 view_b,
   output logic [2:0][PHASE_BITS-1:0]                blend_phase,
   output logic [WORD_INDEX_BITS-1:0]                word_base,
-  output logic                                      half
+  output logic                                      half,
+  output logic                                      last          // odd last column, two views a word
 );
 
   localparam int POSITION_BITS = SLANT_BITS;                      // below N * 2^16 <= 2^22
@@ -38,12 +39,19 @@ module phase_unit
 
   // STATIC STEPS
   logic [PITCH3_BITS-1:0] pitch3;
+  logic                   odd_width;
+  logic [COLUMN_BITS:0]   last_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pitch3 <= '0;
-    else
+      odd_width <= 1'b0;
+      last_column <= '0;
+    end else begin
       pitch3 <= PITCH3_BITS'(pitch) + {pitch, 1'b0};
+      odd_width <= width[0];
+      last_column <= (COLUMN_BITS+1)'(width) - 1'b1;
+    end
   end
 
   // ROW POSITION
@@ -60,6 +68,7 @@ module phase_unit
 
   // PIXEL AND COLUMN ACCUMULATORS
   // The pixel position restarts one cycle after the line pulse, once the row position holds the new line.
+  // The column counts from FIRST_COL, so that pairs are indexed from the region's first column.
   logic                         restart;
   logic [POSITION_BITS-1:0]     pixel_pos;
   logic [COLUMN_ACC_BITS-1:0]   column;
@@ -78,7 +87,7 @@ module phase_unit
       restart <= line;
       if (restart) begin
         pixel_pos <= row_pos;
-        column <= {1'b0, first_col, FRACTION_BITS'(0)};
+        column <= '0;
         word_acc <= '0;
       end else if (de) begin
         pixel_pos <= wrap({1'b0, pixel_pos} + (POSITION_BITS+1)'(pitch3), views);
@@ -95,6 +104,7 @@ module phase_unit
   logic [2:0][KEPT_BITS-1:0] position_1;
   logic [WORD_INDEX_BITS-1:0] word_1;
   logic                      half_1;
+  logic                      last_1;
   logic [KEPT_BITS-1:0]      position_g;
   logic [KEPT_BITS-1:0]      position_b;
 
@@ -108,6 +118,7 @@ module phase_unit
       position_1 <= '0;
       word_1 <= '0;
       half_1 <= 1'b0;
+      last_1 <= 1'b0;
     end else begin
       valid_1 <= de;
       position_1[0] <= pixel_pos[POSITION_BITS-1:POSITION_BITS-KEPT_BITS];
@@ -115,6 +126,7 @@ module phase_unit
       position_1[2] <= position_b;
       word_1 <= word_acc;
       half_1 <= column[FRACTION_BITS];
+      last_1 <= odd_width && column[COLUMN_ACC_BITS-1:FRACTION_BITS] == last_column;
     end
   end
 
@@ -127,6 +139,7 @@ module phase_unit
       blend_phase <= '0;
       word_base <= '0;
       half <= 1'b0;
+      last <= 1'b0;
     end else begin
       pixel_valid <= valid_1;
       for (int component = 0; component < 3; component++) begin
@@ -139,6 +152,7 @@ module phase_unit
       end
       word_base <= word_1;
       half <= half_1;
+      last <= last_1;
     end
   end
 

@@ -15,7 +15,7 @@ module read_crossbar
   output logic [BANKS-1:0][WORD_BITS-1:0]                            bank_word,
 
   // OPERAND SELECT
-  input  logic [CAPTURE_AGES-1:0]                                    capture_half,
+  input  logic [CAPTURE_AGES-1:0][OPERANDS-1:0]                      capture_half,
   input  logic [CAPTURE_AGES-1:0][OPERANDS-1:0][1:0]                 capture_bank,
   output logic [CAPTURE_AGES-1:0][OPERANDS-1:0][COMPONENT_BITS-1:0]  capture_data
 );
@@ -63,7 +63,7 @@ module read_crossbar
       logic [1:0][COMPONENT_BITS-1:0] halves;
 
       assign halves = component[i/2][capture_bank[a][i]];
-      assign capture_data[a][i] = halves[capture_half[a]];
+      assign capture_data[a][i] = halves[capture_half[a][i]];
     end
   end
 

@@ -33,7 +33,7 @@ module region_input
   output logic [SCALE_BITS-1:0]     scale,
   output logic [COLUMN_BITS-1:0]    first_col,
   output logic [SLANT_BITS-1:0]     phase,
-  output logic [COLUMN_BITS-1:0]    pairs,
+  output logic [COLUMN_BITS-1:0]    width,
   output logic                      config_error,
 
   // PANEL TIMING
@@ -69,25 +69,25 @@ module region_input
 
   localparam int MIN_VIEWS = 8;
   localparam int MAX_VIEWS = 64;
-  localparam int WORDS = 1 << WORD_INDEX_BITS;
+  localparam int HALF_WORDS = 2 << WORD_INDEX_BITS;
 
-  // PAIR LIMIT TABLE
-  // Entry N holds 1024 div N, the most pairs a row of N views can have in one buffer.
-  // Out-of-range counts hold 255, so that only the range check flags them, also with views at its reset value.
-  typedef logic [7:0] pair_limit_table_t [2**VIEWS_BITS];
+  // WIDTH LIMIT TABLE
+  // Entry N holds 2048 div N, the widest region of N views that fits a buffer.
+  // Out-of-range counts hold the largest value, so that only the range check flags them.
+  typedef logic [8:0] width_limit_table_t [2**VIEWS_BITS];
 
-  function automatic pair_limit_table_t build_pair_limits();
-    pair_limit_table_t table_value;
+  function automatic width_limit_table_t build_width_limits();
+    width_limit_table_t table_value;
     for (int count = 0; count < 2**VIEWS_BITS; count++) begin
       if (count < MIN_VIEWS || count > MAX_VIEWS)
-        table_value[count] = 8'hff;
+        table_value[count] = 9'h1ff;
       else
-        table_value[count] = 8'(WORDS / count);
+        table_value[count] = 9'(HALF_WORDS / count);
     end
     return table_value;
   endfunction
 
-  localparam pair_limit_table_t PAIR_LIMIT = build_pair_limits();
+  localparam width_limit_table_t WIDTH_LIMIT = build_width_limits();
 
   // WRITE SKID BUFFER
   logic                  skid_valid;
@@ -153,8 +153,6 @@ module region_input
   end
 
   // CONFIGURATION
-  logic [COLUMN_BITS-1:0] width;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       views <= '0;
@@ -176,29 +174,29 @@ module region_input
   end
 
   // CONFIGURATION CHECKS
-  // The pair count reduces to SRC_WIDTH div 2, plus one when the width or the first column is odd.
   // The range, slant and phase checks are masked in the first cycle after reset, because views at its reset value would flag them.
-  logic       config_loaded;
-  logic [7:0] pair_limit;
-  logic       setting_error;
+  logic                   config_loaded;
+  logic [8:0]             width_limit;
+  logic [COLUMN_BITS-1:0] checked_width;
+  logic                   setting_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_loaded <= 1'b0;
-      pairs <= '0;
-      pair_limit <= '0;
+      width_limit <= '0;
+      checked_width <= '0;
       setting_error <= 1'b0;
       config_error <= 1'b0;
     end else begin
       config_loaded <= 1'b1;
-      pairs <= COLUMN_BITS'(width[COLUMN_BITS-1:1]) + COLUMN_BITS'(width[0] || first_col[0]);
-      pair_limit <= PAIR_LIMIT[views];
+      width_limit <= WIDTH_LIMIT[views];
+      checked_width <= width;
       setting_error <= config_loaded
                        && (views < VIEWS_BITS'(MIN_VIEWS)
                            || views > VIEWS_BITS'(MAX_VIEWS)
                            || {1'b0, slant[SLANT_BITS-1:FRACTION_BITS]} >= views
                            || {1'b0, phase[SLANT_BITS-1:FRACTION_BITS]} >= views);
-      config_error <= setting_error || pairs > {3'b000, pair_limit};
+      config_error <= setting_error || checked_width > COLUMN_BITS'(width_limit);
     end
   end
 

@@ -16,8 +16,8 @@ module write_queue
 
   // LAYOUT AND HOLDS
   input  logic [VIEWS_BITS-1:0]                  views,
-  input  logic [PAIR_BITS-1:0]                   first_pair,      // FIRST_COL div 2
-  input  logic [COLUMN_BITS-1:0]                 pairs,
+  input  logic [COLUMN_BITS-1:0]                 first_col,
+  input  logic [COLUMN_BITS-1:0]                 width,
   input  logic [1:0]                             hold,
   input  logic                                   bist_en,
 
@@ -26,11 +26,14 @@ module write_queue
   output logic [BANKS-1:0][BANK_ADDR_BITS-1:0]   bank_addr,
   input  logic [BANKS-1:0]                       bank_take,       // one bank at most
   output logic                                   bank_urgent,     // queue full: a write goes before reads
-  output logic [WORD_BITS-1:0]                   write_word       // in the cycle after the take
+  output logic [WORD_BITS-1:0]                   write_word,      // in the cycle after the take
+  output logic [1:0]                             write_mask       // halves written, with write_word
 );
 
   localparam int ENTRIES = 8;
   localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int ITEMS = 2 * ENTRIES;                            // bank queue: both parts of every entry
+  localparam int ITEM_BITS = POINTER_BITS + 1;
   localparam int PRODUCT_BITS = PAIR_BITS + VIEWS_BITS;
 
   // Writes to a buffer stay held for the life of a window entry after its
@@ -144,25 +147,33 @@ module write_queue
   end
 
   // ARRIVAL ORDER
+  // With FIRST_COL odd the two columns of a source pair belong to different
+  // words of the region, so the head passes such an entry twice, once for
+  // each column (part), and every part is written as a half word.
   logic [ENTRIES-1:0][POINTER_BITS-1:0]          order;
   logic [POINTER_BITS:0]                         order_write;
   logic [POINTER_BITS:0]                         order_read;
   logic [POINTER_BITS-1:0]                       head;
   logic                                          head_valid;
+  logic                                          head_part;
+  logic                                          pass;
   logic                                          advance;
 
   assign head = order[order_read[POINTER_BITS-1:0]];
   assign head_valid = order_write != order_read;
-  assign advance = head_valid && !held[entry_buf[head]];
+  assign pass = head_valid && !held[entry_buf[head]];
+  assign advance = pass && (head_part || !first_col[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       order <= '0;
       order_write <= '0;
       order_read <= '0;
+      head_part <= 1'b0;
     end else if (bist_en) begin
       order_write <= '0;
       order_read <= '0;
+      head_part <= 1'b0;
     end else begin
       if (accept) begin
         order[order_write[POINTER_BITS-1:0]] <= allocate_index;
@@ -170,15 +181,21 @@ module write_queue
       end
       if (advance)
         order_read <= order_read + 1'b1;
+      if (pass)
+        head_part <= !advance;
     end
   end
 
-  // PAIR INDEX
+  // COLUMN INDEX
   // The layout is read here, after the hold, so that a write waiting across
-  // the configuration load is placed with the new layout.
+  // the configuration load is placed with the new layout. The column is
+  // counted from FIRST_COL, and a part of an odd FIRST_COL or the second
+  // part covers a single column.
   logic                                          pair_valid;
   logic [POINTER_BITS-1:0]                       pair_entry;
-  logic [PAIR_BITS:0]                            pair_index;       // signed
+  logic                                          pair_part;
+  logic                                          pair_single;
+  logic [COLUMN_BITS:0]                          pair_column;      // signed
   logic [VIEW_BITS-1:0]                          pair_view;
   logic                                          pair_buf;
 
@@ -186,14 +203,18 @@ module write_queue
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_entry <= '0;
-      pair_index <= '0;
+      pair_part <= 1'b0;
+      pair_single <= 1'b0;
+      pair_column <= '0;
       pair_view <= '0;
       pair_buf <= 1'b0;
     end else begin
-      pair_valid <= advance && !bist_en;
-      if (advance) begin
+      pair_valid <= pass && !bist_en;
+      if (pass) begin
         pair_entry <= head;
-        pair_index <= {1'b0, entry_col[head]} - {1'b0, first_pair};
+        pair_part <= head_part;
+        pair_single <= first_col[0] || head_part;
+        pair_column <= {1'b0, entry_col[head], head_part} - {1'b0, first_col};
         pair_view <= entry_view[head];
         pair_buf <= entry_buf[head];
       end
@@ -203,7 +224,11 @@ module write_queue
   // PRODUCT
   logic                                          product_valid;
   logic                                          product_fits;
+  logic                                          product_last;
   logic [POINTER_BITS-1:0]                       product_entry;
+  logic                                          product_part;
+  logic                                          product_single;
+  logic                                          product_odd;      // column in the high half of its pair
   logic [PRODUCT_BITS-1:0]                       product;
   logic [VIEW_BITS-1:0]                          product_view;
   logic                                          product_buf;
@@ -212,54 +237,84 @@ module write_queue
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_fits <= 1'b0;
+      product_last <= 1'b0;
       product_entry <= '0;
+      product_part <= 1'b0;
+      product_single <= 1'b0;
+      product_odd <= 1'b0;
       product <= '0;
       product_view <= '0;
       product_buf <= 1'b0;
     end else begin
       product_valid <= pair_valid && !bist_en;
       if (pair_valid) begin
-        product_fits <= !pair_index[PAIR_BITS] && {1'b0, pair_index[PAIR_BITS-1:0]} < pairs && {1'b0, pair_view} < views;
+        product_fits <= !pair_column[COLUMN_BITS] && pair_column[COLUMN_BITS-1:0] < width && {1'b0, pair_view} < views;
+        product_last <= width[0] && pair_column[COLUMN_BITS-1:0] == width - 1'b1;
         product_entry <= pair_entry;
-        product <= pair_index[PAIR_BITS-1:0] * views;
+        product_part <= pair_part;
+        product_single <= pair_single;
+        product_odd <= pair_column[0];
+        product <= pair_column[COLUMN_BITS-1:1] * views;
         product_view <= pair_view;
         product_buf <= pair_buf;
       end
     end
   end
 
-  // WORD INDEX AND BANK
+  // WORD INDEX, BANK AND HALVES
+  // The odd last column holds two views a word, view w in word w div 2 and
+  // half w mod 2. A part whose column lands in the other half of the word
+  // has its data halves exchanged on the way to the macro.
   logic [PRODUCT_BITS-1:0]                       word_index;
   logic                                          word_keep;
   logic [1:0]                                    word_bank;
+  logic                                          word_high;
+  logic                                          word_full;
+  logic [1:0]                                    word_mask;
+  logic                                          word_swap;
 
-  assign word_index = product + PRODUCT_BITS'(product_view);
+  assign word_index = product + PRODUCT_BITS'(product_last ? product_view[VIEW_BITS-1:1] : product_view);
   assign word_keep = product_valid && product_fits && word_index < PRODUCT_BITS'(1 << WORD_INDEX_BITS);
   assign word_bank = word_index[1:0];
+  assign word_high = product_last ? product_view[0] : product_odd;
+  assign word_full = !product_single && !product_last;
+  assign word_mask = word_full ? 2'b11 : {word_high, !word_high};
+  assign word_swap = !word_full && word_high != product_part;
 
-  logic [ENTRIES-1:0][BANK_ADDR_BITS-1:0]        entry_addr;
+  logic [ENTRIES-1:0][1:0][BANK_ADDR_BITS-1:0]   entry_addr;
+  logic [ENTRIES-1:0][1:0][1:0]                  entry_mask;
+  logic [ENTRIES-1:0][1:0]                       entry_swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_addr <= '0;
+      entry_mask <= '0;
+      entry_swap <= '0;
     end else begin
-      if (word_keep)
-        entry_addr[product_entry] <= {product_buf, word_index[WORD_INDEX_BITS-1:2]};
+      if (word_keep) begin
+        entry_addr[product_entry][product_part] <= {product_buf, word_index[WORD_INDEX_BITS-1:2]};
+        entry_mask[product_entry][product_part] <= word_mask;
+        entry_swap[product_entry][product_part] <= word_swap;
+      end
     end
   end
 
   // BANK QUEUES
   // Each bank keeps its own order, so that a write waiting for a busy bank
-  // never blocks the others. A queue can hold every entry, so it never fills.
-  logic [BANKS-1:0][ENTRIES-1:0][POINTER_BITS-1:0]  bank_order;
-  logic [BANKS-1:0][POINTER_BITS:0]                 bank_write;
-  logic [BANKS-1:0][POINTER_BITS:0]                 bank_read;
-  logic [BANKS-1:0][POINTER_BITS-1:0]               bank_head;
+  // never blocks the others. A queue can hold both parts of every entry, so
+  // it never fills.
+  logic [BANKS-1:0][ITEMS-1:0][ITEM_BITS-1:0]    bank_order;
+  logic [BANKS-1:0][ITEM_BITS:0]                 bank_write;
+  logic [BANKS-1:0][ITEM_BITS:0]                 bank_read;
+  logic [BANKS-1:0][ITEM_BITS-1:0]               bank_head;        // {entry, part}
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign bank_head[b] = bank_order[b][bank_read[b][POINTER_BITS-1:0]];
+    logic bank_push;
+
+    assign bank_push = word_keep && word_bank == 2'(b);
+    assign bank_head[b] = bank_order[b][bank_read[b][ITEM_BITS-1:0]];
     assign bank_valid[b] = bank_write[b] != bank_read[b];
-    assign bank_addr[b] = entry_addr[bank_head[b]];
+    assign bank_addr[b] = entry_addr[bank_head[b][ITEM_BITS-1:1]][bank_head[b][0]];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -270,29 +325,35 @@ module write_queue
         bank_write[b] <= '0;
         bank_read[b] <= '0;
       end else begin
-        if (word_keep && word_bank == 2'(b)) begin
-          bank_order[b][bank_write[b][POINTER_BITS-1:0]] <= product_entry;
+        if (bank_push) begin
+          bank_order[b][bank_write[b][ITEM_BITS-1:0]] <= {product_entry, product_part};
           bank_write[b] <= bank_write[b] + 1'b1;
         end
         if (bank_take[b])
           bank_read[b] <= bank_read[b] + 1'b1;
       end
     end
+
+    bank_queue_room: assert property (@(posedge clk) disable iff (!rst_n || bist_en)
+                                      bank_push |-> bank_write[b] - bank_read[b] < (ITEM_BITS+1)'(ITEMS));
   end
 
   // ISSUED WRITE
   // One write is issued per cycle at most, so that a single data bus serves
-  // the four banks. The entry is released once the macro has sampled its
-  // data, one cycle after the address register took the write.
+  // the four banks. Its halves and mask are taken with the take, so that only
+  // the exchange mux follows the entry select on the way to the macro.
   logic                                          issued;
   logic [POINTER_BITS-1:0]                       issued_entry;
-  logic [POINTER_BITS-1:0]                       take_entry;
+  logic                                          issued_part;
+  logic                                          issued_swap;
+  logic [ITEM_BITS-1:0]                          take_item;
+  logic [WORD_BITS-1:0]                          issued_data;
 
   always_comb begin
-    take_entry = '0;
+    take_item = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (bank_take[b])
-        take_entry = take_entry | bank_head[b];
+        take_item = take_item | bank_head[b];
     end
   end
 
@@ -300,21 +361,52 @@ module write_queue
     if (!rst_n) begin
       issued <= 1'b0;
       issued_entry <= '0;
+      issued_part <= 1'b0;
+      issued_swap <= 1'b0;
+      write_mask <= '0;
     end else begin
       issued <= |bank_take;
-      if (|bank_take)
-        issued_entry <= take_entry;
+      if (|bank_take) begin
+        issued_entry <= take_item[ITEM_BITS-1:1];
+        issued_part <= take_item[0];
+        issued_swap <= entry_swap[take_item[ITEM_BITS-1:1]][take_item[0]];
+        write_mask <= entry_mask[take_item[ITEM_BITS-1:1]][take_item[0]];
+      end
     end
   end
 
-  assign write_word = entry_data[issued_entry];
+  assign issued_data = entry_data[issued_entry];
+  assign write_word = issued_swap ? {issued_data[WORD_BITS/2-1:0], issued_data[WORD_BITS-1:WORD_BITS/2]} : issued_data;
+
+  single_take: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_take));
+
+  // ENTRY RELEASE
+  // An entry is released when its last part has been written or dropped.
+  // The macro samples the data one cycle after the address register took
+  // the write, which is the cycle of the release.
+  logic [ENTRIES-1:0][1:0]                       outstanding;
+  logic [ENTRIES-1:0][1:0]                       part_done;
 
   always_comb begin
-    release_entry = '0;
+    part_done = '0;
     if (product_valid && !word_keep)
-      release_entry[product_entry] = 1'b1;
+      part_done[product_entry][product_part] = 1'b1;
     if (issued)
-      release_entry[issued_entry] = 1'b1;
+      part_done[issued_entry][issued_part] = 1'b1;
+    for (int e = 0; e < ENTRIES; e++)
+      release_entry[e] = |outstanding[e] && !(|(outstanding[e] & ~part_done[e]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else if (bist_en) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding & ~part_done;
+      if (pass && !head_part)
+        outstanding[head] <= {first_col[0], 1'b1};
+    end
   end
 
 endmodule

@@ -58,12 +58,21 @@ module read_crossbar
     end
   end
 
+  // Each operand has its own half, so the select is a one-hot AND-OR over
+  // the eight bank halves rather than a tree of multiplexers.
   for (genvar a = 0; a < CAPTURE_AGES; a++) begin : g_age
     for (genvar i = 0; i < OPERANDS; i++) begin : g_operand
-      logic [1:0][COMPONENT_BITS-1:0] halves;
+      logic [BANKS-1:0][1:0] pick;
 
-      assign halves = component[i/2][capture_bank[a][i]];
-      assign capture_data[a][i] = halves[capture_half[a][i]];
+      always_comb begin
+        capture_data[a][i] = '0;
+        for (int b = 0; b < BANKS; b++) begin
+          for (int h = 0; h < 2; h++) begin
+            pick[b][h] = capture_bank[a][i] == 2'(b) && capture_half[a][i] == 1'(h);
+            capture_data[a][i] = capture_data[a][i] | (component[i/2][b][h] & {COMPONENT_BITS{pick[b][h]}});
+          end
+        end
+      end
     end
   end
 

@@ -32,8 +32,7 @@ module write_queue
 
   localparam int ENTRIES = 8;
   localparam int POINTER_BITS = $clog2(ENTRIES);
-  localparam int ITEMS = 2 * ENTRIES;                            // bank queue: both parts of every entry
-  localparam int ITEM_BITS = POINTER_BITS + 1;
+  localparam int ITEM_BITS = POINTER_BITS + 1;                   // {entry, part}
   localparam int PRODUCT_BITS = PAIR_BITS + VIEWS_BITS;
 
   // Writes to a buffer stay held for the life of a window entry after its
@@ -158,10 +157,13 @@ module write_queue
   logic                                          head_part;
   logic                                          pass;
   logic                                          advance;
+  logic [POINTER_BITS:0]                         parts_placed;
 
+  // At most ENTRIES parts are on their way at once, so that a bank queue of
+  // ENTRIES items never fills. Only an odd FIRST_COL can reach the limit.
   assign head = order[order_read[POINTER_BITS-1:0]];
   assign head_valid = order_write != order_read;
-  assign pass = head_valid && !held[entry_buf[head]];
+  assign pass = head_valid && !held[entry_buf[head]] && parts_placed != (POINTER_BITS+1)'(ENTRIES);
   assign advance = pass && (head_part || !first_col[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -301,18 +303,17 @@ module write_queue
 
   // BANK QUEUES
   // Each bank keeps its own order, so that a write waiting for a busy bank
-  // never blocks the others. A queue can hold both parts of every entry, so
-  // it never fills.
-  logic [BANKS-1:0][ITEMS-1:0][ITEM_BITS-1:0]    bank_order;
-  logic [BANKS-1:0][ITEM_BITS:0]                 bank_write;
-  logic [BANKS-1:0][ITEM_BITS:0]                 bank_read;
-  logic [BANKS-1:0][ITEM_BITS-1:0]               bank_head;        // {entry, part}
+  // never blocks the others.
+  logic [BANKS-1:0][ENTRIES-1:0][ITEM_BITS-1:0]  bank_order;
+  logic [BANKS-1:0][POINTER_BITS:0]              bank_write;
+  logic [BANKS-1:0][POINTER_BITS:0]              bank_read;
+  logic [BANKS-1:0][ITEM_BITS-1:0]               bank_head;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic bank_push;
 
     assign bank_push = word_keep && word_bank == 2'(b);
-    assign bank_head[b] = bank_order[b][bank_read[b][ITEM_BITS-1:0]];
+    assign bank_head[b] = bank_order[b][bank_read[b][POINTER_BITS-1:0]];
     assign bank_valid[b] = bank_write[b] != bank_read[b];
     assign bank_addr[b] = entry_addr[bank_head[b][ITEM_BITS-1:1]][bank_head[b][0]];
 
@@ -326,7 +327,7 @@ module write_queue
         bank_read[b] <= '0;
       end else begin
         if (bank_push) begin
-          bank_order[b][bank_write[b][ITEM_BITS-1:0]] <= {product_entry, product_part};
+          bank_order[b][bank_write[b][POINTER_BITS-1:0]] <= {product_entry, product_part};
           bank_write[b] <= bank_write[b] + 1'b1;
         end
         if (bank_take[b])
@@ -335,7 +336,7 @@ module write_queue
     end
 
     bank_queue_room: assert property (@(posedge clk) disable iff (!rst_n || bist_en)
-                                      bank_push |-> bank_write[b] - bank_read[b] < (ITEM_BITS+1)'(ITEMS));
+                                      bank_push |-> bank_write[b] - bank_read[b] < (POINTER_BITS+1)'(ENTRIES));
   end
 
   // ISSUED WRITE
@@ -386,6 +387,7 @@ module write_queue
   // the write, which is the cycle of the release.
   logic [ENTRIES-1:0][1:0]                       outstanding;
   logic [ENTRIES-1:0][1:0]                       part_done;
+  logic [1:0]                                    parts_done;
 
   always_comb begin
     part_done = '0;
@@ -395,15 +397,19 @@ module write_queue
       part_done[issued_entry][issued_part] = 1'b1;
     for (int e = 0; e < ENTRIES; e++)
       release_entry[e] = |outstanding[e] && !(|(outstanding[e] & ~part_done[e]));
+    parts_done = 2'(product_valid && !word_keep) + 2'(issued);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
+      parts_placed <= '0;
     end else if (bist_en) begin
       outstanding <= '0;
+      parts_placed <= '0;
     end else begin
       outstanding <= outstanding & ~part_done;
+      parts_placed <= parts_placed + (POINTER_BITS+1)'(pass) - (POINTER_BITS+1)'(parts_done);
       if (pass && !head_part)
         outstanding[head] <= {first_col[0], 1'b1};
     end

@@ -24,9 +24,11 @@ fault, its severity, the fix, and the test or run that covers it.
        width adds a pair per view.
      - serious
      - Linear packing, ``L = j x N + view``, bank ``L mod 4``, address
-       ``{buffer, L div 4}``. The capacity rule is ``N x P <= 1024``. A row
-       that does not fit sets a configuration error, writes past the buffer
-       are dropped and the output is black.
+       ``{buffer, L div 4}``, with pairs counted from the region's first
+       column and an odd last column packed two views to a word. The
+       capacity rule is ``N x W <= 2048``. A row that does not fit sets a
+       configuration error, writes past the buffer are dropped and the
+       output is black.
      - Partition bench runs ``test=workload`` (``N`` = 64 with ``W`` = 32,
        full buffers, bit-exact) and ``test=fill`` (``N`` = 9 with ``W`` = 226,
        ``N`` = 64 with ``W`` = 31 at an odd first column, and ``N`` = 41 with

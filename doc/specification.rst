@@ -25,9 +25,16 @@ Frame and rates
   a frame runs from 0 to ``V_TOTAL - 1``, and the first ``V_ACTIVE`` lines are
   active. The reset values give the 1,064 x 2,222 region frame.
 - A source row serves ``ROW_REPEAT`` panel lines (at least four). The renderer
-  therefore has 4 x 1,064 = 4,256 cycles to fill the other buffer, at most
-  1,024 words per partition and 4,096 pairs for the block. The source port is
-  then 96% busy, so the write path must not stall it in normal operation.
+  therefore has 4 x 1,064 = 4,256 cycles to fill the other buffer. With
+  ``N * W <= 2048`` (``W`` is ``SRC_WIDTH``) a partition takes at most
+  ``N * (W / 2 + 1)`` source pairs, 1,088 at 64 views when ``FIRST_COL`` is
+  odd. Four adjacent regions share their seam pairs, so the block needs at
+  most ``N * (2W + 1)`` pairs, 4,160 at 64 views. The source port is then
+  98% busy, so the write path must not stall it in normal operation.
+- Regions that are not adjacent share no pair. Four such regions with odd
+  first columns need up to ``4 * N * (W / 2 + 1)`` pairs, 4,352 at 64 views,
+  more than the 4,256 cycles of four lines. Such a layout needs
+  ``ROW_REPEAT`` of 5 or more, otherwise its rows arrive late.
 
 Interleaving arithmetic
 -----------------------
@@ -74,35 +81,44 @@ are output black and counted (see *Gather misses*).
 Buffers and word packing
 ------------------------
 
-Each partition has four banks of 512 x 64 bits. A word holds a source pixel
-pair: the even column in bits 29:0 and the odd column in bits 61:32. Bits 31:30
-and 63:62 are stored and never read. A bank address is ``{buffer, index}``, with
-256 words per bank and buffer, so a buffer holds 1,024 words.
+Each partition has four banks of 512 x 64 bits. A word holds two pixels, one
+in the low half (bits 29:0) and one in the high half (bits 61:32). Bits 31:30
+and 63:62 are stored and never read. A bank address is ``{buffer, index}``,
+with 256 words per bank and buffer, so a buffer holds 1,024 words.
 
-Words are packed linearly. Pair ``j`` of the region (counted from the pair that
-holds ``FIRST_COL``) of view ``w`` is word
+Columns are counted from the region's first column. Source column ``s`` is
+local column ``c = s - FIRST_COL``, from 0 to ``W - 1``, and local pair
+``j = c div 2`` holds columns ``2j`` (low half) and ``2j + 1`` (high half) of
+one view. Words are packed linearly. Local pair ``j`` of view ``w`` is word
 
 .. code-block:: text
 
    L    = j * N + w
    bank = L mod 4,   address = {buffer, L div 4}
 
-For ``N`` a multiple of four this puts view ``w`` in bank ``w mod 4``. For
-other ``N`` a view's pairs are spread over the banks, so that any row with
-``N * P <= 1024`` fits a buffer. ``P`` is the number of pairs that the region's
-source columns ``FIRST_COL`` to ``FIRST_COL + SRC_WIDTH - 1`` touch:
+When ``W`` is odd, the last column (``c = W - 1``) has no partner in its view.
+It is packed two views to a word instead:
 
 .. code-block:: text
 
-   P = (FIRST_COL + SRC_WIDTH - 1) div 2 - FIRST_COL div 2 + 1
+   L    = ((W - 1) / 2) * N + w div 2,   half w mod 2
 
-Mapping by view alone would overflow: 9 views of 226 columns would put 339
-words in bank 0, against 256.
+A row then takes ``ceil(N * W / 2)`` words, so any layout with
+``N * W <= 2048`` fits a buffer, whatever its first column. For ``N`` a
+multiple of four the pairs of view ``w`` lie in bank ``w mod 4``. For other
+``N`` a view's pairs are spread over the banks. Mapping by view alone would
+overflow: 9 views of 226 columns would put 339 words in bank 0, against 256.
 
-A read of pixel column ``s`` uses pair ``j = s div 2 - FIRST_COL div 2`` and
-half ``s mod 2``. The read index is not checked against ``P``. The
-configuration must keep ``FIRST_COL + 1023 * SCALE / 2^16`` within the region's
-columns. Otherwise pixels read other words of the buffer.
+A read of view ``v`` at local column ``c`` uses word ``j * N + v`` and half
+``c mod 2``, or, in the odd last column, word ``((W - 1) / 2) * N + v div 2``
+and half ``v mod 2``. The two views of a subpixel can therefore share a word
+there. The read index is not checked against ``W`` and wraps at 1,024 words.
+The configuration must keep ``FIRST_COL + 1023 * SCALE / 2^16`` within the
+region's columns. Otherwise pixels read other words of the buffer.
+
+The phase unit counts the local column from 0 at each line and flags the odd
+last column. The request stage then forms every operand's word index and half,
+so the arbiter's compare path sees no new logic.
 
 Configuration error
 -------------------
@@ -111,12 +127,12 @@ A partition is in configuration error when any of these holds for the
 configuration in effect:
 
 - ``VIEWS`` is below 8 or above 64,
-- ``N * P`` exceeds 1,024,
+- ``N * W`` exceeds 2,048,
 - ``SLANT`` or ``REGION_PHASE`` is ``N * 2^16`` or more.
 
 While in error the partition outputs black pixels with ``out_de`` and the
 syncs as usual, pulses no ``sts_miss``, raises ``sts_cfg_err``, and drops every
-source write whose word index reaches 1,024. The status register shows the
+write whose word index reaches 1,024. The status register shows the
 error of each region. The error ends when a fitting configuration takes effect.
 
 Partition pipeline
@@ -244,7 +260,10 @@ depth nearest the partition estimate of 16,000 cells:
 
 The counts are of the partition RTL as first integrated. The later changes
 to the write queue and the arbiter brought depth 4 to 21,088 cells (run
-``region-place-2``).
+``region-place-2``). Indexing pairs from the region's first column gives every
+operand its own half in the crossbar and the write queue a second part per
+entry, which brings the synthesized partition to 25,019 cells (22,451 without
+buffers).
 
 Each entry holds six operands of ten bits, their word indices and a
 selection for the returning bank word, for ``WINDOW_DEPTH + 4`` cycles, so the
@@ -274,18 +293,32 @@ most two partitions, in the same port cycle) and drops and counts a pair that
 falls in no region.
 
 In the partition a write enters the write queue (eight entries). At its head it
-waits while its buffer is held (below). It then gets its word index
-``L = j * N + view``, with ``j = wr_col - FIRST_COL div 2``, from the
-configuration in effect at that moment, and takes free slots of its bank, in
-order for each bank. A write with ``j`` outside 0 to ``P - 1``, a view of ``N``
-or more, or ``L`` of 1,024 or more is dropped. ``wr_ready`` is low while the
-queue is full, during reset and while the memory BIST runs.
+waits while its buffer is held (below). It is then placed with the
+configuration in effect at that moment:
+
+- With ``FIRST_COL`` even, both columns of the pair lie in local pair
+  ``j = wr_col - FIRST_COL / 2`` and the pair is written as one word,
+  ``L = j * N + view``. Only an odd last column is written as a half word.
+- With ``FIRST_COL`` odd, the two columns lie in neighbouring local pairs. The
+  head passes the write twice, once for each column, and each column is
+  written as a half word through the macro's bit mask: the even source
+  column to the high half of pair ``j``, the odd one to the low half of pair
+  ``j + 1`` (or to its place in the odd last column), with
+  ``j = wr_col - (FIRST_COL + 1) / 2``.
+
+Each word or half word takes free slots of its bank, in order for each bank,
+and at most eight are on their way at once. One whose column lies outside 0 to
+``W - 1``, whose view is ``N`` or more, or whose ``L`` is 1,024 or more is
+dropped. ``wr_ready`` is low while the queue is full, during reset and while
+the memory BIST runs.
 
 With the order above, a partition sees a quarter of the port rate spread over
-its four banks, and the port is never stalled. Any other order is written
-correctly. In the worst order, every word of a row in one bank, the row fills at
-that bank's free slots, about a quarter of the active cycles at the 64-view
-full-rate gather plus all of blanking. That is about 3,600 cycles for the
+its four banks, and the port is never stalled. An odd ``FIRST_COL`` doubles the
+bank slots that a row takes. The partition bench's ``test=fill`` run writes 64
+views from first column 1 at this rate, at pitch 1, without a stall. Any other
+order is written correctly. In the worst order, every word of a row in one
+bank, the row fills at that bank's free slots, about a quarter of the active
+cycles at the 64-view full-rate gather plus all of blanking. That is about 3,600 cycles for the
 1,024 words of a partition (an estimate from the slot count, not a bench
 figure), and the port stalls for that time. The partition bench's
 ``test=worst`` run writes rows in this order, each with another bank first,

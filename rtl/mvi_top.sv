@@ -15,6 +15,7 @@ module mvi_top
   input  logic                     scan_en,
   input  logic [SCAN_CHAINS-1:0]   scan_in,
   output logic [SCAN_CHAINS-1:0]   scan_out,
+  output logic                     scan_phase0,
 
   // SOURCE INPUT
   input  logic                     src_valid,
@@ -53,16 +54,17 @@ module mvi_top
   logic               scan_shift;
 
   test_clocking u_test_clocking (
-    .clk_core   (clk_core),
-    .clk_reg    (clk_reg),
-    .clk_test   (clk_test),
-    .rst_test_n (rst_test_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .core_clk   (core_clk),
-    .reg_clk    (reg_clk),
-    .region_clk (region_clk),
-    .scan_shift (scan_shift)
+    .clk_core    (clk_core),
+    .clk_reg     (clk_reg),
+    .clk_test    (clk_test),
+    .rst_test_n  (rst_test_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .core_clk    (core_clk),
+    .reg_clk     (reg_clk),
+    .region_clk  (region_clk),
+    .scan_shift  (scan_shift),
+    .scan_phase0 (scan_phase0)
   );
 
   // RESETS

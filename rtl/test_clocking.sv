@@ -11,7 +11,8 @@ module test_clocking
   output logic               core_clk,
   output logic               reg_clk,
   output logic [REGIONS-1:0] region_clk,
-  output logic               scan_shift
+  output logic               scan_shift,
+  output logic               scan_phase0
 );
 
   // DIVIDER RESET
@@ -49,28 +50,33 @@ module test_clocking
     end
   end
 
-  // CHANGE DETECTION
-  // An edge of scan_en is kept until it is served, so that a change that
-  // comes back during the quiet period of the previous one still gives its
-  // round of edges. A level that differs from the alignment is a change too,
-  // so the alignment always returns to the scan_en level.
+  // SCAN ENABLE EDGES
+  // Each edge of scan_en is kept until the sequencer serves it, so that a
+  // short period of either level is not lost while a change is in progress.
   logic scan_en_last;
-  logic staggered;                 // current alignment, high in shift
-  logic scan_en_edge;
-  logic change_waiting;
-  logic change;
-  logic change_served;
+  logic scan_en_rise;
+  logic scan_en_fall;
+  logic rise_waiting;
+  logic fall_waiting;
+  logic rise_seen;
+  logic fall_seen;
+  logic rise_served;
+  logic fall_served;
 
-  assign scan_en_edge = scan_en_sync != scan_en_last;
-  assign change = change_waiting || scan_en_edge || (scan_en_sync != staggered);
+  assign scan_en_rise = scan_en_sync && !scan_en_last;
+  assign scan_en_fall = !scan_en_sync && scan_en_last;
+  assign rise_seen = rise_waiting || scan_en_rise;
+  assign fall_seen = fall_waiting || scan_en_fall;
 
   always_ff @(posedge clk_test or negedge test_rst_n) begin
     if (!test_rst_n) begin
       scan_en_last <= 1'b0;
-      change_waiting <= 1'b0;
+      rise_waiting <= 1'b0;
+      fall_waiting <= 1'b0;
     end else begin
       scan_en_last <= scan_en_sync;
-      change_waiting <= (change_waiting || scan_en_edge) && !change_served;
+      rise_waiting <= rise_seen && !rise_served;
+      fall_waiting <= fall_seen && !fall_served;
     end
   end
 
@@ -78,37 +84,40 @@ module test_clocking
   // Decisions are taken once per 40 ns, at the edge that makes the count 2.
   // The phase enables take a new run state over the next four edges in phase
   // order, so a stop or a start always covers whole rounds of phases 0 to 3.
-  // A change stops the phases, waits one tick with all of them low and
-  // restarts them in the other alignment. The first start after reset takes
-  // the alignment from the scan_en level instead.
-  logic       tick;
-  logic       running;
-  logic       started;
-  logic       restart;
-  logic       quiet_tick;          // second tick of the stop
+  // Shift runs from a rise of scan_en until a fall has been seen. The stop
+  // is followed by one quiet tick and a single aligned round, and the phases
+  // then stay low until the next rise.
+  logic tick;
+  logic running;
+  logic staggered;                 // current alignment, high in shift
+  logic quiet;                     // every phase low for a full tick
 
   assign tick = count_next == 2'd2;
-  assign restart = tick && !running && quiet_tick;
-  assign change_served = (tick && running && change) || (restart && !started);
+  assign rise_served = tick && !running && quiet && !staggered && rise_seen;
+  assign fall_served = tick && running && staggered && fall_seen;
 
   always_ff @(posedge clk_test or negedge test_rst_n) begin
     if (!test_rst_n) begin
       running <= 1'b0;
-      started <= 1'b0;
-      quiet_tick <= 1'b0;
       staggered <= 1'b0;
+      quiet <= 1'b1;
     end else if (tick) begin
       if (running) begin
-        if (change) begin
+        if (!staggered) begin
           running <= 1'b0;
-          quiet_tick <= 1'b0;
+          quiet <= 1'b1;
+        end else if (fall_seen) begin
+          running <= 1'b0;
+          quiet <= 1'b0;
         end
-      end else if (quiet_tick) begin
+      end else if (!quiet) begin
+        quiet <= 1'b1;
+      end else if (staggered) begin
         running <= 1'b1;
-        started <= 1'b1;
-        staggered <= started ? !staggered : scan_en_sync;
-      end else begin
-        quiet_tick <= 1'b1;
+        staggered <= 1'b0;
+      end else if (rise_seen) begin
+        running <= 1'b1;
+        staggered <= 1'b1;
       end
     end
   end
@@ -145,9 +154,20 @@ module test_clocking
   // SCAN ENABLE TO THE REGISTERS
   // The registers take the alignment, not the scan_en port. The alignment
   // changes only at a restart, while every phase is low, so the last round
-  // of staggered edges after a change still shifts and the first aligned
-  // round captures.
+  // of staggered edges after a change still shifts and the aligned round
+  // captures.
   assign scan_shift = test_mode && staggered;
+
+  // PHASE 0 MARKER
+  // High for the clk_test cycle that begins with a rising edge of shift
+  // phase 0, so that a tester can align scan_in and scan_en to the divider.
+  always_ff @(posedge clk_test or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      scan_phase0 <= 1'b0;
+    end else begin
+      scan_phase0 <= test_mode && staggered && phase_enable[0] && (count_next == 2'd0);
+    end
+  end
 
   // CLOCK SELECTS
   clock_mux u_core_clock_mux (

@@ -57,6 +57,7 @@ module mvi_top_tb;
   logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic scan_phase0;
   logic src_valid;
   logic src_ready;
   logic [WORD_BITS-1:0] src_data;
@@ -91,6 +92,7 @@ module mvi_top_tb;
     .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
+    .scan_phase0 (scan_phase0),
     .src_valid  (src_valid),
     .src_ready  (src_ready),
     .src_data   (src_data),
@@ -403,7 +405,6 @@ module mvi_top_tb;
   // rises where the count becomes p in shift and 0 in capture.
   localparam int TOP = REGIONS;
   localparam int CHANGEOVER_EDGES = 24;        // scan_en change to the last edge that may keep the old alignment
-  localparam real PHASE_NS = 40.0;
 
   logic [1:0] test_release = '0;
   logic [1:0] test_count = '0;
@@ -480,47 +481,6 @@ module mvi_top_tb;
         fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count, mode));
     end
   end
-
-  // CAPTURE DISPLAY MONITOR
-  // With aligned clocks every partition sees the same timing, so the four
-  // out_de agree between edges. A pulse of out_de0 lasts H_ACTIVE phase
-  // periods and starts a whole number of lines after the previous one.
-  logic de_compare = 1'b0;
-  logic de_timing = 1'b0;
-  int de_rises [REGIONS] = '{0, 0, 0, 0};
-  int compare_h_total = 0;
-  int compare_h_active = 0;
-  realtime de_rise_ns = 0;
-
-  always @(negedge clk_test) begin
-    if (de_compare && {out_de3, out_de2, out_de1} != {3{out_de0}})
-      fail($sformatf("out_de3..0 %b in capture", {out_de3, out_de2, out_de1, out_de0}));
-  end
-
-  function automatic int since_ns(realtime start);
-    return $rtoi($realtime - start + 0.5);
-  endfunction
-
-  always @(posedge out_de0) begin
-    int line_ns;
-    if (de_timing) begin
-      line_ns = compare_h_total * $rtoi(PHASE_NS);
-      if (de_rises[0] > 0 && since_ns(de_rise_ns) % line_ns != 0)
-        fail($sformatf("out_de0 rose %0d ns after its last rise, lines of %0d ns", since_ns(de_rise_ns), line_ns));
-      de_rise_ns = $realtime;
-      de_rises[0]++;
-    end
-  end
-
-  always @(negedge out_de0) begin
-    if (de_timing && de_rises[0] > 0 && since_ns(de_rise_ns) != compare_h_active * $rtoi(PHASE_NS))
-      fail($sformatf("out_de0 high for %0d ns, expected %0d ns", since_ns(de_rise_ns),
-                     compare_h_active * $rtoi(PHASE_NS)));
-  end
-
-  always @(posedge out_de1) if (de_timing) de_rises[1]++;
-  always @(posedge out_de2) if (de_timing) de_rises[2]++;
-  always @(posedge out_de3) if (de_timing) de_rises[3]++;
 
   // TIMING MONITOR
   // Locks on the first out_hsync after RUN, which is HSYNC_START of line
@@ -1173,20 +1133,18 @@ module mvi_top_tb;
     $display("FIGURE shift_cycles %0d", shifts);
   endtask
 
-  // Shift, capture with register checks and a display, a short shift, shift
-  // again and flush the chains. Test mode bypasses the reset synchronizers, so
-  // the resets in capture act directly and clear whatever the shift left in
-  // the registers.
+  // Shift, a long capture, a test clock reset, a short shift, shift again
+  // with a single capture between, and flush the chains. Test mode bypasses
+  // the reset synchronizers, so the resets in capture act directly and clear
+  // whatever the shift left in the registers.
   task automatic test_capture();
-    localparam int FRAME_LINES = 12;
-    localparam int ACTIVE_LINES = 10;
-    logic [31:0] pattern;
-    int waited;
     int flushes;
     repeat (24) begin
       @(negedge clk_test);
       scan_in = $urandom();
     end
+
+    // LONG CAPTURE
     scan_en = 1'b0;
     repeat (48) @(negedge clk_test);
     #3;
@@ -1195,69 +1153,20 @@ module mvi_top_tb;
     #100;
     rst_reg_n = 1'b1;
     rst_core_n = 1'b1;
-    reg_monitor = 1'b1;
-    reg_expect(ID, 32'h4D56_4931, "ID in capture");
-    reg_expect(VIEWS, 8, "VIEWS in capture");
-    pattern = $urandom();
-    reg_write(SLANT, pattern);
-    reg_expect(SLANT, pattern & 32'h3F_FFFF, "SLANT in capture");
 
-    // The phases stop in the test clock reset and restart in the capture alignment.
+    // TEST CLOCK RESET
+    // The phases stop in the reset and stay low after it while scan_en is low.
     #3;
     rst_test_n = 1'b0;
     #200;
     rst_test_n = 1'b1;
-    reg_write(REGION_PHASE0 + 3, ~pattern);
-    reg_expect(REGION_PHASE0 + 3, ~pattern & 32'h3F_FFFF, "REGION_PHASE3 after test clock reset");
-
-    // DISPLAY IN CAPTURE
-    // Frames of 12 lines of 40 cycles, 10 of them active with 8 pixels. The
-    // checks run over the first frame and into the second.
-    compare_h_total = 40;
-    compare_h_active = 8;
-    reg_write(H_TOTAL, compare_h_total);
-    reg_write(H_ACTIVE, compare_h_active);
-    reg_write(V_TOTAL, FRAME_LINES);
-    reg_write(V_ACTIVE, ACTIVE_LINES);
-    reg_write(VSYNC_START, ACTIVE_LINES);
-    reg_write(VSYNC_END, ACTIVE_LINES + 1);
-    reg_write(CTRL, 32'h1);
-    reg_monitor = 1'b0;
-    de_compare = 1'b1;
-    de_timing = 1'b1;
-    waited = 0;
-    while (de_rises[0] <= ACTIVE_LINES) begin
-      @(negedge clk_test);
-      if (++waited > 4 * 3 * FRAME_LINES * compare_h_total)
-        give_up($sformatf("out_de0 rose %0d times in three frames in capture", de_rises[0]));
-    end
-    de_timing = 1'b0;
-    for (int region = 1; region < REGIONS; region++)
-      if (de_rises[region] != de_rises[0])
-        fail($sformatf("out_de%0d rose %0d times, out_de0 %0d times", region, de_rises[region], de_rises[0]));
-
-    // TEST CLOCK RESET IN THE FRAME
-    // Every clock stops and restarts with the same edges, while the end of
-    // the last line is still in the delay lines.
-    @(posedge out_de0);
-    @(negedge clk_test);
-    rst_test_n = 1'b0;
-    #200;
-    rst_test_n = 1'b1;
-    repeat (4 * compare_h_total) @(negedge clk_test);
-    de_compare = 1'b0;
+    repeat (16) @(negedge clk_test);
 
     // SHORT SHIFT
-    // The top and every partition get the same edges, so once the delay
-    // lines have refilled in capture the four out_de agree again. The RTL
-    // goes on with the frame, and a netlist restarts from the shifted data.
     scan_en = 1'b1;
     repeat (8) @(negedge clk_test);
     scan_en = 1'b0;
-    repeat (CHANGEOVER_EDGES + 4 * (LATENCY + 4)) @(negedge clk_test);
-    de_compare = 1'b1;
-    repeat (4 * 4 * compare_h_total) @(negedge clk_test);
-    de_compare = 1'b0;
+    repeat (CHANGEOVER_EDGES) @(negedge clk_test);
 
     // SHIFT AND SINGLE CAPTURE
     scan_en = 1'b1;

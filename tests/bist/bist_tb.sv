@@ -38,6 +38,7 @@ module bist_tb;
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (),
+    .scan_phase0 (),
     .src_valid  (1'b0),
     .src_ready  (src_ready),
     .src_data   (64'h0),

@@ -22,6 +22,7 @@ module top_scan_tb;
     .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
+    .scan_phase0 (),
     .src_valid  (1'b0),
     .src_ready  (),
     .src_data   (64'h0),

@@ -25,6 +25,7 @@ module xcheck_tb;
   wire         reg_ack;
   wire         src_ready;
   wire  [7:0]  scan_out;
+  wire         scan_phase0;
   wire  [3:0]  out_de;
   wire         out_hsync;
   wire         out_vsync;
@@ -40,6 +41,7 @@ module xcheck_tb;
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (scan_out),
+    .scan_phase0 (scan_phase0),
     .src_valid  (1'b0),
     .src_ready  (src_ready),
     .src_data   (64'h0),
@@ -84,14 +86,14 @@ module xcheck_tb;
   endfunction
 
   // CONTROL OUTPUTS
-  wire [14:0] control = {src_ready, out_de, out_hsync, out_vsync, scan_out};
+  wire [15:0] control = {src_ready, out_de, out_hsync, out_vsync, scan_phase0, scan_out};
 
   always @(negedge clk_core) begin
     if (checking) begin
       checks++;
       if ($isunknown(control))
-        fail($sformatf("src_ready %b, out_de3..0 %b, out_hsync %b, out_vsync %b, scan_out %b",
-                       control[14], control[13:10], control[9], control[8], control[7:0]));
+        fail($sformatf("src_ready %b, out_de3..0 %b, out_hsync %b, out_vsync %b, scan_phase0 %b, scan_out %b",
+                       control[15], control[14:11], control[10], control[9], control[8], control[7:0]));
       if (out_de[0] === 1'b1)
         de_cycles++;
     end

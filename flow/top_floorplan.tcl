@@ -159,7 +159,7 @@ create_blockage -region [list $core_margin_x $margin_south [expr {$die_width - $
 # syncs go with partition 0.
 set west {
     {clk_* rst_*}
-    {test_mode scan_en scan_in* scan_out*}
+    {test_mode scan_en scan_in* scan_out* scan_phase0}
     {reg_*}
     {src_*}
 }

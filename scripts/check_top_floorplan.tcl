@@ -158,7 +158,7 @@ set before [llength $failures]
 # under partition p, the shared syncs under partition 0.
 set interfaces {
     west clocks {clk_* rst_*}
-    west test {test_mode scan_en scan_in* scan_out*}
+    west test {test_mode scan_en scan_in* scan_out* scan_phase0}
     west register {reg_*}
     west source {src_*}
 }

@@ -35,6 +35,13 @@ name = "capture"
 sdc = ["constraints/mvi_top/capture.sdc"]
 
 # PORT BUDGETS
+# The phase 0 marker is registered on the test clock and taken by the tester
+# at the next clk_test edge, so it gets half of the 10 ns period in every mode.
+[[timing.port]]
+name = "scan_phase0"
+modes = ["func", "shift", "capture"]
+output_ns = [0.0, 5.0]
+
 # The scan ports carry no data in function. They get a quarter of the core
 # period, the share that the 10 ns shift budget takes of the 40 ns phase.
 [[timing.port]]

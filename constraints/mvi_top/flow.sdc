@@ -42,8 +42,20 @@ set_output_delay {*}$register -max 20.0 [get_ports -filter "direction == output"
 set_output_delay {*}$register -min 0.0 [get_ports -filter "direction == output" reg_*]
 
 # test controls
-set_input_delay {*}$core -max 3.8 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
+# scan_en is taken by the divider's synchronizer on the test clock. A change
+# that meets this budget is taken at the next edge, so that a tester that
+# follows scan_phase0 gets the same number of shift edges in every run.
+set test [at_mean_arrival test_clk]
+set_input_delay {*}$core -max 3.8 [get_ports test_mode]
+set_input_delay {*}$core -min 0.0 [get_ports test_mode]
+set_input_delay {*}$test -max 5.0 [get_ports scan_en]
+set_input_delay {*}$test -min 0.0 [get_ports scan_en]
+
+# phase 0 marker
+# Registered on the test clock, and taken by the tester at the next edge of
+# clk_test, so it gets half of the 10 ns period.
+set_output_delay {*}$test -max 5.0 [get_ports scan_phase0]
+set_output_delay {*}$test -min 0.0 [get_ports scan_phase0]
 
 # scan chain ends
 # A quarter of the period, the share that the shift budget of 10 ns gives
@@ -72,12 +84,10 @@ set_max_delay 8.4595 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
-# SCAN ENABLE
-# scan_en enters the test clock domain only through the divider's scan_en
-# synchronizer, so that path is bounded by a test clock period and has no
-# hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks test_clk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks test_clk]
+# TEST MODE
+# test_mode is static. Its only data path into the test clock domain ends at
+# the phase 0 marker register, which the sign-off modes hold by case analysis.
+set_false_path -from [get_ports test_mode] -to [get_clocks test_clk]
 
 # The scan registers take scan_shift from the alignment register, which runs
 # on test_clk. In function test_mode holds scan_shift low, and in the test

@@ -51,6 +51,13 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 2.1 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
+# phase 0 marker
+# Low in this mode. It keeps the budget of the test modes against the test
+# clock, which runs the divider in every mode.
+set test [at_mean_arrival test_clk]
+set_output_delay {*}$test -max 5.0 [get_ports scan_phase0]
+set_output_delay {*}$test -min 0.0 [get_ports scan_phase0]
+
 # RESETS
 # Each reset is asserted asynchronously and released through its domain's
 # two-stage synchronizer, so its assertion is bounded by a period of that

@@ -61,6 +61,13 @@ for {set phase 0} {$phase < 4} {incr phase} {
 set_output_delay {*}$clock(3) -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$clock(3) -min 0.0 [get_ports scan_out*]
 
+# phase 0 marker
+# Registered on the test clock, and taken by the tester at the next edge of
+# clk_test, so it gets half of the 10 ns period.
+set test [at_mean_arrival test_clk]
+set_output_delay {*}$test -max 5.0 [get_ports scan_phase0]
+set_output_delay {*}$test -min 0.0 [get_ports scan_phase0]
+
 # TEST CLOCK RESET
 # rst_test_n is released through the divider's own synchronizer, which is
 # not bypassed in test mode, so its assertion is bounded and has no hold

@@ -89,7 +89,18 @@ def reconfig() -> top.Case:
     new = replace(old, views=64)
     for region in range(mvi.REGIONS):
         assert not mvi.config_error(old, region) and not mvi.config_error(new, region)
-    case = top.Case(old, groups=[mvi.register_values(old), {mvi.REGISTERS["VIEWS"][0]: 64}])
+    # The new view count is written in the frame and committed by CTRL
+    update = {mvi.REGISTERS["VIEWS"][0]: 64, mvi.REGISTERS["CTRL"][0]: mvi.RUN | mvi.COMMIT}
+    registers = mvi.Registers()
+    for address, value in mvi.register_values(old).items():
+        registers.write(address, value)
+    registers.write(mvi.REGISTERS["CTRL"][0], mvi.RUN)
+    for address, value in update.items():
+        registers.write(address, value)
+    assert registers.config() == old
+    registers.frame_end()
+    assert registers.config() == new and not registers.ctrl & mvi.COMMIT
+    case = top.Case(old, groups=[mvi.register_values(old), update])
     old_images = [top.random_image(generator, old) for _ in range(4)]
     new_image = top.random_image(generator, new)
     for row, image in enumerate(old_images):

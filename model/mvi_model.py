@@ -75,7 +75,7 @@ class Config:
 # name: (address, bits, reset)
 REGISTERS = {
     "ID": (0x00, 32, 0x4D564931),
-    "CTRL": (0x01, 1, 0),
+    "CTRL": (0x01, 2, 0),
     "STATUS": (0x02, 7, 0),
     "MISS_COUNT": (0x03, 32, 0),
     "DROP_COUNT": (0x04, 32, 0),
@@ -104,6 +104,11 @@ REGISTERS = {
     "VSYNC_START": (0x26, 12, 2164),
     "VSYNC_END": (0x27, 12, 2174),
 }
+FIRST_SHADOWED = 0x08
+
+# CTRL bits
+RUN = 1
+COMMIT = 2
 
 _CONFIG_FIELDS = {
     "VIEWS": "views",
@@ -156,6 +161,32 @@ def register_read(address: int, value: int) -> int:
         if reg_address == address:
             return value & ((1 << bits) - 1)
     return 0
+
+
+class Registers:
+    # The shadows follow the live registers while RUN is 0. At the end of
+    # active video they take the live values only when COMMIT is set, and
+    # that load clears COMMIT.
+    def __init__(self) -> None:
+        self.live = {address: reset for address, _, reset in REGISTERS.values() if address >= FIRST_SHADOWED}
+        self.shadow = dict(self.live)
+        self.ctrl = 0
+
+    def write(self, address: int, value: int) -> None:
+        if address == REGISTERS["CTRL"][0]:
+            self.ctrl = register_read(address, value)
+        elif address in self.live:
+            self.live[address] = register_read(address, value)
+        if not self.ctrl & RUN:
+            self.shadow = dict(self.live)
+
+    def frame_end(self) -> None:
+        if self.ctrl & RUN and self.ctrl & COMMIT:
+            self.shadow = dict(self.live)
+            self.ctrl &= ~COMMIT
+
+    def config(self) -> Config:
+        return config_from_registers(self.shadow)
 
 
 # LAYOUT

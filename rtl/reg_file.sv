@@ -193,28 +193,38 @@ module reg_file
   assign clear_drop = write && (access_addr == ADDR_DROP_COUNT);
 
   // CONTROL
+  // COMMIT is cleared by the load that takes the configuration. A CTRL write
+  // in the cycle of that load wins, so its COMMIT waits for the next load.
+  logic commit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+      commit <= 1'b0;
       bist_start <= 1'b0;
     end else begin
       if (write_ctrl) begin
         run <= access_wdata[0];
+        commit <= access_wdata[1];
+      end else if (cfg_load) begin
+        commit <= 1'b0;
       end
       bist_start <= write && (access_addr == ADDR_BIST_CTRL) && access_wdata[0];
     end
   end
 
   // LIVE AND SHADOW CONFIGURATION
-  // Shadows load at the configuration load pulse and in every cycle while the
-  // timing is stopped. A write in the load cycle reaches the live copy only
-  // after the shadow has taken the old value.
+  // Shadows load at the configuration load pulse once software has set
+  // COMMIT, so that a set of writes that straddles the frame end never takes
+  // effect in part. While the timing is stopped they load in every cycle. A
+  // write in the load cycle reaches the live copy only after the shadow has
+  // taken the old value.
   logic [31:0] live [SHADOWED];
   logic [31:0] shadow [SHADOWED];
   logic        shadow_load;
   logic        shadow_clk;
 
-  assign shadow_load = cfg_load || !run;
+  assign shadow_load = (cfg_load && commit) || !run;
 
   clock_gate u_shadow_gate (
     .clk         (clk),
@@ -362,7 +372,7 @@ module reg_file
     read_value = 32'd0;
     case (access_addr)
       ADDR_ID:         read_value = BLOCK_ID;
-      ADDR_CTRL:       read_value = {31'd0, run};
+      ADDR_CTRL:       read_value = {30'd0, commit, run};
       ADDR_STATUS:     read_value = {25'd0, bist_pass, bist_done, bist_busy, cfg_err_q};
       ADDR_MISS_COUNT: read_value = miss_count;
       ADDR_DROP_COUNT: read_value = drop_count;

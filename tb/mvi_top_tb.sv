@@ -624,7 +624,7 @@ module mvi_top_tb;
     reset = '0;
     case (address)
       8'h00: begin mask = 32'hFFFF_FFFF; reset = 32'h4D56_4931; return READ_ONLY; end
-      8'h01: begin mask = 32'h1; return READ_WRITE; end
+      8'h01: begin mask = 32'h3; return READ_WRITE; end
       8'h02: begin mask = 32'h7F; return READ_ONLY; end
       8'h03: begin mask = 32'hFFFF_FFFF; return WRITE_CLEARS; end
       8'h04: begin mask = 32'hFFFF_FFFF; return WRITE_CLEARS; end
@@ -845,7 +845,7 @@ module mvi_top_tb;
     reg_expect(STATUS, 0, "STATUS after BIST_CTRL = 0");
     quiet_check = 1'b0;
     reg_write(CTRL, 32'hFFFF_FFFF);
-    reg_expect(CTRL, 1, "CTRL");
+    reg_expect(CTRL, 3, "CTRL");
     reg_write(CTRL, 32'h0);
     reg_expect(CTRL, 0, "CTRL");
     core_cycles(LATENCY + 24);

@@ -51,8 +51,9 @@ fault, its severity, the fix, and the test or run that covers it.
      - serious
      - All four phases are held low for one 40 ns period on every change,
        and each restarts at its own first rising edge through a per-phase
-       enable that changes only while that phase is low. ``scan_en`` is
-       steady for eight test clock cycles around a change.
+       enable that changes only while that phase is low. Each low period of
+       ``scan_en`` gives one aligned round, after which the phases stay low
+       until ``scan_en`` rises.
      - Staggered scan simulation (``make sim-scan``) on the stitched top
        netlist (shift, capture, shift), counting each partition's clock
        edges and checking every captured bit. Its first run found the
@@ -83,8 +84,8 @@ fault, its severity, the fix, and the test or run that covers it.
        views filed it with the old layout.
      - minor
      - Every write is held from the last swap of a frame to the end of its
-       active video, where the configuration loads for reads and writes
-       together. Row 0 is written in vertical blanking.
+       active video, where a committed configuration loads for reads and
+       writes together. Row 0 is written in vertical blanking.
      - Top bench run ``test=reconfig`` (``N`` from 8 to 64 between frames),
        bit-exact on the first lines of the new frame.
    * - R7

@@ -39,8 +39,10 @@ Renderer
 - Each row must be delivered completely before its swap. The block holds
   ``src_ready`` low while the renderer runs ahead, so it never overwrites a
   row that is still shown.
-- A configuration written during a frame takes effect in its vertical
-  blanking, for the rows of the next frame.
+- A configuration change during a frame ends with a write of ``CTRL`` with
+  ``RUN`` and ``COMMIT`` set. The whole set takes effect in that frame's
+  vertical blanking, for the rows of the next frame, and ``COMMIT`` reads 0
+  from then on.
 
 Port timing
 -----------
@@ -60,7 +62,10 @@ Port timing
    * - ``reg_*``
      - ``clk_reg``
      - 20 ns each way
-   * - every port in shift and capture
+   * - ``scan_phase0``
+     - ``clk_test``
+     - 5 ns output delay, in every mode
+   * - every other port in shift and capture
      - test phases
      - 10 ns each way
 
@@ -69,9 +74,15 @@ Test
 
 - ``test_mode`` selects the test clocks: partition ``p`` runs on phase ``p``
   of ``clk_test`` divided by four, and the top's registers on phase 0.
-- In shift (``scan_en`` = 1) the phases are 10 ns apart; in capture they are
-  aligned. ``scan_en`` must stay steady for at least eight test clock cycles
-  around a change, and all phases stop for a 40 ns period at each change.
+- In shift (``scan_en`` = 1) the phases are 10 ns apart. Each low period of
+  ``scan_en`` gives one aligned capture edge after the shift step in progress
+  and a 40 ns pause, and the phases then stay low until ``scan_en`` rises.
+  ``scan_en`` must stay low for at least 8 and high for at least 16 test clock
+  cycles.
+- ``scan_phase0`` marks the ``clk_test`` cycle in which shift phase 0 rises.
+  The tester aligns ``scan_in`` and its ``scan_en`` changes to it, because the
+  divider can start one test clock cycle later after a ``rst_test_n``
+  release.
 - Eight chains run from ``scan_in[k]`` through the top's segment and the four
   partitions to ``scan_out[k]``. The chain description is written by the flow.
 

@@ -56,8 +56,8 @@ Top ports
      - in
      - 1
      - ``clk_test``
-     - shift when high, capture when low; steady for eight test clock
-       cycles around a change
+     - shift while high, one capture edge for each low period; low for at
+       least 8 and high for at least 16 test clock cycles
    * - ``scan_in[7:0]``
      - in
      - 8
@@ -68,6 +68,12 @@ Top ports
      - 8
      - phase 3
      - scan chain outputs
+   * - ``scan_phase0``
+     - out
+     - 1
+     - ``clk_test``
+     - high for the ``clk_test`` cycle that begins with a rising edge of
+       shift phase 0, low otherwise and in function
    * - ``src_valid``
      - in
      - 1
@@ -268,8 +274,9 @@ Registers
 
 Each address holds one 32-bit register. Unlisted bits read 0 and ignore
 writes. Unlisted addresses read 0 and ignore writes. Registers marked *shadow*
-take effect at the next configuration load (see the specification, *Configuration
-timing*).
+take effect at the next configuration load: at the end of active video once
+``CTRL.COMMIT`` has been written 1, or at once while ``CTRL.RUN`` is 0 (see the
+specification, *Configuration timing*).
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +295,11 @@ timing*).
      - block identifier
    * - 0x01
      - ``CTRL``
-     - 0
+     - 0, 1
      - 0
      - RW
-     - ``RUN``: panel timing runs
+     - ``RUN``: panel timing runs; ``COMMIT``: the shadow registers load at
+       the next end of active video, which clears it
    * - 0x02
      - ``STATUS``
      - 3:0, 4, 5, 6
@@ -442,6 +450,13 @@ Where requests meet
    * - A register write in the cycle of the configuration load
      - The shadow loads the old value; the write takes effect at the next
        load.
+   * - Configuration writes on both sides of the end of active video
+     - None takes effect until ``CTRL`` is written with ``COMMIT`` = 1. The
+       whole set then loads at the next end of active video.
+   * - A ``CTRL`` write in the cycle of the configuration load
+     - The load follows ``COMMIT`` as it was before the write, and
+       ``COMMIT`` keeps the written value. A ``COMMIT`` written 1 in that
+       cycle waits for the next load.
    * - Two register accesses
      - The handshake serializes them; the second starts after ``reg_ack`` of
        the first has fallen.
@@ -479,5 +494,8 @@ Resets at the ports
      - A request already high is taken once the front end leaves reset and
        is acknowledged as usual.
    * - ``rst_test_n``
-     - The divider stops with all phases low. No effect in function.
-     - Phases start at their first rising edge in the current alignment.
+     - The divider stops with all phases and ``scan_phase0`` low. No effect
+       in function.
+     - The phases stay low until ``scan_en`` is seen high. Shift then starts
+       at the next decision of the sequencer, each phase at its first rising
+       edge.

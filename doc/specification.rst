@@ -315,8 +315,9 @@ first read follows the swap as usual.
 - From the last swap of a frame until the end of its active video every write
   is held, and the top's ``src_ready`` is low.
 - At the end of active video (cycle 32 of line ``V_ACTIVE``, the first line
-  of vertical blanking) the configuration shadow registers load, for reads
-  and writes together, and the holds end. The 32 cycles let the frame's last
+  of vertical blanking) the configuration shadow registers load if a change
+  has been committed (see *Configuration timing*), for reads and writes
+  together, and the holds end. The 32 cycles let the frame's last
   pixels leave the phase pipelines before the configuration changes. The renderer fills the next frame's row 0 during vertical
   blanking, with the new layout.
 
@@ -329,11 +330,27 @@ Configuration timing
 --------------------
 
 Registers are written in the core domain. The configuration registers and the
-panel timing registers have shadow copies, which load at the end of active
-video (cycle 32 of the first line of vertical blanking) and, while ``CTRL.RUN`` is 0, in
-every cycle. Everything that the partitions and the router use comes from the
-shadow copies. A register write in the cycle of the load takes effect at the
-next load.
+panel timing registers have shadow copies, and everything that the partitions
+and the router use comes from the shadow copies.
+
+A change of the configuration takes several register accesses, and a set that
+took effect in part could exceed a buffer or show a wrong picture for a frame.
+While ``CTRL.RUN`` is 1, the shadows therefore load only at the end of active
+video (cycle 32 of the first line of vertical blanking), and only when
+``CTRL.COMMIT`` is 1. That load clears ``COMMIT``. Software writes the
+registers of the new set and then writes ``CTRL`` with ``RUN`` and ``COMMIT``
+set. The whole set takes effect at the next end of active video, and ``CTRL``
+reads ``COMMIT`` = 1 until then, so software can see which frame took the
+change. Writes that are not committed stay in the live registers, and the
+shadows keep the old set.
+
+While ``RUN`` is 0 the shadows load in every cycle, whatever ``COMMIT`` is.
+
+- A register write in the cycle of the load takes effect at the next load.
+- The load in a cycle with a ``CTRL`` write is decided by ``COMMIT`` before the
+  write, and ``COMMIT`` then takes the written value. A ``COMMIT`` set in the
+  cycle of the load therefore waits for the next load.
+- A ``CTRL`` write with ``COMMIT`` = 0 withdraws a pending change.
 
 While ``CTRL.RUN`` is 0 the panel timing is idle at the first line of vertical
 blanking: no ``out_de``, syncs low, no write hold. Setting ``RUN`` starts the
@@ -433,30 +450,84 @@ staggered phases are high at any instant. In capture every phase is high while
 the count is 0 or 1. Each phase comes from its own register.
 
 No single switching instant moves from staggered to aligned phases without
-losing or adding an edge. On every change of ``scan_en`` (synchronized to
-``clk_test``) all four phases are therefore held low for one full 40 ns period.
-Each then restarts at its own first rising edge in the new alignment, through a
-per-phase enable that changes only while that phase is low. Every partition
-then gets exactly one capture edge and no extra shift edge. ``scan_en`` must be
-steady for at least eight test clock cycles around a change.
+losing or adding an edge. A sequencer in ``test_clocking`` therefore serves
+``scan_en`` (synchronized to ``clk_test``) in whole shift steps, a step being
+one rising edge of each phase from 0 to 3:
 
-The sequencer decides once per 40 ns period, so a change is served at the
-next decision, followed by a quiet period and the restart. A change that comes
-back during the quiet period of the previous one still gives its own round of
-edges. The scan registers of the top and the partitions do not take ``scan_en``
-from the port. They take the sequencer's alignment (``scan_shift``: high in
-the staggered alignment, gated by ``test_mode``), which changes only at a
-restart while every phase is low. The last staggered round after ``scan_en``
-falls therefore still shifts, and the first aligned round captures. With
-``scan_en`` low for eight to twelve test clock cycles every partition gets
-exactly one capture edge. For a fixed number of shift edges, the tester keeps
-its ``scan_en`` changes aligned to the 40 ns period of the divider. Otherwise the count of
-shift edges after a capture varies by one with the offset.
+- The sequencer decides once per 40 ns period. Shift starts at the first
+  decision after ``scan_en`` rises and ends at the first decision after it
+  falls. The step in progress is always completed through phase 3.
+- After shift ends, all four phases are held low for one full 40 ns period,
+  and then every phase gives exactly one aligned capture edge. The phases
+  then stay low until ``scan_en`` rises again, whatever the length of the low
+  period.
+- After a rise, shift restarts once the capture edge has passed and every
+  phase has been low for a full period. Every high period gives at least one
+  whole step.
+- Each phase restarts at its own first rising edge through a per-phase enable
+  that changes only while that phase is low, so no pulse is cut short.
+
+Every edge of ``scan_en`` is kept until the sequencer has served it, so a low
+period that ends before its capture edge still gives that edge, and a high
+period that ends before its first step still gives one step. ``scan_en`` must
+stay low for at least 8 and high for at least 16 test clock cycles. The
+sequencer needs 20 test clock cycles for one low and one high period, so
+shorter periods in a row would merge changes.
+
+The scan registers of the top and the partitions do not take ``scan_en`` from
+the port. They take the sequencer's alignment (``scan_shift``: high in the
+staggered alignment, gated by ``test_mode``), which changes only at a restart
+while every phase is low. The last staggered step after ``scan_en`` falls
+therefore still shifts, and the aligned edge captures. ``test_clocking`` holds
+no scan flop, and its registers run on ``clk_test`` in every mode.
+
+Tester timing. The divider starts from the release of ``rst_test_n``
+through its synchronizer, so a release near a ``clk_test`` edge can move the
+phases by one test clock cycle from one run to the next. The top output
+``scan_phase0`` is therefore registered on ``clk_test`` and is high for exactly
+the ``clk_test`` cycle that begins with a rising edge of shift phase 0. It is
+low in function mode, in capture and in any period without a phase 0 edge. Let
+``k`` be a ``clk_test`` edge at which phase 0 rises in shift, so that
+``scan_phase0`` is high after edge ``k``. Phase 0 rises again at edge
+``k + 4`` while shifting, and the scan ports are timed against these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Timing against edge ``k``
+   * - ``scan_phase0``
+     - valid within 5 ns of edge ``k``, taken by the tester at edge ``k + 1``
+   * - ``scan_in``
+     - taken by phase 0 at edge ``k + 4``; may change from edge ``k`` until
+       10 ns after it
+   * - ``scan_out``
+     - valid from 10 ns before edge ``k + 3`` until after it, with the bit
+       that the last flop of the chain took at edge ``k - 1``
+   * - ``scan_en``
+     - sampled at every ``clk_test`` edge. A change made after edge ``j``
+       that settles within 5 ns is taken at edge ``j + 1``.
+
+With ``scan_en`` changed after one of the edges ``k`` to ``k + 3``, the sequence
+is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - Phases
+   * - falls after edge ``k`` to ``k + 3``
+     - last shift step at edge ``k + 4``, one capture edge of every phase at
+       edge ``k + 16``
+   * - then rises after edge ``k + 8`` to ``k + 19``
+     - first shift step at edge ``k + 24``, marked again by ``scan_phase0``
+
+A tester that keeps its ``scan_en`` changes at a fixed offset from the edges
+that ``scan_phase0`` marks gets the same number of shift edges in every run.
 
 In test mode partition ``p`` runs on phase ``p`` and the top's own registers,
 core and register domain, on phase 0, selected by clock multiplexers behind the
-``clock_mux`` wrapper. The divider's registers run on ``clk_test`` in every
-mode and are not scanned. In shift the SRAM enables are forced low. Clock gates
+``clock_mux`` wrapper. In shift the SRAM enables are forced low. Clock gates
 pass the clock while ``scan_en`` is high. In test mode the reset synchronizers
 are bypassed so that the reset ports control the registers directly.
 
@@ -474,8 +545,10 @@ synchronizer on ``rst_n``, which the top drives from ``rst_core_n``.
 - Register clock reset alone clears the front end. A request in progress is
   abandoned (its write may or may not have taken effect), ``reg_ack`` is low,
   and the core domain sees the request level fall and drops its acknowledge.
-- Test clock reset alone stops the divider with all phases low. It does not
-  affect functional mode.
+- Test clock reset alone stops the divider with all phases low and
+  ``scan_phase0`` low. After it the phases stay low until ``scan_en`` is seen
+  high, and shift then starts at the next decision. It does not affect
+  functional mode.
 
 No port accepts a transfer while the logic behind it is in reset. A transfer
 offered in the first cycle after a reset ends is accepted once the port's ready

@@ -55,14 +55,34 @@ set_global_routing_layer_adjustment Metal5 0.0
 # MACRO COVER
 # Metal4 is closed over the macros, so that nets cross them on TopMetal1.
 # Their supply pins there are 2.81 um wide at a 5.62 um pitch, and the
-# detailed router left over a thousand shorts to them in the gaps. The
+# detailed router left over a thousand shorts to them in the gaps. A band
+# of 2 um beside the signal pins stays open, because the router reaches
+# some of those Metal2 pins from above and shorted to a full cover. The
 # obstructions are removed again after detailed routing.
 set metal4 [[$db getTech] findLayer Metal4]
+set margin [expr {2 * $dbu}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set box [$inst getBBox]
+    set pins_low [$box yMax]
+    set pins_high [$box yMin]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            set pins_low [expr {min($pins_low, [$pin yMin])}]
+            set pins_high [expr {max($pins_high, [$pin yMax])}]
+        }
+    }
+    if {$pins_high - [$box yMin] < [$box yMax] - $pins_low} {
+        set low [expr {$pins_high + $margin}]
+        set high [$box yMax]
+    } else {
+        set low [$box yMin]
+        set high [expr {$pins_low - $margin}]
+    }
+    odb::dbObstruction_create $block $metal4 [$box xMin] $low [$box xMax] $high
 }
 
 # CLOCK NET RULES

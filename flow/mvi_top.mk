@@ -72,7 +72,7 @@ build/mvi_top/7_detail_place.odb: build/mvi_top/6_scan_stitch.odb flow/top_detai
 # one session, each with its own view of the partition.
 build/mvi_top/8_cts.odb: build/mvi_top/7_detail_place.odb flow/top_cts.tcl flow/corners.tcl $(mvi_top_SDC_FLOW) \
 		$(mvi_top_REGION_LIB) $(mvi_top_REGION_LIB_FAST)
-	CORNERS="slow fast" $(call top_stage,top_cts,8_cts)
+	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_cts,8_cts)
 	@cat build/mvi_top/reports/cts_summary.txt
 
 build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.tcl flow/corners.tcl $(mvi_top_SDC_FLOW)

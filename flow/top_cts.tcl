@@ -46,6 +46,60 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $reports/cts_latency.txt
 report_clock_skew -include_internal_latency > $reports/cts_skew.txt
 
+# PARTITION CLOCK BALANCE
+# The tree builder reaches the partitions' clk pins well before the top's
+# registers, because it balances the pins and not the registers behind
+# them. Each partition's registers are clocked at its pin arrival plus the
+# mean of the view's min and max clock tree paths. Clock buffers go in
+# front of each clk pin until that meets the mean arrival of the top's own
+# core_clk registers. Arrivals are read at the slow corner with the
+# functional SDC, in which the test clock muxes pass clk_core.
+set handle [open $::env(REGION_LIB)]
+set view [read $handle]
+close $handle
+if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> tree_min] ||
+    ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> tree_max]} {
+    error "no clock tree paths in $::env(REGION_LIB)"
+}
+set tree_mean [expr {($tree_min + $tree_max) / 2.0}]
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc top_register_mean {} {
+    set total 0.0
+    set count 0
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" *] {
+        set pin [get_pins [get_full_name $cell]/CLK]
+        if {[lsearch [get_property [get_property $pin clocks] full_name] core_clk] < 0} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+set target [top_register_mean]
+set buffer_count 0
+foreach region [get_cells u_region*] {
+    set pin [get_pins [get_full_name $region]/clk]
+    for {set step 0} {$step < 20} {incr step} {
+        set arrival [expr {[get_property $pin arrival_max_rise] + $tree_mean}]
+        if {$arrival > $target - 0.05} {
+            break
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_full_name $pin]] \
+            -buffer_name balance_[get_name $region]_$step -net_name balance_[get_name $region]_$step
+        incr buffer_count
+        estimate_parasitics -placement
+    }
+    puts [format "partition %s clock %.3f ns against top registers at %.3f ns" [get_full_name $region] $arrival $target]
+}
+puts "partition clock balance buffers $buffer_count"
+detailed_placement
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup and hold are repaired at the slow and fast corners together. Hold
 # gets 30 ps beyond the SDC uncertainty for the change to routed parasitics.

@@ -8,8 +8,46 @@ source $platform/setRC.tcl
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set route_options [list -output_drc $reports/detail_route_drc.rpt -output_maze $build/maze.log \
-    -drc_report_iter_step 5 -verbose 1]
+    -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1]
 detailed_route {*}$route_options
+
+# MARKER REPAIR
+# The last few markers sit in stubborn tiles at the macro pin edges, where
+# each further iteration took six minutes without a change. The signal nets
+# named in the markers lose their wires and are routed again from the
+# global route, up to three rounds.
+proc marker_nets {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $names} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+    set names [marker_nets $reports/detail_route_drc.rpt]
+    if {![llength $names]} {
+        break
+    }
+    puts "marker repair round $round: [llength $names] nets"
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "marker net $name is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_options
+}
 
 # ANTENNAS
 # Each round of diode repair routes the changed nets again.

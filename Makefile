@@ -163,7 +163,7 @@ SIM_BIST_FAULT_BIT ?= 13
 SIM_BIST_FAIL_BIT ?= 9
 SIM_X_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
 
-.PHONY: sim-scan sim-bist sim-x
+.PHONY: sim-scan sim-bist sim-x sim-clocking
 
 sim-scan:
 	@status=0; \
@@ -184,6 +184,11 @@ sim-bist:
 sim-x:
 	@$(PYTHON_EXE) scripts/xcheck_sim.py --work build/sim/xcheck \
 		$(if $(strip $(SIM_X_NETLISTS)),--top-netlist $(word 1,$(SIM_X_NETLISTS)) --region-netlist $(word 2,$(SIM_X_NETLISTS)))
+
+# Directed Verilator runs of the test clocking on the RTL: one aligned
+# capture edge per scan_en low period, and the scan phase marker.
+sim-clocking:
+	@$(PYTHON_EXE) scripts/clocking_sim.py --work build/sim/clocking
 
 # SIGN-OFF
 # Rebuilds every level from the RTL to GDS, the top against the partition's

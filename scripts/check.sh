@@ -52,6 +52,9 @@ step cases python3 model/check_cases.py
 step region_function signoff_only signoff/mvi_region.toml lock,design,bench,coverage,mutants build/check/signoff_region
 step top_function signoff_only signoff/mvi_top.toml lock,design,bench,coverage,mutants build/check/signoff_top
 
+# TEST CLOCKING
+step clocking python3 scripts/clocking_sim.py --work build/check/clocking
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step region_place make synth place
 step region_layout make check-layout

@@ -1,0 +1,221 @@
+`timescale 1ns / 10ps
+
+module capture_tb;
+  import mvi_pkg::*;
+
+  localparam real TEST_PERIOD_NS = 10.0;
+  localparam int  CLOCKS = REGIONS + 1;           // four partitions and the top registers
+  localparam int  TOP = REGIONS;
+  localparam int  SETTLE_CYCLES = 40;
+  localparam int  HIGH_CYCLES = 32;
+
+  logic       clk_test = 1'b0;
+  logic       rst_test_n = 1'b0;
+  logic       scan_en = 1'b1;
+
+  mvi_top dut (
+    .clk_core   (1'b0),
+    .clk_reg    (1'b0),
+    .clk_test   (clk_test),
+    .rst_core_n (1'b1),
+    .rst_reg_n  (1'b1),
+    .rst_test_n (rst_test_n),
+    .test_mode  (1'b1),
+    .scan_en    (scan_en),
+    .scan_in    (8'h00),
+    .scan_out   (),
+    .src_valid  (1'b0),
+    .src_ready  (),
+    .src_data   (64'h0),
+    .src_view   (6'd0),
+    .src_col    (10'd0),
+    .src_buf    (1'b0),
+    .reg_req    (1'b0),
+    .reg_we     (1'b0),
+    .reg_addr   (8'h0),
+    .reg_wdata  (32'h0),
+    .reg_rdata  (),
+    .reg_ack    (),
+    .out_rgb0   (),
+    .out_de0    (),
+    .out_rgb1   (),
+    .out_de1    (),
+    .out_rgb2   (),
+    .out_de2    (),
+    .out_rgb3   (),
+    .out_de3    (),
+    .out_hsync  (),
+    .out_vsync  ()
+  );
+
+  always #(TEST_PERIOD_NS / 2.0) clk_test = ~clk_test;
+
+  // CLOCKS AND SCAN ENABLES AT THE REGISTERS
+  // Partition p runs on phase p and the top registers on phase 0. Each takes
+  // its scan enable at its own pin.
+  wire [CLOCKS-1:0] clocks = {dut.u_reg_file.clk, dut.u_region3.clk, dut.u_region2.clk, dut.u_region1.clk,
+                              dut.u_region0.clk};
+  wire [CLOCKS-1:0] enables = {dut.u_reg_file.scan_en, dut.u_region3.scan_en, dut.u_region2.scan_en,
+                               dut.u_region1.scan_en, dut.u_region0.scan_en};
+
+  function automatic string clock_name(int index);
+    return index == TOP ? "top registers" : $sformatf("partition %0d", index);
+  endfunction
+
+  // RESULTS
+  int errors = 0;
+
+  function automatic void fail(string message);
+    if (errors < 200)
+      $display("%0.1f ns ERROR %s", $realtime, message);
+    errors++;
+  endfunction
+
+  // EDGE RECORD
+  // Enables are sampled at the falling test clock edge before each rising
+  // one, where every phase is steady. A shift edge of phase 0 at test clock
+  // edge k must be followed by shift edges of phases 1, 2 and 3 at edges
+  // k + 1 to k + 3, and a shift edge of any other phase must have been
+  // announced so. A capture edge must reach all five clocks at once, once in
+  // every low period of scan_en, and no edge may follow it while scan_en
+  // stays low.
+  logic             judging = 1'b0;
+  longint           edge_index = 0;
+  logic [CLOCKS-1:0] clocks_before = '0;
+  logic [CLOCKS-1:0] enables_before = '0;
+  longint           expected_shift [REGIONS];
+  int               captures [CLOCKS];
+  int               window_rounds = 0;
+  logic             captured = 1'b0;
+  int               total_captures = 0;
+  int               total_rounds = 0;
+  string            window_name = "";
+
+  initial
+    foreach (expected_shift[p])
+      expected_shift[p] = -1;
+
+  always @(negedge clk_test) begin
+    clocks_before <= clocks;
+    enables_before <= enables;
+  end
+
+  always @(posedge clk_test) begin
+    logic [CLOCKS-1:0] rose;
+    logic [CLOCKS-1:0] shift_rose;
+    logic [CLOCKS-1:0] capture_rose;
+    edge_index++;
+    #1;
+    rose = clocks & ~clocks_before;
+    shift_rose = rose & enables_before;
+    capture_rose = rose & ~enables_before;
+    if (judging) begin
+      for (int index = 0; index < CLOCKS; index++)
+        if (rose[index] && enables[index] != enables_before[index])
+          fail($sformatf("scan enable of %s changed at its own clock edge", clock_name(index)));
+      if (rose[TOP] != rose[0])
+        fail($sformatf("top registers %s at edge %0d, partition 0 %s", rose[TOP] ? "clocked" : "not clocked",
+                       edge_index, rose[0] ? "clocked" : "not clocked"));
+
+      // SHIFT STEPS
+      for (int p = 1; p < REGIONS; p++) begin
+        if (expected_shift[p] == edge_index && !shift_rose[p])
+          fail($sformatf("%s: shift step split, phase %0d gave no shift edge at test clock edge %0d",
+                         window_name, p, edge_index));
+        if (shift_rose[p] && expected_shift[p] != edge_index)
+          fail($sformatf("%s: phase %0d shifted at edge %0d without phase %0d one edge before",
+                         window_name, p, edge_index, p - 1));
+      end
+      if (shift_rose[REGIONS - 1])
+        window_rounds++;
+
+      // CAPTURE
+      if (rose != '0 && captured && !scan_en)
+        fail($sformatf("%s: clock edges %b after the capture edge while scan_en is low", window_name, rose));
+      if (capture_rose != '0) begin
+        if (capture_rose != '1)
+          fail($sformatf("%s: capture edge at %b only, not aligned over all clocks", window_name, capture_rose));
+        for (int index = 0; index < CLOCKS; index++) begin
+          if (capture_rose[index]) begin
+            captures[index]++;
+            if (captures[index] == 2)
+              fail($sformatf("%s: second capture edge for %s", window_name, clock_name(index)));
+          end
+        end
+        captured = 1'b1;
+      end
+    end
+    for (int p = 0; p < REGIONS - 1; p++)
+      if (shift_rose[p])
+        expected_shift[p + 1] = edge_index + 1;
+  end
+
+  // Ends a low period of scan_en and its following high period.
+  task automatic close_window();
+    if (window_name == "")
+      return;
+    for (int index = 0; index < CLOCKS; index++)
+      if (captures[index] != 1)
+        fail($sformatf("%s: %0d capture edges for %s, expected exactly one", window_name, captures[index],
+                       clock_name(index)));
+    if (window_rounds == 0)
+      fail($sformatf("%s: no whole shift step after the capture", window_name));
+    $display("NOTE %s: capture edges %0d %0d %0d %0d %0d (partitions 0 to 3, top), %0d whole shift steps",
+             window_name, captures[0], captures[1], captures[2], captures[3], captures[TOP], window_rounds);
+    total_captures += captures[0];
+    total_rounds += window_rounds;
+  endtask
+
+  task automatic open_window(string name);
+    close_window();
+    window_name = name;
+    foreach (captures[index])
+      captures[index] = 0;
+    window_rounds = 0;
+    captured = 1'b0;
+  endtask
+
+  // STIMULUS
+  // Each low period starts a given number of test clock cycles after a shift
+  // edge of phase 0, so that scan_en falls at every offset within a step.
+  int low_cycles [4] = '{8, 12, 16, 40};
+
+  initial begin
+    #3.3;
+    rst_test_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(negedge clk_test);
+    judging = 1'b1;
+    for (int length = 0; length < 4; length++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        @(posedge clk_test);
+        #1;
+        while (!(dut.u_region0.clk && !clocks_before[0] && enables_before[0])) begin
+          @(posedge clk_test);
+          #1;
+        end
+        repeat (offset) @(posedge clk_test);
+        @(negedge clk_test);
+        open_window($sformatf("low for %0d cycles from offset %0d", low_cycles[length], offset));
+        scan_en = 1'b0;
+        repeat (low_cycles[length]) @(negedge clk_test);
+        scan_en = 1'b1;
+        repeat (HIGH_CYCLES) @(negedge clk_test);
+      end
+    end
+    close_window();
+    $display("NOTE %0d low periods, %0d capture edges at partition 0, %0d whole shift steps", 16, total_captures,
+             total_rounds);
+    if (errors == 0)
+      $display("PASS capture");
+    else
+      $display("FAIL capture (%0d errors)", errors);
+    $finish;
+  end
+
+  initial begin
+    #100_000;
+    $display("FAIL capture: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -55,7 +55,8 @@
       "+test=reset",
       "+test=random",
       "+test=sweep",
-      "+test=worst"
+      "+test=worst",
+      "+test=packing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -467,12 +467,96 @@ def worst() -> Case:
     return case
 
 
+# PACKING FROM THE FIRST COLUMN
+# Pairs are stored from each region's first column, so every layout with
+# N x W <= 2,048 fits a buffer. The expected pixels are taken from the
+# source pairs as written, which leaves the word layout to the design.
+PACKING_PIXELS = 2 * model.BUFFER_WORDS
+
+
+def packing_error(cfg: Config) -> bool:
+    limit = cfg.views << model.FRACTION_BITS
+    return (not model.MIN_VIEWS <= cfg.views <= model.MAX_VIEWS or cfg.views * cfg.width > PACKING_PIXELS
+            or cfg.slant >= limit or cfg.phase[0] >= limit)
+
+
+class PackingCase(Case):
+    def __init__(self, name: str, rows: int, seed: int):
+        super().__init__(name, rows, seed)
+        self.steady = False
+        self.source: list[dict[tuple[int, int], int]] = [{}, {}]
+
+    def frame(self, views: int, width: int, first_col: int, slant: int = 0, phase: int = 0, **options) -> int:
+        number = super().frame(views, width, first_col, slant=slant, phase=phase, **options)
+        cfg, flags = self.frames[number]
+        flags = (flags & ~ERROR) | (ERROR if packing_error(cfg) else 0)
+        self.frames[number] = (cfg, flags)
+        return number
+
+    def write_row(self, frame: int, row: int, **options) -> None:
+        cfg = self.config(frame)
+        buffer = row % 2
+        previous = self.occupant[buffer]
+        if previous is not None:
+            self.finish_row(*previous)
+            self.wait(self.display_start(*previous))
+        for view, col in model.region_write_order(cfg, 0):
+            data = self.random.getrandbits(64)
+            self.commands.append(command(WRITE, (buffer << 80) | (col << 70) | (view << 64) | data))
+            self.source[buffer][(view, col)] = data
+            if not self.started:
+                self.idle_writes += 1
+        self.commands.append(command(ROW_END, self.display_start(frame, row)))
+        self.occupant[buffer] = (frame, row)
+
+    def finish_row(self, frame: int, row: int) -> None:
+        if (frame, row) in self.lines:
+            return
+        cfg = self.config(frame)
+        source = dict(self.source[row % 2])
+        lines = []
+        for line in range(row * model.MIN_ROW_REPEAT, (row + 1) * model.MIN_ROW_REPEAT):
+            if packing_error(cfg):
+                lines.append([0] * cfg.h_active)
+                continue
+            pixels = []
+            for positions, source_column in model.line_positions(cfg, 0, line):
+                pixel = 0
+                for color, pos in enumerate(positions):
+                    view = model.view_of(pos)
+                    other = (view + 1) % cfg.views
+                    half = source_column % 2
+                    a = model.component(model.unpack_pair(source[(view, source_column // 2)])[half], color)
+                    b = model.component(model.unpack_pair(source[(other, source_column // 2)])[half], color)
+                    pixel |= model.blend(a, b, model.phase_of(pos)) << (20 - 10 * color)
+                pixels.append(pixel)
+            lines.append(pixels)
+        self.lines[(frame, row)] = lines
+
+
+def packing() -> Case:
+    # Layouts that the pair parity alone would push over 1,024 words: an odd
+    # first column, an odd width and both, then one just over 2,048 pixels.
+    case = PackingCase("packing", rows=2, seed=13)
+    generator = random.Random(130)
+    frames = []
+    for views_count, width, first_col in ((64, 32, 1), (9, 227, 0), (9, 227, 1), (33, 62, 5), (9, 228, 0)):
+        limit = views_count << 16
+        frames.append(case.frame(views_count, width, first_col, slant=generator.randrange(limit),
+                                 phase=generator.randrange(limit)))
+    assert [model.config_error(case.config(frame)) for frame in frames] == [True] * 5
+    assert [flags & ERROR for _, flags in case.frames] == [0, 0, 0, 0, ERROR]
+    play(case, frames)
+    return case
+
+
 def main() -> None:
     model._check()
     if os.path.isdir(OUTPUT):
         shutil.rmtree(OUTPUT)
     total = 0
-    for build in (workload, fill, views, edges, limits, bist, bist_fault, reset, randomized, sweep, worst):
+    for build in (workload, fill, views, edges, limits, bist, bist_fault, reset, randomized, sweep, worst,
+                  packing):
         case = build()
         size = case.write()
         total += size

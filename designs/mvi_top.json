@@ -83,7 +83,8 @@
       "+test=bist_fault +sram_fault=u_region2.u_bank1.u_macro +sram_fault_bit=13 +bist_fail=0200",
       "+test=resets",
       "+test=shift",
-      "+test=capture"
+      "+test=capture",
+      "+test=holds"
     ]
   },
   "spec": "doc/specification.rst",

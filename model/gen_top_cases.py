@@ -165,6 +165,56 @@ def resets() -> top.Case:
     return case
 
 
+def holds() -> top.Case:
+    # Layout A: 8 views of 34 columns. Layout B: 64 views of 8 columns, so
+    # pair 4 (view 0) lies in region 1 of B but in region 0 of A, and B's
+    # view count with A's ranges (64 x 17 pairs) is a configuration error.
+    generator = random.Random(808)
+    old = mvi.Config(views=8, pitch=0x0E000, slant=0x0C000, scale=0x2200, width=34,
+                     first_col=(0, 34, 68, 102), phase=(0x04000, 0x21000, 0x4C000, 0x6F000),
+                     v_total=22, v_active=16, vsync_start=18, vsync_end=19, **SHORT)
+    new = replace(old, views=64, pitch=0x0F000, slant=0x2A000, scale=0x0800, width=8,
+                  first_col=(0, 8, 16, 24), phase=(0x000000, 0x0F3000, 0x1E6000, 0x3C9000))
+    mixed = replace(old, views=new.views)
+    for region in range(mvi.REGIONS):
+        assert not mvi.config_error(old, region) and not mvi.config_error(new, region)
+        assert mixed.views * mixed.width > 2 * mvi.BUFFER_WORDS
+    assert mvi.regions_of_pair(old, 4) == [0] and mvi.regions_of_pair(new, 4) == [1]
+    old_values = mvi.register_values(old)
+    new_values = mvi.register_values(new)
+    views = mvi.REGISTERS["VIEWS"][0]
+    rest = {address: value for address, value in new_values.items() if address != views and value != old_values[address]}
+    case = top.Case(old, groups=[old_values, {views: new.views}, rest])
+
+    # Frames 0 and 1 in layout A, then the first row of frame 2 in layout B.
+    # The last pair of row 2 is sent after the swap that shows it, so it
+    # must be dropped and counted, and row 2 keeps the word of row 0 there.
+    images = [top.random_image(generator, old) for _ in range(8)]
+    new_image = top.random_image(generator, new)
+    transfers = [top.row_transfers(old, image, row % 2, top.render_order(old)) for row, image in enumerate(images)]
+    late = transfers[2].pop()
+    assert (late.view, late.col) == (7, 67) and mvi.regions_of_pair(old, late.col) == [3]
+    shown = [list(view) for view in images[2]]
+    for column in (2 * late.col, 2 * late.col + 1):
+        shown[late.view][column] = images[0][late.view][column]
+    for row in transfers[:3]:
+        case.add_row(row)
+    case.add_row([late])
+    for row in transfers[3:]:
+        case.add_row(row)
+    case.add_row(top.row_transfers(new, new_image, 0, top.render_order(new)), new)
+    case.drops += 1
+    displayed = images[:2] + [shown] + images[3:4]
+    case.pixels = (top.frame_pixels(old, displayed, old.v_active) + top.frame_pixels(old, images[4:], old.v_active)
+                   + top.frame_pixels(new, [new_image], 4))
+
+    # frame 0 ends at mark0, VIEWS is written from mark1, the late pair is
+    # sent from mark2, and frame 1 ends at mark3
+    line = old.h_active
+    case.marks = [old.v_active * line, (old.v_active - 1) * line, 8 * line + 16, 2 * old.v_active * line]
+    return case
+
+
 CASES = {
     "workload": workload,
     "seams": seams,
@@ -173,6 +223,7 @@ CASES = {
     "registers": registers,
     "bist": bist,
     "resets": resets,
+    "holds": holds,
 }
 
 

@@ -852,6 +852,79 @@ module mvi_top_tb;
     stop_display();
   endtask
 
+  // Like reg_expect, and prints the value read whatever the outcome.
+  task automatic reg_note(logic [7:0] address, logic [31:0] want, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    $display("NOTE %s reads %08h, expected %08h", what, value, want);
+    if (value !== want)
+      fail($sformatf("%s reads %08h, expected %08h", what, value, want));
+  endtask
+
+  // Rows of holds.hex: 0 and 1, row 2 without its last pair, that pair, row 3,
+  // rows 4 to 7 of frame 1, then row 0 of frame 2 in the new layout.
+  task automatic test_holds();
+    int counted;
+
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    quiet_check = 1'b0;
+    monitor_arm = 1'b1;
+    reg_write(CTRL, 32'h1);
+    wait_pixels(1, 4 * h_total * v_total);
+
+    // LATE PAIR
+    // One pair of row 2 comes after the swap that shows row 2. Row 3 and the
+    // next frame's row 0 follow at once and must not be delayed by it.
+    send_rows(2, 2);
+    wait_pixels(mark[2], 2 * h_total * v_total);
+    if (source_index != row_start[3])
+      fail($sformatf("row 2 not taken before its swap, stream at pair %0d", source_index));
+    send_rows(3, 5);
+
+    // CONFIGURATION ACROSS THE LOAD
+    // VIEWS is written just before the end of active video and the rest of
+    // the new layout after it. Without COMMIT the old set stays in force for
+    // frame 1, and with it the whole new set loads at the end of frame 1.
+    wait_pixels(mark[1], 2 * h_total * v_total);
+    program_group(1);
+    if (expect_index >= mark[0])
+      fail("VIEWS written after the end of active video");
+    wait_pixels(mark[0], 2 * h_total * v_total);
+    $display("NOTE frame 0 with the late pair: %0d errors", errors);
+    counted = errors;
+    core_cycles(LATENCY + 64);
+    reg_note(DROP_COUNT, drops, "DROP_COUNT with the late pair");
+    program_group(2);
+    reg_write(CTRL, 32'h3);
+    reg_note(CTRL, 32'h3, "CTRL with COMMIT waiting for the load");
+    reg_note(STATUS, 32'h0, "STATUS in frame 1");
+    if (expect_index >= mark[3] - h_active)
+      fail("new layout committed in the last line of frame 1");
+
+    // NEXT FRAME OFFERED EARLY
+    // The renderer starts on row 5 once frame 1 is shown, because nothing
+    // holds a row two ahead in vertical blanking. Row 0 of frame 2 then
+    // comes while frame 1 still shows rows 6 and 7, so its pairs wait at the
+    // holds with the old region ranges in force.
+    wait_pixels(mark[0] + 1, 2 * h_total * v_total);
+    send_rows(6, 9);
+    wait_pixels(mark[3], 2 * h_total * v_total);
+    $display("NOTE frame 1 in the old layout: %0d errors", errors - counted);
+    counted = errors;
+    core_cycles(LATENCY + 64);
+    reg_note(CTRL, 32'h1, "CTRL after the load that took the new layout");
+    wait_pixels(pixels, 2 * h_total * v_total);
+    $display("NOTE first row of frame 2 in the new layout: %0d errors", errors - counted);
+    if (source_index != row_start[rows])
+      fail($sformatf("renderer at pair %0d of %0d after the first row of frame 2", source_index, row_start[rows]));
+    source_end = source_index;
+    reg_note(DROP_COUNT, drops, "DROP_COUNT after the new layout");
+    reg_note(STATUS, 32'h0, "STATUS in frame 2");
+    stop_display();
+  endtask
+
   task automatic test_registers();
     logic [31:0] status;
     logic [31:0] mask;
@@ -1326,6 +1399,7 @@ module mvi_top_tb;
       "resets": test_resets();
       "shift": test_shift();
       "capture": test_capture();
+      "holds": test_holds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (expect_index != pixels)

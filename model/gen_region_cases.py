@@ -544,7 +544,9 @@ def packing() -> Case:
         limit = views_count << 16
         frames.append(case.frame(views_count, width, first_col, slant=generator.randrange(limit),
                                  phase=generator.randrange(limit)))
-    assert [model.config_error(case.config(frame)) for frame in frames] == [True] * 5
+    parity_words = [cfg.views * ((cfg.first_col[0] + cfg.width - 1) // 2 - cfg.first_col[0] // 2 + 1)
+                    for cfg in map(case.config, frames)]
+    assert min(parity_words) > model.BUFFER_WORDS
     assert [flags & ERROR for _, flags in case.frames] == [0, 0, 0, 0, ERROR]
     play(case, frames)
     return case

@@ -57,6 +57,7 @@ module mvi_top_tb;
   logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic scan_phase0;
   logic src_valid;
   logic src_ready;
   logic [WORD_BITS-1:0] src_data;
@@ -91,6 +92,7 @@ module mvi_top_tb;
     .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
+    .scan_phase0 (scan_phase0),
     .src_valid  (src_valid),
     .src_ready  (src_ready),
     .src_data   (src_data),
@@ -403,7 +405,6 @@ module mvi_top_tb;
   // rises where the count becomes p in shift and 0 in capture.
   localparam int TOP = REGIONS;
   localparam int CHANGEOVER_EDGES = 24;        // scan_en change to the last edge that may keep the old alignment
-  localparam real PHASE_NS = 40.0;
 
   logic [1:0] test_release = '0;
   logic [1:0] test_count = '0;
@@ -480,47 +481,6 @@ module mvi_top_tb;
         fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count, mode));
     end
   end
-
-  // CAPTURE DISPLAY MONITOR
-  // With aligned clocks every partition sees the same timing, so the four
-  // out_de agree between edges. A pulse of out_de0 lasts H_ACTIVE phase
-  // periods and starts a whole number of lines after the previous one.
-  logic de_compare = 1'b0;
-  logic de_timing = 1'b0;
-  int de_rises [REGIONS] = '{0, 0, 0, 0};
-  int compare_h_total = 0;
-  int compare_h_active = 0;
-  realtime de_rise_ns = 0;
-
-  always @(negedge clk_test) begin
-    if (de_compare && {out_de3, out_de2, out_de1} != {3{out_de0}})
-      fail($sformatf("out_de3..0 %b in capture", {out_de3, out_de2, out_de1, out_de0}));
-  end
-
-  function automatic int since_ns(realtime start);
-    return $rtoi($realtime - start + 0.5);
-  endfunction
-
-  always @(posedge out_de0) begin
-    int line_ns;
-    if (de_timing) begin
-      line_ns = compare_h_total * $rtoi(PHASE_NS);
-      if (de_rises[0] > 0 && since_ns(de_rise_ns) % line_ns != 0)
-        fail($sformatf("out_de0 rose %0d ns after its last rise, lines of %0d ns", since_ns(de_rise_ns), line_ns));
-      de_rise_ns = $realtime;
-      de_rises[0]++;
-    end
-  end
-
-  always @(negedge out_de0) begin
-    if (de_timing && de_rises[0] > 0 && since_ns(de_rise_ns) != compare_h_active * $rtoi(PHASE_NS))
-      fail($sformatf("out_de0 high for %0d ns, expected %0d ns", since_ns(de_rise_ns),
-                     compare_h_active * $rtoi(PHASE_NS)));
-  end
-
-  always @(posedge out_de1) if (de_timing) de_rises[1]++;
-  always @(posedge out_de2) if (de_timing) de_rises[2]++;
-  always @(posedge out_de3) if (de_timing) de_rises[3]++;
 
   // TIMING MONITOR
   // Locks on the first out_hsync after RUN, which is HSYNC_START of line
@@ -664,7 +624,7 @@ module mvi_top_tb;
     reset = '0;
     case (address)
       8'h00: begin mask = 32'hFFFF_FFFF; reset = 32'h4D56_4931; return READ_ONLY; end
-      8'h01: begin mask = 32'h1; return READ_WRITE; end
+      8'h01: begin mask = 32'h3; return READ_WRITE; end
       8'h02: begin mask = 32'h7F; return READ_ONLY; end
       8'h03: begin mask = 32'hFFFF_FFFF; return WRITE_CLEARS; end
       8'h04: begin mask = 32'hFFFF_FFFF; return WRITE_CLEARS; end
@@ -852,6 +812,79 @@ module mvi_top_tb;
     stop_display();
   endtask
 
+  // Like reg_expect, and prints the value read whatever the outcome.
+  task automatic reg_note(logic [7:0] address, logic [31:0] want, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    $display("NOTE %s reads %08h, expected %08h", what, value, want);
+    if (value !== want)
+      fail($sformatf("%s reads %08h, expected %08h", what, value, want));
+  endtask
+
+  // Rows of holds.hex: 0 and 1, row 2 without its last pair, that pair, row 3,
+  // rows 4 to 7 of frame 1, then row 0 of frame 2 in the new layout.
+  task automatic test_holds();
+    int counted;
+
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    quiet_check = 1'b0;
+    monitor_arm = 1'b1;
+    reg_write(CTRL, 32'h1);
+    wait_pixels(1, 4 * h_total * v_total);
+
+    // LATE PAIR
+    // One pair of row 2 comes after the swap that shows row 2. Row 3 and the
+    // next frame's row 0 follow at once and must not be delayed by it.
+    send_rows(2, 2);
+    wait_pixels(mark[2], 2 * h_total * v_total);
+    if (source_index != row_start[3])
+      fail($sformatf("row 2 not taken before its swap, stream at pair %0d", source_index));
+    send_rows(3, 5);
+
+    // CONFIGURATION ACROSS THE LOAD
+    // VIEWS is written just before the end of active video and the rest of
+    // the new layout after it. Without COMMIT the old set stays in force for
+    // frame 1, and with it the whole new set loads at the end of frame 1.
+    wait_pixels(mark[1], 2 * h_total * v_total);
+    program_group(1);
+    if (expect_index >= mark[0])
+      fail("VIEWS written after the end of active video");
+    wait_pixels(mark[0], 2 * h_total * v_total);
+    $display("NOTE frame 0 with the late pair: %0d errors", errors);
+    counted = errors;
+    core_cycles(LATENCY + 64);
+    reg_note(DROP_COUNT, drops, "DROP_COUNT with the late pair");
+    program_group(2);
+    reg_write(CTRL, 32'h3);
+    reg_note(CTRL, 32'h3, "CTRL with COMMIT waiting for the load");
+    reg_note(STATUS, 32'h0, "STATUS in frame 1");
+    if (expect_index >= mark[3] - h_active)
+      fail("new layout committed in the last line of frame 1");
+
+    // NEXT FRAME OFFERED EARLY
+    // The renderer starts on row 5 once frame 1 is shown, because nothing
+    // holds a row two ahead in vertical blanking. Row 0 of frame 2 then
+    // comes while frame 1 still shows rows 6 and 7, so its pairs wait at the
+    // holds with the old region ranges in force.
+    wait_pixels(mark[0] + 1, 2 * h_total * v_total);
+    send_rows(6, 9);
+    wait_pixels(mark[3], 2 * h_total * v_total);
+    $display("NOTE frame 1 in the old layout: %0d errors", errors - counted);
+    counted = errors;
+    core_cycles(LATENCY + 64);
+    reg_note(CTRL, 32'h1, "CTRL after the load that took the new layout");
+    wait_pixels(pixels, 2 * h_total * v_total);
+    $display("NOTE first row of frame 2 in the new layout: %0d errors", errors - counted);
+    if (source_index != row_start[rows])
+      fail($sformatf("renderer at pair %0d of %0d after the first row of frame 2", source_index, row_start[rows]));
+    source_end = source_index;
+    reg_note(DROP_COUNT, drops, "DROP_COUNT after the new layout");
+    reg_note(STATUS, 32'h0, "STATUS in frame 2");
+    stop_display();
+  endtask
+
   task automatic test_registers();
     logic [31:0] status;
     logic [31:0] mask;
@@ -885,7 +918,7 @@ module mvi_top_tb;
     reg_expect(STATUS, 0, "STATUS after BIST_CTRL = 0");
     quiet_check = 1'b0;
     reg_write(CTRL, 32'hFFFF_FFFF);
-    reg_expect(CTRL, 1, "CTRL");
+    reg_expect(CTRL, 3, "CTRL");
     reg_write(CTRL, 32'h0);
     reg_expect(CTRL, 0, "CTRL");
     core_cycles(LATENCY + 24);
@@ -1177,20 +1210,18 @@ module mvi_top_tb;
     $display("FIGURE shift_cycles %0d", shifts);
   endtask
 
-  // Shift, capture with register checks and a display, a short shift, shift
-  // again and flush the chains. Test mode bypasses the reset synchronizers, so
-  // the resets in capture act directly and clear whatever the shift left in
-  // the registers.
+  // Shift, a long capture, a test clock reset, a short shift, shift again
+  // with a single capture between, and flush the chains. Test mode bypasses
+  // the reset synchronizers, so the resets in capture act directly and clear
+  // whatever the shift left in the registers.
   task automatic test_capture();
-    localparam int FRAME_LINES = 12;
-    localparam int ACTIVE_LINES = 10;
-    logic [31:0] pattern;
-    int waited;
     int flushes;
     repeat (24) begin
       @(negedge clk_test);
       scan_in = $urandom();
     end
+
+    // LONG CAPTURE
     scan_en = 1'b0;
     repeat (48) @(negedge clk_test);
     #3;
@@ -1199,69 +1230,20 @@ module mvi_top_tb;
     #100;
     rst_reg_n = 1'b1;
     rst_core_n = 1'b1;
-    reg_monitor = 1'b1;
-    reg_expect(ID, 32'h4D56_4931, "ID in capture");
-    reg_expect(VIEWS, 8, "VIEWS in capture");
-    pattern = $urandom();
-    reg_write(SLANT, pattern);
-    reg_expect(SLANT, pattern & 32'h3F_FFFF, "SLANT in capture");
 
-    // The phases stop in the test clock reset and restart in the capture alignment.
+    // TEST CLOCK RESET
+    // The phases stop in the reset and stay low after it while scan_en is low.
     #3;
     rst_test_n = 1'b0;
     #200;
     rst_test_n = 1'b1;
-    reg_write(REGION_PHASE0 + 3, ~pattern);
-    reg_expect(REGION_PHASE0 + 3, ~pattern & 32'h3F_FFFF, "REGION_PHASE3 after test clock reset");
-
-    // DISPLAY IN CAPTURE
-    // Frames of 12 lines of 40 cycles, 10 of them active with 8 pixels. The
-    // checks run over the first frame and into the second.
-    compare_h_total = 40;
-    compare_h_active = 8;
-    reg_write(H_TOTAL, compare_h_total);
-    reg_write(H_ACTIVE, compare_h_active);
-    reg_write(V_TOTAL, FRAME_LINES);
-    reg_write(V_ACTIVE, ACTIVE_LINES);
-    reg_write(VSYNC_START, ACTIVE_LINES);
-    reg_write(VSYNC_END, ACTIVE_LINES + 1);
-    reg_write(CTRL, 32'h1);
-    reg_monitor = 1'b0;
-    de_compare = 1'b1;
-    de_timing = 1'b1;
-    waited = 0;
-    while (de_rises[0] <= ACTIVE_LINES) begin
-      @(negedge clk_test);
-      if (++waited > 4 * 3 * FRAME_LINES * compare_h_total)
-        give_up($sformatf("out_de0 rose %0d times in three frames in capture", de_rises[0]));
-    end
-    de_timing = 1'b0;
-    for (int region = 1; region < REGIONS; region++)
-      if (de_rises[region] != de_rises[0])
-        fail($sformatf("out_de%0d rose %0d times, out_de0 %0d times", region, de_rises[region], de_rises[0]));
-
-    // TEST CLOCK RESET IN THE FRAME
-    // Every clock stops and restarts with the same edges, while the end of
-    // the last line is still in the delay lines.
-    @(posedge out_de0);
-    @(negedge clk_test);
-    rst_test_n = 1'b0;
-    #200;
-    rst_test_n = 1'b1;
-    repeat (4 * compare_h_total) @(negedge clk_test);
-    de_compare = 1'b0;
+    repeat (16) @(negedge clk_test);
 
     // SHORT SHIFT
-    // The top and every partition get the same edges, so once the delay
-    // lines have refilled in capture the four out_de agree again. The RTL
-    // goes on with the frame, and a netlist restarts from the shifted data.
     scan_en = 1'b1;
     repeat (8) @(negedge clk_test);
     scan_en = 1'b0;
-    repeat (CHANGEOVER_EDGES + 4 * (LATENCY + 4)) @(negedge clk_test);
-    de_compare = 1'b1;
-    repeat (4 * 4 * compare_h_total) @(negedge clk_test);
-    de_compare = 1'b0;
+    repeat (CHANGEOVER_EDGES) @(negedge clk_test);
 
     // SHIFT AND SINGLE CAPTURE
     scan_en = 1'b1;
@@ -1330,6 +1312,7 @@ module mvi_top_tb;
       "resets": test_resets();
       "shift": test_shift();
       "capture": test_capture();
+      "holds": test_holds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (expect_index != pixels)

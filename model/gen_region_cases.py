@@ -513,7 +513,7 @@ class PackingCase(Case):
         previous = self.occupant[buffer]
         if previous is not None:
             self.finish_row(*previous)
-            self.wait(self.display_start(*previous))
+            self.wait_release([previous])
         for view, col in model.region_write_order(cfg, 0):
             data = self.random.getrandbits(64)
             self.commands.append(command(WRITE, (buffer << 80) | (col << 70) | (view << 64) | data))

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # PORT DIODES
 # The abstract LEF of the partition carries no antenna values, so the top

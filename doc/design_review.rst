@@ -1,11 +1,16 @@
 Design review
 =============
 
-The plan was reviewed once before design work, by readers who had only the
+The plan was reviewed twice. Only faults shown with a failing case were
+kept, and the plan was fixed for each. The tables give the fault, its
+severity, the fix, and the test or run that covers it.
+
+First review
+------------
+
+The first review came before design work, by readers who had only the
 requirements and the plan. Each worked concrete cases through it: ordinary
-operation, limits and mode changes, and the budgets. Only faults shown with a
-failing case were kept, and the plan was fixed for each. The table gives the
-fault, its severity, the fix, and the test or run that covers it.
+operation, limits and mode changes, and the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +112,107 @@ of macros and 53% utilization near 1,120 x 1,690 um, the top near 4,880 x
 2,440 um with a 70 um gap under the keep-out, pin counts against the edges,
 the SRAM read path, the lockup latch margins (10 ns hold, 30 ns setup), the IR
 split and the hold repair of the SRAM data inputs.
+
+Second review
+-------------
+
+A second reading of the plan found six more faults, each shown with a failing
+case. All six were taken up in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - Late source pair. Rows were told apart by the buffer tag alone, so a
+       pair that came after its row's swap looked like a pair of the row
+       after the next one. It was held until the next swap together with the
+       pairs behind it, and the picture then stayed two source rows behind
+       for good.
+     - serious
+     - ``src_router`` numbers source rows by changes of the buffer tag and
+       panel rows by swaps, and applies the holds before the range compare.
+       A pair whose row's swap has passed is dropped and counted in
+       ``DROP_COUNT``. A late write that was already forwarded is dropped in
+       the partition's write queue and reported on ``sts_drop``.
+     - Top bench run ``test=holds``. The last pair of row 2 comes after the
+       swap that shows row 2. It is dropped and counted once, row 2 keeps
+       the old word there, and the rows after it are bit-exact. The drop in
+       a partition's write queue is reached by no bench run.
+   * - R9
+     - Split shift step. A ``scan_en`` change could stop the phases in the
+       middle of a shift step, so that the later phases missed their shift
+       edge, and one low period could give several capture edges.
+     - serious
+     - ``test_clocking`` finishes the step in progress and gives exactly one
+       aligned capture round for each low period of ``scan_en``, whatever
+       its length. The specification gives the shortest high and low
+       periods of ``scan_en``.
+     - ``capture_tb`` (``make sim-clocking``). Low periods of 8, 12, 16 and
+       40 test clock cycles, each started at all four offsets within a step,
+       with 32 cycles high in between. Every step is whole, and each low
+       period gives one capture edge at all five clocks. The shortest
+       allowed high period is not run.
+   * - R10
+     - Next frame with the old ranges. Pairs of the next frame that came
+       before the configuration load were compared with the old region
+       ranges and sent to the partitions of the old layout.
+     - minor
+     - Both write holds, for the buffer being read and from the frame's last
+       swap to the load, act at the head of ``src_router`` ahead of the
+       range compare. A pair is compared only once the ranges of its frame
+       are in place.
+     - Top bench run ``test=holds``. Row 0 of frame 2 is offered while frame
+       1 still shows rows 6 and 7, in a layout change that moves pair 4 from
+       region 0 to region 1. The row is bit-exact in the new layout.
+   * - R11
+     - Configuration across the load. A set of register writes that
+       straddled the shadow load took effect in part for a frame, for
+       example a new view count with the old width, which is a
+       configuration error.
+     - minor
+     - ``CTRL`` bit 1, ``COMMIT``. While ``RUN`` is 1 the shadows load at the
+       end of active video only when ``COMMIT`` is set, and that load clears
+       it.
+     - Top bench run ``test=holds``. ``VIEWS`` is written before the end of
+       frame 0 and the rest of the set after it, and the set is committed
+       in frame 1. Frame 1 is bit-exact in the old layout and frame 2 in the
+       new one, and ``CTRL`` reads 3 before the load and 1 after it. Run
+       ``test=registers`` reads back both bits of ``CTRL``.
+   * - R12
+     - Scan ports on an unseen phase. The scan ports were timed on the
+       divided test clock, whose phase was not visible at the boundary and
+       can move by one ``clk_test`` cycle at a ``rst_test_n`` release, so a
+       tester could not place ``scan_in`` or its ``scan_en`` changes.
+     - serious
+     - New west-edge output ``scan_phase0``, high for the ``clk_test`` cycle
+       in which shift phase 0 rises. ``scan_in``, ``scan_out`` and
+       ``scan_en`` are specified against the edges it marks, and
+       ``scan_phase0`` is constrained against ``clk_test`` in every mode.
+     - ``marker_tb`` (``make sim-clocking``). ``rst_test_n`` is released at
+       seven offsets around a test clock edge, which starts the divider at
+       different edges. The marker follows every rise of phase 0 in shift
+       and stays low in capture and in function.
+   * - R13
+     - Pair parity. Pairs were indexed by the even source column, so a
+       region with an odd first column or an odd width took one more pair
+       per view. Layouts within the required 2,048 pixels were rejected,
+       for example 64 views of 32 columns from column 1 (1,088 words
+       against 1,024).
+     - serious
+     - Pairs are indexed from each region's first column. With an odd first
+       column each column is written as a half word through the macro's bit
+       mask, and an odd last column packs two views to a word. The error
+       rule is ``N x W`` above 2,048.
+     - Partition bench run ``test=packing``. 64 views of 32 columns from
+       column 1, 9 of 227 from columns 0 and 1, and 33 of 62 from column 5
+       are bit-exact, each past 1,024 words under pair parity. 9 views of
+       228 columns are in error.
+
+The covering runs above pass on the RTL at commit ``7bba3b9``: the bench runs
+built with Verilator 5.046, and ``make sim-clocking``.

@@ -10,7 +10,7 @@ top, ``mvi_top``, in IHP SG13G2. The core clock is 118.21 MHz.
 
 Ports and registers are listed in the interface document (*Nyons-MVI
 interface*). This document gives the function, the timing of the pipeline, the
-clocking and test scheme, and the derivation of the main sizes.
+clocking and test scheme, the derivation of the main sizes and the verification.
 
 Frame and rates
 ---------------
@@ -142,8 +142,9 @@ The latency from ``tim_de`` at the partition's input pins to the pixel at its
 ``out_rgb`` pins is fixed at ``11 + WINDOW_DEPTH`` cycles. ``WINDOW_DEPTH``
 (4 to 12) is set in the package ``mvi_pkg``, which also derives the latency
 constant ``LATENCY`` used by the sync delay and the benches. The depth is 4,
-which gives 15 cycles (see *Window depth*). ``out_de``, ``out_hsync`` and ``out_vsync`` are
-``tim_de``, ``tim_hsync`` and ``tim_vsync`` delayed by the same latency.
+which gives 15 cycles (see *Window depth*). ``out_de``, ``out_hsync`` and
+``out_vsync`` are ``tim_de``, ``tim_hsync`` and ``tim_vsync`` delayed by the
+same latency.
 
 .. list-table::
    :header-rows: 1
@@ -322,13 +323,14 @@ dropped without a count.
 Every part is subject to the late rule on its own. A part still at the queue
 head when its buffer becomes held is dropped there, together with the other
 part if that has not passed the head yet, and a part that waits for its bank
-slot is dropped when its buffer becomes held. Drops take place at one point
-of the queue per cycle, the head first, and a late part at the head of a bank
-queue waits for the next cycle with its slot request off. The partition pulses ``sts_drop`` once for every write of which it drops
-a part, at the first dropped part, so ``DROP_COUNT`` counts source pairs for
-either parity of ``FIRST_COL``. The other part of such a write can already
-have been written. ``wr_ready`` is low while the queue is full, during reset
-and while the memory BIST runs.
+slot is dropped when its buffer becomes held. Drops take place at one point of
+the queue per cycle, the head first, and a late part at the head of a bank
+queue waits for the next cycle with its slot request off. The partition pulses
+``sts_drop`` once for every write of which it drops a part, at the first
+dropped part, so ``DROP_COUNT`` counts source pairs for either parity of
+``FIRST_COL``. The other part of such a write can already have been written.
+``wr_ready`` is low while the queue is full, during reset and while the memory
+BIST runs.
 
 With the order above, a partition sees a quarter of the port rate spread over
 its four banks, and the port is never stalled. An odd ``FIRST_COL`` doubles the
@@ -336,11 +338,11 @@ bank slots that a row takes. The partition bench's ``test=fill`` run writes 64
 views from first column 1 at this rate, at pitch 1, without a stall. Any other
 order is written correctly. In the worst order, every word of a row in one
 bank, the row fills at that bank's free slots, about a quarter of the active
-cycles at the 64-view full-rate gather plus all of blanking. That is about 3,600 cycles for the
-1,024 words of a partition (an estimate from the slot count, not a bench
-figure), and the port stalls for that time. The partition bench's
-``test=worst`` run writes rows in this order, each with another bank first,
-and sees no miss and no late row.
+cycles at the 64-view full-rate gather plus all of blanking. That is about
+3,600 cycles for the 1,024 words of a partition (an estimate from the slot
+count, not a bench figure), and the port stalls for that time. The partition
+bench's ``test=worst`` run writes rows in this order, each with another bank
+first, and sees no miss and no late row.
 
 Buffer swap and write holds
 ---------------------------
@@ -389,11 +391,8 @@ The holds come from ``panel_timing`` as ``tim_hold``:
 - During active video the buffer being read is held.
 - From the last swap of a frame until the end of its active video both
   buffers are held, so the next frame's rows wait.
-- At the end of active video (cycle 32 of line ``V_ACTIVE``, the first line
-  of vertical blanking) the configuration shadow registers load if a change
-  has been committed (see *Configuration timing*), for reads and writes
-  together, and the holds end. The 32 cycles let the frame's last pixels
-  leave the phase pipelines before the configuration changes. The router
+- At the end of active video a committed configuration loads for reads and
+  writes together (see *Configuration timing*), and the holds end. The router
   takes the next frame's pairs from the cycle after the load, when the new
   ranges are in place. The renderer fills the next frame's row 0 during
   vertical blanking, with the new layout, and can go on with row 1, whose
@@ -444,21 +443,20 @@ and the router use comes from the shadow copies.
 A change of the configuration takes several register accesses, and a set that
 took effect in part could exceed a buffer or show a wrong picture for a frame.
 While ``CTRL.RUN`` is 1, the shadows therefore load only at the end of active
-video (cycle 32 of the first line of vertical blanking), and only when
-``CTRL.COMMIT`` is 1. That load clears ``COMMIT``. Software writes the
-registers of the new set and then writes ``CTRL`` with ``RUN`` and ``COMMIT``
-set. The whole set takes effect at the next end of active video, and ``CTRL``
-reads ``COMMIT`` = 1 until then, so software can see which frame took the
-change. Writes that are not committed stay in the live registers, and the
-shadows keep the old set.
+video, and only when ``CTRL.COMMIT`` is 1. That load clears ``COMMIT``. The end
+of active video is cycle 32 of line ``V_ACTIVE``, the first line of vertical
+blanking. The 32 cycles let the frame's last pixels leave the phase pipelines
+before the configuration changes.
+
+Software writes the registers of the new set and then writes ``CTRL`` with
+``RUN`` and ``COMMIT`` set. The whole set takes effect at the next end of
+active video, and ``CTRL`` reads ``COMMIT`` = 1 until then, so software can see
+which frame took the change. Writes that are not committed stay in the live
+registers, and the shadows keep the old set.
 
 While ``RUN`` is 0 the shadows load in every cycle, whatever ``COMMIT`` is.
-
-- A register write in the cycle of the load takes effect at the next load.
-- The load in a cycle with a ``CTRL`` write is decided by ``COMMIT`` before the
-  write, and ``COMMIT`` then takes the written value. A ``COMMIT`` set in the
-  cycle of the load therefore waits for the next load.
-- A ``CTRL`` write with ``COMMIT`` = 0 withdraws a pending change.
+Register writes that meet the load, and a ``CTRL`` write that withdraws a
+pending change, are listed in the interface document (*Where requests meet*).
 
 While ``CTRL.RUN`` is 0 the panel timing is idle at the first line of vertical
 blanking: no ``out_de``, syncs low, no write hold. Setting ``RUN`` starts the
@@ -753,3 +751,125 @@ registers. Its own budgets, counted from the mean clock arrival, are:
 The output budget follows from the top's 4.2 ns region output delay plus
 about 0.8 ns from the partition's south pins to the top's ports. The input
 budget leaves 3.2 ns inside the partition to its input registers.
+
+Verification
+------------
+
+Each level has a self-checking testbench, driven by vectors that the
+reference model writes to ``tests/cases``. Every run that displays pixels
+compares each one with the model (bit-exact, or black with a counted miss
+above the supported pitch) and checks ``out_de`` and the syncs. ``make check``
+runs every bench run of both levels and the two runs of ``make sim-clocking``.
+The runs marked with a review case are the directed tests of the second review
+(*Design review*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Run
+     - Case
+     - What it shows
+   * - partition ``test=workload``
+     -
+     - 64 views of 32 columns with rows at the full port rate, no stall.
+       Prints ``FIGURE pixels_per_cycle``, ``latency_cycles`` and
+       ``window_depth``.
+   * - partition ``test=fill``
+     -
+     - Full buffers (9 views of 226 columns, 64 of 31 from column 1), and 41
+       of 50 past the limit: error bit, dropped write, black output.
+   * - partition ``test=views``
+     -
+     - 8, 10, 11 and 63 views, and a word that must not be kept across a
+       swap.
+   * - partition ``test=edges``
+     -
+     - ``SLANT`` and ``REGION_PHASE`` one below ``N * 2^16``, a first column
+       of 1,983, ``SCALE`` 0, and writes outside the region's columns and
+       views.
+   * - partition ``test=limits``
+     -
+     - 7 and 65 views, ``SLANT`` and ``REGION_PHASE`` at ``N * 2^16``, and
+       pitches above 1.0 with misses.
+   * - partition ``test=bist``, ``test=bist_fault``
+     -
+     - BIST pass before the display, and a stuck bit found by a BIST started
+       while the display runs.
+   * - partition ``test=reset``
+     -
+     - Core reset in a session, with a write offered in the first cycle after
+       it.
+   * - partition ``test=random``
+     -
+     - Random layouts, rows in random order and back to back.
+   * - partition ``test=sweep``
+     -
+     - Every ``N`` from 8 to 64 at its fullest buffer, pitch 1.0, rows at the
+       full rate, no miss.
+   * - partition ``test=worst``
+     -
+     - Every word of a row in one bank first: stalls, but no miss and no late
+       row.
+   * - partition ``test=packing``
+     - R13
+     - 64 views of 32 columns from column 1, 9 of 227 from columns 0 and 1,
+       33 of 62 from column 5, and 9 of 228 in error.
+   * - top ``test=workload``
+     -
+     - Four regions at the full port rate, no stall. Prints ``FIGURE
+       pixels_per_cycle``.
+   * - top ``test=seams``
+     -
+     - Odd first columns, pairs that lie in two regions, pairs in no region
+       counted.
+   * - top ``test=runahead``
+     -
+     - A renderer running ahead is held by ``src_ready``.
+   * - top ``test=reconfig``
+     -
+     - ``N`` from 8 to 64 between frames, committed in the frame.
+   * - top ``test=registers``
+     - R11
+     - Reset values, readback of every register including both ``CTRL``
+       bits, configuration errors, ``DROP_COUNT`` and ``MISS_COUNT`` with
+       their clear.
+   * - top ``test=bist``, ``test=bist_fault``
+     -
+     - BIST pass with a restart and during display, and ``BIST_FAIL`` for a
+       stuck bit.
+   * - top ``test=resets``
+     -
+     - Each reset alone while the display runs.
+   * - top ``test=shift``, ``test=capture``
+     -
+     - Shift with random data, a long capture, a test clock reset, a short
+       shift, a single capture and a flush of the chains.
+   * - top ``test=holds``
+     - R8, R10, R11
+     - A late pair dropped and counted, a configuration written across the
+       load and committed, and the next frame's row 0 offered before the
+       load.
+   * - ``capture_tb`` (``make sim-clocking``)
+     - R9
+     - Low periods of 8 to 40 test clock cycles at every offset within a
+       step: whole steps, one aligned capture edge at all five clocks.
+   * - ``marker_tb`` (``make sim-clocking``)
+     - R12
+     - ``scan_phase0`` against phase 0 after divider starts at different
+       edges, and low in capture and in function.
+   * - ``make sim-scan``
+     -
+     - Staggered scan on the stitched netlists: shift, capture, shift, with
+       each partition's clock edges counted.
+   * - ``make sim-bist``, ``make sim-x``
+     -
+     - BIST with a stuck bit on the netlists, and no unknown control output
+       after reset.
+
+Some items are not checked. No bench run drops a late write in a
+partition's write queue, so ``sts_drop`` and its share of ``DROP_COUNT`` are
+unchecked. ``capture_tb`` keeps ``scan_en`` high for 32 test clock cycles
+between low periods, not for the shortest allowed high period. The timing of
+``scan_en`` against ``clk_test`` is constrained in the flow only, because
+every sign-off mode sets ``scan_en`` by case analysis.

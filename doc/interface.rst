@@ -56,8 +56,8 @@ Top ports
      - in
      - 1
      - ``clk_test``
-     - shift while high, one capture edge for each low period; low for at
-       least 8 and high for at least 16 test clock cycles
+     - shift while high, one capture edge for each low period (shortest
+       periods and timing in the specification, *Clocks and modes*)
    * - ``scan_in[7:0]``
      - in
      - 8
@@ -280,7 +280,8 @@ Each address holds one 32-bit register. Unlisted bits read 0 and ignore
 writes. Unlisted addresses read 0 and ignore writes. Registers marked *shadow*
 take effect at the next configuration load: at the end of active video once
 ``CTRL.COMMIT`` has been written 1, or at once while ``CTRL.RUN`` is 0 (see the
-specification, *Configuration timing*).
+specification, *Configuration timing*). A read of a shadow register returns
+the value last written, which is not in effect until that load.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,8 @@ specification, *Configuration timing*).
      - 31:0
      - 0
      - R, write clears
-     - source pairs dropped: in no region, or late; saturating
+     - source pairs dropped: in no region, or late; a forwarded pair that
+       two partitions drop counts twice; saturating
    * - 0x05
      - ``BIST_CTRL``
      - 0
@@ -467,6 +469,9 @@ Where requests meet
      - The load follows ``COMMIT`` as it was before the write, and
        ``COMMIT`` keeps the written value. A ``COMMIT`` written 1 in that
        cycle waits for the next load.
+   * - A ``CTRL`` write with ``COMMIT`` = 0 while a change is committed
+     - The change is withdrawn. The shadows keep the old set, and the
+       registers keep the new values for a later commit.
    * - Two register accesses
      - The handshake serializes them; the second starts after ``reg_ack`` of
        the first has fallen.

@@ -41,10 +41,9 @@ Renderer
   row that is still shown. A pair that comes after its row's swap is dropped
   and counted in ``DROP_COUNT``. That row shows its old words there, and the
   rows after it are not affected.
-- A configuration change during a frame ends with a write of ``CTRL`` with
-  ``RUN`` and ``COMMIT`` set. The whole set takes effect in that frame's
-  vertical blanking, for the rows of the next frame, and ``COMMIT`` reads 0
-  from then on.
+- A configuration change ends with a write of ``CTRL`` with ``RUN`` and
+  ``COMMIT`` set. The whole set takes effect at the next end of active video,
+  for the rows of the next frame, and ``COMMIT`` reads 0 from then on.
 
 Port timing
 -----------
@@ -64,9 +63,9 @@ Port timing
    * - ``reg_*``
      - ``clk_reg``
      - 20 ns each way
-   * - ``scan_phase0``
-     - ``clk_test``
-     - 5 ns output delay, in every mode
+   * - ``scan_phase0``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_test``, edges marked by ``scan_phase0``
+     - tester timing in the specification (*Clocks and modes*)
    * - every other port in shift and capture
      - test phases
      - 10 ns each way
@@ -77,16 +76,25 @@ Test
 - ``test_mode`` selects the test clocks: partition ``p`` runs on phase ``p``
   of ``clk_test`` divided by four, and the top's registers on phase 0.
 - In shift (``scan_en`` = 1) the phases are 10 ns apart. Each low period of
-  ``scan_en`` gives one aligned capture edge after the shift step in progress
-  and a 40 ns pause, and the phases then stay low until ``scan_en`` rises.
-  ``scan_en`` must stay low for at least 8 and high for at least 16 test clock
-  cycles.
+  ``scan_en`` gives one aligned capture edge after the shift step in progress,
+  and the phases then stay low until ``scan_en`` rises. The specification
+  gives the shortest low and high periods.
 - ``scan_phase0`` marks the ``clk_test`` cycle in which shift phase 0 rises.
   The tester aligns ``scan_in`` and its ``scan_en`` changes to it, because the
   divider can start one test clock cycle later after a ``rst_test_n``
   release.
 - Eight chains run from ``scan_in[k]`` through the top's segment and the four
   partitions to ``scan_out[k]``. The chain description is written by the flow.
+
+Pins
+----
+
+The block's signal pins are on two edges. The west edge, north of the
+partitions, holds from north to south the clocks and resets, the test pins
+(``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and ``scan_phase0``),
+the register port and the source input. Each region's outputs are on the
+south edge under its partition, and the shared syncs are under
+partition 0.
 
 Power
 -----

@@ -200,8 +200,8 @@ case. All six were taken up in the design.
        and stays low in capture and in function.
    * - R13
      - Pair parity. Pairs were indexed by the even source column, so a
-       region with an odd first column or an odd width took one more pair
-       per view. Layouts within the required 2,048 pixels were rejected,
+       region with an odd first column or an odd width took up to one pair
+       per view more than its columns fill. Layouts within the required 2,048 pixels were rejected,
        for example 64 views of 32 columns from column 1 (1,088 words
        against 1,024).
      - serious

@@ -1,9 +1,21 @@
 include = "signoff/mvi_region.limits.toml"
 design = "designs/mvi_region.json"
+name = "mvi_region$variant"
+
+# VARIANTS
+# The plain run takes the gather workload. The shift workload is the
+# variant -D variant=-shift -D power_mode=shift -D workload=test=shift.
+# stage names another database of the flow, for checks that can run before
+# the final one exists (-D stage=8_cts with --only structure,crossings).
+[vars]
+variant = ""
+power_mode = "func"
+workload = "test=workload"
+stage = "final"
 
 [files]
 synth = "build/mvi_region/synth.v"
-odb = "build/mvi_region/final.odb"
+odb = "build/mvi_region/$stage.odb"
 gds = "build/mvi_region/final.gds"
 
 [[macro]]
@@ -16,6 +28,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are put in before the power grid and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["g_chain*.u_lockup.u_cell"]
+reason = "each scan chain ends in a lockup latch (sg13g2_dllrq_1, open while clk is low), so the chain reaches the next partition's phase, 10 ns later, through a latch that holds for 20 ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage synchronizer u_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses u_reset, so the port drives the register resets directly as a scan input, timed with the 10 ns budget of the test modes"
+
+# POWER
+# The gather workload is the bench's full-rate 64-view run. The shift
+# workload shifts random scan data at 25 MHz, which the shift mode's 40 ns
+# clock signs off.
+[power]
+mode = "$power_mode"
+workload = "$workload"
 
 # MODES
 [[mode]]

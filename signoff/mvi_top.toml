@@ -1,9 +1,24 @@
 include = "signoff/mvi_top.limits.toml"
 design = "designs/mvi_top.json"
+name = "mvi_top$variant"
+
+# VARIANTS
+# The plain run takes the gather workload. The shift workload is the
+# variant -D variant=-shift -D power_mode=shift -D workload=test=shift,
+# whose partitions count with the power of the partition's own shift run.
+# stage and region_views name other databases and views of the flow, for
+# checks that can run before the final ones exist (-D stage=7_detail_place
+# -D region_views=build/mvi_top/interim).
+[vars]
+variant = ""
+power_mode = "func"
+workload = "test=workload"
+stage = "final"
+region_views = "build/mvi_region/views"
 
 [files]
 synth = "build/mvi_top/synth.v"
-odb = "build/mvi_top/final.odb"
+odb = "build/mvi_top/$stage.odb"
 gds = "build/mvi_top/final.gds"
 
 [[macro]]
@@ -17,9 +32,97 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are put in before the power grid and the chains are stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["gen_scan_lockup*.u_lockup_latch.u_cell"]
+reason = "each top scan segment ends in a lockup latch (sg13g2_dllrq_1, open while core_clk is low), which is closed while the clock is high, so a bit launched at a rising edge reaches partition 0 only after that edge, whatever the skew between them"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable fields (SLANT, REGION_PHASE) end at bit 21, and unlisted bits ignore writes, so synthesis removes the held copies of write data bits 31 to 22"
+
 # PARTITIONS
 [[macro]]
 name = "mvi_region"
+lef = "$region_views/mvi_region.lef"
+lib = { slow = "$region_views/mvi_region_slow.lib", typical = "$region_views/mvi_region_typ.lib", fast = "$region_views/mvi_region_fast.lib" }
+gds = "build/mvi_region/final.gds"
+report = "build/signoff/mvi_region$variant/report.json"
+
+# CROSSINGS
+# The partitions take rst_core_n unsynchronized and release it through their
+# own u_reset, which the partition's run holds to the reset scheme.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_region*.rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes rst_n itself in u_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync and u_reg_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses both synchronizers, so the ports drive the register resets directly as scan inputs, timed with the 10 ns budget of the test modes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_test_n"]
+reason = "asserted asynchronously and released through u_test_clocking.u_test_reset_sync, which stays in use in test mode because the divider is not scanned"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_level"]
+reason = "request level of the register port, from reg_clk into u_reg_file.u_request_sync on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_level"]
+reason = "acknowledge level of the core, from core_clk into u_reg_port.u_ack_sync on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_we", "hold_addr", "hold_wdata"]
+reason = "held in reg_clk from the request until the next one, and loaded in core_clk through u_capture_gate once the synchronized request is seen"
+
+# The stitcher can end a top scan segment on a reg_clk register, which then
+# reaches the segment's lockup latch on core_clk. In function the latch only
+# feeds the partitions' scan_in, which scan_en 0 deselects, and in test mode
+# both clocks are phase 0. The from list follows the final stitching.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.*"]
+to = ["gen_scan_lockup*.u_lockup_latch.u_cell"]
+modes = ["func"]
+reason = "scan path only, unused in function because scan_en deselects it at the partitions, and on one clock (phase 0) in test mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data"]
+reason = "steady in core_clk from before the acknowledge rises until the next access, and loaded into reg_rdata once the synchronized acknowledge is seen"
+
+# POWER
+# The gather workload is the bench's full-rate run. The shift workload
+# shifts random scan data at 25 MHz. Each rail is fed from the chip ring at
+# six points on its outermost TopMetal2 straps, north and south, at W/6,
+# W/2 and 5W/6.
+# The points are copied from build/mvi_top/reports/power_sources.txt, which
+# the power grid stage writes, because this file must be readable before
+# anything is built. They move whenever the partition's size does, so
+# scripts/check_final.tcl fails when they differ from that report or miss
+# the final straps.
+[power]
+mode = "$power_mode"
+workload = "$workload"
+sources.VDD = [["TopMetal2", 839.28, 2470.34], ["TopMetal2", 2517.84, 2470.34], ["TopMetal2", 4196.40, 2470.34], ["TopMetal2", 839.28, 51.14], ["TopMetal2", 2517.84, 51.14], ["TopMetal2", 4196.40, 51.14]]
+sources.VSS = [["TopMetal2", 839.28, 2432.54], ["TopMetal2", 2517.84, 2432.54], ["TopMetal2", 4196.40, 2432.54], ["TopMetal2", 839.28, 13.34], ["TopMetal2", 2517.84, 13.34], ["TopMetal2", 4196.40, 13.34]]
 
 # MODES
 [[mode]]
@@ -36,10 +139,12 @@ sdc = ["constraints/mvi_top/capture.sdc"]
 
 # PORT BUDGETS
 # The phase 0 marker is registered on the test clock and taken by the tester
-# at the next clk_test edge, so it gets half of the 10 ns period in every mode.
+# at the next clk_test edge, so it gets half of the 10 ns period. In shift
+# and capture the specification's 10 ns for every port binds first, which
+# signoff/pending explains.
 [[timing.port]]
 name = "scan_phase0"
-modes = ["func", "shift", "capture"]
+modes = ["func"]
 output_ns = [0.0, 5.0]
 
 # The scan ports carry no data in function. They get a quarter of the core

@@ -105,6 +105,32 @@ $(REGION)/views/mvi_region_%.lib: $(REGION)/final.odb $(REGION)/final.spef flow/
 	@mkdir -p $(@D)
 	CORNERS=$* ABSTRACT=lib $(call abstract,mvi_region,13_abstract_$*)
 
+# TOP HAND-OFF VIEWS
+# The top's finish stage writes its SPEF beside the database. Its views read
+# each partition by the partition's own view of the same corner.
+TOP_SDC_MODES := $(mvi_top_SDC_MODES)
+
+.PHONY: top_handoff
+
+top_handoff: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/mvi_top.lef \
+	$(foreach corner,slow typ fast,$(TOP)/views/mvi_top_$(corner).lib) \
+	$(foreach mode,$(TOP_SDC_MODES),$(TOP)/views/mvi_top_$(mode).sdc)
+
+$(TOP)/final.spef: $(TOP)/final.odb ;
+
+$(TOP)/views/mvi_top.lef: $(TOP)/final.odb flow/abstract.tcl flow/corners.tcl
+	@mkdir -p $(@D)
+	CORNERS=typ ABSTRACT=lef $(call abstract,mvi_top,13_abstract_lef)
+
+$(TOP)/views/mvi_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(REGION)/views/mvi_region_%.lib \
+		flow/abstract.tcl flow/corners.tcl constraints/mvi_top/func.sdc
+	@mkdir -p $(@D)
+	CORNERS=$* ABSTRACT=lib REGION_LIB=$(REGION)/views/mvi_region_$*.lib $(call abstract,mvi_top,13_abstract_$*)
+
+$(TOP)/views/mvi_top_%.sdc: constraints/mvi_top/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 # REPORTS
 build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/%/func.sdc
 	SIGNOFF_SDC=constraints/$*/func.sdc $(call stage,report_place,report_place)
@@ -192,18 +218,69 @@ sim-clocking:
 
 # SIGN-OFF
 # Rebuilds every level from the RTL to GDS, the top against the partition's
-# final views, then runs the sign-off command on both levels and the
-# project's own simulations on the final netlists. It takes hours.
+# final views, then runs the sign-off command on both levels, once for each
+# workload, the project's own simulations on the final netlists and the own
+# checks. It takes hours. Every run goes ahead when an earlier one fails,
+# and the target fails if any did. The top's runs come after the
+# partition's of the same workload, whose report they read.
 FINAL_VIEWS = mvi_top_REGION_LEF=$(REGION)/views/mvi_region.lef \
 	mvi_top_REGION_LIB=$(REGION)/views/mvi_region_slow.lib \
 	mvi_top_REGION_LIB_FAST=$(REGION)/views/mvi_region_fast.lib \
 	mvi_top_REGION_GDS=$(REGION)/final.gds
 
-.PHONY: signoff
+SIGNOFF_OUT := build/signoff
+SHIFT_WORKLOAD := -D variant=-shift -D power_mode=shift -D workload=test=shift
+
+.PHONY: signoff own-checks
 
 signoff:
 	$(MAKE) route views
-	$(MAKE) $(FINAL_VIEWS) top_route
-	$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v
-	signoff run signoff/mvi_region.toml --out build/signoff/mvi_region
-	signoff run signoff/mvi_top.toml --out build/signoff/mvi_top
+	$(MAKE) $(FINAL_VIEWS) top_route top_handoff
+	@status=0; \
+	$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v || status=1; \
+	signoff run signoff/mvi_region.toml --out $(SIGNOFF_OUT)/mvi_region || status=1; \
+	signoff run signoff/mvi_region.toml $(SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_region-shift || status=1; \
+	signoff run signoff/mvi_top.toml --out $(SIGNOFF_OUT)/mvi_top || status=1; \
+	signoff run signoff/mvi_top.toml $(SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_top-shift || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# Final databases, flat timing and IR, on what the sign-off runs above have
+# written: their netlists and their parasitics at the slow and fast
+# corners. Flat timing takes one session for each mode and corner.
+OWN := build/own-checks
+CORNER_NAMES := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+own_check = $(2) > $(OWN)/$(1).log 2>&1; \
+	result=$$?; grep -h "^\(PASS\|FAIL\|NOTE\)" $(OWN)/$(1).log; \
+	test $$result -eq 0 || { echo "FAIL $(OWN)/$(1).log ends with exit status $$result"; false; }
+
+own-checks:
+	@mkdir -p $(OWN)
+	@status=0; \
+	echo "== final database, mvi_region"; \
+	$(call own_check,final_mvi_region,DESIGN=mvi_region FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(REGION)/final.odb \
+		$(OPENROAD) scripts/check_final.tcl) || status=1; \
+	echo "== final database, mvi_top"; \
+	$(call own_check,final_mvi_top,DESIGN=mvi_top FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(TOP)/final.odb \
+		REGION_LIB=$(REGION)/views/mvi_region_slow.lib CHECK_SDC=constraints/mvi_top/func.sdc \
+		CHECK_SPEF=$(SIGNOFF_OUT)/mvi_top/parasitics/slow_1p08V_125C.spef \
+		POWER_SOURCES=$(TOP)/reports/power_sources.txt SIGNOFF_CONFIG=signoff/mvi_top.toml \
+		$(OPENROAD) scripts/check_final.tcl) || status=1; \
+	for mode in $(TOP_SDC_MODES); do \
+		for pair in $(CORNER_NAMES); do \
+			corner=$${pair%%:*}; name=$${pair#*:}; \
+			echo "== flat timing, $$mode, $$corner"; \
+			$(call own_check,flat_$${mode}_$$corner,FLAT_CORNER=$$corner FLAT_SDC=constraints/mvi_top/$$mode.sdc \
+				FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/mvi_top/layout/final.v \
+				FLAT_REGION_NETLIST=$(SIGNOFF_OUT)/mvi_region/layout/final.v \
+				FLAT_TOP_SPEF=$(SIGNOFF_OUT)/mvi_top/parasitics/$$name.spef \
+				FLAT_REGION_SPEF=$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef \
+				FLAT_REPORTS=$(OWN) sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl) || status=1; \
+		done; \
+	done; \
+	echo "== IR drop of both levels"; \
+	$(call own_check,ir,$(PYTHON_EXE) scripts/check_ir.py --reports $(SIGNOFF_OUT) \
+		--region-odb $(REGION)/final.odb --top-odb $(TOP)/final.odb) || status=1; \
+	exit $$status

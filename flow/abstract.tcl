@@ -3,6 +3,9 @@ set build $::env(BUILD_DIR)
 set views $build/views
 
 source $::env(FLOW_DIR)/corners.tcl
+if {[info exists ::env(REGION_LIB)]} {
+    read_liberty $::env(REGION_LIB)
+}
 read_db $build/final.odb
 source $platform/setRC.tcl
 

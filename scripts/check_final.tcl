@@ -363,13 +363,13 @@ foreach net {VDD VSS} {
             }
         }
     }
-    set shares {}
+    set off_share {}
+    set off_strap {}
     foreach point $points {
         lassign $point layer x y
-        set share [expr {$x / $width}]
-        set nearest [expr {round(($share * 6 - 1) / 2.0) * 2 + 1}]
+        set nearest [expr {round(($x / $width * 6 - 1) / 2.0) * 2 + 1}]
         if {$nearest ni {1 3 5} || abs($x - $width * $nearest / 6.0) > 0.01} {
-            fail [format "%s source at x %.2f um is not at a sixth, a half or five sixths of %.2f um" $net $x $width]
+            lappend off_share $x
         }
         set x_dbu [expr {round($x * $dbu)}]
         set y_dbu [expr {round($y * $dbu)}]
@@ -382,8 +382,15 @@ foreach net {VDD VSS} {
             }
         }
         if {!$on_strap} {
-            fail [format "%s source (%s, %.2f, %.2f) is not on a TopMetal2 strap of %s" $net $layer $x $y $net]
+            lappend off_strap "($layer, $x, $y)"
         }
+    }
+    if {[llength $off_share]} {
+        fail [format "%s sources at x %s um are not at a sixth, a half or five sixths of %.2f um" \
+            $net [join [lsort -unique -real $off_share] ", "] $width]
+    }
+    if {[llength $off_strap]} {
+        fail "$net sources [join $off_strap {, }] are not on a TopMetal2 strap of $net"
     }
 }
 if {[llength $failures] == $before} {

@@ -2,7 +2,8 @@ Own checks seen failing
 =======================
 
 Each check that the project writes was run once on a bad input, to see it
-fail. The bad inputs were scratch copies, never committed.
+fail. The small bad inputs are kept in ``tests/cases/checks``. The others
+were scratch copies of databases and were not committed.
 
 .. list-table::
    :header-rows: 1
@@ -29,3 +30,99 @@ fail. The bad inputs were scratch copies, never committed.
        (1960, 1960) um
      - ``FAIL u_src_router.spare_entry\[4\]_reg lies in the keep-out``,
        exit 1
+   * - ``scripts/check_final.tcl``
+     - top clock tree database with ``src_ready`` routed on Metal3 and
+       Metal4 through the keep-out (``tests/cases/checks/keepout_wire.tcl``)
+     - ``FAIL 1 nets have wires below TopMetal1 in the keep-out:
+       {src_ready (Metal3)}``, exit 1
+   * - ``scripts/check_final.tcl``
+     - the top taps of the old 4,920 um die
+       (``tests/cases/checks/stale_sources.toml``)
+     - ``FAIL sources of VDD ... differ from
+       build/mvi_top/reports/power_sources.txt`` and ``FAIL VDD sources at
+       x 820.08, 2460.24, 4100.40 um are not at a sixth, a half or five
+       sixths of 5035.68 um``, the same for VSS, exit 1
+   * - ``scripts/check_final.tcl``
+     - partition clock tree database without ``CHECK_UNROUTED``
+     - ``FAIL build/mvi_region/8_cts.odb has 28024 signal nets without
+       wires``, exit 1
+   * - ``scripts/flat_timing.tcl``
+     - an SDC that names the port ``clk_cor``
+       (``tests/cases/checks/flat_typo.sdc``)
+     - ``FAIL reading tests/cases/checks/flat_typo.sdc: Warning 366:
+       flat_typo.sdc line 3, port 'clk_cor' not found.``, exit 1
+   * - ``scripts/flat_timing.tcl``
+     - no SPEF given
+     - ``FAIL FLAT_TOP_SPEF is not given`` and the same for the partition,
+       exit 1
+   * - ``scripts/check_ir.py``
+     - reports of which the top's shift run has no VSS drop and 15.6 mV on
+       VDD (``tests/cases/checks/ir/fail``)
+     - ``FAIL .../mvi_top-shift/report.json: no drop for VSS``, ``FAIL
+       shift VDD: 1.25 x (3.74 + 15.60) = 24.18 mV (at most 24)`` and ``FAIL
+       3 of 4 workload and rail pairs were judged``, exit 1
+
+Final checks before routing
+---------------------------
+
+No routed database exists yet at either level, so we ran the three new
+checks on what there is, with the scripts of commit ``6cc855c``. The
+partition is the clock tree database of the partition run in progress
+(25,676 cells after synthesis), copied into our build. The top was built on
+it through its clock tree (interim views, a die of 5,035.68 x 2,517.48 um).
+Parasitics come from ``estimate_parasitics -placement``, written as SPEF, so
+every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - ``check_final.tcl``, partition
+     - ``8_cts.odb``, ``CHECK_UNROUTED=1``
+     - hold buffers 1.01%, 272 ports on their edges, utilization 53.94%
+       (FAIL, above 53%)
+   * - ``check_final.tcl``, top
+     - ``8_cts.odb``, ``CHECK_UNROUTED=1``, placement parasitics
+     - hold buffers 5.67%, 309 ports, channels 39.84 um, keep-out clear,
+       taps as reported, partition registers 6.862 to 6.933 ns against
+       6.854 ns (window 0.169 ns), all PASS
+   * - ``flat_timing.tcl``, func
+     - clock tree netlists and SPEF of both levels
+     - slow: setup -1.084 ns at ``scan_out[0]``, hold +0.004 ns. Fast:
+       setup -0.071 ns at ``scan_out[7]``, hold -0.183 ns at
+       ``src_ready``
+   * - ``flat_timing.tcl``, shift
+     - the same
+     - slow: setup -5.638 ns at a ``RESET_B`` pin in ``u_region1``, hold
+       -3.220 ns at ``u_reg_file.u_request_sync.first_stage_reg/SCD``
+   * - ``flat_timing.tcl``, capture
+     - the same
+     - setup +4.415 ns, hold -3.220 ns (slow) and -1.816 ns (fast) at the
+       same scan input
+   * - ``check_ir.py``
+     - ``tests/cases/checks/ir/pass``
+     - four pairs PASS, 8.00 to 15.88 mV
+
+The partition grows past its floorplan allowance: the clock tree and repair
+added 20% to the cell area where the specification allows 15%, which puts
+utilization at 53.9% before routing. The test modes of the top were not
+repaired after its tree, so the shift and capture misses are expected at
+this stage. The scan-path hold miss into the register port synchronizer
+and the reset paths into the partitions in shift mode still need a look
+once the top repairs those modes.
+
+We also ran the sign-off power and IR checks on a copy of the partition's
+clock tree database in which 20 two-pin nets had been given straight
+Metal1 wires, so that extraction had nets to read. The ``test=workload``
+run gave 49.37 mW, and the drop was 13.6 mV on VDD and 17.0 mV on VSS
+(1.13% and 1.42% against the level's 0.8%). The power leaves out almost all
+wire capacitance, so the routed figure will be higher. ``check_ir.py`` read
+that report as it is and found 13.59 and 17.03 mV, equal to the run's own
+figure. The partition grid is therefore the likely IR miss.
+
+Not run: ``check_final.tcl`` on routed databases, flat timing with
+extracted SPEF from the sign-off runs, and ``check_ir.py`` on real reports
+of all four runs. The shift workload (bench run ``test=shift``) does not
+exist in the partition bench yet.

@@ -67,10 +67,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The clock tree, hold buffers and timing repair add about 15% to the cell
-# area after scan, which the core has to hold at the target utilization.
+# The clock tree, hold buffers, timing repair and diodes add about 21% to
+# the cell area after scan (run region-route-4), which the core has to hold
+# at the target utilization. We allow 22%.
 set utilization 0.53
-set repair_growth 0.15
+set repair_growth 0.22
 set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_growth)}]
 set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 

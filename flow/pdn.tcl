@@ -36,7 +36,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, VDD! only
 # in the 39 um periphery band at the pin edge. Metal5 straps at 12.6 um cross
 # that band three times and the array band about twelve times.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram -halo {4.8 3.78 4.8 3.78}
+# The grid has no halo above and below the macros. With a halo of one row,
+# the core grid left the rail at the edge of the cut rows beside each macro
+# without a single via for the whole macro length, and the cells on that
+# rail dropped by up to 0.35 V in a trial analysis.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram -halo {4.8 0 4.8 0}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 4.3 -pitch 12.6 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -674,22 +674,25 @@ global placement. Scan ports stand in the RTL with the outputs tied low.
 Floorplan and sizes
 -------------------
 
-Partition. The synthesized partition at a window depth of 4 has 312,008 um2
-of cells with 3,333 flops. Scan flops add 48,379 um2, and we allow 15% more
-for the clock tree and repair, which gives 414,445 um2 of cells. The four
-macros (784.48 x 191.34 um each) add 600,410 um2. At 53% utilization, counted
-as cells and macros over the core, the core is 1.918 mm2, and at 1:1.5 it is
-1,129.92 x 1,697.22 um (die 1,150.08 x 1,719.90 um). These figures come from
-the floorplan report of run ``region-place-2`` (see runs/).
+Partition. The synthesized partition at a window depth of 4 has 352,836 um2
+of cells with 3,626 flops. Scan flops add 52,632 um2, and we allow 22% more
+for the clock tree, repair and diodes, which gives 494,671 um2 of cells. The
+four macros (784.48 x 191.34 um each) add 600,410 um2. At 53% utilization,
+counted as cells and macros over the core, the core is 2.068 mm2, and at
+1:1.5 it is 1,174.08 x 1,761.48 um (die 1,194.24 x 1,784.16 um). These
+figures come from the floorplan report of run ``region-route-5`` (see runs/).
 
 The macros sit in a column along the west edge as two facing pairs: bank 1
 (mirrored, pins up) and bank 0 (pins down) around channel A, then bank 3 and
 bank 2 around channel B, with banks 0 and 3 back to back. A channel holds the
-179 address, control and read registers of its two macros (24.2 um of rows)
-and 232 nets across it (69.6 um of tracks), which with the halos gives
-79.38 um. Read data runs east along the channels to the window, arbiter and
-crossbar in the east column, so no read bit crosses a macro. Inputs are on the
-north edge and the region output on the south edge.
+181 address, control and read registers of its two macros (24.4 um of rows)
+and 234 nets across it. The nets are counted at 50% of the Metal3 and Metal5
+tracks (98.3 um), because all of them leave through the channel's east
+mouth, and with the halos the channel is 105.84 um. Global placement holds
+each channel to 30% density, so that the window logic stays out of it. Read
+data runs east along the channels to the window, arbiter and crossbar in the
+east column, so no read bit crosses a macro. Inputs are on the north edge and
+the region output on the south edge.
 
 Top. The partitions sit in a row along the south edge, R0, 40 um apart, with
 margins of 100 um west and east and 20 um south, which gives a width of

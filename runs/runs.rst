@@ -55,6 +55,24 @@ the clock tree. Area is placed cell area without the macros.
      - 758
      - not run
      - not read
+   * - ``region-route-3``
+     - ``8297401`` (RTL of ``ad4312d``)
+     - antenna repair after detailed route, cut off
+     - about 0 (flow SDC, global route)
+     - not kept
+     - not kept
+     - 0
+     - 0 router markers at iteration 34
+     - not kept
+   * - ``region-route-4``
+     - ``9f1550e``
+     - global route, failed with overflow
+     - -0.09 (flow SDC, clock tree)
+     - not read
+     - not read
+     - 513
+     - not run
+     - 486,297 after hold repair
    * - ``top-place-1``
      - ``8e54c7d`` scripts before the north band (interim partition views)
      - detailed placement
@@ -83,6 +101,6 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - about 221,000 after repair
 
-Records: ``region-place.rst``, ``region-route.rst``, ``top-place.rst``, ``top-route.rst``, ``top-scan-capture.rst``,
+Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst``, ``region-route-4.rst``, ``top-place.rst``, ``top-route.rst``, ``top-scan-capture.rst``,
 ``own-checks.rst``. Top figures use an interim abstract and slow timing model
 of the placed partition, so they are estimates.

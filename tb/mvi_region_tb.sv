@@ -68,6 +68,14 @@ module mvi_region_tb;
   // low and on a stitched netlist alike.
   localparam int SCAN_FLUSH = 1024;                // longer than any partition chain
 
+  // SHIFT WORKLOAD
+  // The run test=shift takes its clock from +period_ns, which must be the
+  // 40 ns shift step. Random data fills the chains for SCAN_FLUSH steps,
+  // the power window follows, and zeros flush the chains at the end.
+  localparam real SHIFT_PERIOD_NS = 40.0;
+  localparam int  SHIFT_WINDOW = 2048;
+  localparam int  SHIFT_STEPS = 2 * SCAN_FLUSH + SHIFT_WINDOW;
+
   logic                      test_mode = 1'b0;
   logic                      scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0]    scan_in = '0;
@@ -210,6 +218,17 @@ module mvi_region_tb;
       $display("BENCH FAIL no +test given");
       $finish;
     end
+    if (test == "shift") begin
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      row_repeat = 4;
+      watchdog = 2 * SHIFT_STEPS + 100;
+    end else begin
+      load_vectors();
+    end
+  end
+
+  task automatic load_vectors();
     $readmemh({"tests/cases/region/", test, "/setup.hex"}, setup);
     $readmemh({"tests/cases/region/", test, "/frames.hex"}, frames);
     $readmemh({"tests/cases/region/", test, "/commands.hex"}, commands);
@@ -240,7 +259,7 @@ module mvi_region_tb;
       $display("BENCH FAIL vectors of test %s missing or incomplete", test);
       $finish;
     end
-  end
+  endtask
 
   // CONFIGURATION
   task automatic apply_config(input int number);
@@ -650,12 +669,81 @@ module mvi_region_tb;
     bist_active = 1'b0;
   endtask
 
+  // SHIFT RUN
+  // Every input change and scan_out sample falls in the low phase of clk,
+  // while the chain-end latches are open.
+  logic [SCAN_CHAINS-1:0] shifted_in [SHIFT_STEPS];
+  logic [SCAN_CHAINS-1:0] shifted_out [SHIFT_STEPS];
+
+  task automatic shift_run();
+    if (period_ns < 0.99 * SHIFT_PERIOD_NS || period_ns > 1.01 * SHIFT_PERIOD_NS)
+      fail($sformatf("test=shift runs at %0.4f ns, give +period_ns=40 first", period_ns));
+    for (int step = 0; step < SHIFT_STEPS; step++) begin
+      if (step == SCAN_FLUSH)
+        $display("FIGURE shift_start_ns %0d", $time);
+      if (step == SCAN_FLUSH + SHIFT_WINDOW)
+        $display("FIGURE shift_end_ns %0d", $time);
+      shifted_in[step] = step < SCAN_FLUSH + SHIFT_WINDOW ? SCAN_CHAINS'($urandom()) : '0;
+      scan_in = shifted_in[step];
+      #(period_ns / 4.0);
+      shifted_out[step] = scan_out;
+      @(negedge clk);
+    end
+    $display("FIGURE shift_steps %0d", SHIFT_STEPS);
+    check_chains();
+    if (shifted_out[SHIFT_STEPS-1] != '0)
+      fail($sformatf("scan_out %b after %0d shifts of zeros", shifted_out[SHIFT_STEPS-1], SCAN_FLUSH));
+    if (!finished)
+      $display("BENCH PASS");
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  // Each chain must carry scan_in to scan_out with a fixed delay of at most
+  // SCAN_FLUSH steps. The RTL ties the chain ends low, so there every
+  // scan_out stays low, and chains of both kinds in one design fail.
+  task automatic check_chains();
+    int carried;
+    int length;
+    bit high;
+    bit same;
+    carried = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      high = 1'b0;
+      for (int step = 0; step < SHIFT_STEPS; step++)
+        high |= shifted_out[step][chain];
+      if (!high)
+        continue;
+      length = 0;
+      for (int delay = 1; delay <= SCAN_FLUSH && length == 0; delay++) begin
+        same = 1'b1;
+        for (int step = delay; step < SHIFT_STEPS && same; step++)
+          same = shifted_out[step][chain] == shifted_in[step - delay][chain];
+        if (same)
+          length = delay;
+      end
+      if (length == 0)
+        fail($sformatf("scan_out[%0d] is not scan_in[%0d] delayed by up to %0d steps", chain, chain, SCAN_FLUSH));
+      else
+        $display("chain %0d: %0d steps from scan_in to scan_out", chain, length);
+      carried++;
+    end
+    if (carried == 0)
+      $display("every scan_out held low, the chains are not stitched");
+    else if (carried != SCAN_CHAINS)
+      fail($sformatf("%0d of %0d chains carry data", carried, SCAN_CHAINS));
+  endtask
+
   initial begin : writer
     int     pc;
     bit     fresh;
     logic [95:0] word;
     @(posedge rst_n);
     @(negedge clk);
+    if (test == "shift") begin
+      shift_run();
+      forever @(negedge clk);
+    end
     checking = 1'b1;
     fresh = 1'b0;
     pc = 0;

@@ -130,13 +130,18 @@ module mvi_top_tb;
     errors++;
   endfunction
 
+  // The shift run drives the test clock alone, as a tester does, so that
+  // clk_core and clk_reg add no activity at the clock multiplexers.
+  logic functional_clocks = 1'b1;
+
   // $finish ends the run at the end of the time step, so the caller waits here.
   logic finished = 1'b0;
 
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
-      $display("FIGURE cycles %0d", cycle);
+      if (functional_clocks)
+        $display("FIGURE cycles %0d", cycle);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -252,8 +257,9 @@ module mvi_top_tb;
 
   task automatic start_clocks();
     fork
-      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
-      begin
+      if (functional_clocks)
+        forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      if (functional_clocks) begin
         #(reg_offset_ns);
         forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
       end
@@ -271,6 +277,11 @@ module mvi_top_tb;
 
   task automatic reg_cycles(int count);
     repeat (count) @(posedge clk_reg);
+    #1;
+  endtask
+
+  task automatic test_cycles(int count);
+    repeat (count) @(posedge clk_test);
     #1;
   endtask
 
@@ -480,6 +491,13 @@ module mvi_top_tb;
       else if (!((shift_edge && (scan_en_seen || changeover > 0)) || (capture_edge && (!scan_en_seen || changeover > 0))))
         fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count, mode));
     end
+
+    // PHASE 0 MARKER
+    // Low in function mode, and low once a fall of scan_en has been served.
+    if (!test_mode && scan_phase0)
+      fail("scan_phase0 high in function mode");
+    else if (test_mode && !scan_en_seen && changeover == 0 && scan_phase0)
+      fail($sformatf("scan_phase0 high %0d test clock edges after scan_en fell", CHANGEOVER_EDGES));
   end
 
   // TIMING MONITOR
@@ -692,7 +710,10 @@ module mvi_top_tb;
     #7.1;
     rst_core_n = 1'b1;
     reg_monitor = !test_mode;
-    core_cycles(8);
+    if (functional_clocks)
+      core_cycles(8);
+    else
+      test_cycles(8);
     quiet_check = !test_mode;
     phase_check = test_mode;
   endtask
@@ -1198,16 +1219,87 @@ module mvi_top_tb;
     stop_display();
   endtask
 
+  // SHIFT WORKLOAD
+  // Random data in every chain at the 25 MHz step rate, then zeros. Each
+  // step follows the tester timing: scan_in changes in the clk_test cycle
+  // that scan_phase0 marks (after edge k) and scan_out is sampled half a
+  // cycle before edge k + 3. The power window is the middle part, in which
+  // the chains hold random data only.
+  localparam int CHAIN_LIMIT = 2048;              // shift steps, above the longest chain (top and four partitions)
+  localparam int SHIFT_WINDOW = 2048;
+  localparam int SHIFT_STEPS = 2 * CHAIN_LIMIT + SHIFT_WINDOW;
+  localparam int MARK_LIMIT = 64;                 // clk_test cycles from reset to the first marker
+
+  logic [SCAN_CHAINS-1:0] shifted_in [SHIFT_STEPS];
+  logic [SCAN_CHAINS-1:0] shifted_out [SHIFT_STEPS];
+
   task automatic test_shift();
-    int shifts = 0;
-    repeat (200) begin
-      repeat (4) @(negedge clk_test);
-      scan_in = $urandom();
-      shifts++;
-      if ($isunknown(scan_out))
-        fail($sformatf("scan_out unknown: %b", scan_out));
+    int waited = 0;
+
+    // FIRST MARKER
+    do begin
+      @(negedge clk_test);
+      if (++waited > MARK_LIMIT)
+        give_up($sformatf("no scan_phase0 within %0d test clock cycles of reset", MARK_LIMIT));
+    end while (!scan_phase0);
+
+    // STEPS
+    // scan_phase0 must mark every fourth clk_test cycle while scan_en is high.
+    for (int step = 0; step < SHIFT_STEPS; step++) begin
+      if (step == CHAIN_LIMIT)
+        $display("FIGURE shift_start_ns %0d", $time);
+      if (step == CHAIN_LIMIT + SHIFT_WINDOW)
+        $display("FIGURE shift_end_ns %0d", $time);
+      shifted_in[step] = step < CHAIN_LIMIT + SHIFT_WINDOW ? SCAN_CHAINS'($urandom()) : '0;
+      scan_in = shifted_in[step];
+      for (int offset = 1; offset <= 4; offset++) begin
+        @(negedge clk_test);
+        if (offset == 2)
+          shifted_out[step] = scan_out;
+        if (scan_phase0 != (offset == 4))
+          give_up($sformatf("scan_phase0 %0b %0d test clock cycles after a marker, step %0d", scan_phase0, offset, step));
+      end
     end
-    $display("FIGURE shift_cycles %0d", shifts);
+    $display("FIGURE shift_steps %0d", SHIFT_STEPS);
+
+    check_chains();
+    if (shifted_out[SHIFT_STEPS-1] != '0)
+      fail($sformatf("scan_out %b after %0d steps of zeros", shifted_out[SHIFT_STEPS-1], CHAIN_LIMIT));
+  endtask
+
+  // Each chain must carry scan_in to scan_out with a fixed delay of at most
+  // CHAIN_LIMIT steps. The RTL ties the chain ends low, so there every
+  // scan_out stays low, and chains of both kinds in one design fail.
+  task automatic check_chains();
+    int carried = 0;
+    int length;
+    logic high;
+    logic same;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      high = 1'b0;
+      for (int step = 0; step < SHIFT_STEPS; step++)
+        high |= shifted_out[step][chain];
+      if (!high)
+        continue;
+      length = 0;
+      for (int delay = 1; delay <= CHAIN_LIMIT && length == 0; delay++) begin
+        same = 1'b1;
+        for (int step = delay; step < SHIFT_STEPS && same; step++)
+          same = shifted_out[step][chain] == shifted_in[step - delay][chain];
+        if (same)
+          length = delay;
+      end
+      if (length == 0) begin
+        fail($sformatf("scan_out[%0d] is not scan_in[%0d] delayed by up to %0d steps", chain, chain, CHAIN_LIMIT));
+      end else begin
+        $display("NOTE chain %0d: %0d steps from scan_in to scan_out", chain, length);
+        carried++;
+      end
+    end
+    if (carried == 0)
+      $display("NOTE every scan_out held low, the chains are not stitched");
+    else if (carried != SCAN_CHAINS)
+      fail($sformatf("%0d of %0d chains carry data", carried, SCAN_CHAINS));
   endtask
 
   // Shift, a long capture, a test clock reset, a short shift, shift again
@@ -1288,6 +1380,7 @@ module mvi_top_tb;
       test_mode = 1'b1;
       scan_en = 1'b1;
     end
+    functional_clocks = test_name != "shift";
     watchdog_ns = 1_500_000;
     start_clocks();
     fork

@@ -27,6 +27,8 @@ LOAD_MARGIN = 16                              # cycles from the configuration lo
 ERROR = 1
 MISSES = 2
 UNCHECKED = 4                                 # only syncs and sts_miss are judged
+LATE = 1 << 81                                # write to a held buffer, offered without the gap
+LATE_OFFSET = 500                             # cycles into the line, far from the buffer swaps
 
 
 def command(kind: int, value: int = 0) -> int:
@@ -62,6 +64,7 @@ class Case:
         self.bist_runs = 0
         self.end_ordinal = 0
         self.reset: tuple[int, int, int] | None = None
+        self.drops = 0
         self.workload = False
         self.steady = gap == WRITE_GAP        # the port never stalls in the normal order
 
@@ -198,6 +201,22 @@ class Case:
         if not self.started:
             self.idle_writes += 1
 
+    def late_writes(self, frame: int, row: int, count: int) -> None:
+        # Back-to-back writes to the buffer of a row on display, in its second
+        # line. Each is dropped at the queue head with one sts_drop pulse, and
+        # none reaches the memory.
+        cfg = self.config(frame)
+        buffer = row % 2
+        self.wait(self.display_start(frame, row) + 1)
+        self.idle(LATE_OFFSET)
+        base = cfg.first_col[0] // 2
+        for _ in range(count):
+            view = self.random.randrange(cfg.views)
+            col = base + self.random.randrange(model.pairs(cfg, 0))
+            data = self.random.getrandbits(64)
+            self.commands.append(command(WRITE, LATE | (buffer << 80) | (col << 70) | (view << 64) | data))
+        self.drops += count
+
     # EXPECTED PIXELS
     def finish_row(self, frame: int, row: int) -> None:
         if (frame, row) in self.lines:
@@ -251,7 +270,7 @@ class Case:
         setup = [t["h_total"], t["h_active"], t["hsync_start"], t["hsync_end"], t["v_total"], t["v_active"],
                  t["vsync_start"], t["vsync_end"], t["row_repeat"], len(self.frames), len(pixels), self.gap,
                  2 * cycles + 20000, int(self.reset is not None), reset_line, reset_h, reset_cycles,
-                 second_session, int(self.workload), len(self.commands), int(self.steady)]
+                 second_session, int(self.workload), len(self.commands), int(self.steady), self.drops]
         frames = []
         for cfg, flags in self.frames:
             frames += [cfg.views, cfg.pitch, cfg.slant, cfg.scale, cfg.width, cfg.first_col[0], cfg.phase[0], flags]
@@ -271,7 +290,7 @@ def save(path: str, values: list[int], digits: int) -> None:
 
 
 # ROW SCHEDULES
-def play(case: Case, frames: list[int], **row_options) -> None:
+def play(case: Case, frames: list[int], late: int = 0, **row_options) -> None:
     # rows 0 and 1 of the first frame go in while the timing is idle; later rows follow the holds
     case.begin_session(frames[0])
     case.write_row(frames[0], 0, **row_options)
@@ -281,6 +300,8 @@ def play(case: Case, frames: list[int], **row_options) -> None:
             if frame == frames[0] and row == 0:
                 continue
             case.write_row(frame, row, **row_options)
+    if late:
+        case.late_writes(frames[-1], case.rows - 1, late)
     case.end()
 
 
@@ -327,6 +348,7 @@ def fill() -> Case:
             # write with word index 1,024 in the frame before was dropped
             skip = ((0, 0),) if frame == frames[3] and row < 2 else ()
             case.write_row(frame, row, skip=skip)
+    case.late_writes(frames[3], case.rows - 1, 9)
     case.end()
     return case
 
@@ -357,7 +379,7 @@ def edges() -> Case:
         case.frame(31, 64, 1983, slant=0x1C5A3, phase=0x1E0000),
         case.frame(16, 100, 300, pitch=0x00400, slant=0x00001, scale=0),
     ]
-    play(case, frames, junk=True)
+    play(case, frames, late=16, junk=True)
     return case
 
 

@@ -152,6 +152,7 @@ module mvi_region_tb;
   int workload;
   int command_count;
   int steady;
+  int expected_drops;
 
   // BENCH STATE
   longint cycle;
@@ -167,6 +168,7 @@ module mvi_region_tb;
   bit     abort;                               // reset in mid-traffic
   int     config_request;
   longint accepted;
+  int     drops;
   bit     bist_active;
   int     bist_cycles;
   bit     bist_running;
@@ -254,6 +256,7 @@ module mvi_region_tb;
     workload = int'(setup[18]);
     command_count = int'(setup[19]);
     steady = int'(setup[20]);
+    expected_drops = int'(setup[21]);
     last_swap = ((v_active - 1) / row_repeat) * row_repeat;
     if (h_total == 0 || command_count == 0 || commands[command_count-1][95:92] != FINISH) begin
       $display("BENCH FAIL vectors of test %s missing or incomplete", test);
@@ -338,6 +341,7 @@ module mvi_region_tb;
     abort = 1'b0;
     config_request = -1;
     accepted = 0;
+    drops = 0;
     bist_active = 1'b0;
     bist_cycles = 0;
     bist_running = 1'b0;
@@ -470,6 +474,8 @@ module mvi_region_tb;
     bist_cycles = bist_en ? bist_cycles + 1 : 0;
     if (rst_n && wr_valid && wr_ready)
       accepted++;
+    if (rst_n && sts_drop)
+      drops++;
     if (config_request >= 0) begin
       apply_config(config_request);
       config_request = -1;
@@ -751,8 +757,14 @@ module mvi_region_tb;
       word = commands[pc];
       case (word[95:92])
         WRITE: begin
-          if (!fresh)
+          // Late writes go back to back, so that the next one is taken while
+          // the queue head drops the one before.
+          if (word[81]) begin
+            if (!tim_hold[word[80]])
+              fail($sformatf("late write offered while buffer %0d is not held", word[80]));
+          end else if (!fresh) begin
             repeat (write_gap) @(negedge clk);
+          end
           fresh = 1'b0;
           offer(word);
         end
@@ -783,8 +795,10 @@ module mvi_region_tb;
           repeat (LATENCY + 4) @(negedge clk);
           if (index != pixel_count)
             fail($sformatf("%0d pixels checked, %0d expected", index, pixel_count));
-          $display("pixels %0d: exact %0d, missed %0d, black in BIST %0d, not compared %0d; latency %0d cycles",
-                   index, correct, missed, blacked, unchecked, first_out_cycle - first_de_cycle);
+          if (drops != expected_drops)
+            fail($sformatf("%0d sts_drop pulses, %0d writes dropped as late", drops, expected_drops));
+          $display("pixels %0d: exact %0d, missed %0d, black in BIST %0d, not compared %0d; latency %0d cycles; %0d late drops",
+                   index, correct, missed, blacked, unchecked, first_out_cycle - first_de_cycle, drops);
           if (first_out_cycle - first_de_cycle != LATENCY)
             fail($sformatf("latency %0d cycles, expected %0d", first_out_cycle - first_de_cycle, LATENCY));
           if (workload != 0) begin

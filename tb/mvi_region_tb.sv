@@ -22,6 +22,7 @@ module mvi_region_tb;
   localparam logic [3:0] SESSION = 4'd7;
   localparam logic [3:0] FINISH = 4'd8;
   localparam logic [3:0] ROW = 4'd9;
+  localparam logic [3:0] RELEASE = 4'd10;
 
   // DUT SIGNALS
   logic                      clk;
@@ -153,6 +154,7 @@ module mvi_region_tb;
   int command_count;
   int steady;
   int expected_drops;
+  int expected_bursts;
 
   // BENCH STATE
   longint cycle;
@@ -169,6 +171,10 @@ module mvi_region_tb;
   int     config_request;
   longint accepted;
   int     drops;
+  bit     burst_watch;                         // counting writes taken since a buffer release
+  longint burst_start;
+  int     bursts;
+  int     burst_least;
   bit     bist_active;
   int     bist_cycles;
   bit     bist_running;
@@ -257,6 +263,7 @@ module mvi_region_tb;
     command_count = int'(setup[19]);
     steady = int'(setup[20]);
     expected_drops = int'(setup[21]);
+    expected_bursts = int'(setup[22]);
     last_swap = ((v_active - 1) / row_repeat) * row_repeat;
     if (h_total == 0 || command_count == 0 || commands[command_count-1][95:92] != FINISH) begin
       $display("BENCH FAIL vectors of test %s missing or incomplete", test);
@@ -342,6 +349,10 @@ module mvi_region_tb;
     config_request = -1;
     accepted = 0;
     drops = 0;
+    burst_watch = 1'b0;
+    burst_start = 0;
+    bursts = 0;
+    burst_least = -1;
     bist_active = 1'b0;
     bist_cycles = 0;
     bist_running = 1'b0;
@@ -476,6 +487,12 @@ module mvi_region_tb;
       accepted++;
     if (rst_n && sts_drop)
       drops++;
+    if (burst_watch && wr_valid && !wr_ready) begin
+      if (burst_least < 0 || accepted - burst_start < burst_least)
+        burst_least = int'(accepted - burst_start);
+      bursts++;
+      burst_watch = 1'b0;
+    end
     if (config_request >= 0) begin
       apply_config(config_request);
       config_request = -1;
@@ -546,6 +563,7 @@ module mvi_region_tb;
   // last eight writes taken stand for the queue, and a buffer stays excused for
   // the hold extension and the drain of a full queue after its hold ends.
   localparam int QUEUE_ENTRIES = 8;
+  localparam int INPUT_REGISTERS = 2;                      // input and skid registers of the write port
   localparam int DRAIN_CYCLES = WINDOW_DEPTH + READ_RETURN + 2 * QUEUE_ENTRIES;
 
   longint held_cycle [2];
@@ -757,14 +775,15 @@ module mvi_region_tb;
       word = commands[pc];
       case (word[95:92])
         WRITE: begin
-          // Late writes go back to back, so that the next one is taken while
-          // the queue head drops the one before.
-          if (word[81]) begin
-            if (!tim_hold[word[80]])
-              fail($sformatf("late write offered while buffer %0d is not held", word[80]));
-          end else if (!fresh) begin
+          // Late writes (bit 81) and bursts (bit 82) go back to back, so that
+          // the next late write is taken while the queue head drops the one
+          // before.
+          if (word[81] && !tim_hold[word[80]])
+            fail($sformatf("late write offered while buffer %0d is not held", word[80]));
+          if (!word[82])
+            burst_watch = 1'b0;
+          if (!fresh && !word[81] && !word[82])
             repeat (write_gap) @(negedge clk);
-          end
           fresh = 1'b0;
           offer(word);
         end
@@ -785,6 +804,18 @@ module mvi_region_tb;
         ROW: write_row(int'(word[15:0]), word[16]);
         BIST: run_bist(word[BANKS-1:0]);
         IDLE: repeat (int'(word[31:0])) @(negedge clk);
+        // The bursts that follow begin at the fall of the hold, so the head
+        // waits out the hold extension and the queue fills behind it. The
+        // port must take every entry and both input registers before it
+        // stalls.
+        RELEASE: begin
+          while (!tim_hold[word[0]])
+            @(negedge clk);
+          while (tim_hold[word[0]])
+            @(negedge clk);
+          burst_start = accepted;
+          burst_watch = 1'b1;
+        end
         SESSION: begin
           while (!abort)
             @(negedge clk);
@@ -797,8 +828,15 @@ module mvi_region_tb;
             fail($sformatf("%0d pixels checked, %0d expected", index, pixel_count));
           if (drops != expected_drops)
             fail($sformatf("%0d sts_drop pulses, %0d writes dropped as late", drops, expected_drops));
+          if (bursts != expected_bursts)
+            fail($sformatf("%0d of %0d write bursts stalled the port", bursts, expected_bursts));
+          if (bursts != 0 && burst_least < QUEUE_ENTRIES + INPUT_REGISTERS)
+            fail($sformatf("port stalled after %0d writes of a burst, expected %0d", burst_least,
+                           QUEUE_ENTRIES + INPUT_REGISTERS));
           $display("pixels %0d: exact %0d, missed %0d, black in BIST %0d, not compared %0d; latency %0d cycles; %0d late drops",
                    index, correct, missed, blacked, unchecked, first_out_cycle - first_de_cycle, drops);
+          if (bursts != 0)
+            $display("port stalled after %0d writes of a burst at a buffer release", burst_least);
           if (first_out_cycle - first_de_cycle != LATENCY)
             fail($sformatf("latency %0d cycles, expected %0d", first_out_cycle - first_de_cycle, LATENCY));
           if (workload != 0) begin

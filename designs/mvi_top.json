@@ -84,7 +84,8 @@
       "+test=resets",
       "+test=shift",
       "+test=capture",
-      "+test=holds"
+      "+test=holds",
+      "+test=traffic"
     ]
   },
   "spec": "doc/specification.rst",

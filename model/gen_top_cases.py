@@ -226,6 +226,50 @@ def holds() -> top.Case:
     return case
 
 
+def burst_order(cfg: mvi.Config, region: int, bank: int) -> list[tuple[int, int]]:
+    # Every pair of one region first, so that its partition takes them at the
+    # full port rate, then the others in the usual order. The burst goes to
+    # `bank` first, by the bank of each pair's first part.
+    burst = [(view, col) for place, view, col in mvi.source_write_order(cfg) if place == region]
+    burst.sort(key=lambda pair: (mvi.write_parts(cfg, region, *pair)[0].index - bank) % 4)
+    taken = set(burst)
+    return burst + [pair for pair in top.render_order(cfg) if pair not in taken]
+
+
+def traffic() -> top.Case:
+    # Session A: one frame of eight rows, 9 views at PITCH 1.0 from odd first
+    # columns. Rows 2 and 4 start with a burst of region 1, bank 3 first, and
+    # rows 3, 5 and 7 with a burst of region 2, bank 2 first, each at the
+    # release of its buffer. Row 5 repeats row 3 and is sent just before its
+    # swap, so its late pairs are dropped without a change of pixel.
+    # Session B: 8 views at a low pitch, where neighbouring pixels share words.
+    generator = random.Random(909)
+    busy = mvi.Config(views=9, pitch=0x10000, slant=0x5A3C1, scale=0x1800, width=24,
+                      first_col=(1, 25, 49, 73), phase=(0x11000, 0x3C800, 0x62400, 0x87FFF),
+                      v_total=38, v_active=32, vsync_start=34, vsync_end=35, **SHORT)
+    calm = replace(busy, views=8, pitch=0x01800, slant=0x2C000, scale=0x2000, width=32,
+                   first_col=(0, 33, 66, 99), phase=(0x30000, 0x18000, 0x4F000, 0x7E000),
+                   v_total=22, v_active=16, vsync_start=18, vsync_end=19)
+    for region in range(mvi.REGIONS):
+        assert not mvi.config_error(busy, region) and not mvi.config_error(calm, region)
+    case = top.Case(busy, groups=[mvi.register_values(busy), mvi.register_values(calm)])
+    orders = {2: burst_order(busy, 1, 3), 4: burst_order(busy, 1, 3),
+              3: burst_order(busy, 2, 2), 5: burst_order(busy, 2, 2), 7: burst_order(busy, 2, 2)}
+    images = [top.random_image(generator, busy) for _ in range(8)]
+    images[5] = images[3]
+    for row, image in enumerate(images):
+        case.add_row(top.row_transfers(busy, image, row % 2, orders.get(row, top.render_order(busy))))
+    calm_images = [top.random_image(generator, calm) for _ in range(4)]
+    for row, image in enumerate(calm_images):
+        case.add_row(top.row_transfers(calm, image, row % 2, top.render_order(calm)), calm)
+    case.pixels = top.frame_pixels(busy, images, busy.v_active) + top.frame_pixels(calm, calm_images, calm.v_active)
+
+    # row 5 is sent 64 pixels before its swap, and session B starts at mark1
+    line = busy.h_active
+    case.marks = [20 * line - 64, busy.v_active * line, 0, 0]
+    return case
+
+
 CASES = {
     "workload": workload,
     "seams": seams,
@@ -235,6 +279,7 @@ CASES = {
     "bist": bist,
     "resets": resets,
     "holds": holds,
+    "traffic": traffic,
 }
 
 

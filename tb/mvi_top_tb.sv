@@ -906,6 +906,93 @@ module mvi_top_tb;
     stop_display();
   endtask
 
+  // BURSTS AT A RELEASE
+  // A row held at the router starts when its buffer is released, and the
+  // port then takes pairs until the queue of the partition that gets the
+  // burst is full. Every such burst records the pairs taken before the first
+  // stall, which must not change from row to row.
+  localparam int HELD_CYCLES = 64;                 // stall that counts as a row held at the router
+
+  int held = 0;
+  int burst_row = -1;
+  int burst_taken = 0;
+  int burst_pairs [ROW_WORDS];
+
+  initial
+    foreach (burst_pairs[row])
+      burst_pairs[row] = 0;
+
+  function automatic int row_of(int index);
+    for (int row = 0; row < rows; row++)
+      if (index >= row_start[row] && index < row_start[row + 1])
+        return row;
+    return -1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      held <= 0;
+      burst_row <= -1;
+    end else if (src_valid && !src_ready) begin
+      if (burst_row >= 0)
+        burst_pairs[burst_row] <= burst_taken;
+      burst_row <= -1;
+      held <= held + 1;
+    end else if (src_valid) begin
+      if (held >= HELD_CYCLES) begin
+        burst_row <= row_of(source_index);
+        burst_taken <= 1;
+      end else if (burst_row >= 0) begin
+        burst_taken <= burst_taken + 1;
+      end
+      held <= 0;
+    end
+  end
+
+  task automatic expect_same_bursts(int first, int second, string what);
+    $display("NOTE %s: %0d pairs taken before the first stall in row %0d, %0d in row %0d",
+             what, burst_pairs[first], first, burst_pairs[second], second);
+    if (burst_pairs[first] == 0 || burst_pairs[first] != burst_pairs[second])
+      fail($sformatf("%s took %0d pairs in row %0d and %0d in row %0d before the first stall",
+                     what, burst_pairs[first], first, burst_pairs[second], second));
+  endtask
+
+  // Rows of traffic.hex: session A rows 0 to 7, session B rows 8 to 11. Rows
+  // 2, 3 and 4 are sent at once and wait for their buffers. Row 5 repeats
+  // row 3 and is sent just before its swap, so its late pairs are dropped at
+  // the router and in the write queues without a change of pixel.
+  task automatic test_traffic();
+    logic [31:0] dropped;
+
+    // SESSION A
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    run_display();
+    wait_pixels(1, 4 * h_total * v_total);
+    send_rows(2, 4);
+    wait_pixels(mark[0], 2 * h_total * v_total);
+    send_rows(5, 7);
+    wait_pixels(mark[1], 2 * h_total * v_total);
+    reg_read(DROP_COUNT, dropped);
+    $display("NOTE DROP_COUNT %0d after the late row", dropped);
+    if (dropped == 0)
+      fail("no pair of the late row was dropped");
+    stop_display();
+    expect_same_bursts(2, 4, "region 1 bursts");
+    expect_same_bursts(3, 7, "region 2 bursts around the late row");
+
+    // SESSION B
+    program_group(1);
+    send_rows(8, 9);
+    wait_stream();
+    run_display();
+    wait_pixels(mark[1] + 1, 4 * h_total * v_total);
+    send_rows(10, 11);
+    wait_pixels(pixels, 2 * h_total * v_total);
+    stop_display();
+  endtask
+
   task automatic test_registers();
     logic [31:0] status;
     logic [31:0] mask;
@@ -1406,6 +1493,7 @@ module mvi_top_tb;
       "shift": test_shift();
       "capture": test_capture();
       "holds": test_holds();
+      "traffic": test_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (expect_index != pixels)

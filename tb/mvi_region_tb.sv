@@ -22,6 +22,7 @@ module mvi_region_tb;
   localparam logic [3:0] SESSION = 4'd7;
   localparam logic [3:0] FINISH = 4'd8;
   localparam logic [3:0] ROW = 4'd9;
+  localparam logic [3:0] RELEASE = 4'd10;
 
   // DUT SIGNALS
   logic                      clk;
@@ -67,6 +68,14 @@ module mvi_region_tb;
   // latches pass them to scan_out, in RTL where the latch inputs are tied
   // low and on a stitched netlist alike.
   localparam int SCAN_FLUSH = 1024;                // longer than any partition chain
+
+  // SHIFT WORKLOAD
+  // The run test=shift takes its clock from +period_ns, which must be the
+  // 40 ns shift step. Random data fills the chains for SCAN_FLUSH steps,
+  // the power window follows, and zeros flush the chains at the end.
+  localparam real SHIFT_PERIOD_NS = 40.0;
+  localparam int  SHIFT_WINDOW = 2048;
+  localparam int  SHIFT_STEPS = 2 * SCAN_FLUSH + SHIFT_WINDOW;
 
   logic                      test_mode = 1'b0;
   logic                      scan_en = 1'b0;
@@ -144,6 +153,8 @@ module mvi_region_tb;
   int workload;
   int command_count;
   int steady;
+  int expected_drops;
+  int expected_bursts;
 
   // BENCH STATE
   longint cycle;
@@ -159,6 +170,11 @@ module mvi_region_tb;
   bit     abort;                               // reset in mid-traffic
   int     config_request;
   longint accepted;
+  int     drops;
+  bit     burst_watch;                         // counting writes taken since a buffer release
+  longint burst_start;
+  int     bursts;
+  int     burst_least;
   bit     bist_active;
   int     bist_cycles;
   bit     bist_running;
@@ -210,6 +226,17 @@ module mvi_region_tb;
       $display("BENCH FAIL no +test given");
       $finish;
     end
+    if (test == "shift") begin
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      row_repeat = 4;
+      watchdog = 2 * SHIFT_STEPS + 100;
+    end else begin
+      load_vectors();
+    end
+  end
+
+  task automatic load_vectors();
     $readmemh({"tests/cases/region/", test, "/setup.hex"}, setup);
     $readmemh({"tests/cases/region/", test, "/frames.hex"}, frames);
     $readmemh({"tests/cases/region/", test, "/commands.hex"}, commands);
@@ -235,12 +262,14 @@ module mvi_region_tb;
     workload = int'(setup[18]);
     command_count = int'(setup[19]);
     steady = int'(setup[20]);
+    expected_drops = int'(setup[21]);
+    expected_bursts = int'(setup[22]);
     last_swap = ((v_active - 1) / row_repeat) * row_repeat;
     if (h_total == 0 || command_count == 0 || commands[command_count-1][95:92] != FINISH) begin
       $display("BENCH FAIL vectors of test %s missing or incomplete", test);
       $finish;
     end
-  end
+  endtask
 
   // CONFIGURATION
   task automatic apply_config(input int number);
@@ -319,6 +348,11 @@ module mvi_region_tb;
     abort = 1'b0;
     config_request = -1;
     accepted = 0;
+    drops = 0;
+    burst_watch = 1'b0;
+    burst_start = 0;
+    bursts = 0;
+    burst_least = -1;
     bist_active = 1'b0;
     bist_cycles = 0;
     bist_running = 1'b0;
@@ -451,6 +485,14 @@ module mvi_region_tb;
     bist_cycles = bist_en ? bist_cycles + 1 : 0;
     if (rst_n && wr_valid && wr_ready)
       accepted++;
+    if (rst_n && sts_drop)
+      drops++;
+    if (burst_watch && wr_valid && !wr_ready) begin
+      if (burst_least < 0 || accepted - burst_start < burst_least)
+        burst_least = int'(accepted - burst_start);
+      bursts++;
+      burst_watch = 1'b0;
+    end
     if (config_request >= 0) begin
       apply_config(config_request);
       config_request = -1;
@@ -521,6 +563,7 @@ module mvi_region_tb;
   // last eight writes taken stand for the queue, and a buffer stays excused for
   // the hold extension and the drain of a full queue after its hold ends.
   localparam int QUEUE_ENTRIES = 8;
+  localparam int INPUT_REGISTERS = 2;                      // input and skid registers of the write port
   localparam int DRAIN_CYCLES = WINDOW_DEPTH + READ_RETURN + 2 * QUEUE_ENTRIES;
 
   longint held_cycle [2];
@@ -650,12 +693,81 @@ module mvi_region_tb;
     bist_active = 1'b0;
   endtask
 
+  // SHIFT RUN
+  // Every input change and scan_out sample falls in the low phase of clk,
+  // while the chain-end latches are open.
+  logic [SCAN_CHAINS-1:0] shifted_in [SHIFT_STEPS];
+  logic [SCAN_CHAINS-1:0] shifted_out [SHIFT_STEPS];
+
+  task automatic shift_run();
+    if (period_ns < 0.99 * SHIFT_PERIOD_NS || period_ns > 1.01 * SHIFT_PERIOD_NS)
+      fail($sformatf("test=shift runs at %0.4f ns, give +period_ns=40 first", period_ns));
+    for (int step = 0; step < SHIFT_STEPS; step++) begin
+      if (step == SCAN_FLUSH)
+        $display("FIGURE shift_start_ns %0d", $time);
+      if (step == SCAN_FLUSH + SHIFT_WINDOW)
+        $display("FIGURE shift_end_ns %0d", $time);
+      shifted_in[step] = step < SCAN_FLUSH + SHIFT_WINDOW ? SCAN_CHAINS'($urandom()) : '0;
+      scan_in = shifted_in[step];
+      #(period_ns / 4.0);
+      shifted_out[step] = scan_out;
+      @(negedge clk);
+    end
+    $display("FIGURE shift_steps %0d", SHIFT_STEPS);
+    check_chains();
+    if (shifted_out[SHIFT_STEPS-1] != '0)
+      fail($sformatf("scan_out %b after %0d shifts of zeros", shifted_out[SHIFT_STEPS-1], SCAN_FLUSH));
+    if (!finished)
+      $display("BENCH PASS");
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  // Each chain must carry scan_in to scan_out with a fixed delay of at most
+  // SCAN_FLUSH steps. The RTL ties the chain ends low, so there every
+  // scan_out stays low, and chains of both kinds in one design fail.
+  task automatic check_chains();
+    int carried;
+    int length;
+    bit high;
+    bit same;
+    carried = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      high = 1'b0;
+      for (int step = 0; step < SHIFT_STEPS; step++)
+        high |= shifted_out[step][chain];
+      if (!high)
+        continue;
+      length = 0;
+      for (int delay = 1; delay <= SCAN_FLUSH && length == 0; delay++) begin
+        same = 1'b1;
+        for (int step = delay; step < SHIFT_STEPS && same; step++)
+          same = shifted_out[step][chain] == shifted_in[step - delay][chain];
+        if (same)
+          length = delay;
+      end
+      if (length == 0)
+        fail($sformatf("scan_out[%0d] is not scan_in[%0d] delayed by up to %0d steps", chain, chain, SCAN_FLUSH));
+      else
+        $display("chain %0d: %0d steps from scan_in to scan_out", chain, length);
+      carried++;
+    end
+    if (carried == 0)
+      $display("every scan_out held low, the chains are not stitched");
+    else if (carried != SCAN_CHAINS)
+      fail($sformatf("%0d of %0d chains carry data", carried, SCAN_CHAINS));
+  endtask
+
   initial begin : writer
     int     pc;
     bit     fresh;
     logic [95:0] word;
     @(posedge rst_n);
     @(negedge clk);
+    if (test == "shift") begin
+      shift_run();
+      forever @(negedge clk);
+    end
     checking = 1'b1;
     fresh = 1'b0;
     pc = 0;
@@ -663,7 +775,14 @@ module mvi_region_tb;
       word = commands[pc];
       case (word[95:92])
         WRITE: begin
-          if (!fresh)
+          // Late writes (bit 81) and bursts (bit 82) go back to back, so that
+          // the next late write is taken while the queue head drops the one
+          // before.
+          if (word[81] && !tim_hold[word[80]])
+            fail($sformatf("late write offered while buffer %0d is not held", word[80]));
+          if (!word[82])
+            burst_watch = 1'b0;
+          if (!fresh && !word[81] && !word[82])
             repeat (write_gap) @(negedge clk);
           fresh = 1'b0;
           offer(word);
@@ -685,6 +804,18 @@ module mvi_region_tb;
         ROW: write_row(int'(word[15:0]), word[16]);
         BIST: run_bist(word[BANKS-1:0]);
         IDLE: repeat (int'(word[31:0])) @(negedge clk);
+        // The bursts that follow begin at the fall of the hold, so the head
+        // waits out the hold extension and the queue fills behind it. The
+        // port must take every entry and both input registers before it
+        // stalls.
+        RELEASE: begin
+          while (!tim_hold[word[0]])
+            @(negedge clk);
+          while (tim_hold[word[0]])
+            @(negedge clk);
+          burst_start = accepted;
+          burst_watch = 1'b1;
+        end
         SESSION: begin
           while (!abort)
             @(negedge clk);
@@ -695,8 +826,17 @@ module mvi_region_tb;
           repeat (LATENCY + 4) @(negedge clk);
           if (index != pixel_count)
             fail($sformatf("%0d pixels checked, %0d expected", index, pixel_count));
-          $display("pixels %0d: exact %0d, missed %0d, black in BIST %0d, not compared %0d; latency %0d cycles",
-                   index, correct, missed, blacked, unchecked, first_out_cycle - first_de_cycle);
+          if (drops != expected_drops)
+            fail($sformatf("%0d sts_drop pulses, %0d writes dropped as late", drops, expected_drops));
+          if (bursts != expected_bursts)
+            fail($sformatf("%0d of %0d write bursts stalled the port", bursts, expected_bursts));
+          if (bursts != 0 && burst_least < QUEUE_ENTRIES + INPUT_REGISTERS)
+            fail($sformatf("port stalled after %0d writes of a burst, expected %0d", burst_least,
+                           QUEUE_ENTRIES + INPUT_REGISTERS));
+          $display("pixels %0d: exact %0d, missed %0d, black in BIST %0d, not compared %0d; latency %0d cycles; %0d late drops",
+                   index, correct, missed, blacked, unchecked, first_out_cycle - first_de_cycle, drops);
+          if (bursts != 0)
+            $display("port stalled after %0d writes of a burst at a buffer release", burst_least);
           if (first_out_cycle - first_de_cycle != LATENCY)
             fail($sformatf("latency %0d cycles, expected %0d", first_out_cycle - first_de_cycle, LATENCY));
           if (workload != 0) begin

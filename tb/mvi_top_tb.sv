@@ -130,13 +130,18 @@ module mvi_top_tb;
     errors++;
   endfunction
 
+  // The shift run drives the test clock alone, as a tester does, so that
+  // clk_core and clk_reg add no activity at the clock multiplexers.
+  logic functional_clocks = 1'b1;
+
   // $finish ends the run at the end of the time step, so the caller waits here.
   logic finished = 1'b0;
 
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
-      $display("FIGURE cycles %0d", cycle);
+      if (functional_clocks)
+        $display("FIGURE cycles %0d", cycle);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -252,8 +257,9 @@ module mvi_top_tb;
 
   task automatic start_clocks();
     fork
-      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
-      begin
+      if (functional_clocks)
+        forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      if (functional_clocks) begin
         #(reg_offset_ns);
         forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
       end
@@ -271,6 +277,11 @@ module mvi_top_tb;
 
   task automatic reg_cycles(int count);
     repeat (count) @(posedge clk_reg);
+    #1;
+  endtask
+
+  task automatic test_cycles(int count);
+    repeat (count) @(posedge clk_test);
     #1;
   endtask
 
@@ -480,6 +491,13 @@ module mvi_top_tb;
       else if (!((shift_edge && (scan_en_seen || changeover > 0)) || (capture_edge && (!scan_en_seen || changeover > 0))))
         fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count, mode));
     end
+
+    // PHASE 0 MARKER
+    // Low in function mode, and low once a fall of scan_en has been served.
+    if (!test_mode && scan_phase0)
+      fail("scan_phase0 high in function mode");
+    else if (test_mode && !scan_en_seen && changeover == 0 && scan_phase0)
+      fail($sformatf("scan_phase0 high %0d test clock edges after scan_en fell", CHANGEOVER_EDGES));
   end
 
   // TIMING MONITOR
@@ -692,7 +710,10 @@ module mvi_top_tb;
     #7.1;
     rst_core_n = 1'b1;
     reg_monitor = !test_mode;
-    core_cycles(8);
+    if (functional_clocks)
+      core_cycles(8);
+    else
+      test_cycles(8);
     quiet_check = !test_mode;
     phase_check = test_mode;
   endtask
@@ -882,6 +903,93 @@ module mvi_top_tb;
     source_end = source_index;
     reg_note(DROP_COUNT, drops, "DROP_COUNT after the new layout");
     reg_note(STATUS, 32'h0, "STATUS in frame 2");
+    stop_display();
+  endtask
+
+  // BURSTS AT A RELEASE
+  // A row held at the router starts when its buffer is released, and the
+  // port then takes pairs until the queue of the partition that gets the
+  // burst is full. Every such burst records the pairs taken before the first
+  // stall, which must not change from row to row.
+  localparam int HELD_CYCLES = 64;                 // stall that counts as a row held at the router
+
+  int held = 0;
+  int burst_row = -1;
+  int burst_taken = 0;
+  int burst_pairs [ROW_WORDS];
+
+  initial
+    foreach (burst_pairs[row])
+      burst_pairs[row] = 0;
+
+  function automatic int row_of(int index);
+    for (int row = 0; row < rows; row++)
+      if (index >= row_start[row] && index < row_start[row + 1])
+        return row;
+    return -1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      held <= 0;
+      burst_row <= -1;
+    end else if (src_valid && !src_ready) begin
+      if (burst_row >= 0)
+        burst_pairs[burst_row] <= burst_taken;
+      burst_row <= -1;
+      held <= held + 1;
+    end else if (src_valid) begin
+      if (held >= HELD_CYCLES) begin
+        burst_row <= row_of(source_index);
+        burst_taken <= 1;
+      end else if (burst_row >= 0) begin
+        burst_taken <= burst_taken + 1;
+      end
+      held <= 0;
+    end
+  end
+
+  task automatic expect_same_bursts(int first, int second, string what);
+    $display("NOTE %s: %0d pairs taken before the first stall in row %0d, %0d in row %0d",
+             what, burst_pairs[first], first, burst_pairs[second], second);
+    if (burst_pairs[first] == 0 || burst_pairs[first] != burst_pairs[second])
+      fail($sformatf("%s took %0d pairs in row %0d and %0d in row %0d before the first stall",
+                     what, burst_pairs[first], first, burst_pairs[second], second));
+  endtask
+
+  // Rows of traffic.hex: session A rows 0 to 7, session B rows 8 to 11. Rows
+  // 2, 3 and 4 are sent at once and wait for their buffers. Row 5 repeats
+  // row 3 and is sent just before its swap, so its late pairs are dropped at
+  // the router and in the write queues without a change of pixel.
+  task automatic test_traffic();
+    logic [31:0] dropped;
+
+    // SESSION A
+    program_group(0);
+    send_rows(0, 1);
+    wait_stream();
+    run_display();
+    wait_pixels(1, 4 * h_total * v_total);
+    send_rows(2, 4);
+    wait_pixels(mark[0], 2 * h_total * v_total);
+    send_rows(5, 7);
+    wait_pixels(mark[1], 2 * h_total * v_total);
+    reg_read(DROP_COUNT, dropped);
+    $display("NOTE DROP_COUNT %0d after the late row", dropped);
+    if (dropped == 0)
+      fail("no pair of the late row was dropped");
+    stop_display();
+    expect_same_bursts(2, 4, "region 1 bursts");
+    expect_same_bursts(3, 7, "region 2 bursts around the late row");
+
+    // SESSION B
+    program_group(1);
+    send_rows(8, 9);
+    wait_stream();
+    run_display();
+    wait_pixels(mark[1] + 1, 4 * h_total * v_total);
+    send_rows(10, 11);
+    wait_pixels(pixels, 2 * h_total * v_total);
     stop_display();
   endtask
 
@@ -1198,16 +1306,87 @@ module mvi_top_tb;
     stop_display();
   endtask
 
+  // SHIFT WORKLOAD
+  // Random data in every chain at the 25 MHz step rate, then zeros. Each
+  // step follows the tester timing: scan_in changes in the clk_test cycle
+  // that scan_phase0 marks (after edge k) and scan_out is sampled half a
+  // cycle before edge k + 3. The power window is the middle part, in which
+  // the chains hold random data only.
+  localparam int CHAIN_LIMIT = 2048;              // shift steps, above the longest chain (top and four partitions)
+  localparam int SHIFT_WINDOW = 2048;
+  localparam int SHIFT_STEPS = 2 * CHAIN_LIMIT + SHIFT_WINDOW;
+  localparam int MARK_LIMIT = 64;                 // clk_test cycles from reset to the first marker
+
+  logic [SCAN_CHAINS-1:0] shifted_in [SHIFT_STEPS];
+  logic [SCAN_CHAINS-1:0] shifted_out [SHIFT_STEPS];
+
   task automatic test_shift();
-    int shifts = 0;
-    repeat (200) begin
-      repeat (4) @(negedge clk_test);
-      scan_in = $urandom();
-      shifts++;
-      if ($isunknown(scan_out))
-        fail($sformatf("scan_out unknown: %b", scan_out));
+    int waited = 0;
+
+    // FIRST MARKER
+    do begin
+      @(negedge clk_test);
+      if (++waited > MARK_LIMIT)
+        give_up($sformatf("no scan_phase0 within %0d test clock cycles of reset", MARK_LIMIT));
+    end while (!scan_phase0);
+
+    // STEPS
+    // scan_phase0 must mark every fourth clk_test cycle while scan_en is high.
+    for (int step = 0; step < SHIFT_STEPS; step++) begin
+      if (step == CHAIN_LIMIT)
+        $display("FIGURE shift_start_ns %0d", $time);
+      if (step == CHAIN_LIMIT + SHIFT_WINDOW)
+        $display("FIGURE shift_end_ns %0d", $time);
+      shifted_in[step] = step < CHAIN_LIMIT + SHIFT_WINDOW ? SCAN_CHAINS'($urandom()) : '0;
+      scan_in = shifted_in[step];
+      for (int offset = 1; offset <= 4; offset++) begin
+        @(negedge clk_test);
+        if (offset == 2)
+          shifted_out[step] = scan_out;
+        if (scan_phase0 != (offset == 4))
+          give_up($sformatf("scan_phase0 %0b %0d test clock cycles after a marker, step %0d", scan_phase0, offset, step));
+      end
     end
-    $display("FIGURE shift_cycles %0d", shifts);
+    $display("FIGURE shift_steps %0d", SHIFT_STEPS);
+
+    check_chains();
+    if (shifted_out[SHIFT_STEPS-1] != '0)
+      fail($sformatf("scan_out %b after %0d steps of zeros", shifted_out[SHIFT_STEPS-1], CHAIN_LIMIT));
+  endtask
+
+  // Each chain must carry scan_in to scan_out with a fixed delay of at most
+  // CHAIN_LIMIT steps. The RTL ties the chain ends low, so there every
+  // scan_out stays low, and chains of both kinds in one design fail.
+  task automatic check_chains();
+    int carried = 0;
+    int length;
+    logic high;
+    logic same;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      high = 1'b0;
+      for (int step = 0; step < SHIFT_STEPS; step++)
+        high |= shifted_out[step][chain];
+      if (!high)
+        continue;
+      length = 0;
+      for (int delay = 1; delay <= CHAIN_LIMIT && length == 0; delay++) begin
+        same = 1'b1;
+        for (int step = delay; step < SHIFT_STEPS && same; step++)
+          same = shifted_out[step][chain] == shifted_in[step - delay][chain];
+        if (same)
+          length = delay;
+      end
+      if (length == 0) begin
+        fail($sformatf("scan_out[%0d] is not scan_in[%0d] delayed by up to %0d steps", chain, chain, CHAIN_LIMIT));
+      end else begin
+        $display("NOTE chain %0d: %0d steps from scan_in to scan_out", chain, length);
+        carried++;
+      end
+    end
+    if (carried == 0)
+      $display("NOTE every scan_out held low, the chains are not stitched");
+    else if (carried != SCAN_CHAINS)
+      fail($sformatf("%0d of %0d chains carry data", carried, SCAN_CHAINS));
   endtask
 
   // Shift, a long capture, a test clock reset, a short shift, shift again
@@ -1288,6 +1467,7 @@ module mvi_top_tb;
       test_mode = 1'b1;
       scan_en = 1'b1;
     end
+    functional_clocks = test_name != "shift";
     watchdog_ns = 1_500_000;
     start_clocks();
     fork
@@ -1313,6 +1493,7 @@ module mvi_top_tb;
       "shift": test_shift();
       "capture": test_capture();
       "holds": test_holds();
+      "traffic": test_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (expect_index != pixels)

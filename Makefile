@@ -14,6 +14,9 @@ TOP := build/mvi_top
 	check check-layout ci clean
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
+# The finish stage's DEF is an intermediate of a rule with several targets,
+# which make would delete at the end of the run.
+.SECONDARY:
 
 all: place report picture
 
@@ -229,7 +232,9 @@ FINAL_VIEWS = mvi_top_REGION_LEF=$(REGION)/views/mvi_region.lef \
 	mvi_top_REGION_GDS=$(REGION)/final.gds
 
 SIGNOFF_OUT := build/signoff
-SHIFT_WORKLOAD := -D variant=-shift -D power_mode=shift -D workload=test=shift
+SHIFT_WINDOW := -D variant=-shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+REGION_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D "workload=test=shift +period_ns=40"
+TOP_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D workload=test=shift
 
 .PHONY: signoff own-checks
 
@@ -239,9 +244,9 @@ signoff:
 	@status=0; \
 	$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	signoff run signoff/mvi_region.toml --out $(SIGNOFF_OUT)/mvi_region || status=1; \
-	signoff run signoff/mvi_region.toml $(SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_region-shift || status=1; \
+	signoff run signoff/mvi_region.toml $(REGION_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_region-shift || status=1; \
 	signoff run signoff/mvi_top.toml --out $(SIGNOFF_OUT)/mvi_top || status=1; \
-	signoff run signoff/mvi_top.toml $(SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_top-shift || status=1; \
+	signoff run signoff/mvi_top.toml $(TOP_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_top-shift || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -3,14 +3,17 @@ design = "designs/mvi_region.json"
 name = "mvi_region$variant"
 
 # VARIANTS
-# The plain run takes the gather workload. The shift workload is the
-# variant -D variant=-shift -D power_mode=shift -D workload=test=shift.
+# The plain run takes the gather workload. The shift workload is the variant
+# -D variant=-shift -D power_mode=shift -D "workload=test=shift +period_ns=40"
+# -D power_from=shift_start_ns -D power_to=shift_end_ns (make signoff).
 # stage names another database of the flow, for checks that can run before
 # the final one exists (-D stage=8_cts with --only structure,crossings).
 [vars]
 variant = ""
 power_mode = "func"
 workload = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
 stage = "final"
 
 [files]
@@ -21,6 +24,12 @@ gds = "build/mvi_region/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_model.sv"]
+
+# The bench's run list is full, so the shift workload run stands here.
+[[extra_bench]]
+top = "mvi_region_tb"
+files = ["tb/sram_model.sv", "tb/mvi_region_tb.sv"]
+plusargs = ["+test=shift +period_ns=40"]
 
 # SCAN
 [[inserted]]
@@ -54,6 +63,8 @@ reason = "test mode bypasses u_reset, so the port drives the register resets dir
 [power]
 mode = "$power_mode"
 workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # MODES
 [[mode]]

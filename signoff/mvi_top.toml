@@ -4,7 +4,8 @@ name = "mvi_top$variant"
 
 # VARIANTS
 # The plain run takes the gather workload. The shift workload is the
-# variant -D variant=-shift -D power_mode=shift -D workload=test=shift,
+# variant -D variant=-shift -D power_mode=shift -D workload=test=shift
+# -D power_from=shift_start_ns -D power_to=shift_end_ns (make signoff),
 # whose partitions count with the power of the partition's own shift run.
 # stage and region_views name other databases and views of the flow, for
 # checks that can run before the final ones exist (-D stage=7_detail_place
@@ -13,6 +14,8 @@ name = "mvi_top$variant"
 variant = ""
 power_mode = "func"
 workload = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
 stage = "final"
 region_views = "build/mvi_region/views"
 
@@ -121,6 +124,8 @@ reason = "steady in core_clk from before the acknowledge rises until the next ac
 [power]
 mode = "$power_mode"
 workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [["TopMetal2", 839.28, 2470.34], ["TopMetal2", 2517.84, 2470.34], ["TopMetal2", 4196.40, 2470.34], ["TopMetal2", 839.28, 51.14], ["TopMetal2", 2517.84, 51.14], ["TopMetal2", 4196.40, 51.14]]
 sources.VSS = [["TopMetal2", 839.28, 2432.54], ["TopMetal2", 2517.84, 2432.54], ["TopMetal2", 4196.40, 2432.54], ["TopMetal2", 839.28, 13.34], ["TopMetal2", 2517.84, 13.34], ["TopMetal2", 4196.40, 13.34]]
 

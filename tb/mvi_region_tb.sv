@@ -553,8 +553,11 @@ module mvi_region_tb;
     history_x[slot] = h - (h_total - h_active);
     if (de) begin
       active_cycles++;
-      if (first_de_cycle < 0)
+      if (first_de_cycle < 0) begin
         first_de_cycle = cycle;
+        if (workload != 0)
+          $display("FIGURE workload_start_ns %0d", $time);
+      end
     end
   end
 
@@ -844,6 +847,7 @@ module mvi_region_tb;
             $display("FIGURE latency_cycles %0d", first_out_cycle - first_de_cycle);
             $display("FIGURE window_depth %0d", WINDOW_DEPTH);
             $display("FIGURE cycles %0d", cycle);
+            $display("FIGURE workload_end_ns %0d", $time);
           end
           checking = 1'b0;
           test_mode = 1'b1;

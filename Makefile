@@ -10,7 +10,7 @@ design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 REGION := build/mvi_region
 TOP := build/mvi_top
 
-.PHONY: all synth floorplan scan pdn global_place stitch place report picture cts global_route detail_route route views \
+.PHONY: all synth floorplan scan pdn global_place stitch place report picture cts global_route detail_route eco route views \
 	check check-layout ci clean
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -30,6 +30,7 @@ place: $(REGION)/7_detail_place.odb
 cts: $(REGION)/8_cts.odb
 global_route: $(REGION)/9_global_route.odb
 detail_route: $(REGION)/10_detail_route.odb
+eco: $(REGION)/10_eco.odb
 route: $(REGION)/final.odb $(REGION)/final.gds $(REGION)/route.png
 views: $(REGION)/views/mvi_region.lef $(foreach corner,slow typ fast,$(REGION)/views/mvi_region_$(corner).lib)
 report: $(REGION)/reports/place_timing.txt
@@ -83,7 +84,15 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 	CORNERS="slow fast" $(call stage,detail_route,10_detail_route)
 	@cat build/$*/reports/detail_route_summary.txt
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/10_detail_route.odb flow/finish.tcl flow/corners.tcl
+# The ECO repairs slew, capacitance, setup and hold on the routed database
+# with extracted parasitics, in each sign-off mode, and routes the changed
+# nets again.
+build/%/10_eco.odb: build/%/10_detail_route.odb flow/eco.tcl flow/corners.tcl \
+		constraints/%/func.sdc constraints/%/shift.sdc constraints/%/capture.sdc
+	CORNERS="slow fast" CONSTRAINTS_DIR=constraints/$* $(call stage,eco,10_eco)
+	@cat build/$*/reports/eco_summary.txt
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/10_eco.odb flow/finish.tcl flow/corners.tcl
 	CORNERS="slow fast" $(call stage,finish,11_finish)
 
 build/%/final.gds: build/%/final.def flow/stream.py

@@ -15,22 +15,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails under the rows, horizontal Metal5 straps, and vertical
-# TopMetal1 straps that are the partition's supply pins. The top reaches
-# them from its TopMetal2 straps.
+# Metal1 rails under the rows, stacked straight up to vertical TopMetal1
+# straps, which are the partition's supply pins. The top reaches them from
+# its TopMetal2 straps. Horizontal Metal5 straps between the rails left the
+# pads of their TopMetal1 vias 0.18 um from the pads of the rails' stacks,
+# against the 0.21 um of rule M5.b (702 markers in the first sign-off run of
+# region-route-5), and the partition's own drop was 0.09% with them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# A Metal5 strap lies midway between two rails, because the via stacks from
-# the rails to TopMetal1 need about 1.2 um of clearance to it. VDD and VSS
-# straps alternate every seven rows.
-set row_height 3.78
-set strap_width 1.4
-set strap_offset [expr {3 * $row_height + ($row_height - $strap_width) / 2}]
-add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing [expr {7 * $row_height - $strap_width}] \
-    -pitch [expr {14 * $row_height}] -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 33.8 -pitch 75.6 -offset 18.9
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, VDD! only

@@ -50,9 +50,9 @@ module mvi_top_tb;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic clk_test = 1'b0;
-  logic rst_core_n = 1'b1;
-  logic rst_reg_n = 1'b1;
-  logic rst_test_n = 1'b1;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic rst_test_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
@@ -695,11 +695,26 @@ module mvi_top_tb;
     quiet_check = 1'b1;
   endtask
 
-  // The resets fall only after the synchronizers have released once, so that
-  // every register with an asynchronous reset sees a falling reset edge even
-  // when the simulation starts from zeros.
+  // The resets are low from time 0 and fall again at 1 ns, ahead of the
+  // first clock edge, so that a netlist that starts from random state is held
+  // in reset while its clocks run. They fall once more after the
+  // synchronizers have released, so that every register with an asynchronous
+  // reset sees a falling reset edge even when the simulation starts from
+  // zeros.
   task automatic reset_all();
-    #150;
+    #0.5;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    rst_test_n = 1'b1;
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_test_n = 1'b0;
+    #99;
+    rst_test_n = 1'b1;
+    rst_reg_n = 1'b1;
+    rst_core_n = 1'b1;
+    #50;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     rst_test_n = 1'b0;

@@ -717,8 +717,8 @@ The limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the power of each
 workload. The drop scales with power and the drops of the two levels add, so
 at the workload's own power each level is allowed 0.8%: 2 x 0.8% x 1.25 = 2%.
 The workloads are the full-rate 64-view gather (the benches' ``test=workload``
-runs) and 25 MHz shift with random scan data (the top bench's
-``test=shift``).
+runs) and 25 MHz shift with random scan data (the benches' ``test=shift``
+runs, the partition's with its clock at the 40 ns step period).
 
 Port budgets of the partition
 -----------------------------
@@ -846,8 +846,20 @@ The runs marked with a review case are the directed tests of the second review
      - Each reset alone while the display runs.
    * - top ``test=shift``, ``test=capture``
      -
-     - Shift with random data, a long capture, a test clock reset, a short
-       shift, a single capture and a flush of the chains.
+     - Shift with random data through every chain for the shift power
+       window, with ``scan_phase0`` every fourth test clock cycle, and a
+       long capture, a test clock reset, a short shift, a single capture
+       and a flush of the chains.
+   * - partition ``test=shift``
+     -
+     - Shift with random data at the 40 ns step period for the shift power
+       window, then a flush with a fixed delay from ``scan_in`` to
+       ``scan_out`` on every chain.
+   * - top ``test=traffic``
+     -
+     - Nine views from odd first columns with full-rate bursts into one
+       region at a time, a row repeated just before its swap, and a second
+       session at pitch 0.09.
    * - top ``test=holds``
      - R8, R10, R11
      - A late pair dropped and counted, a configuration written across the

@@ -8,6 +8,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/lockup_latch.sv",
+    "rtl/test_gate.sv",
     "rtl/region_input.sv",
     "rtl/phase_unit.sv",
     "rtl/request_gen.sv",

@@ -87,6 +87,7 @@ Test
   release.
 - Eight chains run from ``scan_in[k]`` through the top's segment and the four
   partitions to ``scan_out[k]``. The chain description is written by the flow.
+  The ``scan_out`` ports are low while ``test_mode`` is low.
 
 Power
 -----

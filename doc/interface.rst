@@ -67,7 +67,7 @@ Top ports
      - out
      - 8
      - phase 3
-     - scan chain outputs
+     - scan chain outputs, low while ``test_mode`` is low
    * - ``scan_phase0``
      - out
      - 1

@@ -673,6 +673,11 @@ that holds for 20 ns: 10 ns of hold margin and 30 ns of setup margin. Scan flops
 are put in by the flow before the power grid and stitched by location after
 global placement. Scan ports stand in the RTL with the outputs tied low.
 
+The chains end in partition 3, at the east end of the row, and their ports
+are on the west edge. Each ``scan_out`` of the top therefore passes a gate
+that holds it low while ``test_mode`` is low, so the chain ends carry no path
+in function, and their timing counts only in shift and capture.
+
 Floorplan and sizes
 -------------------
 

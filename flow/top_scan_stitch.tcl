@@ -143,13 +143,17 @@ close $handle
 # Traced from the database as stitched: from each scan_in port through the
 # top's scan data pins to its lockup latch, then through the partitions'
 # scan ports in order to scan_out. Timing-driven placement buffers the long
-# nets between the partitions, so the trace passes through buffers.
+# nets between the partitions, so the trace passes through buffers, and
+# through the test mode gate in front of each scan_out port.
 proc through_buffers {net} {
     while {1} {
         set next ""
         foreach iterm [$net getITerms] {
-            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                set next [[[$iterm getInst] findITerm X] getNet]
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match sg13g2_buf_* [[$inst getMaster] getName]] && $pin eq "A") ||
+                ([string match {gen_scan_gate*.u_scan_gate.u_cell} [$inst getName]] && $pin eq "B")} {
+                set next [[$inst findITerm X] getNet]
             }
         }
         if {$next eq ""} {

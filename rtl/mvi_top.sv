@@ -284,7 +284,16 @@ module mvi_top
     );
   end
 
-  assign scan_out = region_scan_out[REGIONS-1];
+  // Each chain ends at partition 3, on the east side, and its port is on
+  // the west edge. The outputs are held low outside test mode, so that the
+  // chain ends carry no path in function.
+  for (genvar k = 0; k < SCAN_CHAINS; k++) begin : gen_scan_gate
+    test_gate u_scan_gate (
+      .test_mode (test_mode),
+      .d         (region_scan_out[REGIONS-1][k]),
+      .q         (scan_out[k])
+    );
+  end
 
   // REGIONS
   logic [PIXEL_BITS-1:0] region_rgb [REGIONS];

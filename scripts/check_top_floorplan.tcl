@@ -274,14 +274,17 @@ set before [llength $failures]
 # SCAN CHAINS
 # Chain k runs from scan_in[k] through the top's scan flops to the lockup
 # latch gen_scan_lockup[k], clocked by core_clk, then through partitions 0
-# to 3 to scan_out[k]. Every top scan flop is in exactly one chain, and the
-# test clock divider has no scan flop.
+# to 3 and a test mode gate to scan_out[k]. Every top scan flop is in
+# exactly one chain, and the test clock divider has no scan flop.
 proc through_buffers {net} {
     while {1} {
         set next ""
         foreach iterm [$net getITerms] {
-            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                set next [[[$iterm getInst] findITerm X] getNet]
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match sg13g2_buf_* [[$inst getMaster] getName]] && $pin eq "A") ||
+                ([string match {gen_scan_gate*.u_scan_gate.u_cell} [$inst getName]] && $pin eq "B")} {
+                set next [[$inst findITerm X] getNet]
             }
         }
         if {$next eq ""} {

@@ -89,6 +89,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the phase 0 marker register, which the sign-off modes hold by case analysis.
 set_false_path -from [get_ports test_mode] -to [get_clocks test_clk]
 
+# test_mode also gates each scan output, whose other input comes from
+# partition 3 and keeps the chain end budget.
+set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
+
 # The scan registers take scan_shift from the alignment register, which runs
 # on test_clk. In function test_mode holds scan_shift low, and in the test
 # modes the registers run on the test phases, which the shift and capture

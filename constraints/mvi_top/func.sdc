@@ -44,8 +44,9 @@ set_output_delay {*}$register -max 20.0 [get_ports -filter "direction == output"
 set_output_delay {*}$register -min 0.0 [get_ports -filter "direction == output" reg_*]
 
 # scan chain ends
-# The chains carry no data in this mode. They get a quarter of the period,
-# the share that the shift budget of 10 ns gives them in 40 ns.
+# The chains carry no data in this mode, and test_mode holds the scan
+# outputs low. The ports keep a quarter of the period, the share that the
+# shift budget of 10 ns gives them in 40 ns.
 set_input_delay {*}$core -max 2.1 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 2.1 [get_ports scan_out*]

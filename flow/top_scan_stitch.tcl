@@ -118,6 +118,17 @@ foreach pin $pins band $bands {
     }
     set order [concat [lsort -integer -index 0 $east] [lsort -integer -decreasing -index 0 $west]]
 
+    # The first element is clocked by core_clk. The scan_in budget counts
+    # from the core_clk registers, and a reg_clk register there is held to
+    # the crossing's 8.46 ns from that arrival, which it missed by 0.9 ns.
+    for {set first 0} {$first < [llength $order]} {incr first} {
+        set inst [lindex [lindex $order $first] 2 0]
+        if {[[[$inst findITerm CLK] getNet] getName] ne "reg_clk"} {
+            break
+        }
+    }
+    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+
     set latch [$block findInst "gen_scan_lockup\\\[$chain\\\].u_lockup_latch.u_cell"]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     [$latch findITerm D] disconnect

@@ -80,7 +80,7 @@ Test
   ``scan_en`` gives one aligned capture edge after the shift step in progress
   and a 40 ns pause, and the phases then stay low until ``scan_en`` rises.
   ``scan_en`` must stay low for at least 8 and high for at least 16 test clock
-  cycles.
+  cycles. ``rst_core_n`` and ``rst_reg_n`` stay high while the chains shift.
 - ``scan_phase0`` marks the ``clk_test`` cycle in which shift phase 0 rises.
   The tester aligns ``scan_in`` and its ``scan_en`` changes to it, because the
   divider can start one test clock cycle later after a ``rst_test_n``

@@ -637,7 +637,11 @@ In test mode partition ``p`` runs on phase ``p`` and the top's own registers,
 core and register domain, on phase 0, selected by clock multiplexers behind the
 ``clock_mux`` wrapper. In shift the SRAM enables are forced low. Clock gates
 pass the clock while ``scan_en`` is high. In test mode the reset synchronizers
-are bypassed so that the reset ports control the registers directly.
+are bypassed so that the reset ports control the registers directly. A reset
+while the chains shift would clear them, so ``rst_core_n`` and ``rst_reg_n``
+must stay high from a rise of ``scan_en`` until the shift step after its fall
+has ended. They can be pulsed in the rest of the low period, where every
+phase is aligned.
 
 Resets
 ------

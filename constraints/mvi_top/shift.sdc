@@ -29,6 +29,11 @@ set_case_analysis 1 [get_ports scan_en]
 # The scan registers and the partitions take their enable from the
 # alignment register of the test clocking, which follows scan_en.
 set_case_analysis 1 [get_pins u_test_clocking.staggered_reg/Q]
+# The core and register resets stay high in shift, as the specification
+# requires, because they would clear the chains. Timed on phase 0, their
+# paths to partition 1 had none of the 10 ns step left after the 10 ns input
+# budget. Capture times their pulses with the phases aligned.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

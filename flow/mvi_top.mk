@@ -68,16 +68,27 @@ build/mvi_top/7_detail_place.odb: build/mvi_top/6_scan_stitch.odb flow/top_detai
 	$(call top_stage,top_detail_place,7_detail_place)
 
 # TOP ROUTING
-# From the clock tree on, timing is repaired at the slow and fast corners in
-# one session, each with its own view of the partition.
-build/mvi_top/8_cts.odb: build/mvi_top/7_detail_place.odb flow/top_cts.tcl flow/corners.tcl $(mvi_top_SDC_FLOW) \
+# From the clock tree on, timing is repaired under the functional SDC at the
+# slow and fast corners in one session, each with its own view of the
+# partition. Hold in shift and capture is then repaired at each corner in a
+# session of its own.
+top_test_hold = @rm -f build/mvi_top/reports/$(1)_test_hold.txt; \
+	for mode in shift capture; do for corner in slow fast; do \
+		STAGE=$(1) CORNERS=$$corner MODE=$$mode $(call top_stage,top_test_hold,$(1)_hold_$${mode}_$${corner}); \
+	done; done
+
+build/mvi_top/8_cts.odb: build/mvi_top/7_detail_place.odb flow/top_cts.tcl flow/top_test_hold.tcl flow/corners.tcl \
+		$(mvi_top_SDC_FLOW) $(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc) \
 		$(mvi_top_REGION_LIB) $(mvi_top_REGION_LIB_FAST)
 	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_cts,8_cts)
-	@cat build/mvi_top/reports/cts_summary.txt
+	$(call top_test_hold,8_cts)
+	@cat build/mvi_top/reports/cts_summary.txt build/mvi_top/reports/8_cts_test_hold.txt
 
-build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.tcl flow/corners.tcl $(mvi_top_SDC_FLOW)
-	CORNERS="slow fast" $(call top_stage,top_global_route,9_global_route)
-	@cat build/mvi_top/reports/global_route_summary.txt
+build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.tcl flow/top_test_hold.tcl flow/top_hold_mend.tcl flow/corners.tcl \
+		$(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc)
+	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_global_route,9_global_route)
+	$(call top_test_hold,9_global_route)
+	@cat build/mvi_top/reports/global_route_summary.txt build/mvi_top/reports/9_global_route_test_hold.txt
 
 build/mvi_top/10_detail_route.odb: build/mvi_top/9_global_route.odb flow/top_detail_route.tcl flow/corners.tcl
 	CORNERS="slow fast" $(call top_stage,top_detail_route,10_detail_route)

@@ -7,7 +7,15 @@ read_liberty -corner fast $::env(REGION_LIB_FAST)
 read_db $build/7_detail_place.odb
 source $platform/setRC.tcl
 read_sdc $::env(FLOW_SDC)
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+
+# CLOCK LAYERS
+# Clock nets are routed on Metal4 and Metal5 and estimated with their RC.
+# With Metal2 and Metal3 open to them the router took long clock branches
+# there, and the top's registers, 0.57 ns apart after the tree, were 1.2 ns
+# apart at global route. With this the spread is 0.29 ns after the tree and
+# 0.41 ns at global route, and the insertion delay 1.3 ns less.
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-Metal5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,20 +32,26 @@ proc cell_area {block dbu} {
 
 # CLOCK TREE
 # The Liberty fanout limit of 8 holds for clock nets too, so leaf clusters
-# take at most 8 sinks and the trunks are buffered every 100 um. The tree
-# builder counts each partition's own clock latency, from the clk pin of its
-# slow view (max_clock_tree_path), into the balance.
+# take at most 8 sinks. Trunk buffers stand 300 um apart. At 100 um the
+# trunk across the band was 17 buffers deep and the top's registers were
+# clocked 0.65 ns later, with 110 more buffers and the same clock slews.
+# The tree builder counts each partition's own clock latency, from the clk
+# pin of its slow view (max_clock_tree_path), into the balance.
 # No non-default rule is applied, so that repair after the tree cannot stop
 # on it with ODB-0445.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 300 -repair_clock_nets -apply_ndr none
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, which is only known
-# once the tree is built, so the SDC is read again.
+# once the tree is built, so the SDC is read again. From here on the
+# functional SDC is used. The flow SDC leaves test_mode free, and its paths
+# from that static port to the scan enables of the reg_clk registers, bound
+# by the crossing's 8.46 ns, missed by 4.3 ns at global route and took every
+# setup repair there without moving.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -46,14 +60,28 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $reports/cts_latency.txt
 report_clock_skew -include_internal_latency > $reports/cts_skew.txt
 
+proc register_mean {clock} {
+    set total 0.0
+    set count 0
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" *] {
+        set pin [get_pins [get_full_name $cell]/CLK]
+        if {[lsearch [get_property [get_property $pin clocks] full_name] $clock] < 0} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
 # PARTITION CLOCK BALANCE
 # The tree builder reaches the partitions' clk pins well before the top's
 # registers, because it balances the pins and not the registers behind
 # them. Each partition's registers are clocked at its pin arrival plus the
 # mean of the view's min and max clock tree paths. Clock buffers go in
 # front of each clk pin until that meets the mean arrival of the top's own
-# core_clk registers. Arrivals are read at the slow corner with the
-# functional SDC, in which the test clock muxes pass clk_core.
+# core_clk registers. Arrivals are read at the slow corner, where the test
+# clock muxes pass clk_core.
 set handle [open $::env(REGION_LIB)]
 set view [read $handle]
 close $handle
@@ -62,23 +90,7 @@ if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> tree_min] |
     error "no clock tree paths in $::env(REGION_LIB)"
 }
 set tree_mean [expr {($tree_min + $tree_max) / 2.0}]
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc top_register_mean {} {
-    set total 0.0
-    set count 0
-    foreach cell [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" *] {
-        set pin [get_pins [get_full_name $cell]/CLK]
-        if {[lsearch [get_property [get_property $pin clocks] full_name] core_clk] < 0} {
-            continue
-        }
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-set target [top_register_mean]
+set target [register_mean core_clk]
 set buffer_count 0
 foreach region [get_cells u_region*] {
     set pin [get_pins [get_full_name $region]/clk]
@@ -95,19 +107,87 @@ foreach region [get_cells u_region*] {
     puts [format "partition %s clock %.3f ns against top registers at %.3f ns" [get_full_name $region] $arrival $target]
 }
 puts "partition clock balance buffers $buffer_count"
+
+# ELECTRICAL REPAIR
+set area_before [cell_area $block $dbu]
+repair_design
+
+# TEST CLOCK BALANCE
+# In test mode phase 0 clocks the core and register port registers and
+# partition 0, and in capture every phase rises together. The phases reach
+# the clock muxes past the delay that the tree builder put ahead of them for
+# clk_core, so the functional balance does not hold there. Paths between
+# reg_clk and core_clk, crossings in function, missed hold by 3.3 ns in
+# shift and capture. A group's test arrival is read as its functional
+# arrival plus the difference between its mux's test and functional inputs,
+# and buffers go between the phase and the mux of each early group, so the
+# functional clocks do not move. The target is taken once, before any
+# buffer loads the phase nets, because taken again it kept rising. Delay
+# cells scale otherwise than the tree between the corners and left the
+# register port late at the slow corner and early at the fast one, so
+# buffers are used. The balance follows the electrical repair, which
+# buffers the long phase nets.
+proc mux_offset {mux} {
+    expr {[get_property [get_pins $mux/A1] arrival_max_rise] - [get_property [get_pins $mux/A0] arrival_max_rise]}
+}
+proc test_arrival {group} {
+    global tree_mean
+    if {$group eq "core" || $group eq "reg"} {
+        return [expr {[register_mean ${group}_clk] + [mux_offset u_test_clocking.u_${group}_clock_mux.u_cell]}]
+    }
+    set arrival [get_property [get_pins u_$group/clk] arrival_max_rise]
+    expr {$arrival + $tree_mean + [mux_offset u_test_clocking.u_${group}_clock_mux.u_cell]}
+}
+set groups {core reg region0 region1 region2 region3}
+set test_target 0.0
+foreach group $groups {
+    set test_target [expr {max($test_target, [test_arrival $group])}]
+}
+set delay_count 0
+foreach group $groups {
+    set mux u_test_clocking.u_${group}_clock_mux.u_cell
+    for {set step 0} {$step < 60} {incr step} {
+        if {[test_arrival $group] > $test_target - 0.06} {
+            break
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $mux/A1] \
+            -buffer_name test_balance_${group}_$step -net_name test_balance_${group}_$step
+        incr delay_count
+        estimate_parasitics -placement
+    }
+}
+foreach group $groups {
+    puts [format "%s registers in test mode at %.3f ns against %.3f ns" $group [test_arrival $group] $test_target]
+}
+puts "test clock balance buffers $delay_count"
+
+# The test paths are data nets in function. Later repair must not buffer,
+# size or remove them, or the balance is lost.
+set test_nets {}
+foreach group $groups {
+    set net [get_nets -of_objects [get_pins u_test_clocking.u_${group}_clock_mux.u_cell/A1]]
+    while {1} {
+        lappend test_nets $net
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        if {![string match test_balance_* [get_name $cell]]} {
+            break
+        }
+        set_dont_touch $cell
+        set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+}
+set_dont_touch [lsort -unique $test_nets]
 detailed_placement
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup and hold are repaired at the slow and fast corners together. Hold
-# gets 30 ps beyond the SDC uncertainty for the change to routed parasitics.
-set area_before [cell_area $block $dbu]
-repair_design
+# Setup and hold are repaired under the functional SDC, at the slow and fast
+# corners together. Hold gets 50 ps beyond the SDC uncertainty for the
+# change to routed parasitics.
 repair_timing -setup -repair_tns 100 -verbose
 set area_setup [cell_area $block $dbu]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 set area_after [cell_area $block $dbu]
 detailed_placement
 optimize_mirroring

@@ -7,7 +7,7 @@ read_liberty -corner fast $::env(REGION_LIB_FAST)
 read_db $build/8_cts.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
@@ -67,8 +67,9 @@ global_connect
 # ROUTING LAYERS
 # Signals stay below TopMetal1, whose vias need more than its track pitch
 # and gave the partition's detailed router shorts. The keep-out is passed
-# round on Metal2 to Metal5, which its obstructions close.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# round on Metal2 to Metal5, which its obstructions close. Clocks take
+# Metal4 and Metal5, as the tree was built for.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
 # GLOBAL ROUTE
@@ -82,24 +83,41 @@ set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # REPAIR ON ROUTED PARASITICS
+# Repair uses the functional SDC, as after the tree. Hold gets no margin
+# here, because the parasitics are those that detailed routing will follow.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-# Setup repair takes the worst path only, without the last pass. The other
-# misses are paths from scan_en and test_mode, which the flow SDC leaves
-# free. A full pass over their 1,700 endpoints ran 250 iterations, and the
-# last pass 600, without moving the worst slack. Hold is repaired after the
-# tree only, because each hold buffer here reroutes its nets, and one pass
-# over 168 endpoints had not ended after 10 minutes.
-repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -max_buffer_percent 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_hold.rpt
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/top_hold_mend.tcl
+set mended [mend_hold hold_mend_func]
+puts "hold mending cells $mended"
 
 # ANTENNAS
+# The test clock paths are held from repair since the tree, but a diode on
+# them changes no balance, so the hold is lifted for this step.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets $net
+        $net setDoNotTouch 0
+    }
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 check_placement -verbose
 check_antennas -report_file $reports/top_global_route_antennas.txt
 
@@ -116,6 +134,7 @@ estimate_parasitics -global_routing
 set handle [open $reports/global_route_summary.txt w]
 puts $handle "partition input diodes $input_diodes, diodes at gates driven by partitions $gate_diodes"
 puts $handle "obstructions $obstructions"
+puts $handle "hold mending cells $mended"
 puts $handle [format "before repair: setup worst slack %.3f ns, hold worst slack %.3f ns" $setup_routed $hold_routed]
 close $handle
 foreach corner $corners {

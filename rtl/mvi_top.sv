@@ -129,6 +129,7 @@ module mvi_top
   logic [COLUMN_BITS-1:0]   cfg_width;
   logic [7:0]               cfg_row_repeat;
   logic [COLUMN_BITS-1:0]   cfg_first_col [REGIONS];
+  logic [COLUMN_BITS:0]     cfg_range_end [REGIONS];
   logic [SLANT_BITS-1:0]    cfg_phase [REGIONS];
   logic [10:0]              h_total;
   logic [10:0]              h_active;
@@ -167,6 +168,7 @@ module mvi_top
     .cfg_width      (cfg_width),
     .cfg_row_repeat (cfg_row_repeat),
     .cfg_first_col  (cfg_first_col),
+    .cfg_range_end  (cfg_range_end),
     .cfg_phase      (cfg_phase),
     .h_total        (h_total),
     .h_active       (h_active),
@@ -228,7 +230,7 @@ module mvi_top
     .src_col       (src_col),
     .src_buf       (src_buf),
     .cfg_first_col (cfg_first_col),
-    .cfg_width     (cfg_width),
+    .cfg_range_end (cfg_range_end),
     .run           (run),
     .tim_line      (tim_line),
     .tim_frame     (tim_frame),

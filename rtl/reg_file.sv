@@ -35,6 +35,7 @@ module reg_file
   output logic [COLUMN_BITS-1:0]    cfg_width,
   output logic [7:0]                cfg_row_repeat,
   output logic [COLUMN_BITS-1:0]    cfg_first_col [REGIONS],
+  output logic [COLUMN_BITS:0]      cfg_range_end [REGIONS],   // FIRST_COL + SRC_WIDTH
   output logic [SLANT_BITS-1:0]     cfg_phase [REGIONS],
 
   // PANEL TIMING SHADOWS
@@ -282,6 +283,26 @@ module reg_file
   for (genvar r = 0; r < REGIONS; r++) begin : gen_region_config
     assign cfg_first_col[r] = shadow[FIRST_COL + r][COLUMN_BITS-1:0];
     assign cfg_phase[r] = shadow[REGION_PHASE + r][SLANT_BITS-1:0];
+  end
+
+  // REGION RANGE ENDS
+  // The router's region match needs FIRST_COL + SRC_WIDTH of each region.
+  // The sum is formed from the live copies and loads with the shadows, so
+  // that it always equals the sum of the two shadows and the adder stays
+  // off the router's compare path.
+  for (genvar r = 0; r < REGIONS; r++) begin : gen_range_end
+    localparam logic [COLUMN_BITS:0] RESET = (COLUMN_BITS + 1)'(shadow_reset(FIRST_COL + r) + shadow_reset(SRC_WIDTH));
+    logic [COLUMN_BITS:0] range_end_q;
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        range_end_q <= RESET;
+      end else begin
+        range_end_q <= {1'b0, live[FIRST_COL + r][COLUMN_BITS-1:0]} + {1'b0, live[SRC_WIDTH][COLUMN_BITS-1:0]};
+      end
+    end
+
+    assign cfg_range_end[r] = range_end_q;
   end
 
   assign h_total = shadow[H_TOTAL][10:0];

@@ -15,7 +15,7 @@ module src_router
 
   // REGION RANGES
   input  logic [COLUMN_BITS-1:0] cfg_first_col [REGIONS],
-  input  logic [COLUMN_BITS-1:0] cfg_width,
+  input  logic [COLUMN_BITS:0]   cfg_range_end [REGIONS],   // one past the last column
 
   // PANEL ROWS AND HOLDS
   input  logic                   run,
@@ -156,10 +156,7 @@ module src_router
   assign odd_col = {head_col, 1'b1};
 
   for (genvar r = 0; r < REGIONS; r++) begin : gen_match
-    logic [COLUMN_BITS:0] range_end;                 // one past the last column
-
-    assign range_end = {1'b0, cfg_first_col[r]} + {1'b0, cfg_width};
-    assign target[r] = (odd_col >= cfg_first_col[r]) && ({1'b0, even_col} < range_end);
+    assign target[r] = (odd_col >= cfg_first_col[r]) && ({1'b0, even_col} < cfg_range_end[r]);
   end
 
   // DISPATCH

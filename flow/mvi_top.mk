@@ -19,7 +19,7 @@ mvi_top_REGION_GDS ?= build/mvi_region/final.gds
 
 # TOP LAYOUT
 .PHONY: top_views top_floorplan top_scan top_pdn top_global_place top_stitch top_place top_report top_picture check-top-layout \
-	top_cts top_global_route top_detail_route top_route
+	top_cts top_global_route top_route_report top_detail_route top_route
 
 top_views: build/mvi_top/interim/mvi_region.lef build/mvi_top/interim/mvi_region_slow.lib build/mvi_top/interim/mvi_region_fast.lib
 top_floorplan: build/mvi_top/2_floorplan.odb
@@ -89,6 +89,14 @@ build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.
 	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_global_route,9_global_route)
 	$(call top_test_hold,9_global_route)
 	@cat build/mvi_top/reports/global_route_summary.txt build/mvi_top/reports/9_global_route_test_hold.txt
+
+# Timing at global route for every mode and corner, each in a session of
+# its own.
+top_route_report: build/mvi_top/9_global_route.odb flow/top_report_route.tcl
+	@for mode in $(mvi_top_SDC_MODES); do for corner in slow fast; do \
+		CORNERS=$$corner MODE=$$mode $(call top_stage,top_report_route,report_route_$${mode}_$${corner}); \
+		head -1 build/mvi_top/reports/route_$${mode}_$${corner}.txt; \
+	done; done
 
 build/mvi_top/10_detail_route.odb: build/mvi_top/9_global_route.odb flow/top_detail_route.tcl flow/corners.tcl
 	CORNERS="slow fast" $(call top_stage,top_detail_route,10_detail_route)

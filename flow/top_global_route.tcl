@@ -83,8 +83,9 @@ set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # REPAIR ON ROUTED PARASITICS
-# Repair uses the functional SDC, as after the tree. Hold gets no margin
-# here, because the parasitics are those that detailed routing will follow.
+# Repair uses the functional SDC, as after the tree. Hold gets 20 ps of
+# margin for detailed routing. Without it the fast corner ended 0.3 ps from
+# a miss.
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -95,13 +96,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
-repair_timing -hold -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_hold.rpt
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/top_hold_mend.tcl
-set mended [mend_hold hold_mend_func]
+set mended [mend_hold hold_mend_func 0.02]
 puts "hold mending cells $mended"
 
 # ANTENNAS

@@ -82,7 +82,25 @@ the clock tree. Area is placed cell area without the macros.
      - 0
      - not run
      - about 221,000 after repair
+   * - ``top-route-2`` before the fixes
+     - ``7bba3b9`` (interim views of the packed partition)
+     - global route
+     - -1.453 (func, slow)
+     - -431.472
+     - -3.299 (shift and capture, slow)
+     - 0
+     - not run
+     - 224,195 after the tree
+   * - ``top-route-2``
+     - ``49e0d61`` (same views)
+     - global route, every mode met at both corners
+     - +0.029 (func, slow)
+     - 0
+     - +0.028 (fast, every mode)
+     - 0
+     - not run
+     - 225,922
 
-Records: ``region-place.rst``, ``region-route.rst``, ``top-place.rst``, ``top-route.rst``, ``top-scan-capture.rst``,
-``own-checks.rst``. Top figures use an interim abstract and slow timing model
+Records: ``region-place.rst``, ``region-route.rst``, ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
+``top-scan-capture.rst``, ``own-checks.rst``. Top figures use an interim abstract and slow timing model
 of the placed partition, so they are estimates.

@@ -35,13 +35,13 @@ commit that carries this README.
 | Pixel latency | 11 + window depth (window 4 to 12) | 15 at depth 4 | partition bench |
 | Misses in the supported range | none | none, every view count 8 to 64, worst write order | partition bench, `test=sweep`, `test=worst` |
 | Partition size | about 16,000 cells | 21,088 after synthesis (19,098 without buffers) | `region-place-2` |
-| Top size | about 10,000 cells | 7,804 after synthesis | flow synthesis |
+| Top size | about 10,000 cells | 7,153 after synthesis | flow synthesis, `top-route-2` |
 | Partition utilization | 53% | 51.5% placed, before the clock tree | `region-place-2` |
 | Partition setup, slow corner, 5% OCV | 0 ns | +0.818 ns placed (estimated parasitics) | `region-place-2` |
-| Top setup, slow corner, 5% OCV | 0 ns | -0.207 ns placed against a model without clock tree; -1.201 ns at global route against one with it | `top-place-2`, `top-route-1` |
+| Top setup and hold, every mode, slow and fast, 5% OCV | 0 ns | setup +0.029 ns, hold +0.028 ns at global route, against interim views of the packed partition | `top-route-2` |
 | Hold, slow and fast | 0 ns | +0.02 ns at global route (flow SDC) | `region-route-1` |
 | Hold buffer area | under 10% of cell area | 1.5% after the clock tree | `region-route-1` |
-| Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 4,920 x 2,461 um | `check-top-layout` |
+| Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,036 x 2,517 um with the packed partition | `check-top-layout` |
 | Staggered scan, one aligned capture edge | exactly one per partition | one, all four at 76,605.1 ns; 8 chains intact | `make sim-scan` (placed netlists) |
 | Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` (placed netlists) |
 | No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` (placed netlists) |
@@ -88,11 +88,10 @@ Results go to `build/`, which should be a link to a scratch folder.
 - No GDS, abstracts or final netlists yet, so the sign-off checks after
   placement (timing with extracted parasitics, electrical, layout, IR, DRC,
   LVS, gate-level simulation, equivalence) have not run at either level.
-- The top runs through its clock tree and global route against an interim
-  abstract and timing model of the partition (`top-route-1`). Its own
-  registers are clocked about 1.5 ns after the partitions', which leaves
-  setup at -1.20 ns and hold at -0.72 ns, so detailed routing has not
-  started.
+- The top runs through its clock tree and global route against interim
+  views of the placed and clock-tree partition with pair packing, and meets
+  setup and hold there in every mode at both corners (`top-route-2`).
+  Detailed routing waits for the routed partition's views.
 - The own checks (`make sim-scan sim-bist sim-x`) ran on the placed netlists,
   not on final ones. Flat timing across the levels and the IR figures of both
   workloads have no script yet.

@@ -78,13 +78,15 @@ Test
 - In shift (``scan_en`` = 1) the phases are 10 ns apart. Each low period of
   ``scan_en`` gives one aligned capture edge after the shift step in progress,
   and the phases then stay low until ``scan_en`` rises. The specification
-  gives the shortest low and high periods.
+  gives the shortest low and high periods. ``rst_core_n``
+  and ``rst_reg_n`` stay high while the chains shift.
 - ``scan_phase0`` marks the ``clk_test`` cycle in which shift phase 0 rises.
   The tester aligns ``scan_in`` and its ``scan_en`` changes to it, because the
   divider can start one test clock cycle later after a ``rst_test_n``
   release.
 - Eight chains run from ``scan_in[k]`` through the top's segment and the four
   partitions to ``scan_out[k]``. The chain description is written by the flow.
+  The ``scan_out`` ports are low while ``test_mode`` is low.
 
 Pins
 ----

@@ -635,7 +635,11 @@ In test mode partition ``p`` runs on phase ``p`` and the top's own registers,
 core and register domain, on phase 0, selected by clock multiplexers behind the
 ``clock_mux`` wrapper. In shift the SRAM enables are forced low. Clock gates
 pass the clock while ``scan_en`` is high. In test mode the reset synchronizers
-are bypassed so that the reset ports control the registers directly.
+are bypassed so that the reset ports control the registers directly. A reset
+while the chains shift would clear them, so ``rst_core_n`` and ``rst_reg_n``
+must stay high from a rise of ``scan_en`` until the shift step after its fall
+has ended. They can be pulsed in the rest of the low period, where every
+phase is aligned.
 
 Resets
 ------
@@ -670,6 +674,11 @@ own clock is low, so a chain crosses a 10 ns phase step only through a latch
 that holds for 20 ns: 10 ns of hold margin and 30 ns of setup margin. Scan flops
 are put in by the flow before the power grid and stitched by location after
 global placement. Scan ports stand in the RTL with the outputs tied low.
+
+The chains end in partition 3, at the east end of the row, and their ports
+are on the west edge. Each ``scan_out`` of the top therefore passes a gate
+that holds it low while ``test_mode`` is low, so the chain ends carry no path
+in function, and their timing counts only in shift and capture.
 
 Floorplan and sizes
 -------------------

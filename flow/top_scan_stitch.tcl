@@ -118,6 +118,17 @@ foreach pin $pins band $bands {
     }
     set order [concat [lsort -integer -index 0 $east] [lsort -integer -decreasing -index 0 $west]]
 
+    # The first element is clocked by core_clk. The scan_in budget counts
+    # from the core_clk registers, and a reg_clk register there is held to
+    # the crossing's 8.46 ns from that arrival, which it missed by 0.9 ns.
+    for {set first 0} {$first < [llength $order]} {incr first} {
+        set inst [lindex [lindex $order $first] 2 0]
+        if {[[[$inst findITerm CLK] getNet] getName] ne "reg_clk"} {
+            break
+        }
+    }
+    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+
     set latch [$block findInst "gen_scan_lockup\\\[$chain\\\].u_lockup_latch.u_cell"]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     [$latch findITerm D] disconnect
@@ -143,13 +154,17 @@ close $handle
 # Traced from the database as stitched: from each scan_in port through the
 # top's scan data pins to its lockup latch, then through the partitions'
 # scan ports in order to scan_out. Timing-driven placement buffers the long
-# nets between the partitions, so the trace passes through buffers.
+# nets between the partitions, so the trace passes through buffers, and
+# through the test mode gate in front of each scan_out port.
 proc through_buffers {net} {
     while {1} {
         set next ""
         foreach iterm [$net getITerms] {
-            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                set next [[[$iterm getInst] findITerm X] getNet]
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match sg13g2_buf_* [[$inst getMaster] getName]] && $pin eq "A") ||
+                ([string match {gen_scan_gate*.u_scan_gate.u_cell} [$inst getName]] && $pin eq "B")} {
+                set next [[$inst findITerm X] getNet]
             }
         }
         if {$next eq ""} {

@@ -129,6 +129,7 @@ module mvi_top
   logic [COLUMN_BITS-1:0]   cfg_width;
   logic [7:0]               cfg_row_repeat;
   logic [COLUMN_BITS-1:0]   cfg_first_col [REGIONS];
+  logic [COLUMN_BITS:0]     cfg_range_end [REGIONS];
   logic [SLANT_BITS-1:0]    cfg_phase [REGIONS];
   logic [10:0]              h_total;
   logic [10:0]              h_active;
@@ -167,6 +168,7 @@ module mvi_top
     .cfg_width      (cfg_width),
     .cfg_row_repeat (cfg_row_repeat),
     .cfg_first_col  (cfg_first_col),
+    .cfg_range_end  (cfg_range_end),
     .cfg_phase      (cfg_phase),
     .h_total        (h_total),
     .h_active       (h_active),
@@ -228,7 +230,7 @@ module mvi_top
     .src_col       (src_col),
     .src_buf       (src_buf),
     .cfg_first_col (cfg_first_col),
-    .cfg_width     (cfg_width),
+    .cfg_range_end (cfg_range_end),
     .run           (run),
     .tim_line      (tim_line),
     .tim_frame     (tim_frame),
@@ -284,7 +286,16 @@ module mvi_top
     );
   end
 
-  assign scan_out = region_scan_out[REGIONS-1];
+  // Each chain ends at partition 3, on the east side, and its port is on
+  // the west edge. The outputs are held low outside test mode, so that the
+  // chain ends carry no path in function.
+  for (genvar k = 0; k < SCAN_CHAINS; k++) begin : gen_scan_gate
+    test_gate u_scan_gate (
+      .test_mode (test_mode),
+      .d         (region_scan_out[REGIONS-1][k]),
+      .q         (scan_out[k])
+    );
+  end
 
   // REGIONS
   logic [PIXEL_BITS-1:0] region_rgb [REGIONS];

@@ -85,14 +85,15 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 	@cat build/$*/reports/detail_route_summary.txt
 
 # The ECO repairs slew, capacitance, setup and hold on the routed database
-# with extracted parasitics, in each sign-off mode, and routes the changed
-# nets again.
+# with extracted parasitics in the functional mode, and routes the changed
+# nets again. Its detailed route still stops on non-orthogonal wires
+# (DRT-1010), so the finish stage reads the detailed route for now.
 build/%/10_eco.odb: build/%/10_detail_route.odb flow/eco.tcl flow/corners.tcl \
 		constraints/%/func.sdc constraints/%/shift.sdc constraints/%/capture.sdc
 	CORNERS="slow fast" CONSTRAINTS_DIR=constraints/$* $(call stage,eco,10_eco)
 	@cat build/$*/reports/eco_summary.txt
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/10_eco.odb flow/finish.tcl flow/corners.tcl
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/10_detail_route.odb flow/finish.tcl flow/corners.tcl
 	CORNERS="slow fast" $(call stage,finish,11_finish)
 
 build/%/final.gds: build/%/final.def flow/stream.py

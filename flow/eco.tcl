@@ -25,11 +25,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# SIGNOFF MODES
+# FUNCTIONAL MODE
 # Slew and capacitance are repaired with 20% margin, because the extraction
-# here is lighter than the sign-off one. Setup and hold are repaired in the
-# functional mode, and hold and removal again in the two test modes, whose
-# ports are timed with the test budgets.
+# here is lighter than the sign-off one. Reading a second mode's SDC after
+# the repair crashed OpenSTA on a stale reference pin of the port budgets,
+# so the test modes are not repaired here.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.3
@@ -41,11 +41,6 @@ set_propagated_clock [all_clocks]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-foreach mode {shift capture} {
-    read_sdc $constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-}
 detailed_placement
 check_placement -verbose
 

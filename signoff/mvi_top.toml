@@ -126,8 +126,8 @@ mode = "$power_mode"
 workload = "$workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["TopMetal2", 839.28, 2470.34], ["TopMetal2", 2517.84, 2470.34], ["TopMetal2", 4196.40, 2470.34], ["TopMetal2", 839.28, 51.14], ["TopMetal2", 2517.84, 51.14], ["TopMetal2", 4196.40, 51.14]]
-sources.VSS = [["TopMetal2", 839.28, 2432.54], ["TopMetal2", 2517.84, 2432.54], ["TopMetal2", 4196.40, 2432.54], ["TopMetal2", 839.28, 13.34], ["TopMetal2", 2517.84, 13.34], ["TopMetal2", 4196.40, 13.34]]
+sources.VDD = [["TopMetal2", 849.52, 2470.34], ["TopMetal2", 2548.56, 2470.34], ["TopMetal2", 4247.60, 2470.34], ["TopMetal2", 849.52, 51.14], ["TopMetal2", 2548.56, 51.14], ["TopMetal2", 4247.60, 51.14]]
+sources.VSS = [["TopMetal2", 849.52, 2508.14], ["TopMetal2", 2548.56, 2508.14], ["TopMetal2", 4247.60, 2508.14], ["TopMetal2", 849.52, 13.34], ["TopMetal2", 2548.56, 13.34], ["TopMetal2", 4247.60, 13.34]]
 
 # MODES
 [[mode]]

@@ -703,13 +703,16 @@ data runs east along the channels to the window, arbiter and crossbar in the
 east column, so no read bit crosses a macro. Inputs are on the north edge and
 the region output on the south edge.
 
-Top. The partitions sit in a row along the south edge, R0, 40 um apart, with
-margins of 100 um west and east and 20 um south, which gives a width of
-4 x 1,150.08 + 3 x 40 + 2 x 100 = 4,920.3 um and, at 2:1, a height of
-2,460.2 um. The keep-out is a square of 307.5 um (an eighth of the height)
-centred at (1,968.1, 1,968.1) um, so its south side is at 1,814.4 um, 74.5 um
-above the partitions' north edge at 1,739.9 um. We keep that gap at 50 um or
-more.
+Top. The partitions sit in a row along the south edge, R0, 39.84 um apart
+(40 um rounded down to whole sites), with margins of 100.32 um west and east
+and 22.68 um south, which gives a width of 100.32 + 4 x 1,194.24 +
+3 x 39.84 + 100.32 = 5,097.12 um and, at 2:1 in whole rows, a height of
+2,547.72 um. The keep-out is a square of 318.46 um (an eighth of the height)
+centred at 0.4 of the width and 0.8 of the height, (2,038.85, 2,038.18) um.
+On the routing grid it spans (1,879.20, 1,878.66) to (2,198.40, 2,199.96) um,
+so its south side is 71.82 um above the partitions' north edge at
+1,806.84 um. We keep that gap at 50 um or more. These figures come from the
+top's floorplan report of run ``top-route-3``.
 
 Power grid and IR budget
 ------------------------

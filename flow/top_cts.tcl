@@ -161,6 +161,10 @@ foreach group $groups {
 }
 puts "test clock balance buffers $delay_count"
 
+# The balance buffers get their supplies now, because global_connect skips
+# the cells that are marked dont_touch below.
+global_connect
+
 # The test paths are data nets in function. Later repair must not buffer,
 # size or remove them, or the balance is lost.
 set test_nets {}

@@ -15,7 +15,7 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_options [list -output_drc $reports/top_detail_route_drc.rpt -output_maze $build/maze.log \
     -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options

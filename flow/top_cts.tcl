@@ -41,6 +41,12 @@ proc cell_area {block dbu} {
 # on it with ODB-0445.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 -repair_clock_nets -apply_ndr none
+
+# The tree builder hangs a few registers straight on branch buffers, and one
+# of them (u_src_router.drop_reg) sat 700 um away across the keep-out, with
+# 0.63 ns of clock slew at the typical corner against 150 ps at sign-off.
+# Clock wires longer than 600 um get buffers.
+repair_clock_nets -max_wire_length 600
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -84,7 +84,7 @@ build/mvi_top/8_cts.odb: build/mvi_top/7_detail_place.odb flow/top_cts.tcl flow/
 	$(call top_test_hold,8_cts)
 	@cat build/mvi_top/reports/cts_summary.txt build/mvi_top/reports/8_cts_test_hold.txt
 
-build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.tcl flow/top_test_hold.tcl flow/top_hold_mend.tcl flow/corners.tcl \
+build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.tcl flow/top_test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
 		$(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc)
 	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_global_route,9_global_route)
 	$(call top_test_hold,9_global_route)

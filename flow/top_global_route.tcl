@@ -101,26 +101,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_hold.rpt
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/top_hold_mend.tcl
+source $::env(FLOW_DIR)/top_route_procs.tcl
 set mended [mend_hold hold_mend_func 0.02]
 puts "hold mending cells $mended"
 
 # ANTENNAS
-# The test clock paths are held from repair since the tree, but a diode on
-# them changes no balance, so the hold is lifted for this step.
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        lappend held_nets $net
-        $net setDoNotTouch 0
-    }
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-foreach net $held_nets {
-    $net setDoNotTouch 1
-}
-check_placement -verbose
-check_antennas -report_file $reports/top_global_route_antennas.txt
+repair_route_antennas $reports/top_global_route_antennas.txt
 
 # KEEP-OUT
 # Every obstruction of the keep-out must still be there.

@@ -40,8 +40,9 @@ if {$routed} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/top_congestion_test_hold_${mode}_$corner.rpt
     estimate_parasitics -global_routing
-    source $::env(FLOW_DIR)/top_hold_mend.tcl
+    source $::env(FLOW_DIR)/top_route_procs.tcl
     mend_hold hold_mend_${mode}_$corner 0.02
+    set antenna_nets [repair_route_antennas $reports/top_global_route_antennas_${mode}_$corner.txt]
 } else {
     repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -verbose
     detailed_placement
@@ -52,8 +53,9 @@ global_connect
 
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set handle [open $reports/${stage}_test_hold.txt a]
-puts $handle [format "%-8s %-5s hold worst slack %.3f ns before, %.3f ns after, %d cells added" \
+puts -nonewline $handle [format "%-8s %-5s hold worst slack %.3f ns before, %.3f ns after, %d cells added" \
     $mode $corner $hold_before $hold_after [expr {[llength [[ord::get_db_block] getInsts]] - $insts_before}]]
+puts $handle [expr {$routed ? ", $antenna_nets nets with antenna violations" : ""}]
 close $handle
 
 write_db $build/$stage.odb

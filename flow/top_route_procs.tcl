@@ -7,18 +7,21 @@
 proc mend_hold {prefix margin} {
     set count 0
     for {set round 0} {$round < 3} {incr round} {
-        # The path ends are read out first, because an edit of the netlist
-        # frees them.
-        set loads {}
+        # The path ends are read out before any other query or edit, either
+        # of which frees them.
+        set pins {}
         foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-            set pin [get_property $end endpoint]
-            if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin slack_max] >= 1.0} {
-                lappend loads [get_full_name $pin]
+            lappend pins [get_full_name [get_property $end endpoint]]
+        }
+        set loads {}
+        foreach pin [lsort -unique $pins] {
+            if {[string first / $pin] >= 0 && [get_property [get_pins $pin] slack_max] >= 1.0} {
+                lappend loads $pin
             }
         }
         set inserted 0
         global_route -start_incremental
-        foreach load [lsort -unique $loads] {
+        foreach load $loads {
             set name ${prefix}_$count
             insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $load] -buffer_name $name -net_name $name
             incr count
@@ -32,4 +35,23 @@ proc mend_hold {prefix margin} {
         }
     }
     return $count
+}
+
+# ANTENNAS
+# The test clock paths are held from repair since the tree, but a diode on
+# them changes no balance, so the hold is lifted for the diode repair.
+proc repair_route_antennas {report} {
+    set held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend held_nets $net
+            $net setDoNotTouch 0
+        }
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    foreach net $held_nets {
+        $net setDoNotTouch 1
+    }
+    check_placement -verbose
+    return [check_antennas -report_file $report]
 }

@@ -92,14 +92,14 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 224,195 after the tree
    * - ``top-route-2``
-     - ``49e0d61`` (same views)
+     - ``b5af531`` (same views)
      - global route, every mode met at both corners
-     - +0.029 (func, slow)
+     - +0.018 (func, slow)
      - 0
-     - +0.028 (fast, every mode)
+     - +0.020 (capture, fast)
      - 0
      - not run
-     - 225,922
+     - 227,234
 
 Records: ``region-place.rst``, ``region-route.rst``, ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
 ``top-scan-capture.rst``, ``own-checks.rst``. Top figures use an interim abstract and slow timing model

@@ -2,7 +2,7 @@ Top clock tree and global route, second attempt
 ===============================================
 
 Run ``top-route-2`` took ``mvi_top`` through its clock tree and global route
-at commit ``49e0d61``, against interim views of the partition with pair
+at commit ``b5af531``, against interim views of the partition with pair
 packing. The views were written from that partition's placed and clock tree
 databases (``7_detail_place.odb`` and ``8_cts.odb``), which were copied into
 our own build before the partition's global route ended. Every figure here is
@@ -120,10 +120,19 @@ Fixes
 - Hold in shift and capture is repaired after the tree and at global route,
   one mode and corner to a session (``flow/top_test_hold.tcl``).
 - Endpoints that ``repair_timing`` leaves at global route get a delay cell
-  in front of their pin (``flow/top_hold_mend.tcl``), two in this run.
+  in front of their pin (``flow/top_route_procs.tcl``). Two were needed in
+  a trial, none in this run. Diodes are repaired and checked again after
+  the test-mode sessions at global route, which had left four antenna
+  violations in a trial.
+- The tree builder hangs a few registers straight on branch buffers. One of
+  them, ``u_src_router.drop_reg``, sat 700 um from its buffer across the
+  keep-out, with 0.63 ns of clock slew at the typical corner. Clock wires
+  over 600 um now get buffers after the tree (39 in 29 nets), and the worst
+  register clock slew at the typical corner is 0.121 ns.
 - The register file loads ``FIRST_COL + SRC_WIDTH`` of each region with the
-  shadows, so the router's range match no longer starts with an adder. The
-  router's worst path, from ``cfg_width``, went from -0.047 ns to +0.15 ns.
+  shadows, so the router's range match no longer starts with an adder. In a
+  trial the router's worst path, from ``cfg_width``, went from -0.047 ns to
+  +0.15 ns.
 
 The top's RTL passed ``signoff run signoff/mvi_top.toml --only
 lock,design,bench,coverage`` after both RTL changes (lock not applicable).
@@ -144,33 +153,33 @@ Figures at global route from ``make top_route_report``:
    * - func, slow
      - -1.453 / -431.47
      - -0.434 / -13.77
-     - +0.029 / 0
-     - +0.288 / 0
+     - +0.018 / 0
+     - +0.237 / 0
    * - func, fast
      - +0.210 / 0
      - -0.360 / -3.40
-     - +2.631 / 0
-     - +0.028 / 0
+     - +2.671 / 0
+     - +0.074 / 0
    * - shift, slow
      - -2.954 / -2.95
      - -3.299 / -211.50
-     - +2.074 / 0
-     - +0.210 / 0
+     - +2.587 / 0
+     - +0.103 / 0
    * - shift, fast
      - -1.626 / -1.63
      - -1.725 / -118.79
      - +4.325 / 0
-     - +0.028 / 0
+     - +0.021 / 0
    * - capture, slow
      - +1.789 / 0
      - -3.299 / -211.51
-     - +2.074 / 0
-     - +0.210 / 0
+     - +2.587 / 0
+     - +0.103 / 0
    * - capture, fast
      - +4.602 / 0
      - -1.725 / -118.83
      - +4.325 / 0
-     - +0.028 / 0
+     - +0.020 / 0
 
 .. list-table::
    :header-rows: 1
@@ -183,33 +192,42 @@ Figures at global route from ``make top_route_report``:
      - 0
    * - Wirelength
      - 2,147,450 um
-     - 2,028,585 um
+     - 2,031,789 um
    * - Hold cells
      - 778 after the tree (5.7% of cell area)
-     - 618 in all (4.5% of 225,922 um2)
+     - 625 in all (4.5% of 227,234 um2)
    * - Test balance / partition balance buffers
      - none / 24
-     - 56 / 40
+     - 49 / 23
    * - Top core registers, func, slow
      - 6.93 to 7.95 ns
-     - 5.36 to 6.12 ns
+     - 5.32 to 5.74 ns
+   * - Worst register clock slew, typical corner
+     - not read
+     - 0.121 ns
    * - Antenna violations at global route
      - 0
      - 0
 
-The 618 hold cells are 428 from the functional repair after the tree, 180
-from the test modes after the tree, and the rest at global route. In test
-mode the core registers are clocked at 5.53 ns on average, the register port
-at 5.54 ns and the partitions' registers at 5.30 to 5.48 ns (slow corner).
+The 625 hold cells are 422 from the functional repair after the tree, 159
+from the test modes after the tree and 44 from the test modes at global
+route. Setup repair at global route started from -0.550 ns at 49 endpoints.
+The partitions' clock pins are reached at 3.04 to 3.10 ns, so their
+registers are clocked at about 5.3 ns on average, beside the top's 5.51 ns.
+In capture at the slow corner the top's core registers are clocked at
+4.73 ns on average, the register port at 5.21 ns and the partitions'
+registers at 5.02 to 5.10 ns. The test balance had them within 0.14 ns of
+each other after the tree, and the test-mode hold repair at global route
+covers the rest.
 
 The worst functional paths are now the 32-bit miss and drop counters of the
 register file:
 
 .. code-block:: text
 
-   u_reg_file.miss_q[1]_reg -> u_reg_file.miss_count[20]_reg        +0.029 ns
-      5.653 launch clock, 4.990 capture clock, 0.376 reconvergence pessimism
-      6.230 -> 13.184 data, about 26 gates of carry chain
+   u_reg_file.miss_q[1]_reg -> u_reg_file.miss_count[20]_reg        +0.018 ns
+      5.533 launch clock, 4.992 capture clock, 0.364 reconvergence pessimism
+      6.108 -> 13.185 data, about 26 gates of carry chain
 
 Not run or not checked
 ----------------------
@@ -217,10 +235,9 @@ Not run or not checked
 - Detailed route, fill and the final database were not run. With the
   interim views the figures above are estimates, and the final top run must
   be done against the routed partition's views.
-- Cells added by the test-mode hold repair at global route come after the
-  antenna repair. None were added in this run, so the antenna check stands.
-- ``make sim-scan`` was not run on the new chain order, and the own checks
-  did not run on this netlist.
+- ``make sim-scan`` passed on the placed netlist of this run, with the new
+  chain order (8 chains of 2,044 to 2,048 flops, one aligned capture edge
+  per partition). The other own checks did not run on it.
 - The mutant run of the top (``--only mutants``) fails its bar, with 22 of 30
   caught against 85%. No survivor lies in the logic changed here. They are in
   the partition, the test clocking and the register port.
@@ -229,7 +246,7 @@ Not run or not checked
   the limits' 10 ns), which none of these changes touch.
 - The flow SDC still leaves ``test_mode`` free at placement. The scan enable
   tree, which every sign-off mode holds constant, is timed there only.
-- Clock pin slews at the typical corner were not checked against the 150 ps
-  of sign-off on this tree.
-- The counters have 29 ps of setup slack at global route. A faster carry or a
-  registered carry into their upper bits would give more.
+- The clock tree's register spread and clock slews were read at global
+  route with estimated parasitics only.
+- The counters have 18 ps of setup slack at global route. A faster carry or
+  a registered carry into their upper bits would give more.

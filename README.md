@@ -38,7 +38,7 @@ commit that carries this README.
 | Top size | about 10,000 cells | 7,153 after synthesis | flow synthesis, `top-route-2` |
 | Partition utilization | 53% | 51.5% placed, before the clock tree | `region-place-2` |
 | Partition setup, slow corner, 5% OCV | 0 ns | +0.818 ns placed (estimated parasitics) | `region-place-2` |
-| Top setup and hold, every mode, slow and fast, 5% OCV | 0 ns | setup +0.029 ns, hold +0.028 ns at global route, against interim views of the packed partition | `top-route-2` |
+| Top setup and hold, every mode, slow and fast, 5% OCV | 0 ns | setup +0.018 ns, hold +0.020 ns at global route, against interim views of the packed partition | `top-route-2` |
 | Hold, slow and fast | 0 ns | +0.02 ns at global route (flow SDC) | `region-route-1` |
 | Hold buffer area | under 10% of cell area | 1.5% after the clock tree | `region-route-1` |
 | Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,036 x 2,517 um with the packed partition | `check-top-layout` |

@@ -108,13 +108,15 @@ report_worst_slack -min
 # The margins cover the step from the router's estimate to the extracted
 # parasitics. In run region-route-5 a cell met its capacitance limit here
 # and drove 237 fF after detailed routing, setup fell from -0.04 to -0.58 ns
-# and the hold at the macro address pins from +0.02 to -0.13 ns.
+# and the hold at the macro address pins from +0.02 to -0.13 ns. A hold
+# margin of 0.15 ns put six delay cells on a write data path to a macro and
+# left it 0.53 ns short of setup, so hold keeps 0.05 ns.
 repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.15 -max_buffer_percent 10 -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05 -max_buffer_percent 10 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -45,9 +45,11 @@ def fill(cell, source, source_cell):
         cell.insert(array)
 
 
+placed_cells = []
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        placed_cells.append(cell.name)
 streams = [f"{platform}/gds/sg13g2_stdcell.gds"]
 if os.path.exists(region_stream):
     streams.append(region_stream)
@@ -66,16 +68,20 @@ merged.create_cell(design).copy_tree(top)
 # CHECKS
 # Without the partition's stream its cell stays empty, and the stream is
 # written anyway for the top's own checks. It is then incomplete.
+# The SRAM's bit cells are empty in the kit's GDS, so only the cells that
+# the DEF places are checked for layout.
 errors = 0
 incomplete = False
-for cell in merged.each_cell():
-    if cell.is_empty() and cell.name == partition:
+for name in placed_cells:
+    cell = merged.cell(name)
+    if (cell is None or cell.is_empty()) and name == partition:
         print(f"WARNING cell {partition} has no layout: {region_stream} does not exist, the stream is incomplete")
         incomplete = True
-    elif cell.is_empty():
-        print(f"ERROR cell {cell.name} has no layout")
+    elif cell is None or cell.is_empty():
+        print(f"ERROR cell {name} has no layout")
         errors += 1
-    elif cell.name != design and cell.parent_cells() == 0:
+for cell in merged.each_cell():
+    if cell.name != design and cell.parent_cells() == 0:
         print(f"ERROR orphan cell {cell.name}")
         errors += 1
 via_cells = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))

@@ -196,6 +196,9 @@ SIM_TOP_NETLIST ?= $(TOP)/7_detail_place.v
 SIM_TOP_CHAINS ?= $(TOP)/scan_chains.txt
 SIM_SCAN_LEVELS ?= region top
 SIM_SCAN_TOP_ARGS ?= +run_length=16 +capture_cycles=8
+# The top's final netlist, with the four partitions' final netlists in it,
+# shifts about 5 us of chain time in 25 s of Icarus.
+SIM_SCAN_TIMEOUT ?= 3000
 SIM_BIST_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
 SIM_BIST_FAULT ?= u_region2.u_bank1.u_macro
 SIM_BIST_FAULT_BIT ?= 13
@@ -207,7 +210,7 @@ SIM_X_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
 sim-scan:
 	@status=0; \
 	for level in $(SIM_SCAN_LEVELS); do \
-		$(PYTHON_EXE) scripts/scan_flush.py --level $$level --work build/sim/scan_$$level \
+		$(PYTHON_EXE) scripts/scan_flush.py --level $$level --work build/sim/scan_$$level --timeout $(SIM_SCAN_TIMEOUT) \
 			--region-netlist $(SIM_REGION_NETLIST) --region-chains $(SIM_REGION_CHAINS) \
 			--top-netlist $(SIM_TOP_NETLIST) $(if $(SIM_TOP_CHAINS),--top-chains $(SIM_TOP_CHAINS)) \
 			$$(test $$level = top && echo '$(SIM_SCAN_TOP_ARGS)') \

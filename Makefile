@@ -246,7 +246,7 @@ FINAL_VIEWS = mvi_top_REGION_LEF=$(REGION)/views/mvi_region.lef \
 
 SIGNOFF_OUT := build/signoff
 SHIFT_WINDOW := -D variant=-shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
-REGION_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D "workload=test=shift +period_ns=40"
+REGION_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D "workload=+test=shift +period_ns=40"
 TOP_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D workload=test=shift
 
 .PHONY: signoff own-checks

@@ -73,6 +73,33 @@ the clock tree. Area is placed cell area without the macros.
      - 513
      - not run
      - 486,297 after hold repair
+   * - ``region-route-5``
+     - ``a2818ea``
+     - GDS and views, sign-off run
+     - -0.577 (func, slow, sign-off)
+     - -9.11
+     - -0.129 (func, typ, sign-off)
+     - 0
+     - 0
+     - 498,584
+   * - ``region-route-6``
+     - ``af7de11``
+     - detailed route, stopped
+     - -0.53 (flow SDC, global route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - ``region-route-7``
+     - ``306b738``
+     - GDS and views, sign-off run
+     - -0.380 (func, slow, sign-off)
+     - -6.35
+     - -0.065 (func, fast, sign-off)
+     - 0
+     - 0
+     - 504,260
    * - ``top-place-1``
      - ``8e54c7d`` scripts before the north band (interim partition views)
      - detailed placement
@@ -119,7 +146,7 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 227,234
 
-Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst``, ``region-route-4.rst``,
+Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``, ``top-scan-capture.rst``, ``own-checks.rst``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -4,7 +4,7 @@ name = "mvi_region$variant"
 
 # VARIANTS
 # The plain run takes the gather workload. The shift workload is the variant
-# -D variant=-shift -D power_mode=shift -D "workload=test=shift +period_ns=40"
+# -D variant=-shift -D power_mode=shift -D "workload=+test=shift +period_ns=40"
 # -D power_from=shift_start_ns -D power_to=shift_end_ns (make signoff).
 # stage names another database of the flow, for checks that can run before
 # the final one exists (-D stage=8_cts with --only structure,crossings).

@@ -37,3 +37,11 @@ module sg13g2_slgcp_1 (
 
   assign GCLK = CLK && enable;
 endmodule
+
+module sg13g2_and2_2 (
+  output logic X,
+  input  logic A,
+  input  logic B
+);
+  assign X = A & B;
+endmodule

@@ -12,7 +12,7 @@ MARGIN = 1.25
 RAILS = ("VDD", "VSS")
 RUNS = {"gather": "test=workload", "shift": "test=shift"}
 DROP = re.compile(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at \S+ \([-\d.]+, [-\d.]+\)$")
-TOTAL = re.compile(r"([\d.]+) mW on the run (\S+), mode (\w+), corner (\S+)$")
+TOTAL = re.compile(r"([\d.]+) mW on the run (.+), mode (\w+), corner (\S+)$")
 
 failures = []
 
@@ -74,7 +74,9 @@ def read_power(report, path, run):
         if not match:
             fail(f"{path}: can't read the power item total: {item.get('text')!r}")
             return None
-        if match[2] != run:
+        # The partition's shift run is named by its plusargs, such as
+        # "+test=shift +period_ns=40".
+        if match[2].split()[0].lstrip("+") != run:
             fail(f"{path}: power is from the run {match[2]}, not {run}")
         return float(match[1])
     fail(f"{path}: the power check has no item total")

@@ -1,5 +1,7 @@
 include = "signoff/mvi_top.limits.toml"
 design = "designs/mvi_top.json"
+# The top's DRC took over half an hour in its first sign-off run.
+patience = 4
 name = "mvi_top$variant"
 
 # VARIANTS

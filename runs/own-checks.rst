@@ -126,3 +126,35 @@ Not run: ``check_final.tcl`` on routed databases, flat timing with
 extracted SPEF from the sign-off runs, and ``check_ir.py`` on real reports
 of all four runs. The shift workload (bench run ``test=shift``) does not
 exist in the partition bench yet.
+
+Final databases
+---------------
+
+``make own-checks`` on the routed partition of ``region-route-7`` and the
+routed top of ``top-route-3``, with the sign-off runs' netlists and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check_final.tcl``, partition
+     - hold buffers 2.79% PASS, pin edges PASS, utilization 53.41% FAIL
+   * - ``check_final.tcl``, top
+     - hold buffers 2.19%, channels 39.84 um, keep-out, pin edges and taps
+       PASS; partition clock balance FAIL (``u_region0`` and ``u_region1``
+       registers 0.25 ns ahead of the top's, against 0.169 ns)
+   * - ``flat_timing.tcl``, func
+     - setup -0.720 ns at a scan input of ``u_region3`` fed by the lockup
+       latch of ``u_region2`` (slow), hold -0.059 ns at a bank's ``A_MEN``
+       (fast)
+   * - ``flat_timing.tcl``, shift and capture
+     - setup met, hold -0.047 ns at ``u_mbist_ctrl.second_reg/SCD`` (fast)
+   * - ``check_ir.py``
+     - see the README; its first run failed to read the partition's shift
+       run, which sign-off names by its plusargs, and the script now reads
+       that name
+
+The IR drop that the clock tree database suggested did not come back: the
+partition's routed drop is 0.15% in the gather workload, after the rails
+beside the banks got their via stacks (``region-route-4``).

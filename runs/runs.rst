@@ -2,9 +2,12 @@ Runs
 ====
 
 One row per run that decided something. Slack figures are at the slow corner
-(1.08 V, 125 C) with 5% OCV derates and 0.25 ns setup uncertainty, on
-estimated parasitics before the clock tree. Hold is before hold repair and
-the clock tree. Area is placed cell area without the macros.
+(1.08 V, 125 C) with 5% OCV derates and 0.25 ns setup uncertainty unless the
+cell names another corner. They are on estimated parasitics before the clock
+tree for the placement runs, on the router's estimate where the cell says
+global route, and on extracted parasitics where it says sign-off. Hold in
+the placement runs is before hold repair and the clock tree. Area is placed
+cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +149,18 @@ the clock tree. Area is placed cell area without the macros.
      - not run
      - 227,234
 
+   * - ``top-route-3``
+     - ``6315bf2`` (views of ``region-route-5``, GDS with ``region-route-7``)
+     - GDS, sign-off run
+     - -0.463 (func, slow, sign-off)
+     - -11.0
+     - -0.047 (fast, sign-off)
+     - 0
+     - 0 router markers, DRC not finished
+     - 224,077
+
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
-``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``, ``top-scan-capture.rst``, ``own-checks.rst``.
+``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``, ``top-route-3.rst``, ``top-scan-capture.rst``,
+``own-checks.rst``, and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -34,6 +34,7 @@ mvi_region-shift,hold_slack_ns,-0.064782
 mvi_region-shift,latency_over_window,11
 mvi_region-shift,max_delays_ns,5
 mvi_region-shift,period_ns,8.4595
+mvi_region-shift,power_mw,18.377
 mvi_region-shift,setup_slack_ns,-0.379974
 mvi_region-shift,synth_cells,25672
 mvi_region-shift,timed_endpoints,34562

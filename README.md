@@ -12,19 +12,19 @@ core clock.
 
 ![Routed top](runs/mvi_top_route.png)
 
-The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, the review of the plan in `doc/design_review.rst` and the
-notes for chip integration in `doc/integration.rst`.
+The specification, the interface description (ports and registers), the
+design review of the plan and the chip integration notes are in `doc/`.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS, and `signoff run` has been run
-on both in all three modes (`func`, `shift`, `capture`) and for both power
-workloads. DRC, LVS, gate-level simulation and equivalence pass at the
-partition, and LVS and gate-level simulation at the top. Setup, hold,
-electrical limits, clock slew, the top's IR drop and the equivalence of the
-top's lockup latches miss. Every miss is listed in `signoff/pending` with its
-figure, and the records in `runs/` give the causes.
+Not signed off. Both levels are routed to GDS, and `signoff run` has been
+run on both in all three modes (`func`, `shift`, `capture`), for the
+partition with both power workloads. DRC, LVS, gate-level simulation and
+equivalence pass at the partition, and LVS and gate-level simulation at the
+top. Setup, hold, electrical limits, clock slew, the top's IR drop and the
+equivalence of the top's lockup latches miss. Every miss is listed in
+`signoff/pending` with its figure, and the records in `runs/` give the
+causes.
 
 RTL freeze: the RTL is frozen at commit `c09c673`, and `rtl/` has not changed
 since. Later RTL changes need a reason from a report, a review or a failing

@@ -86,3 +86,8 @@ Not done
 The ECO stage (``make eco``) would repair these on the routed database,
 but its detailed route stops on DRT-1010 (``region-route-5.rst``). The
 clock slew of the four pins over 150 ps was not looked at further.
+
+With the pending rows committed (``de071d3``), a second sign-off run of the
+same database ended ``SIGNOFF OPEN mvi_region (not signed off): 27 passed;
+open: slack, clocks, electrical``, and its figures agreed with
+``runs/signoff.csv``.

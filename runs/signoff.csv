@@ -39,3 +39,23 @@ mvi_region-shift,setup_slack_ns,-0.379974
 mvi_region-shift,synth_cells,25672
 mvi_region-shift,timed_endpoints,34562
 mvi_region-shift,wire_length_um,1.97547e+06
+mvi_top,bench_cycles,24587
+mvi_top,bench_pixels_per_cycle,4
+mvi_top,bench_shift_end_ns,164292
+mvi_top,bench_shift_start_ns,82372
+mvi_top,bench_shift_steps,6144
+mvi_top,bench_workload_end_ns,207267
+mvi_top,bench_workload_start_ns,63591
+mvi_top,cell_area_um2,224077
+mvi_top,core_area_um2,1.28195e+07
+mvi_top,die_area_um2,1.2986e+07
+mvi_top,excepted_endpoints,188
+mvi_top,exceptions,21
+mvi_top,hold_slack_ns,-0.046545
+mvi_top,max_delays_ns,88.4595
+mvi_top,period_ns,8.4595
+mvi_top,power_mw,264.565
+mvi_top,setup_slack_ns,-0.463075
+mvi_top,synth_cells,7149
+mvi_top,timed_endpoints,18209
+mvi_top,wire_length_um,1.82357e+06

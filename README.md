@@ -24,7 +24,7 @@ equivalence pass at the partition, and LVS and gate-level simulation at the
 top. Setup, hold, electrical limits, clock slew, the top's IR drop and the
 equivalence of the top's lockup latches miss. Every miss is listed in
 `signoff/pending` with its figure, and the records in `runs/` give the
-causes.
+causes. With those rows the partition's run ends SIGNOFF OPEN.
 
 RTL freeze: the RTL is frozen at commit `c09c673`, and `rtl/` has not changed
 since. Later RTL changes need a reason from a report, a review or a failing

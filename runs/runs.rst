@@ -156,7 +156,7 @@ cell area without the macros.
      - -11.0
      - -0.047 (fast, sign-off)
      - 0
-     - 0 router markers, DRC not finished
+     - 0 router markers, 0 DRC
      - 224,077
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,

@@ -58,3 +58,5 @@ the slow corner), where the flow's own final report gave +0.04 ns. The eight
 top lockup latches fail the equivalence and RTL checks, because the stitched
 layout feeds them from the last register of the top's scan segment, where
 the RTL feeds them from ``scan_in``.
+
+DRC and LVS passed; the DRC took 83 minutes, most of it in the latch-up deck.

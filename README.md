@@ -20,8 +20,8 @@ design review of the plan and the chip integration notes are in `doc/`.
 Not signed off. Both levels are routed to GDS, and `signoff run` has been
 run on both in all three modes (`func`, `shift`, `capture`), for the
 partition with both power workloads. DRC, LVS, gate-level simulation and
-equivalence pass at the partition, and LVS and gate-level simulation at the
-top. Setup, hold, electrical limits, clock slew, the top's IR drop and the
+equivalence pass at the partition, and DRC, LVS and gate-level simulation
+at the top. Setup, hold, electrical limits, clock slew, the top's IR drop and the
 equivalence of the top's lockup latches miss. Every miss is listed in
 `signoff/pending` with its figure, and the records in `runs/` give the
 causes. With those rows the partition's run ends SIGNOFF OPEN.
@@ -60,7 +60,7 @@ parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 | Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,097.12 x 2,547.72 um | `check_final.tcl` |
 | Static IR drop, level share | 0.8% per level at the workload's power | partition 0.15% (gather) and 0.04% (shift); top VSS 3.48%, VDD 1.47% (gather) | both runs (top miss) |
 | Static IR drop, both levels | 24 mV per rail at 1.25x | gather workload VDD 1.25 x (1.07 + 17.6) = 23.3 mV, VSS 1.25 x (1.76 + 41.8) = 54.5 mV, from the two runs' figures; the shift workload and `check_ir.py` wait for the top's reports | both runs (VSS miss) |
-| DRC, LVS | clean | partition clean; top LVS clean, and no DRC marker in the seven of the kit's eight decks that had finished, the latch-up deck still running after 55 minutes | both runs |
+| DRC, LVS | clean | clean at both levels (the top's DRC took 83 minutes) | both runs |
 | Gate-level simulation, equivalence | pass | pass, except the top's 8 lockup latches in equivalence | both runs |
 | Staggered scan, one aligned capture edge | exactly one per partition | one at all four, 8 chains of 2,044 to 2,048 flops intact, 13,143 flops captured | `make sim-scan` on the final netlists |
 | Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` on the final netlists |

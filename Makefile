@@ -236,32 +236,60 @@ sim-clocking:
 # Rebuilds every level from the RTL to GDS, the top against the partition's
 # final views, then runs the sign-off command on both levels, once for each
 # workload, the project's own simulations on the final netlists and the own
-# checks. It takes hours. Every run goes ahead when an earlier one fails,
-# and the target fails if any did. The top's runs come after the
-# partition's of the same workload, whose report they read.
+# checks. It takes hours. The simulations and the sign-off runs go side by
+# side (make -j3), each run on SIGNOFF_JOBS cores and recording its figures
+# in runs/signoff.csv. The top's runs come after the partition's of the same
+# workload, whose report they read. Every run goes ahead when another one
+# fails: a failed step leaves its name in $(SIGNOFF_OUT)/failed, and the
+# target fails at the end if any did.
 FINAL_VIEWS = mvi_top_REGION_LEF=$(REGION)/views/mvi_region.lef \
 	mvi_top_REGION_LIB=$(REGION)/views/mvi_region_slow.lib \
 	mvi_top_REGION_LIB_FAST=$(REGION)/views/mvi_region_fast.lib \
 	mvi_top_REGION_GDS=$(REGION)/final.gds
 
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 7
 SHIFT_WINDOW := -D variant=-shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 REGION_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D "workload=+test=shift +period_ns=40"
 TOP_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D workload=test=shift
+SIGNOFF_STEPS := signoff-sims signoff-mvi_region signoff-mvi_region-shift signoff-mvi_top signoff-mvi_top-shift
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks $(SIGNOFF_STEPS)
 
 signoff:
 	$(MAKE) route views
 	$(MAKE) $(FINAL_VIEWS) top_route top_handoff
-	@status=0; \
-	$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v || status=1; \
-	signoff run signoff/mvi_region.toml --out $(SIGNOFF_OUT)/mvi_region || status=1; \
-	signoff run signoff/mvi_region.toml $(REGION_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_region-shift || status=1; \
-	signoff run signoff/mvi_top.toml --out $(SIGNOFF_OUT)/mvi_top || status=1; \
-	signoff run signoff/mvi_top.toml $(TOP_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_top-shift || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_OUT)/failed && mkdir -p $(SIGNOFF_OUT)/failed
+	$(MAKE) -j3 $(SIGNOFF_STEPS)
+	@$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed/own-checks
+	@failed="$$(ls $(SIGNOFF_OUT)/failed)"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:" $$failed; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-sims:
+	@$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v \
+		> $(SIGNOFF_OUT)/sims.log 2>&1 || touch $(SIGNOFF_OUT)/failed/sims; \
+	grep -h "PASS\|FAIL" $(SIGNOFF_OUT)/sims.log | tail -20
+
+signoff-mvi_region:
+	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_region.toml --out $(SIGNOFF_OUT)/mvi_region \
+		> $(SIGNOFF_OUT)/mvi_region.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_region; \
+	tail -1 $(SIGNOFF_OUT)/mvi_region.log
+
+signoff-mvi_region-shift:
+	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_region.toml $(REGION_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_region-shift \
+		> $(SIGNOFF_OUT)/mvi_region-shift.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_region-shift; \
+	tail -1 $(SIGNOFF_OUT)/mvi_region-shift.log
+
+signoff-mvi_top: signoff-mvi_region
+	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top.toml --out $(SIGNOFF_OUT)/mvi_top \
+		> $(SIGNOFF_OUT)/mvi_top.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_top; \
+	tail -1 $(SIGNOFF_OUT)/mvi_top.log
+
+signoff-mvi_top-shift: signoff-mvi_region-shift
+	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top.toml $(TOP_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_top-shift \
+		> $(SIGNOFF_OUT)/mvi_top-shift.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_top-shift; \
+	tail -1 $(SIGNOFF_OUT)/mvi_top-shift.log
 
 # OWN CHECKS
 # Final databases, flat timing and IR, on what the sign-off runs above have

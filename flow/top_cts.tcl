@@ -47,6 +47,50 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 # 0.63 ns of clock slew at the typical corner against 150 ps at sign-off.
 # Clock wires longer than 600 um get buffers.
 repair_clock_nets -max_wire_length 600
+
+# CLOCK FANOUT
+# The kit's fanout limit of 8 holds for clock nets too, but the root buffer
+# of the reg_clk tree drove 16 branch buffers (top-route-3). The loads of a
+# tree buffer with more than 8 are split by position, west to east, into
+# groups of at most 8, each behind a new buffer of the driver's own cell, so
+# every load gets the same extra stage.
+set split_count 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] [$iterm getName]]
+        }
+    }
+    set count [llength $loads]
+    if {$count <= 8} {
+        continue
+    }
+    set groups [expr {($count + 7) / 8}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * $count / $groups}]
+        set last [expr {($group + 1) * $count / $groups - 1}]
+        set name [$inst getName]_split_$group
+        insert_buffer -buffer_cell [[$inst getMaster] getName] \
+            -load_pins [lmap item [lrange $loads $first $last] {lindex $item 1}] -buffer_name $name -net_name $name
+        incr split_count
+    }
+    puts "[$inst getName] drove $count clock pins, split into $groups groups"
+}
+puts "clock fanout split buffers $split_count"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
@@ -113,6 +157,54 @@ foreach region [get_cells u_region*] {
     puts [format "partition %s clock %.3f ns against top registers at %.3f ns" [get_full_name $region] $arrival $target]
 }
 puts "partition clock balance buffers $buffer_count"
+
+# PARTITION OUTPUTS
+# The partitions' timing views set no capacitance limit on their outputs,
+# so repair leaves alone a net that a partition output drives. Each chain's
+# lockup latch (sg13g2_dllrq_1) drove the 1.2 mm to the next partition's
+# scan_in unbuffered, 404 fF, and flat timing read 0.72 ns of setup miss at
+# the slow corner there (top-route-3). Every net from a partition output
+# to top cells or partition inputs more than 100 um away gets a buffer at
+# the pin, which repair then sees and buffers on.
+set output_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set loads {}
+        set far 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} {
+                continue
+            }
+            set box [$load getBBox]
+            set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($load_x - $x) + abs($load_y - $y) > 100 * $dbu} {
+                set far 1
+            }
+            lappend loads [$load getName]
+        }
+        if {!$far} {
+            continue
+        }
+        set name partition_out_$output_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+        incr output_buffers
+    }
+}
+puts "partition output buffers $output_buffers"
+detailed_placement
+estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 set area_before [cell_area $block $dbu]

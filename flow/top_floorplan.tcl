@@ -97,6 +97,23 @@ foreach inst $regions {
 set region_top [expr {$margin_south + $region_height}]
 cut_rows -halo_width_x 4.8 -halo_width_y $row_height
 
+# The power grid keeps its TopMetal1 straps one row above the partitions,
+# and places no via stacks on a rail on that border. The first row above
+# the partitions then drew its ground current along its Metal1 rail, and
+# sign-off read a 41.8 mV VSS drop there (top-route-3). That row is taken
+# out, so the first row of the band has both rails under the straps.
+set border [expr {round(($region_top + $row_height) * $dbu)}]
+set removed_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $border} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+if {$removed_rows == 0} {
+    error "no row starts one row above the partitions"
+}
+
 # KEEP-OUT
 # The monitor macro of the chip sits here. The square is widened to the
 # site and row grid, has no rows and no cells, and obstructs Metal1 to
@@ -148,7 +165,7 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1} {
 # not used, because the buffers that timing-driven placement and repair add
 # join no group and would be legalized outside the fence, far from their
 # nets. The south margin stays open for output buffers.
-set logic_box [list $core_margin_x [expr {$region_top + $row_height}] \
+set logic_box [list $core_margin_x [expr {$region_top + 2 * $row_height}] \
     [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 create_blockage -region [list $core_margin_x $margin_south [expr {$die_width - $core_margin_x}] [lindex $logic_box 1]]
 

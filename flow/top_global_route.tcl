@@ -18,8 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 # The abstract of the partition carries no antenna values, so the top
 # cannot see the gates that its metal reaches inside a partition, nor the
 # metal inside a partition that reaches a top gate. Each partition input
-# gets a diode in the first row above its pin, and each top gate driven by
-# a partition output gets one beside it.
+# gets a diode in the first row above its pin (two rows up, since the
+# floorplan leaves the row next to the partitions out), and each top gate
+# driven by a partition output gets one beside it.
 set diode [$db findMaster sg13g2_antennanp]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc add_diode {block diode net x y} {
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         if {[$iterm isInputSignal]} {
-            add_diode $block $diode $net $x [expr {[$box yMax] + $row_height}]
+            add_diode $block $diode $net $x [expr {[$box yMax] + 2 * $row_height}]
             incr input_diodes
             continue
         }
@@ -83,26 +84,31 @@ set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # REPAIR ON ROUTED PARASITICS
-# Repair uses the functional SDC, as after the tree. Hold gets 20 ps of
-# margin for detailed routing. Without it the fast corner ended 0.3 ps from
-# a miss.
-repair_design
+# Repair uses the functional SDC, as after the tree. With no margins here,
+# sign-off read the routed top 0.46 ns short of setup on the source router
+# (the flow's own report +0.04 ns), 47 ps short of hold on a scan data pin
+# whose clock branch detailed routing lengthened, and 11 pins over the slew
+# and capacitance limits (top-route-3). As in the partition, slew and
+# capacitance get 30% of margin and setup 0.5 ns; hold gets 0.15 ns,
+# since detailed routing moved a gated clock branch of the register file
+# by 0.15 ns at the fast corner after a repair at 80 ps (top-route-4).
+repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_hold.rpt
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/top_route_procs.tcl
-set mended [mend_hold hold_mend_func 0.02]
+set mended [mend_hold hold_mend_func 0.15]
 puts "hold mending cells $mended"
 
 # ANTENNAS

@@ -23,7 +23,14 @@ set row_height 3.78
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 33.8 -pitch 75.6 -offset 18.9
-add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 23.8 -pitch 75.6 -offset 2.0
+# The TopMetal2 straps start 30.2 um into the core, so that the first one of
+# each net crosses the partitions' TopMetal1 straps, which begin 10.71 um
+# above the partitions' south edge. With an offset of 2.0 um the southern
+# VSS strap, on which the south taps sit, lay wholly in the south margin
+# and reached no partition: the partitions drew their ground current from
+# the north taps alone, and sign-off read 3.34% of VSS drop at the centre
+# of u_region2 against 1.47% on VDD (top-route-4).
+add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -spacing 23.8 -pitch 75.6 -offset 30.2
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -101,8 +101,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set pins [lsort -integer -decreasing -index 1 $pins]
 
 # STITCH
-# The RTL feeds each lockup latch from scan_in[k]; the latch is moved to the
-# end of its segment.
+# The RTL feeds each lockup latch from scan_in[k], through the port buffer
+# since global placement; the segment starts on that net and the latch is
+# moved to its end.
 set handle [open $build/reports/scan_stitch.txt w]
 foreach pin $pins band $bands {
     set chain [lindex $pin 0]
@@ -130,7 +131,7 @@ foreach pin $pins band $bands {
     set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
 
     set latch [$block findInst "gen_scan_lockup\\\[$chain\\\].u_lockup_latch.u_cell"]
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [[$latch findITerm D] getNet]
     [$latch findITerm D] disconnect
     set length 0
     foreach item $order {
@@ -154,8 +155,8 @@ close $handle
 # Traced from the database as stitched: from each scan_in port through the
 # top's scan data pins to its lockup latch, then through the partitions'
 # scan ports in order to scan_out. Timing-driven placement buffers the long
-# nets between the partitions, so the trace passes through buffers, and
-# through the test mode gate in front of each scan_out port.
+# nets between the partitions, so the trace passes through buffers, the port
+# buffers too, and through the test mode gate in front of each scan_out port.
 proc through_buffers {net} {
     while {1} {
         set next ""
@@ -177,7 +178,7 @@ proc through_buffers {net} {
 set handle [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set names {}
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
     while {1} {
         set next {}
         foreach iterm [$net getITerms] {

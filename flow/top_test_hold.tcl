@@ -29,19 +29,20 @@ if {$routed} {
 # as between reg_clk and core_clk, from the reset and register ports and
 # into the partitions' configuration pins, so the buffers cost the
 # functional setup nothing. After the tree, hold gets 0.1 ns of margin for
-# the change to routed parasitics, and at global route 20 ps for detailed
-# routing. At 0.2 ns one endpoint of the register port could not be mended
-# and the repair ran out of buffers.
+# the change to routed parasitics, and at global route 0.15 ns for detailed
+# routing and extraction (20 ps left a 47 ps miss at sign-off in
+# top-route-3, and 80 ps a 70 ps miss in the functional mode of top-route-4). At 0.2 ns one endpoint of the register port could not be
+# mended and the repair ran out of buffers.
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set insts_before [llength [[ord::get_db_block] getInsts]]
 if {$routed} {
     global_route -start_incremental
-    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 10 -verbose
+    repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10 -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/top_congestion_test_hold_${mode}_$corner.rpt
     estimate_parasitics -global_routing
     source $::env(FLOW_DIR)/top_route_procs.tcl
-    mend_hold hold_mend_${mode}_$corner 0.02
+    mend_hold hold_mend_${mode}_$corner 0.15
     set antenna_nets [repair_route_antennas $reports/top_global_route_antennas_${mode}_$corner.txt]
 } else {
     repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -verbose

@@ -32,10 +32,10 @@ model = ["tb/sram_model.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "gen_scan_lockup*.u_lockup_latch.u_cell/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are put in before the power grid and the chains are stitched after global placement"
+reason = "scan flops are put in before the power grid and the chains are stitched after global placement; the stitcher moves each top lockup latch's input from scan_in to the last register of its segment, so that input is held low in both netlists, as the latch feeds only the partitions' scan_in pins, which no register reads while scan_en is low"
 
 [[allow]]
 what = "latch"
@@ -128,8 +128,8 @@ mode = "$power_mode"
 workload = "$workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["TopMetal2", 849.52, 2470.34], ["TopMetal2", 2548.56, 2470.34], ["TopMetal2", 4247.60, 2470.34], ["TopMetal2", 849.52, 51.14], ["TopMetal2", 2548.56, 51.14], ["TopMetal2", 4247.60, 51.14]]
-sources.VSS = [["TopMetal2", 849.52, 2508.14], ["TopMetal2", 2548.56, 2508.14], ["TopMetal2", 4247.60, 2508.14], ["TopMetal2", 849.52, 13.34], ["TopMetal2", 2548.56, 13.34], ["TopMetal2", 4247.60, 13.34]]
+sources.VDD = [["TopMetal2", 849.52, 2498.54], ["TopMetal2", 2548.56, 2498.54], ["TopMetal2", 4247.60, 2498.54], ["TopMetal2", 849.52, 79.34], ["TopMetal2", 2548.56, 79.34], ["TopMetal2", 4247.60, 79.34]]
+sources.VSS = [["TopMetal2", 849.52, 2536.34], ["TopMetal2", 2548.56, 2536.34], ["TopMetal2", 4247.60, 2536.34], ["TopMetal2", 849.52, 41.54], ["TopMetal2", 2548.56, 41.54], ["TopMetal2", 4247.60, 41.54]]
 
 # MODES
 [[mode]]

@@ -25,6 +25,52 @@ proc cell_area {block dbu} {
 # take at most 8 sinks and the root is buffered every 100 um.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets
+
+# DELAY BUFFER CHAINS
+# The tree builder balances the SRAMs' clock subtree against the register
+# tree with chains of delay buffers, each meant to add one buffer's delay.
+# It lays a chain along the line between its ends, and where that line
+# crosses the bank stack, legalization puts each buffer in whichever bank
+# channel is nearer. The chain to banks 1 and 3 zigzagged ten times between
+# two channels 400 um apart, about 2.4 mm of clock wire: at sign-off the two
+# banks were clocked at 3.17 ns at the slow corner, 0.65 ns after the
+# crossbar registers that take their read data, which then missed setup by
+# 0.38 ns, and their enables missed hold by 65 ps (region-route-7). The
+# tree builder had put the whole chain, and the buffer that drives it, on
+# one point between two banks. Once that driver is legalized, each
+# single-load delay buffer is moved to it, so a chain adds its buffers'
+# delay and crosses the stack once.
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    # A delay buffer that drives more than one load stays where it is.
+    if {[llength [[[$inst findITerm X] getNet] getITerms]] > 2} {
+        continue
+    }
+    set first $inst
+    while {1} {
+        set driver [[[$first findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {![string match delaybuf_* [$cell getName]] || [llength [[[$cell findITerm X] getNet] getITerms]] > 2} {
+            break
+        }
+        set first $cell
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "delay buffers moved to the end of their chains $moved"
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -33,6 +33,14 @@ foreach {south_bank north_bank} {1 0 3 2} {
     lappend channel_blockages $blockage
 }
 
+# PORT BUFFERS
+# Each signal port but the clock gets a buffer between it and the logic, as
+# the top's integration expects and sign-off's electrical check asks: 50
+# ports had none, the registered outputs, the lockup latches on scan_out,
+# rst_n and test_mode (region-route-7). The placer then puts each buffer near
+# its pin.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # PLACEMENT
 # Timing-driven placement can crash on this kit once scan flops are in the
 # netlist, so a make variable can switch it off.

@@ -95,6 +95,34 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set pins [lsort -integer -index 1 $pins]
 
+# PORT BUFFERS
+# Global placement put a buffer on each port. A chain starts on the net
+# behind the scan_in port's buffer, if it has one, and its lockup latch is
+# found behind the scan_out port's buffer.
+proc through_buffers {net} {
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        if {$next eq ""} {
+            return $net
+        }
+        set net $next
+    }
+}
+proc behind_buffers {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
 # STITCH
 set handle [open $build/reports/scan_stitch.txt w]
 foreach pin $pins stripe $stripes {
@@ -117,6 +145,7 @@ foreach pin $pins stripe $stripes {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $port connect $net
     }
+    set net [through_buffers $net]
     set length 0
     foreach item $order {
         foreach inst [lindex $item 2] {
@@ -131,7 +160,7 @@ foreach pin $pins stripe $stripes {
         }
     }
     # The RTL ties the latch input low until the chain is stitched.
-    set latch [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    set latch [[behind_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] getInst]
     set tie_net [[$latch findITerm D] getNet]
     [$latch findITerm D] disconnect
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
@@ -148,11 +177,12 @@ close $handle
 
 # CHAIN DESCRIPTION
 # Traced from the database as stitched: from each scan_in port through the
-# scan data pins to the lockup latch that drives scan_out.
+# scan data pins to the lockup latch that drives scan_out, across the port
+# buffers.
 set handle [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set names {}
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]]
     while {1} {
         set next {}
         foreach iterm [$net getITerms] {
@@ -171,7 +201,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             break
         }
     }
-    if {[[[$block findBTerm "scan_out\[$chain\]"] getNet] getName] ne [$net getName]} {
+    if {[[[$block findBTerm "scan_out\[$chain\]"] getNet] getName] ne [[through_buffers $net] getName]} {
         error "chain $chain does not end at scan_out\[$chain\]"
     }
     puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] [expr {[llength $names] - 1}] flops"

@@ -88,11 +88,13 @@ set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # sign-off read the routed top 0.46 ns short of setup on the source router
 # (the flow's own report +0.04 ns), 47 ps short of hold on a scan data pin
 # whose clock branch detailed routing lengthened, and 11 pins over the slew
-# and capacitance limits (top-route-3). As in the partition, slew and
-# capacitance get 30% of margin and setup 0.5 ns; hold gets 0.15 ns,
+# and capacitance limits (top-route-3). Slew and capacitance get 50% of
+# margin, since the antenna diodes that detailed routing adds load the long
+# nets (30% left 6 pins over the slew limit and 12 over the capacitance
+# limit in top-route-6); setup gets 0.5 ns, and hold 0.15 ns,
 # since detailed routing moved a gated clock branch of the register file
 # by 0.15 ns at the fast corner after a repair at 80 ps (top-route-4).
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 50 -cap_margin 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_design.rpt

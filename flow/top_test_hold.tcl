@@ -14,8 +14,14 @@ read_sdc constraints/mvi_top/$mode.sdc
 set_propagated_clock [all_clocks]
 set routed [expr {$stage eq "9_global_route"}]
 if {$routed} {
+    # The database keeps the route guides, but a new session that estimates
+    # from them alone read the register port's test clock 0.4 ns late, so
+    # the repair here saw +0.21 ns of hold where sign-off found -0.16 ns at
+    # 26 endpoints (top-route-5). The nets are routed again in the session
+    # first.
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
     set_global_routing_layer_adjustment Metal2-Metal5 0.3
+    global_route -congestion_iterations 100
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -264,7 +264,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
             if {[[$inst findITerm GATE_N] getNet] ne $clock} {
                 fail "lockup latch [$inst getName] of chain $chain is not clocked by clk"
             }
+            # Across the port buffer, if there is one.
             set out [[$inst findITerm Q] getNet]
+            while {[llength [$out getBTerms]] == 0} {
+                set next ""
+                foreach iterm [$out getITerms] {
+                    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+                        set next [[[$iterm getInst] findITerm X] getNet]
+                    }
+                }
+                if {$next eq ""} {
+                    break
+                }
+                set out $next
+            }
             if {[$out getBTerms] ne [$block findBTerm "scan_out\[$chain\]"]} {
                 fail "chain $chain ends in [$inst getName], which does not drive scan_out\[$chain\]"
             }

@@ -70,10 +70,10 @@ build/mvi_top/7_detail_place.odb: build/mvi_top/6_scan_stitch.odb flow/top_detai
 # TOP ROUTING
 # From the clock tree on, timing is repaired under the functional SDC at the
 # slow and fast corners in one session, each with its own view of the
-# partition. Hold in shift and capture is then repaired at each corner in a
-# session of its own.
+# partition. Hold in shift, capture and function is then repaired at each
+# corner in a session of its own.
 top_test_hold = @rm -f build/mvi_top/reports/$(1)_test_hold.txt; \
-	for mode in shift capture; do for corner in slow fast; do \
+	for mode in shift capture func; do for corner in slow fast; do \
 		STAGE=$(1) CORNERS=$$corner MODE=$$mode $(call top_stage,top_test_hold,$(1)_hold_$${mode}_$${corner}); \
 	done; done
 

@@ -4,13 +4,15 @@
 # slack. A delay cell goes in front of each load pin below the margin, in
 # rounds with incremental global routing, while the pin keeps 1 ns of setup
 # slack in the SDC loaded.
-proc mend_hold {prefix margin} {
+# With a third argument, only paths from those start points are mended.
+proc mend_hold {prefix margin {from {}}} {
     set count 0
+    set start [expr {[llength $from] ? [list -from $from] : {}}]
     for {set round 0} {$round < 3} {incr round} {
         # The path ends are read out before any other query or edit, either
         # of which frees them.
         set pins {}
-        foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+        foreach end [find_timing_paths {*}$start -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
             lappend pins [get_full_name [get_property $end endpoint]]
         }
         set loads {}

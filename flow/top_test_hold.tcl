@@ -27,7 +27,7 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# HOLD IN TEST MODE
+# HOLD IN TEST MODE, THEN IN FUNCTION
 # Hold is repaired in shift and capture, one corner to a session, because
 # with two corners loaded the phases' generated clocks take the slow latency
 # up to their registers at the fast corner too. The paths that are left
@@ -37,8 +37,15 @@ if {$routed} {
 # functional setup nothing. After the tree, hold gets 0.1 ns of margin for
 # the change to routed parasitics, and at global route 0.15 ns for detailed
 # routing and extraction (20 ps left a 47 ps miss at sign-off in
-# top-route-3, and 80 ps a 70 ps miss in the functional mode of top-route-4). At 0.2 ns one endpoint of the register port could not be
-# mended and the repair ran out of buffers.
+# top-route-3, and 80 ps a 70 ps miss in the functional mode of
+# top-route-4). At 0.2 ns one endpoint of the register port could not be
+# mended and the repair ran out of buffers. The functional mode comes last,
+# at each corner alone, on the nets as these sessions routed them. Its paths
+# from the input ports get 0.3 ns of margin after global route: on a path
+# from scan_in[5] to a scan data pin of the register file, behind a gated
+# clock, such a session read +0.148 ns where sign-off found -0.041 ns at the
+# fast corner (top-route-7). At 0.25 ns for every path the repair ran out
+# of buffers at 1,680 endpoints.
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set insts_before [llength [[ord::get_db_block] getInsts]]
 if {$routed} {
@@ -49,6 +56,9 @@ if {$routed} {
     estimate_parasitics -global_routing
     source $::env(FLOW_DIR)/top_route_procs.tcl
     mend_hold hold_mend_${mode}_$corner 0.15
+    if {$mode eq "func"} {
+        mend_hold hold_mend_inputs_$corner 0.3 [all_inputs]
+    }
     set antenna_nets [repair_route_antennas $reports/top_global_route_antennas_${mode}_$corner.txt]
 } else {
     repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 -verbose

@@ -22,6 +22,11 @@ were scratch copies of databases and were not committed.
      - placed partition with bank 0 set to MX
      - ``bank 0 is MX, expected R0`` and the channel and order failures that
        follow, exit 1
+   * - ``scripts/check_floorplan.tcl``
+     - placed partition of ``region-route-8`` (port buffers) with the input
+       of the ``scan_out[3]`` port buffer moved to a new net
+     - ``FAIL chain 3 ends in g_chain\[3\].u_lockup.u_cell, which does not
+       drive scan_out[3]``
    * - ``flow/check_sdc.tcl``
      - an SDC that names a pin that does not exist
      - fails on the STA-0363 warning

@@ -41,30 +41,34 @@ set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
+# The references are kept in phase_reference: sign-off's power step sets a
+# scalar named clock after reading this file, and stopped with "can't set
+# clock: variable is array" while they were kept in clock (make signoff at
+# 37a5cbc, shift workload of the top).
 for {set phase 0} {$phase < 4} {incr phase} {
-    set clock($phase) [at_mean_arrival shift_clk$phase]
+    set phase_reference($phase) [at_mean_arrival shift_clk$phase]
 }
 
 # inputs, on phase 0 like the top's registers
 set inputs [get_ports -filter "direction == input" {rst_* test_mode scan_en scan_in* src_* reg_*}]
-set_input_delay {*}$clock(0) -max 10.0 $inputs
-set_input_delay {*}$clock(0) -min 0.0 $inputs
+set_input_delay {*}$phase_reference(0) -max 10.0 $inputs
+set_input_delay {*}$phase_reference(0) -min 0.0 $inputs
 
 # outputs of the top's registers and of partition 0
 set outputs [get_ports {src_ready reg_rdata* reg_ack out_hsync out_vsync}]
-set_output_delay {*}$clock(0) -max 10.0 $outputs
-set_output_delay {*}$clock(0) -min 0.0 $outputs
+set_output_delay {*}$phase_reference(0) -max 10.0 $outputs
+set_output_delay {*}$phase_reference(0) -min 0.0 $outputs
 
 # region outputs, each on its partition's phase
 for {set phase 0} {$phase < 4} {incr phase} {
     set outputs [get_ports "out_rgb$phase* out_de$phase"]
-    set_output_delay {*}$clock($phase) -max 10.0 $outputs
-    set_output_delay {*}$clock($phase) -min 0.0 $outputs
+    set_output_delay {*}$phase_reference($phase) -max 10.0 $outputs
+    set_output_delay {*}$phase_reference($phase) -min 0.0 $outputs
 }
 
 # scan outputs, from partition 3
-set_output_delay {*}$clock(3) -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$clock(3) -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$phase_reference(3) -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$phase_reference(3) -min 0.0 [get_ports scan_out*]
 
 # phase 0 marker
 # Registered on the test clock, and taken by the tester at the next edge of

@@ -158,9 +158,74 @@ cell area without the macros.
      - 0
      - 0 router markers, 0 DRC
      - 224,077
+   * - ``top-route-4``
+     - working tree before ``37a5cbc`` (views of ``region-route-7``)
+     - GDS, sign-off timing, electrical, power and IR
+     - -0.413 (func, slow, sign-off)
+     - not read
+     - -0.117 (shift, slow, sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 215,631 after hold repair
+   * - ``top-route-5``
+     - working tree before ``37a5cbc`` (same views)
+     - GDS, sign-off timing, electrical and equivalence
+     - +0.414 (func, slow, sign-off)
+     - 0
+     - -0.160 (shift and capture, slow, sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 228,689
+   * - ``top-route-6``
+     - ``37a5cbc`` (same views)
+     - GDS, sign-off timing, electrical, power and IR
+     - +0.178 (func, slow, sign-off)
+     - 0
+     - -0.024 (func, fast, sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 215,279 after hold repair
+   * - ``top-route-7``
+     - working tree before ``99f5b66`` (same views)
+     - GDS, sign-off timing and electrical
+     - +0.010 (func, slow, sign-off)
+     - 0
+     - -0.041 (func, fast, sign-off); shift and capture met
+     - 0
+     - 0 router markers, DRC not run
+     - not read
+   * - ``region-route-8``
+     - ``99f5b66`` (6 threads)
+     - views, sign-off timing, electrical, power and IR
+     - -0.379 (func, slow, sign-off)
+     - -3.37
+     - -0.130 (func, fast, sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 501,370
+   * - ``region-route-9``
+     - working tree before ``99f5b66`` (placement of ``region-route-7``)
+     - views, sign-off timing and electrical
+     - -0.077 (func, slow, sign-off)
+     - -0.25
+     - -0.112 (func, fast, sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - not read
+   * - ``signoff-1``
+     - ``37a5cbc``, ``make signoff`` in a clean clone (partition as ``region-route-7``, top as ``top-route-6``)
+     - both levels to GDS, four sign-off runs, own checks
+     - partition -0.380, top +0.178 (func, slow, sign-off)
+     - partition -6.35
+     - partition -0.065, top -0.024 (fast, sign-off)
+     - 0
+     - DRC clean at both levels
+     - partition 504,260, top 215,279 after hold repair
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
-``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``, ``top-route-3.rst``, ``top-scan-capture.rst``,
+``region-route-8.rst`` (with ``region-route-9``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
+``top-route-3.rst``, ``top-route-4.rst`` (``top-route-4`` to ``top-route-7``), ``signoff.rst`` (the runs of
+``make signoff``), ``top-scan-capture.rst``,
 ``own-checks.rst``, and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -88,3 +88,20 @@ the register port's test clock at 5.62 ns where the same session after
 hold at ``u_reg_port.hold_wdata[8]_reg/D`` where sign-off found -0.160 ns.
 The sessions now route the nets again before they estimate. Slew and
 capacitance margins at global route rose to 50% for the diodes.
+
+Results at sign-off (``--only slack,electrical``; this run had the 30%
+margins of ``top-route-5``): hold met in shift and capture at every corner
+(was -0.160 ns), -0.041 ns at func/fast on ``scan_in[5]`` to
+``u_reg_file.read_data[3]_reg/SCD`` (4 endpoints) and -0.003 ns at the
+typical corner; setup +0.010 ns at func/slow; slew met; 4 capacitance pins
+over at the slow corner.
+
+A session of the functional mode at the fast corner alone, added after the
+test modes on this database, read +0.148 ns on that path, so the step from
+the router's estimate to sign-off was 0.19 ns there. With a margin of
+0.25 ns for every path the repair stopped with ``[ERROR RSZ-0060] Max buffer
+count reached`` after 1,145 buffers for 1,680 endpoints. The flow now
+repairs functional hold at each corner after the test modes with 0.15 ns,
+and mends the paths from the input ports to 0.3 ns (7 delay cells in that
+session). Those changes and the 50% margins were first run in
+``make signoff`` (``signoff-2``).

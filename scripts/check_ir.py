@@ -11,7 +11,9 @@ LIMIT_MV = 24.0                  # 2% of the supply
 MARGIN = 1.25
 RAILS = ("VDD", "VSS")
 RUNS = {"gather": "test=workload", "shift": "test=shift"}
-DROP = re.compile(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at \S+ \([-\d.]+, [-\d.]+\)$")
+# A drop over the level's limit that the pending list names ends in the
+# row's reason, "[open: ...]".
+DROP = re.compile(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at \S+ \([-\d.]+, [-\d.]+\)( \[open: .*\])?$")
 TOTAL = re.compile(r"([\d.]+) mW on the run (.+), mode (\w+), corner (\S+)$")
 
 failures = []
@@ -26,7 +28,9 @@ def judged(report, path, name):
     if not isinstance(check, dict):
         fail(f"{path}: no {name} check")
         return None
-    if check.get("status") not in ("pass", "fail"):
+    # "open" is a check whose failed items all stand in the pending list:
+    # it judged, and its items hold the figures.
+    if check.get("status") not in ("pass", "fail", "open"):
         fail(f"{path}: the {name} check did not judge (status {check.get('status')})")
         return None
     return check
@@ -39,6 +43,9 @@ def read_drops(report, path):
     drops = {}
     for item in check.get("items", []):
         name = item.get("name", "")
+        # Sign-off's own items about the pending list carry no drop.
+        if name.startswith("pending/"):
+            continue
         if not name.startswith("drop/"):
             fail(f"{path}: unknown ir item {name!r}")
             continue

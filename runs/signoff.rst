@@ -50,3 +50,63 @@ partition clock balance 0.18 ns against 0.169 ns (fail), flat timing setup
 and -0.043 ns in capture at the fast corner (fail); the scan path across
 the partitions that missed by 0.72 ns in ``top-route-3`` met. ``check_ir.py``
 failed, since the top's shift run had no IR figure.
+
+signoff-2
+---------
+
+Started at commit ``99f5b66`` in a clean clone under ``/work``, where the
+sign-off command compared the locked limits (``lock`` passed). Two commits
+that change only top files were pulled into the clone while it ran:
+``4eeeddc`` (functional hold after the test-mode sessions) before the top's
+first stage, and ``3b7be29`` (the SDC array renamed) after the top was
+built. The top's shift-workload run had stopped on the SDC array as in
+``signoff-1``; it was stopped and run again by hand with the same command
+line as ``make`` gives, after ``3b7be29``, and the IR own check was run again
+by hand after it, with ``check_ir.py`` as changed in ``3fe0249`` (it now
+reads an IR check whose misses are all pending). The whole target took
+174.5 minutes with two other runs on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Not passed
+   * - ``mvi_region``
+     - SIGNOFF OPEN
+     - slack, clocks, electrical (pending rows)
+   * - ``mvi_region-shift``
+     - SIGNOFF OPEN
+     - the same
+   * - ``mvi_top``
+     - SIGNOFF FAIL
+     - slack: setup -0.102 ns at one endpoint, with no row then, and the
+       hold row under which nothing failed; ir, electrical, sdc and levels
+       open
+   * - ``mvi_top-shift``
+     - SIGNOFF FAIL
+     - the same slack items, and the IR rows under which nothing failed (the
+       shift workload's drop is within the level's share)
+
+The pending rows committed in ``3fd5211`` and after list exactly what these
+runs found; the runs were not repeated with them. DRC and LVS passed in all
+four runs (the top's DRC 6,106 s and 5,355 s). Power: partition 62.6 mW
+(gather) and 18.6 mW (shift), top with four partitions 267.2 mW and
+84.4 mW. IR: partition 0.98 mV and 0.26 mV, top 17.2 mV and 5.2 mV, worst
+rail each.
+
+Simulations on the final netlists passed: scan at both levels (the top's 8
+chains through the top and four partitions, one aligned capture edge per
+partition, 13,096 flops captured), BIST with and without the stuck bit, and
+no unknown control output in 1,044 cycles after reset.
+
+Own checks: utilization 53.27% against 53% (fail); the top's hold buffers
+6.28% of its cell area; channels, keep-out, pin sides and taps pass; the
+partition clock balance 0.234 ns against 0.169 ns (fail); flat timing
+setup -0.379 ns at func/slow and hold -0.124 ns at func/fast and
+capture/fast, both the partition's own misses, -0.009 ns in shift at the
+fast corner (fail); IR of both levels at 1.25 times each workload's power,
+at most 22.76 mV (VSS, gather) against 24 mV (pass, run by hand as above).
+
+Sign-off excerpts: ``excerpts/signoff-2-mvi_region.txt`` and
+``excerpts/signoff-2-mvi_top.txt``.

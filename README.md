@@ -17,14 +17,21 @@ design review of the plan and the chip integration notes are in `doc/`.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS, and `signoff run` has been
-run on both in all three modes (`func`, `shift`, `capture`), for the
-partition with both power workloads. DRC, LVS, gate-level simulation and
-equivalence pass at the partition, and DRC, LVS and gate-level simulation
-at the top. Setup, hold, electrical limits, clock slew, the top's IR drop and the
-equivalence of the top's lockup latches miss. Every miss is listed in
+Not signed off. `make signoff` has rebuilt both levels from a clean clone
+to GDS and run `signoff run` on both in all three modes (`func`, `shift`,
+`capture`) for both power workloads, the gather workload and the shift
+workload, then the project's own checks (run `signoff-2`, see
+`runs/signoff.rst`). DRC, LVS, gate-level simulation, equivalence, coverage
+and mutants pass at both levels. At the partition setup, hold, removal,
+clock slew, slew and capacitance miss; at the top one setup endpoint, six
+capacitance pins and the gather workload's IR drop miss, and the top's
+levels check waits for the partition. Every miss is listed in
 `signoff/pending` with its figure, and the records in `runs/` give the
-causes. With those rows the partition's run ends SIGNOFF OPEN.
+causes. The partition's runs end SIGNOFF OPEN. The top's runs of
+`signoff-2` ended SIGNOFF FAIL because their pending rows were written
+before their results (a setup endpoint without a row, and rows for hold and
+for the shift workload's IR under which nothing failed); the committed rows
+list exactly what those runs found.
 
 RTL freeze: the RTL is frozen at commit `c09c673`, and `rtl/` has not changed
 since. Later RTL changes need a reason from a report, a review or a failing
@@ -33,11 +40,12 @@ test. The die outlines of both levels are recorded in the specification
 
 ## Targets and results
 
-Figures are from the runs named (see `runs/runs.rst`): the partition
-`region-route-7` at commit `306b738` and the top `top-route-3` at commit
-`6315bf2`, each with its `signoff run` of that database, or from CI at the
-commit that carries this README. Sign-off times setup and hold with extracted
-parasitics, 5% OCV and 0.25 ns of setup uncertainty.
+Figures are from `signoff-2`, the run of `make signoff` that started at
+commit `99f5b66` in a clean clone (the clone was brought to `4eeeddc`
+before the top was built and to `3b7be29` before the top's shift-workload
+run, changes to top files only; see `runs/signoff.rst`), or from CI at the
+commit that carries this README. Sign-off times setup and hold with
+extracted parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -46,27 +54,29 @@ parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 | Pixel latency | 11 + window depth (window 4 to 12) | 15 at depth 4 | partition bench |
 | Misses in the supported range | none | none, every view count 8 to 64, worst write order | partition bench, `test=sweep`, `test=worst` |
 | Layouts up to 2,048 pixels per row | accepted | accepted, with odd first columns and widths | partition bench, `test=packing` |
-| Partition size | about 16,000 cells | 25,672 after synthesis, 29,862 placed | `region-route-7` |
-| Top size | about 10,000 cells | 7,153 after synthesis | `top-route-3` |
-| Partition utilization | 53% | 53.4% | `region-route-7`, `check_final.tcl` (miss) |
-| Partition setup, func, slow | 0 ns | -0.380 ns, 34 endpoints | `region-route-7` (miss) |
-| Partition hold, every mode and corner | 0 ns | -0.065 ns (func, fast), removal -0.063 ns (test modes) | `region-route-7` (miss) |
-| Top setup, func, slow | 0 ns | -0.463 ns, 108 endpoints in `src_router` | `top-route-3` (miss) |
-| Top hold, every mode and corner | 0 ns | -0.047 ns, one endpoint | `top-route-3` (miss) |
-| Flat timing across the levels | 0 ns | setup -0.720 ns on a scan path in func, hold -0.059 ns | `make own-checks` (miss) |
-| Slew, capacitance, fanout | within the kit's limits | partition 15 and 14 pins over, top 11 and 11 pins over and one clock root with fanout 16 | both runs (miss) |
-| Clock slew at the typical corner | 150 ps | partition 175 ps on 4 pins, top within | both runs |
-| Hold buffer area | under 10% of cell area | partition 2.79%, top 2.19% | `check_final.tcl` |
+| Partition size | about 16,000 cells | 25,672 after synthesis | `signoff-2` |
+| Top size | about 10,000 cells | 7,149 after synthesis | `signoff-2` |
+| Partition utilization | 53% | 53.27% | `signoff-2`, `check_final.tcl` (miss) |
+| Partition setup, func, slow | 0 ns | -0.379 ns, 23 endpoints (bank 0 read data to the crossbar) | `signoff-2` (miss) |
+| Partition hold, every mode and corner | 0 ns | -0.130 ns (func and capture, fast), removal -0.033 ns (test modes) | `signoff-2` (miss) |
+| Top setup, func, slow | 0 ns | -0.102 ns, 1 endpoint in `src_router` (was -0.463 ns in `top-route-3`) | `signoff-2` (miss) |
+| Top hold, every mode and corner | 0 ns | met | `signoff-2` |
+| Flat timing across the levels | 0 ns | setup -0.379 ns and hold -0.124 ns, the partition's own misses seen flat; the scan path across the partitions that missed by 0.720 ns in `top-route-3` meets | `make own-checks` (miss) |
+| Slew, capacitance, fanout | within the kit's limits | partition 19 slew and 14 capacitance pins over; top 6 capacitance pins over, slew and fanout met | `signoff-2` (miss) |
+| Port buffers | every digital port | met at both levels | `signoff-2` |
+| Clock slew at the typical corner | 150 ps | partition 280.7 ps on 19 pins, top met | `signoff-2` (partition miss) |
+| Hold buffer area | under 10% of cell area | partition 1.11%, top 6.28% | `check_final.tcl` |
 | Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,097.12 x 2,547.72 um | `check_final.tcl` |
-| Static IR drop, level share | 0.8% per level at the workload's power | partition 0.15% (gather) and 0.04% (shift); top VSS 3.48%, VDD 1.47% (gather) | both runs (top miss) |
-| Static IR drop, both levels | 24 mV per rail at 1.25x | gather workload VDD 1.25 x (1.07 + 17.6) = 23.3 mV, VSS 1.25 x (1.76 + 41.8) = 54.5 mV, from the two runs' figures; the shift workload and `check_ir.py` wait for the top's reports | both runs (VSS miss) |
-| DRC, LVS | clean | clean at both levels (the top's DRC took 83 minutes) | both runs |
-| Gate-level simulation, equivalence | pass | pass, except the top's 8 lockup latches in equivalence | both runs |
-| Staggered scan, one aligned capture edge | exactly one per partition | one at all four, 8 chains of 2,044 to 2,048 flops intact, 13,143 flops captured | `make sim-scan` on the final netlists |
-| Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` on the final netlists |
-| No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` on the final netlists |
-| Coverage | 90% of lines and branches | partition 98.5% and 97.8%, top passed | sign-off runs |
-| Mutants | sign-off's bars | partition 86.7% of all and 90.0% of control, top passed | sign-off runs |
+| Static IR drop, level share | 0.8% per level at the workload's power | partition 0.08% (gather) and 0.02% (shift); top VSS 1.44% and VDD 1.37% (gather), VSS 0.43% and VDD 0.41% (shift) | `signoff-2` (top gather miss) |
+| Static IR drop, both levels | 24 mV per rail at 1.25x | at most 22.76 mV (VSS, gather: 1.25 x (0.98 + 17.23)); 6.78 mV in the shift workload | `check_ir.py` on the four runs of `signoff-2` |
+| Power | reported | partition 62.6 mW (gather), 18.6 mW (shift); top with the partitions 267.2 mW (gather) and 84.4 mW (shift) | `signoff-2` |
+| DRC, LVS | clean | clean at both levels in all four runs (the top's DRC took 102 minutes) | `signoff-2` |
+| Gate-level simulation, equivalence | pass | pass at both levels | `signoff-2` |
+| Staggered scan, one aligned capture edge | exactly one per partition | one at all four, 8 chains of 2,044 to 2,048 flops intact | `make sim-scan` on the final netlists (`signoff-2`) |
+| Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` on the final netlists (`signoff-2`) |
+| No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` on the final netlists (`signoff-2`) |
+| Coverage | 90% of lines and branches | partition 98.5% and 97.8%, top passed | `signoff-2` |
+| Mutants | sign-off's bars | partition 86.7% of all and 90.0% of control, top passed | `signoff-2` |
 
 ## Tools
 
@@ -107,10 +117,14 @@ early constraint checks of both levels. CI (`.ci/run`) runs the same command.
     make top_route top_handoff     # top to GDS and its hand-off views (with the partition's views as make variables)
     make place report picture      # partition through detailed placement
 
-`make signoff` rebuilds everything from a clean checkout in about two hours
-at 8 threads: the partition took 23 minutes to its views (`region-route-7`)
-and the top about 20 minutes to GDS (`top-route-3`). A sign-off run takes 13
-minutes for the partition and longer for the top, whose DRC dominates.
+`make signoff` rebuilds everything from a clean checkout. In `signoff-1`
+(commit `37a5cbc`) it took 123 minutes at 8 threads: the partition 23
+minutes to its views, the top about 12 minutes to GDS, the partition's
+sign-off runs 21 minutes and the top's 78 minutes, most of it DRC;
+`signoff-2` took 175 minutes while two other runs shared the machine. The
+simulations and the four sign-off runs go side by side (`make -j3`), each
+sign-off run on `SIGNOFF_JOBS` cores, and record their figures in
+`runs/signoff.csv`.
 
 Results go to `build/`, which should be a link to a scratch folder.
 
@@ -119,28 +133,32 @@ Results go to `build/`, which should be a link to a scratch folder.
 Each sign-off miss has a row in `signoff/pending`, with its figure and cause.
 In short:
 
-- Timing. Both levels miss setup after detailed routing (partition
-  -0.380 ns, top -0.463 ns) and hold by up to 0.065 ns. The step from the
-  router's estimate to extracted parasitics cost up to 0.5 ns on the worst
-  paths, and the margins at global route won back 0.2 ns of it at the
-  partition. The ECO stage that repairs the routed database (`make eco`)
-  works up to its detailed route, which stops on DRT-1010 (`region-route-5`).
-- Electrical limits. Slew and capacitance miss on 15 and 14 partition pins
-  and 11 and 11 top pins, the partition's 50 ports have no port buffers, and
-  the `reg_clk` root at the top drives 16 sinks against a fanout limit of 8.
-- Clock slew. Four partition register clock pins reach 175 ps at the typical
-  corner against 150 ps.
-- Top IR drop. VSS drops 3.48% on the rail at the edge of the cut rows above
-  the partitions, which the top's grid reaches with few via stacks (the fault
-  that `region-route-4` fixed in the partition), and VDD 1.47% at the
-  partitions' centres, which draw their current through their own 4 um
-  TopMetal1 straps.
-- Top equivalence. The eight top lockup latches take the last register of
-  the top's scan segment in the layout and `scan_in` in the RTL.
-- Own checks. The partition's utilization is 53.4% against 53%, the top's
-  tree puts partition 0 and 1 registers 0.25 ns ahead of the top's against
-  0.169 ns, and flat timing misses a scan path across the partitions in the
-  functional mode by 0.720 ns.
+- Partition timing. Setup misses by 0.379 ns on the read paths from bank 0
+  to the crossbar registers, which lie far from its data pins (five
+  repeaters, 1.32 ns of wire). The SRAM clocks now come with the crossbar
+  registers (the tree builder's delay chains had zigzagged between two bank
+  channels), which alone gave -0.077 ns with the older placement
+  (`region-route-9`); the port buffers, put in before global placement,
+  moved that placement. Hold misses by 0.130 ns at the SRAM address pins at
+  the fast corner and removal by 0.033 ns on `rst_n` in the test modes. No
+  repair runs on the routed database: the ECO stage (`make eco`) stops on
+  DRT-1010 in its detailed route.
+- Top timing. One setup endpoint misses by 0.102 ns in `src_router`, where
+  detailed routing loaded a `sg13g2_buf_1` with 174 fF.
+- Electrical limits. Slew and capacitance miss on 19 and 14 partition pins
+  (worst at the SRAM data pins, whose limits are tight) and on 6 top
+  capacitance pins; the partition's gated crossbar clocks reach 280.7 ps of
+  clock slew at the typical corner against 150 ps.
+- Top IR drop in the gather workload. VSS drops 1.44% and VDD 1.37% against
+  the 0.8% level share, at the partitions' centres, which draw their current
+  through their own 4 um TopMetal1 straps from the top's TopMetal2 straps,
+  fed by the taps at the north and south edges only. The southern VSS strap
+  did not reach the partitions at all before `top-route-6` (3.34%).
+- Levels. The top's levels check needs a partition run that ends SIGNOFF
+  PASS.
+- Own checks. The partition's utilization is 53.27% against 53%, the top's
+  tree puts partition 0's registers 0.234 ns ahead of the top's against
+  0.169 ns, and flat timing shows the partition's own setup and hold misses.
 - The locked limits give every port 10 ns of output budget in the shift and
   capture modes. For `scan_phase0`, which is registered on the 10 ns test
   clock and sampled by the tester at the next edge, the specification gives
@@ -151,3 +169,6 @@ In short:
   16 test clock cycles, and the timing of `scan_en` against `clk_test` is
   checked only in the flow's SDC, since every sign-off mode holds `scan_en`
   constant. The mutant survivors are listed in the sign-off reports.
+- Sign-off runs' rows. The top's runs of `signoff-2` ended FAIL on rows that
+  were written before their results; they were not run again with the
+  committed rows.

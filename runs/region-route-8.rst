@@ -127,3 +127,21 @@ of setup on the read paths, so the loss in ``region-route-8`` came from the
 placement that the port buffers moved. The flow of ``make signoff`` has both
 changes, as ``region-route-8``. Not tried yet: buffering the ports after
 global placement, which keeps the placement and gives the buffers.
+
+region-route-10
+---------------
+
+Run ``region-route-10`` tried the step named above in a scratch checkout,
+at 8 threads: the placement of ``region-route-7`` (no port buffers in
+global placement), ``buffer_ports`` in the detailed placement stage before
+legalization, and the delay chains laid out as above; judged with ``--only
+slack,clocks,electrical``. Not committed to the flow.
+
+Results: setup -0.291 ns at func/slow (19 endpoints, bank 0 ``A_DOUT[41]``
+to ``u_crossbar.bank_word[41]_reg``), hold -0.116 ns at func/fast (34
+endpoints at the SRAM address pins), removal met, clock slew 310.0 ps on 22
+pins at the typical corner, 16 slew and 15 capacitance pins over at the
+slow corner. So the read paths stay between -0.08 and -0.38 ns as small
+placement changes move the crossbar registers of a bank towards or away
+from its data pins; placing those registers by their bank is the change
+that the next run needs.

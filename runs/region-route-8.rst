@@ -141,7 +141,7 @@ Results: setup -0.291 ns at func/slow (19 endpoints, bank 0 ``A_DOUT[41]``
 to ``u_crossbar.bank_word[41]_reg``), hold -0.116 ns at func/fast (34
 endpoints at the SRAM address pins), removal met, clock slew 310.0 ps on 22
 pins at the typical corner, 16 slew and 15 capacitance pins over at the
-slow corner. So the read paths stay between -0.08 and -0.38 ns as small
+slow corner, port buffers met. So the read paths stay between -0.08 and -0.38 ns as small
 placement changes move the crossbar registers of a bank towards or away
 from its data pins; placing those registers by their bank is the change
 that the next run needs.

@@ -212,6 +212,15 @@ cell area without the macros.
      - 0
      - 0 router markers, DRC not run
      - not read
+   * - ``region-route-10``
+     - working tree after ``3fd5211`` (placement of ``region-route-7``, port buffers at detailed placement, not committed)
+     - views, sign-off timing and electrical
+     - -0.291 (func, slow, sign-off)
+     - -2.24
+     - -0.116 (func, fast, sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - not read
    * - ``signoff-1``
      - ``37a5cbc``, ``make signoff`` in a clean clone (partition as ``region-route-7``, top as ``top-route-6``)
      - both levels to GDS, four sign-off runs, own checks
@@ -221,9 +230,18 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 504,260, top 215,279 after hold repair
+   * - ``signoff-2``
+     - ``99f5b66`` to ``3b7be29``, ``make signoff`` in a clean clone (partition as ``region-route-8``)
+     - both levels to GDS, four sign-off runs, own checks
+     - partition -0.379, top -0.102 (func, slow, sign-off)
+     - partition -3.37, top -0.10
+     - partition -0.130 (fast, sign-off), top met
+     - 0
+     - DRC clean at both levels
+     - partition 501,373, top 241,043
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
-``region-route-8.rst`` (with ``region-route-9``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
+``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
 ``top-route-3.rst``, ``top-route-4.rst`` (``top-route-4`` to ``top-route-7``), ``signoff.rst`` (the runs of
 ``make signoff``), ``top-scan-capture.rst``,
 ``own-checks.rst``, and sign-off excerpts in ``excerpts/``.

@@ -125,8 +125,8 @@ threads, judged with ``--only slack,clocks,electrical``.
 With the placement of ``region-route-7`` the delay chains alone won 0.30 ns
 of setup on the read paths, so the loss in ``region-route-8`` came from the
 placement that the port buffers moved. The flow of ``make signoff`` has both
-changes, as ``region-route-8``. Not tried yet: buffering the ports after
-global placement, which keeps the placement and gives the buffers.
+changes, as ``region-route-8``. Buffering the ports after global placement
+instead was tried in ``region-route-10``.
 
 region-route-10
 ---------------

@@ -139,7 +139,9 @@ In short:
   registers (the tree builder's delay chains had zigzagged between two bank
   channels), which alone gave -0.077 ns with the older placement
   (`region-route-9`); the port buffers, put in before global placement,
-  moved that placement. Hold misses by 0.130 ns at the SRAM address pins at
+  moved that placement, and put in after it they gave -0.291 ns
+  (`region-route-10`, not in the flow). The crossbar registers of each bank
+  need placing near its data pins. Hold misses by 0.130 ns at the SRAM address pins at
   the fast corner and removal by 0.033 ns on `rst_n` in the test modes. No
   repair runs on the routed database: the ECO stage (`make eco`) stops on
   DRT-1010 in its detailed route.

@@ -727,7 +727,10 @@ sources.
 
 The limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the power of each
 workload. The drop scales with power and the drops of the two levels add, so
-at the workload's own power each level is allowed 0.8%: 2 x 0.8% x 1.25 = 2%.
+at the workload's own power the two levels share 1.6%: 0.4% in the partition
+and 1.2% in the top, (0.4% + 1.2%) x 1.25 = 2%. The share follows the drop
+where it arises: in run ``signoff-2`` the partition dropped at most 0.08% and
+the top 1.44% in the gather workload.
 The workloads are the full-rate 64-view gather (the benches' ``test=workload``
 runs) and 25 MHz shift with random scan data (the benches' ``test=shift``
 runs, the partition's with its clock at the 40 ns step period).

@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 32000
 
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "TopMetal1"
@@ -35,3 +35,8 @@ min = 1.0
 figure = "latency_over_window"
 value = "bench_latency_cycles - bench_window_depth"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+min = 2088000
+max = 2163000

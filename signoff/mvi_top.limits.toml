@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 20000
 
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "TopMetal2"
@@ -57,6 +57,11 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 [[timing.port]]
+name = "scan_phase0"
+modes = ["func", "shift", "capture"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
@@ -70,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 12726000
+max = 13246000

@@ -145,14 +145,8 @@ name = "capture"
 sdc = ["constraints/mvi_top/capture.sdc"]
 
 # PORT BUDGETS
-# The phase 0 marker is registered on the test clock and taken by the tester
-# at the next clk_test edge, so it gets half of the 10 ns period. In shift
-# and capture the specification's 10 ns for every port binds first, which
-# signoff/pending explains.
-[[timing.port]]
-name = "scan_phase0"
-modes = ["func"]
-output_ns = [0.0, 5.0]
+# The phase 0 marker's own output budget of 5 ns in every mode is a locked
+# limit.
 
 # The scan ports carry no data in function. They get a quarter of the core
 # period, the share that the 10 ns shift budget takes of the 40 ns phase.

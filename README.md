@@ -161,10 +161,6 @@ In short:
 - Own checks. The partition's utilization is 53.27% against 53%, the top's
   tree puts partition 0's registers 0.234 ns ahead of the top's against
   0.169 ns, and flat timing shows the partition's own setup and hold misses.
-- The locked limits give every port 10 ns of output budget in the shift and
-  capture modes. For `scan_phase0`, which is registered on the 10 ns test
-  clock and sampled by the tester at the next edge, the specification gives
-  5 ns (Clocks and modes), so the sign-off's SDC check lists it as pending.
 - Verification gaps. No bench run reaches the late drop in a partition's
   write queue (the top drops late pairs in `src_router` first), the
   capture bench does not run the shortest allowed `scan_en` high period of

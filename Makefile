@@ -76,9 +76,16 @@ build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/corners.tcl $$($
 	CORNERS="slow fast" $(call stage,cts,8_cts)
 	@cat build/$*/reports/cts_summary.txt
 
-build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/corners.tcl $$($$*_SDC_FLOW)
+# Hold and removal in the test modes are then repaired at the fast corner,
+# each mode in a session of its own.
+build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
+		$$($$*_SDC_FLOW) constraints/%/shift.sdc constraints/%/capture.sdc
 	CORNERS="slow fast" $(call stage,global_route,9_global_route)
-	@cat build/$*/reports/global_route_summary.txt
+	@rm -f build/$*/reports/9_global_route_test_hold.txt
+	@for mode in shift capture; do \
+		CORNERS=fast MODE=$$mode $(call stage,test_hold,9_global_route_hold_$${mode}); \
+	done
+	@cat build/$*/reports/global_route_summary.txt build/$*/reports/9_global_route_test_hold.txt
 
 build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl flow/corners.tcl
 	CORNERS="slow fast" $(call stage,detail_route,10_detail_route)

@@ -684,12 +684,16 @@ Floorplan and sizes
 -------------------
 
 Partition. The synthesized partition at a window depth of 4 has 352,836 um2
-of cells with 3,626 flops. Scan flops add 52,632 um2, and we allow 22% more
-for the clock tree, repair and diodes, which gives 494,671 um2 of cells. The
-four macros (784.48 x 191.34 um each) add 600,410 um2. At 53% utilization,
-counted as cells and macros over the core, the core is 2.068 mm2, and at
-1:1.5 it is 1,174.08 x 1,761.48 um (die 1,194.24 x 1,784.16 um). These
-figures come from the floorplan report of run ``region-route-5`` (see runs/).
+of cells with 3,626 flops. Scan flops add 52,632 um2. The clock tree, repair,
+port buffers, hold buffers and diodes then added 23.65% in run ``signoff-2``,
+and the channel buffers of the macro inputs add about 1.5%, so we allow 25%,
+which gives 506,835 um2 of cells. The four macros (784.48 x 191.34 um each)
+add 600,410 um2. At 53% utilization, counted as cells and macros over the
+core, the core is 2.0925 mm2, and at 1:1.5 it is 1,180.32 x 1,772.82 um (die
+1,200.48 x 1,795.50 um, 2,155,462 um2, within the die area goal of 2,088,000
+to 2,163,000 um2). These figures come from the floorplan report of run
+``region-route-11`` (see runs/). With the 22% of earlier runs the die was
+1,194.24 x 1,784.16 um and the final utilization 53.27%.
 
 The macros sit in a column along the west edge as two facing pairs: bank 1
 (mirrored, pins up) and bank 0 (pins down) around channel A, then bank 3 and
@@ -698,9 +702,16 @@ bank 2 around channel B, with banks 0 and 3 back to back. A channel holds the
 and 234 nets across it. The nets are counted at 50% of the Metal3 and Metal5
 tracks (98.3 um), because all of them leave through the channel's east
 mouth, and with the halos the channel is 105.84 um. Global placement holds
-each channel to 30% density, so that the window logic stays out of it. Read
-data runs east along the channels to the window, arbiter and crossbar in the
-east column, so no read bit crosses a macro. Inputs are on the north edge and
+each channel to 30% density, so that the window logic stays out of it. The
+register that takes each read data bit is fixed, before global placement, in
+the two rows beside its bank's pin edge under its pin, with the bank's clock
+gate in the next row, so the read data needs no repeater and the macro's
+output drives only a short stub. Each write data, mask, address and control
+net gets one buffer in the middle of each channel that it reaches, placed
+under the pins, so no macro input is driven across a macro. From the read
+registers the data runs east along the channels to the window, arbiter and
+crossbar in the east column with a whole cycle, so no read bit crosses a
+macro. Inputs are on the north edge and
 the region output on the south edge.
 
 Top. The partitions sit in a row along the south edge, R0, 39.84 um apart

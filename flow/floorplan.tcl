@@ -67,11 +67,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The clock tree, hold buffers, timing repair and diodes add about 21% to
-# the cell area after scan (run region-route-4), which the core has to hold
-# at the target utilization. We allow 22%.
+# The clock tree, hold buffers, timing repair, port buffers and diodes
+# added 23.65% to the cell area after scan in signoff-2, where an allowance
+# of 22% ended at 53.27% utilization. The channel buffers of the macro
+# inputs add about 1.5%, so we allow 25%.
 set utilization 0.53
-set repair_growth 0.22
+set repair_growth 0.25
 set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_growth)}]
 set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 

@@ -171,6 +171,62 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3}} {
 }
 set before [llength $failures]
 
+# READ REGISTERS
+# The register that takes each A_DOUT bit stands beside its bank's pin edge,
+# so that the read data needs no repeaters. Two register rows beyond the
+# one-row halo and the packing of 64 registers along the pins keep each
+# within 50 um of its pin.
+set reach 50.0
+set far 0
+set worst 0.0
+foreach bank [lsort [dict keys $banks]] {
+    set macro [dict get $banks $bank]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set takers {}
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $macro || ![$load isInputSignal]} {
+                    continue
+                }
+                if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                } elseif {[[$load getMTerm] getName] eq "D"} {
+                    lappend takers $load
+                }
+            }
+        }
+        if {[llength $takers] != 1} {
+            fail "[$macro getName]/[[$iterm getMTerm] getName] reaches [llength $takers] registers"
+            continue
+        }
+        set box [[lindex $takers 0] getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0) \
+            + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0)) / $dbu}]
+        set worst [expr {max($worst, $distance)}]
+        if {$distance > $reach} {
+            incr far
+            if {$far <= 5} {
+                fail [format "%s lies %.1f um from %s/%s" [[[lindex $takers 0] getInst] getName] $distance \
+                    [$macro getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+if {$far > 5} {
+    fail "[expr {$far - 5}] more read registers lie over $reach um from their pins"
+}
+if {[llength $failures] == $before} {
+    lappend passes [format "read registers within %.1f um of their A_DOUT pins (limit %.0f um)" $worst $reach]
+}
+set before [llength $failures]
+
 # ROUTING LAYERS
 # The partition uses Metal1 to TopMetal1. TopMetal2 belongs to the top.
 set top_layer [$tech findLayer TopMetal1]

@@ -27,6 +27,13 @@ were scratch copies of databases and were not committed.
        of the ``scan_out[3]`` port buffer moved to a new net
      - ``FAIL chain 3 ends in g_chain\[3\].u_lockup.u_cell, which does not
        drive scan_out[3]``
+   * - ``scripts/check_floorplan.tcl``
+     - placed partition of the ``signoff-2`` flow (commit ``3b7be29``,
+       ``make place THREADS=2``, so not bit-exact with that run's eight
+       threads), whose read registers were placed freely
+     - ``FAIL u_crossbar.bank_word\[32\]_reg lies 335.3 um from
+       u_bank0.u_macro/A_DOUT[32]``, four more such lines and ``FAIL 161 more
+       read registers lie over 50.0 um from their pins``, exit 1
    * - ``flow/check_sdc.tcl``
      - an SDC that names a pin that does not exist
      - fails on the STA-0363 warning

@@ -160,6 +160,12 @@ build/%/place.png: build/%/7_detail_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py build/$*/7_detail_place.def build/$*/place.png > build/$*/logs/picture.log 2>&1 \
 		|| { tail -20 build/$*/logs/picture.log; exit 1; }
 
+# Channel A of the placed partition, between banks 1 and 0, for the run
+# records.
+build/%/channel_a.png: build/%/7_detail_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py build/$*/7_detail_place.def $@ "0 560 840 760" > build/$*/logs/channel_picture.log 2>&1 \
+		|| { tail -20 build/$*/logs/channel_picture.log; exit 1; }
+
 # CHECKS
 # Every mode's SDC is read on the placed database, then the layout and the
 # floorplan and scan targets are checked. Each check runs even if an

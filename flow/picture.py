@@ -58,5 +58,11 @@ while not layers.at_end():
     view.set_layer_properties(layers, properties)
     layers.next()
 
-view.zoom_fit()
-view.save_image(image, 1200, 1700)
+# An optional window in um (x1 y1 x2 y2) shows one part, such as a channel.
+if len(sys.argv) > 3:
+    x1, y1, x2, y2 = (float(value) for value in sys.argv[3].split())
+    view.zoom_box(db.DBox(x1, y1, x2, y2))
+    view.save_image(image, 1600, round(1600 * (y2 - y1) / (x2 - x1)))
+else:
+    view.zoom_fit()
+    view.save_image(image, 1200, 1700)

@@ -144,6 +144,24 @@ $(TOP)/views/mvi_top_%.sdc: constraints/mvi_top/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# CHAIN DESCRIPTIONS
+# The stitch stage writes scan_chains.txt as it traces each chain, and
+# detailed placement writes the netlist. The shift phases are traced on that
+# netlist, since the clock tree adds only buffers in front of the phases.
+build/%/scan_chains.txt: build/%/6_scan_stitch.odb ;
+build/%/7_detail_place.v: build/%/7_detail_place.odb ;
+
+describe = $(PYTHON_EXE) scripts/scan_description.py --design $(1) --chains build/$(1)/scan_chains.txt \
+	--netlist build/$(1)/7_detail_place.v --shift-sdc constraints/$(1)/shift.sdc --out $@
+
+$(REGION)/scan_chains.json: $(REGION)/scan_chains.txt $(REGION)/7_detail_place.v constraints/mvi_region/shift.sdc \
+		scripts/scan_description.py scripts/scan_phases.tcl
+	$(call describe,mvi_region)
+
+$(TOP)/scan_chains.json: $(TOP)/scan_chains.txt $(TOP)/7_detail_place.v $(REGION)/scan_chains.txt $(REGION)/7_detail_place.v \
+		constraints/mvi_top/shift.sdc scripts/scan_description.py scripts/scan_phases.tcl
+	$(call describe,mvi_top) --region-chains $(REGION)/scan_chains.txt --region-netlist $(REGION)/7_detail_place.v
+
 # REPORTS
 build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/%/func.sdc
 	SIGNOFF_SDC=constraints/$*/func.sdc $(call stage,report_place,report_place)
@@ -191,9 +209,9 @@ clean:
 # build/sim first. An empty SIM_BIST_NETLISTS or SIM_X_NETLISTS runs that
 # check on the RTL of the top, which Icarus 13 can't elaborate yet.
 SIM_REGION_NETLIST ?= $(REGION)/7_detail_place.v
-SIM_REGION_CHAINS ?= $(REGION)/scan_chains.txt
+SIM_REGION_CHAINS ?= $(REGION)/scan_chains.json
 SIM_TOP_NETLIST ?= $(TOP)/7_detail_place.v
-SIM_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SIM_TOP_CHAINS ?= $(TOP)/scan_chains.json
 SIM_SCAN_LEVELS ?= region top
 SIM_SCAN_TOP_ARGS ?= +run_length=16 +capture_cycles=8
 # The top's final netlist, with the four partitions' final netlists in it,
@@ -207,7 +225,9 @@ SIM_X_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
 
 .PHONY: sim-scan sim-bist sim-x sim-clocking
 
-sim-scan:
+# Chain order and lengths come from the chain descriptions, which the
+# hand-off carries too.
+sim-scan: $(SIM_REGION_CHAINS) $(SIM_TOP_CHAINS)
 	@status=0; \
 	for level in $(SIM_SCAN_LEVELS); do \
 		$(PYTHON_EXE) scripts/scan_flush.py --level $$level --work build/sim/scan_$$level --timeout $(SIM_SCAN_TIMEOUT) \

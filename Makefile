@@ -350,3 +350,15 @@ own-checks:
 	$(call own_check,ir,$(PYTHON_EXE) scripts/check_ir.py --reports $(SIGNOFF_OUT) \
 		--region-odb $(REGION)/final.odb --top-odb $(TOP)/final.odb) || status=1; \
 	exit $$status
+
+# IR MAPS
+# Pictures of the static drop of both rails for the sign-off runs of both
+# levels and workloads, and the worst drop of each, under runs/ir/RUN.
+IR_SIGNOFF ?= $(SIGNOFF_OUT)
+IR_OUT ?= runs/ir
+IR_RUNS ?= mvi_region mvi_region-shift mvi_top mvi_top-shift
+
+.PHONY: ir-maps
+
+ir-maps:
+	@$(PYTHON_EXE) scripts/ir_map.py --signoff $(IR_SIGNOFF) --out $(IR_OUT) $(IR_RUNS)

@@ -282,6 +282,8 @@ signoff:
 	@rm -rf $(SIGNOFF_OUT)/failed && mkdir -p $(SIGNOFF_OUT)/failed
 	$(MAKE) -j3 $(SIGNOFF_STEPS)
 	@$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed/own-checks
+	@$(MAKE) ir-maps || touch $(SIGNOFF_OUT)/failed/ir-maps
+	@$(MAKE) handoff || touch $(SIGNOFF_OUT)/failed/handoff
 	@failed="$$(ls $(SIGNOFF_OUT)/failed)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:" $$failed; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -362,3 +364,17 @@ IR_RUNS ?= mvi_region mvi_region-shift mvi_top mvi_top-shift
 
 ir-maps:
 	@$(PYTHON_EXE) scripts/ir_map.py --signoff $(IR_SIGNOFF) --out $(IR_OUT) $(IR_RUNS)
+
+# HAND-OFF
+# Both levels' GDS, final netlists, abstracts, Liberty and SPEF at each
+# corner, mode SDCs and chain descriptions, gathered under build/handoff
+# with a manifest. The SPEF comes from the sign-off runs, which must have
+# judged the databases that are there now.
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+
+.PHONY: handoff
+
+handoff:
+	$(MAKE) route views $(REGION)/scan_chains.json
+	$(MAKE) $(FINAL_VIEWS) top_route top_handoff $(TOP)/scan_chains.json
+	@$(PYTHON_EXE) scripts/handoff.py --signoff $(HANDOFF_SIGNOFF) --out build/handoff

@@ -85,8 +85,8 @@ Test
   divider can start one test clock cycle later after a ``rst_test_n``
   release.
 - Eight chains run from ``scan_in[k]`` through the top's segment and the four
-  partitions to ``scan_out[k]``. The chain description is written by the flow.
-  The ``scan_out`` ports are low while ``test_mode`` is low.
+  partitions to ``scan_out[k]``. The chain description comes with the views
+  (see *Views*). The ``scan_out`` ports are low while ``test_mode`` is low.
 
 Pins
 ----
@@ -105,3 +105,63 @@ Supply comes from the chip ring through six taps per rail, three on the north
 edge and three on the south, at one sixth, one half and five sixths of the
 block's width. The keep-out for the process and temperature monitor has no
 cells and no routing below TopMetal1.
+
+Views
+-----
+
+The chip places ``mvi_top`` by its LEF abstract, times it by the Liberty view
+of each corner and streams its GDS, which holds the four partitions. Flat
+timing reads the top's netlist with the partition's netlist, then the top's
+SPEF, then the partition's SPEF once for each instance
+(``read_spef -path u_region0`` and so on). ``make handoff`` gathers these
+views of both levels under ``build/handoff``, one folder per design, and
+``make signoff`` ends with it. Its ``manifest.txt`` lists every view with
+its checksum, the run that wrote it and the commit of the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/<design>``
+     - Written by
+   * - Layout
+     - ``<design>.gds``
+     - the stream step of ``make route`` or ``make top_route``
+   * - Netlist
+     - ``<design>.v``
+     - the finish stage
+   * - Abstract
+     - ``<design>.lef``
+     - ``flow/abstract.tcl``
+   * - Timing, one per corner
+     - ``<design>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``flow/abstract.tcl``, one session for each corner
+   * - Parasitics, one per corner
+     - ``<design>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the level's sign-off run
+   * - Constraints, one per mode
+     - ``<design>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the committed constraints
+   * - Scan chains
+     - ``<design>_scan_chains.json``
+     - ``scripts/scan_description.py``
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C). The SPEF files are the extraction that sign-off timed each
+level with. They differ only in their capacitance unit, which scales the
+capacitance for the corner. The Liberty views were written from the
+finish stage's single extraction in the functional mode, so they hold no
+test mode. The mode SDCs are Tcl for OpenSTA and OpenROAD and source the
+sign-off tool's ``sdc.tcl`` (``at_mean_arrival``) for the port budgets, so
+they are read where that file is installed.
+
+The top's chain description gives, for each chain, its ``scan_in`` and
+``scan_out`` ports, its length and its five segments in shift order: the
+top's segment ``k`` and then ``u_region0`` to ``u_region3``. Each segment
+lists its length in flops, the lockup latch at its end, its flops from
+``scan_in`` to ``scan_out`` as named in its own level's netlist, and its shift
+clock with the phase and the rising edge (``rise_ns``) counted from the
+``clk_test`` edge that ``scan_phase0`` marks. The top's segment shifts on
+phase 0 and partition ``p`` on phase ``p``. The partition's own description
+lists its eight chains on its ``clk`` port. ``make sim-scan`` reads the same
+files.

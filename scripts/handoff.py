@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+"""Gather the views of both levels for the chip, with a manifest of their runs, commit and checksums."""
+
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+LABEL = "handoff"
+DESIGNS = ("mvi_region", "mvi_top")
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+MODES = ("func", "shift", "capture")
+
+
+class HandoffError(Exception):
+    pass
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def git(*words):
+    result = subprocess.run(["git", *words], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise HandoffError(f"git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout.rstrip("\n")
+
+
+def made(path):
+    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return stamp.strftime("%Y-%m-%dT%H:%M:%SZ")
+
+
+# SIGN-OFF PARASITICS
+def signoff_run(folder, design, build):
+    """The sign-off run of a level, which must have judged the database that is built now."""
+    path = os.path.join(folder, design, "report.json")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise HandoffError(f"{path}: {error}")
+    if report.get("name") != design:
+        raise HandoffError(f"{path} is the run {report.get('name')!r}, not {design}")
+    database = f"{build}/{design}/final.odb"
+    judged = report.get("inputs", {}).get(database)
+    if judged is None:
+        raise HandoffError(f"{path}: {database} is not among the run's inputs")
+    if judged != digest(database):
+        raise HandoffError(f"{path}: the run judged another {database} than the one built now")
+    return f"sign-off run {folder}/{design} ({report.get('verdict', 'no verdict')}), extracted from final.odb {judged[:12]}"
+
+
+# VIEWS OF A LEVEL
+def views(design, build, signoff):
+    """(view, source, run) for every file that the level hands off."""
+    level = f"{build}/{design}"
+    logs = f"{level}/logs"
+    stream = "top_route" if design == "mvi_top" else "route"
+    listed = [
+        ("gds", f"{level}/final.gds", f"make {stream}, {logs}/12_stream.log"),
+        ("netlist", f"{level}/final.v", f"finish stage, {logs}/11_finish.log"),
+        ("lef", f"{level}/views/{design}.lef", f"abstract, {logs}/13_abstract_lef.log"),
+    ]
+    for corner in CORNERS:
+        listed.append((f"lib_{corner}", f"{level}/views/{design}_{corner}.lib", f"abstract, {logs}/13_abstract_{corner}.log"))
+    extraction = signoff_run(signoff, design, build)
+    for corner, name in CORNERS.items():
+        listed.append((f"spef_{corner}", f"{signoff}/{design}/parasitics/{name}.spef", extraction))
+    for mode in MODES:
+        if design == "mvi_top":
+            listed.append((f"sdc_{mode}", f"{level}/views/{design}_{mode}.sdc", f"make top_handoff, copy of constraints/{design}/{mode}.sdc"))
+        else:
+            listed.append((f"sdc_{mode}", f"constraints/{design}/{mode}.sdc", "committed"))
+    listed.append(("scan_chains", f"{level}/scan_chains.json", f"scripts/scan_description.py, from {level}/scan_chains.txt"))
+
+    for view, source, run in listed:
+        if not os.path.isfile(source):
+            raise HandoffError(f"{design} {view}: {source} does not exist")
+        log = run.rsplit(", ", 1)[-1]
+        if log.endswith(".log") and not os.path.isfile(log):
+            raise HandoffError(f"{design} {view}: the log of its run, {log}, does not exist")
+    check_description(design, f"{level}/scan_chains.json")
+    return listed
+
+
+def check_description(design, path):
+    """The chain description must come from the chains and netlists that are there now."""
+    try:
+        with open(path) as handle:
+            description = json.load(handle)
+    except ValueError as error:
+        raise HandoffError(f"{path}: {error}")
+    if description.get("design") != design:
+        raise HandoffError(f"{path} describes {description.get('design')!r}")
+    for source, value in description.get("inputs", {}).items():
+        if not os.path.isfile(source) or digest(source) != value:
+            raise HandoffError(f"{path} was written from another {source} than the one there now")
+
+
+def target_name(design, view, source):
+    extension = os.path.splitext(source)[1]
+    if view == "scan_chains":
+        return f"{design}_scan_chains.json"
+    if view in ("gds", "netlist", "lef"):
+        return f"{design}{extension}"
+    return f"{design}_{view.split('_', 1)[1]}{extension}"
+
+
+# MANIFEST
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs of both levels")
+    parser.add_argument("--out", default="build/handoff")
+    args = parser.parse_args()
+
+    try:
+        commit = git("rev-parse", "HEAD")
+        committed = git("show", "-s", "--format=%cI", "HEAD")
+        changes = git("status", "--porcelain")
+        listed = {design: views(design, args.build, args.signoff) for design in DESIGNS}
+    except HandoffError as error:
+        print(f"FAIL {LABEL}: {error}")
+        sys.exit(1)
+    state = "dirty" if changes else "clean"
+
+    # A partial hand-off must not be left behind, so it is gathered beside the
+    # old one and put in its place at the end.
+    staging = args.out.rstrip("/") + ".new"
+    shutil.rmtree(staging, ignore_errors=True)
+    rows = []
+    for design in DESIGNS:
+        os.makedirs(os.path.join(staging, design))
+        for view, source, run in listed[design]:
+            name = target_name(design, view, source)
+            shutil.copy2(source, os.path.join(staging, design, name))
+            rows.append((design, view, f"{design}/{name}", digest(os.path.join(staging, design, name)), made(source), source, run))
+
+    lines = [
+        f"Hand-off of {' and '.join(DESIGNS)}, gathered {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%dT%H:%M:%SZ} by make handoff",
+        f"checkout: commit {commit} ({committed}), tree {state}",
+        "The commit is that of the checkout when the views were gathered, with + for a dirty tree. A view made",
+        "before the commit's time came from an earlier state of the checkout.",
+        "The SPEF files are the extraction of each level's sign-off run at each corner, with which sign-off timed",
+        "the level. The finish stage's single final.spef, from which the Liberty views were written, is not carried.",
+        "The SDC files are the committed mode constraints, which source the sign-off tool's sdc.tcl for the port budgets.",
+        "",
+        f"{'design':<11} {'view':<12} {'file':<40} {'sha256':<64} {'made':<20}  {'commit':<13} source, run",
+    ]
+    for design, view, name, checksum, stamp, source, run in rows:
+        lines.append(f"{design:<11} {view:<12} {name:<40} {checksum} {stamp}  {commit[:12]}{'+' if changes else ' '} {source}, {run}")
+    if changes:
+        lines += ["", "Uncommitted changes in the checkout (git status --porcelain):"] + [f"  {line}" for line in changes.splitlines()]
+    with open(os.path.join(staging, "manifest.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    shutil.rmtree(args.out, ignore_errors=True)
+    os.rename(staging, args.out)
+    print(f"PASS {LABEL}: {len(rows)} views of {', '.join(DESIGNS)} in {args.out}, commit {commit[:12]} ({state}), "
+          f"manifest {args.out}/manifest.txt")
+
+
+if __name__ == "__main__":
+    main()

@@ -148,9 +148,9 @@ $(TOP)/views/mvi_top_%.sdc: constraints/mvi_top/%.sdc
 # The stitch stage writes scan_chains.txt as it traces each chain, and
 # detailed placement writes the netlist. The shift phases are traced on that
 # netlist, since the clock tree adds only buffers in front of the phases.
-# Neither file is tied to its stage by a rule here: the top's stages depend
-# on the partition views named on the command line, and a make without them
-# would rebuild the top on the interim views to reach its netlist.
+# Neither file is tied to its stage by a rule, so a make that reads a
+# description does not weigh the stages behind it, whose partition views
+# for the top come from the command line.
 
 describe = $(PYTHON_EXE) scripts/scan_description.py --design $(1) --chains build/$(1)/scan_chains.txt \
 	--netlist build/$(1)/7_detail_place.v --shift-sdc constraints/$(1)/shift.sdc --out $@

@@ -228,7 +228,7 @@ SIM_X_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
 
 # Chain order and lengths come from the chain descriptions, which the
 # hand-off carries too.
-sim-scan: $(SIM_REGION_CHAINS) $(SIM_TOP_CHAINS)
+sim-scan: $(SIM_REGION_CHAINS) $(if $(filter top,$(SIM_SCAN_LEVELS)),$(SIM_TOP_CHAINS))
 	@status=0; \
 	for level in $(SIM_SCAN_LEVELS); do \
 		$(PYTHON_EXE) scripts/scan_flush.py --level $$level --work build/sim/scan_$$level --timeout $(SIM_SCAN_TIMEOUT) \

@@ -132,7 +132,13 @@ def main():
     except HandoffError as error:
         print(f"FAIL {LABEL}: {error}")
         sys.exit(1)
-    state = "dirty" if changes else "clean"
+    # Sign-off records its figures in runs/ and the IR maps go there too, so
+    # changes under runs/ alone leave the views' sources clean.
+    sources_changed = [line for line in changes.splitlines() if not line[3:].startswith("runs/")]
+    if sources_changed:
+        state = "dirty"
+    else:
+        state = "clean outside runs/" if changes else "clean"
 
     # A partial hand-off must not be left behind, so it is gathered beside the
     # old one and put in its place at the end.
@@ -149,7 +155,7 @@ def main():
     lines = [
         f"Hand-off of {' and '.join(DESIGNS)}, gathered {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%dT%H:%M:%SZ} by make handoff",
         f"checkout: commit {commit} ({committed}), tree {state}",
-        "The commit is that of the checkout when the views were gathered, with + for a dirty tree. A view made",
+        "The commit is that of the checkout when the views were gathered, with + for changes outside runs/. A view made",
         "before the commit's time came from an earlier state of the checkout.",
         "The SPEF files are the extraction of each level's sign-off run at each corner, with which sign-off timed",
         "the level. The finish stage's single final.spef, from which the Liberty views were written, is not carried.",
@@ -158,7 +164,7 @@ def main():
         f"{'design':<11} {'view':<12} {'file':<40} {'sha256':<64} {'made':<20}  {'commit':<13} source, run",
     ]
     for design, view, name, checksum, stamp, source, run in rows:
-        lines.append(f"{design:<11} {view:<12} {name:<40} {checksum} {stamp}  {commit[:12]}{'+' if changes else ' '} {source}, {run}")
+        lines.append(f"{design:<11} {view:<12} {name:<40} {checksum} {stamp}  {commit[:12]}{'+' if sources_changed else ' '} {source}, {run}")
     if changes:
         lines += ["", "Uncommitted changes in the checkout (git status --porcelain):"] + [f"  {line}" for line in changes.splitlines()]
     with open(os.path.join(staging, "manifest.txt"), "w") as handle:

@@ -208,6 +208,8 @@ def describe(args):
         if region and len({segment["phase"] for segment in segments[1:]}) != REGIONS:
             fail(f"{where}: the partitions shift on phases {[segment['phase'] for segment in segments[1:]]}, "
                  f"not on staggered ones, so {args.shift_sdc} is no shift SDC")
+        order = ("name", "instance", "ports", "partition_chain", "length", "lockup_latch", "clock", "phase", "rise_ns", "flops")
+        segments = [{key: segment[key] for key in order if key in segment} for segment in segments]
         description["chains"].append({
             "chain": chain,
             "scan_in": entry["scan_in"],

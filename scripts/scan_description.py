@@ -8,7 +8,6 @@ import os
 import re
 import subprocess
 import sys
-import tempfile
 
 LABEL = "scan_description"
 CHAINS = 8
@@ -88,6 +87,8 @@ def trace_clocks(design, netlists, sdc, work):
     """Return the shift clocks {name: (period, rise)} and the clocks at each register {cell: [clocks]}."""
     output = os.path.join(work, "phases.txt")
     log = os.path.join(work, "phases.log")
+    if os.path.exists(output):
+        os.remove(output)
     environment = dict(os.environ, DESIGN=design, NETLISTS=" ".join(netlists), SHIFT_SDC=sdc, PHASES_OUT=output)
     with open(log, "w") as handle:
         try:
@@ -99,7 +100,7 @@ def trace_clocks(design, netlists, sdc, work):
         messages = handle.read()
     if result.returncode != 0 or re.search(r"^(Error|Warning)", messages, re.MULTILINE):
         lines = [line for line in messages.splitlines() if re.match(r"(Error|Warning)", line)]
-        fail(f"sta on {design} ended with status {result.returncode}: {' / '.join(lines[:3]) or 'no message'}")
+        fail(f"sta on {design} ended with status {result.returncode}: {' / '.join(lines[:3]) or 'no message'}, see {log}")
 
     clocks = {}
     registers = {}
@@ -135,7 +136,8 @@ def segment_clock(registers, prefix, names, where):
 
 # DESCRIPTION
 def describe(args):
-    work = tempfile.mkdtemp(prefix="scan_description_", dir=os.path.dirname(os.path.abspath(args.out)))
+    work = os.path.splitext(args.out)[0] + "_phases"
+    os.makedirs(work, exist_ok=True)
     inputs = [args.chains, args.netlist, args.shift_sdc] + ([args.region_chains, args.region_netlist] if args.region_chains else [])
     for path in inputs:
         if not os.path.isfile(path):
@@ -227,9 +229,6 @@ def describe(args):
     with open(args.out, "w") as handle:
         json.dump(description, handle, indent=1)
         handle.write("\n")
-    for name in os.listdir(work):
-        os.remove(os.path.join(work, name))
-    os.rmdir(work)
 
     lengths = [chain["length"] for chain in description["chains"]]
     print(f"PASS {LABEL} {args.design}: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, "

@@ -151,6 +151,25 @@ $(TOP)/views/mvi_top_%.sdc: constraints/mvi_top/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# CHAIN DESCRIPTIONS
+# The stitch stage writes scan_chains.txt as it traces each chain, and
+# detailed placement writes the netlist. The shift phases are traced on that
+# netlist, since the clock tree adds only buffers in front of the phases.
+# Neither file is tied to its stage by a rule, so a make that reads a
+# description does not weigh the stages behind it, whose partition views
+# for the top come from the command line.
+
+describe = $(PYTHON_EXE) scripts/scan_description.py --design $(1) --chains build/$(1)/scan_chains.txt \
+	--netlist build/$(1)/7_detail_place.v --shift-sdc constraints/$(1)/shift.sdc --out $@
+
+$(REGION)/scan_chains.json: $(REGION)/scan_chains.txt $(REGION)/7_detail_place.v constraints/mvi_region/shift.sdc \
+		scripts/scan_description.py scripts/scan_phases.tcl
+	$(call describe,mvi_region)
+
+$(TOP)/scan_chains.json: $(TOP)/scan_chains.txt $(TOP)/7_detail_place.v $(REGION)/scan_chains.txt $(REGION)/7_detail_place.v \
+		constraints/mvi_top/shift.sdc scripts/scan_description.py scripts/scan_phases.tcl
+	$(call describe,mvi_top) --region-chains $(REGION)/scan_chains.txt --region-netlist $(REGION)/7_detail_place.v
+
 # REPORTS
 build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/%/func.sdc
 	SIGNOFF_SDC=constraints/$*/func.sdc $(call stage,report_place,report_place)
@@ -204,9 +223,9 @@ clean:
 # build/sim first. An empty SIM_BIST_NETLISTS or SIM_X_NETLISTS runs that
 # check on the RTL of the top, which Icarus 13 can't elaborate yet.
 SIM_REGION_NETLIST ?= $(REGION)/7_detail_place.v
-SIM_REGION_CHAINS ?= $(REGION)/scan_chains.txt
+SIM_REGION_CHAINS ?= $(REGION)/scan_chains.json
 SIM_TOP_NETLIST ?= $(TOP)/7_detail_place.v
-SIM_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SIM_TOP_CHAINS ?= $(TOP)/scan_chains.json
 SIM_SCAN_LEVELS ?= region top
 SIM_SCAN_TOP_ARGS ?= +run_length=16 +capture_cycles=8
 # The top's final netlist, with the four partitions' final netlists in it,
@@ -220,7 +239,9 @@ SIM_X_NETLISTS ?= $(SIM_TOP_NETLIST) $(SIM_REGION_NETLIST)
 
 .PHONY: sim-scan sim-bist sim-x sim-clocking
 
-sim-scan:
+# Chain order and lengths come from the chain descriptions, which the
+# hand-off carries too.
+sim-scan: $(SIM_REGION_CHAINS) $(if $(filter top,$(SIM_SCAN_LEVELS)),$(SIM_TOP_CHAINS))
 	@status=0; \
 	for level in $(SIM_SCAN_LEVELS); do \
 		$(PYTHON_EXE) scripts/scan_flush.py --level $$level --work build/sim/scan_$$level --timeout $(SIM_SCAN_TIMEOUT) \
@@ -275,6 +296,8 @@ signoff:
 	@rm -rf $(SIGNOFF_OUT)/failed && mkdir -p $(SIGNOFF_OUT)/failed
 	$(MAKE) -j3 $(SIGNOFF_STEPS)
 	@$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed/own-checks
+	@$(MAKE) ir-maps || touch $(SIGNOFF_OUT)/failed/ir-maps
+	@$(MAKE) handoff || touch $(SIGNOFF_OUT)/failed/handoff
 	@failed="$$(ls $(SIGNOFF_OUT)/failed)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:" $$failed; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -343,3 +366,29 @@ own-checks:
 	$(call own_check,ir,$(PYTHON_EXE) scripts/check_ir.py --reports $(SIGNOFF_OUT) \
 		--region-odb $(REGION)/final.odb --top-odb $(TOP)/final.odb) || status=1; \
 	exit $$status
+
+# IR MAPS
+# Pictures of the static drop of both rails for the sign-off runs of both
+# levels and workloads, and the worst drop of each, under runs/ir/RUN.
+IR_SIGNOFF ?= $(SIGNOFF_OUT)
+IR_OUT ?= runs/ir
+IR_RUNS ?= mvi_region mvi_region-shift mvi_top mvi_top-shift
+
+.PHONY: ir-maps
+
+ir-maps:
+	@$(PYTHON_EXE) scripts/ir_map.py --signoff $(IR_SIGNOFF) --out $(IR_OUT) $(IR_RUNS)
+
+# HAND-OFF
+# Both levels' GDS, final netlists, abstracts, Liberty and SPEF at each
+# corner, mode SDCs and chain descriptions, gathered under build/handoff
+# with a manifest. The SPEF comes from the sign-off runs, which must have
+# judged the databases that are there now.
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+
+.PHONY: handoff
+
+handoff:
+	$(MAKE) route views $(REGION)/scan_chains.json
+	$(MAKE) $(FINAL_VIEWS) top_route top_handoff $(TOP)/scan_chains.json
+	@$(PYTHON_EXE) scripts/handoff.py --signoff $(HANDOFF_SIGNOFF) --out build/handoff

@@ -84,16 +84,34 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 	CORNERS="slow fast" $(call stage,detail_route,10_detail_route)
 	@cat build/$*/reports/detail_route_summary.txt
 
-# The ECO repairs slew, capacitance, setup and hold on the routed database
-# with extracted parasitics in the functional mode, and routes the changed
-# nets again. Its detailed route still stops on non-orthogonal wires
-# (DRT-1010), so the finish stage reads the detailed route for now.
-build/%/10_eco.odb: build/%/10_detail_route.odb flow/eco.tcl flow/corners.tcl \
-		constraints/%/func.sdc constraints/%/shift.sdc constraints/%/capture.sdc
-	CORNERS="slow fast" CONSTRAINTS_DIR=constraints/$* $(call stage,eco,10_eco)
+# ECO
+# Each round repairs one sign-off mode at the slow and fast corners on the
+# parasitics of the previous round's database, in a session of its own, and
+# routes the nets that it changed. Reading a second mode's SDC after a
+# repair crashed OpenSTA on a stale reference pin of the port budgets. The
+# functional mode comes last, because the test modes' hold repair does not
+# see the functional setup, and twice, because a net that a round makes has
+# no wire in that round: a buffer that the functional round put in at a
+# bank's data output drove 90 fF once routed and cost 0.37 ns of setup
+# (region-eco-1).
+eco_rounds := shift capture func func
+
+build/%/10_eco.odb: build/%/10_detail_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/corners.tcl \
+		$$(foreach mode,$$($$*_SDC_MODES),constraints/$$*/$$(mode).sdc)
+	@rm -f build/$*/reports/eco_summary.txt
+	@input=build/$*/10_detail_route.odb; index=0; \
+	for mode in $(eco_rounds); do \
+		index=$$((index + 1)); round=$${index}_$$mode; \
+		echo "ECO round $$round"; \
+		EXTRACT_ODB=$$input EXTRACT_SPEF=build/$*/eco_$$round.spef $(call stage,extract,10_eco_extract_$$round); \
+		CORNERS="slow fast" MODE=$$mode ECO_ROUND=$$round ECO_ODB=$$input ECO_SPEF=build/$*/eco_$$round.spef \
+			ECO_OUTPUT=build/$*/10_eco_$$round.odb CONSTRAINTS_DIR=constraints/$* $(call stage,eco,10_eco_$$round); \
+		input=build/$*/10_eco_$$round.odb; \
+	done; \
+	cp $$input $@
 	@cat build/$*/reports/eco_summary.txt
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/10_detail_route.odb flow/finish.tcl flow/corners.tcl
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/10_eco.odb flow/finish.tcl flow/corners.tcl
 	CORNERS="slow fast" $(call stage,finish,11_finish)
 
 build/%/final.gds: build/%/final.def flow/stream.py

@@ -1,73 +1,58 @@
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set constraints $::env(CONSTRAINTS_DIR)
+set mode $::env(MODE)
+set round $::env(ECO_ROUND)
 
 source $::env(FLOW_DIR)/corners.tcl
-read_db $build/10_detail_route.odb
+source $::env(FLOW_DIR)/eco_procs.tcl
+read_db $::env(ECO_ODB)
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set before [worst_slacks]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/eco_${round}_timing_before.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/eco_${round}_hold_before.txt
 
-# EXTRACTED PARASITICS
-# The routed nets keep their extracted parasitics through the repair, and
-# the nets that the repair changes are estimated from placement.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_input.spef
-read_spef $build/eco_input.spef
-
-# PLACEMENT BEFORE THE REPAIR
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-remove_fillers
-
-# FUNCTIONAL MODE
-# Slew and capacitance are repaired with 20% margin, because the extraction
-# here is lighter than the sign-off one. Reading a second mode's SDC after
-# the repair crashed OpenSTA on a stale reference pin of the port budgets,
-# so the test modes are not repaired here.
+# ROUTING LAYERS
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.3
 set_global_routing_layer_adjustment Metal5 0.0
-global_route -start_incremental
-set ::clock_tree_built 1
-read_sdc $constraints/func.sdc
-set_propagated_clock [all_clocks]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-detailed_placement
-check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# Every net on a cell that is new, moved or resized loses its wires.
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $nets] {
+# REPAIR
+# The routed nets keep their extracted parasitics, and the nets that the
+# repair makes or changes have no wire until they are routed (EST-0027).
+# The margins cover that and the step to the sign-off extraction, whose
+# setup at the slow corner read 0.05 ns worse than this one on run
+# region-route-10.
+set terminals [net_terminals $block]
+set placed_masters [instance_masters $block]
+remove_fillers
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+place_changed_cells $block
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+# STALE WIRES
+# Every net whose pins changed loses its detailed wires, and global routing
+# gives it new guides.
+set nets [changed_nets $block $terminals]
+foreach net $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $changed cells new, moved or resized, [dict size $nets] nets to route again"
+set after [worst_slacks]
+puts "eco $round: [llength $nets] nets to route again"
 
 # MACRO COVER
 # As in global routing, Metal4 is closed over the macros apart from the band
@@ -100,17 +85,22 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTE
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set route_options [list -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
+global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
+set drc_report $reports/eco_${round}_drc.rpt
+set route_options [list -output_drc $drc_report -output_maze $build/eco_maze.log \
     -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_options
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp
+if {[llength $nets]} {
     detailed_route {*}$route_options
-    incr rounds
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp
+        detailed_route {*}$route_options
+        incr rounds
+    }
+} else {
+    close [open $drc_report w]
 }
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
+set antenna_nets [check_antennas -report_file $reports/eco_${round}_antennas.txt]
 foreach cover $covers {
     odb::dbObstruction_destroy $cover
 }
@@ -121,17 +111,20 @@ check_placement -verbose
 global_connect
 
 # REPORT
-set handle [open $reports/eco_drc.rpt]
+set handle [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-set handle [open $reports/eco_summary.txt w]
-puts $handle "cells new, moved or resized $changed, nets routed again [dict size $nets]"
-puts $handle "router violations $violations"
-puts $handle "antenna repair rounds $rounds, nets with antenna violations $antenna_nets"
+set handle [open $reports/eco_summary.txt a]
+puts $handle "round $round, $mode, [join $corners { and }]"
+puts $handle "  before: $before"
+puts $handle "  after repair, changed nets without wires: $after"
+puts $handle "  cells added $added, nets routed again [llength $nets]"
+puts $handle "  router violations $violations"
+puts $handle "  antenna repair rounds $rounds, nets with antenna violations $antenna_nets"
 close $handle
 if {$violations > 0} {
     write_db $build/10_eco_failed.odb
     error "ECO route ends with $violations violations"
 }
 
-write_db $build/10_eco.odb
+write_db $::env(ECO_OUTPUT)

@@ -2,7 +2,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 
 source $::env(FLOW_DIR)/corners.tcl
-read_db $build/10_detail_route.odb
+read_db $build/10_eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

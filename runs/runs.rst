@@ -239,9 +239,18 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 501,373, top 241,043
+   * - ``region-route-11``
+     - ``a07c832``, read registers fixed at the pin edges, channel buffers, test-mode hold, 25% growth
+     - partition to views, whole sign-off run
+     - +0.445 (func, slow, sign-off)
+     - 0
+     - +0.029 (fast, sign-off)
+     - 0
+     - DRC clean
+     - 497,781
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
-``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
+``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst``, ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
 ``top-route-3.rst``, ``top-route-4.rst`` (``top-route-4`` to ``top-route-7``), ``signoff.rst`` (the runs of
 ``make signoff``), ``top-scan-capture.rst``,
 ``own-checks.rst``, and sign-off excerpts in ``excerpts/``.

@@ -69,3 +69,91 @@ proc worst_slacks {} {
     format "setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
+
+# OVERLOADED DRIVERS
+# On extracted nets repair_design finds the capacitance violations but
+# buffers by its own estimate of the wires, in which the same nets pass, so
+# it can leave them unchanged (region-route-11: 10 nets "repaired", no cell
+# changed). Each driver of a signal net over its slew limit, or loaded over
+# the given share of its capacitance limit, is sized up within its family,
+# or gets a buffer beside it where no larger cell exists. The share stands
+# below 1 because sign-off's slow corner reads 1.12 times this extraction's
+# capacitance.
+proc upsize_overloaded {share report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set_max_capacitance [expr {0.3 * $share}] [current_design]
+    report_check_types -max_capacitance -max_slew -violators -no_line_splits > $report
+    set_max_capacitance 1000 [current_design]
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set changed {}
+    set section ""
+    foreach line $lines {
+        if {[regexp {^max (capacitance|slew)} $line -> section]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+            continue
+        }
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {$name eq "" || [dict exists $changed $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$output getNet]
+
+        # A load below the share of the driver's own limit stands.
+        if {$section eq "capacitance"} {
+            set own_report [file rootname $report]_net.txt
+            report_check_types -max_capacitance -net [get_nets -of_objects [get_pins [$inst getName]/[[$output getMTerm] getName]]] \
+                -no_line_splits > $own_report
+            set handle [open $own_report]
+            set own [read $handle]
+            close $handle
+            if {![regexp -line {^\S+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $own -> own_limit own_value own_slack]} {
+                error "no capacitance check for the driver of [$net getName] in $own_report"
+            }
+            if {$own_value < $share * $own_limit} {
+                continue
+            }
+        }
+
+        set master [[$inst getMaster] getName]
+        set bigger {}
+        if {[regexp {^(.*)_(\d+)$} $master -> family drive]} {
+            foreach library [$db getLibs] {
+                foreach other [$library getMasters] {
+                    if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" [$other getName] -> size] && $size > $drive} {
+                        if {$bigger eq "" || $size < [lindex $bigger 0]} {
+                            set bigger [list $size [$other getName]]
+                        }
+                    }
+                }
+            }
+        }
+        if {$bigger ne ""} {
+            replace_cell [$inst getName] [lindex $bigger 1]
+            dict set changed $name [lindex $bigger 1]
+        } else {
+            lassign [$inst getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            dict set changed $name sg13g2_buf_8
+        }
+    }
+    puts "eco: [dict size $changed] overloaded drivers sized up or buffered"
+    return [dict size $changed]
+}

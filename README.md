@@ -116,6 +116,8 @@ early constraint checks of both levels. CI (`.ci/run`) runs the same command.
     make route views               # partition to GDS, LEF and Liberty per corner
     make top_route top_handoff     # top to GDS and its hand-off views (with the partition's views as make variables)
     make place report picture      # partition through detailed placement
+    make handoff                   # views of both levels with a manifest, in build/handoff/
+    make ir-maps                   # IR drop pictures of the sign-off runs, in runs/ir/
 
 `make signoff` rebuilds everything from a clean checkout. In `signoff-1`
 (commit `37a5cbc`) it took 123 minutes at 8 threads: the partition 23

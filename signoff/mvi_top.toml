@@ -128,8 +128,8 @@ mode = "$power_mode"
 workload = "$workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["TopMetal2", 849.52, 2498.54], ["TopMetal2", 2548.56, 2498.54], ["TopMetal2", 4247.60, 2498.54], ["TopMetal2", 849.52, 79.34], ["TopMetal2", 2548.56, 79.34], ["TopMetal2", 4247.60, 79.34]]
-sources.VSS = [["TopMetal2", 849.52, 2536.34], ["TopMetal2", 2548.56, 2536.34], ["TopMetal2", 4247.60, 2536.34], ["TopMetal2", 849.52, 41.54], ["TopMetal2", 2548.56, 41.54], ["TopMetal2", 4247.60, 41.54]]
+sources.VDD = [["TopMetal2", 849.52, 2521.37], ["TopMetal2", 2548.56, 2521.37], ["TopMetal2", 4247.60, 2521.37], ["TopMetal2", 849.52, 26.57], ["TopMetal2", 2548.56, 26.57], ["TopMetal2", 4247.60, 26.57]]
+sources.VSS = [["TopMetal2", 849.52, 2483.57], ["TopMetal2", 2548.56, 2483.57], ["TopMetal2", 4247.60, 2483.57], ["TopMetal2", 849.52, 64.37], ["TopMetal2", 2548.56, 64.37], ["TopMetal2", 4247.60, 64.37]]
 
 # MODES
 [[mode]]

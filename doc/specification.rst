@@ -717,20 +717,61 @@ top's floorplan report of run ``top-route-3``.
 Power grid and IR budget
 ------------------------
 
-The partition grid is Metal1 rails, Metal5 horizontal straps over cells and
-macros (crossing the macros' upright Metal4 supply pins) and TopMetal1
-vertical straps, which are its supply pins. The top adds TopMetal2 horizontal
-straps over everything and TopMetal1 straps in its own area. Each rail has six
-taps from the chip ring, three on the north edge and three on the south, at
-one sixth, one half and five sixths of the width, which are the top's power
-sources.
+The partition grid is Metal1 rails under its rows, stacked straight up to
+vertical TopMetal1 straps of 4 um at a pitch of 75.6 um per net, which are its
+supply pins, and Metal5 straps at a pitch of 12.6 um over the macros, crossing
+their upright Metal4 supply pins. The pins end 10.71 um (VSS) and 11.12 um
+(VDD) inside the partition's north and south edges.
+
+The top adds the straps below. Its own TopMetal1 straps stop one row
+(3.78 um) above the partitions and reach no partition, so the partitions draw
+their current from the top's TopMetal2 straps where these cross their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Where
+   * - Metal1
+     - 0.44 um
+     - every row
+     - the top's own rows
+   * - TopMetal1, vertical
+     - 12 um
+     - 75.6 um
+     - north of the partitions
+   * - TopMetal1, vertical
+     - 4 um
+     - 75.6 um
+     - in the channels and side margins
+   * - TopMetal2, horizontal
+     - 24 um
+     - 75.6 um
+     - the whole die
+
+The gap between the partitions' VSS pins and the top's TopMetal1 straps is
+10.71 + 3.78 = 14.49 um. The TopMetal2 straps are placed so that a VSS strap
+is centred on that gap and overlaps both sets of straps by more than 2 um,
+enough for a via. VDD passes that strap on TopMetal2 risers of up to 20 um,
+5 um clear of it, which join the VDD straps on either side. The strap is cut
+for a riser only where the piece west of the cut still links a partition pin
+to a top strap. The lowest TopMetal2 strap of each net must cross the
+partitions' pins, which the power grid stage checks.
+
+Each rail has six taps from the chip ring, three on the north edge and three
+on the south, at one sixth, one half and five sixths of the width, on the
+outermost TopMetal2 strap of the net. They are the top's power sources.
 
 The limit is 24 mV (2% of 1.2 V) per rail at 1.25 times the power of each
 workload. The drop scales with power and the drops of the two levels add, so
 at the workload's own power the two levels share 1.6%: 0.4% in the partition
 and 1.2% in the top, (0.4% + 1.2%) x 1.25 = 2%. The share follows the drop
 where it arises: in run ``signoff-2`` the partition dropped at most 0.08% and
-the top 1.44% in the gather workload.
+the top 1.44% in the gather workload. With the grid above the top drops
+0.84% (VSS) and 0.78% (VDD) in that workload (run ``top-ir-2``, commit
+``ede3f4e``).
 The workloads are the full-rate 64-view gather (the benches' ``test=workload``
 runs) and 25 MHz shift with random scan data (the benches' ``test=shift``
 runs, the partition's with its clock at the 40 ns step period).

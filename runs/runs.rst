@@ -239,11 +239,29 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 501,373, top 241,043
+   * - ``top-ir-1``
+     - ``3631916`` (4 threads, partition views of a routed partition with the committed power grid)
+     - GDS, sign-off power and IR of both workloads (gather: VSS 1.426%, VDD 1.354%)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router markers, DRC not run
+     - not read
+   * - ``top-ir-2``
+     - ``ede3f4e`` (same partition)
+     - GDS, sign-off power and IR of both workloads (gather: VSS 0.842%, VDD 0.784%), grid, macros, routing, LVS (error only on the partition's inside, which no DRC run of the partition covered)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router markers; the kit's TopMetal rules clean, sign-off DRC not run
+     - not read
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
 ``top-route-3.rst``, ``top-route-4.rst`` (``top-route-4`` to ``top-route-7``), ``signoff.rst`` (the runs of
 ``make signoff``), ``top-scan-capture.rst``,
-``own-checks.rst``, and sign-off excerpts in ``excerpts/``.
+``own-checks.rst``, ``top-ir.rst`` (``top-ir-1`` and ``top-ir-2``), and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

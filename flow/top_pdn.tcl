@@ -27,8 +27,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 33.8 -pitch 75.6 
 # The partitions' TopMetal1 straps stop 10.71 um below their north edge
 # and the top's start one row above it, so no TopMetal2 strap of 14 um
 # crossed both. The partitions then drew their current from the south
-# taps alone, up their own straps to their centres (17.0 mV of VSS drop,
-# signoff-1). The TopMetal2 straps are 24 um wide and are placed so that a
+# taps alone, up their own straps to their centres (17.1 mV of VSS drop,
+# top-ir-1). The TopMetal2 straps are 24 um wide and are placed so that a
 # VSS strap is centred in that gap and overlaps both sets of straps.
 set tm2_width 24.0
 set tm2_pitch 75.6

@@ -89,12 +89,13 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 # parasitics of the previous round's database, in a session of its own, and
 # routes the nets that it changed. Reading a second mode's SDC after a
 # repair crashed OpenSTA on a stale reference pin of the port budgets. The
-# functional mode comes last, because the test modes' hold repair does not
-# see the functional setup, and twice, because a net that a round makes has
-# no wire in that round: a buffer that the functional round put in at a
-# bank's data output drove 90 fF once routed and cost 0.37 ns of setup
-# (region-eco-1).
-eco_rounds := shift capture func func
+# functional mode comes first, so that most hold buffers go in where the
+# repair sees the functional setup, which the test modes' hold repair does
+# not: in run region-eco-2, which began with the test modes, one of theirs
+# put 0.8 ns on a functional path. It comes again last, because a net that a
+# round makes has no wire in that round: a buffer put in at a bank's data
+# output drove 90 fF once routed and cost 0.37 ns of setup (region-eco-1).
+eco_rounds := func shift capture func
 
 build/%/10_eco.odb: build/%/10_detail_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/corners.tcl \
 		$$(foreach mode,$$($$*_SDC_MODES),constraints/$$*/$$(mode).sdc)

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 read_db $::env(ECO_ODB)
 source $platform/setRC.tcl
-read_spef $::env(ECO_SPEF)
+read_corner_parasitics $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -28,9 +28,7 @@ set_global_routing_layer_adjustment Metal5 0.0
 # REPAIR
 # The routed nets keep their extracted parasitics, and the nets that the
 # repair makes or changes have no wire until they are routed (EST-0027).
-# The margins cover that and the step to the sign-off extraction, whose
-# setup at the slow corner read 0.05 ns worse than this one on run
-# region-route-10.
+# The setup margin covers that.
 set terminals [net_terminals $block]
 set placed_masters [instance_masters $block]
 remove_fillers

@@ -1,3 +1,16 @@
+# PARASITICS
+# Each corner reads its own copy of the extraction (flow/extract.tcl).
+proc read_corner_parasitics {spef} {
+    global corners
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner [file rootname $spef]_$corner.spef
+        }
+    } else {
+        read_spef [file rootname $spef]_$corners.spef
+    }
+}
+
 # NET TERMINALS
 # Each signal and clock net by its pins, with the master, place and
 # orientation of every instance on it.

@@ -35,7 +35,7 @@ remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-upsize_overloaded 0.85 $reports/eco_${round}_overloaded.txt
+upsize_overloaded 0.9 $reports/eco_${round}_overloaded.txt
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 place_changed_cells $block

@@ -89,9 +89,8 @@ proc worst_slacks {} {
 # it can leave them unchanged (region-route-11: 10 nets "repaired", no cell
 # changed). Each driver of a signal net over its slew limit, or loaded over
 # the given share of its capacitance limit, is sized up within its family,
-# or gets a buffer beside it where no larger cell exists. The share stands
-# below 1 because sign-off's slow corner reads 1.12 times this extraction's
-# capacitance.
+# or gets a buffer beside it where no larger cell exists. The share leaves
+# room for the nets that the round routes again.
 proc upsize_overloaded {share report} {
     set block [ord::get_db_block]
     set db [ord::get_db]

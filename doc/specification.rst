@@ -266,6 +266,14 @@ operand its own half in the crossbar and the write queue a second part per
 entry, which brings the synthesized partition to 25,019 cells (22,451 without
 buffers).
 
+Measured size. In run ``signoff-2`` the synthesized partition had 25,672
+cells and the top 7,149, so the block holds about 4 x 25,672 + 7,149 =
+109,837 cells after synthesis, against the first estimate of about 74,000
+(16,000 a partition and 10,000 for the top). The window depth is already at
+its smallest accepted value of 4, so the difference stands. The growth comes
+from the partition's window, crossbar and write queue, which the estimate
+sized for a simpler operand select.
+
 Each entry holds six operands of ten bits, their word indices and a
 selection for the returning bank word, for ``WINDOW_DEPTH + 4`` cycles, so the
 window and the read crossbar grow by about 1,500 cells per step of one. At a

@@ -270,9 +270,9 @@ Measured size. In run ``signoff-2`` the synthesized partition had 25,672
 cells and the top 7,149, so the block holds about 4 x 25,672 + 7,149 =
 109,837 cells after synthesis, against the first estimate of about 74,000
 (16,000 a partition and 10,000 for the top). The window depth is already at
-its smallest accepted value of 4, so the difference stands. The growth comes
-from the partition's window, crossbar and write queue, which the estimate
-sized for a simpler operand select.
+its smallest accepted value of 4, so the difference stands. It lies in the
+partition, whose window, read crossbar and write queue grew as described
+above.
 
 Each entry holds six operands of ten bits, their word indices and a
 selection for the returning bank word, for ``WINDOW_DEPTH + 4`` cycles, so the

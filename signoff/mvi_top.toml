@@ -128,8 +128,8 @@ mode = "$power_mode"
 workload = "$workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
-sources.VDD = [["TopMetal2", 853.68, 2498.54], ["TopMetal2", 2561.04, 2498.54], ["TopMetal2", 4268.40, 2498.54], ["TopMetal2", 853.68, 79.34], ["TopMetal2", 2561.04, 79.34], ["TopMetal2", 4268.40, 79.34]]
-sources.VSS = [["TopMetal2", 853.68, 2536.34], ["TopMetal2", 2561.04, 2536.34], ["TopMetal2", 4268.40, 2536.34], ["TopMetal2", 853.68, 41.54], ["TopMetal2", 2561.04, 41.54], ["TopMetal2", 4268.40, 41.54]]
+sources.VDD = [["TopMetal2", 853.68, 2532.71], ["TopMetal2", 2561.04, 2532.71], ["TopMetal2", 4268.40, 2532.71], ["TopMetal2", 853.68, 37.91], ["TopMetal2", 2561.04, 37.91], ["TopMetal2", 4268.40, 37.91]]
+sources.VSS = [["TopMetal2", 853.68, 2494.91], ["TopMetal2", 2561.04, 2494.91], ["TopMetal2", 4268.40, 2494.91], ["TopMetal2", 853.68, 75.71], ["TopMetal2", 2561.04, 75.71], ["TopMetal2", 4268.40, 75.71]]
 
 # MODES
 [[mode]]

@@ -23,6 +23,7 @@ module mvi_region_tb;
   localparam logic [3:0] FINISH = 4'd8;
   localparam logic [3:0] ROW = 4'd9;
   localparam logic [3:0] RELEASE = 4'd10;
+  localparam logic [3:0] SWAP = 4'd11;
 
   // DUT SIGNALS
   logic                      clk;
@@ -601,6 +602,61 @@ module mvi_region_tb;
     end
   end
 
+  // WRITES QUEUED AT A SWAP
+  // A write taken at the pins at most QUEUED_LEAD cycles before the partition
+  // samples its buffer's hold is still in the queue when the hold arrives,
+  // because the input stage registers the pair and the hold alike and the
+  // queue places a write over further stages before its bank can take it.
+  // Each such write must be dropped and pulse sts_drop once.
+  localparam int QUEUED_LEAD = 3;
+  localparam int QUEUED_MAX = 8;
+
+  bit     queued_write;                    // the write on offer is one of them
+  longint queued_cycle [QUEUED_MAX];
+  bit     queued_buffer [QUEUED_MAX];
+  int     queued_count;
+  int     queued_total;
+  longint clock_count;                     // own count, as the blocks share an edge
+  logic [1:0] hold_sampled;
+
+  initial begin
+    queued_write = 1'b0;
+    queued_count = 0;
+    queued_total = 0;
+    clock_count = 0;
+    hold_sampled = 2'b00;
+  end
+
+  always @(posedge clk) begin
+    int kept;
+    clock_count++;
+    if (rst_n && wr_valid && wr_ready && queued_write) begin
+      if (queued_count == QUEUED_MAX)
+        fail("too many queued late writes at once");
+      queued_cycle[queued_count] = clock_count;
+      queued_buffer[queued_count] = wr_buf;
+      queued_count++;
+      queued_total++;
+    end
+    kept = 0;
+    for (int i = 0; i < queued_count; i++) begin
+      if (tim_hold[queued_buffer[i]] && !hold_sampled[queued_buffer[i]]) begin
+        if (clock_count - queued_cycle[i] < 1 || clock_count - queued_cycle[i] > QUEUED_LEAD)
+          fail($sformatf("queued late write taken %0d cycles before the hold of buffer %0d, expected 1 to %0d",
+                         clock_count - queued_cycle[i], queued_buffer[i], QUEUED_LEAD));
+      end else if (clock_count - queued_cycle[i] >= QUEUED_LEAD) begin
+        fail($sformatf("queued late write to buffer %0d not followed by its hold within %0d cycles",
+                       queued_buffer[i], QUEUED_LEAD));
+      end else begin
+        queued_cycle[kept] = queued_cycle[i];
+        queued_buffer[kept] = queued_buffer[i];
+        kept++;
+      end
+    end
+    queued_count = kept;
+    hold_sampled = tim_hold;
+  end
+
   // SOURCE WRITER
   // Every writer and BIST input changes at a falling edge, and the clocked
   // block above counts the accepted writes, so no input races the sampling edge.
@@ -785,10 +841,12 @@ module mvi_region_tb;
             fail($sformatf("late write offered while buffer %0d is not held", word[80]));
           if (!word[82])
             burst_watch = 1'b0;
-          if (!fresh && !word[81] && !word[82])
+          if (!fresh && !word[81] && !word[82] && !word[83])
             repeat (write_gap) @(negedge clk);
           fresh = 1'b0;
+          queued_write = word[83];
           offer(word);
+          queued_write = 1'b0;
         end
         WAIT: begin
           while (ordinal < int'(word[31:0]) && !abort)
@@ -819,6 +877,15 @@ module mvi_region_tb;
           burst_start = accepted;
           burst_watch = 1'b1;
         end
+        // The queued late writes that follow go back to back, the first taken
+        // word[39:32] cycles before the partition samples the hold of the row
+        // that starts at line word[31:0].
+        SWAP: begin
+          if (ordinal >= int'(word[31:0]))
+            fail($sformatf("queued late writes for the row from line %0d come after its swap", word[31:0]));
+          while (!(ordinal == int'(word[31:0]) - 1 && h == h_total - int'(word[39:32])))
+            @(negedge clk);
+        end
         SESSION: begin
           while (!abort)
             @(negedge clk);
@@ -831,13 +898,15 @@ module mvi_region_tb;
             fail($sformatf("%0d pixels checked, %0d expected", index, pixel_count));
           if (drops != expected_drops)
             fail($sformatf("%0d sts_drop pulses, %0d writes dropped as late", drops, expected_drops));
+          if (queued_count != 0)
+            fail($sformatf("%0d queued late writes without their hold", queued_count));
           if (bursts != expected_bursts)
             fail($sformatf("%0d of %0d write bursts stalled the port", bursts, expected_bursts));
           if (bursts != 0 && burst_least < QUEUE_ENTRIES + INPUT_REGISTERS)
             fail($sformatf("port stalled after %0d writes of a burst, expected %0d", burst_least,
                            QUEUE_ENTRIES + INPUT_REGISTERS));
-          $display("pixels %0d: exact %0d, missed %0d, black in BIST %0d, not compared %0d; latency %0d cycles; %0d late drops",
-                   index, correct, missed, blacked, unchecked, first_out_cycle - first_de_cycle, drops);
+          $display("pixels %0d: exact %0d, missed %0d, black in BIST %0d, not compared %0d; latency %0d cycles; %0d late drops, %0d of them queued at a swap",
+                   index, correct, missed, blacked, unchecked, first_out_cycle - first_de_cycle, drops, queued_total);
           if (bursts != 0)
             $display("port stalled after %0d writes of a burst at a buffer release", burst_least);
           if (first_out_cycle - first_de_cycle != LATENCY)

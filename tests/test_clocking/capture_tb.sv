@@ -8,6 +8,7 @@ module capture_tb;
   localparam int  TOP = REGIONS;
   localparam int  SETTLE_CYCLES = 40;
   localparam int  HIGH_CYCLES = 32;
+  localparam int  SHORTEST_HIGH_CYCLES = 16;      // the shortest high period that scan_en may have
 
   logic       clk_test = 1'b0;
   logic       rst_test_n = 1'b0;
@@ -78,15 +79,21 @@ module capture_tb;
   // k + 1 to k + 3, and a shift edge of any other phase must have been
   // announced so. A capture edge must reach all five clocks at once, once in
   // every low period of scan_en, and no edge may follow it while scan_en
-  // stays low.
+  // stays low. Every high period must give a whole step between its low
+  // period's capture edge and the next one. A short high period can end
+  // before its first step has, so steps are counted from capture to capture.
   logic             judging = 1'b0;
   longint           edge_index = 0;
   logic [CLOCKS-1:0] clocks_before = '0;
   logic [CLOCKS-1:0] enables_before = '0;
   longint           expected_shift [REGIONS];
   int               captures [CLOCKS];
-  int               window_rounds = 0;
+  int               window_rounds = 0;           // whole steps since the last capture edge
   logic             captured = 1'b0;
+  string            stepped_name = "";           // window whose steps are being counted
+  int               stepped_captures [CLOCKS];
+  longint           phase0_edge = 0;             // test clock edge of the last shift edge of phase 0
+  int               fall_offset = 0;             // test clock cycles from that edge to the fall of scan_en
   int               total_captures = 0;
   int               total_rounds = 0;
   string            window_name = "";
@@ -133,6 +140,8 @@ module capture_tb;
       if (rose != '0 && captured && !scan_en)
         fail($sformatf("%s: clock edges %b after the capture edge while scan_en is low", window_name, rose));
       if (capture_rose != '0) begin
+        if (!captured)
+          count_steps();
         if (capture_rose != '1)
           fail($sformatf("%s: capture edge at %b only, not aligned over all clocks", window_name, capture_rose));
         for (int index = 0; index < CLOCKS; index++) begin
@@ -148,7 +157,24 @@ module capture_tb;
     for (int p = 0; p < REGIONS - 1; p++)
       if (shift_rose[p])
         expected_shift[p + 1] = edge_index + 1;
+    if (shift_rose[0])
+      phase0_edge = edge_index;
   end
+
+  // Judges the steps of the window whose capture edge came last, at the next
+  // capture edge or at the end.
+  function automatic void count_steps();
+    if (stepped_name != "") begin
+      if (window_rounds == 0)
+        fail($sformatf("%s: no whole shift step between its capture edge and the next", stepped_name));
+      $display("NOTE %s: capture edges %0d %0d %0d %0d %0d (partitions 0 to 3, top), %0d whole shift steps",
+               stepped_name, stepped_captures[0], stepped_captures[1], stepped_captures[2], stepped_captures[3],
+               stepped_captures[TOP], window_rounds);
+      total_rounds += window_rounds;
+    end
+    stepped_name = window_name;
+    window_rounds = 0;
+  endfunction
 
   // Ends a low period of scan_en and its following high period.
   task automatic close_window();
@@ -158,12 +184,9 @@ module capture_tb;
       if (captures[index] != 1)
         fail($sformatf("%s: %0d capture edges for %s, expected exactly one", window_name, captures[index],
                        clock_name(index)));
-    if (window_rounds == 0)
-      fail($sformatf("%s: no whole shift step after the capture", window_name));
-    $display("NOTE %s: capture edges %0d %0d %0d %0d %0d (partitions 0 to 3, top), %0d whole shift steps",
-             window_name, captures[0], captures[1], captures[2], captures[3], captures[TOP], window_rounds);
+    if (stepped_name == window_name)
+      stepped_captures = captures;
     total_captures += captures[0];
-    total_rounds += window_rounds;
   endtask
 
   task automatic open_window(string name);
@@ -171,14 +194,17 @@ module capture_tb;
     window_name = name;
     foreach (captures[index])
       captures[index] = 0;
-    window_rounds = 0;
     captured = 1'b0;
   endtask
 
   // STIMULUS
   // Each low period starts a given number of test clock cycles after a shift
   // edge of phase 0, so that scan_en falls at every offset within a step.
+  // Then low periods of 8 to 11 cycles alternate with the shortest high
+  // period, with no wait for a step, so that the falls move through every
+  // offset as well.
   int low_cycles [4] = '{8, 12, 16, 40};
+  int short_lows [8] = '{8, 9, 10, 11, 11, 10, 9, 8};
 
   initial begin
     #3.3;
@@ -202,8 +228,21 @@ module capture_tb;
         repeat (HIGH_CYCLES) @(negedge clk_test);
       end
     end
+    for (int round = 0; round < 2; round++) begin
+      foreach (short_lows[number]) begin
+        fall_offset = int'(edge_index - phase0_edge);
+        open_window($sformatf("low for %0d cycles from offset %0d, then high for %0d", short_lows[number],
+                              fall_offset, SHORTEST_HIGH_CYCLES));
+        scan_en = 1'b0;
+        repeat (short_lows[number]) @(negedge clk_test);
+        scan_en = 1'b1;
+        repeat (SHORTEST_HIGH_CYCLES) @(negedge clk_test);
+      end
+    end
+    repeat (HIGH_CYCLES) @(negedge clk_test);
     close_window();
-    $display("NOTE %0d low periods, %0d capture edges at partition 0, %0d whole shift steps", 16, total_captures,
+    count_steps();
+    $display("NOTE %0d low periods, %0d capture edges at partition 0, %0d whole shift steps", 32, total_captures,
              total_rounds);
     if (errors == 0)
       $display("PASS capture");

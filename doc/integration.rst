@@ -13,7 +13,9 @@ Clocks and resets
   asynchronous to the core clock. ``clk_test`` is the 100 MHz test clock and
   may run in function.
 - Each reset is asserted asynchronously and released inside the block through
-  its own synchronizer. The resets can be released in any order.
+  its own synchronizer. The resets can be released in any order, once their
+  clocks run: a release takes effect after two edges of its own clock. At
+  power-up we hold all three resets low until the clocks are stable.
 - After ``rst_core_n`` is released, ``src_ready`` rises three cycles later.
 
 Bring-up
@@ -87,6 +89,22 @@ Test
 - Eight chains run from ``scan_in[k]`` through the top's segment and the four
   partitions to ``scan_out[k]``. The chain description comes with the views
   (see *Views*). The ``scan_out`` ports are low while ``test_mode`` is low.
+
+Memory BIST
+-----------
+
+The BIST is run from the register port:
+
+1. Write 1 to ``BIST_CTRL`` (0x05). This clears the fail bits and starts
+   March C- on all 16 macros at once. The display shows black and
+   ``src_ready`` stays low while it runs.
+2. Poll ``STATUS`` (0x02) until bit 5 (done) is set. Bit 4 is high while the
+   BIST runs, and bit 6 is set when every macro passed.
+3. Read ``BIST_FAIL`` (0x06) for the failing macros, bank ``b`` of region
+   ``r`` at bit ``4r + b``.
+4. Write the source rows again, since a run leaves every word zero.
+
+A run takes 5,120 core clock cycles plus the pipeline, about 44 us.
 
 Pins
 ----

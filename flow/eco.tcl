@@ -35,6 +35,7 @@ remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+set mended [mend_electrical $reports/eco_${round}_limits.txt]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 place_changed_cells $block
@@ -116,7 +117,7 @@ set handle [open $reports/eco_summary.txt a]
 puts $handle "round $round, $mode, [join $corners { and }]"
 puts $handle "  before: $before"
 puts $handle "  after repair, changed nets without wires: $after"
-puts $handle "  cells added $added, nets routed again [llength $nets]"
+puts $handle "  cells added $added, $mended of them at pins over their limits, nets routed again [llength $nets]"
 puts $handle "  router violations $violations"
 puts $handle "  antenna repair rounds $rounds, nets with antenna violations $antenna_nets"
 close $handle

@@ -82,3 +82,45 @@ proc worst_slacks {} {
     format "setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
+
+# ELECTRICAL MENDING
+# repair_design counts the routed nets over their slew and capacitance
+# limits but buffers none whose load is mostly routed wire, since it sees no
+# wire on the pieces it would split (23 such nets in a functional round of
+# top-eco-1). A driver over its limit gets a sg13g2_buf_8 beside it, which
+# takes over the whole net, and an input over its slew limit gets a
+# sg13g2_buf_4 beside it, which drives that pin alone. Clock and held nets
+# are left alone.
+proc mend_electrical {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set pins {}
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name] && $name ni $pins} {
+            lappend pins $name
+        }
+    }
+    close $handle
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach name $pins {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set label mend_electrical_$count
+        if {[get_property $pin direction] eq "output"} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location $location \
+                -buffer_name $label -net_name $label
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+                -buffer_name $label -net_name $label
+        }
+        incr count
+    }
+    return $count
+}

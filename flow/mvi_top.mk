@@ -19,7 +19,7 @@ mvi_top_REGION_GDS ?= build/mvi_region/final.gds
 
 # TOP LAYOUT
 .PHONY: top_views top_floorplan top_scan top_pdn top_global_place top_stitch top_place top_report top_picture check-top-layout \
-	top_cts top_global_route top_route_report top_detail_route top_route
+	top_cts top_global_route top_route_report top_detail_route top_eco top_route
 
 top_views: build/mvi_top/interim/mvi_region.lef build/mvi_top/interim/mvi_region_slow.lib build/mvi_top/interim/mvi_region_fast.lib
 top_floorplan: build/mvi_top/2_floorplan.odb
@@ -31,6 +31,7 @@ top_place: build/mvi_top/7_detail_place.odb build/mvi_top/reports/place_timing.t
 top_cts: build/mvi_top/8_cts.odb
 top_global_route: build/mvi_top/9_global_route.odb
 top_detail_route: build/mvi_top/10_detail_route.odb
+top_eco: build/mvi_top/10_eco.odb
 top_route: build/mvi_top/final.odb build/mvi_top/final.gds build/mvi_top/route.png
 
 top_stage = DESIGN=mvi_top BUILD_DIR=build/mvi_top FLOW_DIR=flow THREADS=$(THREADS) \
@@ -102,7 +103,29 @@ build/mvi_top/10_detail_route.odb: build/mvi_top/9_global_route.odb flow/top_det
 	CORNERS="slow fast" $(call top_stage,top_detail_route,10_detail_route)
 	@cat build/mvi_top/reports/detail_route_summary.txt
 
-build/mvi_top/final.odb build/mvi_top/final.def build/mvi_top/final.v &: build/mvi_top/10_detail_route.odb flow/top_finish.tcl flow/corners.tcl
+# ECO
+# As in the partition, the functional mode comes first and last. The test
+# modes are repaired at each corner in a session of its own, the functional
+# mode at both corners together.
+top_eco_rounds := func:slow,fast shift:slow shift:fast capture:slow capture:fast func:slow,fast
+
+build/mvi_top/10_eco.odb: build/mvi_top/10_detail_route.odb flow/top_eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/corners.tcl \
+		$(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc) $(mvi_top_REGION_LIB) $(mvi_top_REGION_LIB_FAST)
+	@rm -f build/mvi_top/reports/eco_summary.txt
+	@input=build/mvi_top/10_detail_route.odb; index=0; \
+	for step in $(top_eco_rounds); do \
+		mode=$${step%%:*}; corners="$$(echo $${step#*:} | tr , ' ')"; \
+		index=$$((index + 1)); round=$${index}_$${mode}_$$(echo $${step#*:} | tr , _); \
+		echo "ECO round $$round"; \
+		EXTRACT_ODB=$$input EXTRACT_SPEF=build/mvi_top/eco_$$round.spef $(call top_stage,extract,10_eco_extract_$$round); \
+		CORNERS="$$corners" MODE=$$mode ECO_ROUND=$$round ECO_ODB=$$input ECO_SPEF=build/mvi_top/eco_$$round.spef \
+			ECO_OUTPUT=build/mvi_top/10_eco_$$round.odb $(call top_stage,top_eco,10_eco_$$round); \
+		input=build/mvi_top/10_eco_$$round.odb; \
+	done; \
+	cp $$input $@
+	@cat build/mvi_top/reports/eco_summary.txt
+
+build/mvi_top/final.odb build/mvi_top/final.def build/mvi_top/final.v &: build/mvi_top/10_eco.odb flow/top_finish.tcl flow/corners.tcl
 	CORNERS="slow fast" SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_finish,11_finish)
 	@cat build/mvi_top/reports/final_summary.txt
 

@@ -4,7 +4,7 @@ set reports $build/reports
 source $::env(FLOW_DIR)/corners.tcl
 read_liberty -corner slow $::env(REGION_LIB)
 read_liberty -corner fast $::env(REGION_LIB_FAST)
-read_db $build/10_detail_route.odb
+read_db $build/10_eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SIGNOFF_SDC)

@@ -239,11 +239,56 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 501,373, top 241,043
-
+   * - ``region-eco-1``
+     - working tree before ``d035aca``, on ``region-route-10``
+     - ECO (func, shift, capture), sign-off timing and electrical
+     - -0.370 (func, slow, sign-off)
+     - -2.93
+     - +0.048 (sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - not read
+   * - ``region-eco-2``
+     - ``d035aca``, on ``region-route-10``
+     - ECO (shift, capture, func, func), sign-off timing and electrical
+     - -0.116 (func, slow, sign-off)
+     - -0.27
+     - +0.047 (sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - not read
+   * - ``region-eco-3``
+     - ``0b35cb2``, on ``region-route-10``
+     - ECO (func, shift, capture, func), sign-off timing and electrical
+     - +0.049 (func, slow, sign-off)
+     - 0
+     - +0.057 (fast, sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 510,511
+   * - ``top-eco-1``
+     - working tree after ``09b06e2``, on ``top-route-7``
+     - ECO, sign-off timing and electrical
+     - +0.118 (func, slow, sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - not read
+   * - ``top-eco-2``
+     - ``894f200``, on ``top-route-7``
+     - ECO, sign-off timing and electrical
+     - +0.119 (func, slow, sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 232,080
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
 ``top-route-3.rst``, ``top-route-4.rst`` (``top-route-4`` to ``top-route-7``), ``signoff.rst`` (the runs of
 ``make signoff``), ``top-scan-capture.rst``,
-``own-checks.rst``, and sign-off excerpts in ``excerpts/``.
+``own-checks.rst``, ``eco.rst`` (``region-eco-1`` to ``region-eco-3``, ``top-eco-1`` and
+``top-eco-2``), and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

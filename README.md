@@ -113,7 +113,7 @@ early constraint checks of both levels. CI (`.ci/run`) runs the same command.
 ## Build
 
     make signoff                   # both levels to GDS, sign-off of every configuration, own checks
-    make route views               # partition to GDS, LEF and Liberty per corner
+    make route views               # partition through the ECO to GDS, LEF and Liberty per corner
     make top_route top_handoff     # top to GDS and its hand-off views (with the partition's views as make variables)
     make place report picture      # partition through detailed placement
 
@@ -142,9 +142,12 @@ In short:
   moved that placement, and put in after it they gave -0.291 ns
   (`region-route-10`, not in the flow). The crossbar registers of each bank
   need placing near its data pins. Hold misses by 0.130 ns at the SRAM address pins at
-  the fast corner and removal by 0.033 ns on `rst_n` in the test modes. No
-  repair runs on the routed database: the ECO stage (`make eco`) stops on
-  DRT-1010 in its detailed route.
+  the fast corner and removal by 0.033 ns on `rst_n` in the test modes. These
+  figures predate the ECO stage, which now repairs both levels after
+  detailed routing (`make eco`, `make top_eco`). On the routed partition of
+  `region-route-10` it met setup, hold, slew and capacitance at sign-off
+  (`region-eco-3`: +0.049 ns of setup, +0.057 ns of hold), in 32 minutes at
+  4 threads. `make signoff` has not run with it yet.
 - Top timing. One setup endpoint misses by 0.102 ns in `src_router`, where
   detailed routing loaded a `sg13g2_buf_1` with 174 fF.
 - Electrical limits. Slew and capacitance miss on 19 and 14 partition pins

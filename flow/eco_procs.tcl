@@ -112,7 +112,7 @@ proc mend_electrical {report} {
         }
         lassign [$iterm getAvgXY] found x y
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        set label mend_electrical_$count
+        set label [file tail [file rootname $report]]_$count
         if {[get_property $pin direction] eq "output"} {
             insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location $location \
                 -buffer_name $label -net_name $label
@@ -203,8 +203,10 @@ proc upsize_overloaded {share report} {
         } else {
             lassign [$inst getLocation] x y
             set dbu [$block getDbUnitsPerMicron]
+            set label [file tail [file rootname $report]]_[dict size $changed]
             insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $label -net_name $label
             dict set changed $name sg13g2_buf_8
         }
     }

@@ -166,4 +166,11 @@ fault, and ended in an error on one item alone:
    error inside/mvi_region: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
 The partition's runs here had no DRC, so no run showed its GDS clean.
-Timing and the electrical checks were not run on ``top-ir-2``.
+
+Sign-off's DRC (``--only drc``) was started on ``top-ir-2`` and stopped
+after 126 minutes, before it had a verdict. The parts that had finished
+found no marker: the front end, the wells and four of the six parts of the
+extra rules, among them the one with the slit rules (``Slt.c.TM2``). The
+back end, where the main TopMetal rules run, and two parts of the extra
+rules had not finished. Timing and the electrical checks were not run on
+``top-ir-2``.

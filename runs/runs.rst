@@ -255,7 +255,7 @@ cell area without the macros.
      - not run
      - not run
      - 0
-     - 0 router markers; the kit's TopMetal rules clean, sign-off DRC not run
+     - 0 router markers; the kit's TopMetal rules clean; sign-off DRC stopped unfinished, no marker in the parts that finished
      - not read
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,

@@ -110,3 +110,24 @@ at most 22.76 mV (VSS, gather) against 24 mV (pass, run by hand as above).
 
 Sign-off excerpts: ``excerpts/signoff-2-mvi_region.txt`` and
 ``excerpts/signoff-2-mvi_top.txt``.
+
+signoff-3
+---------
+
+Commit ``348fb10`` in a clean clone under ``/work``. The partition was built
+to its views with the ECO (four rounds, 52 cells added, nothing left over
+its limits in the ECO's own checks), and the top to its detailed route in
+46.6 minutes in all. The top's first ECO round then crashed:
+
+::
+
+   8# rsz::Resizer::insertBufferAfterDriver(odb::dbNet*, odb::dbMaster*, ...)
+   9# rsz::insert_buffer_after_driver_cmd(sta::Net*, sta::LibertyCell*, ...)
+   Segmentation fault
+   make[1]: *** [flow/mvi_top.mk:115: build/mvi_top/10_eco.odb] Error 1
+
+``insert_buffer -net`` without ``-buffer_name`` crashed while making a name
+for the buffer that the ECO puts beside a driver that has no larger cell.
+The ECO's buffers now get names of their own round (``d09cd8f``), and the
+same round then ran past that point on the same database. No sign-off run
+was made on ``signoff-3``.

@@ -312,8 +312,36 @@ cell area without the macros.
      - 0
      - 0 router markers, DRC not run
      - 232,080
+   * - ``region-route-12``
+     - ``region-route-11`` with the ECO of ``60d1c5a`` (nominal extraction, overloaded drivers sized up)
+     - partition ECO to views, sign-off timing and electrical checks
+     - +0.168 (sign-off)
+     - 0
+     - +0.031 (fast, sign-off)
+     - 0
+     - not run
+     - not read
+   * - ``top-route-8``
+     - ``f781af2`` with the new top grid, on the partition of ``region-route-12``, no ECO
+     - top to GDS, sign-off without DRC, bench, power and IR
+     - -0.553 (func, slow, sign-off; 450 endpoints behind configuration registers driving up to 342 fF)
+     - -79.8
+     - met
+     - 0
+     - not run
+     - not read
+   * - ``signoff-3``
+     - ``348fb10``, ``make signoff``
+     - stopped in the top's first ECO round (segmentation fault)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not read
+
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
-``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst``, ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
+``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
 ``top-route-3.rst``, ``top-route-4.rst`` (``top-route-4`` to ``top-route-7``), ``signoff.rst`` (the runs of
 ``make signoff``), ``top-scan-capture.rst``,
 ``own-checks.rst``, ``top-ir.rst`` (``top-ir-1`` and ``top-ir-2``), and sign-off excerpts in ``excerpts/``.

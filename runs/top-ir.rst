@@ -174,3 +174,10 @@ extra rules, among them the one with the slit rules (``Slt.c.TM2``). The
 back end, where the main TopMetal rules run, and two parts of the extra
 rules had not finished. Timing and the electrical checks were not run on
 ``top-ir-2``.
+
+IR maps
+-------
+
+``runs/ir/top-ir-1`` and ``runs/ir/top-ir-2`` hold the static drop of VDD
+and VSS in the gather workload before and after the new grid, made by
+``scripts/ir_map.py`` from the voltage files of those two sign-off runs.

@@ -232,6 +232,32 @@ sim-x:
 sim-clocking:
 	@$(PYTHON_EXE) scripts/clocking_sim.py --work build/sim/clocking
 
+# SCAN ENABLE TIMING
+# Every sign-off mode holds scan_en constant, so this session reads the shift
+# mode's SDC with scan_en and the alignment register left free, and times the
+# port against clk_test and the alignment register to every scan flop, at the
+# slow and fast corners. By default it reads the final netlists and the
+# finish stage's parasitics of both levels.
+SCAN_EN_TOP_NETLIST ?= $(TOP)/final.v
+SCAN_EN_REGION_NETLIST ?= $(REGION)/final.v
+SCAN_EN_TOP_SPEF ?= $(TOP)/final.spef
+SCAN_EN_REGION_SPEF ?= $(REGION)/final.spef
+
+scan_enable = SCAN_EN_CORNER=$(1) SCAN_EN_SDC=constraints/mvi_top/shift.sdc \
+	SCAN_EN_TOP_NETLIST=$(2) SCAN_EN_REGION_NETLIST=$(3) SCAN_EN_TOP_SPEF=$(4) SCAN_EN_REGION_SPEF=$(5) \
+	SCAN_EN_REPORTS=$(OWN) sta -no_init -exit -threads $(THREADS) scripts/scan_enable_timing.tcl
+
+.PHONY: sta-scan-enable
+
+sta-scan-enable:
+	@mkdir -p $(OWN)
+	@status=0; \
+	for corner in slow fast; do \
+		echo "== scan enable timing, $$corner"; \
+		$(call own_check,scan_enable_$$corner,$(call scan_enable,$$corner,$(SCAN_EN_TOP_NETLIST),$(SCAN_EN_REGION_NETLIST),$(SCAN_EN_TOP_SPEF),$(SCAN_EN_REGION_SPEF))) || status=1; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
 # Rebuilds every level from the RTL to GDS, the top against the partition's
 # final views, then runs the sign-off command on both levels, once for each
@@ -325,6 +351,11 @@ own-checks:
 				FLAT_REGION_SPEF=$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef \
 				FLAT_REPORTS=$(OWN) sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl) || status=1; \
 		done; \
+	done; \
+	for pair in $(CORNER_NAMES); do \
+		corner=$${pair%%:*}; name=$${pair#*:}; \
+		echo "== scan enable timing, $$corner"; \
+		$(call own_check,scan_enable_$$corner,$(call scan_enable,$$corner,$(SIGNOFF_OUT)/mvi_top/layout/final.v,$(SIGNOFF_OUT)/mvi_region/layout/final.v,$(SIGNOFF_OUT)/mvi_top/parasitics/$$name.spef,$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef)) || status=1; \
 	done; \
 	echo "== IR drop of both levels"; \
 	$(call own_check,ir,$(PYTHON_EXE) scripts/check_ir.py --reports $(SIGNOFF_OUT) \

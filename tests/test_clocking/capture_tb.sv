@@ -93,6 +93,9 @@ module capture_tb;
   string            stepped_name = "";           // window whose steps are being counted
   int               stepped_captures [CLOCKS];
   longint           phase0_edge = 0;             // test clock edge of the last shift edge of phase 0
+  logic             alignment_before = 1'b0;
+  longint           alignment_edge = -8;         // test clock edge of the last change of the alignment
+  longint           rise_edge = -8;              // test clock edge of the last phase edge
   int               fall_offset = 0;             // test clock cycles from that edge to the fall of scan_en
   int               total_captures = 0;
   int               total_rounds = 0;
@@ -105,6 +108,7 @@ module capture_tb;
   always @(negedge clk_test) begin
     clocks_before <= clocks;
     enables_before <= enables;
+    alignment_before <= dut.u_test_clocking.scan_shift;
   end
 
   always @(posedge clk_test) begin
@@ -117,6 +121,20 @@ module capture_tb;
     shift_rose = rose & enables_before;
     capture_rose = rose & ~enables_before;
     if (judging) begin
+      // ALIGNMENT AGAINST THE PHASES
+      // The scan enable timing check judges hold from the alignment register
+      // a test clock cycle before the launch, which holds only while no phase
+      // edge comes at the edge before a change, at it or at the edge after.
+      if (rose != '0)
+        rise_edge = edge_index;
+      if (dut.u_test_clocking.scan_shift != alignment_before) begin
+        if (edge_index - rise_edge <= 1)
+          fail($sformatf("alignment changed at test clock edge %0d, phase edge at %0d", edge_index, rise_edge));
+        alignment_edge = edge_index;
+      end
+      if (rose != '0 && edge_index - alignment_edge == 1)
+        fail($sformatf("phase edge at test clock edge %0d, after the alignment changed at %0d", edge_index,
+                       alignment_edge));
       for (int index = 0; index < CLOCKS; index++)
         if (rose[index] && enables[index] != enables_before[index])
           fail($sformatf("scan enable of %s changed at its own clock edge", clock_name(index)));

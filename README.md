@@ -93,12 +93,34 @@ The project's own checks cover what `signoff` does not measure:
 | Scan shift through every chain | `make sim-scan` | shift, capture, shift on the stitched netlists with the staggered phases, one aligned capture edge per partition |
 | Memory BIST | `make sim-bist` | March C- on the netlists, and one `BIST_FAIL` bit for a stuck SRAM bit |
 | Unknown control outputs | `make sim-x` | four-state Icarus run, no control output unknown after reset |
-| Test clocking | `make sim-clocking` | one capture edge per `scan_en` low period, the `scan_phase0` marker |
+| Test clocking | `make sim-clocking` | one capture edge per `scan_en` low period, a whole step in every high period down to 16 test clock cycles, no phase edge next to a change of the alignment, the `scan_phase0` marker |
+| Scan enable timing | `make sta-scan-enable` and `make own-checks` (`scripts/scan_enable_timing.tcl`) | the shift SDC with `scan_en` and the alignment register left free: the port within 5 ns of a `clk_test` edge, the alignment register to every scan flop, slow and fast |
 | Final databases | `make own-checks` (`scripts/check_final.tcl`) | utilization, channels, keep-out, pin sides, hold-buffer area, taps, partition clock balance |
 | Flat timing | `make own-checks` (`scripts/flat_timing.tcl`) | both netlists and both levels' parasitics, every mode at the slow and fast corners |
 | IR of both levels | `make own-checks` (`scripts/check_ir.py`) | partition and top drops added per rail at 1.25 times each workload's power, within 24 mV |
 
-Each was seen to fail once on a bad input (`runs/own-checks.rst`).
+Each was seen to fail once on a bad input (`runs/own-checks.rst`, and the
+commit messages of the verification additions below).
+
+## Verification additions
+
+These runs close three of the verification gaps. They were made at commit
+`553536c` (the function runs at the commit that carries this README), with
+sign-off at 4 threads.
+
+| Run | Command | Result |
+|---|---|---|
+| Writes queued at a swap | `signoff run signoff/mvi_region.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_region`, run `test=edges` | 16 writes taken 1 to 3 cycles before their buffer's hold, after blanking, within the frame and at the last swap, from even and odd first columns: all dropped, 16 `sts_drop` pulses, 32 late drops in all; the bank-queue drops and the second-part drop at the queue head are now covered |
+| Partition function | same run | SIGNOFF PARTIAL, 5 passed; coverage 100.0% of lines and branches (98.5% and 97.8% before); mutants 86.7% of all and 95.0% of control (90.0% before: survivor 98, a drop pulse for every part, is now caught) |
+| Top function | `signoff run signoff/mvi_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_top` | SIGNOFF PARTIAL, 5 passed; mutants 26 of 30 and 16 of 20 in control logic caught, as before |
+| Shortest `scan_en` high period | `python3 scripts/clocking_sim.py --work build/check/clocking` | 32 low periods, one aligned capture edge each at all five clocks; 16 of them of 8 to 11 cycles between high periods of exactly 16, with two or three whole steps each |
+| Scan enable timing | `make sta-scan-enable` on the final netlists of `toptest_f` (top) and `ptest3` (partition), with the finish stage's parasitics | setup +4.375 ns from the port and +7.875 ns from the alignment register; hold +0.076 ns (slow) and +0.005 ns (fast) from the port, +6.846 ns to the phases; 16,360 scan flops reached |
+
+The scan enable session is not in `make check`, because CI builds no top
+netlist. It judges hold from the alignment register to the phase clocks a
+test clock cycle before the launch, which the capture bench asserts, and
+takes that as the single-cycle slack plus the period, because OpenSTA did
+not finish the same relation as a multicycle exception in 15 minutes.
 
 ## Tests
 
@@ -161,12 +183,27 @@ In short:
 - Own checks. The partition's utilization is 53.27% against 53%, the top's
   tree puts partition 0's registers 0.234 ns ahead of the top's against
   0.169 ns, and flat timing shows the partition's own setup and hold misses.
-- Verification gaps. No bench run reaches the late drop in a partition's
-  write queue (the top drops late pairs in `src_router` first), the
-  capture bench does not run the shortest allowed `scan_en` high period of
-  16 test clock cycles, and the timing of `scan_en` against `clk_test` is
-  checked only in the flow's SDC, since every sign-off mode holds `scan_en`
-  constant. The mutant survivors are listed in the sign-off reports.
+- Verification gaps. The mutant survivors of the function runs (at the
+  default seed) have no killing test yet. At the partition:
+  - 8, the test pin of bank 0's read register gate held high. The register
+    then loads every cycle, but the macro model's output changes only on a
+    read, which loads it anyway, so no run can tell.
+  - 11, `buffer_delay` in `request_gen` without reset. It is refilled from
+    the reset read buffer bit within two cycles, before any pixel reaches
+    the request stage.
+  - 92, `word_keep` held high at the write queue's address store. It then
+    rewrites a part's address with the value already placed, or that of a
+    part that is dropped, which we believe no output shows.
+  - 16 and 19, a grant to the oldest window entry's second word in bank 3
+    and a request of an older entry. Both act only when an operand waits
+    until the end of the window, which no run in the supported range does;
+    above it a lost operand is accepted as a black, counted pixel, so a
+    case would need a known read schedule.
+
+  At the top, survivors 4, 13, 27, 29, 101, 103, 105 and 107 (phase unit,
+  SRAM BIST read path, urgent write arbitration, bank queue buffer bits,
+  the phase 3 enable of the test clocking, the register port's held data)
+  were not analysed in the time.
 - Sign-off runs' rows. The top's runs of `signoff-2` ended FAIL on rows that
   were written before their results; they were not run again with the
   committed rows.

@@ -34,6 +34,13 @@ were scratch copies of databases and were not committed.
      - ``FAIL u_crossbar.bank_word\[32\]_reg lies 335.3 um from
        u_bank0.u_macro/A_DOUT[32]``, four more such lines and ``FAIL 161 more
        read registers lie over 50.0 um from their pins``, exit 1
+   * - ``scripts/scan_enable_timing.tcl``
+     - an SDC copy with ``clk_test`` at 2 ns, on the final netlists of a
+       placement experiment
+     - three FAIL lines (port setup -3.625 ns), exit 1
+   * - ``tests/test_clocking/capture_tb.sv``, alignment assertion
+     - an RTL copy where ``scan_shift`` follows the synchronized port
+     - ``alignment changed at test clock edge 44, phase edge at 44``
    * - ``flow/check_sdc.tcl``
      - an SDC that names a pin that does not exist
      - fails on the STA-0363 warning

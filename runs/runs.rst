@@ -339,6 +339,15 @@ cell area without the macros.
      - 0
      - not run
      - not read
+   * - ``signoff-4``
+     - ``dfa5123``, ``make signoff`` in a clean clone
+     - both levels to GDS with the ECO, four sign-off runs, own checks, IR maps, hand-off
+     - partition +0.149, top +0.074 (sign-off, worst mode and corner)
+     - 0
+     - partition +0.049, top +0.062 (sign-off)
+     - 0
+     - DRC clean at both levels
+     - partition 498,403, top 239,067
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,

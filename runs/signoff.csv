@@ -5,40 +5,40 @@ mvi_region,bench_pixels_per_cycle,1
 mvi_region,bench_window_depth,4
 mvi_region,bench_workload_end_ns,349948
 mvi_region,bench_workload_start_ns,80078
-mvi_region,cell_area_um2,501373
-mvi_region,core_area_um2,2.06812e+06
-mvi_region,die_area_um2,2.13072e+06
+mvi_region,cell_area_um2,498403
+mvi_region,core_area_um2,2.09249e+06
+mvi_region,die_area_um2,2.15546e+06
 mvi_region,excepted_endpoints,8
 mvi_region,exceptions,8
-mvi_region,hold_slack_ns,-0.130319
+mvi_region,hold_slack_ns,0.049018
 mvi_region,latency_over_window,11
 mvi_region,max_delays_ns,5
 mvi_region,period_ns,8.4595
-mvi_region,power_mw,62.6344
-mvi_region,setup_slack_ns,-0.378982
+mvi_region,power_mw,61.5254
+mvi_region,setup_slack_ns,0.148765
 mvi_region,synth_cells,25672
 mvi_region,timed_endpoints,34562
-mvi_region,wire_length_um,2.03279e+06
+mvi_region,wire_length_um,1.93436e+06
 mvi_region-shift,bench_cycles,41365
 mvi_region-shift,bench_latency_cycles,15
 mvi_region-shift,bench_pixels_per_cycle,1
 mvi_region-shift,bench_window_depth,4
 mvi_region-shift,bench_workload_end_ns,349948
 mvi_region-shift,bench_workload_start_ns,80078
-mvi_region-shift,cell_area_um2,501373
-mvi_region-shift,core_area_um2,2.06812e+06
-mvi_region-shift,die_area_um2,2.13072e+06
+mvi_region-shift,cell_area_um2,498403
+mvi_region-shift,core_area_um2,2.09249e+06
+mvi_region-shift,die_area_um2,2.15546e+06
 mvi_region-shift,excepted_endpoints,8
 mvi_region-shift,exceptions,8
-mvi_region-shift,hold_slack_ns,-0.130319
+mvi_region-shift,hold_slack_ns,0.049018
 mvi_region-shift,latency_over_window,11
 mvi_region-shift,max_delays_ns,5
 mvi_region-shift,period_ns,8.4595
-mvi_region-shift,power_mw,18.559
-mvi_region-shift,setup_slack_ns,-0.378982
+mvi_region-shift,power_mw,18.3377
+mvi_region-shift,setup_slack_ns,0.148765
 mvi_region-shift,synth_cells,25672
 mvi_region-shift,timed_endpoints,34562
-mvi_region-shift,wire_length_um,2.03279e+06
+mvi_region-shift,wire_length_um,1.93436e+06
 mvi_top,bench_cycles,24587
 mvi_top,bench_pixels_per_cycle,4
 mvi_top,bench_shift_end_ns,164292
@@ -46,19 +46,19 @@ mvi_top,bench_shift_start_ns,82372
 mvi_top,bench_shift_steps,6144
 mvi_top,bench_workload_end_ns,207267
 mvi_top,bench_workload_start_ns,63591
-mvi_top,cell_area_um2,241043
-mvi_top,core_area_um2,1.28195e+07
-mvi_top,die_area_um2,1.2986e+07
+mvi_top,cell_area_um2,239067
+mvi_top,core_area_um2,1.29597e+07
+mvi_top,die_area_um2,1.31271e+07
 mvi_top,excepted_endpoints,188
 mvi_top,exceptions,21
-mvi_top,hold_slack_ns,0.083877
+mvi_top,hold_slack_ns,0.061943
 mvi_top,max_delays_ns,88.4595
 mvi_top,period_ns,8.4595
-mvi_top,power_mw,267.23
-mvi_top,setup_slack_ns,-0.102184
+mvi_top,power_mw,263.185
+mvi_top,setup_slack_ns,0.074272
 mvi_top,synth_cells,7149
 mvi_top,timed_endpoints,18209
-mvi_top,wire_length_um,1.84125e+06
+mvi_top,wire_length_um,1.90559e+06
 mvi_top-shift,bench_cycles,24587
 mvi_top-shift,bench_pixels_per_cycle,4
 mvi_top-shift,bench_shift_end_ns,164292
@@ -66,16 +66,16 @@ mvi_top-shift,bench_shift_start_ns,82372
 mvi_top-shift,bench_shift_steps,6144
 mvi_top-shift,bench_workload_end_ns,207267
 mvi_top-shift,bench_workload_start_ns,63591
-mvi_top-shift,cell_area_um2,241043
-mvi_top-shift,core_area_um2,1.28195e+07
-mvi_top-shift,die_area_um2,1.2986e+07
+mvi_top-shift,cell_area_um2,239067
+mvi_top-shift,core_area_um2,1.29597e+07
+mvi_top-shift,die_area_um2,1.31271e+07
 mvi_top-shift,excepted_endpoints,188
 mvi_top-shift,exceptions,21
-mvi_top-shift,hold_slack_ns,0.083877
+mvi_top-shift,hold_slack_ns,0.061943
 mvi_top-shift,max_delays_ns,88.4595
 mvi_top-shift,period_ns,8.4595
-mvi_top-shift,power_mw,84.3719
-mvi_top-shift,setup_slack_ns,-0.102184
+mvi_top-shift,power_mw,83.6404
+mvi_top-shift,setup_slack_ns,0.074272
 mvi_top-shift,synth_cells,7149
 mvi_top-shift,timed_endpoints,18209
-mvi_top-shift,wire_length_um,1.84125e+06
+mvi_top-shift,wire_length_um,1.90559e+06

@@ -131,3 +131,52 @@ for the buffer that the ECO puts beside a driver that has no larger cell.
 The ECO's buffers now get names of their own round (``d09cd8f``), and the
 same round then ran past that point on the same database. No sign-off run
 was made on ``signoff-3``.
+
+signoff-4
+---------
+
+Commit ``dfa5123`` in a clean clone under ``/work``, ``make signoff
+THREADS=8 SIGNOFF_JOBS=7``, with nothing pulled in while it ran and the
+pending list as committed (no sign-off rows). It took 130.4 minutes, the
+top's DRC about 53 minutes in each of its runs. Every step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``mvi_region``
+     - SIGNOFF PASS (29 passed)
+   * - ``mvi_region-shift``
+     - SIGNOFF PASS (29 passed)
+   * - ``mvi_top``
+     - SIGNOFF PASS (30 passed, levels included)
+   * - ``mvi_top-shift``
+     - SIGNOFF PASS (30 passed)
+
+Partition: setup +0.149 ns and hold +0.049 ns, worst of every mode and
+corner, clock slew 138.8 ps, utilization 52.51%, cell area 498,403 um2,
+power 61.5 mW (gather) and 18.3 mW (shift), IR drop 0.113% and 0.030%,
+coverage 100% of lines and branches, mutants 86.7% and 95.0% of control.
+Top: setup +0.074 ns and hold +0.062 ns, clock slew 128.4 ps, power with the
+partitions 263.2 mW and 83.6 mW, IR drop 0.823% (9.87 mV) and 0.250%, die
+5,122.08 x 2,562.84 um. DRC and LVS clean at both levels.
+
+Simulations on the final netlists passed: scan at both levels (8 chains
+through the top and four partitions, one aligned capture edge per
+partition, 12,789 flops captured), BIST with and without the stuck bit
+(``BIST_FAIL`` 0x0200), and no unknown control output in 1,044 cycles.
+
+Own checks passed: partition utilization 52.51% and hold buffers 1.82%, top
+hold buffers 5.20%, channels, keep-out, pin edges and taps, partition clock
+balance (partition registers at 4.524 to 4.713 ns against the top's at
+4.686 ns, within 0.169 ns), flat timing in every mode and corner (worst
+setup +0.018 ns at ``u_src_router.even_col[8]_reg/D``, func/slow, worst
+hold +0.051 ns at ``u_region1/u_bank1.u_macro/A_DIN[29]``, func/fast), and
+IR of both levels at 1.25 times each workload's power, at most 14.04 mV
+(VSS, gather) against 24 mV. ``make ir-maps`` wrote ``runs/ir/mvi_*`` and
+``make handoff`` gathered the views with their manifest.
+
+The scan enable timing session (``make sta-scan-enable``) came in after
+``dfa5123`` and is not part of this run. Sign-off excerpts:
+``excerpts/signoff-4-mvi_region.txt`` and ``excerpts/signoff-4-mvi_top.txt``.

@@ -124,6 +124,33 @@ edge and three on the south, at one sixth, one half and five sixths of the
 block's width. The keep-out for the process and temperature monitor has no
 cells and no routing below TopMetal1.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power of the block
+     - Worst static drop, top
+     - Worst static drop, partition
+   * - Gather, 64 views at the full rate
+     - 263.2 mW
+     - 0.823% (9.87 mV, VSS)
+     - 0.113%
+   * - Shift, 25 MHz with random scan data
+     - 83.6 mW
+     - 0.250%
+     - 0.030%
+
+These come from run ``signoff-4`` at the typical corner. At 1.25 times each
+workload's power the two levels add to at most 14.04 mV per rail, against
+24 mV. The maps are in ``runs/ir``.
+
+Open items
+----------
+
+The block is signed off at both levels with no pending item. The hold of
+``scan_en`` to its synchronizer has only 4 ps of slack at the fast corner
+with the specification's tester timing, so the tester must keep to it.
+
 Views
 -----
 

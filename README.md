@@ -17,21 +17,14 @@ design review of the plan and the chip integration notes are in `doc/`.
 
 ## Status
 
-Not signed off. `make signoff` has rebuilt both levels from a clean clone
-to GDS and run `signoff run` on both in all three modes (`func`, `shift`,
-`capture`) for both power workloads, the gather workload and the shift
-workload, then the project's own checks (run `signoff-2`, see
-`runs/signoff.rst`). DRC, LVS, gate-level simulation, equivalence, coverage
-and mutants pass at both levels. At the partition setup, hold, removal,
-clock slew, slew and capacitance miss; at the top one setup endpoint, six
-capacitance pins and the gather workload's IR drop miss, and the top's
-levels check waits for the partition. Every miss is listed in
-`signoff/pending` with its figure, and the records in `runs/` give the
-causes. The partition's runs end SIGNOFF OPEN. The top's runs of
-`signoff-2` ended SIGNOFF FAIL because their pending rows were written
-before their results (a setup endpoint without a row, and rows for hold and
-for the shift workload's IR under which nothing failed); the committed rows
-list exactly what those runs found.
+Signed off. `make signoff` at commit `dfa5123`, from a clean clone (run
+`signoff-4`, `runs/signoff.rst`), rebuilt both levels from the RTL to GDS,
+with the routed-database ECO at each level, and `signoff run --record` gave
+SIGNOFF PASS at `mvi_region` and `mvi_top` for the gather workload and for
+the shift workload, in all three modes (`func`, `shift`, `capture`). The
+simulations on the final netlists and every own check passed, and
+`signoff/pending` is empty. Release 1.0 is tagged `v1.0` at that commit
+(see *Release 1.0*).
 
 RTL freeze: the RTL is frozen at commit `c09c673`, and `rtl/` has not changed
 since. Later RTL changes need a reason from a report, a review or a failing
@@ -40,12 +33,9 @@ test. The die outlines of both levels are recorded in the specification
 
 ## Targets and results
 
-Figures are from `signoff-2`, the run of `make signoff` that started at
-commit `99f5b66` in a clean clone (the clone was brought to `4eeeddc`
-before the top was built and to `3b7be29` before the top's shift-workload
-run, changes to top files only; see `runs/signoff.rst`), or from CI at the
-commit that carries this README. Sign-off times setup and hold with
-extracted parasitics, 5% OCV and 0.25 ns of setup uncertainty.
+Figures are from `signoff-4` (commit `dfa5123`), or from CI at the commit
+that carries this README. Sign-off times setup and hold with extracted
+parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -54,29 +44,30 @@ extracted parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 | Pixel latency | 11 + window depth (window 4 to 12) | 15 at depth 4 | partition bench |
 | Misses in the supported range | none | none, every view count 8 to 64, worst write order | partition bench, `test=sweep`, `test=worst` |
 | Layouts up to 2,048 pixels per row | accepted | accepted, with odd first columns and widths | partition bench, `test=packing` |
-| Partition size | about 16,000 cells | 25,672 after synthesis | `signoff-2` |
-| Top size | about 10,000 cells | 7,149 after synthesis | `signoff-2` |
-| Partition utilization | 53% | 53.27% | `signoff-2`, `check_final.tcl` (miss) |
-| Partition setup, func, slow | 0 ns | -0.379 ns, 23 endpoints (bank 0 read data to the crossbar) | `signoff-2` (miss) |
-| Partition hold, every mode and corner | 0 ns | -0.130 ns (func and capture, fast), removal -0.033 ns (test modes) | `signoff-2` (miss) |
-| Top setup, func, slow | 0 ns | -0.102 ns, 1 endpoint in `src_router` (was -0.463 ns in `top-route-3`) | `signoff-2` (miss) |
-| Top hold, every mode and corner | 0 ns | met | `signoff-2` |
-| Flat timing across the levels | 0 ns | setup -0.379 ns and hold -0.124 ns, the partition's own misses seen flat; the scan path across the partitions that missed by 0.720 ns in `top-route-3` meets | `make own-checks` (miss) |
-| Slew, capacitance, fanout | within the kit's limits | partition 19 slew and 14 capacitance pins over; top 6 capacitance pins over, slew and fanout met | `signoff-2` (miss) |
-| Port buffers | every digital port | met at both levels | `signoff-2` |
-| Clock slew at the typical corner | 150 ps | partition 280.7 ps on 19 pins, top met | `signoff-2` (partition miss) |
-| Hold buffer area | under 10% of cell area | partition 1.11%, top 6.28% | `check_final.tcl` |
-| Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,097.12 x 2,547.72 um | `check_final.tcl` |
-| Static IR drop, level share | 0.8% per level at the workload's power | partition 0.08% (gather) and 0.02% (shift); top VSS 1.44% and VDD 1.37% (gather), VSS 0.43% and VDD 0.41% (shift) | `signoff-2` (top gather miss) |
-| Static IR drop, both levels | 24 mV per rail at 1.25x | at most 22.76 mV (VSS, gather: 1.25 x (0.98 + 17.23)); 6.78 mV in the shift workload | `check_ir.py` on the four runs of `signoff-2` |
-| Power | reported | partition 62.6 mW (gather), 18.6 mW (shift); top with the partitions 267.2 mW (gather) and 84.4 mW (shift) | `signoff-2` |
-| DRC, LVS | clean | clean at both levels in all four runs (the top's DRC took 102 minutes) | `signoff-2` |
-| Gate-level simulation, equivalence | pass | pass at both levels | `signoff-2` |
-| Staggered scan, one aligned capture edge | exactly one per partition | one at all four, 8 chains of 2,044 to 2,048 flops intact | `make sim-scan` on the final netlists (`signoff-2`) |
-| Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` on the final netlists (`signoff-2`) |
-| No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` on the final netlists (`signoff-2`) |
-| Coverage | 90% of lines and branches | partition 98.5% and 97.8%, top passed | `signoff-2` |
-| Mutants | sign-off's bars | partition 86.7% of all and 90.0% of control, top passed | `signoff-2` |
+| Partition size | about 16,000 cells | 25,672 after synthesis (the specification, Window depth) | `signoff-4` |
+| Top size | about 10,000 cells | 7,149 after synthesis | `signoff-4` |
+| Partition die area | 2,088,000 to 2,163,000 um2 | 2,155,462 um2 (1,200.48 x 1,795.50 um) | `signoff-4` |
+| Top die area | 12,726,000 to 13,246,000 um2 | 13,127,072 um2 (5,122.08 x 2,562.84 um) | `signoff-4` |
+| Partition utilization | 53% | 52.51% | `signoff-4`, `check_final.tcl` |
+| Setup, every mode and corner | 0 ns | partition +0.149 ns, top +0.074 ns | `signoff-4` |
+| Hold and removal, every mode and corner | 0 ns | partition +0.049 ns, top +0.062 ns | `signoff-4` |
+| Flat timing across the levels | 0 ns | setup +0.018 ns (func, slow), hold +0.051 ns (func, fast) | `make own-checks` (`signoff-4`) |
+| Slew, capacitance, fanout | within the kit's limits | met at both levels | `signoff-4` |
+| Port buffers | every digital port | met at both levels | `signoff-4` |
+| Clock slew at the typical corner | 150 ps | partition 138.8 ps, top 128.4 ps | `signoff-4` |
+| Partition clock balance at the top | 0.169 ns | partition registers at 4.524 to 4.713 ns, the top's at 4.686 ns | `check_final.tcl` (`signoff-4`) |
+| Hold buffer area | under 10% of cell area | partition 1.82%, top 5.20% | `check_final.tcl` (`signoff-4`) |
+| Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,122.08 x 2,562.84 um | `check_final.tcl` (`signoff-4`) |
+| Static IR drop, level share | partition 0.4%, top 1.2% at the workload's power | partition 0.113% (gather) and 0.030% (shift); top 0.823% (gather) and 0.250% (shift) | `signoff-4` |
+| Static IR drop, both levels | 24 mV per rail at 1.25x | at most 14.04 mV (VSS, gather: 1.25 x (1.36 + 9.87)) | `check_ir.py` on the four runs of `signoff-4` |
+| Power | reported | partition 61.5 mW (gather), 18.3 mW (shift); top with the partitions 263.2 mW (gather) and 83.6 mW (shift) | `signoff-4` |
+| DRC, LVS | clean | clean at both levels in all four runs | `signoff-4` |
+| Gate-level simulation, equivalence | pass | pass at both levels | `signoff-4` |
+| Staggered scan, one aligned capture edge | exactly one per partition | one at all four, 8 chains intact, 12,789 flops captured | `make sim-scan` on the final netlists (`signoff-4`) |
+| Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` on the final netlists (`signoff-4`) |
+| No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` on the final netlists (`signoff-4`) |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.4% and 99.1% | `signoff-4` |
+| Mutants | sign-off's bars | partition 86.7% of all and 95.0% of control, top 86.7% and 80.0% | `signoff-4` |
 
 ## Tools
 
@@ -141,53 +132,19 @@ early constraint checks of both levels. CI (`.ci/run`) runs the same command.
     make handoff                   # views of both levels with a manifest, in build/handoff/
     make ir-maps                   # IR drop pictures of the sign-off runs, in runs/ir/
 
-`make signoff` rebuilds everything from a clean checkout. In `signoff-1`
-(commit `37a5cbc`) it took 123 minutes at 8 threads: the partition 23
-minutes to its views, the top about 12 minutes to GDS, the partition's
-sign-off runs 21 minutes and the top's 78 minutes, most of it DRC;
-`signoff-2` took 175 minutes while two other runs shared the machine. The
-simulations and the four sign-off runs go side by side (`make -j3`), each
-sign-off run on `SIGNOFF_JOBS` cores, and record their figures in
-`runs/signoff.csv`.
+`make signoff` rebuilds everything from a clean checkout. In `signoff-4`
+(commit `dfa5123`) it took 130 minutes at 8 threads: both levels to GDS with
+their ECO in about 70 minutes, then the simulations and the four sign-off
+runs side by side (`make -j3`, each run on `SIGNOFF_JOBS` cores), where the
+top's DRC took about 53 minutes a run, then the own checks, the IR maps and
+the hand-off. The sign-off runs record their figures in `runs/signoff.csv`.
 
 Results go to `build/`, which should be a link to a scratch folder.
 
 ## Open items
 
-Each sign-off miss has a row in `signoff/pending`, with its figure and cause.
-In short:
+Nothing stands in `signoff/pending`. What remains:
 
-- Partition timing. Setup misses by 0.379 ns on the read paths from bank 0
-  to the crossbar registers, which lie far from its data pins (five
-  repeaters, 1.32 ns of wire). The SRAM clocks now come with the crossbar
-  registers (the tree builder's delay chains had zigzagged between two bank
-  channels), which alone gave -0.077 ns with the older placement
-  (`region-route-9`); the port buffers, put in before global placement,
-  moved that placement, and put in after it they gave -0.291 ns
-  (`region-route-10`, not in the flow). The crossbar registers of each bank
-  need placing near its data pins. Hold misses by 0.130 ns at the SRAM address pins at
-  the fast corner and removal by 0.033 ns on `rst_n` in the test modes. These
-  figures predate the ECO stage, which now repairs both levels after
-  detailed routing (`make eco`, `make top_eco`). On the routed partition of
-  `region-route-10` it met setup, hold, slew and capacitance at sign-off
-  (`region-eco-3`: +0.049 ns of setup, +0.057 ns of hold), in 32 minutes at
-  4 threads. `make signoff` has not run with it yet.
-- Top timing. One setup endpoint misses by 0.102 ns in `src_router`, where
-  detailed routing loaded a `sg13g2_buf_1` with 174 fF.
-- Electrical limits. Slew and capacitance miss on 19 and 14 partition pins
-  (worst at the SRAM data pins, whose limits are tight) and on 6 top
-  capacitance pins; the partition's gated crossbar clocks reach 280.7 ps of
-  clock slew at the typical corner against 150 ps.
-- Top IR drop in the gather workload. VSS drops 1.44% and VDD 1.37% against
-  the 0.8% level share, at the partitions' centres, which draw their current
-  through their own 4 um TopMetal1 straps from the top's TopMetal2 straps,
-  fed by the taps at the north and south edges only. The southern VSS strap
-  did not reach the partitions at all before `top-route-6` (3.34%).
-- Levels. The top's levels check needs a partition run that ends SIGNOFF
-  PASS.
-- Own checks. The partition's utilization is 53.27% against 53%, the top's
-  tree puts partition 0's registers 0.234 ns ahead of the top's against
-  0.169 ns, and flat timing shows the partition's own setup and hold misses.
 - Verification gaps. The mutant survivors of the function runs (at the
   default seed) have no killing test yet. At the partition:
   - 8, the test pin of bank 0's read register gate held high. The register
@@ -209,6 +166,8 @@ In short:
   SRAM BIST read path, urgent write arbitration, bank queue buffer bits,
   the phase 3 enable of the test clocking, the register port's held data)
   were not analysed in the time.
-- Sign-off runs' rows. The top's runs of `signoff-2` ended FAIL on rows that
-  were written before their results; they were not run again with the
-  committed rows.
+- The scan enable timing session (`make sta-scan-enable`) came in after
+  `dfa5123`. Run by hand on the final netlists and parasitics of
+  `signoff-4`, it passed at both corners, but the hold of the `scan_en`
+  port to its synchronizer is only +0.004 ns at the fast corner (+0.077 ns
+  slow), with the specification's tester timing.

@@ -141,6 +141,24 @@ the hand-off. The sign-off runs record their figures in `runs/signoff.csv`.
 
 Results go to `build/`, which should be a link to a scratch folder.
 
+## Release 1.0
+
+Release 1.0 is commit `dfa5123`, tagged `v1.0`. From a clean clone of that
+commit, run `signoff-4` made `make signoff`, which ends with `make
+handoff` (the views of both levels and their manifest under
+`build/handoff/`), and `signoff run --release` was then run on each level
+against the same databases:
+
+| Run | Verdict |
+|---|---|
+| `signoff run --release signoff/mvi_region.toml` | SIGNOFF PASS (30 passed) |
+| `signoff run --release signoff/mvi_top.toml` | SIGNOFF PASS (31 passed) |
+| `make signoff`, the four sign-off runs | SIGNOFF PASS at `mvi_region` and `mvi_top`, gather and shift workloads |
+
+Signed off: both levels, in every mode and corner, for both workloads. No
+pending row stands. The commits after `v1.0` change documents, records and
+the scan enable timing session only.
+
 ## Open items
 
 Nothing stands in `signoff/pending`. What remains:

@@ -214,5 +214,44 @@ case. All six were taken up in the design.
        are bit-exact, each past 1,024 words under pair parity. 9 views of
        228 columns are in error.
 
+Physical changes since the review
+---------------------------------
+
+The RTL has not changed since its freeze. Three changes to the floorplan and
+grid of the plan were reviewed against the runs that led to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Finding
+     - Severity
+     - Change
+     - Covered by
+   * - P1
+     - The read capture registers were free to leave their bank's channel,
+       and the read path missed setup by 0.379 ns through 1.32 ns of wire
+       (``signoff-2``).
+     - serious
+     - Each bank's read registers and clock gate are fixed beside its pin
+       edge before global placement.
+     - ``scripts/check_floorplan.tcl`` (50 um limit), ``region-route-11``
+   * - P2
+     - Shared write data and address nets crossed macros to reach all four
+       banks and broke the SRAM's slew limit.
+     - moderate
+     - One buffer per channel on every macro input net, and a core sized
+       for 25% growth within the die area goal.
+     - ``region-route-11``, ``signoff-4``
+   * - P3
+     - No top TopMetal2 strap joined the partitions' supply pins to the top's
+       TopMetal1 straps, so the partitions were fed from the south taps and
+       the top dropped 1.43% against its 1.2% share.
+     - serious
+     - A 24 um VSS border strap with VDD risers, wider TopMetal2 and
+       TopMetal1 north of the partitions.
+     - ``top-ir-2``, ``signoff-4`` (0.823%)
+
 The covering runs above pass on the RTL at commit ``7bba3b9``: the bench runs
 built with Verilator 5.046, and ``make sim-clocking``.

@@ -214,6 +214,9 @@ case. All six were taken up in the design.
        are bit-exact, each past 1,024 words under pair parity. 9 views of
        228 columns are in error.
 
+The covering runs above pass on the RTL at commit ``7bba3b9``: the bench runs
+built with Verilator 5.046, and ``make sim-clocking``.
+
 Physical changes since the review
 ---------------------------------
 
@@ -252,6 +255,3 @@ grid of the plan were reviewed against the runs that led to them.
      - A 24 um VSS border strap with VDD risers, wider TopMetal2 and
        TopMetal1 north of the partitions.
      - ``top-ir-2``, ``signoff-4`` (0.823%)
-
-The covering runs above pass on the RTL at commit ``7bba3b9``: the bench runs
-built with Verilator 5.046, and ``make sim-clocking``.

@@ -724,14 +724,15 @@ the region output on the south edge.
 
 Top. The partitions sit in a row along the south edge, R0, 39.84 um apart
 (40 um rounded down to whole sites), with margins of 100.32 um west and east
-and 22.68 um south, which gives a width of 100.32 + 4 x 1,194.24 +
-3 x 39.84 + 100.32 = 5,097.12 um and, at 2:1 in whole rows, a height of
-2,547.72 um. The keep-out is a square of 318.46 um (an eighth of the height)
-centred at 0.4 of the width and 0.8 of the height, (2,038.85, 2,038.18) um.
-On the routing grid it spans (1,879.20, 1,878.66) to (2,198.40, 2,199.96) um,
-so its south side is 71.82 um above the partitions' north edge at
-1,806.84 um. We keep that gap at 50 um or more. These figures come from the
-top's floorplan report of run ``top-route-3``.
+and 22.68 um south, which gives a width of 100.32 + 4 x 1,200.48 +
+3 x 39.84 + 100.32 = 5,122.08 um and, at 2:1 in whole rows, a height of
+2,562.84 um (13,127,072 um2, within the die area goal of 12,726,000 to
+13,246,000 um2). The keep-out is a square of 320.35 um (an eighth of the
+height) centred at 0.4 of the width and 0.8 of the height,
+(2,048.83, 2,050.27) um. On the routing grid it spans (1,888.32, 1,890.00)
+to (2,209.44, 2,211.30) um, so its south side is 71.82 um above the
+partitions' north edge at 1,818.18 um. We keep that gap at 50 um or more.
+These figures come from the top's floorplan report of run ``signoff-4``.
 
 Power grid and IR budget
 ------------------------

@@ -220,6 +220,10 @@ is forgotten at every ``tim_line``, because the read buffer can change there and
 writes to the other buffer may go on in blanking. All four banks are decided
 against every window entry in one cycle.
 
+An entry holds at most two words of each bank, in the order of their first
+operands. An operand whose word is a third distinct word of its bank within
+the pixel is never read, so the pixel misses. This needs a pitch above 1.0.
+
 Within the supported range a pixel needs at most one new word per bank, apart
 from the wrap from view ``N - 1`` to view 0 when ``N`` is not a multiple of
 four, where two words of a pixel can share a bank. The window absorbs the extra
@@ -288,7 +292,10 @@ as usual, and the partition pulses ``sts_miss`` in the cycle that the black
 pixel is on ``out_rgb``. The top counts these pulses in ``MISS_COUNT``. Within
 the supported range this does not happen. Above it the count of missed pixels
 depends on the schedule, so the benches check that each output pixel is either
-the exact blend or black together with ``sts_miss``.
+the exact blend or black together with ``sts_miss``. For frames without
+writes during display the reference model decides the window cycle by cycle
+as described under *Gather window and bank arbiter*, and such a frame of the
+partition bench is checked pixel by pixel, misses included.
 
 Source writes
 -------------
@@ -870,7 +877,10 @@ The runs marked with a review case are the directed tests of the second review
    * - partition ``test=limits``
      -
      - 7 and 65 views, ``SLANT`` and ``REGION_PHASE`` at ``N * 2^16``, and
-       pitches above 1.0 with misses.
+       pitches above 1.0 with misses. A last frame of 32 views at pitch
+       1.625 is checked against the model's cycle-by-cycle window schedule,
+       in which operands wait to the window's last cycle, so every pixel must
+       be the expected blend or the expected miss.
    * - partition ``test=bist``, ``test=bist_fault``
      -
      - BIST pass before the display, and a stuck bit found by a BIST started

@@ -54,6 +54,7 @@ class Case:
                            v_total=active + VBLANK_LINES, v_active=active,
                            vsync_start=active + 1, vsync_end=active + 2, row_repeat=4)
         self.frames: list[tuple[Config, int]] = []
+        self.scheduled: set[int] = set()
         self.commands: list[int] = []
         self.memory = model.RegionMemory()
         self.written = [[0] * model.BUFFER_WORDS for _ in range(2)]     # halves written
@@ -74,13 +75,20 @@ class Case:
 
     # FRAMES
     def frame(self, views: int, width: int, first_col: int, pitch: int = 0x10000, slant: int = 0,
-              phase: int = 0, scale: int | None = None, misses: bool = False, checked: bool = True) -> int:
+              phase: int = 0, scale: int | None = None, misses: bool = False, checked: bool = True,
+              scheduled: bool = False) -> int:
         cfg = Config(views=views, pitch=pitch, slant=slant,
                      scale=scale_for(width) if scale is None else scale, width=width,
                      first_col=(first_col, 0, 0, 0), phase=(phase, 0, 0, 0), **self.timing)
         flags = (ERROR if model.config_error(cfg) else 0) | (MISSES if misses else 0) | (0 if checked else UNCHECKED)
         self.frames.append((cfg, flags))
         assert len(self.frames) <= MAX_FRAMES
+        if scheduled:
+            # The rows of a one-row frame are written in vertical blanking, so
+            # no write takes a bank slot while the frame is shown. Every pixel
+            # is then checked against the window schedule, misses included.
+            assert self.rows == 1 and flags == 0 and pitch > model.ONE
+            self.scheduled.add(len(self.frames) - 1)
         return len(self.frames) - 1
 
     def config(self, frame: int) -> Config:
@@ -271,12 +279,14 @@ class Case:
             return
         buffer = row % 2
         words = self.memory.words(buffer)
-        lines = []
-        for line in range(row * model.MIN_ROW_REPEAT, (row + 1) * model.MIN_ROW_REPEAT):
+        numbers = range(row * model.MIN_ROW_REPEAT, (row + 1) * model.MIN_ROW_REPEAT)
+        for line in numbers:
             if not model.config_error(cfg, 0) and (frame, row) not in self.stale:
                 self.check_written(cfg, line, buffer)
-            lines.append(model.line_pixels(cfg, 0, line, words))
-        self.lines[(frame, row)] = lines
+        if frame in self.scheduled:
+            self.lines[(frame, row)] = model.scheduled_row(cfg, 0, numbers, words)
+        else:
+            self.lines[(frame, row)] = [model.line_pixels(cfg, 0, line, words) for line in numbers]
 
     def check_written(self, cfg: Config, line: int, buffer: int) -> None:
         for positions, source_column in model.line_positions(cfg, 0, line):
@@ -454,8 +464,14 @@ def limits() -> Case:
         case.frame(20, 51, 7, pitch=0x1E666, slant=0x0C000, misses=True),
         case.frame(64, 16, 0, pitch=0x1FFFF, slant=0x123456, misses=True),
         case.frame(64, 32, 0, slant=0x2F000),
+
+        # At 1.625 views per subpixel a bank often has more requests than
+        # slots, so operands wait to the last cycle of the window, among them
+        # the oldest entry's first word of bank 1 and second word of bank 3.
+        # About a third of the pixels miss, and each pixel's result is known.
+        case.frame(32, 64, 0, pitch=0x1A000, slant=0x2A000, phase=0x13000, scheduled=True),
     ]
-    assert [flags & ERROR for _, flags in case.frames] == [0, 1, 1, 1, 0, 1, 0, 0, 0]
+    assert [flags & ERROR for _, flags in case.frames] == [0, 1, 1, 1, 0, 1, 0, 0, 0, 0]
     play(case, frames)
     return case
 

@@ -442,6 +442,111 @@ def region_line(cfg: Config, region: int, line: int, row: Sequence[Sequence[int]
     return line_pixels(cfg, region, line, pack_row(cfg, region, row))
 
 
+# GATHER SCHEDULE
+# Above the supported pitch a pixel's operands can miss. The window below
+# decides every bank cycle by cycle as the specification's gather window does,
+# so the pixels that miss are known. It holds for a line without writes in
+# the queue, since reads then take every slot.
+MISS = 1 << 30                                # expected sts_miss beside a black pixel
+
+
+def pixel_words(cfg: Config, region: int, positions: Sequence[int], source_column: int) -> list[int]:
+    # word index of A0, B0, A1, B1, A2 and B2
+    words = []
+    for pos in positions:
+        for index, _ in operands(cfg, region, view_of(pos), source_column):
+            words.append(index % BUFFER_WORDS)
+    return words
+
+
+class WindowEntry:
+    # An entry keeps two words of each bank, in the order of their first
+    # operand. An operand whose word is a third in its bank cannot be read.
+    def __init__(self, words: Sequence[int]):
+        self.slots: list[list[int]] = [[] for _ in range(BANKS)]
+        self.complete = True
+        for word in words:
+            slots = self.slots[word % BANKS]
+            if word in slots:
+                continue
+            if len(slots) == 2:
+                self.complete = False
+            else:
+                slots.append(word)
+        self.pending = [list(slots) for slots in self.slots]
+
+
+class Grant(NamedTuple):
+    cycle: int
+    bank: int
+    pixel: int
+    age: int
+    slot: int                                 # 0 for the bank's first word of the entry, 1 for the second
+    word: int
+
+
+def gather_line(cfg: Config, region: int, line: int, last: Sequence[int | None] | None = None
+                ) -> tuple[list[bool], list[Grant], list[int | None]]:
+    # Pixel x enters the window in cycle x and may be granted reads in cycles
+    # x to x + WINDOW_DEPTH - 1. A read granted in cycle t is in flight in
+    # cycles t + 1 and t + 2 and is the bank's last word from t + 3. last gives
+    # the last word of each bank when the line begins. Returns the pixels that
+    # miss, the grants and the last word of each bank after the line.
+    entries = [WindowEntry(pixel_words(cfg, region, positions, source_column))
+               for positions, source_column in line_positions(cfg, region, line)]
+    last_word = list(last) if last is not None else [None] * BANKS
+    issue: list[int | None] = [None] * BANKS
+    access: list[int | None] = [None] * BANKS
+    grants = []
+    for cycle in range(len(entries) + WINDOW_DEPTH):
+        live = range(max(0, cycle - WINDOW_DEPTH + 1), min(cycle + 1, len(entries)))
+        granted: list[int | None] = [None] * BANKS
+        for bank in range(BANKS):
+            held = {issue[bank], access[bank], last_word[bank]}
+            for pixel in live:
+                pending = entries[pixel].pending[bank]
+                pending[:] = [word for word in pending if word not in held]
+
+            # oldest entry first, and its first word before its second
+            for pixel in live:
+                pending = entries[pixel].pending[bank]
+                if pending:
+                    word = pending.pop(0)
+                    slot = entries[pixel].slots[bank].index(word)
+                    grants.append(Grant(cycle, bank, pixel, cycle - pixel, slot, word))
+                    granted[bank] = word
+                    break
+        for bank in range(BANKS):
+            if access[bank] is not None:
+                last_word[bank] = access[bank]
+        access, issue = issue, granted
+    for bank in range(BANKS):
+        for word in (access[bank], issue[bank]):
+            if word is not None:
+                last_word[bank] = word
+    misses = [not entry.complete or any(entry.pending) for entry in entries]
+    return misses, grants, last_word
+
+
+def scheduled_row(cfg: Config, region: int, lines: Sequence[int], words: Sequence[int]) -> list[list[int]]:
+    # Expected pixels of the lines of one row, a miss as MISS. The last word of
+    # each bank is forgotten at the line start, but reads of the line before
+    # can still complete after it, so the row must give the same schedule
+    # either way.
+    result = []
+    last = None
+    for line in lines:
+        misses, grants, after = gather_line(cfg, region, line)
+        if last is not None:
+            kept, kept_grants, _ = gather_line(cfg, region, line, last)
+            if (kept, kept_grants) != (misses, grants):
+                raise ValueError(f"line {line} depends on the last words of the line before")
+        last = after
+        pixels = line_pixels(cfg, region, line, words)
+        result.append([MISS if miss else pixel for pixel, miss in zip(pixels, misses)])
+    return result
+
+
 # PANEL TIMING
 class Timing(NamedTuple):
     de: int
@@ -609,6 +714,15 @@ def _check() -> None:
     assert regions_of_pair(Config(width=255, first_col=(0, 255, 510, 765)), 127) == [0, 1]
     assert regions_of_pair(Config(), 127) == [0]
     assert shown_rows(540, 101) == [row if row != 101 else None for row in range(540)]
+
+    # no miss at pitch 1.0 for full buffers, and a schedule that breaks down above it
+    for views in (8, 9, 10, 63, 64):
+        cfg = Config(views=views, width=2048 // views, scale=(2048 // views) * 64, first_col=(1, 0, 0, 0),
+                     slant=0x2A000, phase=(0x13000, 0, 0, 0))
+        assert not any(gather_line(cfg, 0, 1)[0])
+    cfg = Config(views=64, width=16, pitch=0x1FFFF, scale=16 * 64)
+    misses, grants, _ = gather_line(cfg, 0, 0)
+    assert sum(misses) > 900 and max(grant.age for grant in grants) == WINDOW_DEPTH - 1
 
 
 if __name__ == "__main__":

@@ -14,6 +14,11 @@ were scratch copies of databases and were not committed.
    * - ``model/check_cases.py``
      - one line appended to ``tests/cases/region/workload/commands.hex``
      - ``differs: .../workload/commands.hex`` and ``1 differences``, exit 1
+   * - partition testbench, expected ``sts_miss`` of a scheduled frame
+     - a copy of ``tests/cases/region/limits`` whose last expected miss was
+       changed to an exact black pixel
+     - ``BENCH FAIL pixel frame 9 line 3 x 1023: rgb 00000000 miss 1,
+       expected 00000000 miss 0``
    * - ``scripts/check_floorplan.tcl``
      - placed partition with ``wr_valid`` moved to the east edge on Metal3
      - ``FAIL port wr_valid of the write interface is on the east edge``,

@@ -130,7 +130,7 @@ module mvi_region_tb;
   logic [31:0] setup [0:31];
   logic [31:0] frames [0:8*MAX_FRAMES-1];
   logic [95:0] commands [0:MAX_COMMANDS-1];
-  logic [29:0] pixels [0:MAX_PIXELS-1];
+  logic [30:0] pixels [0:MAX_PIXELS-1];            // bit 30: black with sts_miss
 
   int h_total;
   int h_active;
@@ -461,14 +461,17 @@ module mvi_region_tb;
               fail($sformatf("pixel %h during memory BIST, line %0d x %0d", out_rgb,
                              history_line[expected_slot], history_x[expected_slot]));
             blacked++;
-          end else if (out_rgb == pixels[index] && !sts_miss) begin
-            correct++;
+          end else if (out_rgb == pixels[index][29:0] && sts_miss == pixels[index][30]) begin
+            if (sts_miss)
+              missed++;
+            else
+              correct++;
           end else if (out_rgb == '0 && sts_miss && frame_misses(pixel_frame)) begin
             missed++;
           end else begin
-            fail($sformatf("pixel frame %0d line %0d x %0d: rgb %h miss %b, expected %h",
+            fail($sformatf("pixel frame %0d line %0d x %0d: rgb %h miss %b, expected %h miss %b",
                            pixel_frame, history_line[expected_slot], history_x[expected_slot],
-                           out_rgb, sts_miss, pixels[index]));
+                           out_rgb, sts_miss, pixels[index][29:0], pixels[index][30]));
           end
         end
         if (frame_checked(pixel_frame))

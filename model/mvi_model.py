@@ -443,10 +443,10 @@ def region_line(cfg: Config, region: int, line: int, row: Sequence[Sequence[int]
 
 
 # GATHER SCHEDULE
-# Above the supported pitch a pixel's operands can miss. The window below
-# decides every bank cycle by cycle as the specification's gather window does,
-# so the pixels that miss are known. It holds for a line without writes in
-# the queue, since reads then take every slot.
+# The window below decides every bank cycle by cycle as the specification's
+# gather window does, so the pixels that miss above the supported pitch are
+# known. It takes no writes into account, so it only holds for lines shown
+# while the write queue is empty.
 MISS = 1 << 30                                # expected sts_miss beside a black pixel
 
 

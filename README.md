@@ -113,6 +113,17 @@ test clock cycle before the launch, which the capture bench asserts, and
 takes that as the single-cycle slack plus the period, because OpenSTA did
 not finish the same relation as a multicycle exception in 15 minutes.
 
+Partition survivors 16 and 19 (a grant to the oldest window entry's second
+word in bank 3, and a request of the oldest entry's first word in bank 1)
+act only when an operand waits to the window's last cycle, above the
+supported pitch. The last frame of `test=limits` is now checked against the
+model's cycle-by-cycle window schedule, misses included. In the run
+`signoff run signoff/mvi_region.toml --only lock,design,bench,coverage,mutants
+-j 4 --out build/so_region` at commit `2aef9d7` both are caught by
+`test=limits`: mutants 93.3% of all (86.7% in `signoff-4`) and 95.0% of
+control, coverage 100.0% of lines and branches, and 3.6 s of simulation for
+the 12 bench runs (3.3 s in `signoff-4`).
+
 ## Tests
 
     make check
@@ -174,11 +185,6 @@ Nothing stands in `signoff/pending`. What remains:
   - 92, `word_keep` held high at the write queue's address store. It then
     rewrites a part's address with the value already placed, or that of a
     part that is dropped, which we believe no output shows.
-  - 16 and 19, a grant to the oldest window entry's second word in bank 3
-    and a request of an older entry. Both act only when an operand waits
-    until the end of the window, which no run in the supported range does;
-    above it a lost operand is accepted as a black, counted pixel, so a
-    case would need a known read schedule.
 
   At the top, survivors 4, 13, 27, 29, 101, 103, 105 and 107 (phase unit,
   SRAM BIST read path, urgent write arbitration, bank queue buffer bits,

@@ -429,6 +429,22 @@ IR_RUNS ?= mvi_region mvi_region-shift mvi_top mvi_top-shift
 ir-maps:
 	@$(PYTHON_EXE) scripts/ir_map.py --signoff $(IR_SIGNOFF) --out $(IR_OUT) $(IR_RUNS)
 
+# RUN EXCERPTS
+# Check lines, slack, IR and the worst paths of both levels' sign-off runs,
+# and the flat timing's worst paths with the top's, under runs/excerpts.
+EXCERPT_RUN ?= signoff
+EXCERPT_COMMIT ?= $(shell git rev-parse --short HEAD)
+EXCERPT_SIGNOFF ?= $(SIGNOFF_OUT)
+EXCERPT_OWN ?= $(OWN)
+
+.PHONY: excerpts
+
+excerpts:
+	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), mvi_region, commit $(EXCERPT_COMMIT)" \
+		$(EXCERPT_SIGNOFF)/mvi_region $(EXCERPT_SIGNOFF)/mvi_region-shift > runs/excerpts/$(EXCERPT_RUN)-mvi_region.txt
+	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), mvi_top, commit $(EXCERPT_COMMIT)" --flat $(EXCERPT_OWN) \
+		$(EXCERPT_SIGNOFF)/mvi_top $(EXCERPT_SIGNOFF)/mvi_top-shift > runs/excerpts/$(EXCERPT_RUN)-mvi_top.txt
+
 # HAND-OFF
 # Both levels' GDS, final netlists, abstracts, Liberty and SPEF at each
 # corner, mode SDCs and chain descriptions, gathered under build/handoff

@@ -10,7 +10,7 @@ both levels for both workloads, then ``make own-checks``.
 signoff-1
 ---------
 
-Commit ``37a5cbc``, in a clone under ``/var/cache``, where the sign-off
+Commit ``37a5cbc``, in a separate clone, where the sign-off
 command found no locked limits to compare (``lock`` N/A in all four runs).
 It took 122.6 minutes: the partition 22.8 minutes to its views (an earlier
 ``make route views`` in the same clone, byte for byte the partition of
@@ -54,7 +54,7 @@ failed, since the top's shift run had no IR figure.
 signoff-2
 ---------
 
-Started at commit ``99f5b66`` in a clean clone under ``/work``, where the
+Started at commit ``99f5b66`` in a clean clone, where the
 sign-off command compared the locked limits (``lock`` passed). Two commits
 that change only top files were pulled into the clone while it ran:
 ``4eeeddc`` (functional hold after the test-mode sessions) before the top's
@@ -114,7 +114,7 @@ Sign-off excerpts: ``excerpts/signoff-2-mvi_region.txt`` and
 signoff-3
 ---------
 
-Commit ``348fb10`` in a clean clone under ``/work``. The partition was built
+Commit ``348fb10`` in a clean clone. The partition was built
 to its views with the ECO (four rounds, 52 cells added, nothing left over
 its limits in the ECO's own checks), and the top to its detailed route in
 46.6 minutes in all. The top's first ECO round then crashed:
@@ -135,7 +135,7 @@ was made on ``signoff-3``.
 signoff-4
 ---------
 
-Commit ``dfa5123`` in a clean clone under ``/work``, ``make signoff
+Commit ``dfa5123`` in a clean clone, ``make signoff
 THREADS=8 SIGNOFF_JOBS=7``, with nothing pulled in while it ran and the
 pending list as committed (no sign-off rows). It took 130.4 minutes, the
 top's DRC about 53 minutes in each of its runs. Every step passed.
@@ -179,4 +179,108 @@ IR of both levels at 1.25 times each workload's power, at most 14.04 mV
 
 The scan enable timing session (``make sta-scan-enable``) came in after
 ``dfa5123`` and is not part of this run. Sign-off excerpts:
-``excerpts/signoff-4-mvi_region.txt`` and ``excerpts/signoff-4-mvi_top.txt``.
+``excerpts/signoff-4-mvi_region.txt`` and ``excerpts/signoff-4-mvi_top.txt``,
+which ``make excerpts`` wrote later from the same run folders with the worst
+paths below in full.
+
+Worst paths
+~~~~~~~~~~~
+
+Each level's worst setup path at func/slow and worst hold path at the fast
+corner over the three modes, and the flat timing's worst setup and hold over
+every mode and corner. Each was picked by slack over all path groups, and it
+agrees with the slack figure of the run's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Where
+     - Group
+     - Slack
+   * - ``u_arbiter.issue_addr[0]_reg`` to ``u_write_queue.issued_swap_reg/D``
+     - partition, func/slow
+     - ``core_clk``
+     - +0.149 ns
+   * - ``wr_view[2]`` to ``u_input.skid_view[2]_reg/D``
+     - partition, func/fast (the same in shift and capture)
+     - ``core_clk``
+     - +0.049 ns
+   * - ``src_col[7]`` to ``u_src_router.even_col[8]_reg/D``
+     - top, func/slow
+     - ``core_clk``
+     - +0.074 ns
+   * - ``u_src_router.wr_data[41]_reg`` to ``u_region3/wr_data[41]``
+     - top, capture/fast
+     - ``capture_clk3``
+     - +0.062 ns
+   * - ``src_col[7]`` to ``u_src_router.even_col[8]_reg/D``
+     - flat, func/slow
+     - ``core_clk``
+     - +0.018 ns
+   * - ``u_region1/u_write_queue.entry_data[221]_reg`` to
+       ``u_region1/u_bank1.u_macro/A_DIN[29]``
+     - flat, func/fast (the same in both banks of every copy)
+     - ``core_clk``
+     - +0.051 ns
+
+The partition's setup path is limited by its logic depth and by two weak
+cells on it. It goes through 27 cells after the arbiter's address flop,
+which take 7.12 ns of the 7.73 ns from clock pin to ``D``. The placement's
+fanout buffer ``fanout12814`` is a ``sg13g2_buf_1`` driving 170 fF to eight
+loads, with a 1.07 ns output slew, and takes 0.907 ns. The inverter after
+it takes 0.576 ns on that slew, and a ``sg13g2_nor4_1`` driving three loads
+takes 0.850 ns. These three cells are 2.33 ns of the path, while the other
+24 average 0.2 ns each. The clock adds nothing: the capture flop's clock
+arrives 19 ps after the launch flop's. A larger fanout buffer and a faster
+four-input NOR are where setup margin would come from first.
+
+The partition's hold path is a port input with two cells, a ``sg13g2_buf_4``
+input buffer and a ``sg13g2_mux2_1`` scan mux, 0.146 ns from the port to
+``D``. Its budget starts from the mean clock arrival (0.829 ns at
+``u_output.out_rgb[27]_reg/CLK``), and the capturing register's clock
+arrives 0.148 ns later, at 0.978 ns. That clock skew takes up the data
+path's delay. The 0.05 ns hold uncertainty and a library hold time of
+-0.101 ns leave +0.049 ns.
+
+The top's setup path is also a port input, ``src_col[7]``, with its 3.8 ns
+budget counted from the mean arrival of the top's clock, 4.687 ns. Three
+things limit it. The capture register's clock arrives at 4.194 ns, 0.493 ns
+before the mean from which the budget is counted. A
+``sg13g2_dlygate4sd3_1`` hold cell (``hold6851``) directly behind the port
+takes 0.605 ns, which the hold repair put in against the port's 0 ns
+minimum budget. And a ``sg13g2_o21ai_1`` drives 88.5 fF with a 1.34 ns
+slew and takes 1.12 ns, after which the ``sg13g2_nand2_2`` takes 0.749 ns.
+The data path from the port is 3.50 ns in eight cells. Both clock arrivals
+include 21 ``delaybuf`` stages and the test clock mux ahead of the top's
+register tree (3.43 ns at ``clkbuf_regs_0_core_clk``), which bring the
+top's registers to the partitions' clock arrival.
+
+The top's hold path runs in capture mode from a top register on
+``capture_clk0`` to partition 3's input pin, with no cell in between: the
+flop's clock-to-output and the wire take 0.265 ns. The two ends have their
+own generated capture clocks, from ``phase_q[0]`` and ``phase_q[3]``. The
+launch register's clock arrives at 1.526 ns through the top's clock tree,
+and partition 3's ``clk`` pin at 1.306 ns through nine ``sg13g2_buf_16``
+wire buffers across the top. The partition's fast view requires 0.381 ns
+of hold at the pin, which carries the partition's internal clock insertion.
+With no cell on the path, the margin is what the launch clock's 0.220 ns
+lead over the partition's pin and the 0.265 ns clock-to-output leave over
+that hold time and the 0.05 ns uncertainty. Clock skew between the top's
+register tree and the partition's clock insertion limits this path.
+
+The flat worst setup is the top's worst setup path. The data path from the
+port (3.501 ns) and the capture clock (4.194 ns) are the same to 1 ps in the
+flat session, which counts the port's budget from a mean clock arrival of
+4.743 ns instead of 4.687 ns. The 0.056 ns less slack is that difference
+alone.
+
+The flat worst hold is a write data path into an SRAM, which the
+partition's own run also reports at +0.051 ns. Four cells of logic, a
+``sg13g2_buf_1`` placement buffer driving 96 fF and a channel buffer take
+0.591 ns from the flop's clock pin to ``A_DIN[29]``. The SRAM's clock pin
+arrives 0.266 ns after the launching flop's (0.151 ns of it is common path
+and is given back), and the SRAM's fast library requires 0.375 ns of hold at
+``A_DIN``. The SRAM's hold time is the limit. The same flop feeds both
+banks, and these paths in all four partition copies, in func and capture
+mode, are within 1 ps of each other.

@@ -271,6 +271,14 @@ def picture(path, lettering, title, die, points, drops, worst):
 
 
 # RUNS
+def shown(folder):
+    """The run folder as the records name it: from the checkout, or by the run's name outside it."""
+    relative = os.path.relpath(os.path.abspath(folder))
+    if relative == ".." or relative.startswith(".." + os.sep):
+        return os.path.basename(os.path.normpath(folder))
+    return relative
+
+
 def map_run(signoff, run, out, lettering):
     folder = os.path.join(signoff, run)
     if not os.path.isdir(folder):
@@ -299,7 +307,7 @@ def map_run(signoff, run, out, lettering):
         picture(os.path.join(out, f"{rail}.png"), lettering, f"{run}, {rail} static drop", die, points, drops, place)
         results.append((rail, drops[worst], 100 * drops[worst] / (1000 * supply), names[worst], place, ties, len(drops)))
 
-    lines = [f"{run}: static drop from {folder}/ir ({judged_database(folder, run)}), "
+    lines = [f"{run}: static drop from {shown(folder)}/ir ({judged_database(folder, run)}), "
              f"{1000 * logs['VDD']['Total power']:.1f} mW at {supply:g} V"]
     for rail, drop, share, name, place, ties, count in results:
         also = f", one of {ties} terminals within 0.5 uV of it" if ties > 1 else ""

@@ -105,7 +105,7 @@ sign-off at 4 threads.
 | Partition function | same run | SIGNOFF PARTIAL, 5 passed; coverage 100.0% of lines and branches (98.5% and 97.8% before); mutants 86.7% of all and 95.0% of control (90.0% before: survivor 98, a drop pulse for every part, is now caught) |
 | Top function | `signoff run signoff/mvi_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_top` | SIGNOFF PARTIAL, 5 passed; mutants 26 of 30 and 16 of 20 in control logic caught, as before |
 | Shortest `scan_en` high period | `python3 scripts/clocking_sim.py --work build/check/clocking` | 32 low periods, one aligned capture edge each at all five clocks; 16 of them of 8 to 11 cycles between high periods of exactly 16, with two or three whole steps each |
-| Scan enable timing | `make sta-scan-enable` on the final netlists of `toptest_f` (top) and `ptest3` (partition), with the finish stage's parasitics | setup +4.375 ns from the port and +7.875 ns from the alignment register; hold +0.076 ns (slow) and +0.005 ns (fast) from the port, +6.846 ns to the phases; 16,360 scan flops reached |
+| Scan enable timing | `make sta-scan-enable` after `dfa5123`, on the final netlists and parasitics of `signoff-4` | setup +4.380 ns from the port and +6.815 ns from the alignment register; hold +0.077 ns (slow) and +0.004 ns (fast) from the port, +7.161 ns to the phase clocks and +0.206 ns to `test_clk`; 16,360 scan flops reached |
 
 The scan enable session is not in `make check`, because CI builds no top
 netlist. It judges hold from the alignment register to the phase clocks a

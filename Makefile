@@ -445,6 +445,17 @@ excerpts:
 	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), mvi_top, commit $(EXCERPT_COMMIT)" --flat $(EXCERPT_OWN) \
 		$(EXCERPT_SIGNOFF)/mvi_top $(EXCERPT_SIGNOFF)/mvi_top-shift > runs/excerpts/$(EXCERPT_RUN)-mvi_top.txt
 
+# README PICTURE
+# The routed top with its partitions, SRAM banks and straps, from the top's
+# stream and DEF.
+OVERVIEW_GDS ?= $(TOP)/final.gds
+OVERVIEW_DEF ?= $(TOP)/final.def
+
+.PHONY: readme-picture
+
+readme-picture:
+	$(PYTHON_EXE) scripts/top_overview.py $(OVERVIEW_GDS) $(OVERVIEW_DEF) runs/mvi_top_overview.png
+
 # HAND-OFF
 # Both levels' GDS, final netlists, abstracts, Liberty and SPEF at each
 # corner, mode SDCs and chain descriptions, gathered under build/handoff

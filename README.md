@@ -8,9 +8,14 @@ One region partition (`mvi_region`, four 512 x 64 SRAM banks) is hardened and
 placed four times under the top (`mvi_top`), in IHP SG13G2 with a 118.21 MHz
 core clock.
 
-![Routed region partition](runs/mvi_region_route.png)
+![Routed top with its four partitions](runs/mvi_top_overview.png)
 
-![Routed top](runs/mvi_top_route.png)
+The routed top of `signoff-4` with its four partitions, their SRAM banks and
+the TopMetal1 and TopMetal2 straps, drawn as centre lines. `make
+readme-picture` draws it with `scripts/top_overview.py` from the top's GDS
+and DEF. The routed partition is in
+[runs/mvi_region_route.png](runs/mvi_region_route.png), and the routed top at
+full size in [runs/mvi_top_route.png](runs/mvi_top_route.png).
 
 The specification, the interface description (ports and registers), the
 design review of the plan and the chip integration notes are in `doc/`.

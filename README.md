@@ -11,9 +11,9 @@ core clock.
 ![Routed top with its four partitions](runs/mvi_top_overview.png)
 
 The routed top of `signoff-4` with its four partitions, their SRAM banks and
-the TopMetal1 and TopMetal2 straps, drawn as centre lines. `make
-readme-picture` draws it with `scripts/top_overview.py` from the top's GDS
-and DEF. The routed partition is in
+the TopMetal1 and TopMetal2 straps, drawn as centre lines.
+`make readme-picture` draws it with `scripts/top_overview.py` from the top's
+GDS and DEF. The routed partition is in
 [runs/mvi_region_route.png](runs/mvi_region_route.png), and the routed top at
 full size in [runs/mvi_top_route.png](runs/mvi_top_route.png).
 

@@ -189,7 +189,8 @@ Worst paths
 Each level's worst setup path at func/slow and worst hold path at the fast
 corner over the three modes, and the flat timing's worst setup and hold over
 every mode and corner. Each was picked by slack over all path groups, and it
-agrees with the slack figure of the run's report.
+agrees with the slack figure of the run's report, or for the flat timing
+with the own check's log.
 
 .. list-table::
    :header-rows: 1

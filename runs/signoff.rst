@@ -227,7 +227,7 @@ with the own check's log.
 
 The partition's setup path is limited by its logic depth and by two weak
 cells on it. It goes through 27 cells after the arbiter's address flop,
-which take 7.12 ns of the 7.73 ns from clock pin to ``D``. The placement's
+which take 7.12 ns of the 7.73 ns from clock pin to ``D``. The repair's
 fanout buffer ``fanout12814`` is a ``sg13g2_buf_1`` driving 170 fF to eight
 loads, with a 1.07 ns output slew, and takes 0.907 ns. The inverter after
 it takes 0.576 ns on that slew, and a ``sg13g2_nor4_1`` driving three loads
@@ -237,7 +237,7 @@ arrives 19 ps after the launch flop's. A larger fanout buffer and a faster
 four-input NOR are where setup margin would come from first.
 
 The partition's hold path is a port input with two cells, a ``sg13g2_buf_4``
-input buffer and a ``sg13g2_mux2_1`` scan mux, 0.146 ns from the port to
+input buffer and a ``sg13g2_mux2_1``, 0.146 ns from the port to
 ``D``. Its budget starts from the mean clock arrival (0.829 ns at
 ``u_output.out_rgb[27]_reg/CLK``), and the capturing register's clock
 arrives 0.148 ns later, at 0.978 ns. That clock skew takes up the data

@@ -415,7 +415,23 @@ own-checks:
 	echo "== IR drop of both levels"; \
 	$(call own_check,ir,$(PYTHON_EXE) scripts/check_ir.py --reports $(SIGNOFF_OUT) \
 		--region-odb $(REGION)/final.odb --top-odb $(TOP)/final.odb) || status=1; \
+	echo "== mutant equivalence proofs"; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
+
+# MUTANT EQUIVALENCE PROOFS
+# Each case in tests/cases/proofs proves a surviving mutant equivalent to the
+# RTL by a miter of the two copies. The cases run one after the other, each
+# within PROOF_TIMEOUT seconds.
+PROOFS := build/proofs
+PROOF_TIMEOUT ?= 300
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(PROOFS)
+	@$(PYTHON_EXE) scripts/mutant_proofs.py --out $(PROOFS) --timeout $(PROOF_TIMEOUT) > $(PROOFS)/results.txt 2>&1; \
+	status=$$?; cat $(PROOFS)/results.txt; exit $$status
 
 # IR MAPS
 # Pictures of the static drop of both rails for the sign-off runs of both

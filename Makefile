@@ -424,7 +424,7 @@ own-checks:
 # RTL by a miter of the two copies. The cases run one after the other, each
 # within PROOF_TIMEOUT seconds.
 PROOFS := build/proofs
-PROOF_TIMEOUT ?= 300
+PROOF_TIMEOUT ?= 600
 
 .PHONY: mutant-proofs
 

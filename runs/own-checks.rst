@@ -80,6 +80,13 @@ were scratch copies of databases and were not committed.
      - ``FAIL .../mvi_top-shift/report.json: no drop for VSS``, ``FAIL
        shift VDD: 1.25 x (3.74 + 15.60) = 24.18 mV (at most 24)`` and ``FAIL
        3 of 4 workload and rail pairs were judged``, exit 1
+   * - ``scripts/mutant_proofs.py``
+     - the observable mutant 15 of the partition (``word_keep`` stuck at 0),
+       ``tests/cases/proofs-bad/region-15``, run with ``--expect-fail``
+     - ``PASS region-15: ... proof FAIL as expected in 199.0 s``, the
+       miter's counterexample found by the base case at step 15. Without
+       the flag the same case printed ``FAIL region-15: ... proof FAIL in
+       177.7 s`` and exited 1
 
 Final checks before routing
 ---------------------------

@@ -1,0 +1,144 @@
+Equivalence proofs of surviving mutants
+=======================================
+
+Release 1.0 left mutants of the partition and the top that no bench run
+kills. We took six of them that were expected to change no output, and for
+each we either proved it equivalent to the RTL by an unbounded proof or
+report it as undecided. ``make mutant-proofs`` runs the proofs, and
+``make own-checks`` runs that target.
+
+Method
+------
+
+``scripts/mutant_proofs.py`` copies ``rtl/`` twice per case, applies the
+case's one-line change to the second copy and runs sby on the case's script.
+The script reads each copy with ``read_slang --ignore-assertions``, as the
+sign-off does, wraps the modules of the proof's scope in a small Verilog
+module that connects them as in ``mvi_region``, renames the two results
+apart and builds a miter with ``miter -equiv -flatten -make_assert``.
+
+Before the miter is built, ``expose -dff`` turns every register of each copy
+into an output, so the miter asserts that every register of the scope is
+equal at every step. This makes the property inductive with little help.
+The mutated register itself, and any register that takes a value only to
+throw it away, is compared through a masked output instead, which holds the
+register only while it can be read. All proofs run in prove mode with
+``smtbmc yices`` (k-induction).
+
+The scopes with clock gates run with ``multiclock on``, where the kit's
+latch clock gate ``sg13g2_slgcp_1`` is modelled as in its Verilog model
+(``GATE`` or ``SCE`` latched while the clock is low). Reset is held over the
+first three clock edges there, so that every latch has a defined value when
+reset is released. The other scopes start with reset asserted in the first
+step. Registers without reset start from a free value.
+
+A single-line change cannot always express a sign-off mutation directly, so
+some cases use an equivalent line:
+
+- "never reset" deletes the register's assignment in the reset branch. The
+  front end then builds a register that holds its value in reset.
+- "stuck at 1 as the condition of ``if (word_keep)``, in the logic of X" puts
+  X's assignment in front of the ``if``, so that X is written every cycle.
+- "``bist_en`` stuck at 0 ... in the logic of X" repeats the ``else``
+  branch's assignment of X inside the BIST branch.
+- The clock gate mutation of bank 0 alone sets ``test_enable`` to
+  ``test_enable || b == 0`` where ``read_crossbar`` instantiates its gates.
+
+Results
+-------
+
+All runs below were made with the scripts and cases of commit ``d868f40``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Cause
+     - Scope and assumptions
+     - Result
+   * - partition 8, bank 0 read register clock gate ``SCE`` stuck at 1
+     - The read register loads the macro output every cycle. The macro's
+       output changes only on a read, and every read is followed by a load
+       at the next edge, so the register differs only between reset and the
+       first load, when no capture and no BIST compare reads it.
+     - ``bank_arbiter``, ``read_crossbar``, ``bist_collar``,
+       ``gather_window`` and bank 0's output register, modelled after
+       ``tb/sram_model.sv`` and the kit's model (changes only on a read of
+       either port, contents free). No assumption.
+     - PASS, 114.4 s
+   * - partition 11, ``u_request.buffer_delay`` never reset
+     - The delayed read buffer bit is refilled from ``rdbuf`` at the first two
+       edges after reset. The stale bits reach ``req_buf`` only with
+       ``req_valid`` low, and the window uses a request's buffer bit only in
+       a pending slot.
+     - ``request_gen``, ``gather_window`` and ``bank_arbiter``. Assumes
+       ``pixel_valid`` low at the first two edges after reset, which a second
+       task proves on ``region_input`` and ``phase_unit``.
+     - PASS, 16.3 s
+   * - top 29, ``u_region0.u_write_queue.bank_order_buf`` never reset
+     - A bank queue reads the buffer bit of its head slot only while the
+       queue is not empty, and every slot between its read and write pointers
+       was written since reset.
+     - ``write_queue`` and ``bank_arbiter``. No assumption.
+     - PASS, 241.3 s
+   * - top 103, ``bist_en`` stuck at 0 for ``bank_order_buf``
+     - A part pushed in the first BIST cycle writes its buffer bit at the old
+       write pointer. The BIST empties the queue in the same cycle, so that
+       slot is written again before it is read.
+     - ``write_queue`` and ``bank_arbiter``. No assumption.
+     - PASS, 198.1 s
+   * - partition 92, ``word_keep`` stuck at 1 for ``entry_addr``
+     - Each cycle the address of the part in the product stage is written,
+       also for a part that is dropped or after the stage has emptied. A
+       queued part always holds its own address, because the stage holds the
+       same part with the same product until the next part enters.
+     - ``write_queue`` and ``bank_arbiter``. No assumption.
+     - undecided
+   * - top 105, ``word_keep`` stuck at 1 for ``entry_mask``
+     - The same as mutant 92, for the part's half mask.
+     - The same as mutant 92.
+     - undecided
+
+The case folders are ``tests/cases/proofs/region-8``, ``region-11``,
+``top-29`` and ``top-103``. The result lines of ``make mutant-proofs``:
+
+.. code-block:: text
+
+   PASS region-11: mvi_region 11 (rtl/request_gen.sv:29) proof PASS in 16.3 s
+   PASS region-8: mvi_region 8 (rtl/read_crossbar.sv:33) proof PASS in 114.4 s
+   PASS top-103: mvi_top 103 (rtl/write_queue.sv:353) proof PASS in 198.1 s
+   PASS top-29: mvi_top 29 (rtl/write_queue.sv:350) proof PASS in 241.3 s
+   4 of 4 cases as expected in 570.2 s
+
+We saw the method fail once on an observable mutant. Mutant 15 of the
+partition (``word_keep`` stuck at 0, caught by the sign-off) in
+``tests/cases/proofs-bad/region-15`` uses the wrapper of ``top-29`` and ends
+in a miter FAIL at step 15 of the base case. Without the ``pixel_valid``
+assumption the miter of mutant 11 fails at step 2, where a pixel at the
+first edge after reset carries the stale buffer bit. With the read register
+of mutant 8 compared unmasked, a bounded run of that case fails at step 7,
+just after reset, where the mutated register has taken the macro's output
+and the RTL's still holds 0.
+
+Undecided
+---------
+
+Mutants 92 and 105 were run with ``abc pdr`` on the miter of the write queue
+and the bank arbiter that compares every register but the mutated one, with
+reset in the first step. Both timed out at 300 s, in frame 7 for mutant 92
+and frame 5 for mutant 105. The same engine did not finish the bank queue
+proofs in 300 s either, even with the masked compare of the queued parts,
+so those use k-induction. k-induction was not tried on mutants 92 and 105.
+It needs more than a masked compare of the queued parts, because the
+product stage may hold a stale part for any number of cycles. The proof
+would also have to show that a part entering the pair and product stages is
+never queued in a bank already, which takes a chain of invariants over
+entry allocation, the arrival order and the outstanding parts. The two
+mutants stay open.
+
+The proofs take 570 s together, too long for a step of ``make check``, so
+they run in ``make own-checks``. The two bank queue proofs are the slow
+ones, at 198 s and 241 s on a machine shared with other runs, and
+``PROOF_TIMEOUT`` is 600 s for each case so that a loaded machine does not
+fail them. A trial of ``top-29`` with an induction depth of 3 instead of 4
+took 207 s, no faster.

@@ -89,6 +89,7 @@ The project's own checks cover what `signoff` does not measure:
 | Final databases | `make own-checks` (`scripts/check_final.tcl`) | utilization, channels, keep-out, pin sides, hold-buffer area, taps, partition clock balance |
 | Flat timing | `make own-checks` (`scripts/flat_timing.tcl`) | both netlists and both levels' parasitics, every mode at the slow and fast corners |
 | IR of both levels | `make own-checks` (`scripts/check_ir.py`) | partition and top drops added per rail at 1.25 times each workload's power, within 24 mV |
+| Mutant equivalence | `make mutant-proofs` and `make own-checks` (`scripts/mutant_proofs.py`) | each case in `tests/cases/proofs` proves a surviving mutant equivalent to the RTL by an unbounded miter proof (`runs/mutant-proofs.rst`) |
 
 Each was seen to fail once on a bad input (`runs/own-checks.rst`, and the
 commit messages of the verification additions below).
@@ -184,6 +185,9 @@ Nothing stands in `signoff/pending`. What remains:
   SRAM BIST read path, urgent write arbitration, bank queue buffer bits,
   the phase 3 enable of the test clocking, the register port's held data)
   were not analysed in the time.
+- Survivors 8 and 11 of the partition and 29 and 103 of the top are proved
+  equivalent to the RTL, and 92 and 105 are undecided
+  (`runs/mutant-proofs.rst`).
 - The scan enable timing session (`make sta-scan-enable`) came in after
   `dfa5123`. Run by hand on the final netlists and parasitics of
   `signoff-4`, it passed at both corners, but the hold of the `scan_en`

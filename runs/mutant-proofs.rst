@@ -18,7 +18,7 @@ module that connects them as in ``mvi_region``, renames the two results
 apart and builds a miter with ``miter -equiv -flatten -make_assert``.
 
 Before the miter is built, ``expose -dff`` turns every register of each copy
-into an output, so the miter asserts that every register of the scope is
+(the clock gate latches aside) into an output, so the miter asserts that every register of the scope is
 equal at every step. This makes the property inductive with little help.
 The mutated register itself, and any register that takes a value only to
 throw it away, is compared through a masked output instead, which holds the
@@ -36,7 +36,10 @@ A single-line change cannot always express a sign-off mutation directly, so
 some cases use an equivalent line:
 
 - "never reset" deletes the register's assignment in the reset branch. The
-  front end then builds a register that holds its value in reset.
+  front end then builds a register that holds its value in reset. Every
+  other register of the scope is reset, so at the end of any reset the
+  state differs only in the mutated register, whose start value is free.
+  The proof therefore also covers a register that keeps clocking in reset.
 - "stuck at 1 as the condition of ``if (word_keep)``, in the logic of X" puts
   X's assignment in front of the ``if``, so that X is written every cycle.
 - "``bist_en`` stuck at 0 ... in the logic of X" repeats the ``else``

@@ -435,13 +435,16 @@ module mvi_top_tb;
   // In test mode the outputs of partition p change only at a rising edge of
   // phase p, and the syncs, src_ready and the register port at one of phase 0.
   // For CHANGEOVER_EDGES after a scan_en change either alignment is accepted,
-  // because the divider switches at its own next decision. A netlist shifts
-  // scan data through the same registers, so only the instants are checked.
-  // Changes while a reset is asserted are not clocked and are left out.
+  // because the divider switches at its own next decision. Once that has
+  // passed with scan_en low, the single capture edge is over and nothing may
+  // change. A netlist shifts scan data through the same registers, so only
+  // the instants are checked. Changes while a reset is asserted are not
+  // clocked and are left out.
   logic phase_check = 1'b0;
   logic scan_en_seen = 1'b0;
   int changeover = 0;
   logic changed [REGIONS + 1] = '{default: 1'b0};
+  int change_edges [REGIONS + 1] = '{default: 0};
   realtime change_ns [REGIONS + 1];
 
   function automatic void note_change(int group);
@@ -483,11 +486,14 @@ module mvi_top_tb;
       if (!changed[group])
         continue;
       changed[group] = 1'b0;
+      change_edges[group]++;
       shift_edge = test_count == (group == TOP ? 2'd0 : 2'(group));
       capture_edge = test_count == 2'd0;
       mode = scan_en_seen ? "shift" : "capture";
       if (change_ns[group] != edge_ns)
         fail($sformatf("%s outputs changed at %0.1f ns, between test clock edges", group_name(group), change_ns[group]));
+      else if (!scan_en_seen && changeover == 0)
+        fail($sformatf("%s outputs changed at test clock count %0d after the capture edge", group_name(group), test_count));
       else if (!((shift_edge && (scan_en_seen || changeover > 0)) || (capture_edge && (!scan_en_seen || changeover > 0))))
         fail($sformatf("%s outputs changed at test clock count %0d in %s", group_name(group), test_count, mode));
     end
@@ -1122,6 +1128,48 @@ module mvi_top_tb;
     finish_request(status);
     if (status != 0)
       fail($sformatf("STATUS %02h served after core reset, expected 0", status));
+
+    // CORE RESET AFTER AN ACKNOWLEDGE
+    // reg_req falls at reg_ack of a SLANT write, reg_wdata changes at once and
+    // a core reset ends somewhere in the next clk_reg cycle. The core may
+    // serve the write again, but reg_wdata is not part of any request then.
+    for (int release_ns = 5; release_ns < 49; release_ns += 2)
+      reset_after_acknowledge(release_ns);
+    $display("NOTE SLANT write served again after %0d of 22 core resets", served_again);
+  endtask
+
+  localparam logic [31:0] ACKED_SLANT = 32'h0012_3456;
+  localparam logic [31:0] LATER_SLANT = 32'h002D_CBA9;
+
+  int served_again = 0;
+
+  task automatic reset_after_acknowledge(int release_ns);
+    logic [31:0] value;
+    int waited = 0;
+    reg_cycles(1);
+    raise_request(1'b1, SLANT, ACKED_SLANT);
+    while (!reg_ack) begin
+      reg_cycles(1);
+      if (++waited > reg_timeout)
+        give_up("no reg_ack for the SLANT write before the core reset");
+    end
+    reg_req = 1'b0;
+    reg_wdata = LATER_SLANT;
+    rst_core_n = 1'b0;
+    #(release_ns - 1);
+    rst_core_n = 1'b1;
+    waited = 0;
+    while (reg_ack) begin
+      reg_cycles(1);
+      if (++waited > reg_timeout)
+        give_up("reg_ack stays high after the core reset");
+    end
+    reg_read(SLANT, value);
+    if (value == ACKED_SLANT)
+      served_again++;
+    else if (value != 0)
+      fail($sformatf("SLANT %08h after a core reset %0d ns after reg_ack, expected 0 or %08h",
+                     value, release_ns, ACKED_SLANT));
   endtask
 
   task automatic test_bist();
@@ -1467,6 +1515,22 @@ module mvi_top_tb;
         give_up($sformatf("scan_out %b after %0d shift cycles of zeros", scan_out, FLUSH_LIMIT));
     end
     $display("NOTE scan_out low after %0d shift cycles of zeros", flushes);
+
+    // DISPLAY TIMING IN SHIFT
+    // CTRL is written with RUN through the register port, which runs on phase
+    // 0 in test mode, while the chains shift. The panel timing then moves
+    // out_de of every partition, at its own shift edges and at the capture
+    // edge, and a long capture follows in which nothing may change. The
+    // request is held for a fixed time, because a netlist shifts its
+    // handshake registers and need not acknowledge.
+    raise_request(1'b1, CTRL, 32'h1);
+    repeat (4 * 16) @(negedge clk_test);
+    reg_req = 1'b0;
+    repeat (4 * 32) @(negedge clk_test);
+    scan_en = 1'b0;
+    repeat (160) @(negedge clk_test);
+    $display("NOTE outputs changed at %0d, %0d, %0d, %0d and %0d test clock edges (partitions 0 to 3, top)",
+             change_edges[0], change_edges[1], change_edges[2], change_edges[3], change_edges[TOP]);
   endtask
 
   // MAIN

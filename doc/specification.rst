@@ -912,7 +912,10 @@ The runs marked with a review case are the directed tests of the second review
      - R11
      - Reset values, readback of every register including both ``CTRL``
        bits, configuration errors, ``DROP_COUNT`` and ``MISS_COUNT`` with
-       their clear.
+       their clear. Then 22 ``SLANT`` writes, each followed at ``reg_ack`` by
+       a fall of ``reg_req``, new ``reg_wdata`` and a core reset that ends 5
+       to 47 ns later. ``SLANT`` must read its reset value or the written
+       value, never the data that no request carried.
    * - top ``test=bist``, ``test=bist_fault``
      -
      - BIST pass with a restart and during display, and ``BIST_FAIL`` for a
@@ -925,7 +928,11 @@ The runs marked with a review case are the directed tests of the second review
      - Shift with random data through every chain for the shift power
        window, with ``scan_phase0`` every fourth test clock cycle, and a
        long capture, a test clock reset, a short shift, a single capture
-       and a flush of the chains.
+       and a flush of the chains. The capture run ends with ``CTRL.RUN``
+       written through the register port while shifting, so that every
+       partition's ``out_de`` moves, and a capture of 160 test clock cycles.
+       In every run no output may change once the capture edge after a fall
+       of ``scan_en`` is over.
    * - partition ``test=shift``
      -
      - Shift with random data at the 40 ns step period for the shift power

@@ -929,10 +929,11 @@ The runs marked with a review case are the directed tests of the second review
        window, with ``scan_phase0`` every fourth test clock cycle, and a
        long capture, a test clock reset, a short shift, a single capture
        and a flush of the chains. The capture run ends with ``CTRL.RUN``
-       written through the register port while shifting, so that every
-       partition's ``out_de`` moves, and a capture of 160 test clock cycles.
-       In every run no output may change once the capture edge after a fall
-       of ``scan_en`` is over.
+       written through the register port while shifting and ``scan_en``
+       falling at its ``reg_ack``, while the rising ``tim_de`` is still in
+       the partitions, and a capture of 160 test clock cycles. In every run
+       no output may change once the capture edge after a fall of
+       ``scan_en`` is over.
    * - partition ``test=shift``
      -
      - Shift with random data at the 40 ns step period for the shift power

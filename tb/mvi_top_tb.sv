@@ -1518,16 +1518,16 @@ module mvi_top_tb;
 
     // DISPLAY TIMING IN SHIFT
     // CTRL is written with RUN through the register port, which runs on phase
-    // 0 in test mode, while the chains shift. The panel timing then moves
-    // out_de of every partition, at its own shift edges and at the capture
-    // edge, and a long capture follows in which nothing may change. The
-    // request is held for a fixed time, because a netlist shifts its
-    // handshake registers and need not acknowledge.
+    // 0 in test mode, while the chains shift. scan_en falls once reg_ack is
+    // seen, so that the rising tim_de is still on its way through every
+    // partition when the capture edge has passed, and nothing may change in
+    // the long capture that follows. A netlist shifts its handshake registers
+    // and need not acknowledge, so the wait is bounded.
     raise_request(1'b1, CTRL, 32'h1);
-    repeat (4 * 16) @(negedge clk_test);
-    reg_req = 1'b0;
-    repeat (4 * 32) @(negedge clk_test);
+    for (int step = 0; step < 24 && !reg_ack; step++)
+      repeat (4) @(negedge clk_test);
     scan_en = 1'b0;
+    reg_req = 1'b0;
     repeat (160) @(negedge clk_test);
     $display("NOTE outputs changed at %0d, %0d, %0d, %0d and %0d test clock edges (partitions 0 to 3, top)",
              change_edges[0], change_edges[1], change_edges[2], change_edges[3], change_edges[TOP]);

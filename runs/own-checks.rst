@@ -80,6 +80,18 @@ were scratch copies of databases and were not committed.
      - ``FAIL .../mvi_top-shift/report.json: no drop for VSS``, ``FAIL
        shift VDD: 1.25 x (3.74 + 15.60) = 24.18 mV (at most 24)`` and ``FAIL
        3 of 4 workload and rail pairs were judged``, exit 1
+   * - ``tb/mvi_top_tb.sv``, ``SLANT`` after a core reset that follows
+       ``reg_ack`` (``test=registers``)
+     - an RTL copy whose ``hold_wdata`` loads ``reg_wdata`` in every
+       ``clk_reg`` cycle
+     - ``SLANT 002dcba9 after a core reset 15 ns after reg_ack, expected 0
+       or 00123456`` and six more trials, ``BENCH FAIL``
+   * - ``tb/mvi_top_tb.sv``, phase monitor after the capture edge
+       (``test=capture``)
+     - an RTL copy in which ``phase_enable[3]`` toggles whenever it is not
+       loaded
+     - ``partition 3 outputs changed at test clock count 1 after the capture
+       edge``, ``BENCH FAIL``
 
 Final checks before routing
 ---------------------------

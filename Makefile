@@ -433,6 +433,19 @@ mutant-proofs:
 	@$(PYTHON_EXE) scripts/mutant_proofs.py --out $(PROOFS) --timeout $(PROOF_TIMEOUT) > $(PROOFS)/results.txt 2>&1; \
 	status=$$?; cat $(PROOFS)/results.txt; exit $$status
 
+# OPEN PROOFS
+# Proofs that have not closed yet. They stay out of own-checks, because each
+# runs to its time limit and fails as undecided until it closes.
+OPEN_PROOF_TIMEOUT ?= 1800
+
+.PHONY: mutant-proofs-open
+
+mutant-proofs-open:
+	@mkdir -p $(PROOFS)-open
+	@$(PYTHON_EXE) scripts/mutant_proofs.py --out $(PROOFS)-open --timeout $(OPEN_PROOF_TIMEOUT) \
+		tests/cases/proofs-open/*/ > $(PROOFS)-open/results.txt 2>&1; \
+	status=$$?; cat $(PROOFS)-open/results.txt; exit $$status
+
 # IR MAPS
 # Pictures of the static drop of both rails for the sign-off runs of both
 # levels and workloads, and the worst drop of each, under runs/ir/RUN.

@@ -92,6 +92,18 @@ were scratch copies of databases and were not committed.
        miter's counterexample found by the base case at step 15. Without
        the flag the same case printed ``FAIL region-15: ... proof FAIL in
        177.7 s`` and exited 1
+   * - ``tb/mvi_top_tb.sv``, ``SLANT`` after a core reset that follows
+       ``reg_ack`` (``test=registers``)
+     - an RTL copy whose ``hold_wdata`` loads ``reg_wdata`` in every
+       ``clk_reg`` cycle
+     - ``SLANT 002dcba9 after a core reset 15 ns after reg_ack, expected 0
+       or 00123456`` and six more trials, ``BENCH FAIL``
+   * - ``tb/mvi_top_tb.sv``, phase monitor after the capture edge
+       (``test=capture``)
+     - an RTL copy in which ``phase_enable[3]`` toggles whenever it is not
+       loaded
+     - ``partition 3 outputs changed at test clock count 1 after the capture
+       edge``, ``BENCH FAIL``
 
 Final checks before routing
 ---------------------------

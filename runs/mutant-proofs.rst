@@ -131,13 +131,60 @@ and the bank arbiter that compares every register but the mutated one, with
 reset in the first step. Both timed out at 300 s, in frame 7 for mutant 92
 and frame 5 for mutant 105. The same engine did not finish the bank queue
 proofs in 300 s either, even with the masked compare of the queued parts,
-so those use k-induction. k-induction was not tried on mutants 92 and 105.
-It needs more than a masked compare of the queued parts, because the
-product stage may hold a stale part for any number of cycles. The proof
-would also have to show that a part entering the pair and product stages is
-never queued in a bank already, which takes a chain of invariants over
-entry allocation, the arrival order and the outstanding parts. The two
-mutants stay open.
+so those use k-induction.
+
+We then tried k-induction with invariants. The cases are
+``tests/cases/proofs-open/region-92`` and ``top-105``, outside the default
+set of the runner while they are undecided, so ``make mutant-proofs`` does
+not run them. Their wrapper ``tests/cases/proofs/common/queue_parts.v``
+compares the entry's address and mask of every queued part and, in the RTL
+copy only, asserts these invariants:
+
+- Every part that has passed the queue head is in exactly one place (the
+  pair stage, the product stage, one bank queue slot or the issued write),
+  and is outstanding there. The second part of the head entry is
+  outstanding and in none of them.
+- Entries listed in the arrival order are distinct and never free, a free
+  entry has no outstanding part, and only the head can have one.
+- The counts of listed, free and busy entries add up to eight (nine while
+  the head has passed its first part), and ``parts_placed`` equals the
+  number of valid stages, issued writes and queued parts.
+- A queued part still held in the product stage has the address and mask
+  in its entry that the stage gives now.
+
+With these, the rewrite is harmless: the stage is only written back to its
+own part, which is either not queued or unchanged since it was pushed.
+Both cases end in a time-out of the induction step after a passing base
+case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wrapper
+     - Result
+   * - ``region-92``, ``top-105``, depth 4
+     - invariants as per-part place counts
+     - TIMEOUT, 600.1 s each
+   * - ``region-92``, depth 4
+     - pairwise invariants, commit ``54730a9``
+     - TIMEOUT, 600.1 s
+   * - ``top-105``, depth 4
+     - pairwise invariants, commit ``54730a9``
+     - see below
+
+The invariants alone were also checked on the RTL copy without the miter,
+with one clock and the entry clock gates replaced by an open gate, which
+loads the entries every cycle but leaves the queue bookkeeping as it is.
+1-induction of the pairwise set did not finish in 10 minutes, and the
+count-based sets were stopped after 3 to 9 minutes without a result. A
+bounded run of the pairwise set on this model passed its first 12 steps
+(9 cycles after reset) in 9 minutes. The entry order invariant is not vacuous: with the distinct-entries
+assertion removed, induction fails at once on the one that keeps listed
+entries from being free. Nothing here shows the mutants observable, and
+they stay open. A faster proof would likely need the product multiplier
+cut into an input common to both copies, or the invariants proved in
+layers, each one assumed by the next.
 
 The proofs take 570 s together, too long for a step of ``make check``, so
 they run in ``make own-checks``. The two bank queue proofs are the slow

@@ -164,27 +164,28 @@ case.
      - Wrapper
      - Result
    * - ``region-92``, ``top-105``, depth 4
-     - invariants as per-part place counts
+     - invariants as per-part place counts (not kept)
      - TIMEOUT, 600.1 s each
    * - ``region-92``, depth 4
      - pairwise invariants, commit ``54730a9``
      - TIMEOUT, 600.1 s
    * - ``top-105``, depth 4
      - pairwise invariants, commit ``54730a9``
-     - see below
+     - TIMEOUT, 600.1 s
 
 The invariants alone were also checked on the RTL copy without the miter,
 with one clock and the entry clock gates replaced by an open gate, which
 loads the entries every cycle but leaves the queue bookkeeping as it is.
-1-induction of the pairwise set did not finish in 10 minutes, and the
+1-induction of the pairwise set gave no result in 15 minutes, and the
 count-based sets were stopped after 3 to 9 minutes without a result. A
 bounded run of the pairwise set on this model passed its first 12 steps
-(9 cycles after reset) in 9 minutes. The entry order invariant is not vacuous: with the distinct-entries
-assertion removed, induction fails at once on the one that keeps listed
-entries from being free. Nothing here shows the mutants observable, and
-they stay open. A faster proof would likely need the product multiplier
-cut into an input common to both copies, or the invariants proved in
-layers, each one assumed by the next.
+(9 cycles after reset) in 9 minutes and was stopped in step 12. The entry
+order invariant is not vacuous: with the distinct-entries assertion
+removed, induction fails at once on the one that keeps listed entries from
+being free. Nothing here shows the mutants observable, and they stay open.
+The invariants alone are already too hard for a single induction step, so
+a faster proof would likely need them proved in layers, each one assumed
+by the next.
 
 The proofs take 570 s together, too long for a step of ``make check``, so
 they run in ``make own-checks``. The two bank queue proofs are the slow

@@ -2,7 +2,7 @@ Equivalence proofs of surviving mutants
 =======================================
 
 Release 1.0 left mutants of the partition and the top that no bench run
-kills. We took six of them that were expected to change no output, and for
+kills. We took seven of them that were expected to change no output, and for
 each we either proved it equivalent to the RTL by an unbounded proof or
 report it as undecided. ``make mutant-proofs`` runs the proofs, and
 ``make own-checks`` runs that target.
@@ -47,10 +47,18 @@ some cases use an equivalent line:
 - The clock gate mutation of bank 0 alone sets ``test_enable`` to
   ``test_enable || b == 0`` where ``read_crossbar`` instantiates its gates.
 
+A mutation at a macro pin needs a model of the macro. Case ``top-13`` reads
+``rtl/sram_512x64.sv`` of each copy with a formal model of the kit's macro
+in the case folder. The model follows ``tb/sram_model.sv`` in its port
+selection and in its write and read rules, but every read returns a free
+word. The script turns that word into an input with ``expose -input``, so
+both copies read the same word at every access.
+
 Results
 -------
 
-All runs below were made with the scripts and cases of commit ``d868f40``.
+All runs below were made with the scripts and cases of commit ``d868f40``,
+except that of mutant 13, which was run at commit ``01e04ad``.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +98,23 @@ All runs below were made with the scripts and cases of commit ``d868f40``.
        slot is written again before it is read.
      - ``write_queue`` and ``bank_arbiter``. No assumption.
      - PASS, 198.1 s
+   * - top 13, ``u_region2.u_bank1`` macro pin ``A_BIST_REN`` stuck at 1
+     - With its BIST port selected, the macro now also puts the word of a
+       BIST write on ``A_DOUT``. The collar loads the read registers only
+       in the cycle after a BIST read, whose word replaces the written one,
+       and the last march element only reads, so the BIST compares and the
+       fail bits do not change. A functional read issued while the BIST port
+       is selected is dropped, and its read register loads the written
+       word. The pixel that captures it leaves the window while ``bist_en``
+       is high and is black.
+     - ``mbist_ctrl``, ``region_input``, ``bank_arbiter``,
+       ``gather_window``, ``read_crossbar``, ``bist_collar``,
+       ``blend_unit``, ``region_output`` and bank 1's ``sram_512x64``
+       with the macro model (contents free, shared by both copies). Banks
+       0, 2 and 3 return free shared words, and the controller's ``start``
+       is free. Assumes function mode (``test_mode`` low, so no scan shift
+       and one clock).
+     - PASS, 303.1 s
    * - partition 92, ``word_keep`` stuck at 1 for ``entry_addr``
      - Each cycle the address of the part in the product stage is written,
        also for a part that is dropped or after the stage has emptied. A
@@ -103,7 +128,8 @@ All runs below were made with the scripts and cases of commit ``d868f40``.
      - undecided
 
 The case folders are ``tests/cases/proofs/region-8``, ``region-11``,
-``top-29`` and ``top-103``. The result lines of ``make mutant-proofs``:
+``top-13``, ``top-29`` and ``top-103``. The result lines of
+``make mutant-proofs`` at ``d868f40``, before ``top-13`` was added:
 
 .. code-block:: text
 
@@ -113,6 +139,26 @@ The case folders are ``tests/cases/proofs/region-8``, ``region-11``,
    PASS top-29: mvi_top 29 (rtl/write_queue.sv:350) proof PASS in 241.3 s
    4 of 4 cases as expected in 570.2 s
 
+The run of ``top-13`` alone at ``01e04ad``, with
+``scripts/mutant_proofs.py --timeout 600 tests/cases/proofs/top-13``:
+
+.. code-block:: text
+
+   PASS top-13: mvi_top 13 (rtl/sram_512x64.sv:32) proof PASS in 303.1 s
+   1 of 1 cases as expected in 303.1 s
+
+The miter of mutant 13 cannot compare the macro output, the read register
+of bank 1 and the operands captured from it directly. The case marks the
+macro output from a BIST write until the next read, the read register when
+it loads a marked output and every operand that captures a component of a
+marked word, and compares those registers only while they are unmarked.
+The blend sums are compared while the pixel is not black. Assertions on the
+controller state show that a marked operand always retires while
+``bist_en_q`` is high. They follow the last march element, which only
+reads, through the command registers and the collar, so that every mark is
+cleared before the drain starts. These invariants hold over one clock
+cycle, so the depth of 4 of the other cases is enough.
+
 We saw the method fail once on an observable mutant. Mutant 15 of the
 partition (``word_keep`` stuck at 0, caught by the sign-off) in
 ``tests/cases/proofs-bad/region-15`` uses the wrapper of ``top-29`` and ends
@@ -121,7 +167,20 @@ assumption the miter of mutant 11 fails at step 2, where a pixel at the
 first edge after reset carries the stale buffer bit. With the read register
 of mutant 8 compared unmasked, a bounded run of that case fails at step 7,
 just after reset, where the mutated register has taken the macro's output
-and the RTL's still holds 0.
+and the RTL's still holds 0. For mutant 13 we gave the macro output the
+same start value in both copies and compared it unmasked, and a bounded run
+failed at step 17, just after the first BIST write. With the read register
+of bank 1 compared unmasked instead, it failed at step 20, where a
+functional read dropped at the start of the BIST has loaded the written
+word. To shorten them, both bounded runs held the write queue and timing
+inputs low and made the clock toggle at every step. They are not part of
+the case.
+
+The proof of mutant 13 does not cover scan shift. In shift the read
+registers are clocked every cycle while the macros are disabled, so in the
+RTL a shift during a BIST can load the written word into a read register
+that the collar then compares. The RTL has no scan chains, so that case
+says nothing about the netlist, and we did not run it.
 
 Undecided
 ---------
@@ -139,9 +198,11 @@ never queued in a bank already, which takes a chain of invariants over
 entry allocation, the arrival order and the outstanding parts. The two
 mutants stay open.
 
-The proofs take 570 s together, too long for a step of ``make check``, so
-they run in ``make own-checks``. The two bank queue proofs are the slow
-ones, at 198 s and 241 s on a machine shared with other runs, and
+The proofs take about 870 s together (570 s for the first four and 303 s
+for ``top-13``), too long for a step of ``make check``, so they run in
+``make own-checks``. The slow ones are ``top-13`` and the two bank queue
+proofs, at 303 s, 198 s and 241 s on a machine shared with other runs, and
 ``PROOF_TIMEOUT`` is 600 s for each case so that a loaded machine does not
 fail them. A trial of ``top-29`` with an induction depth of 3 instead of 4
-took 207 s, no faster.
+took 207 s, no faster. A trial of ``top-13`` with a depth of 2 also passed,
+in 297 s beside two other solver runs, no faster either.

@@ -192,12 +192,12 @@ Nothing stands in `signoff/pending`. What remains:
     rewrites a part's address with the value already placed, or that of a
     part that is dropped, which we believe no output shows.
 
-  At the top, survivors 4, 13, 27, 29, 101, 103, 105 and 107 (phase unit,
-  SRAM BIST read path, urgent write arbitration, bank queue buffer bits,
+  At the top, survivors 4, 27, 29, 101, 103, 105 and 107 (phase unit,
+  urgent write arbitration, bank queue buffer bits,
   the phase 3 enable of the test clocking, the register port's held data)
   were not analysed in the time.
-- Survivors 8 and 11 of the partition and 29 and 103 of the top are proved
-  equivalent to the RTL, and 92 and 105 are undecided
+- Survivors 8 and 11 of the partition and 13, 29 and 103 of the top are
+  proved equivalent to the RTL, and 92 and 105 are undecided
   (`runs/mutant-proofs.rst`).
 - The scan enable timing session (`make sta-scan-enable`) came in after
   `dfa5123`. Run by hand on the final netlists and parasitics of

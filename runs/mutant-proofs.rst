@@ -147,6 +147,18 @@ The run of ``top-13`` alone at ``01e04ad``, with
    PASS top-13: mvi_top 13 (rtl/sram_512x64.sv:32) proof PASS in 303.1 s
    1 of 1 cases as expected in 303.1 s
 
+All five together, ``make mutant-proofs`` at ``5cad6b1``, beside a
+``make signoff`` run at 8 threads:
+
+.. code-block:: text
+
+   PASS region-11: mvi_region 11 (rtl/request_gen.sv:29) proof PASS in 16.4 s
+   PASS region-8: mvi_region 8 (rtl/read_crossbar.sv:33) proof PASS in 94.4 s
+   PASS top-103: mvi_top 103 (rtl/write_queue.sv:353) proof PASS in 137.7 s
+   PASS top-13: mvi_top 13 (rtl/sram_512x64.sv:32) proof PASS in 254.4 s
+   PASS top-29: mvi_top 29 (rtl/write_queue.sv:350) proof PASS in 141.0 s
+   5 of 5 cases as expected in 643.9 s
+
 The miter of mutant 13 cannot compare the macro output, the read register
 of bank 1 and the operands captured from it directly. The case marks the
 macro output from a BIST write until the next read, the read register when
@@ -246,8 +258,7 @@ The invariants alone are already too hard for a single induction step, so
 a faster proof would likely need them proved in layers, each one assumed
 by the next.
 
-The proofs take about 870 s together (570 s for the first four and 303 s
-for ``top-13``), too long for a step of ``make check``, so they run in
+The proofs take about 650 to 870 s together, too long for a step of ``make check``, so they run in
 ``make own-checks``. The slow ones are ``top-13`` and the two bank queue
 proofs, at 303 s, 198 s and 241 s on a machine shared with other runs, and
 ``PROOF_TIMEOUT`` is 600 s for each case so that a loaded machine does not

@@ -258,10 +258,11 @@ The invariants alone are already too hard for a single induction step, so
 a faster proof would likely need them proved in layers, each one assumed
 by the next.
 
-The proofs take about 650 to 870 s together, too long for a step of ``make check``, so they run in
-``make own-checks``. The slow ones are ``top-13`` and the two bank queue
-proofs, at 303 s, 198 s and 241 s on a machine shared with other runs, and
-``PROOF_TIMEOUT`` is 600 s for each case so that a loaded machine does not
-fail them. A trial of ``top-29`` with an induction depth of 3 instead of 4
-took 207 s, no faster. A trial of ``top-13`` with a depth of 2 also passed,
-in 297 s beside two other solver runs, no faster either.
+The proofs take about 650 to 870 s together, too long for a step of ``make
+check``, so they run in ``make own-checks``. The slow ones are ``top-13``
+and the two bank queue proofs, at 303 s, 198 s and 241 s on a machine shared
+with other runs, and ``PROOF_TIMEOUT`` is 600 s for each case so that a
+loaded machine does not fail them. A trial of ``top-29`` with an induction
+depth of 3 instead of 4 took 207 s, no faster. A trial of ``top-13`` with a
+depth of 2 also passed, in 297 s beside two other solver runs, no faster
+either.

@@ -159,6 +159,18 @@ All five together, ``make mutant-proofs`` at ``5cad6b1``, beside a
    PASS top-29: mvi_top 29 (rtl/write_queue.sv:350) proof PASS in 141.0 s
    5 of 5 cases as expected in 643.9 s
 
+In the release 1.1 run ``signoff-5`` (commit ``f698211``, a clean clone),
+``make own-checks`` ran ``make mutant-proofs`` after the sign-off runs:
+
+.. code-block:: text
+
+   PASS region-11: mvi_region 11 (rtl/request_gen.sv:29) proof PASS in 13.9 s
+   PASS region-8: mvi_region 8 (rtl/read_crossbar.sv:33) proof PASS in 78.0 s
+   PASS top-103: mvi_top 103 (rtl/write_queue.sv:353) proof PASS in 117.6 s
+   PASS top-13: mvi_top 13 (rtl/sram_512x64.sv:32) proof PASS in 232.9 s
+   PASS top-29: mvi_top 29 (rtl/write_queue.sv:350) proof PASS in 125.5 s
+   5 of 5 cases as expected in 567.9 s
+
 The miter of mutant 13 cannot compare the macro output, the read register
 of bank 1 and the operands captured from it directly. The case marks the
 macro output from a BIST write until the next read, the read register when

@@ -15,7 +15,7 @@ Figures
 
    * - Level
      - ``signoff-4`` (``dfa5123``), all / control
-     - ``make check`` at ``0fee80d``, all / control
+     - ``signoff-5`` (``f698211``), all / control
      - Survivors left
    * - ``mvi_region``
      - 86.7% / 95.0%

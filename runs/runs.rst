@@ -348,13 +348,22 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 498,403, top 239,067
+   * - ``signoff-5``
+     - ``f698211``, ``make signoff`` in a clean clone (release 1.1)
+     - both levels to GDS with the ECO, four sign-off runs, own checks, IR maps, hand-off, then ``signoff run --release`` on each level
+     - partition +0.149, top +0.074 (sign-off, worst mode and corner)
+     - 0
+     - partition +0.049, top +0.062 (sign-off)
+     - 0
+     - DRC clean at both levels
+     - partition 498,403, top 239,067
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
 ``top-route-3.rst``, ``top-route-4.rst`` (``top-route-4`` to ``top-route-7``), ``signoff.rst`` (the runs of
 ``make signoff``), ``top-scan-capture.rst``,
-``own-checks.rst``, ``top-ir.rst`` (``top-ir-1`` and ``top-ir-2``), and sign-off excerpts in ``excerpts/``.
-``own-checks.rst``, ``eco.rst`` (``region-eco-1`` to ``region-eco-3``, ``top-eco-1`` and
-``top-eco-2``), and sign-off excerpts in ``excerpts/``.
+``own-checks.rst``, ``top-ir.rst`` (``top-ir-1`` and ``top-ir-2``), ``eco.rst`` (``region-eco-1`` to ``region-eco-3``, ``top-eco-1`` and
+``top-eco-2``), ``mutants.rst`` and ``mutant-proofs.rst`` (the mutant survivors and their proofs),
+and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -285,3 +285,79 @@ and is given back), and the SRAM's fast library requires 0.375 ns of hold at
 ``A_DIN``. The SRAM's hold time is the limit. The same flop feeds both
 banks, and these paths in all four partition copies, in func and capture
 mode, are within 1 ps of each other.
+
+signoff-5
+---------
+
+Release 1.1. Commit ``f698211`` in a clean clone, ``make signoff THREADS=8
+SIGNOFF_JOBS=7``, with nothing pulled in while it ran and the pending list
+as committed (empty). The design is that of ``dfa5123``: ``rtl/``,
+``constraints/``, ``flow/``, ``designs/`` and the sign-off configurations
+did not change, and the commits between add bench segments, test cases,
+the mutant proofs and records. It took 174.3 minutes (23:20:33 to 02:14:48
+UTC), beside three to four solver runs of the open mutant proofs on other
+cores. Every step passed (``make signoff: every step passed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``mvi_region``
+     - SIGNOFF PASS (29 passed)
+   * - ``mvi_region-shift``
+     - SIGNOFF PASS (29 passed)
+   * - ``mvi_top``
+     - SIGNOFF PASS (30 passed)
+   * - ``mvi_top-shift``
+     - SIGNOFF PASS (30 passed)
+
+The figures that the runs record in ``runs/signoff.csv`` came out equal to
+those of ``signoff-4`` (the file did not change). The sign-off excerpts of
+the two runs, with the worst slack of each mode and corner, power, IR drop
+and the worst paths, differ only in the seconds that each check took, and
+the clock slews (138.8 ps and 128.4 ps) are as in ``signoff-4``. What changed
+is the function side: the partition's mutants are 93.3% of all (86.7% in
+``signoff-4``, the scheduled frame of ``test=limits``) and 95.0% of
+control, and the top's are 86.7% of all and 90.0% of control (80.0%, with
+``test=registers`` and ``test=capture``). The top's coverage is 99.6% of
+lines and 99.4% of branches (99.4% and 99.1%); the four lines and two
+branches left are in ``rtl/reg_file.sv`` (lines 362, 363, 398 and 399).
+Survivors at the default seed: partition 8, 11 and 92, top 4, 13, 27, 29,
+103 and 105.
+
+Simulations on the final netlists passed as in ``signoff-4``: scan at both
+levels (12,789 flops captured at the top, 2,850 in the partition), BIST
+with and without the stuck bit (``BIST_FAIL`` 0x0200), and no unknown
+control output in 1,044 cycles.
+
+Own checks passed with the figures of ``signoff-4``: hold buffers 1.82% and
+5.20%, utilization 52.51%, channels 39.84 um, partition clock balance (4.524
+to 4.713 ns against 4.686 ns), flat timing (setup +0.018 ns at
+``u_src_router.even_col[8]_reg/D``, func/slow; hold +0.051 ns at
+``u_region1/u_bank1.u_macro/A_DIN[29]``, func/fast) and the IR of both
+levels (at most 14.04 mV, VSS, gather). The scan enable timing, now part of
+the own checks, gave hold from the ``scan_en`` port +0.004 ns fast and
++0.078 ns slow, setup +4.377 ns, setup from the alignment register at least
++6.584 ns, hold to the phase clocks at least +7.117 ns and to ``test_clk``
++0.204 ns, with all 16,360 scan flops reached. The five mutant proofs
+passed, 5 of 5 in 567.9 s. The IR maps came out as committed, and the
+hand-off gathered 26 views of both levels at ``f698211`` (clean).
+
+``signoff run --release`` on each level, against the same databases,
+after ``make signoff`` (ended at 02:31:08 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run --release signoff/mvi_region.toml``
+     - SIGNOFF PASS (30 passed)
+   * - ``signoff run --release signoff/mvi_top.toml``
+     - SIGNOFF PASS (31 passed)
+
+Sign-off excerpts: ``excerpts/signoff-5-mvi_region.txt`` and
+``excerpts/signoff-5-mvi_top.txt``, written by ``make excerpts`` from the
+run folders. Their worst paths are those of ``signoff-4`` above, cell for
+cell and to the picosecond.

@@ -10,8 +10,9 @@ core clock.
 
 ![Routed top with its four partitions](runs/mvi_top_overview.png)
 
-The routed top of `signoff-4` with its four partitions, their SRAM banks and
-the TopMetal1 and TopMetal2 straps, drawn as centre lines.
+The routed top of `signoff-5` (the picture from `signoff-4` is the same,
+byte for byte) with its four partitions, their SRAM banks and the TopMetal1
+and TopMetal2 straps, drawn as centre lines.
 `make readme-picture` draws it with `scripts/top_overview.py` from the top's
 GDS and DEF. The routed partition is in
 [runs/mvi_region_route.png](runs/mvi_region_route.png), and the routed top at
@@ -22,14 +23,15 @@ design review of the plan and the chip integration notes are in `doc/`.
 
 ## Status
 
-Signed off. `make signoff` at commit `dfa5123`, from a clean clone (run
-`signoff-4`, `runs/signoff.rst`), rebuilt both levels from the RTL to GDS,
+Signed off. `make signoff` at commit `f698211`, from a clean clone (run
+`signoff-5`, `runs/signoff.rst`), rebuilt both levels from the RTL to GDS,
 with the routed-database ECO at each level, and `signoff run --record` gave
 SIGNOFF PASS at `mvi_region` and `mvi_top` for the gather workload and for
 the shift workload, in all three modes (`func`, `shift`, `capture`). The
 simulations on the final netlists and every own check passed, and
-`signoff/pending` is empty. Release 1.0 is tagged `v1.0` at that commit
-(see *Release 1.0*).
+`signoff/pending` is empty. Release 1.1 is tagged `v1.1` at that commit,
+with the design of release 1.0 (`v1.0` at `dfa5123`, run `signoff-4`) and
+its figures (see *Release 1.1*).
 
 RTL freeze: the RTL is frozen at commit `c09c673`, and `rtl/` has not changed
 since. Later RTL changes need a reason from a report, a review or a failing
@@ -38,9 +40,12 @@ test. The die outlines of both levels are recorded in the specification
 
 ## Targets and results
 
-Figures are from `signoff-4` (commit `dfa5123`), or from CI at the commit
-that carries this README. Sign-off times setup and hold with extracted
-parasitics, 5% OCV and 0.25 ns of setup uncertainty.
+Figures are from `signoff-5` (commit `f698211`), whose recorded figures
+(`runs/signoff.csv`), slacks, IR drop, power and flat timing equal those of
+`signoff-4` (commit `dfa5123`). Only the mutant figures of both levels and
+the top's coverage changed, with the new bench segments. Other figures are
+from CI at the commit that carries this README. Sign-off times setup and
+hold with extracted parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -49,30 +54,30 @@ parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 | Pixel latency | 11 + window depth (window 4 to 12) | 15 at depth 4 | partition bench |
 | Misses in the supported range | none | none, every view count 8 to 64, worst write order | partition bench, `test=sweep`, `test=worst` |
 | Layouts up to 2,048 pixels per row | accepted | accepted, with odd first columns and widths | partition bench, `test=packing` |
-| Partition size | about 16,000 cells | 25,672 after synthesis (the specification, Window depth) | `signoff-4` |
-| Top size | about 10,000 cells | 7,149 after synthesis | `signoff-4` |
-| Partition die area | 2,088,000 to 2,163,000 um2 | 2,155,462 um2 (1,200.48 x 1,795.50 um) | `signoff-4` |
-| Top die area | 12,726,000 to 13,246,000 um2 | 13,127,072 um2 (5,122.08 x 2,562.84 um) | `signoff-4` |
-| Partition utilization | 53% | 52.51% | `signoff-4`, `check_final.tcl` |
-| Setup, every mode and corner | 0 ns | partition +0.149 ns, top +0.074 ns | `signoff-4` |
-| Hold and removal, every mode and corner | 0 ns | partition +0.049 ns, top +0.062 ns | `signoff-4` |
-| Flat timing across the levels | 0 ns | setup +0.018 ns (func, slow), hold +0.051 ns (func, fast) | `make own-checks` (`signoff-4`) |
-| Slew, capacitance, fanout | within the kit's limits | met at both levels | `signoff-4` |
-| Port buffers | every digital port | met at both levels | `signoff-4` |
-| Clock slew at the typical corner | 150 ps | partition 138.8 ps, top 128.4 ps | `signoff-4` |
-| Partition clock balance at the top | 0.169 ns | partition registers at 4.524 to 4.713 ns, the top's at 4.686 ns | `check_final.tcl` (`signoff-4`) |
-| Hold buffer area | under 10% of cell area | partition 1.82%, top 5.20% | `check_final.tcl` (`signoff-4`) |
-| Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,122.08 x 2,562.84 um | `check_final.tcl` (`signoff-4`) |
-| Static IR drop, level share | partition 0.4%, top 1.2% at the workload's power | partition 0.113% (gather) and 0.030% (shift); top 0.823% (gather) and 0.250% (shift) | `signoff-4` |
-| Static IR drop, both levels | 24 mV per rail at 1.25x | at most 14.04 mV (VSS, gather: 1.25 x (1.36 + 9.87)) | `check_ir.py` on the four runs of `signoff-4` |
-| Power | reported | partition 61.5 mW (gather), 18.3 mW (shift); top with the partitions 263.2 mW (gather) and 83.6 mW (shift) | `signoff-4` |
-| DRC, LVS | clean | clean at both levels in all four runs | `signoff-4` |
-| Gate-level simulation, equivalence | pass | pass at both levels | `signoff-4` |
-| Staggered scan, one aligned capture edge | exactly one per partition | one at all four, 8 chains intact, 12,789 flops captured | `make sim-scan` on the final netlists (`signoff-4`) |
-| Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` on the final netlists (`signoff-4`) |
-| No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` on the final netlists (`signoff-4`) |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.4% and 99.1% | `signoff-4` |
-| Mutants | sign-off's bars | partition 86.7% of all and 95.0% of control, top 86.7% and 80.0% | `signoff-4` |
+| Partition size | about 16,000 cells | 25,672 after synthesis (the specification, Window depth) | `signoff-5` |
+| Top size | about 10,000 cells | 7,149 after synthesis | `signoff-5` |
+| Partition die area | 2,088,000 to 2,163,000 um2 | 2,155,462 um2 (1,200.48 x 1,795.50 um) | `signoff-5` |
+| Top die area | 12,726,000 to 13,246,000 um2 | 13,127,072 um2 (5,122.08 x 2,562.84 um) | `signoff-5` |
+| Partition utilization | 53% | 52.51% | `signoff-5`, `check_final.tcl` |
+| Setup, every mode and corner | 0 ns | partition +0.149 ns, top +0.074 ns | `signoff-5` |
+| Hold and removal, every mode and corner | 0 ns | partition +0.049 ns, top +0.062 ns | `signoff-5` |
+| Flat timing across the levels | 0 ns | setup +0.018 ns (func, slow), hold +0.051 ns (func, fast) | `make own-checks` (`signoff-5`) |
+| Slew, capacitance, fanout | within the kit's limits | met at both levels | `signoff-5` |
+| Port buffers | every digital port | met at both levels | `signoff-5` |
+| Clock slew at the typical corner | 150 ps | partition 138.8 ps, top 128.4 ps | `signoff-5` |
+| Partition clock balance at the top | 0.169 ns | partition registers at 4.524 to 4.713 ns, the top's at 4.686 ns | `check_final.tcl` (`signoff-5`) |
+| Hold buffer area | under 10% of cell area | partition 1.82%, top 5.20% | `check_final.tcl` (`signoff-5`) |
+| Keep-out, channels, top outline | free below TopMetal1, 40 um, 2:1 | clear, 39.84 um, 5,122.08 x 2,562.84 um | `check_final.tcl` (`signoff-5`) |
+| Static IR drop, level share | partition 0.4%, top 1.2% at the workload's power | partition 0.113% (gather) and 0.030% (shift); top 0.823% (gather) and 0.250% (shift) | `signoff-5` |
+| Static IR drop, both levels | 24 mV per rail at 1.25x | at most 14.04 mV (VSS, gather: 1.25 x (1.36 + 9.87)) | `check_ir.py` on the four runs of `signoff-5` |
+| Power | reported | partition 61.5 mW (gather), 18.3 mW (shift); top with the partitions 263.2 mW (gather) and 83.6 mW (shift) | `signoff-5` |
+| DRC, LVS | clean | clean at both levels in all four runs | `signoff-5` |
+| Gate-level simulation, equivalence | pass | pass at both levels | `signoff-5` |
+| Staggered scan, one aligned capture edge | exactly one per partition | one at all four, 8 chains intact, 12,789 flops captured | `make sim-scan` on the final netlists (`signoff-5`) |
+| Memory BIST on the netlist | pass, and one fail bit for a stuck bit | pass; `BIST_FAIL` 0x0200 for the fault | `make sim-bist` on the final netlists (`signoff-5`) |
+| No unknown control output after reset | none | none in 1,044 cycles | `make sim-x` on the final netlists (`signoff-5`) |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 99.4% | `signoff-5` |
+| Mutants | sign-off's bars | partition 93.3% of all and 95.0% of control, top 86.7% and 90.0% | `signoff-5` |
 
 ## Tools
 
@@ -119,16 +124,32 @@ test clock cycle before the launch, which the capture bench asserts, and
 takes that as the single-cycle slack plus the period, because OpenSTA did
 not finish the same relation as a multicycle exception in 15 minutes.
 
-Partition survivors 16 and 19 (a grant to the oldest window entry's second
-word in bank 3, and a request of the oldest entry's first word in bank 1)
-act only when an operand waits to the window's last cycle, above the
-supported pitch. The last frame of `test=limits` is now checked against the
-model's cycle-by-cycle window schedule, misses included. In the run
-`signoff run signoff/mvi_region.toml --only lock,design,bench,coverage,mutants
--j 4 --out build/so_region` at commit `2aef9d7` both are caught by
-`test=limits`: mutants 93.3% of all (86.7% in `signoff-4`) and 95.0% of
-control, coverage 100.0% of lines and branches, and 3.6 s of simulation for
-the 12 bench runs (3.3 s in `signoff-4`).
+### Mutant survivors
+
+Release 1.1 answers the 13 survivors that `signoff-4` left at the default
+seed with bench segments that catch four of them, five equivalence proofs
+and no design change (`runs/mutants.rst`). Four stand: three undecided and
+one open.
+
+| Survivors | Answer | Run |
+|---|---|---|
+| partition 16 and 19 (window grant and request of the oldest entry) | caught by `test=limits`, whose last frame is checked against the model's cycle-by-cycle window schedule, misses included | `signoff-5`, mutants |
+| top 107 (the register port's held write data) | caught by `test=registers`, 22 `SLANT` writes each followed by a core reset | `signoff-5`, mutants |
+| top 101 (phase 3 enable of the test clocking) | caught by `test=capture`, a `CTRL.RUN` write while shifting and no output change after the capture edge | `signoff-5`, mutants |
+| partition 8 and 11, top 29 and 103 | proved equivalent by k-induction | `make mutant-proofs` in `signoff-5` |
+| top 13 (the SRAM's BIST read enable held high) | proved equivalent in function mode by k-induction | `make mutant-proofs` in `signoff-5` |
+| partition 92 and top 105 (`word_keep` held high) | undecided, k-induction with queue invariants timed out at 600 s | `tests/cases/proofs-open`, at `54730a9` |
+| top 4 (a held word offset bit in the phase unit) | undecided, shows only with a horizontal blanking of one cycle or less, which the specification does not allow | `tests/cases/proofs-open/top-4` |
+| top 27 (urgent write arbitration of bank 2) | open, adds misses only above the supported pitch, where the specification gives no expected count | none |
+
+| Level | Mutants in `signoff-4`, all and control | Mutants in `signoff-5`, all and control |
+|---|---|---|
+| `mvi_region` | 86.7% and 95.0% | 93.3% and 95.0% |
+| `mvi_top` | 86.7% and 80.0% | 86.7% and 90.0% |
+
+Both columns count the design's own bench alone, at the default seed. The
+sign-off still counts proved mutants as survivors, because its own proof
+did not decide them.
 
 ## Tests
 
@@ -158,6 +179,37 @@ the hand-off. The sign-off runs record their figures in `runs/signoff.csv`.
 
 Results go to `build/`, which should be a link to a scratch folder.
 
+## Release 1.1
+
+Release 1.1 is commit `f698211`, tagged `v1.1`. It has the design of
+release 1.0 and better verification: the bench segments and proofs that
+answer the mutant survivors (*Mutant survivors*), the worst paths in the
+sign-off excerpts, run records that name no folder of the build machine,
+and the picture at the top of this file. `rtl/`, `constraints/`, `flow/`,
+`designs/` and the sign-off configurations are those of `v1.0`, which
+stays as tagged (`make signoff` at that tag made `signoff-4`). These
+changes answer what release 1.0 left open in its verification and records;
+the layout did not change.
+
+From a clean clone of that commit, `.ci/run`, which runs `make check` with
+an empty home folder, passed (8 passed, 0 failed, in 544 s), and run
+`signoff-5` made `make signoff`, which ends with `make handoff`. `signoff
+run --release` was then run on each level against the same databases:
+
+| Run | Verdict |
+|---|---|
+| `signoff run --release signoff/mvi_region.toml` | SIGNOFF PASS (30 passed) |
+| `signoff run --release signoff/mvi_top.toml` | SIGNOFF PASS (31 passed) |
+| `make signoff`, the four sign-off runs | SIGNOFF PASS at `mvi_region` and `mvi_top`, gather and shift workloads; every step passed |
+
+Signed off: both levels, in every mode and corner, for both workloads. The
+figures compared with `signoff-4`: `runs/signoff.csv` came out unchanged,
+the sign-off excerpts differ only in the seconds each check took, and the
+own checks gave the same figures (`runs/signoff.rst`, `signoff-5`). The
+mutant and top coverage figures changed as given above. The whole run took
+191 minutes (from 23:20 to 02:31 UTC), the release runs included. No
+pending row stands.
+
 ## Release 1.0
 
 Release 1.0 is commit `dfa5123`, tagged `v1.0`. From a clean clone of that
@@ -180,27 +232,16 @@ the scan enable timing session only.
 
 Nothing stands in `signoff/pending`. What remains:
 
-- Verification gaps. The mutant survivors of the function runs (at the
-  default seed) have no killing test yet. At the partition:
-  - 8, the test pin of bank 0's read register gate held high. The register
-    then loads every cycle, but the macro model's output changes only on a
-    read, which loads it anyway, so no run can tell.
-  - 11, `buffer_delay` in `request_gen` without reset. It is refilled from
-    the reset read buffer bit within two cycles, before any pixel reaches
-    the request stage.
-  - 92, `word_keep` held high at the write queue's address store. It then
-    rewrites a part's address with the value already placed, or that of a
-    part that is dropped, which we believe no output shows.
-
-  At the top, survivors 4, 27, 29, 101, 103, 105 and 107 (phase unit,
-  urgent write arbitration, bank queue buffer bits,
-  the phase 3 enable of the test clocking, the register port's held data)
-  were not analysed in the time.
-- Survivors 8 and 11 of the partition and 13, 29 and 103 of the top are
-  proved equivalent to the RTL, and 92 and 105 are undecided
-  (`runs/mutant-proofs.rst`).
-- The scan enable timing session (`make sta-scan-enable`) came in after
-  `dfa5123`. Run by hand on the final netlists and parasitics of
-  `signoff-4`, it passed at both corners, but the hold of the `scan_en`
-  port to its synchronizer is only +0.004 ns at the fast corner (+0.077 ns
-  slow), with the specification's tester timing.
+- Mutant survivors without an answer (`runs/mutants.rst`). Partition 92 and
+  top 105 are undecided after k-induction with queue invariants, and top 4
+  after `abc pdr` and k-induction, each under a stated rule. Their cases
+  are in `tests/cases/proofs-open` and `make mutant-proofs-open` runs them,
+  each to its time limit. Top 27 shows only as extra misses above the
+  supported pitch, where the specification gives no expected count and the
+  model's window schedule leaves writes out, so it has neither a case nor a
+  proof.
+- The proof of top 13 holds in function mode only. A scan shift during a
+  BIST is not covered, because the RTL has no scan chains.
+- The hold of the `scan_en` port to its synchronizer is +0.004 ns at the
+  fast corner (+0.078 ns slow) with the specification's tester timing
+  (`make own-checks` in `signoff-5`, on its final netlists and parasitics).

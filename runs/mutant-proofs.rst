@@ -270,6 +270,35 @@ The invariants alone are already too hard for a single induction step, so
 a faster proof would likely need them proved in layers, each one assumed
 by the next.
 
+Longer runs
+~~~~~~~~~~~
+
+Beside the release run ``signoff-5``, each open case was given three hours
+(10,800 s) on one core, with the scripts and cases of commit ``f698211``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Engine
+     - Result
+   * - ``region-92`` as committed
+     - ``smtbmc yices``, depth 4, with the queue invariants
+     - TIMEOUT in 10800.1 s; the base case passed in 2 s, the induction
+       step gave no answer
+   * - ``region-92`` and ``top-105``, trial copies
+     - ``abc pdr``, with ``techmap``, ``opt -fast`` and ``setundef -zero``
+       added after the miter (``abc pdr`` stops on undefined constants,
+       such as an out-of-range index, which both copies then read as 0)
+     - TIMEOUT in 10800.1 s each, in frames 40 and 39
+   * - ``top-4`` as committed
+     - ``abc pdr``
+     - TIMEOUT in 10800.1 s, in frame 15
+
+``make mutant-proofs-open OPEN_PROOF_TIMEOUT=10800`` repeats the first and
+the last. The trial copies with ``abc pdr`` were not kept as cases. None of
+these runs decided its mutant, so all three stay undecided.
+
 The proofs take about 650 to 870 s together, too long for a step of ``make
 check``, so they run in ``make own-checks``. The slow ones are ``top-13``
 and the two bank queue proofs, at 303 s, 198 s and 241 s on a machine shared

@@ -85,7 +85,8 @@ Survivors
      - The product stage writes its part back every cycle, which is either
        not queued or unchanged since its push.
      - Undecided. k-induction with queue invariants timed out at 600 s
-       (``tests/cases/proofs-open``)
+       (``tests/cases/proofs-open``), and again in three hours, as did
+       ``abc pdr`` in three hours
    * - top 4, ``word_acc[3]`` stuck at 0 on the hold path
      - The held word offset matters only when ``de`` rises within one cycle
        of the line restart, which needs a horizontal blanking of one cycle
@@ -94,8 +95,9 @@ Survivors
      - Undecided. A miter of the partition's pixel path under the line rule
        fails at step 8 without the rule, and with it ran out of time under
        ``abc pdr`` (30 and 38 minutes) and k-induction of depth 24
-       (20 minutes) (``tests/cases/proofs-open/top-4``). The panel timing's
-       side of the rule is not proved
+       (20 minutes) (``tests/cases/proofs-open/top-4``), and ``abc pdr``
+       again in three hours. The panel timing's side of the rule is not
+       proved
    * - top 13, ``A_BIST_REN`` held at 1
      - A BIST write also returns the written word on the macro output,
        which is loaded or compared only after a read has replaced it.

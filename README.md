@@ -138,8 +138,8 @@ one open.
 | top 101 (phase 3 enable of the test clocking) | caught by `test=capture`, a `CTRL.RUN` write while shifting and no output change after the capture edge | `signoff-5`, mutants |
 | partition 8 and 11, top 29 and 103 | proved equivalent by k-induction | `make mutant-proofs` in `signoff-5` |
 | top 13 (the SRAM's BIST read enable held high) | proved equivalent in function mode by k-induction | `make mutant-proofs` in `signoff-5` |
-| partition 92 and top 105 (`word_keep` held high) | undecided, k-induction with queue invariants timed out at 600 s | `tests/cases/proofs-open`, at `54730a9` |
-| top 4 (a held word offset bit in the phase unit) | undecided, shows only with a horizontal blanking of one cycle or less, which the specification does not allow | `tests/cases/proofs-open/top-4` |
+| partition 92 and top 105 (`word_keep` held high) | undecided: k-induction with queue invariants timed out at 600 s, and in three hours, as did `abc pdr` | `tests/cases/proofs-open`, at `54730a9`; the three-hour runs at `f698211` (`runs/mutant-proofs.rst`) |
+| top 4 (a held word offset bit in the phase unit) | undecided, shows only with a horizontal blanking of one cycle or less, which the specification does not allow; `abc pdr` timed out in three hours | `tests/cases/proofs-open/top-4`, at `f698211` |
 | top 27 (urgent write arbitration of bank 2) | open, adds misses only above the supported pitch, where the specification gives no expected count | none |
 
 | Level | Mutants in `signoff-4`, all and control | Mutants in `signoff-5`, all and control |
@@ -234,7 +234,8 @@ Nothing stands in `signoff/pending`. What remains:
 
 - Mutant survivors without an answer (`runs/mutants.rst`). Partition 92 and
   top 105 are undecided after k-induction with queue invariants, and top 4
-  after `abc pdr` and k-induction, each under a stated rule. Their cases
+  after `abc pdr` and k-induction, each under a stated rule, and each again
+  after three hours on one core (`runs/mutant-proofs.rst`, Longer runs). Their cases
   are in `tests/cases/proofs-open` and `make mutant-proofs-open` runs them,
   each to its time limit. Top 27 shows only as extra misses above the
   supported pitch, where the specification gives no expected count and the

@@ -205,7 +205,10 @@ run --release` was then run on each level against the same databases:
 Signed off: both levels, in every mode and corner, for both workloads. The
 figures compared with `signoff-4`: `runs/signoff.csv` came out unchanged,
 the sign-off excerpts differ only in the seconds each check took, and the
-own checks gave the same figures (`runs/signoff.rst`, `signoff-5`). The
+own checks that `signoff-4` ran gave the same figures (`runs/signoff.rst`,
+`signoff-5`). The scan enable timing, which `signoff-4` did not run, gave
+the `scan_en` port hold of the hand run on `signoff-4`'s netlists, +0.004 ns
+fast (+0.078 ns slow against +0.077 ns). The
 mutant and top coverage figures changed as given above. The whole run took
 191 minutes (from 23:20 to 02:31 UTC), the release runs included. No
 pending row stands.

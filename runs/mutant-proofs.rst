@@ -206,6 +206,103 @@ RTL a shift during a BIST can load the written word into a read register
 that the collar then compares. The RTL has no scan chains, so that case
 says nothing about the netlist, and we did not run it.
 
+Mutant 4 of the top
+~~~~~~~~~~~~~~~~~~~
+
+Mutant 4 clears bit 3 of ``word_acc`` in ``u_region3.u_phase`` in every
+cycle with ``de`` low and no restart, where the RTL holds it. Both copies
+clear ``word_acc`` at the restart, one cycle after the line pulse. When
+``de`` then stays low until the line's first pixel, both hold 0 there and
+step alike while the line is active. They differ only from the end of an
+active line to the next restart, and the word registers behind the
+accumulator load that value only into pipeline entries without a valid
+pixel. Such an entry has no pending slot, so it makes no request, gets no
+grant, captures nothing and retires with every operand at 0.
+
+Case ``top-4`` takes ``phase_unit``, ``request_gen``, ``gather_window`` and
+``bank_arbiter``, connected as in ``mvi_region`` by its wrapper. Both copies
+load their read registers on the same accesses, so the four read register
+words are a free input shared by both. Each copy picks its capture data
+from them with the component select of ``read_crossbar``, by its own half
+and bank, so an entry whose select differs also gets different data. The
+wrapper assumes the line rule on the partition's ``de`` and ``line``:
+
+- Every rising ``de`` but the first after reset follows a line pulse that
+  came at least two cycles earlier, with ``de`` low in the cycles between.
+
+The registers that take the differing word are compared through masked
+outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Compared while
+   * - ``u_phase.word_acc``
+     - ``de`` is high, or a line pulse has passed since the last active
+       cycle (so ``de`` may rise)
+   * - ``u_phase.word_1``
+     - ``valid_1``
+   * - ``u_phase.word_base``
+     - ``pixel_valid``
+   * - ``u_request.req_word``
+     - ``req_valid``
+   * - ``u_window.slot_index``, ``operand_slot`` and ``operand_mapped`` of
+       an age
+     - ``entry_valid`` of that age
+   * - ``u_window.operand_data`` of an age
+     - ``entry_valid`` of that age
+
+The first stage of ``operand_data`` loads the selected component in every
+cycle, also for an entry without a pixel, whose bank select may differ.
+Every other register of the scope is compared unmasked, the retire
+registers, the arbiter's address registers and ``entry_valid`` among them.
+The wrapper also asserts, in both copies, that an entry without a valid
+pixel has no pending slot, no due bit and no captured operand, and that
+``word_acc`` is 0 while a line pulse has passed with ``de`` low. These
+hold over one clock cycle, and the proof closes at depth 4.
+
+``blend_unit`` and ``region_output`` are left out. They read only the
+window's retire registers, ``bist_en_q`` and the syncs, which are equal in
+both copies, so they stay equal. The window's ``capture_bank`` goes only to
+the crossbar's select, which the wrapper models, and no other block reads
+the outputs of the four modules in the scope.
+
+The run of ``top-4`` alone at ``a0691db``, with
+``scripts/mutant_proofs.py --timeout 600 tests/cases/proofs/top-4``, beside
+two other solver runs:
+
+.. code-block:: text
+
+   PASS top-4: mvi_top 4 (rtl/phase_unit.sv:92) proof PASS in 152.9 s
+   1 of 1 cases as expected in 152.9 s
+
+An earlier trial of the same case took 136.0 s. Two bounded runs of 16
+steps on copies of the case, outside the case, show that the rule and the
+masks are needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - Line rule not assumed
+     - FAIL at step 4. ``de`` falls with the line pulse, so bit 3 is lost
+       in that cycle, and rises again in the next, the restart cycle, with
+       ``word_acc`` at 121 in the RTL and 113 in the mutant
+   * - ``word_1`` compared unmasked
+     - FAIL at step 5, where ``word_1`` takes the differing word (13
+       against 5) with ``valid_1`` low
+
+The line rule itself is not proved. ``panel_timing`` sends ``tim_line`` at
+``h`` = 0 of every active line and ``tim_de`` from ``h`` = ``H_TOTAL -
+H_ACTIVE``, and the input register of the partition delays both by one
+cycle, so the specification's ``H_TOTAL - H_ACTIVE >= 32`` leaves at least
+32 cycles between them. The horizontal settings change only at a
+configuration load in vertical blanking or while stopped. Reset can come at
+any step of the proof, and the rule leaves the first rise after it free, so
+a reset of the partition that the panel timing does not see is covered.
+
 Undecided
 ---------
 
@@ -295,12 +392,15 @@ Beside the release run ``signoff-5``, each open case was given three hours
      - ``abc pdr``
      - TIMEOUT in 10800.1 s, in frame 15
 
-``make mutant-proofs-open OPEN_PROOF_TIMEOUT=10800`` repeats the first and
-the last. The trial copies with ``abc pdr`` were not kept as cases. None of
-these runs decided its mutant, so all three stay undecided.
+The trial copies with ``abc pdr`` were not kept as cases. None of these
+runs decided its mutant. Mutant 4 was later proved with a masked miter of
+every register (Mutant 4 of the top), and its old case was replaced, so
+``make mutant-proofs-open OPEN_PROOF_TIMEOUT=10800`` now repeats only the
+first run. Mutants 92 and 105 stay undecided.
 
-The proofs take about 650 to 870 s together, too long for a step of ``make
-check``, so they run in ``make own-checks``. The slow ones are ``top-13``
+The proofs take about 650 to 870 s together, and ``top-4`` adds about
+150 s, too long for a step of ``make check``, so they run in ``make
+own-checks``. The slow ones are ``top-13``
 and the two bank queue proofs, at 303 s, 198 s and 241 s on a machine shared
 with other runs, and ``PROOF_TIMEOUT`` is 600 s for each case so that a
 loaded machine does not fail them. A trial of ``top-29`` with an induction

@@ -24,7 +24,7 @@ Figures
    * - ``mvi_top``
      - 86.7% / 80.0%
      - 86.7% / 90.0%
-     - 13, 29, 103 (proved), 4, 105 (undecided), 27 (open)
+     - 4, 13, 29, 103 (proved), 105 (undecided), 27 (open)
 
 Both columns are at the default seed and count the design's own bench
 alone, which is what binds at a release. The sign-off still lists proved
@@ -92,12 +92,11 @@ Survivors
        of the line restart, which needs a horizontal blanking of one cycle
        or less. The specification requires at least 32, so no legal setting
        shows it, and there are no expected values for an illegal one.
-     - Undecided. A miter of the partition's pixel path under the line rule
-       fails at step 8 without the rule, and with it ran out of time under
-       ``abc pdr`` (30 and 38 minutes) and k-induction of depth 24
-       (20 minutes) (``tests/cases/proofs-open/top-4``), and ``abc pdr``
-       again in three hours. The panel timing's side of the rule is not
-       proved
+     - Proved equivalent under the line rule (``top-4``): every rising
+       ``de`` but the first after reset comes at least two cycles after a
+       line pulse, with ``de`` low in between. The panel timing's side of
+       the rule is not proved, and the blend and output stages are left
+       out of the scope because their inputs are compared equal
    * - top 13, ``A_BIST_REN`` held at 1
      - A BIST write also returns the written word on the macro output,
        which is loaded or compared only after a read has replaced it.

@@ -259,8 +259,8 @@ Every other register of the scope is compared unmasked, the retire
 registers, the arbiter's address registers and ``entry_valid`` among them.
 The wrapper also asserts, in both copies, that an entry without a valid
 pixel has no pending slot, no due bit and no captured operand, and that
-``word_acc`` is 0 while a line pulse has passed with ``de`` low. These
-hold over one clock cycle, and the proof closes at depth 4.
+``word_acc`` is 0 while a line pulse has passed with ``de`` low. With
+these the proof closes at depth 4, as the other cases do.
 
 ``blend_unit`` and ``region_output`` are left out. They read only the
 window's retire registers, ``bist_en_q`` and the syncs, which are equal in
@@ -268,18 +268,18 @@ both copies, so they stay equal. The window's ``capture_bank`` goes only to
 the crossbar's select, which the wrapper models, and no other block reads
 the outputs of the four modules in the scope.
 
-The run of ``top-4`` alone at ``a0691db``, with
-``scripts/mutant_proofs.py --timeout 600 tests/cases/proofs/top-4``, beside
-two other solver runs:
+The run of ``top-4`` alone at ``2d2b36e``, both tasks, with
+``scripts/mutant_proofs.py --timeout 600 tests/cases/proofs/top-4``:
 
 .. code-block:: text
 
-   PASS top-4: mvi_top 4 (rtl/phase_unit.sv:92) proof PASS in 152.9 s
-   1 of 1 cases as expected in 152.9 s
+   PASS top-4: mvi_top 4 (rtl/phase_unit.sv:92) proof PASS in 142.9 s
+   1 of 1 cases as expected in 142.9 s
 
-An earlier trial of the same case took 136.0 s. Two bounded runs of 16
-steps on copies of the case, outside the case, show that the rule and the
-masks are needed:
+The line rule task takes under a second of this. The miter alone, at
+``a0691db`` and beside two other solver runs, passed in 152.9 s. Two
+bounded runs of 16 steps on copies of that miter, outside the case, show
+that the rule and the masks are needed:
 
 .. list-table::
    :header-rows: 1
@@ -294,14 +294,28 @@ masks are needed:
      - FAIL at step 5, where ``word_1`` takes the differing word (13
        against 5) with ``valid_1`` low
 
-The line rule itself is not proved. ``panel_timing`` sends ``tim_line`` at
-``h`` = 0 of every active line and ``tim_de`` from ``h`` = ``H_TOTAL -
-H_ACTIVE``, and the input register of the partition delays both by one
-cycle, so the specification's ``H_TOTAL - H_ACTIVE >= 32`` leaves at least
-32 cycles between them. The horizontal settings change only at a
-configuration load in vertical blanking or while stopped. Reset can come at
-any step of the proof, and the rule leaves the first rise after it free, so
-a reset of the partition that the panel timing does not see is covered.
+The second task of the case, ``line_rule``, proves the rule on
+``panel_timing`` and the partition's ``region_input``. The timing sends
+``tim_line`` at ``h`` = 0 of every active line and ``tim_de`` from ``h`` =
+``H_TOTAL - H_ACTIVE``, and the input register delays both by one cycle.
+The task loads the shadows of ``H_TOTAL`` and ``H_ACTIVE`` as the register
+file does, at a configuration load with ``COMMIT`` free and in every cycle
+while stopped, and assumes the specification's ``H_TOTAL - H_ACTIVE >= 32``
+for every value loaded. ``run`` and the vertical settings are free.
+Assertions on the counters make the rule inductive at depth 4:
+
+- In an active line the pulse of ``h`` = 0 reaches ``line_armed`` at ``h``
+  = 4, and ``de`` stays low until ``h`` = ``h_start`` + 2.
+- ``h_start`` is stable from ``h`` = 2 of an active line, because a
+  configuration load falls in vertical blanking or at ``h`` = 0 of the
+  next line.
+
+A cover run of this task reaches a rising ``de`` at step 44. With the
+assumption relaxed to one cycle of blanking and those assertions removed, a
+bounded run of the task fails at step 9. The task resets the timing and the
+partition together, and separate resets were not checked. In the miter,
+reset can come at any step and the rule leaves the first rise after it
+free, so a reset of the partition alone is covered there.
 
 Undecided
 ---------

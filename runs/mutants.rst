@@ -94,9 +94,11 @@ Survivors
        shows it, and there are no expected values for an illegal one.
      - Proved equivalent under the line rule (``top-4``): every rising
        ``de`` but the first after reset comes at least two cycles after a
-       line pulse, with ``de`` low in between. The panel timing's side of
-       the rule is not proved, and the blend and output stages are left
-       out of the scope because their inputs are compared equal
+       line pulse, with ``de`` low in between. A second task proves the
+       rule on the panel timing under ``H_TOTAL - H_ACTIVE >= 32``, with
+       the timing and the partition reset together. The blend and output
+       stages are left out of the scope, because their inputs are compared
+       equal
    * - top 13, ``A_BIST_REN`` held at 1
      - A BIST write also returns the written word on the macro output,
        which is loaded or compared only after a read has replaced it.

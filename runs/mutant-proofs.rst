@@ -294,6 +294,19 @@ that the rule and the masks are needed:
      - FAIL at step 5, where ``word_1`` takes the differing word (13
        against 5) with ``valid_1`` low
 
+Bounded runs of 20 steps on copies of the case at ``2d2b36e``, with the
+masks of ``slot_index``, ``word_base`` and ``req_word`` removed, fail in the
+same way at steps 8, 6 and 7. The masks
+of ``operand_slot``, ``operand_mapped`` and ``operand_data`` are needed by
+the induction only. The mutant clears bit 3 of the accumulator and never
+adds to it with ``de`` low, so every operand of an entry without a pixel is
+moved by the same offset with unchanged bank bits, and gets the same slot
+and select in both copies. A bounded run with the mask of
+``operand_slot`` removed passed steps 0 to 8, and one without that of
+``operand_data`` steps 0 to 10, before their limit of 500 s. With all
+three removed, the induction step fails at once (UNKNOWN in 7.4 s), because
+the masked word registers before them are left free there.
+
 The second task of the case, ``line_rule``, proves the rule on
 ``panel_timing`` and the partition's ``region_input``. The timing sends
 ``tim_line`` at ``h`` = 0 of every active line and ``tim_de`` from ``h`` =

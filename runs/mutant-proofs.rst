@@ -305,7 +305,11 @@ and select in both copies. A bounded run with the mask of
 ``operand_slot`` removed passed steps 0 to 8, and one without that of
 ``operand_data`` steps 0 to 10, before their limit of 500 s. With all
 three removed, the induction step fails at once (UNKNOWN in 7.4 s), because
-the masked word registers before them are left free there.
+the masked word registers before them are left free there. A trial copy
+that also compared every bit but bit 3 of ``word_acc``, ``word_1`` and
+``word_base`` unmasked passed without those three masks, but in 596.1 s
+beside two other solver runs, too close to the limit of 600 s, so the case
+keeps them.
 
 The second task of the case, ``line_rule``, proves the rule on
 ``panel_timing`` and the partition's ``region_input``. The timing sends

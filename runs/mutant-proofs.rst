@@ -171,6 +171,19 @@ In the release 1.1 run ``signoff-5`` (commit ``f698211``, a clean clone),
    PASS top-29: mvi_top 29 (rtl/write_queue.sv:350) proof PASS in 125.5 s
    5 of 5 cases as expected in 567.9 s
 
+With the case of mutant 4, ``make mutant-proofs`` in a clean clone of
+commit ``b665e1d``, beside a ``make check`` run:
+
+.. code-block:: text
+
+   PASS region-11: mvi_region 11 (rtl/request_gen.sv:29) proof PASS in 17.6 s
+   PASS region-8: mvi_region 8 (rtl/read_crossbar.sv:33) proof PASS in 96.1 s
+   PASS top-103: mvi_top 103 (rtl/write_queue.sv:353) proof PASS in 164.5 s
+   PASS top-13: mvi_top 13 (rtl/sram_512x64.sv:32) proof PASS in 285.8 s
+   PASS top-29: mvi_top 29 (rtl/write_queue.sv:350) proof PASS in 195.6 s
+   PASS top-4: mvi_top 4 (rtl/phase_unit.sv:92) proof PASS in 137.6 s
+   6 of 6 cases as expected in 897.3 s
+
 The miter of mutant 13 cannot compare the macro output, the read register
 of bank 1 and the operands captured from it directly. The case marks the
 macro output from a BIST write until the next read, the read register when

@@ -24,7 +24,7 @@ Figures
    * - ``mvi_top``
      - 86.7% / 80.0%
      - 86.7% / 90.0%
-     - 4, 13, 29, 103 (proved), 105 (undecided), 27 (open)
+     - 13, 29, 103 (proved), 4 (proved at ``b665e1d``, after the run), 105 (undecided), 27 (open)
 
 Both columns are at the default seed and count the design's own bench
 alone, which is what binds at a release. The sign-off still lists proved

@@ -128,8 +128,9 @@ not finish the same relation as a multicycle exception in 15 minutes.
 
 Release 1.1 answers the 13 survivors that `signoff-4` left at the default
 seed with bench segments that catch four of them, five equivalence proofs
-and no design change (`runs/mutants.rst`). Four stand: three undecided and
-one open.
+and no design change (`runs/mutants.rst`). A sixth proof, of top 4, came
+after the release run, at `b665e1d`. Three stand: two undecided and one
+open.
 
 | Survivors | Answer | Run |
 |---|---|---|
@@ -139,7 +140,7 @@ one open.
 | partition 8 and 11, top 29 and 103 | proved equivalent by k-induction | `make mutant-proofs` in `signoff-5` |
 | top 13 (the SRAM's BIST read enable held high) | proved equivalent in function mode by k-induction | `make mutant-proofs` in `signoff-5` |
 | partition 92 and top 105 (`word_keep` held high) | undecided: k-induction with queue invariants timed out at 600 s, and in three hours, as did `abc pdr` | `tests/cases/proofs-open`, at `54730a9`; the three-hour runs at `f698211` (`runs/mutant-proofs.rst`) |
-| top 4 (a held word offset bit in the phase unit) | undecided, shows only with a horizontal blanking of one cycle or less, which the specification does not allow; `abc pdr` timed out in three hours | `tests/cases/proofs-open/top-4`, at `f698211` |
+| top 4 (a held word offset bit in the phase unit) | proved equivalent by k-induction under the line rule (a rising `de` comes at least two cycles after a line pulse), which a second task proves on the panel timing under the specification's horizontal blanking of at least 32 cycles | `make mutant-proofs` at `b665e1d`, 6 of 6 in 897.3 s |
 | top 27 (urgent write arbitration of bank 2) | open, adds misses only above the supported pitch, where the specification gives no expected count | none |
 
 | Level | Mutants in `signoff-4`, all and control | Mutants in `signoff-5`, all and control |
@@ -236,14 +237,17 @@ the scan enable timing session only.
 Nothing stands in `signoff/pending`. What remains:
 
 - Mutant survivors without an answer (`runs/mutants.rst`). Partition 92 and
-  top 105 are undecided after k-induction with queue invariants, and top 4
-  after `abc pdr` and k-induction, each under a stated rule, and each again
-  after three hours on one core (`runs/mutant-proofs.rst`, Longer runs). Their cases
-  are in `tests/cases/proofs-open` and `make mutant-proofs-open` runs them,
-  each to its time limit. Top 27 shows only as extra misses above the
-  supported pitch, where the specification gives no expected count and the
-  model's window schedule leaves writes out, so it has neither a case nor a
-  proof.
+  top 105 are undecided after k-induction with queue invariants, again
+  after three hours, and after three hours of `abc pdr`
+  (`runs/mutant-proofs.rst`, Longer runs). Their cases are in
+  `tests/cases/proofs-open`, and `make mutant-proofs-open` runs them, each
+  to its time limit. Top 27 shows only as extra misses above the supported
+  pitch, where the specification gives no expected count and the model's
+  window schedule leaves writes out, so it has neither a case nor a proof.
+- The proof of top 4 takes the timing and the partition out of reset
+  together in its line rule task, and models the register file's loading
+  of the horizontal shadows instead of reading `reg_file`. Separate resets
+  were not checked there.
 - The proof of top 13 holds in function mode only. A scan shift during a
   BIST is not covered, because the RTL has no scan chains.
 - The hold of the `scan_en` port to its synchronizer is +0.004 ns at the

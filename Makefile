@@ -3,7 +3,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 PYTHON_EXE ?= python3
 
-include flow/mvi_region.mk flow/mvi_top.mk
+include flow/mvi_region.mk flow/mvi_top.mk flow/mvi_top_eco.mk
 
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
 

@@ -255,3 +255,180 @@ grid of the plan were reviewed against the runs that led to them.
      - A 24 um VSS border strap with VDD risers, wider TopMetal2 and
        TopMetal1 north of the partitions.
      - ``top-ir-2``, ``signoff-4`` (0.823%)
+
+Release 1.2 sync polarity plan
+------------------------------
+
+The plan for programmable sync polarity (``doc/eco_plan.rst``) was reviewed
+before its RTL patch by a reader who had no part in it, against the
+specification, the interface, the released RTL (``reg_file``,
+``panel_timing``, ``region_input``, ``region_output``, ``reg_port``,
+``reset_sync``, ``mvi_top``), the constraints, the sign-off configurations,
+the flow's scan and ECO scripts, and the released build of 1.1 (sign-off
+timing of ``mvi_top`` in every mode and corner, ``final.v``,
+``scan_chains.txt`` and ``scan_chains.json``). Each case was worked cycle by
+cycle where it mattered: each reset alone with an access just after it, a
+polarity write before, in and after the configuration load with and without
+``COMMIT`` and with ``RUN`` 0, scan shift and capture with the four new flops,
+the port and register timing at both corners, and what an integrator or
+software written for 1.1 meets. Only faults shown with a concrete case were
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``VSYNC_START`` bit 11. The plan makes bits 14 to 11 of both registers
+       unlisted (read 0, ignore writes) and says 1.1 software writes values
+       below 2,048. ``VSYNC_START`` is 11:0 and its reset value 2,164
+       (0x874) has bit 11 set, as has every vertical sync start of the
+       2,160-line panel. Masked to 0x87FF as ``HSYNC_START``, the reset value
+       and a write of 2,164 become 116, and the vertical sync falls in line
+       116 of active video.
+     - serious
+     - ``HSYNC_START`` keeps 10:0 (bits 14 to 11 unlisted) and ``VSYNC_START``
+       keeps 11:0 (bits 14 to 12 unlisted), bit 15 the polarity in both:
+       write masks 0x87FF and 0x8FFF, reset values 4 and 2,164 unchanged.
+     - Top bench run ``test=registers`` (reset values, ones and a pattern
+       read back through masks 0x87FF and 0x8FFF), and the timing monitor of
+       every run at the reset timing.
+   * - E2
+     - Software written for 1.1 does write bit 15. The interface lets it
+       write unlisted bits, and the released bench run ``test=registers``
+       (1.1 software) writes 0xFFFFFFFF and random patterns to 0x22 and 0x26
+       with ``RUN`` 0. In 1.2 each such write sets the polarity: the shadow
+       loads in the next cycle and ``out_hsync``/``out_vsync`` rise about 18
+       core cycles later, so the idle check fails and the read-back is
+       0x87FF, not 0x7FF. The interface still gives 10:0 and 11:0, idle syncs
+       low and every signal active high, and the plan lists no change to it.
+     - moderate
+     - The plan states the rule as it is: software that writes bit 15 of
+       these registers (all-ones tests, packed or sign-extended values)
+       changes the polarity, and 1.1 software must write it 0. The
+       specification and interface list bit 15, the idle level (the inactive
+       level of each polarity) and the active-low option, and
+       ``test=registers`` restores both bits after its patterns.
+     - Top bench run ``test=registers`` with the new masks, and the idle
+       check with each polarity in bench segment ``test=polarity``.
+   * - E3
+     - Core reset with an active-low panel. ``rst_core_n`` alone during
+       display with both polarities 1: the partitions' output registers
+       reset at the falling edge, so both ports go to 0, the active level,
+       at once and stay there through the reset and after it, until software
+       writes both registers again. The plan's "both syncs are 0 from the
+       reset until the timing runs" is also false: a write of
+       ``HSYNC_START`` = 0x8004 offered in the first register clock cycle
+       after the reset (or one the core served before it, with ``reg_req``
+       still high, which the interface serves again) sets the live bit once
+       served, the shadow loads in the next cycle with ``RUN`` 0, and
+       ``out_hsync`` rises about 18 core cycles later, before ``RUN``.
+     - moderate
+     - The plan and specification list the limit: after a core reset both
+       syncs show 0, which an active-low panel takes as active, until the
+       polarity is written again; software writes ``HSYNC_START`` and
+       ``VSYNC_START`` first after a core reset, before ``RUN``, and the port
+       shows the inactive level about 18 cycles after each write is served.
+     - Bench run ``test=resets`` with both polarities 1: the syncs at 0
+       from the reset edge, and at the inactive level 18 cycles after the
+       rewrite served in the first register cycle after the reset.
+   * - E4
+     - Register reset with a polarity write in flight. The plan says
+       ``rst_reg_n`` alone changes neither polarity bit nor the syncs. With
+       ``HSYNC_START`` = 0x8004 requested and ``RUN`` 0, the core may already
+       have served it when the front end clears (the specification: its
+       write may or may not have taken effect), and a ``reg_req`` still high
+       is taken again two to three register clock cycles after the release.
+       Either way the live bit changes and ``out_hsync`` rises about 18 core
+       cycles after the core serves it.
+     - minor
+     - The plan says that a write in progress at a register reset may land,
+       once or again, with its polarity, as for every other register.
+     - Bench run ``test=resets``: ``rst_reg_n`` pulsed during a polarity
+       write, the read-back and the syncs agree, and the request held high
+       across the release is served once.
+   * - E5
+     - Scan of the four new flops is left open. The released top has only
+       scan flops outside the divider and the synchronizers
+       (``sg13g2_sdfrbpq``, ``SCE`` from ``scan_shift``), but the resynthesised
+       netlist that the cones are copied from has plain ``sg13g2_dfrbpq``,
+       and ``scan_replace`` runs only before the power grid. The plan does
+       not say: the scan cell; that they join a top segment ahead of its
+       lockup latch ``gen_scan_lockup[k]`` (after it, a phase-0 flop would
+       feed partition 0 without the latch); the clocks (the live bits need a
+       leaf of ``gen_config[16].live_clk`` or ``gen_config[20].live_clk``,
+       the shadows a leaf of ``shadow_clk``; on a ``core_clk`` leaf a live
+       bit takes ``access_wdata[15]`` in every cycle, so a later write of
+       ``SLANT`` = 0x8000 sets the polarity); ``RESET_B`` on the
+       ``rst_core_n`` tree (left open, the bits are X after reset, and so are
+       ``tim_hsync`` and, 16 cycles on, ``out_hsync``); and how the
+       description is rebuilt: make's rule reads
+       ``build/mvi_top/scan_chains.txt`` and ``7_detail_place.v``, which the
+       ECO does not produce. All eight chains are 2,044 long (232 top flops);
+       one becomes 2,048, and the 1.1 description no longer matches it.
+     - moderate
+     - The stage puts in ``sg13g2_sdfrbpq_1`` with ``SCE`` on the net of its
+       neighbours, stitches the four ahead of one segment's lockup latch, on
+       the named gated clock leaves and the core reset tree, and traces
+       ``scan_chains.txt`` and ``scan_chains.json`` from the ECO's database and
+       netlist into ``build/mvi_top_eco``. The plan gives the new chain
+       length (2,048) for the tester.
+     - The own checks' scan flush (``make sim-scan``) and ``make sim-x`` on
+       the ECO'd netlist with the rewritten description; the ECO's sign-off
+       run (equivalence, and shift and capture timing at both corners) and
+       the own checks' flat timing in shift and capture.
+   * - E6
+     - No test is planned, and the obvious one cannot run. The top bench
+       has 12 runs, the most that sign-off takes (``bench/runs``, 12 of 12), so
+       a run ``test=polarity`` fails the design check. The bench reads
+       ``tests/cases/top/<test>`` from the project root, and
+       ``designs/mvi_top_eco.json`` lists ``tests/cases/top``, but the patched
+       model under ``build/mvi_top_eco/src/model`` writes its cases to
+       ``build/mvi_top_eco/src/tests/cases/top`` by default: new vectors go
+       unread, or replace released ones. The bench's monitor locks on the
+       first high ``out_hsync`` after ``RUN`` and fails any sync high while
+       idle, so with polarity 1 it fails before the first line.
+     - moderate
+     - The plan names the tests: a ``test=polarity`` segment inside an
+       existing run (within the twelve), vectors for the ECO in its own
+       folder with the bench and design file pointed there, and a monitor
+       that predicts ``POL xor`` the pulse and locks on a pulse edge.
+     - Bench segment ``test=polarity``: each polarity, a write one cycle
+       before, in and after the load with and without ``COMMIT``, and with
+       ``RUN`` 0, checked cycle by cycle at the ports against ``out_de0``.
+   * - E7
+     - The changeover itself. Every polarity change makes one level change
+       at ``h`` = 33 of line ``V_ACTIVE`` on both syncs, whatever the timing.
+       With the reset timing and 0 to 1 committed, ``out_hsync`` stays high
+       from ``h`` = 33 of line 2,160 to ``h`` = 4 of line 2,161 (1,035 cycles)
+       and ``out_vsync`` rises there, almost four lines before line 2,164. A
+       receiver still set active-high sees a 1,035-cycle horizontal pulse
+       and an early vertical sync. The plan's limit covers only pulses that
+       span the load point and says the reset timing has none.
+     - minor
+     - The plan lists the changeover as a limit and tells software to change
+       the polarity with ``RUN`` 0, or while the panel ignores its syncs.
+     - Bench segment ``test=polarity``: the changeover line is checked cycle
+       by cycle against the model.
+
+The reviewer also worked through and found sound: the load timing (the load
+pulse at ``h`` = 32, a write one cycle before it taken, a write in the load
+cycle or after it waiting for the next commit, a ``CTRL`` write in that
+cycle following the old ``COMMIT``, and with ``RUN`` 0 the new level at the
+panel timing's register three cycles after the write); the alignment with
+``out_de`` (both syncs ride the partitions' delay line beside ``de``); the
+reason for the place of the exclusive-or; the output budget, where the ports
+keep the 1.1 path (slow corner output setup slack 2.822 ns on ``out_hsync``
+and 3.239 ns on ``out_vsync`` against 4.2 ns, fast corner output hold slack
+0.430 ns and 0.244 ns); and the register paths of the 1.1 sign-off, which
+leave room for the exclusive-or (setup slack into ``tim_hsync`` and
+``tim_vsync`` 4.959 ns and 4.766 ns at the slow corner of 8.4595 ns; hold
+slack 0.223 ns from ``hsync_end[10]`` through two gates and 0.311 ns from
+``vsync_end[11]`` at the fast corner, so the new one-gate path from a shadow
+flop on a ``shadow_clk`` leaf keeps a margin of about one gate delay less).
+``rst_test_n`` alone leaves function mode and the syncs as the plan says.

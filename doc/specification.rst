@@ -144,7 +144,9 @@ The latency from ``tim_de`` at the partition's input pins to the pixel at its
 constant ``LATENCY`` used by the sync delay and the benches. The depth is 4,
 which gives 15 cycles (see *Window depth*). ``out_de``, ``out_hsync`` and
 ``out_vsync`` are ``tim_de``, ``tim_hsync`` and ``tim_vsync`` delayed by the
-same latency.
+same latency. The sync polarity is applied in the panel timing (see *Sync
+polarity*), so the partitions carry both syncs at the levels that the ports
+show.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +455,9 @@ Configuration timing
 
 Registers are written in the core domain. The configuration registers and the
 panel timing registers have shadow copies, and everything that the partitions
-and the router use comes from the shadow copies.
+and the router use comes from the shadow copies. The sync polarity bits
+``HSYNC_POL`` and ``VSYNC_POL`` (bit 15 of ``HSYNC_START`` and ``VSYNC_START``)
+are part of these shadows and load with them.
 
 A change of the configuration takes several register accesses, and a set that
 took effect in part could exceed a buffer or show a wrong picture for a frame.
@@ -472,12 +476,16 @@ registers, and the shadows keep the old set.
 While ``RUN`` is 0 the shadows load in every cycle, whatever ``COMMIT`` is.
 Register writes that meet the load, and a ``CTRL`` write that withdraws a
 pending change, are listed in the interface document (*Where requests meet*).
+A write in the cycle of a load reaches the live copy only after the shadow has
+taken the old value, so it waits for the next load; this holds for the
+polarity bits as for every shadow.
 
 While ``CTRL.RUN`` is 0 the panel timing is idle at the first line of vertical
-blanking: no ``out_de``, syncs low, no write hold. Setting ``RUN`` starts the
-frame there, so that row 0 can be written during the first vertical blanking.
+blanking: no ``out_de``, each sync at the inactive level of its polarity (low
+for the reset polarities), no write hold. Setting ``RUN`` starts the frame
+there, so that row 0 can be written during the first vertical blanking.
 Clearing ``RUN`` returns the timing to idle at once. Pixels already in the
-pipelines still come out.
+pipelines still come out, and so does the end of the syncs' waveform.
 
 Panel timing
 ------------
@@ -493,9 +501,11 @@ partitions together:
    * - ``tim_de``
      - active line and ``h >= H_TOTAL - H_ACTIVE``
    * - ``tim_hsync``
-     - ``HSYNC_START <= h < HSYNC_END``, in every line
+     - ``HSYNC_POL`` xor (``RUN`` and ``HSYNC_START <= h < HSYNC_END``), in
+       every line
    * - ``tim_vsync``
-     - ``VSYNC_START <= v < VSYNC_END``, whole lines
+     - ``VSYNC_POL`` xor (``RUN`` and ``VSYNC_START <= v < VSYNC_END``), whole
+       lines
    * - ``tim_line``
      - pulse at ``h = 0`` of each active line
    * - ``tim_frame``
@@ -508,6 +518,59 @@ partitions together:
 
 ``ROW_REPEAT`` below 4 counts as 4. ``H_TOTAL - H_ACTIVE`` must be at least 32
 so that the swap rule above holds.
+
+Sync polarity
+-------------
+
+Each sync has a programmable polarity: ``HSYNC_POL`` is bit 15 of
+``HSYNC_START`` (0x22) and ``VSYNC_POL`` is bit 15 of ``VSYNC_START`` (0x26).
+0, the reset value, is active-high; 1 is active-low. Release 1.1 drove
+``out_hsync`` and ``out_vsync`` active-high only. Release 1.2 adds the two bits,
+so software written for 1.1, which leaves bit 15 of these registers clear,
+sees no change. Bits 14 to 11 of ``HSYNC_START`` and 14 to 12 of
+``VSYNC_START`` stay unlisted.
+
+The polarity is applied in the panel timing, ahead of the partitions'
+pipeline, as in the table above. The partitions delay both syncs unchanged,
+so at the ports the syncs keep their alignment with ``out_de`` and the pixel
+streams (``11 + WINDOW_DEPTH`` cycles), and ``out_de``, the pixels and
+``src_ready`` do not depend on the polarity. There are two reasons for this
+place:
+
+- The output budget of 4.2 ns. The ports are driven as before, from the
+  partition's output register through its pin to the top's port, so the
+  budget carries nothing new. An exclusive-or at the top's ports would sit
+  on that path.
+- The ``11 + WINDOW_DEPTH`` cycles after a change. Every register of the
+  partitions' pipeline resets to 0, and so do both polarity bits, so the
+  syncs show 0 from a core reset on in either place. After that, a polarity
+  change applied at the ports would land ``11 + WINDOW_DEPTH`` cycles early
+  against the waveform that the ports show: with the reset timing (hsync at
+  cycles 4 to 25 of the line), a change at a configuration load would invert
+  the horizontal sync in the middle of a pulse. Applied in the panel timing,
+  it travels with the waveform.
+
+A new polarity takes effect with the other timing shadows. At a committed
+configuration load (high at cycle ``h`` = 32 of line ``V_ACTIVE``) both syncs
+take their new polarity from cycle ``h`` = 33 of that line of the waveform,
+the point where the other timing settings change too; the ports show it
+``11 + WINDOW_DEPTH`` cycles later, at the same point of their waveform. The
+vertical sync's level therefore changes inside line ``V_ACTIVE``, not at a
+line start. While ``RUN`` is 0 a write of a polarity bit loads the live copy
+at the end of the core domain's access cycle, the shadow one cycle later and
+``tim_hsync`` or ``tim_vsync`` one cycle after that, and the port changes
+``11 + WINDOW_DEPTH + 3`` cycles after the access cycle.
+
+While the timing is idle, ``tim_hsync`` and ``tim_vsync`` are their polarity
+bits, so each port shows the inactive level of its polarity. When ``RUN`` is
+cleared, the ports first show the end of the last line's waveform and reach
+the idle level ``11 + WINDOW_DEPTH + 1`` cycles after ``RUN`` falls.
+
+A pulse that spans the load point (a horizontal sync with ``HSYNC_START <= 32``
+and ``HSYNC_END >= 34``, or a vertical sync with ``VSYNC_START <= V_ACTIVE <
+VSYNC_END``) changes level inside the pulse when the polarity changes at that
+load, as it does when its timing settings change there. With the reset timing
+neither does.
 
 Register port
 -------------
@@ -666,14 +729,18 @@ synchronizer on ``rst_n``, which the top drives from ``rst_core_n``.
 - Core reset alone returns every core register to its reset value, including
   the configuration and status registers and the partitions. ``src_ready`` is
   low, and a register access waits: ``reg_ack`` stays low until the core domain
-  has left reset and served the access.
+  has left reset and served the access. Both polarity bits return to 0
+  (active-high) and every register of the sync path to 0, so both syncs are 0
+  from the reset on, until the timing runs or a polarity bit is written 1.
 - Register clock reset alone clears the front end. A request in progress is
   abandoned (its write may or may not have taken effect), ``reg_ack`` is low,
   and the core domain sees the request level fall and drops its acknowledge.
+  The polarity bits and the syncs do not change, but for such an abandoned
+  write.
 - Test clock reset alone stops the divider with all phases low and
   ``scan_phase0`` low. After it the phases stay low until ``scan_en`` is seen
   high, and shift then starts at the next decision. It does not affect
-  functional mode.
+  functional mode: the syncs do not change.
 
 No port accepts a transfer while the logic behind it is in reset. A transfer
 offered in the first cycle after a reset ends is accepted once the port's ready

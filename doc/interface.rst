@@ -3,8 +3,10 @@ Nyons-MVI interface
 
 This document gives what is seen at the ports and registers of ``mvi_top`` and
 ``mvi_region``. The function behind them is in the *Nyons-MVI specification*.
-Every signal is active high unless its name ends in ``_n``. Every transfer
-happens at a rising edge of the named clock.
+Every signal is active high unless its name ends in ``_n``, except
+``out_hsync`` and ``out_vsync``, whose polarity is programmable and active
+high after reset (see *Sync polarity*). Every transfer happens at a rising
+edge of the named clock.
 
 Top ports
 ---------
@@ -149,7 +151,8 @@ Top ports
      - out
      - 1 each
      - ``clk_core``
-     - shared syncs, aligned with ``out_de0``
+     - shared syncs, aligned with ``out_de0``; polarity set by ``HSYNC_POL``
+       and ``VSYNC_POL``, active high after reset
 
 Partition ports
 ---------------
@@ -216,7 +219,7 @@ Partition ports
    * - ``tim_de``, ``tim_hsync``, ``tim_vsync``
      - in
      - 1 each
-     - pixel request and syncs
+     - pixel request and syncs, the syncs at the polarity shown at the ports
    * - ``tim_line``, ``tim_frame``
      - in
      - 1 each
@@ -271,7 +274,9 @@ Partition ports
      - pixel stream, ``11 + WINDOW_DEPTH`` cycles after ``tim_*``
 
 The ``cfg_*`` inputs change only in vertical blanking, or while the timing is
-idle. All inputs are registered at the partition's edge.
+idle. All inputs are registered at the partition's edge. The partition
+carries ``tim_hsync`` and ``tim_vsync`` to its outputs unchanged; the top
+applies the sync polarity ahead of it, in the panel timing.
 
 Registers
 ---------
@@ -399,10 +404,12 @@ the value last written, which is not in effect until that load.
      - active cycles per line, at its end
    * - 0x22
      - ``HSYNC_START``
-     - 10:0
-     - 4
+     - 10:0, 15
+     - 4 (bit 15: 0)
      - RW, shadow
-     - first cycle of horizontal sync
+     - 10:0: first cycle of horizontal sync; 15: ``HSYNC_POL``, polarity of
+       ``out_hsync``, 0 active-high, 1 active-low (see *Sync polarity*);
+       bits 14:11 unlisted
    * - 0x23
      - ``HSYNC_END``
      - 10:0
@@ -423,10 +430,12 @@ the value last written, which is not in effect until that load.
      - active lines, at the start of the frame
    * - 0x26
      - ``VSYNC_START``
-     - 11:0
-     - 2164
+     - 11:0, 15
+     - 2164 (bit 15: 0)
      - RW, shadow
-     - first line of vertical sync
+     - 11:0: first line of vertical sync; 15: ``VSYNC_POL``, polarity of
+       ``out_vsync``, 0 active-high, 1 active-low (see *Sync polarity*);
+       bits 14:12 unlisted
    * - 0x27
      - ``VSYNC_END``
      - 11:0
@@ -462,6 +471,10 @@ Where requests meet
    * - A register write in the cycle of the configuration load
      - The shadow loads the old value; the write takes effect at the next
        load.
+   * - A write of ``HSYNC_POL`` or ``VSYNC_POL`` in the cycle of the
+       configuration load
+     - As for any shadow: the shadow loads the old polarity, and the syncs
+       keep it until the next load that takes a committed configuration.
    * - Configuration writes on both sides of the end of active video
      - None takes effect until ``CTRL`` is written with ``COMMIT`` = 1. The
        whole set then loads at the next end of active video.
@@ -497,7 +510,8 @@ Resets at the ports
      - First cycle after it ends
    * - ``rst_core_n``
      - Every core register, the configuration and the partitions return to
-       reset values. ``src_ready`` is low. A register access waits.
+       reset values, both sync polarities to active-high. ``src_ready`` is
+       low. A register access waits. ``out_hsync`` and ``out_vsync`` are 0.
      - ``src_ready`` rises three cycles after release (synchronizer and
        router); a pair offered earlier waits. A waiting register access is
        served and acknowledged. An access that the core had served before
@@ -505,12 +519,56 @@ Resets at the ports
        lands in the register after its reset value.
    * - ``rst_reg_n``
      - The front end is cleared and ``reg_ack`` is low. A request in progress
-       is abandoned; the core domain keeps its registers.
+       is abandoned; the core domain keeps its registers, the polarity bits
+       among them, and the syncs do not change.
      - A request already high is taken once the front end leaves reset and
        is acknowledged as usual.
    * - ``rst_test_n``
      - The divider stops with all phases and ``scan_phase0`` low. No effect
-       in function.
+       in function: the syncs do not change.
      - The phases stay low until ``scan_en`` is seen high. Shift then starts
        at the next decision of the sequencer, each phase at its first rising
        edge.
+
+Sync polarity
+-------------
+
+``HSYNC_POL`` (bit 15 of ``HSYNC_START``) and ``VSYNC_POL`` (bit 15 of
+``VSYNC_START``) set the polarity of ``out_hsync`` and ``out_vsync``: 0, the
+reset value, is active-high and 1 active-low. Release 1.1 had active-high
+syncs only and no polarity bits; software that writes these registers with
+bit 15 clear, as 1.1 software does, sees the 1.1 behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``out_hsync`` and ``out_vsync``
+   * - Timing idle (``CTRL.RUN`` = 0)
+     - Each sync shows the inactive level of its polarity: 0 for
+       active-high, 1 for active-low. After ``RUN`` is cleared, the end of
+       the last line's waveform comes out first, and the idle level follows
+       ``11 + WINDOW_DEPTH + 1`` cycles after ``RUN`` falls.
+   * - A polarity write while the timing is idle
+     - Takes effect at once: the live copy loads at the core domain's
+       access, the shadow one cycle later and the panel timing's sync
+       register one cycle after that; the port changes ``11 + WINDOW_DEPTH +
+       3`` cycles after the access cycle.
+   * - A polarity change while the timing runs
+     - Takes effect at the configuration load that takes the committed
+       configuration, like the other timing settings: from cycle ``h`` = 33
+       of line ``V_ACTIVE`` of the waveform (the load is at ``h`` = 32), for
+       both syncs. A pulse that spans that point (``HSYNC_START <= 32`` and
+       ``HSYNC_END >= 34``, or ``VSYNC_START <= V_ACTIVE < VSYNC_END``)
+       changes level inside the pulse; with the reset timing neither does.
+   * - ``rst_core_n``
+     - Both syncs are 0 from the reset on, the inactive level of the reset
+       polarities, until the timing runs or a polarity bit is written 1.
+   * - ``rst_reg_n`` or ``rst_test_n`` alone
+     - No change.
+
+The polarity is applied in the panel timing, ahead of the partitions, so
+both syncs keep their alignment with ``out_de0`` to ``out_de3`` and the pixel
+streams. ``out_de0`` to ``out_de3``, ``out_rgb0`` to ``out_rgb3``,
+``src_ready``, every other register, the scan ports and the modes do not
+change with the polarity.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small picture of the routed top for the README: partitions, SRAM banks and the top straps."""
+"""Small picture of the routed top for the README: partitions, SRAM banks, the top's cells, the monitor keep-out and the top straps."""
 
 import argparse
 import os
@@ -22,11 +22,16 @@ CORE = (238, 238, 238)            # the top's own cells
 PARTITION_FILL = (170, 196, 236)
 PARTITION_EDGE = (40, 70, 140)
 SRAM_FILL = (40, 56, 88)
+CELLS = (80, 80, 80)              # the top's logic, by density
+KEEPOUT_EDGE = (0, 130, 60)
 STRAP1 = ((200, 40, 30), 0.55)    # colour, opacity
 STRAP2 = ((235, 140, 0), 0.85)
 DIE_EDGE = (40, 40, 40)
+BOUNDARY = (189, 4)               # cell outline, the GDS bounding box includes the wells
 STRAP_LENGTH = 300                # um, shorter shapes are pins and wires
 STRAP_WIDTH = 2.0                 # um, narrower ones are signal wires
+FILLER = "sg13g2_fill_"
+KEEPOUT_LAYERS = {"Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"}
 
 
 def placements(path):
@@ -49,6 +54,61 @@ def placements(path):
     if len(found) != 4:
         raise MapError(f"{path} places {len(found)} instances of {PARTITION}, not 4")
     return [(name, x / units, y / units, orient) for name, x, y, orient in found]
+
+
+def top_cells(path):
+    """Masters, origins (um) and orientations of the top's own placed cells, fillers left out."""
+    units = None
+    found = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match[1])
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match and match[1] != PARTITION and not match[1].startswith(FILLER):
+                    found.append((match[1], int(match[2]) / units, int(match[3]) / units, match[4]))
+    if not found:
+        raise MapError(f"{path} places no cell of the top")
+    return found
+
+
+def keepout_of(path):
+    """The monitor keep-out (um): the one placement blockage that also blocks Metal1 to Metal5."""
+    units = None
+    placement = []
+    routing = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match[1])
+            if line.startswith("BLOCKAGES"):
+                inside = True
+            elif line.startswith("END BLOCKAGES"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (?:LAYER (\S+)|PLACEMENT) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if not match:
+                    continue
+                box = tuple(int(value) / units for value in match.groups()[1:])
+                if match[1] is None:
+                    placement.append(box)
+                else:
+                    routing.setdefault(box, set()).add(match[1])
+    found = [box for box in placement if KEEPOUT_LAYERS <= routing.get(box, set())]
+    if len(found) != 1:
+        raise MapError(f"{path} has {len(found)} placement blockages that also block Metal1 to Metal5, not 1")
+    return found[0]
 
 
 def boxes_of(layout, top, layer):
@@ -126,11 +186,22 @@ class Canvas:
         share = (self.coverage(boxes) * opacity)[..., None]
         self.image = self.image * (1 - share) + np.array(colour, dtype=float) * share
 
-    def outline(self, boxes, colour):
+    def density(self, boxes, colour):
+        """Cell area per pixel, each cell counted at its centre."""
+        area = np.zeros((self.height, self.width))
+        for left, bottom, right, top in boxes:
+            x, y = self.pixel((left + right) / 2, (bottom + top) / 2)
+            area[min(max(y, 0), self.height - 1), min(max(x, 0), self.width - 1)] += (right - left) * (top - bottom)
+        share = np.clip(area * self.scale ** 2, 0.0, 1.0)[..., None]
+        self.image = self.image * (1 - share) + np.array(colour, dtype=float) * share
+
+    def outline(self, boxes, colour, thickness=1):
         for left, bottom, right, top in boxes:
             x0, x1 = round((left - self.left) * self.scale), round((right - self.left) * self.scale) - 1
             y0, y1 = round((self.top - top) * self.scale), round((self.top - bottom) * self.scale) - 1
-            rectangle(self.image, max(x0, 0), max(y0, 0), min(x1, self.width - 1), min(y1, self.height - 1), colour)
+            for step in range(thickness):
+                rectangle(self.image, max(x0 + step, 0), max(y0 + step, 0), min(x1 - step, self.width - 1),
+                          min(y1 - step, self.height - 1), colour)
 
     def pixel(self, x, y):
         return round((x - self.left) * self.scale), round((self.top - y) * self.scale)
@@ -173,6 +244,30 @@ def main():
 
         # LAYOUT
         canvas = Canvas(die, args.width)
+        keepout = keepout_of(args.definition)
+        boundary = layout.find_layer(*BOUNDARY)
+        if boundary is None:
+            raise MapError(f"the stream has no layer {BOUNDARY[0]}/{BOUNDARY[1]}")
+        cells = []
+        for master, x, y, orient in top_cells(args.definition):
+            cell = layout.cell(master)
+            if cell is None or cell.bbox_per_layer(boundary).empty():
+                raise MapError(f"the stream has no cell {master} with an outline on {BOUNDARY[0]}/{BOUNDARY[1]}")
+            outline = cell.bbox_per_layer(boundary)
+            width, height = outline.width() * layout.dbu, outline.height() * layout.dbu
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            cells.append((x, y, x + width, y + height))
+        # Compared in nanometres, because a cell that abuts the keep-out
+        # overlaps it by a rounding error in um.
+        nm = [[round(value * 1000) for value in box] for box in cells + [keepout]]
+        clear = nm.pop()
+        intruders = [cells[index] for index, box in enumerate(nm) if box[0] < clear[2] and box[2] > clear[0]
+                     and box[1] < clear[3] and box[3] > clear[1]]
+        if intruders:
+            raise MapError(f"{len(intruders)} cells of the top lie in the keep-out, the first at "
+                           f"({intruders[0][0]:.2f}, {intruders[0][1]:.2f})")
+        canvas.density(cells, CELLS)
         canvas.paint(partitions, PARTITION_FILL)
         canvas.paint(srams, SRAM_FILL)
         # The straps cover most of the die at their true width, which would
@@ -181,6 +276,7 @@ def main():
         canvas.paint(centre_lines(boxes_of(layout, top, TOP_METAL1), pixel), *STRAP1)
         canvas.paint(centre_lines(boxes_of(layout, top, TOP_METAL2), pixel), *STRAP2)
         canvas.outline(partitions, PARTITION_EDGE)
+        canvas.outline([keepout], KEEPOUT_EDGE, 2)
         map_image = canvas.image.astype(np.uint8)
 
         # LABELS AND LEGEND
@@ -189,9 +285,12 @@ def main():
             box = next(box for box in partitions if abs(box[0] - x) < 0.01 and abs(box[1] - y) < 0.01)
             px, py = canvas.pixel((box[0] + box[2]) / 2, box[1] + 0.88 * (box[3] - box[1]))
             label(map_image, lettering, name, px, py)
+        px, py = canvas.pixel((keepout[0] + keepout[2]) / 2, keepout[3])
+        label(map_image, lettering, "monitor keep-out", px, py - lettering.height)
         legend = [(PARTITION_FILL, 1.0, f"partition ({PARTITION})"), (SRAM_FILL, 1.0, "SRAM bank"),
-                  (STRAP1[0], STRAP1[1], "TopMetal1 straps"),
-                  (STRAP2[0], STRAP2[1], "TopMetal2 straps")]
+                  (CELLS, 1.0, "top cells"), (KEEPOUT_EDGE, 1.0, "keep-out"),
+                  (STRAP1[0], STRAP1[1], "TopMetal1"),
+                  (STRAP2[0], STRAP2[1], "TopMetal2")]
         text = lettering.height
         height = MARGIN + canvas.height + 2 + 8 + text + MARGIN
         width = canvas.width + 2 * MARGIN + 2
@@ -209,7 +308,8 @@ def main():
         write_png(args.image, image)
     except MapError as error:
         sys.exit(f"top_overview: {error}")
-    print(f"{args.image}: {width} x {height} pixels, 4 partitions, {len(srams)} SRAM banks")
+    print(f"{args.image}: {width} x {height} pixels, 4 partitions, {len(srams)} SRAM banks, {len(cells)} top cells, "
+          f"none in the keep-out ({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f}) um")
 
 
 if __name__ == "__main__":

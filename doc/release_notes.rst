@@ -1,0 +1,198 @@
+Nyons-MVI release notes
+=======================
+
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 adds a programmable polarity for each sync, made as an ECO on
+the routed top of release 1.1, and its run will be recorded here when it
+lands.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``f698211``, tagged ``v1.1``. It has the design of
+release 1.0 and better verification: the bench segments and proofs that
+answer the mutant survivors (*Mutant survivors* below), the worst paths in
+the sign-off excerpts, run records that name no folder of the build machine,
+and the picture at the top of the README. ``rtl/``, ``constraints/``,
+``flow/``, ``designs/`` and the sign-off configurations are those of
+``v1.0``, which stays as tagged (``make signoff`` at that tag made
+``signoff-4``). These changes answer what release 1.0 left open in its
+verification and records. The layout did not change.
+
+From a clean clone of that commit, ``.ci/run``, which runs ``make check``
+with an empty home folder, passed (8 passed, 0 failed, in 544 s), and run
+``signoff-5`` made ``make signoff``, which ends with ``make handoff``.
+``signoff run --release`` was then run on each level against the same
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run --release signoff/mvi_region.toml``
+     - SIGNOFF PASS (30 passed)
+   * - ``signoff run --release signoff/mvi_top.toml``
+     - SIGNOFF PASS (31 passed)
+   * - ``make signoff``, the four sign-off runs
+     - SIGNOFF PASS at ``mvi_region`` and ``mvi_top``, gather and shift
+       workloads, every step passed
+
+Signed off: both levels, in every mode and corner, for both workloads. The
+figures compared with ``signoff-4``: ``runs/signoff.csv`` came out unchanged,
+the sign-off excerpts differ only in the seconds each check took, and the
+own checks that ``signoff-4`` ran gave the same figures (``runs/signoff.rst``,
+``signoff-5``). The scan enable timing, which ``signoff-4`` did not run, gave
+the ``scan_en`` port hold of the hand run on the netlists of ``signoff-4``,
++0.004 ns fast (+0.078 ns slow against +0.077 ns). The mutant and top
+coverage figures changed as given in the README's targets and in *Mutant
+survivors* below. The whole run took 191 minutes (from 23:20 to 02:31 UTC),
+the release runs included. No pending row stands.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``dfa5123``, tagged ``v1.0``. From a clean clone of
+that commit, run ``signoff-4`` made ``make signoff``, which ends with ``make
+handoff`` (the views of both levels and their manifest under
+``build/handoff/``), and ``signoff run --release`` was then run on each level
+against the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run --release signoff/mvi_region.toml``
+     - SIGNOFF PASS (30 passed)
+   * - ``signoff run --release signoff/mvi_top.toml``
+     - SIGNOFF PASS (31 passed)
+   * - ``make signoff``, the four sign-off runs
+     - SIGNOFF PASS at ``mvi_region`` and ``mvi_top``, gather and shift
+       workloads
+
+Signed off: both levels, in every mode and corner, for both workloads. No
+pending row stands. The commits after ``v1.0`` change documents, records and
+the scan enable timing session only.
+
+Verification additions
+----------------------
+
+These runs close three of the verification gaps of release 1.0. They were
+made at commit ``553536c``, the function runs included, with sign-off at 4
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Run
+     - Command
+     - Result
+   * - Writes queued at a swap
+     - ``signoff run signoff/mvi_region.toml --only
+       lock,design,bench,coverage,mutants -j 4 --out build/so_region``, run
+       ``test=edges``
+     - 16 writes taken 1 to 3 cycles before their buffer's hold, after
+       blanking, within the frame and at the last swap, from even and odd
+       first columns. All were dropped, with 16 ``sts_drop`` pulses and 32
+       late drops in all. The bank-queue drops and the second-part drop at
+       the queue head are now covered.
+   * - Partition function
+     - same run
+     - SIGNOFF PARTIAL, 5 passed. Coverage 100.0% of lines and branches
+       (98.5% and 97.8% before). Mutants 86.7% of all and 95.0% of control
+       (90.0% before, survivor 98, a drop pulse for every part, is now
+       caught).
+   * - Top function
+     - ``signoff run signoff/mvi_top.toml --only
+       lock,design,bench,coverage,mutants -j 4 --out build/so_top``
+     - SIGNOFF PARTIAL, 5 passed. Mutants 26 of 30, and 16 of 20 in control
+       logic, caught as before.
+   * - Shortest ``scan_en`` high period
+     - ``python3 scripts/clocking_sim.py --work build/check/clocking``
+     - 32 low periods, one aligned capture edge each at all five clocks. 16
+       of them last 8 to 11 cycles between high periods of exactly 16, with
+       two or three whole steps each.
+   * - Scan enable timing
+     - ``make sta-scan-enable`` after ``dfa5123``, on the final netlists and
+       parasitics of ``signoff-4``
+     - Setup +4.380 ns from the port and +6.815 ns from the alignment
+       register. Hold +0.077 ns (slow) and +0.004 ns (fast) from the port,
+       +7.161 ns to the phase clocks and +0.206 ns to ``test_clk``. 16,360
+       scan flops reached.
+
+The scan enable session is not in ``make check``, because CI builds no top
+netlist. It judges hold from the alignment register to the phase clocks a
+test clock cycle before the launch, which the capture bench asserts, and
+takes that as the single-cycle slack plus the period, because OpenSTA did
+not finish the same relation as a multicycle exception in 15 minutes.
+
+Mutant survivors
+----------------
+
+Release 1.1 answers the 13 survivors that ``signoff-4`` left at the default
+seed with bench segments that catch four of them, five equivalence proofs
+and no design change (``runs/mutants.rst``). A sixth proof, of top 4, came
+after the release run, at ``b665e1d``. Three stand: two undecided and one
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Survivors
+     - Answer
+     - Run
+   * - partition 16 and 19 (window grant and request of the oldest entry)
+     - caught by ``test=limits``, whose last frame is checked against the
+       model's cycle-by-cycle window schedule, misses included
+     - ``signoff-5``, mutants
+   * - top 107 (the register port's held write data)
+     - caught by ``test=registers``, 22 ``SLANT`` writes each followed by a
+       core reset
+     - ``signoff-5``, mutants
+   * - top 101 (phase 3 enable of the test clocking)
+     - caught by ``test=capture``, a ``CTRL.RUN`` write while shifting and no
+       output change after the capture edge
+     - ``signoff-5``, mutants
+   * - partition 8 and 11, top 29 and 103
+     - proved equivalent by k-induction
+     - ``make mutant-proofs`` in ``signoff-5``
+   * - top 13 (the SRAM's BIST read enable held high)
+     - proved equivalent in function mode by k-induction
+     - ``make mutant-proofs`` in ``signoff-5``
+   * - partition 92 and top 105 (``word_keep`` held high)
+     - undecided. k-induction with queue invariants timed out at 600 s and
+       in three hours, as did ``abc pdr``.
+     - ``tests/cases/proofs-open``, at ``54730a9``. The three-hour runs at
+       ``f698211`` (``runs/mutant-proofs.rst``).
+   * - top 4 (a held word offset bit in the phase unit)
+     - proved equivalent by k-induction under the line rule (a rising ``de``
+       comes at least two cycles after a line pulse), which a second task
+       proves on the panel timing under the specification's horizontal
+       blanking of at least 32 cycles
+     - ``make mutant-proofs`` at ``b665e1d``, 6 of 6 in 897.3 s
+   * - top 27 (urgent write arbitration of bank 2)
+     - open. It adds misses only above the supported pitch, where the
+       specification gives no expected count.
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants in ``signoff-4``, all and control
+     - Mutants in ``signoff-5``, all and control
+   * - ``mvi_region``
+     - 86.7% and 95.0%
+     - 93.3% and 95.0%
+   * - ``mvi_top``
+     - 86.7% and 80.0%
+     - 86.7% and 90.0%
+
+Both columns count the design's own bench alone, at the default seed. The
+sign-off still counts proved mutants as survivors, because its own proof
+did not decide them.

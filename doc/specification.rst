@@ -976,9 +976,40 @@ The runs marked with a review case are the directed tests of the second review
      - BIST with a stuck bit on the netlists, and no unknown control output
        after reset.
 
-Some items are not checked. No bench run drops a late write in a
-partition's write queue, so ``sts_drop`` and its share of ``DROP_COUNT`` are
-unchecked. ``capture_tb`` keeps ``scan_en`` high for 32 test clock cycles
-between low periods, not for the shortest allowed high period. The timing of
-``scan_en`` against ``clk_test`` is constrained in the flow only, because
-every sign-off mode sets ``scan_en`` by case analysis.
+Some items are not checked, or are checked outside the sign-off:
+
+- The partitions' share of ``DROP_COUNT`` is checked at the top only as a
+  count above zero, in top ``test=traffic`` after the late row whose pairs
+  are dropped at the router and in the write queues. The late write drop
+  itself is checked in the partition. Partition ``test=edges`` takes 16
+  writes 1 to 3 cycles before their buffer's hold and fails unless each is
+  dropped with one ``sts_drop`` pulse (16 pulses and 32 late drops in all, in
+  the function run at commit ``553536c``). The bench of ``signoff-5`` and
+  every ``make check`` run it.
+- The timing of ``scan_en`` against ``clk_test`` is not judged by the
+  sign-off, because every sign-off mode sets ``scan_en`` by case analysis.
+  The own check ``make sta-scan-enable`` (part of ``make own-checks``) times
+  it with ``scan_en`` and the alignment register left free. In ``signoff-5``
+  it gave hold from the port of +0.004 ns fast and +0.078 ns slow and setup
+  of +4.377 ns, with all 16,360 scan flops reached. It is not in ``make
+  check``, because CI builds no top netlist. It takes hold from the
+  alignment register to the phase clocks as the single-cycle slack plus the
+  period, because OpenSTA did not finish that relation as a multicycle
+  exception in 15 minutes.
+- Mutant survivors partition 92 and top 105 (``word_keep`` held high) are
+  undecided. k-induction with queue invariants and ``abc pdr`` both timed
+  out at three hours at commit ``f698211``. Top 27 is open, because it adds
+  misses only above the supported pitch, where no count is specified.
+- The line rule task of the proof of top 4 (``make mutant-proofs`` at
+  ``b665e1d``) resets the panel timing and the partition together, so
+  separate resets are not checked in that task. The proof of top 13 holds
+  in function mode only, so a scan shift during a BIST is not covered.
+- Four lines and two branches of the register file are not reached by the
+  top bench (99.6% and 99.4% in ``signoff-5``).
+
+``capture_tb`` now also holds ``scan_en`` high for exactly 16 test clock
+cycles, the shortest allowed high period, between low periods of 8 to 11
+cycles. In the run of ``scripts/clocking_sim.py`` at commit ``553536c`` each
+of its 32 low periods gave one aligned capture edge at all five clocks, with
+two or three whole steps in every short high period. The clocking step of
+``make check`` and ``make sim-clocking`` run it.

@@ -259,7 +259,7 @@ grid of the plan were reviewed against the runs that led to them.
 Release 1.2 sync polarity plan
 ------------------------------
 
-The plan for programmable sync polarity (``doc/eco_plan.rst``) was reviewed
+The plan for programmable sync polarity (Release 1.2 plan) was reviewed
 before its RTL patch by a reader who had no part in it, against the
 specification, the interface, the released RTL (``reg_file``,
 ``panel_timing``, ``region_input``, ``region_output``, ``reg_port``,

@@ -14,10 +14,12 @@ Register bits
   ``HSYNC_POL`` is bit 15 of ``HSYNC_START`` (0x22) and ``VSYNC_POL`` is bit 15
   of ``VSYNC_START`` (0x26). 0 (the reset value) is active-high, as in
   release 1.1; 1 is active-low. Both are read-write shadow bits like the
-  rest of these registers: a read returns the value last written. Software
-  written for 1.1 writes these registers with values below 2,048 (bit 15
-  clear) and sees no change. Bits 14 to 11 and 31 to 16 stay unlisted: they
-  read 0 and ignore writes.
+  rest of these registers: a read returns the value last written. The write
+  masks become 0x87FF and 0x8FFF, so bits 14 to 11 of ``HSYNC_START``, bits
+  14 to 12 of ``VSYNC_START`` and bits 31 to 16 of both stay unlisted.
+  Software written for 1.1 sees no change only if it writes bit 15 as 0:
+  in 1.1 the bit ignored writes, so a write of all ones, a sign-extended or
+  a packed value now selects active-low.
 
 When a new polarity takes effect
   With the other timing shadows: at the configuration load that takes a
@@ -61,22 +63,33 @@ While the timing is idle
 
 After each reset
   ``rst_core_n`` resets the panel timing, the register file (both polarity
-  bits to 0) and the partitions: both syncs are 0 from the reset until the
-  timing runs. ``rst_reg_n`` alone resets the register port only: the
-  polarity bits and the syncs do not change. ``rst_test_n`` alone resets the
-  test clock divider only, which function mode does not use: the syncs do
-  not change.
+  bits to 0) and the partitions, so both syncs go to 0 at the reset edge
+  and stay there until the timing runs or a polarity bit is written 1. An
+  active-low panel takes that 0 as asserted, so software writes
+  ``HSYNC_START`` and ``VSYNC_START`` first after a core reset, before
+  ``RUN``, and each port shows its inactive level about 18 core cycles after
+  the write is served. ``rst_reg_n`` alone resets the register port only:
+  the polarity bits keep their value, except that a write in progress at
+  the reset may land, once or again, as for every other register.
+  ``rst_test_n`` alone resets the test clock divider only, which function
+  mode does not use, and the syncs do not change.
 
 Unchanged
   ``out_de``, ``out_rgb0`` to ``out_rgb3``, ``src_ready``, every other register,
   the partition, the scan ports and the modes.
 
 Limits of the change
-  A pulse that spans the load point (a horizontal sync with
+  A polarity change at a configuration load changes the level of both
+  syncs at ``h`` = 33 of line ``V_ACTIVE``, whatever their timing. With the
+  reset timing and a change from active-high to active-low, ``out_hsync``
+  stays high from there to ``h`` = 4 of the next line (1,035 cycles) and
+  ``out_vsync`` rises there, four lines before ``VSYNC_START``, so a receiver
+  still set to the old polarity sees a long horizontal pulse and an early
+  vertical sync. A pulse that spans the load point (a horizontal sync with
   ``HSYNC_START <= 32`` and ``HSYNC_END >= 34``, or a vertical sync with
-  ``VSYNC_START <= V_ACTIVE < VSYNC_END``) changes level inside the pulse
-  when the polarity changes at that load, as it would when its timing
-  settings change there. With the reset timing neither does.
+  ``VSYNC_START <= V_ACTIVE < VSYNC_END``) changes level inside the pulse.
+  Software should change the polarity with ``RUN`` 0, or while the panel
+  link ignores its syncs.
 
 ECO
 ---
@@ -102,11 +115,28 @@ Stage
   fan-in cones of the changed and new registers are copied in, reusing the
   released gates that the cones share and removing the gates that no longer
   drive anything; fillers come out; the new cells are placed in free sites
-  near their pins with every released cell locked; the new flops are
-  clocked from leaf nets of the existing clock tree and stitched into one
-  top scan chain, whose description is written again; incremental global
-  and detailed routing, antenna repair, fill, and a new GDS, netlist, DEF
-  and parasitics.
+  near their pins with every released cell locked; the new flops become
+  scan flops (``sg13g2_sdfrbpq_1``) and take the clock leaf, reset and scan
+  enable nets of the nearest released register on the same clock gate and
+  reset (the live bits a leaf of their own register's gated clock, the
+  shadows a leaf of ``shadow_clk``); each follows that register in its
+  chain, ahead of the segment's lockup latch, and the chain descriptions
+  are traced again from the ECO's database into ``build/mvi_top_eco``;
+  incremental global and detailed routing, antenna repair, fill, and a new
+  GDS, netlist, DEF and parasitics.
+
+Tests
+  The top bench already has twelve runs, the most that sign-off takes, so
+  the polarity segment runs inside an existing run. It checks both
+  polarities over whole frames at the ports, a polarity change at a
+  configuration load, writes just before, in and after the load cycle, the
+  idle level with ``RUN`` 0, the read-back through the new masks, and each
+  reset alone with an access in the first cycle after it. The bench's sync
+  monitor predicts each sync as its polarity xor the pulse. The released
+  run ``test=registers`` writes all ones to every register, so in the
+  patched bench it expects bit 15 back and restores both bits afterwards.
+  Scan is checked by the own checks' flush and unknown-output runs on the
+  ECO'd netlist, with the chain description traced again.
 
 Sign-off
   Its own configuration includes the top's locked limits unchanged, with a

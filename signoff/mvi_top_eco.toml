@@ -4,6 +4,11 @@ design = "designs/mvi_top_eco.json"
 patience = 4
 name = "mvi_top-eco$variant"
 
+# RELEASE 1.2
+# The top with programmable sync polarity, made by an ECO on the routed top
+# of release 1.1 (flow/top_eco_patch.tcl). Everything below the frozen
+# table is the released top's configuration.
+
 # VARIANTS
 # The plain run takes the gather workload. The shift workload is the
 # variant -D variant=-shift -D power_mode=shift -D workload=test=shift
@@ -27,10 +32,23 @@ odb = "build/mvi_top_eco/$stage.odb"
 gds = "build/mvi_top_eco/final.gds"
 
 # FROZEN LAYOUT
-# The ECO starts from the routed top of release 1.1.
+# The ECO starts from the routed top of release 1.1. Its released cells stay
+# where they are. The fill comes out to make room for the new cells and is
+# placed again around them, so fill cells are the only placed cells that may
+# differ, besides the gates of the three replaced cones, which the patched
+# netlist no longer has.
 [frozen]
 start = "build/mvi_top/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill is removed ahead of placing the new cells and placed again around them"
+
+# ECO TARGETS
+# The patch needs 83 cells: 79 gates of the three changed cones and the
+# four polarity flops. Antenna diodes on the rerouted nets come on top.
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -3,6 +3,8 @@
 # bench and model. The ECO's synthesis, layout stage and sign-off read the
 # copy, and the released files stay as they are.
 ECO := build/mvi_top_eco
+RELEASED_TOP := build/mvi_top
+RELEASED_REGION := build/mvi_region
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.py)
 
@@ -32,9 +34,9 @@ $(ECO)/synth.v: $(ECO)/src/applied designs/mvi_top_eco.json flow/synth.tcl
 # PATCH
 # The cones of the registers that the patch changes, found against the
 # released synthesis, with the released gates that they share.
-$(ECO)/patch.txt: $(ECO)/synth.v $(TOP)/synth.v $(TOP)/final.v scripts/eco_patch.py rtl/mvi_region.sv
+$(ECO)/patch.txt: $(ECO)/synth.v $(RELEASED_TOP)/synth.v $(RELEASED_TOP)/final.v scripts/eco_patch.py rtl/mvi_region.sv
 	@mkdir -p $(ECO)/reports
-	python3 scripts/eco_patch.py --released $(TOP)/synth.v --patched $(ECO)/synth.v --layout $(TOP)/final.v \
+	python3 scripts/eco_patch.py --released $(RELEASED_TOP)/synth.v --patched $(ECO)/synth.v --layout $(RELEASED_TOP)/final.v \
 		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		--block-source rtl/mvi_region.sv --out $@ --report $(ECO)/reports/patch.txt
 
@@ -42,37 +44,37 @@ $(ECO)/patch.txt: $(ECO)/synth.v $(TOP)/synth.v $(TOP)/final.v scripts/eco_patch
 # One stage on the released routed top, timed against the released
 # partition's final views, then the released finish and stream steps.
 eco_stage = DESIGN=mvi_top BUILD_DIR=$(ECO) FLOW_DIR=flow THREADS=$(THREADS) \
-	REGION_LIB=$(REGION)/views/mvi_region_slow.lib REGION_LIB_FAST=$(REGION)/views/mvi_region_fast.lib \
+	REGION_LIB=$(RELEASED_REGION)/views/mvi_region_slow.lib REGION_LIB_FAST=$(RELEASED_REGION)/views/mvi_region_fast.lib \
 	$(OPENROAD) flow/$(1).tcl > $(ECO)/logs/$(2).log 2>&1 || { tail -20 $(ECO)/logs/$(2).log; exit 1; }
 
-ECO_VIEWS := $(REGION)/views/mvi_region_slow.lib $(REGION)/views/mvi_region_fast.lib
+ECO_VIEWS := $(RELEASED_REGION)/views/mvi_region_slow.lib $(RELEASED_REGION)/views/mvi_region_fast.lib
 
-$(ECO)/10_eco.odb $(ECO)/scan_chains.txt &: $(ECO)/patch.txt $(TOP)/final.odb $(TOP)/scan_chains.txt $(TOP)/rtl_cells.txt \
+$(ECO)/10_eco.odb $(ECO)/scan_chains.txt &: $(ECO)/patch.txt $(RELEASED_TOP)/final.odb $(RELEASED_TOP)/scan_chains.txt $(RELEASED_TOP)/rtl_cells.txt \
 		flow/top_eco_patch.tcl flow/eco_procs.tcl flow/corners.tcl constraints/mvi_top/func.sdc $(ECO_VIEWS)
-	CORNERS="slow fast" ECO_START=$(TOP)/final.odb ECO_PATCH=$(ECO)/patch.txt RTL_CELLS=$(TOP)/rtl_cells.txt \
-		RELEASED_CHAINS=$(TOP)/scan_chains.txt $(call eco_stage,top_eco_patch,10_eco_patch)
+	CORNERS="slow fast" ECO_START=$(RELEASED_TOP)/final.odb ECO_PATCH=$(ECO)/patch.txt RTL_CELLS=$(RELEASED_TOP)/rtl_cells.txt \
+		RELEASED_CHAINS=$(RELEASED_TOP)/scan_chains.txt $(call eco_stage,top_eco_patch,10_eco_patch)
 	@cat $(ECO)/reports/eco_patch_summary.txt
 
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/10_eco.odb flow/top_finish.tcl flow/corners.tcl
 	CORNERS="slow fast" SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call eco_stage,top_finish,11_finish)
 	@cat $(ECO)/reports/final_summary.txt
 
-$(ECO)/final.gds: $(ECO)/final.def flow/top_stream.py $(REGION)/views/mvi_region.lef $(REGION)/final.gds
-	$(PYTHON_EXE) flow/top_stream.py $(ECO)/final.def $(REGION)/views/mvi_region.lef $(REGION)/final.gds $@ \
+$(ECO)/final.gds: $(ECO)/final.def flow/top_stream.py $(RELEASED_REGION)/views/mvi_region.lef $(RELEASED_REGION)/final.gds
+	$(PYTHON_EXE) flow/top_stream.py $(ECO)/final.def $(RELEASED_REGION)/views/mvi_region.lef $(RELEASED_REGION)/final.gds $@ \
 		> $(ECO)/logs/12_stream.log 2>&1 || { tail -20 $(ECO)/logs/12_stream.log; exit 1; }
 	@tail -3 $(ECO)/logs/12_stream.log
 
 $(ECO)/route.png: $(ECO)/final.def flow/top_picture.py
-	$(PYTHON_EXE) flow/top_picture.py $(ECO)/final.def $(REGION)/views/mvi_region.lef $@ routing \
+	$(PYTHON_EXE) flow/top_picture.py $(ECO)/final.def $(RELEASED_REGION)/views/mvi_region.lef $@ routing \
 		> $(ECO)/logs/route_picture.log 2>&1 || { tail -20 $(ECO)/logs/route_picture.log; exit 1; }
 
 # CHAIN DESCRIPTION
 # The stage writes the chain list with the new registers in place, and the
 # description is traced on the ECO's netlist.
-$(ECO)/scan_chains.json: $(ECO)/scan_chains.txt $(ECO)/final.v $(REGION)/scan_chains.txt $(REGION)/7_detail_place.v \
+$(ECO)/scan_chains.json: $(ECO)/scan_chains.txt $(ECO)/final.v $(RELEASED_REGION)/scan_chains.txt $(RELEASED_REGION)/7_detail_place.v \
 		constraints/mvi_top/shift.sdc scripts/scan_description.py scripts/scan_phases.tcl
 	$(PYTHON_EXE) scripts/scan_description.py --design mvi_top --chains $(ECO)/scan_chains.txt --netlist $(ECO)/final.v \
-		--shift-sdc constraints/mvi_top/shift.sdc --out $@ --region-chains $(REGION)/scan_chains.txt --region-netlist $(REGION)/7_detail_place.v
+		--shift-sdc constraints/mvi_top/shift.sdc --out $@ --region-chains $(RELEASED_REGION)/scan_chains.txt --region-netlist $(RELEASED_REGION)/7_detail_place.v
 
 .PHONY: eco eco-route
 

@@ -286,23 +286,18 @@ set handle [open $::env(RELEASED_CHAINS)]
 set released_chains [split [read $handle] "\n"]
 close $handle
 set chain_lines {}
+set header -1
 foreach line $released_chains {
     set name [string trim $line]
     lappend chain_lines $line
+    if {[regexp {^chain \d+ \S+ \S+ \d+ top flops$} $line]} {
+        set header [expr {[llength $chain_lines] - 1}]
+    }
     while {[dict exists $follows $name]} {
         set name [dict get $follows $name]
         lappend chain_lines "  $name"
-    }
-}
-set header -1
-for {set index 0} {$index < [llength $chain_lines]} {incr index} {
-    set line [lindex $chain_lines $index]
-    if {[regexp {^chain \d+ \S+ \S+ (\d+) top flops$} $line -> count]} {
-        set header $index
-        set flops 0
-    } elseif {$header >= 0 && [regexp {^  \S+$} $line]} {
-        incr flops
-        lset chain_lines $header [regsub {\d+ top flops$} [lindex $chain_lines $header] "$flops top flops"]
+        regexp {(\d+) top flops$} [lindex $chain_lines $header] -> count
+        lset chain_lines $header [regsub {\d+ top flops$} [lindex $chain_lines $header] "[expr {$count + 1}] top flops"]
     }
 }
 set handle [open $build/scan_chains.txt w]
@@ -310,10 +305,59 @@ puts -nonewline $handle [join $chain_lines "\n"]
 close $handle
 
 # PLACEMENT
-# Every released cell is locked, so only the new cells are legalized.
+# A few rounds pull each new cell to the middle of all its placed
+# neighbours, new ones included, before every released cell is locked and
+# only the new cells are legalized.
+for {set round 0} {$round < 10} {incr round} {
+    foreach inst $new_cells {
+        set points [placed_neighbours $inst]
+        set x 0
+        set y 0
+        foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+    }
+}
 place_changed_cells $block
-foreach inst $new_cells {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
+
+# TIMING OF THE PATCH
+# Released cells and nets are held, so repair sizes and buffers only the
+# patch. The first trial left a new four-input gate driving 1 mm of wire to
+# read_data[15] with 0.1 ns of setup missing.
+set reconnected_cells [lmap pin $reconnected {escaped [file dirname $pin]}]
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed_masters [$inst getName]] && [$inst getName] ni $reconnected_cells} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[dict exists $terminals [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+estimate_parasitics -placement
+set cells_before_repair [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.05
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
+set repaired_slack [worst_slacks]
+foreach object $held {
+    $object setDoNotTouch 0
+}
+foreach name $reconnected_cells {
+    if {[[[$block findInst $name] getMaster] getName] ne [dict get $placed_masters $name]} {
+        error "the repair of the patch resized the released register $name"
+    }
+}
+place_changed_cells $block
+foreach inst [$block getInsts] {
+    if {![dict exists $placed_masters [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
         error "[$inst getName] is [$inst getPlacementStatus] after legalization"
     }
 }
@@ -349,6 +393,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 set handle [open $reports/eco_patch_summary.txt w]
 puts $handle "cells added [llength $new_cells], of them registers [llength $new_registers]"
+puts $handle "cells added by the repair of the patch $repair_cells, slack after it on estimated wires: $repaired_slack"
 puts $handle "dead cells removed [llength $removed]"
 puts $handle "pins reconnected [llength $reconnected]: [join $reconnected]"
 puts $handle "nets routed again [llength $nets]"

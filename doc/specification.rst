@@ -525,10 +525,11 @@ Sync polarity
 Each sync has a programmable polarity: ``HSYNC_POL`` is bit 15 of
 ``HSYNC_START`` (0x22) and ``VSYNC_POL`` is bit 15 of ``VSYNC_START`` (0x26).
 0, the reset value, is active-high; 1 is active-low. Release 1.1 drove
-``out_hsync`` and ``out_vsync`` active-high only. Release 1.2 adds the two bits,
-so software written for 1.1, which leaves bit 15 of these registers clear,
-sees no change. Bits 14 to 11 of ``HSYNC_START`` and 14 to 12 of
-``VSYNC_START`` stay unlisted.
+``out_hsync`` and ``out_vsync`` active-high only. The write masks are 0x87FF and
+0x8FFF, and bits 14 to 11 of ``HSYNC_START`` and 14 to 12 of ``VSYNC_START``
+stay unlisted. In 1.1 bit 15 ignored writes, so software written for 1.1
+sees no change only if it writes that bit as 0. A write of all ones, or a
+sign-extended or packed value, now selects active-low.
 
 The polarity is applied in the panel timing, ahead of the partitions'
 pipeline, as in the table above. The partitions delay both syncs unchanged,
@@ -566,11 +567,22 @@ bits, so each port shows the inactive level of its polarity. When ``RUN`` is
 cleared, the ports first show the end of the last line's waveform and reach
 the idle level ``11 + WINDOW_DEPTH + 1`` cycles after ``RUN`` falls.
 
-A pulse that spans the load point (a horizontal sync with ``HSYNC_START <= 32``
-and ``HSYNC_END >= 34``, or a vertical sync with ``VSYNC_START <= V_ACTIVE <
-VSYNC_END``) changes level inside the pulse when the polarity changes at that
-load, as it does when its timing settings change there. With the reset timing
-neither does.
+A change at a configuration load changes the level of both syncs at ``h`` =
+33 of line ``V_ACTIVE``, whatever their timing. With the reset timing and a
+change from active-high to active-low, ``out_hsync`` stays high from there
+to ``h`` = 4 of the next line (1,035 cycles) and ``out_vsync`` rises four lines
+before ``VSYNC_START``, so a receiver still set to the old polarity sees a
+long horizontal pulse and an early vertical sync. A pulse that spans the
+load point (a horizontal sync with ``HSYNC_START <= 32`` and ``HSYNC_END >=
+34``, or a vertical sync with ``VSYNC_START <= V_ACTIVE < VSYNC_END``) changes
+level inside the pulse. Software should change the polarity with ``RUN`` 0,
+or while the panel link ignores its syncs.
+
+After a core reset both syncs are 0, which an active-low panel takes as
+asserted, until the polarity is written again. Software writes
+``HSYNC_START`` and ``VSYNC_START`` first after a core reset, before ``RUN``,
+and each port shows its inactive level ``11 + WINDOW_DEPTH + 3`` cycles after
+the access cycle of its write.
 
 Register port
 -------------
@@ -913,8 +925,11 @@ reference model writes to ``tests/cases``. Every run that displays pixels
 compares each one with the model (bit-exact, or black with a counted miss
 above the supported pitch) and checks ``out_de`` and the syncs. ``make check``
 runs every bench run of both levels and the two runs of ``make sim-clocking``.
-The runs marked with a review case are the directed tests of the second review
-(*Design review*).
+The runs marked with a review case are the directed tests of the second review,
+and of the review of the release 1.2 plan for the E cases (*Design review*).
+In 1.2 the top's runs come from the patched bench, whose ``test=registers``
+reads bit 15 of ``HSYNC_START`` and ``VSYNC_START`` back and whose idle check
+takes each sync's polarity.
 
 .. list-table::
    :header-rows: 1
@@ -978,7 +993,18 @@ The runs marked with a review case are the directed tests of the second review
    * - top ``test=seams``
      -
      - Odd first columns, pairs that lie in two regions, pairs in no region
-       counted.
+       counted. In 1.2 the same run goes on with ``test=polarity``, because
+       sign-off takes at most twelve bench runs.
+   * - top ``test=polarity``
+     - E1 to E7
+     - Read-back of bit 15 through the masks 0x87FF and 0x8FFF. Each
+       polarity pair over whole frames, every cycle of ``out_de0`` to
+       ``out_de3`` and both syncs and every pixel checked, with each change
+       committed in active video and seen first at ``h`` = 33 of line
+       ``V_ACTIVE``. ``HSYNC_START`` writes swept across a committed load. The
+       idle level with ``RUN`` 0 after each write. Each reset alone, while
+       stopped and while running, with an access after it, and the syncs at
+       0 after a core reset.
    * - top ``test=runahead``
      -
      - A renderer running ahead is held by ``src_ready``.

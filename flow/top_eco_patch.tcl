@@ -322,6 +322,55 @@ for {set round 0} {$round < 10} {incr round} {
 }
 place_changed_cells $block
 
+# RELEASED DRIVERS
+# A released net that reaches a new cell far from its driver, or that
+# would go over the fanout limit of 8, gets a buffer beside its driver for
+# the new loads alone, so the released loads see the net as before. Without
+# it a first trial left released drivers with a ninth load or 422 fF.
+set isolated 0
+foreach net [$block getNets] {
+    if {![dict exists $terminals [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    set new_pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver [centre $inst]
+        } elseif {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            incr loads
+            if {![dict exists $placed_masters [$inst getName]]} {
+                lappend new_pins $iterm
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $new_pins] || $driver eq ""} {
+        continue
+    }
+    set far 0
+    foreach iterm $new_pins {
+        lassign [centre [$iterm getInst]] x y
+        if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > 100 * $dbu} {
+            set far 1
+        }
+    }
+    if {!$far && $loads <= 8} {
+        continue
+    }
+    set pins [lmap iterm $new_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+        -location [list [expr {[lindex $driver 0] / double($dbu)}] [expr {[lindex $driver 1] / double($dbu)}]] \
+        -buffer_name eco_buffer_$isolated -net_name eco_buffer_net_$isolated
+    incr isolated
+}
+puts "eco: $isolated released nets buffered for the new loads"
+
 # TIMING OF THE PATCH
 # Released cells and nets are held, so repair sizes and buffers only the
 # patch. The first trial left a new four-input gate driving 1 mm of wire to
@@ -393,6 +442,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 set handle [open $reports/eco_patch_summary.txt w]
 puts $handle "cells added [llength $new_cells], of them registers [llength $new_registers]"
+puts $handle "released nets buffered for the new loads $isolated"
 puts $handle "cells added by the repair of the patch $repair_cells, slack after it on estimated wires: $repaired_slack"
 puts $handle "dead cells removed [llength $removed]"
 puts $handle "pins reconnected [llength $reconnected]: [join $reconnected]"

@@ -32,23 +32,50 @@ odb = "build/mvi_top_eco/$stage.odb"
 gds = "build/mvi_top_eco/final.gds"
 
 # FROZEN LAYOUT
-# The ECO starts from the routed top of release 1.1. Its released cells stay
-# where they are. The fill comes out to make room for the new cells and is
-# placed again around them, so fill cells are the only placed cells that may
-# differ, besides the gates of the three replaced cones, which the patched
-# netlist no longer has.
+# The ECO starts from the routed top of release 1.1, and every released
+# cell stays where it is. The only released cells that go are the 69 gates
+# of the released cones of tim_hsync, tim_vsync and read_data[15], which the
+# patched netlist replaces and flow/top_eco_patch.tcl removes once nothing
+# reads them (its report eco_patch_removed.txt lists them). The fill comes
+# out and goes in again around the new cells with the same names and places
+# but next to them, and the clock tree gains the four new flops as sinks;
+# neither is kept here.
 [frozen]
 start = "build/mvi_top/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is removed ahead of placing the new cells and placed again around them"
+except = [
+    "_05717_", "_05719_", "_05720_", "_05722_", "_05745_", "_05746_", "_05747_", "_05748_",
+    "_05749_", "_05750_", "_05752_", "_05753_", "_05754_", "_05755_", "_05756_", "_05757_",
+    "_05758_", "_05760_", "_05761_", "_05762_", "_05764_", "_05765_", "_05766_", "_05767_",
+    "_05768_", "_05769_", "_05771_", "_05772_", "_05773_", "_05775_", "_05776_", "_05777_",
+    "_05778_", "_05779_", "_05800_", "_05801_", "_05802_", "_05803_", "_05804_", "_05805_",
+    "_05806_", "_05807_", "_05809_", "_05810_", "_05812_", "_05813_", "_05814_", "_05816_",
+    "_05817_", "_05822_", "_05823_", "_05824_", "_05826_", "_05827_", "_05828_", "_05829_",
+    "_06429_", "_06432_", "_06434_", "_06435_", "_06436_", "_06437_", "_06438_", "_06439_",
+    "_06440_", "_06441_", "_07194_", "_07197_", "place4619",
+]
+reason = "the gates of the three replaced cones, which the patched netlist no longer has"
 
 # ECO TARGETS
-# The patch needs 83 cells: 79 gates of the three changed cones and the
-# four polarity flops. Antenna diodes on the rerouted nets come on top.
+# The patch needs 83 cells: 79 gates of the three changed cones and the four
+# polarity flops. Its buffers come on top: one beside the driver of each
+# released net that reaches a new cell far away or past a fanout of 8 (23),
+# those of the repair of the patch (2), and antenna diodes (3), 111 in all
+# in the trial of the stage. The bound leaves four more.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 115
+
+[[goal]]
+figure = "cells_removed"
+max = 69
+
+[[goal]]
+figure = "nets_rerouted"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -181,8 +181,9 @@ puts "eco: [llength $new_cells] cells added, [llength $removed] dead cells remov
 
 # CLOCK AND RESET OF NEW REGISTERS
 # Each new register takes the leaf clock, reset and scan enable nets of the
-# nearest released register on the same clock gate and reset, and follows
-# it in its scan chain.
+# nearest released register on the same clock gate and reset whose three
+# nets have fewer than 8 loads, and follows it in its scan chain. In the
+# third trial a reset buffer with 8 loads got a ninth.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -241,8 +242,13 @@ foreach inst $new_registers {
         if {$peer eq "NULL"} {
             continue
         }
-        set clock [[$peer findITerm CLK] getNet]
-        if {[llength [$clock getITerms]] > 8} {
+        set full 0
+        foreach pin {CLK RESET_B SCE} {
+            if {[net_loads [[$peer findITerm $pin] getNet]] >= 8} {
+                set full 1
+            }
+        }
+        if {$full} {
             continue
         }
         set scan_loads {}
@@ -324,26 +330,29 @@ place_changed_cells $block
 
 # RELEASED DRIVERS
 # A released net that reaches a new cell far from its driver, or that
-# would go over the fanout limit of 8, gets a buffer beside its driver for
+# reaches the fanout limit of 8, gets a buffer beside its driver for
 # the new loads alone, so the released loads see the net as before. Without
 # it a first trial left released drivers with a ninth load or 422 fF.
 set isolated 0
 foreach net [$block getNets] {
-    if {![dict exists $terminals [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+    if {![dict exists $terminals [$net getName]] || [$net getSigType] ni {SIGNAL RESET SCAN}} {
         continue
     }
     set driver ""
     set loads 0
     set new_pins {}
+    set old_pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
             set driver [centre $inst]
+            continue
+        }
+        incr loads
+        if {![dict exists $placed_masters [$inst getName]]} {
+            lappend new_pins $iterm
         } elseif {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-            incr loads
-            if {![dict exists $placed_masters [$inst getName]]} {
-                lappend new_pins $iterm
-            }
+            lappend old_pins $iterm
         }
     }
     foreach bterm [$net getBTerms] {
@@ -360,8 +369,21 @@ foreach net [$block getNets] {
             set far 1
         }
     }
-    if {!$far && $loads <= 8} {
+    if {!$far && $loads < 8} {
         continue
+    }
+    # A driver that already had 8 loads hands its farthest released loads to
+    # the buffer too, since the buffer itself is one more.
+    set spare [expr {$loads - [llength $new_pins] + 1 - 8}]
+    if {$spare > 0} {
+        set ranked {}
+        foreach iterm $old_pins {
+            lassign [centre [$iterm getInst]] x y
+            lappend ranked [list [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}] $iterm]
+        }
+        foreach item [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {$spare - 1}]] {
+            lappend new_pins [lindex $item 1]
+        }
     }
     set pins [lmap iterm $new_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \

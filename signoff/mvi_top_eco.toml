@@ -59,16 +59,16 @@ reason = "the gates of the three replaced cones, which the patched netlist no lo
 # ECO TARGETS
 # The patch needs 83 cells: 79 gates of the three changed cones and the four
 # polarity flops. Its buffers come on top: one beside the driver of each
-# released net that reaches a new cell far away or past a fanout of 8 (23),
-# those of the repair of the patch (2), and antenna diodes (3), 111 in all
-# in the trial of the stage. The bound leaves four more.
+# released net that reaches a new cell far away or reaches a fanout of 8
+# (27), those of the repair of the patch (2), and antenna diodes (2), 114 in
+# all in the fourth trial of the stage. The bound leaves six more.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 115
+max = 120
 
 [[goal]]
 figure = "cells_removed"

@@ -1,0 +1,83 @@
+Sync polarity ECO on the routed top
+===================================
+
+Release 1.2 adds ``HSYNC_POL`` and ``VSYNC_POL`` (Release 1.2 plan) as an ECO on
+the routed top of release 1.1. ``make eco-route`` applies the patches in
+``eco/`` to a copy of the RTL, bench and model, synthesises the patched top with
+the released script, and runs one stage, ``flow/top_eco_patch.tcl``, on
+``build/mvi_top/final.odb``. The released finish and stream steps then write
+the ECO'd top's database, netlist, parasitics and GDS under
+``build/mvi_top_eco``.
+
+The patch
+---------
+
+``scripts/eco_patch.py`` compares the patched synthesis with the released one.
+ABC maps the whole top again, so the two netlists share almost no gate
+structure: a structural comparison flagged 3,024 register pins as changed
+and would have copied 1,169 gates. The script therefore simulates both
+netlists, cut at registers, ports, the partitions and the kit cells placed
+in the RTL, under the same 4,096 random values of those signals, and takes a
+register pin as changed only where its signature differs. Inside the changed
+cones a patched gate reuses the released gate with the same signature, which
+the sign-off's equivalence check then proves.
+
+- New registers (4): ``u_reg_file.gen_config[16].live_q[15]_reg``,
+  ``u_reg_file.gen_config[20].live_q[15]_reg``, ``u_reg_file.hsync_pol_reg``,
+  ``u_reg_file.vsync_pol_reg``.
+- Changed next-state functions (3): ``u_panel_timing.tim_hsync_reg/D``,
+  ``u_panel_timing.tim_vsync_reg/D``, ``u_reg_file.read_data[15]_reg/D``.
+- Gates copied: 79. Gates of the replaced cones removed once nothing read
+  them: 69.
+
+The stage
+---------
+
+The stage removes the fill, copies the cones in, removes the dead gates,
+starts each new cell at the middle of its placed neighbours, and legalizes
+the new cells with every released cell locked. The new flops become
+``sg13g2_sdfrbpq_1`` and take the clock leaf, reset and scan enable nets of the
+nearest released register on the same clock gate and reset whose three nets
+have fewer than 8 loads. Each follows that register in its scan chain, and
+the chain list is written again with the new registers in place. A released
+net that reaches a new cell more than 100 um from its driver, or that
+reaches 8 loads, gets a ``sg13g2_buf_4`` beside its driver for the new loads.
+The patch is then repaired on estimated wires with every other released
+cell and net held, routed incrementally, and antenna repair and fill follow.
+
+Trials
+------
+
+We ran the stage five times on the released databases of ``signoff-5``, at 8
+threads, and judged the last three with the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - cones copied and placed, no repair
+     - setup -0.104 ns at ``read_data[15]`` (slow corner, finish stage): a new
+       ``sg13g2_nand4_1`` drove 1 mm of wire to the flop (2.664 ns)
+   * - 2
+     - the patch repaired on estimated wires, released cells and nets held
+       (2 buffers)
+     - setup met. Sign-off: electrical failed (5 pins over the slew limit,
+       ``u_mbist_ctrl.fail[15]_reg/Q`` at 422.4 fF against 300, 6 drivers at a
+       fanout of 9), and frozen placement failed on the 69 removed gates
+   * - 3
+     - a buffer beside released drivers for far new loads (23), the removed
+       gates listed in the frozen table
+     - frozen, slack, bench, equivalence, LVS and IR passed. Electrical
+       failed on 3 reset and scan enable buffers with a ninth load from a new
+       flop, and ``u_panel_timing.h[9]_reg/Q`` at 9 in shift mode
+   * - 4
+     - new flops follow a register whose three nets have fewer than 8 loads,
+       and nets of 8 loads buffered too (27 buffers)
+     - electrical failed on ``u_panel_timing.h[9]_reg/Q`` alone: it had 8
+       released loads, and the buffer for the new loads was a ninth
+   * - 5
+     - such a buffer also takes the driver's farthest released loads
+     - see below

@@ -3,12 +3,14 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 PYTHON_EXE ?= python3
 
+# The ECO's rules name both levels' folders in their prerequisites, which
+# make expands as it reads them, so these come ahead of the includes.
+REGION := build/mvi_region
+TOP := build/mvi_top
+
 include flow/mvi_region.mk flow/mvi_top.mk flow/mvi_top_eco.mk
 
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
-
-REGION := build/mvi_region
-TOP := build/mvi_top
 
 .PHONY: all synth floorplan scan pdn global_place stitch place report picture cts global_route detail_route eco route views \
 	check check-layout ci clean

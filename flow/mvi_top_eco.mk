@@ -74,6 +74,29 @@ $(ECO)/scan_chains.json: $(ECO)/scan_chains.txt $(ECO)/final.v $(REGION)/scan_ch
 	$(PYTHON_EXE) scripts/scan_description.py --design mvi_top --chains $(ECO)/scan_chains.txt --netlist $(ECO)/final.v \
 		--shift-sdc constraints/mvi_top/shift.sdc --out $@ --region-chains $(REGION)/scan_chains.txt --region-netlist $(REGION)/7_detail_place.v
 
-.PHONY: eco eco-route
+# HAND-OFF VIEWS
+# As for the released top, each corner's Liberty view is written in a
+# session of its own and reads the partition's view of the same corner.
+eco_abstract = DESIGN=mvi_top BUILD_DIR=$(ECO) FLOW_DIR=flow THREADS=$(THREADS) SIGNOFF_SDC=constraints/mvi_top/func.sdc \
+	$(OPENROAD) flow/abstract.tcl > $(ECO)/logs/$(1).log 2>&1 || { tail -20 $(ECO)/logs/$(1).log; exit 1; }
+
+$(ECO)/views/mvi_top.lef: $(ECO)/final.odb flow/abstract.tcl flow/corners.tcl
+	@mkdir -p $(@D)
+	CORNERS=typ ABSTRACT=lef $(call eco_abstract,13_abstract_lef)
+
+$(ECO)/views/mvi_top_%.lib: $(ECO)/final.odb $(ECO)/final.spef $(REGION)/views/mvi_region_%.lib \
+		flow/abstract.tcl flow/corners.tcl constraints/mvi_top/func.sdc
+	@mkdir -p $(@D)
+	CORNERS=$* ABSTRACT=lib REGION_LIB=$(REGION)/views/mvi_region_$*.lib $(call eco_abstract,13_abstract_$*)
+
+$(ECO)/views/mvi_top_%.sdc: constraints/mvi_top/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco eco-route eco-handoff
 
 eco-route: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/route.png
+
+eco-handoff: $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef $(ECO)/scan_chains.json $(ECO)/views/mvi_top.lef \
+	$(foreach corner,slow typ fast,$(ECO)/views/mvi_top_$(corner).lib) \
+	$(foreach mode,$(mvi_top_SDC_MODES),$(ECO)/views/mvi_top_$(mode).sdc)

@@ -95,9 +95,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--reports", default="build/signoff")
 parser.add_argument("--region-odb", default="build/mvi_region/final.odb")
 parser.add_argument("--top-odb", default="build/mvi_top/final.odb")
+parser.add_argument("--region-run", default="mvi_region", help="name of the partition's gather run, -shift added for the other")
+parser.add_argument("--top-run", default="mvi_top", help="name of the top's gather run, such as mvi_top-eco")
 args = parser.parse_args()
 
 databases = {"mvi_region": args.region_odb, "mvi_top": args.top_odb}
+run_names = {"mvi_region": args.region_run, "mvi_top": args.top_run}
 digests = {}
 for level, odb in databases.items():
     try:
@@ -111,7 +114,7 @@ for level, odb in databases.items():
 drops = {}
 for level, odb in databases.items():
     for workload, run in RUNS.items():
-        name = level if workload == "gather" else f"{level}-shift"
+        name = run_names[level] if workload == "gather" else f"{run_names[level]}-shift"
         path = Path(args.reports) / name / "report.json"
         try:
             report = json.loads(path.read_text())

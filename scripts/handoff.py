@@ -12,6 +12,9 @@ import sys
 
 LABEL = "handoff"
 DESIGNS = ("mvi_region", "mvi_top")
+# Make targets that stream each level and copy its mode SDCs, by folder.
+TARGETS = {"build/mvi_region": ("route", None), "build/mvi_top": ("top_route", "top_handoff"),
+           "build/mvi_top_eco": ("eco-route", "eco-handoff")}
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift", "capture")
 
@@ -41,31 +44,30 @@ def made(path):
 
 
 # SIGN-OFF PARASITICS
-def signoff_run(folder, design, build):
+def signoff_run(folder, run, level):
     """The sign-off run of a level, which must have judged the database that is built now."""
-    path = os.path.join(folder, design, "report.json")
+    path = os.path.join(folder, run, "report.json")
     try:
         with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise HandoffError(f"{path}: {error}")
-    if report.get("name") != design:
-        raise HandoffError(f"{path} is the run {report.get('name')!r}, not {design}")
-    database = f"{build}/{design}/final.odb"
+    if report.get("name") != run:
+        raise HandoffError(f"{path} is the run {report.get('name')!r}, not {run}")
+    database = f"{level}/final.odb"
     judged = report.get("inputs", {}).get(database)
     if judged is None:
         raise HandoffError(f"{path}: {database} is not among the run's inputs")
     if judged != digest(database):
         raise HandoffError(f"{path}: the run judged another {database} than the one built now")
-    return f"sign-off run {folder}/{design} ({report.get('verdict', 'no verdict')}), extracted from final.odb {judged[:12]}"
+    return judged, f"sign-off run {folder}/{run} ({report.get('verdict', 'no verdict')}), extracted from {database} {judged[:12]}"
 
 
 # VIEWS OF A LEVEL
-def views(design, build, signoff):
-    """(view, source, run) for every file that the level hands off."""
-    level = f"{build}/{design}"
+def views(design, level, run, signoff):
+    """(view, source, run) for every file that the level hands off, and the database's checksum."""
     logs = f"{level}/logs"
-    stream = "top_route" if design == "mvi_top" else "route"
+    stream, copies = TARGETS.get(level.rstrip("/"), ("route", None))
     listed = [
         ("gds", f"{level}/final.gds", f"make {stream}, {logs}/12_stream.log"),
         ("netlist", f"{level}/final.v", f"finish stage, {logs}/11_finish.log"),
@@ -73,12 +75,12 @@ def views(design, build, signoff):
     ]
     for corner in CORNERS:
         listed.append((f"lib_{corner}", f"{level}/views/{design}_{corner}.lib", f"abstract, {logs}/13_abstract_{corner}.log"))
-    extraction = signoff_run(signoff, design, build)
+    judged, extraction = signoff_run(signoff, run, level)
     for corner, name in CORNERS.items():
-        listed.append((f"spef_{corner}", f"{signoff}/{design}/parasitics/{name}.spef", extraction))
+        listed.append((f"spef_{corner}", f"{signoff}/{run}/parasitics/{name}.spef", extraction))
     for mode in MODES:
-        if design == "mvi_top":
-            listed.append((f"sdc_{mode}", f"{level}/views/{design}_{mode}.sdc", f"make top_handoff, copy of constraints/{design}/{mode}.sdc"))
+        if copies:
+            listed.append((f"sdc_{mode}", f"{level}/views/{design}_{mode}.sdc", f"make {copies}, copy of constraints/{design}/{mode}.sdc"))
         else:
             listed.append((f"sdc_{mode}", f"constraints/{design}/{mode}.sdc", "committed"))
     listed.append(("scan_chains", f"{level}/scan_chains.json", f"scripts/scan_description.py, from {level}/scan_chains.txt"))
@@ -90,7 +92,7 @@ def views(design, build, signoff):
         if log.endswith(".log") and not os.path.isfile(log):
             raise HandoffError(f"{design} {view}: the log of its run, {log}, does not exist")
     check_description(design, f"{level}/scan_chains.json")
-    return listed
+    return listed, judged
 
 
 def check_description(design, path):
@@ -119,16 +121,23 @@ def target_name(design, view, source):
 # MANIFEST
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="build")
+    parser.add_argument("--region", default="build/mvi_region", help="build folder of the partition")
+    parser.add_argument("--region-run", default="mvi_region", help="the partition's sign-off run")
+    parser.add_argument("--top", default="build/mvi_top_eco", help="build folder of the top, build/mvi_top for release 1.1")
+    parser.add_argument("--top-run", default="mvi_top-eco", help="the top's sign-off run, mvi_top for release 1.1")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs of both levels")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()
+    levels = {"mvi_region": (args.region.rstrip("/"), args.region_run), "mvi_top": (args.top.rstrip("/"), args.top_run)}
 
     try:
         commit = git("rev-parse", "HEAD")
         committed = git("show", "-s", "--format=%cI", "HEAD")
         changes = git("status", "--porcelain")
-        listed = {design: views(design, args.build, args.signoff) for design in DESIGNS}
+        listed = {}
+        judged = {}
+        for design, (level, run) in levels.items():
+            listed[design], judged[design] = views(design, level, run, args.signoff)
     except HandoffError as error:
         print(f"FAIL {LABEL}: {error}")
         sys.exit(1)
@@ -160,6 +169,11 @@ def main():
         "The SPEF files are the extraction of each level's sign-off run at each corner, with which sign-off timed",
         "the level. The finish stage's single final.spef, from which the Liberty views were written, is not carried.",
         "The SDC files are the committed mode constraints, which source the sign-off tool's sdc.tcl for the port budgets.",
+        "",
+    ]
+    for design, (level, run) in levels.items():
+        lines.append(f"{design}: database {level}/final.odb (sha256 {judged[design]}), sign-off run {args.signoff}/{run}")
+    lines += [
         "",
         f"{'design':<11} {'view':<12} {'file':<40} {'sha256':<64} {'made':<20}  {'commit':<13} source, run",
     ]

@@ -314,15 +314,18 @@ sta-scan-enable:
 	exit $$status
 
 # SIGN-OFF
-# Rebuilds every level from the RTL to GDS, the top against the partition's
-# final views, then runs the sign-off command on both levels, once for each
-# workload, the project's own simulations on the final netlists and the own
-# checks. It takes hours. The simulations and the sign-off runs go side by
-# side (make -j3), each run on SIGNOFF_JOBS cores and recording its figures
-# in runs/signoff.csv. The top's runs come after the partition's of the same
+# Rebuilds the partition and the released top from the RTL to the routed
+# database, the top against the partition's final views, then makes the
+# ECO'd top and its views from the released one. The sign-off command runs
+# on the partition and on the ECO'd top, once for each workload, beside the
+# project's own simulations on the final netlists, and the own checks follow.
+# It takes hours. The simulations and the sign-off runs go side by side
+# (make -j3), each run on SIGNOFF_JOBS cores and recording its figures in
+# runs/signoff.csv. The top's runs come after the partition's of the same
 # workload, whose report they read. Every run goes ahead when another one
 # fails: a failed step leaves its name in $(SIGNOFF_OUT)/failed, and the
-# target fails at the end if any did.
+# target fails at the end if any did. The released top is signed off by
+# the targets signoff-mvi_top and signoff-mvi_top-shift alone.
 FINAL_VIEWS = mvi_top_REGION_LEF=$(REGION)/views/mvi_region.lef \
 	mvi_top_REGION_LIB=$(REGION)/views/mvi_region_slow.lib \
 	mvi_top_REGION_LIB_FAST=$(REGION)/views/mvi_region_fast.lib \
@@ -333,15 +336,20 @@ SIGNOFF_JOBS ?= 7
 SHIFT_WINDOW := -D variant=-shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 REGION_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D "workload=+test=shift +period_ns=40"
 TOP_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D workload=test=shift
-SIGNOFF_STEPS := signoff-sims signoff-mvi_region signoff-mvi_region-shift signoff-mvi_top signoff-mvi_top-shift
+ECO_RUN := mvi_top-eco
+SIGNOFF_STEPS := signoff-sims signoff-mvi_region signoff-mvi_region-shift signoff-$(ECO_RUN) signoff-$(ECO_RUN)-shift
 
-.PHONY: signoff own-checks $(SIGNOFF_STEPS)
+.PHONY: signoff own-checks $(SIGNOFF_STEPS) signoff-mvi_top signoff-mvi_top-shift
 
+# Every make below that reaches the released top takes the final views
+# too. Without them it weighs the top against the interim views, which a
+# build from scratch never makes, and would build them and the top again.
 signoff:
 	$(MAKE) route views
-	$(MAKE) $(FINAL_VIEWS) top_route top_handoff
+	$(MAKE) $(FINAL_VIEWS) $(TOP)/final.odb $(TOP)/final.v $(TOP)/synth.v
+	$(MAKE) $(FINAL_VIEWS) eco-route eco-handoff
 	@rm -rf $(SIGNOFF_OUT)/failed && mkdir -p $(SIGNOFF_OUT)/failed
-	$(MAKE) -j3 $(SIGNOFF_STEPS)
+	$(MAKE) -j3 $(FINAL_VIEWS) $(SIGNOFF_STEPS)
 	@$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed/own-checks
 	@$(MAKE) ir-maps || touch $(SIGNOFF_OUT)/failed/ir-maps
 	@$(MAKE) handoff || touch $(SIGNOFF_OUT)/failed/handoff
@@ -350,8 +358,8 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-sims:
-	@$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v \
-		> $(SIGNOFF_OUT)/sims.log 2>&1 || touch $(SIGNOFF_OUT)/failed/sims; \
+	@$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(ECO)/final.v \
+		SIM_TOP_CHAINS=$(ECO)/scan_chains.json > $(SIGNOFF_OUT)/sims.log 2>&1 || touch $(SIGNOFF_OUT)/failed/sims; \
 	grep -h "PASS\|FAIL" $(SIGNOFF_OUT)/sims.log | tail -20
 
 signoff-mvi_region:
@@ -364,6 +372,16 @@ signoff-mvi_region-shift:
 		> $(SIGNOFF_OUT)/mvi_region-shift.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_region-shift; \
 	tail -1 $(SIGNOFF_OUT)/mvi_region-shift.log
 
+signoff-$(ECO_RUN): signoff-mvi_region
+	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top_eco.toml --out $(SIGNOFF_OUT)/$(ECO_RUN) \
+		> $(SIGNOFF_OUT)/$(ECO_RUN).log 2>&1 || touch $(SIGNOFF_OUT)/failed/$(ECO_RUN); \
+	tail -1 $(SIGNOFF_OUT)/$(ECO_RUN).log
+
+signoff-$(ECO_RUN)-shift: signoff-mvi_region-shift
+	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top_eco.toml $(TOP_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/$(ECO_RUN)-shift \
+		> $(SIGNOFF_OUT)/$(ECO_RUN)-shift.log 2>&1 || touch $(SIGNOFF_OUT)/failed/$(ECO_RUN)-shift; \
+	tail -1 $(SIGNOFF_OUT)/$(ECO_RUN)-shift.log
+
 signoff-mvi_top: signoff-mvi_region
 	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top.toml --out $(SIGNOFF_OUT)/mvi_top \
 		> $(SIGNOFF_OUT)/mvi_top.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_top; \
@@ -375,9 +393,11 @@ signoff-mvi_top-shift: signoff-mvi_region-shift
 	tail -1 $(SIGNOFF_OUT)/mvi_top-shift.log
 
 # OWN CHECKS
-# Final databases, flat timing and IR, on what the sign-off runs above have
-# written: their netlists and their parasitics at the slow and fast
-# corners. Flat timing takes one session for each mode and corner.
+# Final databases, flat timing and IR of the partition and the ECO'd top, on
+# what their sign-off runs above have written: their netlists and their
+# parasitics at the slow and fast corners. Flat timing takes one session
+# for each mode and corner. The ECO keeps the released power grid, so its
+# sources are checked against the released grid stage's report.
 OWN := build/own-checks
 CORNER_NAMES := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
@@ -391,20 +411,20 @@ own-checks:
 	echo "== final database, mvi_region"; \
 	$(call own_check,final_mvi_region,DESIGN=mvi_region FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(REGION)/final.odb \
 		$(OPENROAD) scripts/check_final.tcl) || status=1; \
-	echo "== final database, mvi_top"; \
-	$(call own_check,final_mvi_top,DESIGN=mvi_top FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(TOP)/final.odb \
+	echo "== final database, $(ECO_RUN)"; \
+	$(call own_check,final_$(ECO_RUN),DESIGN=mvi_top FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(ECO)/final.odb \
 		REGION_LIB=$(REGION)/views/mvi_region_slow.lib CHECK_SDC=constraints/mvi_top/func.sdc \
-		CHECK_SPEF=$(SIGNOFF_OUT)/mvi_top/parasitics/slow_1p08V_125C.spef \
-		POWER_SOURCES=$(TOP)/reports/power_sources.txt SIGNOFF_CONFIG=signoff/mvi_top.toml \
+		CHECK_SPEF=$(SIGNOFF_OUT)/$(ECO_RUN)/parasitics/slow_1p08V_125C.spef \
+		POWER_SOURCES=$(TOP)/reports/power_sources.txt SIGNOFF_CONFIG=signoff/mvi_top_eco.toml \
 		$(OPENROAD) scripts/check_final.tcl) || status=1; \
 	for mode in $(TOP_SDC_MODES); do \
 		for pair in $(CORNER_NAMES); do \
 			corner=$${pair%%:*}; name=$${pair#*:}; \
 			echo "== flat timing, $$mode, $$corner"; \
 			$(call own_check,flat_$${mode}_$$corner,FLAT_CORNER=$$corner FLAT_SDC=constraints/mvi_top/$$mode.sdc \
-				FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/mvi_top/layout/final.v \
+				FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/$(ECO_RUN)/layout/final.v \
 				FLAT_REGION_NETLIST=$(SIGNOFF_OUT)/mvi_region/layout/final.v \
-				FLAT_TOP_SPEF=$(SIGNOFF_OUT)/mvi_top/parasitics/$$name.spef \
+				FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(ECO_RUN)/parasitics/$$name.spef \
 				FLAT_REGION_SPEF=$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef \
 				FLAT_REPORTS=$(OWN) sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl) || status=1; \
 		done; \
@@ -412,11 +432,11 @@ own-checks:
 	for pair in $(CORNER_NAMES); do \
 		corner=$${pair%%:*}; name=$${pair#*:}; \
 		echo "== scan enable timing, $$corner"; \
-		$(call own_check,scan_enable_$$corner,$(call scan_enable,$$corner,$(SIGNOFF_OUT)/mvi_top/layout/final.v,$(SIGNOFF_OUT)/mvi_region/layout/final.v,$(SIGNOFF_OUT)/mvi_top/parasitics/$$name.spef,$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef)) || status=1; \
+		$(call own_check,scan_enable_$$corner,$(call scan_enable,$$corner,$(SIGNOFF_OUT)/$(ECO_RUN)/layout/final.v,$(SIGNOFF_OUT)/mvi_region/layout/final.v,$(SIGNOFF_OUT)/$(ECO_RUN)/parasitics/$$name.spef,$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef)) || status=1; \
 	done; \
 	echo "== IR drop of both levels"; \
 	$(call own_check,ir,$(PYTHON_EXE) scripts/check_ir.py --reports $(SIGNOFF_OUT) \
-		--region-odb $(REGION)/final.odb --top-odb $(TOP)/final.odb) || status=1; \
+		--region-odb $(REGION)/final.odb --top-odb $(ECO)/final.odb --top-run $(ECO_RUN)) || status=1; \
 	echo "== mutant equivalence proofs"; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
@@ -453,7 +473,7 @@ mutant-proofs-open:
 # levels and workloads, and the worst drop of each, under runs/ir/RUN.
 IR_SIGNOFF ?= $(SIGNOFF_OUT)
 IR_OUT ?= runs/ir
-IR_RUNS ?= mvi_region mvi_region-shift mvi_top mvi_top-shift
+IR_RUNS ?= mvi_region mvi_region-shift $(ECO_RUN) $(ECO_RUN)-shift
 
 .PHONY: ir-maps
 
@@ -473,14 +493,14 @@ EXCERPT_OWN ?= $(OWN)
 excerpts:
 	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), mvi_region, commit $(EXCERPT_COMMIT)" \
 		$(EXCERPT_SIGNOFF)/mvi_region $(EXCERPT_SIGNOFF)/mvi_region-shift > runs/excerpts/$(EXCERPT_RUN)-mvi_region.txt
-	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), mvi_top, commit $(EXCERPT_COMMIT)" --flat $(EXCERPT_OWN) \
-		$(EXCERPT_SIGNOFF)/mvi_top $(EXCERPT_SIGNOFF)/mvi_top-shift > runs/excerpts/$(EXCERPT_RUN)-mvi_top.txt
+	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), $(ECO_RUN), commit $(EXCERPT_COMMIT)" --flat $(EXCERPT_OWN) \
+		$(EXCERPT_SIGNOFF)/$(ECO_RUN) $(EXCERPT_SIGNOFF)/$(ECO_RUN)-shift > runs/excerpts/$(EXCERPT_RUN)-$(ECO_RUN).txt
 
 # README PICTURE
-# The routed top with its partitions, SRAM banks and straps, from the top's
+# The routed ECO'd top with its partitions, SRAM banks and straps, from its
 # stream and DEF.
-OVERVIEW_GDS ?= $(TOP)/final.gds
-OVERVIEW_DEF ?= $(TOP)/final.def
+OVERVIEW_GDS ?= $(ECO)/final.gds
+OVERVIEW_DEF ?= $(ECO)/final.def
 
 .PHONY: readme-picture
 
@@ -488,15 +508,17 @@ readme-picture:
 	$(PYTHON_EXE) scripts/top_overview.py $(OVERVIEW_GDS) $(OVERVIEW_DEF) runs/mvi_top_overview.png
 
 # HAND-OFF
-# Both levels' GDS, final netlists, abstracts, Liberty and SPEF at each
-# corner, mode SDCs and chain descriptions, gathered under build/handoff
-# with a manifest. The SPEF comes from the sign-off runs, which must have
-# judged the databases that are there now.
+# GDS, final netlists, abstracts, Liberty and SPEF at each corner, mode SDCs
+# and chain descriptions of the partition and the ECO'd top, gathered under
+# build/handoff with a manifest. The SPEF comes from the sign-off runs
+# mvi_region and $(ECO_RUN), which must have judged the databases that are
+# there now.
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 
 .PHONY: handoff
 
 handoff:
 	$(MAKE) route views $(REGION)/scan_chains.json
-	$(MAKE) $(FINAL_VIEWS) top_route top_handoff $(TOP)/scan_chains.json
-	@$(PYTHON_EXE) scripts/handoff.py --signoff $(HANDOFF_SIGNOFF) --out build/handoff
+	$(MAKE) $(FINAL_VIEWS) eco-route eco-handoff
+	@$(PYTHON_EXE) scripts/handoff.py --signoff $(HANDOFF_SIGNOFF) --region $(REGION) --region-run mvi_region \
+		--top $(ECO) --top-run $(ECO_RUN) --out build/handoff

@@ -52,6 +52,10 @@ step cases python3 model/check_cases.py
 step region_function signoff_only signoff/mvi_region.toml lock,design,bench,coverage,mutants build/check/signoff_region
 step top_function signoff_only signoff/mvi_top.toml lock,design,bench,coverage,mutants build/check/signoff_top
 
+# RELEASE 1.2 ECO
+step eco_source make eco-source
+step eco_function signoff_only signoff/mvi_top_eco.toml lock,design,bench,coverage,mutants build/check/signoff_top_eco
+
 # TEST CLOCKING
 step clocking python3 scripts/clocking_sim.py --work build/check/clocking
 

@@ -89,15 +89,16 @@ CI (`.ci/run`) checks that `yosys`, `openroad`, `verilator`, `iverilog` and
 `signoff` are installed and calls this command, with an empty home folder.
 It checks the
 bench vectors against their generators, runs the sign-off function checks
-(lock, design, bench, coverage, mutants) of both levels and the test clocking
-benches, builds the partition through placement with its layout checks, and
+(lock, design, bench, coverage, mutants) of both levels and of the ECO'd top
+on the patched sources (`make eco-source`), the test clocking benches, builds the partition through placement with its layout checks, and
 runs the early constraint checks of both levels.
 
 ## Build
 
-    make signoff                   # both levels to GDS, every sign-off run, own checks, hand-off
+    make signoff                   # partition and ECO'd top to GDS, their sign-off runs, own checks, hand-off
     make route views               # partition to GDS and its views
-    make top_route top_handoff     # top to GDS and its hand-off views
+    make top_route top_handoff     # released top to GDS and its hand-off views
+    make eco-route eco-handoff     # ECO'd top to GDS and its hand-off views
 
 `make signoff` took 130 minutes at 8 threads in `signoff-4`. Results go to
 `build/`, which should be a link to a scratch folder.
@@ -111,4 +112,7 @@ survivors are in the [release notes](doc/release_notes.rst).
 
 Release 1.2 adds a programmable polarity for each sync, made as an ECO on the
 routed top of release 1.1, and its run will be recorded in the release notes
-when it lands.
+when it lands. From 1.2 on, `make signoff` builds the released top only as the
+start of the ECO, and signs off and hands off the partition and the ECO'd top
+(runs `mvi_top-eco` and `mvi_top-eco-shift`, `signoff/mvi_top_eco.toml`).
+The released top's runs are `make signoff-mvi_top signoff-mvi_top-shift`.

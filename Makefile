@@ -236,7 +236,7 @@ check:
 	scripts/check.sh
 
 clean:
-	rm -rf $(REGION) $(TOP)
+	rm -rf $(REGION) $(TOP) $(ECO)
 
 # SIMULATION CHECKS
 # Each takes its netlists as variables, so the same targets run on the
@@ -292,10 +292,10 @@ sim-clocking:
 # mode's SDC with scan_en and the alignment register left free, and times the
 # port against clk_test and the alignment register to every scan flop, at the
 # slow and fast corners. By default it reads the final netlists and the
-# finish stage's parasitics of both levels.
-SCAN_EN_TOP_NETLIST ?= $(TOP)/final.v
+# finish stage's parasitics of the partition and the ECO'd top.
+SCAN_EN_TOP_NETLIST ?= $(ECO)/final.v
 SCAN_EN_REGION_NETLIST ?= $(REGION)/final.v
-SCAN_EN_TOP_SPEF ?= $(TOP)/final.spef
+SCAN_EN_TOP_SPEF ?= $(ECO)/final.spef
 SCAN_EN_REGION_SPEF ?= $(REGION)/final.spef
 
 scan_enable = SCAN_EN_CORNER=$(1) SCAN_EN_SDC=constraints/mvi_top/shift.sdc \

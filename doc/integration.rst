@@ -171,7 +171,8 @@ its checksum, the run that wrote it and the commit of the checkout.
      - Written by
    * - Layout
      - ``<design>.gds``
-     - the stream step of ``make route`` or ``make top_route``
+     - the stream step of ``make route`` or, for the ECO'd top of release
+       1.2, ``make eco-route``
    * - Netlist
      - ``<design>.v``
      - the finish stage
@@ -183,7 +184,7 @@ its checksum, the run that wrote it and the commit of the checkout.
      - ``flow/abstract.tcl``, one session for each corner
    * - Parasitics, one per corner
      - ``<design>_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - the level's sign-off run
+     - the level's sign-off run (``mvi_region`` or ``mvi_top-eco``)
    * - Constraints, one per mode
      - ``<design>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - the committed constraints

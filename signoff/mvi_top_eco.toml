@@ -74,8 +74,11 @@ max = 120
 figure = "cells_removed"
 max = 69
 
+# In the fifth trial 361 nets of the final DEF were new or routed
+# differently from the start, besides the 69 nets of the removed gates.
 [[goal]]
 figure = "nets_rerouted"
+max = 500
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

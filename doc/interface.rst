@@ -536,8 +536,10 @@ Sync polarity
 ``HSYNC_POL`` (bit 15 of ``HSYNC_START``) and ``VSYNC_POL`` (bit 15 of
 ``VSYNC_START``) set the polarity of ``out_hsync`` and ``out_vsync``: 0, the
 reset value, is active-high and 1 active-low. Release 1.1 had active-high
-syncs only and no polarity bits; software that writes these registers with
-bit 15 clear, as 1.1 software does, sees the 1.1 behaviour.
+syncs only and no polarity bits, and bit 15 ignored writes. Software written
+for 1.1 sees the 1.1 behaviour only if it writes bit 15 of these registers
+as 0: a write of all ones, or a sign-extended or packed value, now selects
+active-low.
 
 .. list-table::
    :header-rows: 1
@@ -558,13 +560,22 @@ bit 15 clear, as 1.1 software does, sees the 1.1 behaviour.
      - Takes effect at the configuration load that takes the committed
        configuration, like the other timing settings: from cycle ``h`` = 33
        of line ``V_ACTIVE`` of the waveform (the load is at ``h`` = 32), for
-       both syncs. A pulse that spans that point (``HSYNC_START <= 32`` and
-       ``HSYNC_END >= 34``, or ``VSYNC_START <= V_ACTIVE < VSYNC_END``)
-       changes level inside the pulse; with the reset timing neither does.
+       both syncs. Both syncs change level there, whatever their timing, so
+       a receiver still set to the old polarity sees one long or early pulse
+       (with the reset timing, a 1,035-cycle ``out_hsync`` pulse and an
+       early ``out_vsync``). A pulse that spans that point (``HSYNC_START <=
+       32`` and ``HSYNC_END >= 34``, or ``VSYNC_START <= V_ACTIVE <
+       VSYNC_END``) changes level inside the pulse. Change the polarity with
+       ``RUN`` 0, or while the panel link ignores its syncs.
    * - ``rst_core_n``
      - Both syncs are 0 from the reset on, the inactive level of the reset
-       polarities, until the timing runs or a polarity bit is written 1.
-   * - ``rst_reg_n`` or ``rst_test_n`` alone
+       polarities, until the timing runs or a polarity bit is written 1. An
+       active-low panel takes that 0 as asserted, so write ``HSYNC_START``
+       and ``VSYNC_START`` first after a core reset, before ``RUN``.
+   * - ``rst_reg_n`` alone
+     - No change, except that a polarity write in progress at the reset
+       may land, once or again, as for every other register.
+   * - ``rst_test_n`` alone
      - No change.
 
 The polarity is applied in the panel timing, ahead of the partitions, so

@@ -43,7 +43,7 @@ databases:
 Signed off: both levels, in every mode and corner, for both workloads. The
 figures compared with ``signoff-4``: ``runs/signoff.csv`` came out unchanged,
 the sign-off excerpts differ only in the seconds each check took, and the
-own checks that ``signoff-4`` ran gave the same figures (``runs/signoff.rst``,
+own checks that ``signoff-4`` ran gave the same figures (*Runs of make signoff*,
 ``signoff-5``). The scan enable timing, which ``signoff-4`` did not run, gave
 the ``scan_en`` port hold of the hand run on the netlists of ``signoff-4``,
 +0.004 ns fast (+0.078 ns slow against +0.077 ns). The mutant and top
@@ -135,7 +135,7 @@ Mutant survivors
 
 Release 1.1 answers the 13 survivors that ``signoff-4`` left at the default
 seed with bench segments that catch four of them, five equivalence proofs
-and no design change (``runs/mutants.rst``). A sixth proof, of top 4, came
+and no design change (*Mutant survivors after release 1.0*). A sixth proof, of top 4, came
 after the release run, at ``b665e1d``. Three stand: two undecided and one
 open.
 
@@ -168,7 +168,7 @@ open.
      - undecided. k-induction with queue invariants timed out at 600 s and
        in three hours, as did ``abc pdr``.
      - ``tests/cases/proofs-open``, at ``54730a9``. The three-hour runs at
-       ``f698211`` (``runs/mutant-proofs.rst``).
+       ``f698211`` (*Equivalence proofs of surviving mutants*).
    * - top 4 (a held word offset bit in the phase unit)
      - proved equivalent by k-induction under the line rule (a rising ``de``
        comes at least two cycles after a line pulse), which a second task

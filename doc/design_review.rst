@@ -295,9 +295,10 @@ kept.
      - ``HSYNC_START`` keeps 10:0 (bits 14 to 11 unlisted) and ``VSYNC_START``
        keeps 11:0 (bits 14 to 12 unlisted), bit 15 the polarity in both:
        write masks 0x87FF and 0x8FFF, reset values 4 and 2,164 unchanged.
-     - Top bench run ``test=registers`` (reset values, ones and a pattern
-       read back through masks 0x87FF and 0x8FFF), and the timing monitor of
-       every run at the reset timing.
+     - Top bench runs ``test=registers`` (the patched bench reads bit 15
+       back through the masks 0x87FF and 0x8FFF) and ``test=polarity`` (reset
+       values 4 and 2,164, ones, bit 15 alone and all bits but 15), and the
+       timing monitor of every run at the reset timing.
    * - E2
      - Software written for 1.1 does write bit 15. The interface lets it
        write unlisted bits, and the released bench run ``test=registers``
@@ -314,8 +315,9 @@ kept.
        specification and interface list bit 15, the idle level (the inactive
        level of each polarity) and the active-low option, and
        ``test=registers`` restores both bits after its patterns.
-     - Top bench run ``test=registers`` with the new masks, and the idle
-       check with each polarity in bench segment ``test=polarity``.
+     - Top bench run ``test=registers`` with the new masks, whose idle check
+       follows each sync's polarity, and the idle level of each polarity
+       pair in bench segment ``test=polarity``.
    * - E3
      - Core reset with an active-low panel. ``rst_core_n`` alone during
        display with both polarities 1: the partitions' output registers
@@ -334,9 +336,10 @@ kept.
        polarity is written again; software writes ``HSYNC_START`` and
        ``VSYNC_START`` first after a core reset, before ``RUN``, and the port
        shows the inactive level about 18 cycles after each write is served.
-     - Bench run ``test=resets`` with both polarities 1: the syncs at 0
-       from the reset edge, and at the inactive level 18 cycles after the
-       rewrite served in the first register cycle after the reset.
+     - Bench segment ``test=polarity``: a core reset while stopped and while
+       running, the syncs at 0 in every cycle after it, the registers at
+       their reset values, and the idle level rising again after a later
+       write.
    * - E4
      - Register reset with a polarity write in flight. The plan says
        ``rst_reg_n`` alone changes neither polarity bit nor the syncs. With
@@ -349,9 +352,11 @@ kept.
      - minor
      - The plan says that a write in progress at a register reset may land,
        once or again, with its polarity, as for every other register.
-     - Bench run ``test=resets``: ``rst_reg_n`` pulsed during a polarity
-       write, the read-back and the syncs agree, and the request held high
-       across the release is served once.
+     - Bench segment ``test=polarity``: ``rst_reg_n`` and ``rst_test_n`` alone,
+       while stopped and while running, the syncs unchanged in every cycle
+       and an access 1 ns after the first register clock edge after the
+       release. A write in flight at the register reset is not placed by the
+       bench.
    * - E5
      - Scan of the four new flops is left open. The released top has only
        scan flops outside the divider and the synchronizers
@@ -378,10 +383,10 @@ kept.
        ``scan_chains.txt`` and ``scan_chains.json`` from the ECO's database and
        netlist into ``build/mvi_top_eco``. The plan gives the new chain
        length (2,048) for the tester.
-     - The own checks' scan flush (``make sim-scan``) and ``make sim-x`` on
-       the ECO'd netlist with the rewritten description; the ECO's sign-off
-       run (equivalence, and shift and capture timing at both corners) and
-       the own checks' flat timing in shift and capture.
+     - The chain description traced from the ECO'd netlist, ``make sim-scan``
+       and ``make sim-x`` on it, the ECO's sign-off runs (equivalence, shift
+       and capture timing at every corner) and the own checks' flat timing
+       in every mode (*Sync polarity ECO on the routed top*).
    * - E6
      - No test is planned, and the obvious one cannot run. The top bench
        has 12 runs, the most that sign-off takes (``bench/runs``, 12 of 12), so
@@ -398,9 +403,10 @@ kept.
        existing run (within the twelve), vectors for the ECO in its own
        folder with the bench and design file pointed there, and a monitor
        that predicts ``POL xor`` the pulse and locks on a pulse edge.
-     - Bench segment ``test=polarity``: each polarity, a write one cycle
-       before, in and after the load with and without ``COMMIT``, and with
-       ``RUN`` 0, checked cycle by cycle at the ports against ``out_de0``.
+     - Bench segment ``test=polarity``, which runs after ``test=seams`` in the
+       same run: each polarity pair over whole frames, ``HSYNC_START`` writes
+       swept across a committed load, and the idle level with ``RUN`` 0,
+       checked cycle by cycle at the ports.
    * - E7
      - The changeover itself. Every polarity change makes one level change
        at ``h`` = 33 of line ``V_ACTIVE`` on both syncs, whatever the timing.
@@ -413,8 +419,9 @@ kept.
      - minor
      - The plan lists the changeover as a limit and tells software to change
        the polarity with ``RUN`` 0, or while the panel ignores its syncs.
-     - Bench segment ``test=polarity``: the changeover line is checked cycle
-       by cycle against the model.
+     - Bench segment ``test=polarity``: every cycle of the changeover line is
+       checked, and each new polarity must appear first at ``h`` = 33 of line
+       ``V_ACTIVE``.
 
 The reviewer also worked through and found sound: the load timing (the load
 pulse at ``h`` = 32, a write one cycle before it taken, a write in the load

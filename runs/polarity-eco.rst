@@ -80,4 +80,54 @@ threads, and judged the last three with the sign-off command.
        released loads, and the buffer for the new loads was a ninth
    * - 5
      - such a buffer also takes the driver's farthest released loads
-     - see below
+     - every check passed but ``record``, which needs the ``--record`` of
+       ``make signoff`` (below)
+
+The fifth trial is the stage as committed at ``98c6281``. Its sign-off run of
+the gather workload gave 31 checks passed, ``record`` failed for want of a
+row in ``runs/signoff.csv``, and ``rebuilt`` and ``faults`` not applicable.
+The run of the shift workload was stopped during DRC, after every other
+check had passed but ``record``, because its GDS was the same. DRC took 81
+minutes beside the release run.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 55 s
+   PASS  frozen       5 of 5 items passed, 164 s
+           note: placement: frozen.except allows 69 changes
+   PASS  electrical   28 of 28 items passed, 289 s
+   PASS  slack        63 of 63 items passed, 290 s
+   PASS  lvs          10 of 10 items passed, 896 s
+   PASS  drc          3 of 3 items passed, 4857 s
+   PASS  goals        6 of 6 items passed, 0 s
+           note: nets_rerouted = 429, with no bound
+
+.. list-table:: Frozen figures of the fifth trial
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_added``
+     - 112
+     - at most 120
+   * - ``cells_removed``
+     - 69
+     - at most 69
+   * - ``cells_resized``
+     - 0
+     -
+   * - ``nets_rerouted``
+     - 429
+     - at most 500 (set after this run)
+
+The mutant check drew no mutant in the polarity logic at its default seed,
+and its top survivors are those of release 1.1 (4, 13, 27, 29, 103, 105).
+The bench segment ``test=polarity`` was seen to fail on the unpatched RTL
+(``out_hsync 0, out_vsync 0 while the timing is idle, polarity bits 1 and 0``)
+and caught four faults put by hand into the polarity logic (the polarity at
+the ports, taken from the live copy, ignored while running, and
+``VSYNC_START`` bit 15 not stored).

@@ -1098,7 +1098,16 @@ Some items are not checked, or are checked outside the sign-off:
   separate resets are not checked in that task. The proof of top 13 holds
   in function mode only, so a scan shift during a BIST is not covered.
 - Four lines and two branches of the register file are not reached by the
-  top bench (99.6% and 99.4% in ``signoff-5``).
+  top bench (99.6% and 99.4% in ``signoff-5`` and ``signoff-6``).
+- The polarity segment ``test=polarity`` sweeps only ``HSYNC_START`` writes
+  across a configuration load, does not place a polarity write in flight at
+  a register reset, and does not test an ``out_hsync`` pulse that spans the
+  load point. The exact cycle in which the core takes a write cannot be
+  seen at the ports, so the boundary of a write that meets the load is
+  checked for consistency, not to the cycle.
+- The mutant check drew no mutant in the polarity logic at its default
+  seed in ``signoff-6``, so the segment's strength there rests on four faults
+  put in by hand, each of which it caught.
 
 ``capture_tb`` now also holds ``scan_en`` high for exactly 16 test clock
 cycles, the shortest allowed high period, between low periods of 8 to 11

@@ -48,8 +48,9 @@ cell and net held, routed incrementally, and antenna repair and fill follow.
 Trials
 ------
 
-We ran the stage five times on the released databases of ``signoff-5``, at 8
-threads, and judged the last three with the sign-off command.
+We ran the stage five times (``polarity-eco-1`` to ``polarity-eco-5``) on the
+released databases of ``signoff-5``, at 8 threads, and judged the last four
+with the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,91 @@ The bench segment ``test=polarity`` was seen to fail on the unpatched RTL
 and caught four faults put by hand into the polarity logic (the polarity at
 the ports, taken from the live copy, ignored while running, and
 ``VSYNC_START`` bit 15 not stored).
+
+Release run
+-----------
+
+In ``signoff-6`` (release 1.2, ``make signoff`` in a clean clone of
+``e08a558``) the stage gave the fifth trial's patch, figure for figure: 83
+cells of the patch, 27 buffers for released drivers, 2 from the repair of
+the patch, 69 gates removed, 247 nets routed again by the stage, 0 router
+violations. Both sign-off runs of the ECO'd top passed, with the frozen
+figures ``cells_moved`` 0, ``cells_added`` 112, ``cells_removed`` 69,
+``cells_resized`` 0 and ``nets_rerouted`` 429.
+
+.. code-block:: text
+
+   SIGNOFF PASS mvi_top-eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS mvi_top-eco-shift: 31 passed; not applicable: rebuilt, faults, record
+
+Slack before the ECO (``mvi_top`` in ``signoff-5``) and after it
+(``mvi_top-eco`` in ``signoff-6``), the worst of each mode and corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - func
+     - slow
+     - +0.074
+     - +0.073
+     - +0.348
+     - +0.350
+   * - func
+     - typ
+     - +1.818
+     - +1.818
+     - +0.219
+     - +0.214
+   * - func
+     - fast
+     - +2.694
+     - +2.694
+     - +0.070
+     - +0.067
+   * - shift
+     - slow
+     - +3.195
+     - +3.195
+     - +0.331
+     - +0.331
+   * - shift
+     - typ
+     - +4.069
+     - +4.069
+     - +0.197
+     - +0.198
+   * - shift
+     - fast
+     - +4.294
+     - +4.294
+     - +0.070
+     - +0.067
+   * - capture
+     - slow
+     - +3.195
+     - +3.195
+     - +0.330
+     - +0.331
+   * - capture
+     - typ
+     - +4.069
+     - +4.069
+     - +0.197
+     - +0.198
+   * - capture
+     - fast
+     - +4.294
+     - +4.294
+     - +0.062
+     - +0.062
+
+The worst setup path at the slow corner is the released one into
+``u_src_router.even_col[8]_reg`` (1 ps less). The chains are 2,044 to 2,049 flops long:
+the two live bits follow registers of chains of their own clock gate, and
+both shadow bits follow ``u_reg_file.cfg_row_repeat[1]_reg``.

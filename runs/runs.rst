@@ -357,6 +357,42 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 498,403, top 239,067
+   * - ``polarity-eco-1``
+     - working tree before ``98c6281``, on the databases of ``signoff-5``
+     - sync polarity ECO stage and finish, no repair of the patch
+     - top -0.104 (finish stage, ``read_data[15]``)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - ``polarity-eco-2`` to ``polarity-eco-4``
+     - working tree before ``98c6281``
+     - ECO stage, finish, sign-off runs of the ECO'd top (stopped in DRC)
+     - top +0.073 (sign-off)
+     - 0
+     - top +0.062 (sign-off)
+     - 0
+     - not run to the end; electrical and frozen failed as recorded
+     - not read
+   * - ``polarity-eco-5``
+     - ``98c6281``
+     - ECO stage, finish, sign-off run of the ECO'd top
+     - top +0.073 (sign-off)
+     - 0
+     - top +0.062 (sign-off)
+     - 0
+     - DRC clean
+     - not read
+   * - ``signoff-6``
+     - ``e08a558``, ``make signoff`` in a clean clone (release 1.2)
+     - partition and released top to GDS, the ECO'd top, four sign-off runs (partition and ECO'd top), own checks, IR maps, hand-off, then ``signoff run --release`` on the partition and the ECO'd top
+     - partition +0.149, top +0.073 (sign-off, worst mode and corner)
+     - 0
+     - partition +0.049, top +0.062 (sign-off)
+     - 0
+     - DRC clean at both levels
+     - partition 498,403, top 239,837
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
@@ -364,6 +400,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``make signoff``), ``top-scan-capture.rst``,
 ``own-checks.rst``, ``top-ir.rst`` (``top-ir-1`` and ``top-ir-2``), ``eco.rst`` (``region-eco-1`` to ``region-eco-3``, ``top-eco-1`` and
 ``top-eco-2``), ``mutants.rst`` and ``mutant-proofs.rst`` (the mutant survivors and their proofs),
+``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -59,6 +59,46 @@ mvi_top,setup_slack_ns,0.074272
 mvi_top,synth_cells,7149
 mvi_top,timed_endpoints,18209
 mvi_top,wire_length_um,1.90559e+06
+mvi_top-eco,bench_cycles,24587
+mvi_top-eco,bench_pixels_per_cycle,4
+mvi_top-eco,bench_shift_end_ns,164292
+mvi_top-eco,bench_shift_start_ns,82372
+mvi_top-eco,bench_shift_steps,6144
+mvi_top-eco,bench_workload_end_ns,207267
+mvi_top-eco,bench_workload_start_ns,63591
+mvi_top-eco,cell_area_um2,239836
+mvi_top-eco,core_area_um2,1.29597e+07
+mvi_top-eco,die_area_um2,1.31271e+07
+mvi_top-eco,excepted_endpoints,188
+mvi_top-eco,exceptions,21
+mvi_top-eco,hold_slack_ns,0.062054
+mvi_top-eco,max_delays_ns,88.4595
+mvi_top-eco,period_ns,8.4595
+mvi_top-eco,power_mw,263.193
+mvi_top-eco,setup_slack_ns,0.073242
+mvi_top-eco,synth_cells,7213
+mvi_top-eco,timed_endpoints,18241
+mvi_top-eco,wire_length_um,1.91571e+06
+mvi_top-eco-shift,bench_cycles,24587
+mvi_top-eco-shift,bench_pixels_per_cycle,4
+mvi_top-eco-shift,bench_shift_end_ns,164292
+mvi_top-eco-shift,bench_shift_start_ns,82372
+mvi_top-eco-shift,bench_shift_steps,6144
+mvi_top-eco-shift,bench_workload_end_ns,207267
+mvi_top-eco-shift,bench_workload_start_ns,63591
+mvi_top-eco-shift,cell_area_um2,239836
+mvi_top-eco-shift,core_area_um2,1.29597e+07
+mvi_top-eco-shift,die_area_um2,1.31271e+07
+mvi_top-eco-shift,excepted_endpoints,188
+mvi_top-eco-shift,exceptions,21
+mvi_top-eco-shift,hold_slack_ns,0.062054
+mvi_top-eco-shift,max_delays_ns,88.4595
+mvi_top-eco-shift,period_ns,8.4595
+mvi_top-eco-shift,power_mw,83.6676
+mvi_top-eco-shift,setup_slack_ns,0.073242
+mvi_top-eco-shift,synth_cells,7213
+mvi_top-eco-shift,timed_endpoints,18241
+mvi_top-eco-shift,wire_length_um,1.91571e+06
 mvi_top-shift,bench_cycles,24587
 mvi_top-shift,bench_pixels_per_cycle,4
 mvi_top-shift,bench_shift_end_ns,164292

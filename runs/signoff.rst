@@ -361,3 +361,65 @@ Sign-off excerpts: ``excerpts/signoff-5-mvi_region.txt`` and
 ``excerpts/signoff-5-mvi_top.txt``, written by ``make excerpts`` from the
 run folders. Their worst paths are those of ``signoff-4`` above, cell for
 cell and to the picosecond.
+
+signoff-6
+---------
+
+Release 1.2. Commit ``e08a558`` in a clean clone, ``make signoff THREADS=8
+SIGNOFF_JOBS=7``, with the pending list as committed (empty). From 1.2 on,
+``make signoff`` builds the partition and the released top as before, makes
+the ECO'd top from the released routed top (``make eco-route eco-handoff``),
+and signs off the partition and the ECO'd top. It took 184.7 minutes
+(06:26:48 to 09:31:31 UTC), beside the last sign-off run of the ECO's
+development for its first 80 minutes and a ``make check`` for its first 24.
+Every step passed (``make signoff: every step passed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``mvi_region``
+     - SIGNOFF PASS (29 passed)
+   * - ``mvi_region-shift``
+     - SIGNOFF PASS (29 passed)
+   * - ``mvi_top-eco``
+     - SIGNOFF PASS (31 passed; ``rebuilt``, ``faults`` and ``record`` not
+       applicable)
+   * - ``mvi_top-eco-shift``
+     - SIGNOFF PASS (31 passed; the same)
+
+The partition's figures in ``runs/signoff.csv`` are those of ``signoff-5``
+(the file's rows for ``mvi_region`` did not change), and its excerpt differs
+only in the order and seconds of the checks. The ECO'd top's runs recorded
+rows of their own. Against the released top of ``signoff-5``: setup +0.073
+ns (was +0.074 ns, func/slow, ``u_src_router.even_col[8]_reg/D``), hold
++0.062 ns (the same), clock slew 128.5 ps (128.4 ps), power 263.2 mW, IR drop
+0.823%, 7,213 cells after synthesis (7,149), coverage 99.6% of lines and
+99.4% of branches, mutants 86.7% of all and 90.0% of control, as in 1.1. The
+frozen figures are ``cells_moved`` 0, ``cells_added`` 112, ``cells_removed`` 69,
+``cells_resized`` 0 and ``nets_rerouted`` 429 (*Sync polarity ECO on the routed
+top*).
+
+Simulations on the final netlists passed: scan at both levels through
+chains of 2,044 to 2,049 flops at the top (12,948 flops captured, 2,850 in
+the partition), BIST with and without the stuck bit (``BIST_FAIL`` 0x0200),
+and no unknown control output in 1,044 cycles.
+
+Own checks passed on the partition and the ECO'd top: hold buffers 1.82%
+and 5.18%, utilization 52.51%, channels 39.84 um, the keep-out clear, the
+power sources of the released grid, partition clock balance (4.524 to 4.714
+ns against 4.687 ns), flat timing (setup +0.017 ns at
+``u_src_router.even_col[8]_reg/D``, func/slow; hold +0.051 ns at
+``u_region0/u_bank1.u_macro/A_DIN[29]``, func/fast), the IR of both levels
+(at most 14.04 mV, VSS, gather) and the scan enable timing (hold from the
+``scan_en`` port +0.004 ns fast and +0.078 ns slow, all 16,364 scan flops
+reached). The six mutant proofs passed. The hand-off gathered 26 views,
+the top's from the ECO'd database and the run ``mvi_top-eco``, at
+``e08a558`` (clean).
+
+Sign-off excerpts: ``excerpts/signoff-6-mvi_region.txt`` and
+``excerpts/signoff-6-mvi_top-eco.txt``, written by ``make excerpts`` from the
+run folders. The IR maps of the ECO'd top are under ``ir/mvi_top-eco`` and
+``ir/mvi_top-eco-shift``; their caption names both databases that the run
+read, the frozen start among them.

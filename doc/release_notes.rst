@@ -1,12 +1,77 @@
 Nyons-MVI release notes
 =======================
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds a programmable polarity for each sync, made as an ECO on
-the routed top of release 1.1, and its run will be recorded here when it
-lands.
+Release 1.2 is commit ``e08a558``, tagged ``v1.2``. It gives each sync a
+programmable polarity, because panel-link transmitters differ in the sync
+polarity they expect and the common display timings use both.
+``HSYNC_POL`` and ``VSYNC_POL`` are bit 15 of ``HSYNC_START`` and
+``VSYNC_START``, reset to 0 (active-high, as in 1.1), shadowed like the rest
+of the panel timing and applied in the panel timing ahead of the
+partitions (*Sync polarity* in the specification). Software written for 1.1
+sees no change if it writes bit 15 of those registers as 0.
+
+The block was changed the way a frozen block is changed. ``rtl/``,
+``constraints/``, ``flow/`` and the sign-off configurations of 1.1 are
+unchanged, and ``make`` still builds the released routed top, which is the
+ECO's start. The RTL, model and bench changes are patches in ``eco/``. The
+ECO stage copies the patched netlist's cones of the three changed and four
+new registers into the routed top, with no released cell moved
+(*Sync polarity ECO on the routed top*). The partition did not change, and
+the ECO'd top uses its views, GDS and sign-off reports.
+
+What changed since 1.1:
+
+- The top's configuration ``signoff/mvi_top_eco.toml``, which includes the
+  top's locked limits unchanged, with a frozen table (pins, pin order,
+  outline and placement kept; the 69 gates of the replaced cones listed) and
+  goals on ``cells_moved``, ``cells_added``, ``cells_removed`` and
+  ``nets_rerouted``.
+- ``make signoff`` signs off and hands off the partition and the ECO'd top
+  (runs ``mvi_top-eco`` and ``mvi_top-eco-shift``). ``make check`` runs the ECO
+  configuration's function checks beside those of the released ones.
+- The bench segment ``test=polarity``, run after ``test=seams`` in the same run
+  because sign-off takes at most twelve runs, and the patched bench's
+  register and idle checks (*Design review*, release 1.2 section, E1 to E7).
+- The README is short, and the notes of earlier releases moved here.
+
+From a clean clone of that commit, ``make check`` with an empty home folder
+passed (10 passed, 0 failed, in 24 minutes), and run ``signoff-6`` made
+``make signoff``, which ends with ``make handoff``, in 184.7 minutes.
+``signoff run --release`` was then run on the partition and on the ECO'd top
+against the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run --release signoff/mvi_region.toml``
+     - SIGNOFF PASS (30 passed)
+   * - ``signoff run --release signoff/mvi_top_eco.toml``
+     - SIGNOFF PASS (32 passed)
+   * - ``make signoff``, the four sign-off runs
+     - SIGNOFF PASS at ``mvi_region`` and ``mvi_top-eco``, gather and shift
+       workloads, every step passed
+
+Signed off: the partition and the ECO'd top, in every mode and corner, for
+both workloads, with the frozen check and the ECO's goals met (no released
+cell moved, 112 cells added, 69 removed, 429 nets rerouted). Compared with
+``signoff-5``, the partition's figures are unchanged. The top's setup slack
+is +0.073 ns (+0.074 ns), its hold slack, power, IR drop, coverage and
+mutant figures are those of 1.1, it has 7,213 cells after synthesis (7,149)
+and its chains are 2,044 to 2,049 flops long (2,044). The own checks, the
+simulations on the final netlists and the hand-off passed on the ECO'd top
+(*Runs of make signoff*, ``signoff-6``). The whole run took 198 minutes (from
+06:26 to 09:44 UTC), the release runs included. No pending row stands.
+
+What release 1.2 leaves open, besides the mutant survivors below: the
+polarity segment sweeps only ``HSYNC_START`` writes across a load and places
+no polarity write in flight at a register reset, and the mutant check drew
+no mutant in the polarity logic at its seed. ``v1.1`` and ``v1.0`` stay as
+tagged and build as they did.
 
 Release 1.1
 -----------

@@ -418,6 +418,20 @@ reached). The six mutant proofs passed. The hand-off gathered 26 views,
 the top's from the ECO'd database and the run ``mvi_top-eco``, at
 ``e08a558`` (clean).
 
+``signoff run --release`` on the partition and on the ECO'd top, against the
+same databases and side by side, after ``make signoff`` (ended at 09:44:23
+UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run --release signoff/mvi_region.toml``
+     - SIGNOFF PASS (30 passed)
+   * - ``signoff run --release signoff/mvi_top_eco.toml``
+     - SIGNOFF PASS (32 passed)
+
 Sign-off excerpts: ``excerpts/signoff-6-mvi_region.txt`` and
 ``excerpts/signoff-6-mvi_top-eco.txt``, written by ``make excerpts`` from the
 run folders. The IR maps of the ECO'd top are under ``ir/mvi_top-eco`` and

@@ -8,40 +8,46 @@ is placed four times under the top (`mvi_top`), in IHP SG13G2 at 118.21 MHz.
 
 ![Routed top with its partitions and the monitor keep-out](runs/mvi_top_overview.png)
 
-The routed top of `signoff-5` with its partitions, SRAM banks, the top's
-cells, the keep-out of the process and temperature monitor (no cell there)
-and the top straps as centre lines, drawn by `make readme-picture`. The
-specification, interface, design review and integration notes are in `doc/`.
+The routed top of release 1.2 (`signoff-6`) with its partitions, SRAM banks,
+the top's cells, the keep-out of the process and temperature monitor (no
+cell there) and the top straps as centre lines, drawn by `make
+readme-picture`. The specification, interface, design review, release 1.2
+plan and integration notes are in `doc/`.
 
 ## Status
 
-Signed off. Release 1.1 is commit `f698211`, tagged `v1.1`: run `signoff-5`
-(`make signoff` from a clean clone, `runs/signoff.rst`) gave SIGNOFF PASS at
-`mvi_region` and `mvi_top` for both workloads in every mode, and `signoff run
---release` passed at both levels. `signoff/pending` is empty. Release 1.0
-(`v1.0` at `dfa5123`, run `signoff-4`) has the same design. The RTL is frozen
-at `c09c673`.
+Signed off. Release 1.2 is commit `e08a558`, tagged `v1.2`. It gives each sync a
+programmable polarity (`HSYNC_POL` and `VSYNC_POL`, bit 15 of `HSYNC_START`
+and `VSYNC_START`), made as a functional ECO on the routed top of release
+1.1: `rtl/`, `constraints/`, `flow/` and the sign-off configurations of 1.1
+are unchanged, and the patch lies in `eco/`. Run `signoff-6` (`make signoff`
+from a clean clone) gave SIGNOFF PASS at `mvi_region` and at the ECO'd top
+(`mvi_top-eco`) for both workloads in every mode, with the ECO's frozen
+check and goals met (no released cell moved, 112 cells added, 69 removed,
+429 nets rerouted), and `signoff run --release` passed at both (30 and 32 checks).
+`signoff/pending` is empty. Release 1.1 (`v1.1` at `f698211`, run
+`signoff-5`) and release 1.0 (`v1.0` at `dfa5123`) have active-high syncs
+only. The [release notes](doc/release_notes.rst) give each release's runs,
+and `runs/polarity-eco.rst` the ECO's trials.
 
-Open, in detail in the [release notes](doc/release_notes.rst) (Mutant
-survivors) and `runs/mutant-proofs.rst`:
+Open:
 
 - Mutant survivors partition 92 and top 105 are undecided after three hours
   of k-induction and of `abc pdr` (`make mutant-proofs-open`), and top 27 is
-  open, with neither a case nor a proof.
-- The proof of top 4 takes both resets together, and that of top 13 holds in
-  function mode only.
-- The `scan_en` port hold is +0.004 ns fast (+0.078 ns slow) in `signoff-5`.
-
-Release 1.2, in progress, is below.
+  open, with neither a case nor a proof. The proof of top 4 takes both
+  resets together, and that of top 13 holds in function mode only.
+- The `scan_en` port hold is +0.004 ns at the fast corner.
+- The polarity bench segment does not place a polarity write in flight at a
+  register reset, and sweeps only `HSYNC_START` writes across a load.
+- No mutant in the polarity logic was drawn at the mutant check's seed.
 
 ## Targets and results
 
-Figures are from `signoff-5` (commit `f698211`), equal to those of
-`signoff-4` (`dfa5123`) but for mutants and the top's coverage. The bench
-figures (throughput, latency, misses, layouts) are from CI at the commit that
-carries this README. Sign-off
-times setup and hold with extracted parasitics, 5% OCV and 0.25 ns of setup
-uncertainty.
+Figures are from `signoff-6` (commit `e08a558`). The partition's are those
+of `signoff-5`, and the top's differ from the released top's by at most 1 ps
+of slack. The bench figures (throughput, latency, misses, layouts) are from
+CI at the commit that carries this README. Sign-off times setup and hold
+with extracted parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -49,25 +55,26 @@ uncertainty.
 | Pixel latency | 11 + window depth | 15 at depth 4 |
 | Misses in the supported range | none | none, 8 to 64 views, worst write order |
 | Layouts up to 2,048 pixels per row | accepted | accepted |
-| Cells after synthesis | about 16,000 and 10,000 | partition 25,672, top 7,149 |
+| Cells after synthesis | about 16,000 and 10,000 | partition 25,672, top 7,213 |
 | Die area, partition | 2,088,000 to 2,163,000 um2 | 2,155,462 um2 (1,200.48 x 1,795.50 um) |
 | Die area, top | 12,726,000 to 13,246,000 um2 | 13,127,072 um2 (5,122.08 x 2,562.84 um) |
 | Partition utilization | 53% | 52.51% |
-| Setup, every mode and corner | 0 ns | partition +0.149 ns, top +0.074 ns |
+| Setup, every mode and corner | 0 ns | partition +0.149 ns, top +0.073 ns |
 | Hold and removal | 0 ns | partition +0.049 ns, top +0.062 ns |
-| Flat timing across the levels | 0 ns | setup +0.018 ns, hold +0.051 ns |
+| Flat timing across the levels | 0 ns | setup +0.017 ns, hold +0.051 ns |
 | Slew, capacitance, fanout, port buffers | kit's limits, every port | met at both levels |
-| Clock slew, typical corner | 150 ps | partition 138.8 ps, top 128.4 ps |
-| Partition clock balance at the top | 0.169 ns | 4.524 to 4.713 ns against 4.686 ns |
-| Hold buffer area | under 10% | partition 1.82%, top 5.20% |
+| Clock slew, typical corner | 150 ps | partition 138.8 ps, top 128.5 ps |
+| Partition clock balance at the top | 0.169 ns | 4.524 to 4.714 ns against 4.687 ns |
+| Hold buffer area | under 10% | partition 1.82%, top 5.18% |
 | Keep-out, channels | clear below TopMetal1, 40 um | clear, 39.84 um |
 | Static IR drop, level share | partition 0.4%, top 1.2% | 0.113% and 0.823% (gather) |
 | Static IR drop, both levels | 24 mV per rail at 1.25x | 14.04 mV (VSS, gather) |
 | Power, gather and shift | reported | partition 61.5 and 18.3 mW, top 263.2 and 83.6 mW |
 | DRC, LVS, gate-level simulation, equivalence | clean, pass | met at both levels |
-| Scan, BIST, unknowns on the final netlists | pass | one aligned capture edge per partition (12,789 flops), `BIST_FAIL` 0x0200 for the fault, no unknown output in 1,044 cycles |
+| Scan, BIST, unknowns on the final netlists | pass | one aligned capture edge per partition (12,948 flops), `BIST_FAIL` 0x0200 for the fault, no unknown output in 1,044 cycles |
 | Coverage, lines and branches | 90% | partition 100% and 100%, top 99.6% and 99.4% |
 | Mutants, all and control | sign-off's bars | partition 93.3% and 95.0%, top 86.7% and 90.0% |
+| ECO: released cells moved, cells added, nets rerouted | 0, at most 120, at most 500 | 0, 112 (69 removed), 429 |
 
 ## Tools
 
@@ -76,7 +83,8 @@ Verilog, KLayout, Python 3.11 and the IHP SG13G2 kit in `$PDK_ROOT`.
 Sign-off is the machine's `signoff` command, which the project needs and
 configures in `signoff/`:
 
-    signoff run signoff/mvi_top.toml
+    signoff run signoff/mvi_top_eco.toml     # the ECO'd top of 1.2
+    signoff run signoff/mvi_region.toml
 
 Only its SIGNOFF PASS signs a level off. `make own-checks` runs the project's
 checks of what `signoff` does not measure (`runs/own-checks.rst`).
@@ -87,11 +95,12 @@ checks of what `signoff` does not measure (`runs/own-checks.rst`).
 
 CI (`.ci/run`) checks that `yosys`, `openroad`, `verilator`, `iverilog` and
 `signoff` are installed and calls this command, with an empty home folder.
-It checks the
-bench vectors against their generators, runs the sign-off function checks
-(lock, design, bench, coverage, mutants) of both levels and of the ECO'd top
-on the patched sources (`make eco-source`), the test clocking benches, builds the partition through placement with its layout checks, and
-runs the early constraint checks of both levels.
+It checks the bench vectors against their generators, runs the sign-off
+function checks (lock, design, bench, coverage, mutants) of both levels and
+of the ECO'd top on the patched sources (`make eco-source`), the test
+clocking benches, builds the partition through placement with its layout
+checks, and runs the early constraint checks of both levels. It took 24
+minutes at `e08a558`, 10 steps passed.
 
 ## Build
 
@@ -100,19 +109,12 @@ runs the early constraint checks of both levels.
     make top_route top_handoff     # released top to GDS and its hand-off views
     make eco-route eco-handoff     # ECO'd top to GDS and its hand-off views
 
-`make signoff` took 130 minutes at 8 threads in `signoff-4`. Results go to
+`make signoff` took 185 minutes at 8 threads in `signoff-6`. Results go to
 `build/`, which should be a link to a scratch folder.
 
 ## Releases
 
-The notes of releases 1.0 and 1.1, the verification additions and the mutant
-survivors are in the [release notes](doc/release_notes.rst).
-
-### Release 1.2 (in progress)
-
-Release 1.2 adds a programmable polarity for each sync, made as an ECO on the
-routed top of release 1.1, and its run will be recorded in the release notes
-when it lands. From 1.2 on, `make signoff` builds the released top only as the
-start of the ECO, and signs off and hands off the partition and the ECO'd top
-(runs `mvi_top-eco` and `mvi_top-eco-shift`, `signoff/mvi_top_eco.toml`).
-The released top's runs are `make signoff-mvi_top signoff-mvi_top-shift`.
+Release 1.2 (`v1.2`, `e08a558`, `signoff-6`) adds the sync polarity as an
+ECO on the routed top of 1.1. The [release notes](doc/release_notes.rst)
+give what changed in each release, its runs and verdicts, the verification
+additions and the mutant survivors.

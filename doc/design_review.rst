@@ -259,8 +259,9 @@ grid of the plan were reviewed against the runs that led to them.
 Release 1.2 sync polarity plan
 ------------------------------
 
-The plan for programmable sync polarity (Release 1.2 plan) was reviewed
-before its RTL patch by a reader who had no part in it, against the
+The plan for programmable sync polarity (Release 1.2 plan) was reviewed by a
+reader who had no part in it, while the first RTL patch was being drafted
+from the plan and before any patch was merged or laid out, against the
 specification, the interface, the released RTL (``reg_file``,
 ``panel_timing``, ``region_input``, ``region_output``, ``reg_port``,
 ``reset_sync``, ``mvi_top``), the constraints, the sign-off configurations,

@@ -71,7 +71,11 @@ What release 1.2 leaves open, besides the mutant survivors below: the
 polarity segment sweeps only ``HSYNC_START`` writes across a load and places
 no polarity write in flight at a register reset, and the mutant check drew
 no mutant in the polarity logic at its seed. ``v1.1`` and ``v1.0`` stay as
-tagged and build as they did.
+tagged. At ``e08a558``, ``rtl/``, ``tb/``, ``model/``, ``constraints/``, the
+released configurations and design files are those of ``v1.1``, and ``flow/``
+differs only by two added files, so the released top that ``signoff-6``
+rebuilt as the ECO's start is the 1.1 layout. The tags themselves were not
+rebuilt for this release.
 
 Release 1.1
 -----------

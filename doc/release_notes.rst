@@ -73,8 +73,9 @@ no polarity write in flight at a register reset, and the mutant check drew
 no mutant in the polarity logic at its seed. ``v1.1`` and ``v1.0`` stay as
 tagged. At ``e08a558``, ``rtl/``, ``tb/``, ``model/``, ``constraints/``, the
 released configurations and design files are those of ``v1.1``, and ``flow/``
-differs only by two added files, so the released top that ``signoff-6``
-rebuilt as the ECO's start is the 1.1 layout. The tags themselves were not
+differs only by two added files, and the released top that ``signoff-6``
+rebuilt as the ECO's start has the netlist and DEF of ``signoff-5``, byte for
+byte. The tags themselves were not
 rebuilt for this release.
 
 Release 1.1

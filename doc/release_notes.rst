@@ -56,6 +56,9 @@ against the same databases:
      - SIGNOFF PASS at ``mvi_region`` and ``mvi_top-eco``, gather and shift
        workloads, every step passed
 
+``.ci/run`` passed on a clean clone of ``afc971b``, the commit that records
+the release (10 passed, 0 failed, in 11.4 minutes).
+
 Signed off: the partition and the ECO'd top, in every mode and corner, for
 both workloads, with the frozen check and the ECO's goals met (no released
 cell moved, 112 cells added, 69 removed, 429 nets rerouted). Compared with

@@ -5,11 +5,28 @@ PYTHON_EXE ?= python3
 
 # The ECO's rules name both levels' folders in their prerequisites, which
 # make expands as it reads them, so these come ahead of the includes.
-REGION := build/mvi_region
-TOP := build/mvi_top
+#
+# GRADE=142 builds the 141.85 MHz grade (core period 7.0496 ns) of the same
+# RTL in build/mvi_region_142 and build/mvi_top_142 (configurations
+# mvi_region_142 and mvi_top_142). Without it the 118.21 MHz block is built
+# as released. Every SDC takes the core period from CORE_PERIOD_NS, and
+# uses 8.4595 ns where it is empty.
+GRADE ?=
+GRADE_PERIOD_NS_142 := 7.0496
+ifneq ($(GRADE),)
+ifeq ($(GRADE_PERIOD_NS_$(GRADE)),)
+$(error GRADE=$(GRADE) is not a speed grade of this block; the grades are: 142)
+endif
+endif
+export CORE_PERIOD_NS := $(if $(GRADE),$(GRADE_PERIOD_NS_$(GRADE)))
+REGION := build/mvi_region$(if $(GRADE),_$(GRADE))
+TOP := build/mvi_top$(if $(GRADE),_$(GRADE))
 
-include flow/mvi_region.mk flow/mvi_top.mk flow/mvi_top_eco.mk
+include flow/mvi_region.mk flow/mvi_top.mk flow/mvi_top_eco.mk flow/mvi_region_142.mk flow/mvi_top_142.mk
 
+# A configuration's design, for a grade's build folder: mvi_region_142 is
+# mvi_region.
+design_of = $(or $($(1)_DESIGN),$(1))
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
 
 .PHONY: all synth floorplan scan pdn global_place stitch place report picture cts global_route detail_route eco route views \
@@ -41,14 +58,14 @@ picture: $(REGION)/place.png
 # SYNTHESIS
 build/%/synth.v: $$(call design_field,$$*,files) designs/%.json flow/synth.tcl flow/%.mk
 	@mkdir -p build/$*/logs
-	DESIGN=$* BUILD_DIR=build/$* \
+	DESIGN=$(call design_of,$*) BUILD_DIR=build/$* \
 	RTL_FILES="$(call design_field,$*,files)" RTL_INCLUDES="$(call design_field,$*,inc)" \
 	BLACKBOXES="$($*_BLACKBOXES)" SYNC_MODULES="$($*_SYNC_MODULES)" CLOCK_PERIOD_PS=$($*_CLOCK_PERIOD_PS) \
 	$(YOSYS) -c flow/synth.tcl > build/$*/logs/1_synth.log 2>&1 || { tail -20 build/$*/logs/1_synth.log; exit 1; }
 	@cat build/$*/reports/synth_cells.txt
 
 # PHYSICAL STAGES
-stage = DESIGN=$* BUILD_DIR=build/$* FLOW_DIR=flow THREADS=$(THREADS) \
+stage = DESIGN=$(call design_of,$*) BUILD_DIR=build/$* FLOW_DIR=flow THREADS=$(THREADS) \
 	FLOW_SDC=$($*_SDC_FLOW) PLACE_DENSITY=$($*_PLACE_DENSITY) TIMING_DRIVEN=$($*_TIMING_DRIVEN) \
 	$(OPENROAD) flow/$(1).tcl > build/$*/logs/$(2).log 2>&1 || { tail -20 build/$*/logs/$(2).log; exit 1; }
 
@@ -81,7 +98,7 @@ build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/corners.tcl $$($
 # Hold and removal in the test modes are then repaired at the fast corner,
 # each mode in a session of its own.
 build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
-		$$($$*_SDC_FLOW) constraints/%/shift.sdc constraints/%/capture.sdc
+		$$($$*_SDC_FLOW) constraints/$$(call design_of,$$*)/shift.sdc constraints/$$(call design_of,$$*)/capture.sdc
 	CORNERS="slow fast" $(call stage,global_route,9_global_route)
 	@rm -f build/$*/reports/9_global_route_test_hold.txt
 	@for mode in shift capture; do \
@@ -107,7 +124,7 @@ build/%/10_detail_route.odb: build/%/9_global_route.odb flow/detail_route.tcl fl
 eco_rounds := func shift capture func
 
 build/%/10_eco.odb: build/%/10_detail_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/corners.tcl \
-		$$(foreach mode,$$($$*_SDC_MODES),constraints/$$*/$$(mode).sdc)
+		$$(foreach mode,$$($$*_SDC_MODES),constraints/$$(call design_of,$$*)/$$(mode).sdc)
 	@rm -f build/$*/reports/eco_summary.txt
 	@input=build/$*/10_detail_route.odb; index=0; \
 	for mode in $(eco_rounds); do \
@@ -115,7 +132,7 @@ build/%/10_eco.odb: build/%/10_detail_route.odb flow/eco.tcl flow/eco_procs.tcl 
 		echo "ECO round $$round"; \
 		EXTRACT_ODB=$$input EXTRACT_SPEF=build/$*/eco_$$round.spef $(call stage,extract,10_eco_extract_$$round); \
 		CORNERS="slow fast" MODE=$$mode ECO_ROUND=$$round ECO_ODB=$$input ECO_SPEF=build/$*/eco_$$round.spef \
-			ECO_OUTPUT=build/$*/10_eco_$$round.odb CONSTRAINTS_DIR=constraints/$* $(call stage,eco,10_eco_$$round); \
+			ECO_OUTPUT=build/$*/10_eco_$$round.odb CONSTRAINTS_DIR=constraints/$(call design_of,$*) $(call stage,eco,10_eco_$$round); \
 		input=build/$*/10_eco_$$round.odb; \
 	done; \
 	cp $$input $@
@@ -125,7 +142,7 @@ build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/
 	CORNERS="slow fast" $(call stage,finish,11_finish)
 
 build/%/final.gds: build/%/final.def flow/stream.py
-	$(PYTHON_EXE) flow/stream.py build/$*/final.def $* $@ > build/$*/logs/12_stream.log 2>&1 \
+	$(PYTHON_EXE) flow/stream.py build/$*/final.def $(call design_of,$*) $@ > build/$*/logs/12_stream.log 2>&1 \
 		|| { tail -20 build/$*/logs/12_stream.log; exit 1; }
 
 build/%/route.png: build/%/final.def flow/picture.py
@@ -135,16 +152,16 @@ build/%/route.png: build/%/final.def flow/picture.py
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, because
 # with several corners loaded every view gets the slow clock-to-output.
-abstract = DESIGN=$(1) BUILD_DIR=build/$(1) FLOW_DIR=flow THREADS=$(THREADS) SIGNOFF_SDC=constraints/$(1)/func.sdc \
-	$(OPENROAD) flow/abstract.tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
+abstract = DESIGN=$(1) BUILD_DIR=$(3) FLOW_DIR=flow THREADS=$(THREADS) SIGNOFF_SDC=constraints/$(1)/func.sdc \
+	$(OPENROAD) flow/abstract.tcl > $(3)/logs/$(2).log 2>&1 || { tail -20 $(3)/logs/$(2).log; exit 1; }
 
 $(REGION)/views/mvi_region.lef: $(REGION)/final.odb flow/abstract.tcl flow/corners.tcl
 	@mkdir -p $(@D)
-	CORNERS=typ ABSTRACT=lef $(call abstract,mvi_region,13_abstract_lef)
+	CORNERS=typ ABSTRACT=lef $(call abstract,mvi_region,13_abstract_lef,$(REGION))
 
 $(REGION)/views/mvi_region_%.lib: $(REGION)/final.odb $(REGION)/final.spef flow/abstract.tcl flow/corners.tcl constraints/mvi_region/func.sdc
 	@mkdir -p $(@D)
-	CORNERS=$* ABSTRACT=lib $(call abstract,mvi_region,13_abstract_$*)
+	CORNERS=$* ABSTRACT=lib $(call abstract,mvi_region,13_abstract_$*,$(REGION))
 
 # TOP HAND-OFF VIEWS
 # The top's finish stage writes its SPEF beside the database. Its views read
@@ -161,12 +178,12 @@ $(TOP)/final.spef: $(TOP)/final.odb ;
 
 $(TOP)/views/mvi_top.lef: $(TOP)/final.odb flow/abstract.tcl flow/corners.tcl
 	@mkdir -p $(@D)
-	CORNERS=typ ABSTRACT=lef $(call abstract,mvi_top,13_abstract_lef)
+	CORNERS=typ ABSTRACT=lef $(call abstract,mvi_top,13_abstract_lef,$(TOP))
 
 $(TOP)/views/mvi_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(REGION)/views/mvi_region_%.lib \
 		flow/abstract.tcl flow/corners.tcl constraints/mvi_top/func.sdc
 	@mkdir -p $(@D)
-	CORNERS=$* ABSTRACT=lib REGION_LIB=$(REGION)/views/mvi_region_$*.lib $(call abstract,mvi_top,13_abstract_$*)
+	CORNERS=$* ABSTRACT=lib REGION_LIB=$(REGION)/views/mvi_region_$*.lib $(call abstract,mvi_top,13_abstract_$*,$(TOP))
 
 $(TOP)/views/mvi_top_%.sdc: constraints/mvi_top/%.sdc
 	@mkdir -p $(@D)
@@ -180,8 +197,8 @@ $(TOP)/views/mvi_top_%.sdc: constraints/mvi_top/%.sdc
 # description does not weigh the stages behind it, whose partition views
 # for the top come from the command line.
 
-describe = $(PYTHON_EXE) scripts/scan_description.py --design $(1) --chains build/$(1)/scan_chains.txt \
-	--netlist build/$(1)/7_detail_place.v --shift-sdc constraints/$(1)/shift.sdc --out $@
+describe = $(PYTHON_EXE) scripts/scan_description.py --design $(1) --chains $(call check_dir,$(1))/scan_chains.txt \
+	--netlist $(call check_dir,$(1))/7_detail_place.v --shift-sdc constraints/$(1)/shift.sdc --out $@
 
 $(REGION)/scan_chains.json: $(REGION)/scan_chains.txt $(REGION)/7_detail_place.v constraints/mvi_region/shift.sdc \
 		scripts/scan_description.py scripts/scan_phases.tcl
@@ -192,8 +209,8 @@ $(TOP)/scan_chains.json: $(TOP)/scan_chains.txt $(TOP)/7_detail_place.v $(REGION
 	$(call describe,mvi_top) --region-chains $(REGION)/scan_chains.txt --region-netlist $(REGION)/7_detail_place.v
 
 # REPORTS
-build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/%/func.sdc
-	SIGNOFF_SDC=constraints/$*/func.sdc $(call stage,report_place,report_place)
+build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/$$(call design_of,$$*)/func.sdc
+	SIGNOFF_SDC=constraints/$(call design_of,$*)/func.sdc $(call stage,report_place,report_place)
 	@cat build/$*/reports/place_summary.txt
 
 build/%/place.png: build/%/7_detail_place.odb flow/picture.py
@@ -223,11 +240,12 @@ check-layout: $(REGION)/7_detail_place.odb
 	$(call check,mvi_region,check_floorplan,scripts/check_floorplan.tcl) || status=1; \
 	exit $$status
 
-check = DESIGN=$(1) BUILD_DIR=build/$(1) FLOW_DIR=flow THREADS=$(THREADS) \
-	CHECK_ODB=build/$(1)/7_detail_place.odb \
-	$(OPENROAD) $(3) > build/$(1)/logs/$(2)$${mode:+_$$mode}.log 2>&1; \
-	result=$$?; grep -h "^\(PASS\|FAIL\)" build/$(1)/logs/$(2)$${mode:+_$$mode}.log; \
-	test $$result -eq 0 || { echo "FAIL build/$(1)/logs/$(2)$${mode:+_$$mode}.log ends with exit status $$result"; false; }
+check_dir = $(if $(filter mvi_region,$(1)),$(REGION),$(TOP))
+check = DESIGN=$(1) BUILD_DIR=$(call check_dir,$(1)) FLOW_DIR=flow THREADS=$(THREADS) \
+	CHECK_ODB=$(call check_dir,$(1))/7_detail_place.odb \
+	$(OPENROAD) $(3) > $(call check_dir,$(1))/logs/$(2)$${mode:+_$$mode}.log 2>&1; \
+	result=$$?; grep -h "^\(PASS\|FAIL\)" $(call check_dir,$(1))/logs/$(2)$${mode:+_$$mode}.log; \
+	test $$result -eq 0 || { echo "FAIL $(call check_dir,$(1))/logs/$(2)$${mode:+_$$mode}.log ends with exit status $$result"; false; }
 
 ci: place check-layout
 

@@ -11,61 +11,61 @@ mvi_top_TIMING_DRIVEN := 1
 # placed database and a timing model of its clock tree database. Point these
 # at the partition's own views once they exist. The top's clock tree is
 # balanced to the clk pin latency that the slow view gives.
-mvi_top_INTERIM_TREE ?= build/mvi_region/8_cts.odb
-mvi_top_REGION_LEF ?= build/mvi_top/interim/mvi_region.lef
-mvi_top_REGION_LIB ?= build/mvi_top/interim/mvi_region_slow.lib
-mvi_top_REGION_LIB_FAST ?= build/mvi_top/interim/mvi_region_fast.lib
-mvi_top_REGION_GDS ?= build/mvi_region/final.gds
+mvi_top_INTERIM_TREE ?= $(REGION)/8_cts.odb
+mvi_top_REGION_LEF ?= $(TOP)/interim/mvi_region.lef
+mvi_top_REGION_LIB ?= $(TOP)/interim/mvi_region_slow.lib
+mvi_top_REGION_LIB_FAST ?= $(TOP)/interim/mvi_region_fast.lib
+mvi_top_REGION_GDS ?= $(REGION)/final.gds
 
 # TOP LAYOUT
 .PHONY: top_views top_floorplan top_scan top_pdn top_global_place top_stitch top_place top_report top_picture check-top-layout \
 	top_cts top_global_route top_route_report top_detail_route top_eco top_route
 
-top_views: build/mvi_top/interim/mvi_region.lef build/mvi_top/interim/mvi_region_slow.lib build/mvi_top/interim/mvi_region_fast.lib
-top_floorplan: build/mvi_top/2_floorplan.odb
-top_scan: build/mvi_top/3_scan.odb
-top_pdn: build/mvi_top/4_pdn.odb
-top_global_place: build/mvi_top/5_global_place.odb
-top_stitch: build/mvi_top/6_scan_stitch.odb
-top_place: build/mvi_top/7_detail_place.odb build/mvi_top/reports/place_timing.txt build/mvi_top/place.png
-top_cts: build/mvi_top/8_cts.odb
-top_global_route: build/mvi_top/9_global_route.odb
-top_detail_route: build/mvi_top/10_detail_route.odb
-top_eco: build/mvi_top/10_eco.odb
-top_route: build/mvi_top/final.odb build/mvi_top/final.gds build/mvi_top/route.png
+top_views: $(TOP)/interim/mvi_region.lef $(TOP)/interim/mvi_region_slow.lib $(TOP)/interim/mvi_region_fast.lib
+top_floorplan: $(TOP)/2_floorplan.odb
+top_scan: $(TOP)/3_scan.odb
+top_pdn: $(TOP)/4_pdn.odb
+top_global_place: $(TOP)/5_global_place.odb
+top_stitch: $(TOP)/6_scan_stitch.odb
+top_place: $(TOP)/7_detail_place.odb $(TOP)/reports/place_timing.txt $(TOP)/place.png
+top_cts: $(TOP)/8_cts.odb
+top_global_route: $(TOP)/9_global_route.odb
+top_detail_route: $(TOP)/10_detail_route.odb
+top_eco: $(TOP)/10_eco.odb
+top_route: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/route.png
 
-top_stage = DESIGN=mvi_top BUILD_DIR=build/mvi_top FLOW_DIR=flow THREADS=$(THREADS) \
+top_stage = DESIGN=mvi_top BUILD_DIR=$(TOP) FLOW_DIR=flow THREADS=$(THREADS) \
 	REGION_LEF=$(mvi_top_REGION_LEF) REGION_LIB=$(mvi_top_REGION_LIB) REGION_LIB_FAST=$(mvi_top_REGION_LIB_FAST) FLOW_SDC=$(mvi_top_SDC_FLOW) \
 	PLACE_DENSITY=$(mvi_top_PLACE_DENSITY) TIMING_DRIVEN=$(mvi_top_TIMING_DRIVEN) \
-	$(OPENROAD) flow/$(1).tcl > build/mvi_top/logs/$(2).log 2>&1 || { tail -20 build/mvi_top/logs/$(2).log; exit 1; }
+	$(OPENROAD) flow/$(1).tcl > $(TOP)/logs/$(2).log 2>&1 || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
 
 # Each view is written in a session of its own.
-build/mvi_top/interim/mvi_region.lef: build/mvi_region/7_detail_place.odb flow/interim_views.tcl
-	@mkdir -p build/mvi_top/interim build/mvi_top/logs
+$(TOP)/interim/mvi_region.lef: $(REGION)/7_detail_place.odb flow/interim_views.tcl
+	@mkdir -p $(TOP)/interim $(TOP)/logs
 	CORNERS=slow VIEW=lef PARTITION_ODB=$< $(call top_stage,interim_views,interim_lef)
 
-build/mvi_top/interim/mvi_region_%.lib: $(mvi_top_INTERIM_TREE) flow/interim_views.tcl constraints/mvi_region/func.sdc
-	@mkdir -p build/mvi_top/interim build/mvi_top/logs
+$(TOP)/interim/mvi_region_%.lib: $(mvi_top_INTERIM_TREE) flow/interim_views.tcl constraints/mvi_region/func.sdc
+	@mkdir -p $(TOP)/interim $(TOP)/logs
 	CORNERS=$* VIEW=lib PARTITION_ODB=$< PARTITION_SDC=constraints/mvi_region/func.sdc $(call top_stage,interim_views,interim_lib_$*)
 
-build/mvi_top/2_floorplan.odb: build/mvi_top/synth.v $(mvi_top_REGION_LEF) $(mvi_top_REGION_LIB) flow/top_floorplan.tcl flow/platform.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(mvi_top_REGION_LEF) $(mvi_top_REGION_LIB) flow/top_floorplan.tcl flow/platform.tcl
 	$(call top_stage,top_floorplan,2_floorplan)
-	@cat build/mvi_top/reports/floorplan.txt
+	@cat $(TOP)/reports/floorplan.txt
 
-build/mvi_top/3_scan.odb: build/mvi_top/2_floorplan.odb flow/top_scan.tcl flow/platform.tcl
+$(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/top_scan.tcl flow/platform.tcl
 	$(call top_stage,top_scan,3_scan)
 
-build/mvi_top/4_pdn.odb: build/mvi_top/3_scan.odb flow/top_pdn.tcl flow/platform.tcl
+$(TOP)/4_pdn.odb: $(TOP)/3_scan.odb flow/top_pdn.tcl flow/platform.tcl
 	$(call top_stage,top_pdn,4_pdn)
-	@cat build/mvi_top/reports/power_sources.txt
+	@cat $(TOP)/reports/power_sources.txt
 
-build/mvi_top/5_global_place.odb: build/mvi_top/4_pdn.odb flow/top_global_place.tcl flow/platform.tcl $(mvi_top_SDC_FLOW)
+$(TOP)/5_global_place.odb: $(TOP)/4_pdn.odb flow/top_global_place.tcl flow/platform.tcl $(mvi_top_SDC_FLOW)
 	$(call top_stage,top_global_place,5_global_place)
 
-build/mvi_top/6_scan_stitch.odb: build/mvi_top/5_global_place.odb flow/top_scan_stitch.tcl flow/platform.tcl
+$(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top_scan_stitch.tcl flow/platform.tcl
 	$(call top_stage,top_scan_stitch,6_scan_stitch)
 
-build/mvi_top/7_detail_place.odb: build/mvi_top/6_scan_stitch.odb flow/top_detail_place.tcl flow/platform.tcl $(mvi_top_SDC_FLOW)
+$(TOP)/7_detail_place.odb: $(TOP)/6_scan_stitch.odb flow/top_detail_place.tcl flow/platform.tcl $(mvi_top_SDC_FLOW)
 	$(call top_stage,top_detail_place,7_detail_place)
 
 # TOP ROUTING
@@ -73,35 +73,35 @@ build/mvi_top/7_detail_place.odb: build/mvi_top/6_scan_stitch.odb flow/top_detai
 # slow and fast corners in one session, each with its own view of the
 # partition. Hold in shift, capture and function is then repaired at each
 # corner in a session of its own.
-top_test_hold = @rm -f build/mvi_top/reports/$(1)_test_hold.txt; \
+top_test_hold = @rm -f $(TOP)/reports/$(1)_test_hold.txt; \
 	for mode in shift capture func; do for corner in slow fast; do \
 		STAGE=$(1) CORNERS=$$corner MODE=$$mode $(call top_stage,top_test_hold,$(1)_hold_$${mode}_$${corner}); \
 	done; done
 
-build/mvi_top/8_cts.odb: build/mvi_top/7_detail_place.odb flow/top_cts.tcl flow/top_test_hold.tcl flow/corners.tcl \
+$(TOP)/8_cts.odb: $(TOP)/7_detail_place.odb flow/top_cts.tcl flow/top_test_hold.tcl flow/corners.tcl \
 		$(mvi_top_SDC_FLOW) $(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc) \
 		$(mvi_top_REGION_LIB) $(mvi_top_REGION_LIB_FAST)
 	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_cts,8_cts)
 	$(call top_test_hold,8_cts)
-	@cat build/mvi_top/reports/cts_summary.txt build/mvi_top/reports/8_cts_test_hold.txt
+	@cat $(TOP)/reports/cts_summary.txt $(TOP)/reports/8_cts_test_hold.txt
 
-build/mvi_top/9_global_route.odb: build/mvi_top/8_cts.odb flow/top_global_route.tcl flow/top_test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
+$(TOP)/9_global_route.odb: $(TOP)/8_cts.odb flow/top_global_route.tcl flow/top_test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
 		$(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc)
 	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_global_route,9_global_route)
 	$(call top_test_hold,9_global_route)
-	@cat build/mvi_top/reports/global_route_summary.txt build/mvi_top/reports/9_global_route_test_hold.txt
+	@cat $(TOP)/reports/global_route_summary.txt $(TOP)/reports/9_global_route_test_hold.txt
 
 # Timing at global route for every mode and corner, each in a session of
 # its own.
-top_route_report: build/mvi_top/9_global_route.odb flow/top_report_route.tcl
+top_route_report: $(TOP)/9_global_route.odb flow/top_report_route.tcl
 	@for mode in $(mvi_top_SDC_MODES); do for corner in slow fast; do \
 		CORNERS=$$corner MODE=$$mode $(call top_stage,top_report_route,report_route_$${mode}_$${corner}); \
-		head -1 build/mvi_top/reports/route_$${mode}_$${corner}.txt; \
+		head -1 $(TOP)/reports/route_$${mode}_$${corner}.txt; \
 	done; done
 
-build/mvi_top/10_detail_route.odb: build/mvi_top/9_global_route.odb flow/top_detail_route.tcl flow/corners.tcl
+$(TOP)/10_detail_route.odb: $(TOP)/9_global_route.odb flow/top_detail_route.tcl flow/corners.tcl
 	CORNERS="slow fast" $(call top_stage,top_detail_route,10_detail_route)
-	@cat build/mvi_top/reports/detail_route_summary.txt
+	@cat $(TOP)/reports/detail_route_summary.txt
 
 # ECO
 # As in the partition, the functional mode comes first and last. The test
@@ -109,44 +109,44 @@ build/mvi_top/10_detail_route.odb: build/mvi_top/9_global_route.odb flow/top_det
 # mode at both corners together.
 top_eco_rounds := func:slow,fast shift:slow shift:fast capture:slow capture:fast func:slow,fast
 
-build/mvi_top/10_eco.odb: build/mvi_top/10_detail_route.odb flow/top_eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/corners.tcl \
+$(TOP)/10_eco.odb: $(TOP)/10_detail_route.odb flow/top_eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/corners.tcl \
 		$(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc) $(mvi_top_REGION_LIB) $(mvi_top_REGION_LIB_FAST)
-	@rm -f build/mvi_top/reports/eco_summary.txt
-	@input=build/mvi_top/10_detail_route.odb; index=0; \
+	@rm -f $(TOP)/reports/eco_summary.txt
+	@input=$(TOP)/10_detail_route.odb; index=0; \
 	for step in $(top_eco_rounds); do \
 		mode=$${step%%:*}; corners="$$(echo $${step#*:} | tr , ' ')"; \
 		index=$$((index + 1)); round=$${index}_$${mode}_$$(echo $${step#*:} | tr , _); \
 		echo "ECO round $$round"; \
-		EXTRACT_ODB=$$input EXTRACT_SPEF=build/mvi_top/eco_$$round.spef $(call top_stage,extract,10_eco_extract_$$round); \
-		CORNERS="$$corners" MODE=$$mode ECO_ROUND=$$round ECO_ODB=$$input ECO_SPEF=build/mvi_top/eco_$$round.spef \
-			ECO_OUTPUT=build/mvi_top/10_eco_$$round.odb $(call top_stage,top_eco,10_eco_$$round); \
-		input=build/mvi_top/10_eco_$$round.odb; \
+		EXTRACT_ODB=$$input EXTRACT_SPEF=$(TOP)/eco_$$round.spef $(call top_stage,extract,10_eco_extract_$$round); \
+		CORNERS="$$corners" MODE=$$mode ECO_ROUND=$$round ECO_ODB=$$input ECO_SPEF=$(TOP)/eco_$$round.spef \
+			ECO_OUTPUT=$(TOP)/10_eco_$$round.odb $(call top_stage,top_eco,10_eco_$$round); \
+		input=$(TOP)/10_eco_$$round.odb; \
 	done; \
 	cp $$input $@
-	@cat build/mvi_top/reports/eco_summary.txt
+	@cat $(TOP)/reports/eco_summary.txt
 
-build/mvi_top/final.odb build/mvi_top/final.def build/mvi_top/final.v &: build/mvi_top/10_eco.odb flow/top_finish.tcl flow/corners.tcl
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/10_eco.odb flow/top_finish.tcl flow/corners.tcl
 	CORNERS="slow fast" SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_finish,11_finish)
-	@cat build/mvi_top/reports/final_summary.txt
+	@cat $(TOP)/reports/final_summary.txt
 
 # The partition's GDS is merged once it exists. Until then its cell stays
 # empty and the stream is incomplete.
-build/mvi_top/final.gds: build/mvi_top/final.def flow/top_stream.py $(wildcard $(mvi_top_REGION_GDS))
-	$(PYTHON_EXE) flow/top_stream.py build/mvi_top/final.def $(mvi_top_REGION_LEF) $(mvi_top_REGION_GDS) $@ \
-		> build/mvi_top/logs/12_stream.log 2>&1 || { tail -20 build/mvi_top/logs/12_stream.log; exit 1; }
-	@tail -3 build/mvi_top/logs/12_stream.log
+$(TOP)/final.gds: $(TOP)/final.def flow/top_stream.py $(wildcard $(mvi_top_REGION_GDS))
+	$(PYTHON_EXE) flow/top_stream.py $(TOP)/final.def $(mvi_top_REGION_LEF) $(mvi_top_REGION_GDS) $@ \
+		> $(TOP)/logs/12_stream.log 2>&1 || { tail -20 $(TOP)/logs/12_stream.log; exit 1; }
+	@tail -3 $(TOP)/logs/12_stream.log
 
-build/mvi_top/route.png: build/mvi_top/final.def flow/top_picture.py
-	$(PYTHON_EXE) flow/top_picture.py build/mvi_top/final.def $(mvi_top_REGION_LEF) $@ routing \
-		> build/mvi_top/logs/route_picture.log 2>&1 || { tail -20 build/mvi_top/logs/route_picture.log; exit 1; }
+$(TOP)/route.png: $(TOP)/final.def flow/top_picture.py
+	$(PYTHON_EXE) flow/top_picture.py $(TOP)/final.def $(mvi_top_REGION_LEF) $@ routing \
+		> $(TOP)/logs/route_picture.log 2>&1 || { tail -20 $(TOP)/logs/route_picture.log; exit 1; }
 
-build/mvi_top/reports/place_timing.txt: build/mvi_top/7_detail_place.odb flow/top_report_place.tcl constraints/mvi_top/func.sdc
+$(TOP)/reports/place_timing.txt: $(TOP)/7_detail_place.odb flow/top_report_place.tcl constraints/mvi_top/func.sdc
 	SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_report_place,report_place)
-	@cat build/mvi_top/reports/place_summary.txt
+	@cat $(TOP)/reports/place_summary.txt
 
-build/mvi_top/place.png: build/mvi_top/7_detail_place.odb flow/top_picture.py
-	$(PYTHON_EXE) flow/top_picture.py build/mvi_top/7_detail_place.def $(mvi_top_REGION_LEF) build/mvi_top/place.png \
-		> build/mvi_top/logs/picture.log 2>&1 || { tail -20 build/mvi_top/logs/picture.log; exit 1; }
+$(TOP)/place.png: $(TOP)/7_detail_place.odb flow/top_picture.py
+	$(PYTHON_EXE) flow/top_picture.py $(TOP)/7_detail_place.def $(mvi_top_REGION_LEF) $(TOP)/place.png \
+		> $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
-check-top-layout: build/mvi_top/7_detail_place.odb
+check-top-layout: $(TOP)/7_detail_place.odb
 	@REGION_LEF=$(mvi_top_REGION_LEF) $(call check,mvi_top,check_top_floorplan,scripts/check_top_floorplan.tcl)

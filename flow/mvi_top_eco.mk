@@ -21,6 +21,9 @@ $(ECO)/src/applied: $(ECO_PATCHES) $(ECO_SOURCES) flow/mvi_top_eco.mk
 	done
 	@echo $(ECO_PATCHES) > $@
 
+# The patched RTL files, which the grade's top synthesizes.
+$(ECO)/src/rtl/%.sv: $(ECO)/src/applied ;
+
 # SYNTHESIS
 # The released script with the released top's settings, on the patched copy.
 $(ECO)/synth.v: $(ECO)/src/applied designs/mvi_top_eco.json flow/synth.tcl

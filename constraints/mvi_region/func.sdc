@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name core_clk -period 8.4595 [get_ports clk]
+# The core period is 8.4595 ns (118.21 MHz), or CORE_PERIOD_NS where a
+# configuration sets it: 7.0496 ns (141.85 MHz) for the faster grade.
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 8.4595
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name core_clk -period 8.4595 [get_ports clk_core]
+# The core period is 8.4595 ns (118.21 MHz), or CORE_PERIOD_NS where a
+# configuration sets it: 7.0496 ns (141.85 MHz) for the faster grade.
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 8.4595
+}
+create_clock -name core_clk -period $core_period [get_ports clk_core]
 create_clock -name reg_clk -period 50.0 [get_ports clk_reg]
 create_clock -name test_clk -period 10.0 [get_ports clk_test]
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -63,7 +70,7 @@ set_output_delay {*}$test -min 0.0 [get_ports scan_phase0]
 # Each reset is asserted asynchronously and released through its domain's
 # two-stage synchronizer, so its assertion is bounded by a period of that
 # domain and has no hold check.
-set_max_delay 8.4595 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_test_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n rst_test_n}]
@@ -73,7 +80,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n rst_test_n}]
 # and address, write data and read data are held steady until the
 # synchronized level is seen. Every path between the two domains is bounded
 # by one core period and has no hold check.
-set_max_delay 8.4595 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 8.4595 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -1,0 +1,11 @@
+# The partition at the 141.85 MHz grade (make GRADE=142): the released
+# partition's settings with the grade's core period. Synthesis targets the
+# period, and every SDC takes it from CORE_PERIOD_NS.
+mvi_region_142_DESIGN := mvi_region
+mvi_region_142_SDC_FLOW := $(mvi_region_SDC_FLOW)
+mvi_region_142_SDC_MODES := $(mvi_region_SDC_MODES)
+mvi_region_142_CLOCK_PERIOD_PS := 7049.6
+mvi_region_142_BLACKBOXES := $(mvi_region_BLACKBOXES)
+mvi_region_142_SYNC_MODULES := $(mvi_region_SYNC_MODULES)
+mvi_region_142_PLACE_DENSITY := $(mvi_region_PLACE_DENSITY)
+mvi_region_142_TIMING_DRIVEN := $(mvi_region_TIMING_DRIVEN)

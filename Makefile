@@ -52,7 +52,7 @@ detail_route: $(REGION)/10_detail_route.odb
 eco: $(REGION)/10_eco.odb
 route: $(REGION)/final.odb $(REGION)/final.gds $(REGION)/route.png
 views: $(REGION)/views/mvi_region.lef $(foreach corner,slow typ fast,$(REGION)/views/mvi_region_$(corner).lib)
-report: $(REGION)/reports/place_timing.txt
+report: $(REGION)/reports/place_timing.txt $(REGION)/reports/place_units.txt
 picture: $(REGION)/place.png
 
 # SYNTHESIS
@@ -212,6 +212,12 @@ $(TOP)/scan_chains.json: $(TOP)/scan_chains.txt $(TOP)/7_detail_place.v $(REGION
 build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.tcl constraints/$$(call design_of,$$*)/func.sdc
 	SIGNOFF_SDC=constraints/$(call design_of,$*)/func.sdc $(call stage,report_place,report_place)
 	@cat build/$*/reports/place_summary.txt
+
+# Failing endpoints at placement counted by unit, with each unit's worst
+# path.
+build/%/reports/place_units.txt: build/%/7_detail_place.odb flow/unit_gap.tcl constraints/$$(call design_of,$$*)/func.sdc
+	SIGNOFF_SDC=constraints/$(call design_of,$*)/func.sdc $(call stage,unit_gap,unit_gap)
+	@cat build/$*/reports/place_units.txt
 
 build/%/place.png: build/%/7_detail_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py build/$*/7_detail_place.def build/$*/place.png > build/$*/logs/picture.log 2>&1 \

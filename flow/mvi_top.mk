@@ -27,7 +27,7 @@ top_scan: $(TOP)/3_scan.odb
 top_pdn: $(TOP)/4_pdn.odb
 top_global_place: $(TOP)/5_global_place.odb
 top_stitch: $(TOP)/6_scan_stitch.odb
-top_place: $(TOP)/7_detail_place.odb $(TOP)/reports/place_timing.txt $(TOP)/place.png
+top_place: $(TOP)/7_detail_place.odb $(TOP)/reports/place_timing.txt $(TOP)/reports/place_units.txt $(TOP)/place.png
 top_cts: $(TOP)/8_cts.odb
 top_global_route: $(TOP)/9_global_route.odb
 top_detail_route: $(TOP)/10_detail_route.odb
@@ -143,6 +143,10 @@ $(TOP)/route.png: $(TOP)/final.def flow/top_picture.py
 $(TOP)/reports/place_timing.txt: $(TOP)/7_detail_place.odb flow/top_report_place.tcl constraints/mvi_top/func.sdc
 	SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_report_place,report_place)
 	@cat $(TOP)/reports/place_summary.txt
+
+$(TOP)/reports/place_units.txt: $(TOP)/7_detail_place.odb flow/unit_gap.tcl constraints/mvi_top/func.sdc
+	SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,unit_gap,unit_gap)
+	@cat $(TOP)/reports/place_units.txt
 
 $(TOP)/place.png: $(TOP)/7_detail_place.odb flow/top_picture.py
 	$(PYTHON_EXE) flow/top_picture.py $(TOP)/7_detail_place.def $(mvi_top_REGION_LEF) $(TOP)/place.png \

@@ -1,0 +1,68 @@
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+source $::env(FLOW_DIR)/platform.tcl
+if {[info exists ::env(REGION_LIB)] && $::env(REGION_LIB) ne ""} {
+    read_liberty $::env(REGION_LIB)
+}
+read_db $build/7_detail_place.odb
+source $platform/setRC.tcl
+read_sdc $::env(SIGNOFF_SDC)
+estimate_parasitics -placement
+
+proc fail {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+# FAILING ENDPOINTS BY UNIT
+# The unit is the first level of the endpoint's name; a partition's pin at
+# the top counts as that partition's instance.
+set violations [sta::endpoint_violation_count max]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max 0 -sort_by_slack]
+if {[llength $paths] != $violations} {
+    fail "found [llength $paths] failing paths, the timer counts $violations failing endpoints"
+}
+
+set units {}
+foreach path $paths {
+    set pin [get_full_name [get_property $path endpoint]]
+    set unit [lindex [split $pin "./"] 0]
+    if {$unit eq $pin || ![string match u_* $unit]} {
+        set unit "(level)"
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $units $unit]} {
+        dict set units $unit [dict create count 0 tns 0.0 worst $slack pin $pin]
+    }
+    dict with units $unit {
+        incr count
+        set tns [expr {$tns + $slack}]
+    }
+}
+
+set handle [open $reports/place_units.txt w]
+puts $handle [format "period %.4f ns, setup worst slack %.3f ns, total %.3f ns, %d failing endpoints" \
+    [sta::time_sta_ui [get_property [get_clocks core_clk] period]] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $violations]
+puts $handle [format "%-20s %9s %10s %10s  %s" unit endpoints "worst ns" "total ns" "worst endpoint"]
+set order [lsort -real -index 1 [lmap unit [dict keys $units] {list $unit [dict get $units $unit worst]}]]
+foreach entry $order {
+    set unit [lindex $entry 0]
+    dict with units $unit {
+        puts $handle [format "%-20s %9d %10.3f %10.3f  %s" $unit $count \
+            [sta::time_sta_ui $worst] [sta::time_sta_ui $tns] $pin]
+    }
+}
+close $handle
+
+# WORST PATH OF EACH UNIT
+set handle [open $reports/place_unit_paths.txt w]
+close $handle
+foreach entry $order {
+    set pin [dict get $units [lindex $entry 0] pin]
+    report_checks -path_delay max -to [get_pins $pin] -format full -fields {slew cap fanout} -digits 3 \
+        >> $reports/place_unit_paths.txt
+}
+puts "PASS [dict size $units] units with $violations failing endpoints"

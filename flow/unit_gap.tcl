@@ -18,6 +18,7 @@ proc fail {message} {
 # FAILING ENDPOINTS BY UNIT
 # The unit is the first level of the endpoint's name; a partition's pin at
 # the top counts as that partition's instance.
+report_worst_slack -max > /dev/null
 set violations [sta::endpoint_violation_count max]
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint -slack_max 0 -sort_by_slack]
@@ -44,7 +45,7 @@ foreach path $paths {
 
 set handle [open $reports/place_units.txt w]
 puts $handle [format "period %.4f ns, setup worst slack %.3f ns, total %.3f ns, %d failing endpoints" \
-    [sta::time_sta_ui [get_property [get_clocks core_clk] period]] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [get_property [get_clocks core_clk] period] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $violations]
 puts $handle [format "%-20s %9s %10s %10s  %s" unit endpoints "worst ns" "total ns" "worst endpoint"]
 set order [lsort -real -index 1 [lmap unit [dict keys $units] {list $unit [dict get $units $unit worst]}]]
@@ -52,7 +53,7 @@ foreach entry $order {
     set unit [lindex $entry 0]
     dict with units $unit {
         puts $handle [format "%-20s %9d %10.3f %10.3f  %s" $unit $count \
-            [sta::time_sta_ui $worst] [sta::time_sta_ui $tns] $pin]
+            $worst $tns $pin]
     }
 }
 close $handle

@@ -217,7 +217,16 @@ build/%/reports/place_timing.txt: build/%/7_detail_place.odb flow/report_place.t
 # path.
 build/%/reports/place_units.txt: build/%/7_detail_place.odb flow/unit_gap.tcl constraints/$$(call design_of,$$*)/func.sdc
 	SIGNOFF_SDC=constraints/$(call design_of,$*)/func.sdc $(call stage,unit_gap,unit_gap)
-	@cat build/$*/reports/place_units.txt
+	@mv build/$*/reports/7_detail_place_units.txt $@
+	@mv build/$*/reports/7_detail_place_unit_paths.txt build/$*/reports/place_unit_paths.txt
+	@cat $@
+
+# The same after the clock tree, with propagated clocks.
+build/%/reports/cts_units.txt: build/%/8_cts.odb flow/unit_gap.tcl constraints/$$(call design_of,$$*)/func.sdc
+	GAP_STAGE=8_cts SIGNOFF_SDC=constraints/$(call design_of,$*)/func.sdc $(call stage,unit_gap,unit_gap_cts)
+	@mv build/$*/reports/8_cts_units.txt $@
+	@mv build/$*/reports/8_cts_unit_paths.txt build/$*/reports/cts_unit_paths.txt
+	@cat $@
 
 build/%/place.png: build/%/7_detail_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py build/$*/7_detail_place.def build/$*/place.png > build/$*/logs/picture.log 2>&1 \

@@ -146,7 +146,15 @@ $(TOP)/reports/place_timing.txt: $(TOP)/7_detail_place.odb flow/top_report_place
 
 $(TOP)/reports/place_units.txt: $(TOP)/7_detail_place.odb flow/unit_gap.tcl constraints/mvi_top/func.sdc
 	SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,unit_gap,unit_gap)
-	@cat $(TOP)/reports/place_units.txt
+	@mv $(TOP)/reports/7_detail_place_units.txt $@
+	@mv $(TOP)/reports/7_detail_place_unit_paths.txt $(TOP)/reports/place_unit_paths.txt
+	@cat $@
+
+$(TOP)/reports/cts_units.txt: $(TOP)/8_cts.odb flow/unit_gap.tcl constraints/mvi_top/func.sdc
+	GAP_STAGE=8_cts SIGNOFF_SDC=constraints/mvi_top/func.sdc $(call top_stage,unit_gap,unit_gap_cts)
+	@mv $(TOP)/reports/8_cts_units.txt $@
+	@mv $(TOP)/reports/8_cts_unit_paths.txt $(TOP)/reports/cts_unit_paths.txt
+	@cat $@
 
 $(TOP)/place.png: $(TOP)/7_detail_place.odb flow/top_picture.py
 	$(PYTHON_EXE) flow/top_picture.py $(TOP)/7_detail_place.def $(mvi_top_REGION_LEF) $(TOP)/place.png \

@@ -5,9 +5,18 @@ source $::env(FLOW_DIR)/platform.tcl
 if {[info exists ::env(REGION_LIB)] && $::env(REGION_LIB) ne ""} {
     read_liberty $::env(REGION_LIB)
 }
-read_db $build/7_detail_place.odb
+# After the clock tree the clocks are propagated, and the port budgets count
+# from the mean arrival at the registers.
+set stage [expr {[info exists ::env(GAP_STAGE)] ? $::env(GAP_STAGE) : "7_detail_place"}]
+read_db $build/$stage.odb
 source $platform/setRC.tcl
+if {$stage ne "7_detail_place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SIGNOFF_SDC)
+if {$stage ne "7_detail_place"} {
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 proc fail {message} {
@@ -43,7 +52,7 @@ foreach path $paths {
     }
 }
 
-set handle [open $reports/place_units.txt w]
+set handle [open $reports/${stage}_units.txt w]
 puts $handle [format "period %.4f ns, setup worst slack %.3f ns, total %.3f ns, %d failing endpoints" \
     [get_property [get_clocks core_clk] period] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $violations]
@@ -59,11 +68,11 @@ foreach entry $order {
 close $handle
 
 # WORST PATH OF EACH UNIT
-set handle [open $reports/place_unit_paths.txt w]
+set handle [open $reports/${stage}_unit_paths.txt w]
 close $handle
 foreach entry $order {
     set pin [dict get $units [lindex $entry 0] pin]
     report_checks -path_delay max -to [get_pins $pin] -format full -fields {slew cap fanout} -digits 3 \
-        >> $reports/place_unit_paths.txt
+        >> $reports/${stage}_unit_paths.txt
 }
 puts "PASS [dict size $units] units with $violations failing endpoints"

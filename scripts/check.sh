@@ -67,6 +67,11 @@ step region_layout make check-layout
 step region_early signoff_early signoff/mvi_region.toml build/mvi_region/5_global_place.odb build/check/early_region.log
 step top_early signoff_early signoff/mvi_top.toml build/mvi_top/synth.v build/check/early_top.log
 
+# 141.85 MHZ GRADE
+step grade_synth make GRADE=142 build/mvi_region_142/synth.v build/mvi_top_142/synth.v
+step region_142_early signoff_early signoff/mvi_region_142.toml build/mvi_region_142/synth.v build/check/early_region_142.log
+step top_142_early signoff_early signoff/mvi_top_142.toml build/mvi_top_142/synth.v build/check/early_top_142.log
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"

@@ -112,6 +112,23 @@ minutes at `e08a558`, 10 steps passed.
 `make signoff` took 185 minutes at 8 threads in `signoff-6`. Results go to
 `build/`, which should be a link to a scratch folder.
 
+## The 141.85 MHz grade
+
+A faster grade for 4096 x 2160 panels at 60 Hz runs the core at 141.85 MHz
+(7.0496 ns) with the function of 1.2 and the same outline, pins and macros.
+Its configurations are `mvi_region_142` and `mvi_top_142`, whose locked
+limits differ from 1.2's only in the core period. `make GRADE=142` builds
+both levels in `build/mvi_region_142` and `build/mvi_top_142`; without it
+the flow builds 1.2, and its synthesis and placed DEF are byte for byte
+those of `signoff-6`. Every SDC takes the core period from `CORE_PERIOD_NS`.
+
+The grade's RTL is not written yet. Its plan is in `doc/grade_plan.rst`,
+its review in the design review, and the gap of the released RTL at
+7.0496 ns in `runs/grade-place.rst` (run `grade-place-1`): after the clock
+tree the partition is at -0.724 ns with 295 failing endpoints (256 of them
+the SRAM read into the crossbar) and the top at -0.334 ns with 131 (the
+source input and register file counters).
+
 ## Releases
 
 Release 1.2 (`v1.2`, `e08a558`, `signoff-6`) adds the sync polarity as an

@@ -6,7 +6,8 @@ keeps one source row of every rendered view and, for each subpixel of the
 lenticular panel, blends the two views that the lens places over it. The panel
 is 4096 x 2160 at 50 Hz, driven as four vertical regions of 1,024 columns. One
 region partition, ``mvi_region``, is hardened and placed four times under the
-top, ``mvi_top``, in IHP SG13G2. The core clock is 118.21 MHz.
+top, ``mvi_top``, in IHP SG13G2. The core clock is 118.21 MHz. A grade at
+141.85 MHz for 60 Hz panels is planned in *The 141.85 MHz grade: plan*.
 
 Ports and registers are listed in the interface document (*Nyons-MVI
 interface*). This document gives the function, the timing of the pipeline, the

@@ -6,34 +6,34 @@ Panels of 4096 x 2160 at 60 Hz use the same 4256 x 2222 total frame as the
 of it, is 141.85 MHz (7.0496 ns). At four pixels per cycle the block then
 gives 567.4 Mpixel/s. The grade is the block of release 1.2: the same
 function (sync polarity included), the same four placed copies of
-``mvi_region`` with their 16 macros under ``mvi_top``, and the same outlines,
-pins and pin order at both levels. Its configurations are ``mvi_region_142``
-and ``mvi_top_142`` (``make GRADE=142``), whose locked limits equal those of
-release 1.2 except the core period.
+``mvi_region`` with their 16 macros under ``mvi_top``, and the same
+outlines, pins and pin order at both levels. Its configurations are
+``mvi_region_142`` and ``mvi_top_142`` (``make GRADE=142``), whose locked
+limits equal those of release 1.2 except the core period.
 
-Everything else stays as released, including the absolute port budgets,
-the die area goals, the test clocks and scan, the uncertainties, the IR
-shares, the latency bound of 11 + window depth cycles and 53% utilization.
-The RTL changes below go into the release after the testbench is locked.
+Everything else stays as released, including the absolute port budgets, the
+die area goals, the test clocks and scan, the uncertainties and 5% derates,
+the IR shares, the hold buffer bound, the latency bound of 11 + window depth
+cycles and 53% utilization. The RTL changes below go into the release after
+the testbench is locked.
 
 Cycle budget
 ------------
 
 Cell figures are from the kit's slow Liberty as the timing reports show
-them, derated. The scan flop ``sg13g2_sdfrbpq_1`` needs
-0.34 to 0.42 ns of setup for data slews of 0.1 to 0.33 ns and takes 0.40 to
-0.61 ns from clock to output for loads of 19 to 65 fF. We count 0.37 ns and
-0.45 ns.
+them, derated. The scan flop ``sg13g2_sdfrbpq_1`` needs 0.34 to 0.42 ns of
+setup for data slews of 0.1 to 0.33 ns and takes 0.40 to 0.61 ns from clock
+to output for loads of 19 to 65 fF. We count 0.37 ns and 0.45 ns.
 
 The derates cost 5% of the clock path that launch and capture do not share,
-on each side. In the partition the worst path of ``signoff-6`` shared
-0.67 ns of tree (its 0.067 ns of reconvergence credit) and had 1.29 ns and
-1.52 ns of its own, which gives 0.14 ns. The top's registers share the
-delay chain ahead of the register tree and have about 1.3 ns each of their
-own (0.13 ns). A path between a top register and a partition register, and
-every port budget, which counts from the mean clock arrival, shares only
-the ``clk_core`` port: 0.47 ns with the 4.69 ns insertion of ``signoff-6``,
-0.35 ns with the 3.5 ns that we plan below.
+on each side. In the partition the worst path of ``signoff-6`` shared 0.67
+ns of tree (its 0.067 ns of reconvergence credit) and had 1.29 ns and 1.52
+ns of its own, which gives 0.14 ns. The top's registers share the delay
+chain ahead of the register tree and have about 1.3 ns each of their own
+(0.13 ns). A path between a top register and a partition register, and every
+port budget, which counts from the mean clock arrival, shares only the
+``clk_core`` port: 0.47 ns with the 4.69 ns insertion of ``signoff-6``, 0.35
+ns with the 3.5 ns that we plan below.
 
 .. table:: Stage budget at 7.0496 ns, slow corner (ns)
 
@@ -46,12 +46,12 @@ the ``clk_core`` port: 0.47 ns with the 4.69 ns insertion of ``signoff-6``,
    SRAM read to read register          0.25         0.10          6.77 access + 0.33  -0.40
    ==================================  ===========  ============  ==================  ==============
 
-At an average of 0.2 ns a cell, 5.84 ns is about 29 cells. The
-``signoff-6`` worst path held three weak cells that took 2.33 ns together:
-a ``sg13g2_buf_1`` fanout buffer driving 170 fF (0.907 ns at 1.07 ns of
-output slew), a ``sg13g2_inv_1`` on that slew (0.576 ns) and a
-``sg13g2_nor4_1`` driving 33 fF (0.850 ns). Every stage must hold its logic
-within 5.84 ns with no single cell above 0.45 ns.
+At an average of 0.2 ns a cell, 5.84 ns is about 29 cells. The ``signoff-6``
+worst path held three weak cells that took 2.33 ns together: a
+``sg13g2_buf_1`` fanout buffer driving 170 fF (0.907 ns at 1.07 ns of output
+slew), a ``sg13g2_inv_1`` on that slew (0.576 ns) and a ``sg13g2_nor4_1``
+driving 33 fF (0.850 ns). Every stage must hold its logic within 5.84 ns
+with no single cell above 0.45 ns.
 
 Where release 1.2 stands
 ------------------------
@@ -105,29 +105,27 @@ We give the four macros' clock pins a lead of 0.55 ns over the read
 registers at the slow corner. With 0.10 ns of derate on the unshared parts
 this leaves +0.15 ns. The read registers stay on ordinary leaves, so the
 whole cycle from them to the window is kept. The paths into the macros lose
-0.55 ns. The address and control registers sit in the channel under the
-pins (setup at most 0.97 ns, negative on ``A_ADDR`` and ``A_BM``). The
-write data path was 0.59 ns at the fast corner in ``signoff-6``, about
-1.5 ns at the slow one, an estimate. The lead adds 0.55 ns of hold margin
-at ``A_DIN``, the flat worst hold of ``signoff-6``, and removes its hold
-cells.
+0.55 ns. The address and control registers sit in the channel under the pins
+(setup at most 0.97 ns, negative on ``A_ADDR`` and ``A_BM``). The write data
+path was 0.59 ns at the fast corner in ``signoff-6``, about 1.5 ns at the
+slow one, an estimate. The lead adds 0.55 ns of hold margin at ``A_DIN``,
+the flat worst hold of ``signoff-6``, and removes its hold cells.
 
-The partition's other registers keep one balanced tree. The input and
-output registers (``u_input``, ``u_output``) lie within 0.15 ns of the mean
+The partition's other registers keep one balanced tree. The input and output
+registers (``u_input``, ``u_output``) lie within 0.15 ns of the mean
 arrival, inside the 300 ps of the sign-off's clock check. In ``signoff-6``
 the input register clock was 0.148 ns late.
 
 Window depth and latency
 ------------------------
 
-The depth stays at 4, so the latency stays at 15 cycles, 105.7 ns at
-7.0496 ns. The stages outside the window already take all 11 cycles
-(specification, *Partition pipeline*), and a deeper window adds window
-cycles, not a stage in which the macro access, the write queue or the
-phase unit could be split. Each step of one costs
-about 1,500 cells (specification, *Window depth*), roughly 24,000 um2 at the placed
-average of 16 um2 a cell, more than twice the area left at 53%. Work is
-therefore moved within the stages, as below.
+The depth stays at 4, so the latency stays at 15 cycles, 105.7 ns at 7.0496
+ns. The stages outside the window already take all 11 cycles (specification,
+*Partition pipeline*), and a deeper window adds window cycles, not a stage
+in which the macro access, the write queue or the phase unit could be split.
+Each step of one costs about 1,500 cells (specification, *Window depth*),
+roughly 24,000 um2 at the placed average of 16 um2 a cell, more than twice
+the area left at 53%. Work is therefore moved within the stages, as below.
 
 .. table:: Partition stages at 7.0496 ns
 
@@ -157,11 +155,13 @@ registered free flags after the allocation and the decoded release. The
 queue's outputs stay the same in every cycle.
 
 In the phase unit, ``position_g`` and ``position_b`` add ``pitch`` or
-``2 * pitch`` to the pixel position and then subtract ``N * 2^16`` when the
-sum reaches it, two carry chains in series. The static steps stage already
-registers the configuration, so it also registers ``pitch - N * 2^16`` and
-``2 * pitch - N * 2^16``. Stage 1 forms both sums side by side and takes
-the one that the second sum's sign selects.
+``2 * pitch`` to the pixel position, and only then compare the 7-bit
+integer part with ``N`` and subtract it, so the compare waits for the carry
+out of the 16 fraction bits. The static steps stage also registers the
+integer parts of ``pitch - N`` and ``2 * pitch - N`` (8 bits each). Stage 1
+forms the integer sums with and without the subtraction for both values of
+the fraction carry, beside the fraction add, and the carry and the signs
+then select one.
 
 Top clock tree
 --------------
@@ -169,18 +169,18 @@ Top clock tree
 In ``signoff-6`` the top's registers sat behind 34 stages and 4.69 ns, of
 which 21 delay buffers and the test clock mux (3.43 ns) only brought them to
 the partitions' arrival. Each ns of it costs 0.1 ns on every port path and
-every path between levels. The tree of ``grade-place-1`` reached
-partition 3's clock pin at 1.40 ns, 3.48 ns with the partition's own
-2.08 ns, while the top's registers spread from 1.89 to 5.19 ns. The latest
-is a shadow register of the register file, on the ``shadow_clk`` gate that
-drove 317 sinks across the band in the first top tree (*Top clock tree and
-global route, first attempt*).
+every path between levels. The tree of ``grade-place-1`` reached partition
+3's clock pin at 1.40 ns, 3.48 ns with the partition's own 2.08 ns, while
+the top's registers spread from 1.89 to 5.19 ns. The latest is a shadow
+register of the register file, on the ``shadow_clk`` gate that drove 317
+sinks across the band in the first top tree (*Top clock tree and global
+route, first attempt*).
 
-The top's registers are balanced to the partitions' arrival, 3.5 ns at
-the slow corner with a spread of 0.3 ns, instead of being padded to 4.7 ns.
-The ``shadow_clk`` gate is split per register group and placed beside the
-trunk. This brings the port and cross-level derate from 0.47 to 0.35 ns.
-The balance must also hold at the fast corner for hold: a top register that
+The top's registers are balanced to the partitions' arrival, 3.5 ns at the
+slow corner with a spread of 0.3 ns, instead of being padded to 4.7 ns. The
+``shadow_clk`` gate is split per register group and placed beside the trunk.
+This brings the port and cross-level derate from 0.47 to 0.35 ns. The
+balance must also hold at the fast corner for hold: a top register that
 drives a partition input keeps its clock at least 0.20 ns after the
 partition's ``clk`` pin (0.220 ns in ``signoff-6``), in function and capture
 mode, because the partition's fast view asks 0.381 ns of hold at the pin.
@@ -213,26 +213,26 @@ The source stream must enter its registers with no logic in front. In
 ``src_router`` the head and spare entries become the port registers: each
 ``src_*`` bit reaches them through one 2:1 select whose select comes from
 registers only. The head takes the port data whenever it is free and no
-spare waits, and the spare whenever the head is held and the spare is
-empty, whatever ``src_valid`` is. ``src_valid`` goes only to ``head_valid``
-and ``spare_valid``. The source row count, which in 1.2 compares the
-arriving pair's tag with the newest row's as the head loads, takes the
-head's tag in the cycle after the load and corrects ``lead`` for the
-decision of that cycle. Every pair is then accepted, routed, dropped and
-counted in the same cycle as in 1.2. The hold cell stays allowed behind the
-port and is counted in the table.
+spare waits, and the spare whenever the head is held and the spare is empty,
+whatever ``src_valid`` is. ``src_valid`` goes only to ``head_valid`` and
+``spare_valid``. The source row count, which in 1.2 compares the arriving
+pair's tag with the newest row's as the head loads, takes the head's tag in
+the cycle after the load and corrects ``lead`` for the decision of that
+cycle. Every pair is then accepted, routed, dropped and counted in the same
+cycle as in 1.2. The hold cell stays allowed behind the port and is counted
+in the table.
 
 The keep-out case runs from ``u_src_router``, west of the keep-out, to the
-north pins of partition 2 (x 2,581 to 3,781 um), passing the keep-out
-(x 1,888 to 2,209 um) through the 71.82 um gap above the partitions or
-north of it. The wire delay is an estimate at 0.35 ns per mm with buffer
-repeaters. Across the partition's 5.0 ns input budget the top uses about
-0.35 + 0.45 + 0.9 = 1.7 ns.
+north pins of partition 2 (x 2,581 to 3,781 um), passing the keep-out (x
+1,888 to 2,209 um) through the 71.82 um gap above the partitions or north of
+it. The wire delay is an estimate at 0.35 ns per mm with buffer repeaters.
+Across the partition's 5.0 ns input budget the top uses about 0.35 + 0.45 +
+0.9 = 1.7 ns.
 
 In the register file, ``DROP_COUNT`` and ``MISS_COUNT`` add the number of
 registered pulses to a 32-bit count and saturate on the carry out. Their
-upper 24 bits take an increment of the registered count prepared beside
-the sum and selected by the carry out of the low 8 bits, so the carry chain
+upper 24 bits take an increment of the registered count prepared beside the
+sum and selected by the carry out of the low 8 bits, so the carry chain
 behind the pulse count is 8 bits long.
 
 Hold at the fast corner
@@ -263,8 +263,8 @@ unless named.
 
 A ``sg13g2_sdfrbpq_2`` in place of a ``_1`` launch flop takes 0.05 ns less
 from clock to output at 90 fF in the fast Liberty, which would leave the
-capture case at about +0.01 ns. We therefore keep the repair from resizing those
-flops.
+capture case at about +0.01 ns. We therefore keep the repair from resizing
+those flops.
 
 Shift and capture stay at 25 MHz (40 ns phases from the 10 ns test clock),
 with the slack of ``signoff-6``: setup +3.195 ns at the top and +9.077 ns in
@@ -290,16 +290,18 @@ The partition's core is 2,092,490 um2 and its macros take 600,410 um2, so
    ==========================================  ===========  ===========
 
 That leaves 4,920 um2 for the remaining -0.724 ns, routing repair and the
-RTL changes. The new registers (about 30 flops at 63.5 um2 in the write
-queue and the phase steps) and their logic come to about 3,500 um2, an
-estimate. The area is recovered in three places:
+RTL changes. The new registers, 16 in the write queue and 16 for the two
+phase steps, take 2,030 um2 at 63.5 um2 each, and with the extra integer
+adders and the head selects the changes come to about 3,500 um2, an
+estimate from cell areas. Only about 1,400 um2 then remain for the repair
+of -0.724 ns and the routing repair, so area is recovered in three places:
 
 * The reset and scan enable trees. With ``test_mode`` and ``scan_en``
   multicycle in the flow SDC, the repair stops upsizing trees that sign-off
   times only in the test modes.
 * The hold cells at the macro inputs, which the macro clock lead removes.
-* Downsizing after the timing repair on paths with margin, through the flow
-  setting ``RECOVER_POWER`` at global route.
+* Downsizing on paths with margin after the repair at global route
+  (``repair_timing -recover_power``), which the flow does not run today.
 
 Each is measured in the next tree run. The final figure must stay at or
 below 506,000 um2 (52.87%).
@@ -321,57 +323,57 @@ workload comes to about 322 mW for the block (263.2 mW in ``signoff-6``) and
    partition  0.113%         0.14%            0.4%   0.17%
    =========  =============  ===============  =====  =======================
 
-At 1.25 times the power the two levels add to 1.43% against the 2%
-limit. The grid does not change.
+At 1.25 times the power the two levels add to 1.43% against the 2% limit.
+The grid does not change.
 
 Decisions
 ---------
 
 .. table:: Decisions
 
-   ========================  ==================================  ================================  ==================================
-   Decision                  RTL                                 Flow or constraint                Shown by
-   ========================  ==================================  ================================  ==================================
-   Window depth 4            ``mvi_pkg`` unchanged               none                              partition ``test=workload``
-                                                                                                   (``latency_cycles`` 15,
-                                                                                                   ``window_depth`` 4), goal
-                                                                                                   ``latency_over_window``
-   Macro clock lead 0.55 ns  none                                macro clock pins given an         tree stage report with
-                                                                 insertion offset in the tree      ``u_crossbar`` at or above 0 ns,
-                                                                 stage                             flat hold at ``A_DIN``
-   Write queue head          ``write_queue``: head swap, mask    none                              every partition bench run, bounded
-                             and last-part flag registered per                                     equivalence with the 1.2 queue
+   ========================  ==================================  ==================================  ==================================
+   Decision                  RTL                                 Flow or constraint                  Shown by
+   ========================  ==================================  ==================================  ==================================
+   Window depth 4            ``mvi_pkg`` unchanged               none                                partition ``test=workload``
+                                                                                                     (``latency_cycles`` 15,
+                                                                                                     ``window_depth`` 4), goal
+                                                                                                     ``latency_over_window``
+   Macro clock lead 0.55 ns  none                                macro clock pins given an           tree stage report with
+                                                                 insertion offset in the tree        ``u_crossbar`` at or above 0 ns,
+                                                                 stage                               flat hold at ``A_DIN``
+   Write queue head          ``write_queue``: head swap, mask    none                                every partition bench run, bounded
+                             and last-part flag registered per                                       equivalence with the 1.2 queue
                              bank, ``ready`` from registered
                              terms
-   Carry-select wrap         ``phase_unit``:                     none                              partition ``test=views``,
-                             ``pitch - N * 2^16`` and                                              ``test=edges``, ``test=sweep``,
-                             ``2 * pitch - N * 2^16``                                              bounded equivalence
-                             registered
-   Source port registers     ``src_router``: head and spare      hold cell allowed behind the      top ``test=runahead``,
-                             entries loaded from ``src_*``       port                              ``test=holds``, ``test=traffic``,
-                             through one select, row count from                                    ``test=seams``, bounded
-                             the head                                                              equivalence, ``src_*`` slack in
-                                                                                                   sign-off
-   Counters                  ``reg_file``: carry-select          none                              top ``test=registers``,
-                             increment of ``DROP_COUNT`` and                                       ``test=traffic``
+   Carry-select wrap         ``phase_unit``: integer parts of    none                                partition ``test=views``,
+                             ``pitch - N`` and                                                       ``test=edges``, ``test=sweep``,
+                             ``2 * pitch - N`` registered                                            bounded equivalence
+   Source port registers     ``src_router``: head and spare      hold cell allowed behind the        top ``test=runahead``,
+                             entries loaded from ``src_*``       port                                ``test=holds``, ``test=traffic``,
+                             through one select, row count from                                      ``test=seams``, bounded
+                             the head                                                                equivalence, ``src_*`` slack in
+                                                                                                     sign-off
+   Counters                  ``reg_file``: carry-select          none                                top ``test=registers``,
+                             increment of ``DROP_COUNT`` and                                         ``test=traffic``
                              ``MISS_COUNT``
-   Top tree at 3.5 ns        none                                no padding to 4.7 ns,             top tree latency report, sign-off
-                                                                 ``shadow_clk`` gate split, top    clock check, capture hold
+   Top tree at 3.5 ns        none                                no padding to 4.7 ns,               top tree latency report, sign-off
+                                                                 ``shadow_clk`` gate split, top      clock check, capture hold
                                                                  leaves at least 0.20 ns after
                                                                  partition pins (fast)
-   Test controls             none                                flow SDCs: ``test_mode`` and      tree stage without ``RESET_B`` or
-                                                                 ``scan_en`` (top: the alignment   ``SCE`` failures,
-                                                                 register) multicycle in function  ``make sta-scan-enable``
+   Test controls             none                                flow SDCs: ``test_mode`` and        tree stage without ``RESET_B`` or
+                                                                 ``scan_en`` (top: the alignment     ``SCE`` failures,
+                                                                 register) multicycle in function    ``make sta-scan-enable``
                                                                  timing
-   No slow cell              none                                partition flow SDC caps data      placed per-unit report, no cell
-                                                                 slew at 0.5 ns                    above 0.45 ns
-   Area within 53%           none                                ``repair_timing -recover_power``  sign-off utilization at or below
-                                                                 after the repair at global route  52.87%
-   ========================  ==================================  ================================  ==================================
+   No slow cell              none                                partition flow SDC caps data        placed per-unit report, no cell
+                                                                 slew at 0.5 ns                      above 0.45 ns
+   Area within 53%           none                                downsizing                          sign-off utilization at or below
+                                                                 (``repair_timing -recover_power``)  52.87%
+                                                                 after the repair at global route
+   ========================  ==================================  ==================================  ==================================
 
-The bounded equivalence runs compare the 1.2 unit and the grade's unit
-cycle by cycle from reset on every output, with yosys, and must first be
-seen to fail on a changed copy. They are planned, not written.
+The bounded equivalence runs compare the 1.2 unit and the grade's unit cycle
+by cycle from reset on every output, with yosys, and must first be seen to
+fail on a changed copy. They are planned, not written.
 
 Open items
 ----------

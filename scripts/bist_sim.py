@@ -22,7 +22,9 @@ def main():
     parser.add_argument("--fail-bit", type=int, required=True, help="BIST_FAIL bit of that macro, 4r + b")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
+    gate_sim.add_period_option(parser)
     args = parser.parse_args()
+    period = gate_sim.period_plusargs(args.period_ns, LABEL)
 
     tests = os.path.join(gate_sim.ROOT, "tests", "bist")
     gate_level = bool(args.top_netlist or args.region_netlist)
@@ -54,7 +56,7 @@ def main():
                         writer.write(reader.read())
         print(f"NOTE {LABEL}: {name} run, BIST_FAIL {want:04x} expected")
         lines = gate_sim.compile_and_run(LABEL, work, "bist_tb", sources, defines,
-                                         plusargs + [f"+bist_fail={want:x}"], args.timeout, gate_level)
+                                         plusargs + [f"+bist_fail={want:x}"] + period, args.timeout, gate_level)
         faults = [line for line in lines if line.startswith("sram_model: bit")]
         if plusargs and len(faults) != 1:
             gate_sim.fail(f"+sram_fault={args.fault} selects {len(faults)} macros, expected exactly one", LABEL)

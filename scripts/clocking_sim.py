@@ -14,8 +14,11 @@ BENCHES = {
     "marker": "marker_tb",
 }
 
+# The capture bench holds clk_core low, so only the marker bench takes the core period.
+CORE_CLOCKED = {"marker"}
 
-def build_and_run(name, top_module, work, timeout):
+
+def build_and_run(name, top_module, work, timeout, plusargs):
     label = f"sim-clocking {name}"
     with open(os.path.join(gate_sim.ROOT, "designs", "mvi_top.json")) as handle:
         rtl = [os.path.join(gate_sim.ROOT, path) for path in json.load(handle)["files"]]
@@ -30,7 +33,7 @@ def build_and_run(name, top_module, work, timeout):
                "-I" + os.path.join(gate_sim.ROOT, "rtl")] + sources
     build_seconds = gate_sim.run(command, os.path.join(work, f"{name}_build.log"), timeout, label)
     log = os.path.join(work, f"{name}.log")
-    run_seconds = gate_sim.run([os.path.join(objects, top_module)], log, timeout, label)
+    run_seconds = gate_sim.run([os.path.join(objects, top_module)] + plusargs, log, timeout, label)
     print(f"NOTE {label}: build {build_seconds:.0f} s, run {run_seconds:.0f} s, log {log}")
     with open(log) as handle:
         gate_sim.verdict(label, handle.read().splitlines())
@@ -41,14 +44,16 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    gate_sim.add_period_option(parser)
     args = parser.parse_args()
+    period = gate_sim.period_plusargs(args.period_ns, "sim-clocking")
 
     failed = []
     for name in args.benches:
         if name not in BENCHES:
             gate_sim.fail(f"unknown bench {name}", "sim-clocking")
         try:
-            build_and_run(name, BENCHES[name], args.work, args.timeout)
+            build_and_run(name, BENCHES[name], args.work, args.timeout, period if name in CORE_CLOCKED else [])
         except SystemExit as result:
             if result.code:
                 failed.append(name)

@@ -10,6 +10,21 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, "scripts")
 SRAM_MODEL = os.path.join(ROOT, "tb", "sram_model.sv")
+RELEASED_PERIOD_NS = 8.4595
+
+
+def add_period_option(parser):
+    """The core period follows CORE_PERIOD_NS, as the SDCs do, and is the released one where that is empty."""
+    parser.add_argument("--period-ns", type=float, default=float(os.environ.get("CORE_PERIOD_NS") or RELEASED_PERIOD_NS),
+                        help="core clock period")
+
+
+def period_plusargs(period_ns, label):
+    if not period_ns > 0:
+        fail(f"core period {period_ns} ns", label)
+    if period_ns != RELEASED_PERIOD_NS:
+        print(f"NOTE {label}: core clock {period_ns:g} ns")
+    return [f"+period_ns={period_ns:g}"]
 
 
 def cell_models():

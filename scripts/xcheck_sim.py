@@ -18,7 +18,9 @@ def main():
     parser.add_argument("--region-netlist")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=300)
+    gate_sim.add_period_option(parser)
     args = parser.parse_args()
+    period = gate_sim.period_plusargs(args.period_ns, LABEL)
 
     gate_level = bool(args.top_netlist or args.region_netlist)
     defines = {}
@@ -35,7 +37,7 @@ def main():
         print(f"NOTE {LABEL}: RTL of mvi_top")
     sources = [os.path.join(gate_sim.ROOT, "tests", "xcheck", "xcheck_tb.sv"), gate_sim.SRAM_MODEL] + sources
 
-    lines = gate_sim.compile_and_run(LABEL, args.work, "xcheck_tb", sources, defines, [], args.timeout, gate_level)
+    lines = gate_sim.compile_and_run(LABEL, args.work, "xcheck_tb", sources, defines, period, args.timeout, gate_level)
     gate_sim.verdict(LABEL, lines)
     print(f"PASS {LABEL}")
 

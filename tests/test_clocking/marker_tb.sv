@@ -4,7 +4,6 @@ module marker_tb;
   import mvi_pkg::*;
 
   localparam real TEST_PERIOD_NS = 10.0;
-  localparam real CORE_PERIOD_NS = 8.4595;
   localparam int  STEADY_CYCLES = 24;             // scan_en high this long before shift edges are judged
   localparam int  RUN_CYCLES = 64;
 
@@ -52,7 +51,21 @@ module marker_tb;
   );
 
   always #(TEST_PERIOD_NS / 2.0) clk_test = ~clk_test;
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+
+  // CORE CLOCK
+  // +period_ns sets the core period, 8.4595 ns by default. A period that is
+  // not positive is refused, since the clock would toggle in zero time.
+  real core_period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.4595;
+    if (!(core_period_ns > 0.0)) begin
+      $display("FAIL marker: core period %0.4f ns", core_period_ns);
+      $finish;
+    end
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
 
   // Phase 0 clocks partition 0 in test mode.
   wire phase0 = dut.u_region0.clk;

@@ -2,7 +2,6 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD_NS = 8.4595;
   localparam real REG_PERIOD_NS = 50.0;
   localparam real TEST_PERIOD_NS = 10.0;
   localparam int  REG_TIMEOUT = 200;
@@ -70,7 +69,21 @@ module xcheck_tb;
   `include "sdf_annotate.svh"
 `endif
 
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+  // CORE CLOCK
+  // +period_ns sets the core period, 8.4595 ns by default. A period that is
+  // not positive is refused, since the clock would toggle in zero time.
+  real core_period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.4595;
+    if (!(core_period_ns > 0.0)) begin
+      $display("FAIL xcheck: core period %0.4f ns", core_period_ns);
+      $finish;
+    end
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
   always #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
   always #(TEST_PERIOD_NS / 2.0) clk_test = ~clk_test;
 

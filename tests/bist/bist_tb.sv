@@ -77,8 +77,9 @@ module bist_tb;
     if (!(core_period_ns > 0.0)) begin
       $display("FAIL bist: core period %0.4f ns", core_period_ns);
       $finish;
+    end else begin
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
     end
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   always #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;

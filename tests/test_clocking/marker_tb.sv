@@ -63,8 +63,9 @@ module marker_tb;
     if (!(core_period_ns > 0.0)) begin
       $display("FAIL marker: core period %0.4f ns", core_period_ns);
       $finish;
+    end else begin
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
     end
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   // Phase 0 clocks partition 0 in test mode.

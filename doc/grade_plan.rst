@@ -74,6 +74,8 @@ Run ``grade-place-1`` (commit ``ef22c85``) synthesized the released RTL at
    ``u_phase``, ``u_arbiter``                                  ``grade-place-1``, tree stage  -0.321, -0.009
    top, ``src_valid`` to ``u_src_router.head_entry[32]_reg``   ``grade-place-1``, placed      +0.018
    top, ``u_reg_file.late_q[2]_reg`` to ``drop_count[5]_reg``  ``grade-place-1``, placed      +0.034
+   top, ``src_valid`` to ``u_src_router.even_col[7]_reg``      ``grade-place-1``, tree stage  -0.334 (74 ends)
+   top, ``u_reg_file.late_q[2]_reg`` to ``drop_count[15]``     ``grade-place-1``, tree stage  -0.109 (57 ends)
    ==========================================================  =============================  ==================
 
 Placed figures have ideal clocks and placement parasitics. "Moved" figures
@@ -85,9 +87,13 @@ times at the core period, because the flow SDC leaves ``test_mode`` and
 ``scan_en`` free with the 5.0 ns input budget: ``test_mode`` through the
 reset bypass to every ``RESET_B`` (-0.80 ns) and ``scan_en`` to the bank
 clock gates' ``SCE`` (-0.84 ns). The top placed without a failing endpoint,
-but with ideal clocks and before hold repair, so the 0.47 ns of clock derate
-and the 0.60 ns hold cell of ``signoff-6`` are still to come on its source
-input.
+but with ideal clocks and before hold repair. After its clock tree it fails
+131 endpoints (-0.334 ns, TNS -14.6 ns), all in ``u_src_router`` and
+``u_reg_file``. On the source input the mean arrival, which the input delay
+counts from, is 5.557 ns under the late derate while the capturing register
+sees 4.855 ns under the early one, so the tree's derate alone costs 0.70 ns
+there, ahead of 2.30 ns of logic and buffers. The 0.60 ns hold cell of
+``signoff-6`` was not yet in.
 
 SRAM read and the partition's clock
 -----------------------------------
@@ -383,8 +389,8 @@ Open items
   gives them.
 * The area that each recovery item returns has not been measured.
 * Power and IR are scaled from ``signoff-6``, not simulated at 7.0496 ns.
-* The top of ``grade-place-1`` was placed against the placed partition's
-  model, with ideal clocks and before hold repair. Its tree figures come
-  from the same run's clock tree stage, without timing after the tree.
+* The top of ``grade-place-1`` was placed and its tree built against
+  interim models of the partition's clock tree database, and was not
+  routed.
 * The effect of larger drivers on the hold cases is estimated from the
   Liberty, not timed.

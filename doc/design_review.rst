@@ -440,3 +440,305 @@ slack 0.223 ns from ``hsync_end[10]`` through two gates and 0.311 ns from
 ``vsync_end[11]`` at the fast corner, so the new one-gate path from a shadow
 flop on a ``shadow_clk`` leaf keeps a margin of about one gate delay less).
 ``rst_test_n`` alone leaves function mode and the syncs as the plan says.
+
+Release 2.0 plan: the 141.85 MHz grade
+--------------------------------------
+
+The plan of the 141.85 MHz grade (*The 141.85 MHz grade: plan*) was reviewed
+before any of its RTL or flow changes were written, independently of its
+drafting. It was read against the requirements (*Nyons-MVI
+hand-off*, sections *Clocks and modes*, *Targets* and *Floorplan*), the
+specification, the interface, the run record *Released RTL placed at 7.0496
+ns* with the placement and clock tree reports of run ``grade-place-1``
+(worst path of each unit, clock latency and skew, repair area), the records
+and excerpts of ``signoff-6``, the own checks record, the locked limits and
+sign-off configurations of ``mvi_region_142`` and ``mvi_top_142``, the SDCs,
+the RTL of the units that the plan changes, and the kit's standard cell and
+SRAM Liberty at the slow and fast corners. Each case was worked from the
+plan's figures and these records. No synthesis, layout or timing run was
+made for this review, so every slack below is an estimate built from report
+lines and Liberty tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Change to the plan, or the reason for none
+     - Covered by
+   * - G1
+     - Write queue and arbiter at 7.0496 ns. The failing write queue paths
+       pass the arbiter's ``write_take``. On the tree stage's worst, from
+       ``bank_read[1]`` through the bank's hold lookup, ``write_take``
+       settles about 4.14 ns after the launch edge (6.32 ns on the
+       ``u_arbiter`` path, launch clock 2.18 ns), and about 2.8 ns of select
+       logic follow it to ``write_mask[0]`` (-0.584 ns). With the registered
+       head copies only an AND-OR of four and a fanout buffer, about 0.7 ns,
+       follow ``write_take``, so ``write_mask``, ``issued_swap`` and ``ready`` end
+       near +1.5 ns. That part holds. The arbiter's failing path
+       (``bank_read[1]`` to ``issue_addr[7]``, -0.009 ns) uses the same
+       ``write_take`` and none of the queue's change. It loses 1.52 ns in
+       two ``sg13g2_buf_1`` repeaters (0.460 and 0.581 ns) and a
+       ``sg13g2_nor2_1`` (0.477 ns) on the way to the address registers
+       under the macro pins, so the stage table's "gains from the write
+       queue" is wrong. Sized drivers there would give about +1.0 ns.
+     - moderate
+     - The window stage's fix is the sizing of the ``write_take`` to
+       ``mem_addr`` wire, not the queue. The plan should say so and tie it
+       to the slow-cell rule once that rule is enforceable (G13).
+     - Tree stage per-unit report of the grade's next run, with
+       ``u_arbiter`` and ``u_write_queue`` at or above 0 ns.
+   * - G2
+     - Head copy after a take and a push in one cycle. Bank queue ``b``
+       holds one part P1. In cycle t the arbiter takes P1 and the write
+       pipeline pushes P2 into the same bank. P2 becomes the head at t + 1,
+       but the next-head lookup at t reads ``bank_order`` at the slot that
+       the push is still writing, so the registered swap, mask and
+       last-part flag load P1's successor from before the push. P2 is then
+       written with the wrong half mask or exchange, and ``ready`` may count
+       the wrong release. The plan bypasses only a push into an
+       empty bank queue. A drop (``bank_drop``) in the cycle of a push
+       has the same hazard.
+     - serious
+     - Load the copy from the pushed part whenever the push lands in the
+       slot that is the head in the next cycle, which is when the queue is
+       empty or holds one part that is taken or dropped in that cycle.
+     - Bounded equivalence with the 1.2 queue, deep enough to reach a take
+       and a push on one bank in one cycle, first seen to fail on a copy
+       without this bypass. Partition bench runs ``test=packing`` (half
+       words at odd first columns) and ``test=workload``.
+   * - G3
+     - SRAM read into ``u_crossbar.bank_word``. The slow Liberty gives
+       6.446 ns from ``A_CLK`` to ``A_DOUT`` at 10 fF (6.77 ns derated),
+       so with 0.33 ns of setup and 0.25 ns of uncertainty the path is
+       -0.30 ns with ideal clocks. A lead of 0.55 ns with 0.10 ns of
+       derate gives +0.15 ns, which checks. The margin is thin on two
+       counts that the plan leaves open. The derate of 0.10 ns needs the
+       macro branch to leave the register tree after the common trunk of
+       ``grade-place-1`` (0.075 ns of reconvergence credit, so 0.75 ns
+       shared). Branching at the root costs up to 0.07 ns more. The
+       access rises to 6.499 ns at 34 fF, 0.055 ns more derated. Together
+       they leave about +0.03 ns, and the plan's gate of 0 ns at the tree
+       stage leaves nothing for routing. The write data estimate into
+       ``A_DIN`` (about 1.5 ns) scales the fast-corner hold path, which is
+       the shortest. The setup path is the longest, through the entry
+       select and the exchange mux, but ``A_DIN`` setup is negative (-0.94
+       to -0.40 ns), so an estimated 3 ns of path still leaves about 3 ns
+       after the lead.
+     - moderate
+     - State the lead as measured at the slow corner after routing
+       (every macro clock pin at least 0.55 ns ahead of every
+       ``bank_word`` register), give the branch point, keep each read
+       register's ``A_DOUT`` load at 10 fF or less, and ask +0.10 ns of
+       ``u_crossbar`` at the tree stage.
+     - Tree stage per-unit report, then the partition's sign-off setup at
+       the slow corner on ``bank_word`` and flat hold at ``A_DIN``.
+   * - G4
+     - Phase accumulator carry. In ``grade-place-1`` the carry chain of the
+       fraction add reaches the compare about 3.34 ns after the launch edge
+       (5.563 ns, launch clock 2.222 ns), and the compare and subtract
+       behind it take 3.26 ns to ``position_1[33]`` (-0.321 ns). With the
+       integer sums prepared for both carries only two select levels,
+       about 0.45 ns, follow the carry, which gives about +2.5 ns. The
+       ``pitch - N`` and ``2 * pitch - N`` registers fit 8 bits, because
+       ``PITCH`` is U1.16 and ``N`` is 8 to 64. The accumulators
+       ``pixel_pos`` and ``row_pos`` wrap the same way (add, then compare
+       the integer part with ``N``), and the reports name only the worst
+       of the 9 failing ``u_phase`` endpoints.
+     - minor
+     - Holds for ``position_g`` and ``position_b``. The plan should list
+       all ``u_phase`` endpoints of the tree stage and give the
+       accumulators the same select if they are among them.
+     - Tree stage per-unit report with every ``u_phase`` endpoint, partition
+       ``test=views``, ``test=edges``, ``test=sweep``, bounded equivalence.
+   * - G5
+     - Source input at 3.8 ns and the top's counters. The input delay counts
+       from the late-derated mean arrival and the capture register is
+       early-derated, so the tree costs 10% of its insertion plus the
+       register's offset from the mean: 0.70 ns in ``grade-place-1`` (5.557
+       against 4.855 ns), 0.49 ns in the hierarchical report of
+       ``signoff-6`` and 0.55 ns in its flat check (4.744 against 4.197 ns).
+       The plan's 0.35 ns puts the register exactly at the mean of a 3.5 ns
+       tree. With the planned 0.3 ns spread the register can sit 0.15 ns
+       early, and the head's input chooses among the port, the spare and
+       its own value, one more level than the "one 2:1 select" unless the
+       hold is a clock enable (about 0.25 ns). The path then keeps about
+       +0.9 ns with the 3.5 ns tree and +0.8 ns with that of ``signoff-6``.
+       The counter path ``late_q[2]`` to ``drop_count[15]`` failed by
+       -0.109 ns because its launch clock came 0.61 ns after the capture's
+       (5.610 against 5.001 ns). With the 8-bit carry and the tree's 0.3 ns
+       spread it has about 3.3 ns of logic against 5.85 ns.
+     - minor
+     - Holds. The port table should count the register's offset from the
+       mean and the keep select.
+     - ``src_*`` slack in the top's sign-off and in the flat timing own
+       check, top bench runs ``test=runahead``, ``test=holds``,
+       ``test=traffic``, ``test=registers``.
+   * - G6
+     - Top register to a partition input past the keep-out. The plan takes
+       partition 2 at 2.5 mm, but the farthest partition input is about
+       3.9 mm from ``src_router`` (specification, *Port budgets of the
+       partition*), in partition 3, also past the keep-out. In
+       ``signoff-6`` the top's registers sat at 4.69 ns and the partitions'
+       registers at 4.52 to 4.71 ns (own check of the partition clock
+       balance), so the launch does not lag and the derate across the
+       ``clk_core`` port is 0.05 x (4.69 + 4.71) = 0.47 ns. The top then
+       uses 0.47 + 0.45 + 3.9 x 0.35 = 2.29 ns of the partition's 5.0 ns
+       input budget (+2.7 ns), or +2.8 ns with the 3.5 ns tree. The
+       partition side has 7.0496 - 5.0 - 0.25 - 0.37 = 1.43 ns, less 0.21 ns
+       of its own derate (10% of its 2.08 ns tree, which the plan writes as
+       none) and 0.35 ns of input select, so +0.87 ns, not +1.08 ns. The
+       plan's +4.4 ns is against a flat 6.43 ns that neither sign-off
+       applies. Its 3.5 ns tree rests on 1.40 ns to partition 3's pin at
+       placement parasitics, while the routed partitions of ``signoff-6``
+       arrived near 4.6 ns.
+     - minor
+     - Holds. The port table should give partition 3 against the 5.0 ns
+       budget, the partition input derate, and the tree target as the
+       partitions' routed arrival, with the 0.47 ns derate as the design
+       case.
+     - Flat timing own check at the slow corner, the top's sign-off against
+       the partition views, the partition's port budgets in its sign-off,
+       the top tree latency report.
+   * - G7
+     - Hold on the ``scan_en`` port and the test controls' exception. The
+       port hold is +0.004 ns fast (own check, ``signoff-5`` and
+       ``signoff-6``). The plan holds it by "no resizing" but names no
+       means, and the synchronizer's clock hangs on the ``clk_test`` tree
+       that also feeds the core clock mux, which the top tree work
+       rebuilds, so a move of a few ps fails it. The multicycle on
+       ``test_mode`` and ``scan_en`` in the flow SDCs needs its hold
+       multiplier. A setup multiplier N alone moves the hold check N - 1
+       periods later, and the hold repair would pad every ``RESET_B`` and
+       ``SCE`` pin. The flow SDCs leave both controls free so that the flow
+       repairs the scan enable tree, so N must stay at 4 or below (28.2 ns
+       within the 29.75 ns that the 40 ns shift phase leaves after its
+       10 ns budget and the uncertainty).
+     - moderate
+     - Give the ``scan_en`` port path a hold margin of 0.05 ns in the flow's
+       repair, or fix its port buffer and first synchronizer stage. Write
+       the exception as setup 4 and hold 3 with its reason.
+     - ``make sta-scan-enable`` at both corners as a gate of the grade's
+       runs, the tree stage without ``RESET_B`` or ``SCE`` failures and
+       with its hold repair area reported.
+   * - G8
+     - Output hold at the fast corner (missed). The hold table has the
+       source input but not the outputs with a 0 ns minimum, ``src_ready``
+       (``src_*`` output budget 3.8 ns) and ``out_*``. The reference is
+       the late-derated mean, so a port register 0.15 ns early on the mean
+       of a top tree of about 1.6 ns at the fast corner needs 0.15 + 0.16 +
+       0.05 = 0.36 ns of clock to output and port buffer, about what a
+       ``sg13g2_sdfrbpq_1`` and a buffer give there (0.13 to 0.24 ns and
+       0.05 to 0.10 ns). The own checks of 1.2 before routing gave
+       -0.183 ns at ``src_ready`` at the fast corner.
+     - moderate
+     - Add ``src_ready`` and ``out_*`` to the hold table with a rule: the
+       port register at or after the mean, or a hold cell allowed behind
+       it and counted in the setup table.
+     - Top sign-off hold at the fast corner on ``src_ready`` and ``out_*``,
+       flat timing own check at the fast corner.
+   * - G9
+     - Shift and capture at 25 MHz. The 40 ns phases, the 10 ns budgets and
+       the lockup latches (10 ns hold, closed for 20 ns) do not depend on
+       the core period, and ``signoff-6`` had +3.195 ns (top) and +9.077 ns
+       (partition) of setup in both modes. Capture hold at partition 3's
+       inputs was +0.062 ns with the launch 0.220 ns after the pin, so the
+       plan's rule of 0.20 ns leaves +0.042 ns. The core period does reach
+       the chain ends in function mode. ``scan_out*`` has a 2.1 ns output
+       budget, and the chain's lockup latch opens on the falling edge, so
+       the latch, the port buffer and the derate share 7.0496 / 2 - 2.1 -
+       0.25 = 1.17 ns (1.88 ns at 8.4595 ns). The path was not among the
+       failing endpoints of ``grade-place-1``, but its slack is not
+       reported.
+     - minor
+     - Holds for the test modes. The port table should add ``scan_out*``
+       in function mode as a half-cycle path.
+     - Sign-off of both levels in shift and capture at every corner,
+       ``make sim-scan``, function-mode setup on ``scan_out*``.
+   * - G10
+     - IR at the new gather power. 0.823% x 1.20 x 1.02 = 1.01% at the top
+       against its locked share of 1.2% (0.19% left, about 19% more
+       power), and 0.113% to 0.14% in the partition against 0.4%. At 1.25
+       times the power the levels add to (1.01 + 0.14) x 1.25 = 1.44%
+       against 2%. The sign-off judges each level at the workload's own
+       power against its share, which already holds the factor 1.25
+       (specification, *Power grid and IR budget*), and the grade's design
+       files run the workload at 7.0496 ns as the power check asks. Shift
+       stays at 0.250%.
+     - none
+     - Holds.
+     - IR and power in the sign-off of both levels, gather and shift.
+   * - G11
+     - Latency at window depth 4. 15 cycles, 11 + 4, are 105.7 ns at
+       7.0496 ns. No change adds a stage on the pixel path, because the row
+       count's move acts on ``lead`` at the source side only, and the 40
+       blanking cycles before a swap still exceed the latency.
+     - none
+     - Holds.
+     - Partition ``test=workload`` (``latency_cycles`` 15,
+       ``window_depth`` 4), goal ``latency_over_window``.
+   * - G12
+     - Utilization at the fixed outline. The figures check: 53% of
+       2,092,490 um2 less 600,410 um2 of macros allows 508,610 um2, and
+       503,690 um2 at the tree stage is 52.76%. The 1,400 um2 left after
+       the RTL changes is a tree-stage figure. In 1.2 a tree-stage database
+       of the same 25,676-cell netlist had hold buffers at 1.01% of cell
+       area (own checks, *Final checks before routing*) and the signed-off
+       partition 1.82%, about 3,700 um2 more. The grade's tree stage is at
+       1.16% (5,862 um2). If its hold cells grow the same way the
+       partition reaches about 510,600 um2 (53.09%) before any routing
+       repair, unless the recovery returns more than 2,000 um2. None of the
+       three recovery items is measured, and the worst flat ``A_DIN`` hold
+       path of ``signoff-6`` had no hold cell, so the macro lead may return
+       little.
+     - serious
+     - Measure the recovery before the RTL changes go in (the downsizing
+       pass and the test-control exception are flow changes that run on
+       the released RTL), count the growth of hold cells after the tree,
+       and name a fallback if the sum comes short.
+     - The grade's next tree and routed runs with their repair areas, the
+       own check's utilization at or below 53%.
+   * - G13
+     - Slow cells against the slew cap (missed). The plan caps data slew at
+       0.5 ns to meet "no cell above 0.45 ns", but the tree stage of
+       ``grade-place-1`` has cells that pass the cap and break the rule: a
+       ``sg13g2_nand3b_1`` of 0.470 ns at 0.483 ns of output slew, a
+       ``sg13g2_buf_1`` of 0.460 ns at 0.442 ns, each driven by a slew well
+       under the cap. The plan's check of the per-unit report would
+       fail on a layout that the flow considers repaired.
+     - minor
+     - Cap the data slew at about 0.35 ns, where a ``sg13g2_buf_1`` stays
+       near 0.38 ns, or make 0.45 ns a guide and judge the stages by their
+       slack.
+     - Placed and tree stage per-unit reports.
+
+The review also recomputed and found sound: the frame and clock figures
+(4256 x 2222 x 60 Hz = 567.41 MHz, a quarter of it 141.85 MHz, 7.0496 ns),
+the stage budget's sums (5.84, 5.85, 5.63 and -0.40 ns), the derate of the
+worst partition path of ``signoff-6`` (1.29 and 1.52 ns of its own clock,
+0.067 ns of credit, 0.14 ns), the flop's setup and clock to output against
+the report lines, the power scale (1.20, 322 mW and 75 mW), and the area
+percentages of the plan's table.
+
+The plan itself is unchanged. It should change in these points:
+
+* The window stage's fix is the sizing of the ``write_take`` to ``mem_addr``
+  wire (G1).
+* The head copy's bypass covers a push into the slot that becomes the head,
+  including a take or drop of the only part in the same cycle (G2).
+* The macro lead is specified as measured after routing, with its branch
+  point, the read register's load and a tree-stage target of +0.10 ns (G3).
+* Every ``u_phase`` endpoint of the tree stage is listed (G4).
+* The port table counts the register offset, the keep select, the partition
+  input derate, partition 3 at 3.9 mm against the 5.0 ns budget and
+  ``scan_out*`` in function mode, and carries 0.47 ns as the design case of
+  the cross-level derate (G5, G6, G9).
+* The ``scan_en`` port path gets a hold margin in the flow, and the
+  test-control exception is setup 4 and hold 3 (G7).
+* The hold table adds ``src_ready`` and ``out_*`` (G8).
+* The area recovery is measured and the growth of hold cells after the tree
+  is counted before the RTL changes, with a fallback (G12).
+* The slew cap follows the slow-cell rule, or the rule becomes a guide
+  (G13).

@@ -476,8 +476,8 @@ lines and Liberty tables.
        ``u_arbiter`` path, launch clock 2.18 ns), and about 2.8 ns of select
        logic follow it to ``write_mask[0]`` (-0.584 ns). With the registered
        head copies only an AND-OR of four and a fanout buffer, about 0.7 ns,
-       follow ``write_take``, so ``write_mask``, ``issued_swap`` and ``ready`` end
-       near +1.5 ns. That part holds. The arbiter's failing path
+       follow ``write_take``, so ``write_mask``, ``issued_swap`` and
+       ``ready`` end near +1.5 ns. That part holds. The arbiter's failing path
        (``bank_read[1]`` to ``issue_addr[7]``, -0.009 ns) uses the same
        ``write_take`` and none of the queue's change. It loses 1.52 ns in
        two ``sg13g2_buf_1`` repeaters (0.460 and 0.581 ns) and a

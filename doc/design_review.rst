@@ -722,7 +722,11 @@ worst partition path of ``signoff-6`` (1.29 and 1.52 ns of its own clock,
 the report lines, the power scale (1.20, 322 mW and 75 mW), and the area
 percentages of the plan's table.
 
-The plan itself is unchanged. It should change in these points:
+The review left the plan unchanged and listed the points below. The plan
+was then changed in each of them, with the cross-level derate at 0.47 ns in
+its stage budget (5.51 ns of logic between the levels), the column and word
+accumulators left to the repair, the 0.45 ns cell limit made a guide (G13),
+and the reset taken off data-path registers as the area fallback (G12):
 
 * The window stage's fix is the sizing of the ``write_take`` to ``mem_addr``
   wire (G1).

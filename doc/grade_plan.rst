@@ -32,8 +32,9 @@ ns of its own, which gives 0.14 ns. The top's registers share the delay
 chain ahead of the register tree and have about 1.3 ns each of their own
 (0.13 ns). A path between a top register and a partition register, and every
 port budget, which counts from the mean clock arrival, shares only the
-``clk_core`` port: 0.47 ns with the 4.69 ns insertion of ``signoff-6``, 0.35
-ns with the 3.5 ns that we plan below.
+``clk_core`` port: 0.47 ns with the 4.69 ns insertion of ``signoff-6``,
+which is the design case, and 0.35 ns if the top tree reaches the 3.5 ns
+of *Top clock tree*.
 
 .. table:: Stage budget at 7.0496 ns, slow corner (ns)
 
@@ -42,7 +43,7 @@ ns with the 3.5 ns that we plan below.
    ==================================  ===========  ============  ==================  ==============
    partition register to register      0.25         0.14          0.45 + 0.37         5.84
    top register to register            0.25         0.13          0.45 + 0.37         5.85
-   top register to partition register  0.25         0.35          0.45 + 0.37         5.63
+   top register to partition register  0.25         0.47          0.45 + 0.37         5.51
    SRAM read to read register          0.25         0.10          6.77 access + 0.33  -0.40
    ==================================  ===========  ============  ==================  ==============
 
@@ -50,8 +51,11 @@ At an average of 0.2 ns a cell, 5.84 ns is about 29 cells. The ``signoff-6``
 worst path held three weak cells that took 2.33 ns together: a
 ``sg13g2_buf_1`` fanout buffer driving 170 fF (0.907 ns at 1.07 ns of output
 slew), a ``sg13g2_inv_1`` on that slew (0.576 ns) and a ``sg13g2_nor4_1``
-driving 33 fF (0.850 ns). Every stage must hold its logic within 5.84 ns
-with no single cell above 0.45 ns.
+driving 33 fF (0.850 ns). Every stage must hold its logic within 5.84 ns.
+A single cell above 0.45 ns is a sign of an undersized driver and is
+looked at, but it is a guide, not a rule: a slew cap that enforced it would
+have to be near 0.35 ns and would cost buffers that the area cannot pay
+for.
 
 Where release 1.2 stands
 ------------------------
@@ -109,7 +113,14 @@ clock arrived at 2.308 ns and the read register at 1.807 ns, hence
 
 We give the four macros' clock pins a lead of 0.55 ns over the read
 registers at the slow corner. With 0.10 ns of derate on the unshared parts
-this leaves +0.15 ns. The read registers stay on ordinary leaves, so the
+this leaves +0.15 ns. The margin is thin: a macro branch that leaves the
+tree at the root, not after the common trunk, costs up to 0.07 ns more, and
+a read register load of 34 fF on ``A_DOUT`` in place of 10 fF costs
+0.055 ns. The lead is therefore specified as measured after routing at the
+slow corner (every macro clock pin at least 0.55 ns ahead of every
+``bank_word`` register), the macro branch leaves the register tree after
+its common trunk, each ``A_DOUT`` drives one read register at 10 fF or
+less, and the tree stage must show ``u_crossbar`` at +0.10 ns or more. The read registers stay on ordinary leaves, so the
 whole cycle from them to the window is kept. The paths into the macros lose
 0.55 ns. The address and control registers sit in the channel under the pins
 (setup at most 0.97 ns, negative on ``A_ADDR`` and ``A_BM``). The write data
@@ -141,7 +152,7 @@ the area left at 53%. Work is therefore moved within the stages, as below.
    input        ``region_input``    met             registers at the pins, none resized
    phase        ``phase_unit``      -0.321          wrap by carry-select from registered steps
    request      ``request_gen``     met             unchanged
-   window       ``gather_window``,  -0.009          unchanged, gains from the write queue
+   window       ``gather_window``,  -0.009          ``write_take`` to ``mem_addr`` wire sized
                 ``bank_arbiter``
    read return  ``sram_512x64``,    -0.724,         macro clock lead, write queue head
                 ``read_crossbar``,  -0.584          prepared a cycle ahead
@@ -157,8 +168,20 @@ registered copy of its head part's swap bit, mask and last-part flag, loaded
 from the next head whenever ``bank_read`` moves and bypassed when a part is
 pushed into an empty bank queue. ``issued_swap`` and ``write_mask`` then
 take an AND-OR of four behind ``write_take``, and ``ready`` is the OR of the
-registered free flags after the allocation and the decoded release. The
-queue's outputs stay the same in every cycle.
+registered free flags after the allocation and the decoded release. The queue's outputs stay the same in every cycle.
+
+The copy must also be loaded from the pushed part whenever the push lands
+in the slot that is the head in the next cycle. That is the case for a push
+into an empty bank queue, and for a push into a bank queue whose only part
+is taken or dropped (``bank_drop``) in the same cycle. Without the second
+case the new head would be written with its predecessor's mask and
+exchange.
+
+The arbiter's own failing path (``bank_read[1]`` to ``issue_addr[7]``,
+-0.009 ns) gains nothing from the queue. It loses 1.52 ns in two
+``sg13g2_buf_1`` repeaters and a ``sg13g2_nor2_1`` on the way from
+``write_take`` to the address registers under the macro pins, so that wire
+is sized instead, which gives about +1.0 ns.
 
 In the phase unit, ``position_g`` and ``position_b`` add ``pitch`` or
 ``2 * pitch`` to the pixel position, and only then compare the 7-bit
@@ -168,6 +191,14 @@ integer parts of ``pitch - N`` and ``2 * pitch - N`` (8 bits each). Stage 1
 forms the integer sums with and without the subtraction for both values of
 the fraction carry, beside the fraction add, and the carry and the signs
 then select one.
+
+After the tree of ``grade-place-1`` nine ``u_phase`` endpoints fail:
+``position_1[30]`` to ``[35]`` (-0.224 to -0.321 ns), ``column[25]`` and
+``[26]`` (-0.080 and -0.124 ns) and ``word_acc[4]`` (-0.109 ns). The column
+and word accumulators keep their logic and are left to the repair, since
+they miss by at most 0.124 ns. The row and pixel accumulators (``row_pos``,
+``pixel_pos``) wrap the same way but are not among them. If they fail once
+the tree is rebuilt, they take the same select.
 
 Top clock tree
 --------------
@@ -182,8 +213,10 @@ register of the register file, on the ``shadow_clk`` gate that drove 317
 sinks across the band in the first top tree (*Top clock tree and global
 route, first attempt*).
 
-The top's registers are balanced to the partitions' arrival, 3.5 ns at the
-slow corner with a spread of 0.3 ns, instead of being padded to 4.7 ns. The
+The top's registers are balanced to the partitions' routed arrival at the
+slow corner with a spread of 0.3 ns, instead of being padded to 4.7 ns. At
+placement parasitics that arrival was 3.5 ns, and the routed figure sets
+the target. The
 ``shadow_clk`` gate is split per register group and placed beside the trunk.
 This brings the port and cross-level derate from 0.47 to 0.35 ns. The
 balance must also hold at the fast corner for hold: a top register that
@@ -199,21 +232,33 @@ Port paths
    ==============================================  ==========================  ======  ===============================  ==========
    Path                                            Budget                      Derate  Planned path                     Slack
    ==============================================  ==========================  ======  ===============================  ==========
-   ``src_*`` to port register                      7.0496 - 3.8 - 0.25         0.35    input buffer 0.16, select 0.25,  +1.29
-                                                   - 0.34 = 2.66                       hold cell 0.61
+   ``src_*`` to port register                      7.0496 - 3.8 - 0.25         0.47,   input buffer 0.16, keep select   +0.8
+                                                   - 0.34 = 2.66               offset  and port select 0.50, hold
+                                                                               0.15    cell 0.61
    ``out_*``, partition register to port           7.0496 - 4.2 - 0.25 = 2.60  0.35    clock to Q 0.45, stub and        about +1.5
                                                                                        output buffer 0.3
-   top register to partition 2, past the keep-out  7.0496 - 0.25 - 0.37        0.35    clock to Q 0.45, 2.5 mm of wire  about +4.4
-                                                   = 6.43                              0.9, pin to skid register 0.35
-   partition inputs, inside                        7.0496 - 5.0 - 0.25         none    input buffer and select          +1.08
+   top register to partition 3, past the keep-out  5.0 (partition input        0.47    clock to Q 0.45, 3.9 mm of wire  about +2.7
+                                                   budget)                             1.37
+   partition inputs, inside                        7.0496 - 5.0 - 0.25         0.21    input buffer and select          +0.87
                                                    - 0.37 = 1.43                       0.35
+   ``scan_out*`` in function, half cycle           7.0496 / 2 - 2.1 - 0.25     0.47    lockup latch and port buffer     to be
+                                                   = 1.17                                                               reported
    ``reg_*``, ``scan_phase0``, test modes          20, 5 and 10 on             same    unchanged                        unchanged
                                                    unchanged clocks
    ==============================================  ==========================  ======  ===============================  ==========
 
-With the 0.47 ns derate of the ``signoff-6`` tree the source input keeps
-+1.17 ns. The ``out_*`` and partition input figures fall by the lag of the
-register's clock on the mean.
+The cross-level derate is taken at 0.47 ns, the figure of the
+``signoff-6`` tree, as the design case: the 3.5 ns tree of *Top clock tree* rests on a
+partition clock pin at 1.40 ns at placement parasitics, while the routed
+partitions of ``signoff-6`` had their registers at 4.52 to 4.71 ns. The
+source input also counts the port register's offset from the mean arrival
+(0.15 ns with the planned spread) and a keep select at the head register
+unless its hold is a clock enable. ``grade-place-1`` lost 0.70 ns there,
+with the register 0.70 ns early on the mean of an unbalanced tree. The
+``out_*`` and partition input figures fall by the lag of the register's
+clock on the mean. ``scan_out*`` is timed in function against its 2.1 ns
+budget through the lockup latch, which opens on the falling edge, so it has
+half a cycle.
 
 The source stream must enter its registers with no logic in front. In
 ``src_router`` the head and spare entries become the port registers: each
@@ -229,11 +274,13 @@ cycle as in 1.2. The hold cell stays allowed behind the port and is counted
 in the table.
 
 The keep-out case runs from ``u_src_router``, west of the keep-out, to the
-north pins of partition 2 (x 2,581 to 3,781 um), passing the keep-out (x
-1,888 to 2,209 um) through the 71.82 um gap above the partitions or north of
-it. The wire delay is an estimate at 0.35 ns per mm with buffer repeaters.
-Across the partition's 5.0 ns input budget the top uses about 0.35 + 0.45 +
-0.9 = 1.7 ns.
+farthest partition input, about 3.9 mm away in partition 3 (specification,
+*Port budgets of the partition*), passing the keep-out (x 1,888 to
+2,209 um) through the 71.82 um gap above the partitions or north of it. The
+wire delay is an estimate at 0.35 ns per mm with buffer repeaters. Of the
+partition's 5.0 ns input budget the top uses about 0.47 + 0.45 + 1.37 =
+2.29 ns. The partition side keeps 1.43 ns less 0.21 ns of its own derate
+(10% of its 2.08 ns tree) and 0.35 ns of input select.
 
 In the register file, ``DROP_COUNT`` and ``MISS_COUNT`` add the number of
 registered pulses to a 32-bit count and saturate on the carry out. Their
@@ -257,14 +304,18 @@ unless named.
                                                                after the mean                   of the mean
    top ``wr_data[41]_reg`` to partition 3, capture  +0.062 ns  launch 0.220 ns after the pin,   launch flops stay ``_1``, at least
                                                                0.265 ns of clock to Q and wire  0.20 ns after the pin
-   ``scan_en`` port (own check, ``signoff-5``)      +0.004 ns  port buffer to its               no resizing,
-                                                               synchronizer                     ``make sta-scan-enable``
+   ``scan_en`` port (own check, ``signoff-5``)      +0.004 ns  port buffer to its               0.05 ns hold margin on this path
+                                                               synchronizer                     in the flow's repair,
+                                                                                                ``make sta-scan-enable``
    scan lockup latches, shift                       10 ns      10 ns phase step, latch          unchanged
                                                                closed for 20 ns
    write data into ``A_DIN``, flat                  +0.051 ns  macro clock 0.266 ns after       about +0.6 ns with the macro lead
                                                                the flop's
    ``src_*`` to port register                       hold cell  0 ns minimum budget, fast        hold cell kept
                                                                derate about 0.25 ns
+   ``src_ready`` and ``out_*`` outputs              not read   0 ns minimum budget against the  port register at or after the
+                                                               late mean, about 0.36 ns needed  mean, or a hold cell behind it
+                                                                                                counted in the setup table
    ===============================================  =========  ===============================  ==================================
 
 A ``sg13g2_sdfrbpq_2`` in place of a ``_1`` launch flop takes 0.05 ns less
@@ -309,7 +360,17 @@ of -0.724 ns and the routing repair, so area is recovered in three places:
 * Downsizing on paths with margin after the repair at global route
   (``repair_timing -recover_power``), which the flow does not run today.
 
-Each is measured in the next tree run. The final figure must stay at or
+The hold cells grow after the tree stage. In 1.2 they went from 1.01% of
+cell area at the tree stage to 1.82% in the signed-off partition, and the
+same growth would take the grade to about 510,600 um2 (53.09%) before any
+routing repair. The recovery must therefore be measured before the RTL
+changes go in: the downsizing pass and the test-control exception are flow
+changes that run on the released RTL, so a routed run of the released RTL
+at 7.0496 ns with both gives the recovered area and the hold growth. If
+their sum leaves less than the RTL changes need, the fallback is to take
+the reset off the data-path registers whose reset value reaches no output
+(their reset pin takes a tie cell and the reset tree shrinks), counted on
+the synthesized netlist in the same run. The final figure must stay at or
 below 506,000 um2 (52.87%).
 
 Power and IR
@@ -367,11 +428,12 @@ Decisions
                                                                  leaves at least 0.20 ns after
                                                                  partition pins (fast)
    Test controls             none                                flow SDCs: ``test_mode`` and        tree stage without ``RESET_B`` or
-                                                                 ``scan_en`` (top: the alignment     ``SCE`` failures,
-                                                                 register) multicycle in function    ``make sta-scan-enable``
-                                                                 timing
-   No slow cell              none                                partition flow SDC caps data        placed per-unit report, no cell
-                                                                 slew at 0.5 ns                      above 0.45 ns
+                                                                 ``scan_en`` (top: the alignment     ``SCE`` failures and with its hold
+                                                                 register) multicycle in function    repair area, ``make
+                                                                 timing, setup 4 and hold 3, with    sta-scan-enable``
+                                                                 the reason written
+   Slow cells                none                                none: 0.45 ns a cell is a guide,    placed and tree stage per-unit
+                                                                 and stages are judged by slack      reports
    Area within 53%           none                                downsizing                          sign-off utilization at or below
                                                                  (``repair_timing -recover_power``)  52.87%
                                                                  after the repair at global route

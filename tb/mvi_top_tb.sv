@@ -1542,6 +1542,7 @@ module mvi_top_tb;
       reg_period_ns = 50.3;
       reg_offset_ns = 7.7;
     end
+    void'($value$plusargs("reg_phase_ns=%f", reg_offset_ns));
     if (test_name == "shift" || test_name == "capture") begin
       test_mode = 1'b1;
       scan_en = 1'b1;

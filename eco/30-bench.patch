@@ -26,7 +26,32 @@
      foreach (params[index])
        params[index] = '0;
      foreach (register_words[index])
-@@ -515,12 +518,29 @@
+@@ -254,6 +257,8 @@
+   real reg_period_ns = 50.0;
+   real reg_offset_ns = 3.1;
+   real test_period_ns = 10.0;
++  real reg_slip_ns = 0;                          // added once to the next low phase of clk_reg
++  logic reg_slipped = 1'b0;
+ 
+   task automatic start_clocks();
+     fork
+@@ -261,7 +266,14 @@
+         forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+       if (functional_clocks) begin
+         #(reg_offset_ns);
+-        forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
++        forever begin
++          #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
++          if (!clk_reg && reg_slip_ns > 0) begin
++            #(reg_slip_ns);
++            reg_slip_ns = 0;
++            reg_slipped = 1'b1;
++          end
++        end
+       end
+       begin
+         #1.7;
+@@ -515,12 +527,29 @@
    int monitor_h = 0;
    int monitor_v = 0;
  
@@ -58,7 +83,15 @@
      if (!rst_core_n || !monitor_arm) begin
        locked <= 1'b0;
      end else if (!locked) begin
-@@ -582,6 +602,8 @@
+@@ -562,6 +591,7 @@
+   int reg_timeout = 100;
+   longint unsigned request_cycle = 0;
+   longint unsigned acknowledge_cycle = 0;
++  int longest_access = 0;                        // core cycles from reg_req to the fall of reg_ack
+ 
+   always @(posedge clk_reg) begin
+     if (reg_monitor) begin
+@@ -582,6 +612,8 @@
      reg_wdata = data;
      reg_req = 1'b1;
      request_cycle = cycle;
@@ -67,7 +100,7 @@
    endtask
  
    // Completes the request on the port: waits for reg_ack, drops reg_req and
-@@ -595,6 +617,12 @@
+@@ -595,6 +627,12 @@
      end
      value = reg_rdata;
      acknowledge_cycle = cycle;
@@ -80,7 +113,16 @@
      reg_req = 1'b0;
      waited = 0;
      while (reg_ack) begin
-@@ -667,11 +695,11 @@
+@@ -604,6 +642,8 @@
+       if (++waited > reg_timeout)
+         give_up($sformatf("reg_ack of 0x%02h stays high", reg_addr));
+     end
++    if (cycle - request_cycle > longest_access)
++      longest_access = cycle - request_cycle;
+   endtask
+ 
+   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+@@ -667,11 +707,11 @@
        8'h14, 8'h15, 8'h16, 8'h17: begin mask = 32'h3F_FFFF; return READ_WRITE; end
        8'h20: begin mask = 32'h7FF; reset = 1064; return READ_WRITE; end
        8'h21: begin mask = 32'h7FF; reset = 1024; return READ_WRITE; end
@@ -94,7 +136,7 @@
        8'h27: begin mask = 32'hFFF; reset = 2174; return READ_WRITE; end
        default: return UNLISTED;
      endcase
-@@ -1533,11 +1561,475 @@
+@@ -1533,11 +1573,533 @@
               change_edges[0], change_edges[1], change_edges[2], change_edges[3], change_edges[TOP]);
    endtask
  
@@ -106,8 +148,7 @@
 +  // the ports show in that cycle, and the test decides whether it was right.
 +  localparam int LOAD_CYCLE = 32;
 +  localparam string POLARITY_CASE = "seams";
-+  localparam int SWEEP_STEPS = 14;
-+  localparam int SWEEP_FRAMES = 8;               // frames searched for a register edge inside the bracket
++  localparam int SWEEP_STEPS = 16;
 +
 +  logic polarity_arm = 1'b0;
 +  logic polarity_locked = 1'b0;
@@ -122,10 +163,14 @@
 +  logic loaded_hsync = 1'b0;
 +  int loads_announced = 0;
 +  int loads_taken = 0;
++  int load_points = 0;
 +  realtime loaded_ns = 0;
++  longint unsigned loaded_cycle = 0;
 +  realtime core_edge_ns = 0;
-+  realtime core_step_ns = 8.46;
++  realtime core_step_ns = 0;
 +  realtime reg_edge_ns = 0;
++  realtime reg_fall_ns = 0;
++  realtime reg_step_ns = 0;
 +  longint unsigned polarity_cycles = 0;
 +
 +  function automatic logic hsync_pulse(int h);
@@ -136,8 +181,16 @@
 +    return v >= vsync_start && v < vsync_end;
 +  endfunction
 +
-+  always @(posedge clk_reg)
++  // The period of clk_reg is taken from edges that no slip has moved.
++  always @(posedge clk_reg) begin
++    if (reg_edge_ns > 0 && !reg_slipped)
++      reg_step_ns = $realtime - reg_edge_ns;
++    reg_slipped = 1'b0;
 +    reg_edge_ns = $realtime;
++  end
++
++  always @(negedge clk_reg)
++    reg_fall_ns = $realtime;
 +
 +  always @(posedge clk_core) begin
 +    logic want_de;
@@ -189,8 +242,11 @@
 +      if (out_vsync != want_vsync)
 +        fail($sformatf("out_vsync %0b at line %0d cycle %0d, expected %0b with VSYNC_POL %0b",
 +                       out_vsync, polarity_v, polarity_h, want_vsync, vsync_level));
-+      if (polarity_v == v_active && polarity_h == LOAD_CYCLE + 1)
++      if (polarity_v == v_active && polarity_h == LOAD_CYCLE + 1) begin
 +        loaded_ns <= $realtime;
++        loaded_cycle <= cycle;
++        load_points <= load_points + 1;
++      end
 +      if (polarity_v == v_active && polarity_h == LOAD_CYCLE && loads_taken != loads_announced) begin
 +        hsync_level <= next_hsync;
 +        vsync_level <= next_vsync;
@@ -206,6 +262,21 @@
 +      end
 +    end
 +  end
++
++  // Core edges from now to the one at which the ports first show a load
++  function automatic int cycles_to_load();
++    int frame_cycles;
++    int ahead;
++    frame_cycles = h_total * v_total;
++    ahead = (v_active * h_total + LOAD_CYCLE + 1) - (polarity_v * h_total + polarity_h);
++    return (ahead + frame_cycles) % frame_cycles + 1;
++  endfunction
++
++  // Core cycles that a commit needs ahead of the load at the ports: one
++  // access, the clk_reg cycle before it, the pipeline and a margin.
++  function automatic int commit_room();
++    return longest_access + int'($ceil(reg_step_ns / core_step_ns)) + LATENCY + 8;
++  endfunction
 +
 +  // IDLE TRANSITIONS
 +  // A write while the timing is idle moves each sync at most once.
@@ -259,8 +330,26 @@
 +    loads_announced++;
 +  endtask
 +
++  // The ports show a load LATENCY cycles after the core makes it, and
++  // reg_ack follows the core's access by two clk_reg edges or more. A
++  // commit is therefore raised only with room for a whole access before the
++  // load at the ports, and otherwise after that load, so that the load
++  // which takes it is known when reg_ack returns.
 +  task automatic commit_load(logic open);
++    int points;
++    if (polarity_locked) begin
++      core_cycles(1);
++      if (cycles_to_load() < commit_room()) begin
++        core_cycles(cycles_to_load() + 2);
++        if (cycles_to_load() < commit_room())
++          give_up($sformatf("frame of %0d cycles too short for a commit of %0d cycles",
++                            h_total * v_total, commit_room()));
++      end
++    end
++    points = load_points;
 +    reg_write(CTRL, 32'h3);
++    if (polarity_locked && (load_points != points || cycles_to_load() <= LATENCY + 4))
++      fail($sformatf("commit acknowledged %0d cycles ahead of the load at the ports", cycles_to_load()));
 +    announce_load(open);
 +  endtask
 +
@@ -297,61 +386,58 @@
 +  endtask
 +
 +  // One write of HSYNC_START that inverts its polarity bit while a commit
-+  // waits, raised at the register edge that puts it nearest target_ns ahead
-+  // of the load at the ports and inside (after_ns, before_ns). The cycle in
-+  // which the core takes the write is not seen at the ports, so the frames
-+  // are searched for edges at new offsets and the boundary is narrowed.
-+  task automatic sweep_write(real target_ns, real after_ns, real before_ns,
-+                             output logic taken, output real offset_ns);
++  // waits. One low phase of clk_reg is stretched so that the clk_reg edge
++  // that registers the request comes a fraction of a core cycle after the
++  // core edge that lies `ahead` edges before the load at the ports. The
++  // edges between the two are then counted, whatever the clock periods.
++  task automatic sweep_write(int ahead, real fraction, output logic taken, output int counted);
 +    realtime load_ns;
-+    realtime raise_ns;
-+    realtime edge_ns;
-+    real offset;
-+    real best;
-+    int frame_cycles;
-+    int ahead;
++    realtime target_ns;
++    realtime fall_ns;
++    realtime rise_ns;
++    longint unsigned raise_cycle;
 +    logic [31:0] ignored;
-+    frame_cycles = h_total * v_total;
-+    best = 1e9;
-+    for (int frame = 0; frame < SWEEP_FRAMES && best > 1e8; frame++) begin
-+      wait_position(0, 0);
-+      ahead = (v_active * h_total + LOAD_CYCLE + 1) - (polarity_v * h_total + polarity_h);
-+      load_ns = core_edge_ns + core_step_ns * (ahead + 1);
-+      edge_ns = reg_edge_ns + 1.0;
-+      while (edge_ns < $realtime + 10 * reg_period_ns)
-+        edge_ns += reg_period_ns;
-+      for (; load_ns - edge_ns > -60 * core_step_ns; edge_ns += reg_period_ns) begin
-+        offset = load_ns - edge_ns;
-+        if ((offset > after_ns && offset < before_ns || frame == SWEEP_FRAMES - 1)
-+            && (offset - target_ns) * (offset - target_ns) < best) begin
-+          best = (offset - target_ns) * (offset - target_ns);
-+          raise_ns = edge_ns;
-+        end
-+      end
-+      if (best > 1e8)
-+        core_cycles(1);
-+    end
-+
++    wait_position(0, 0);
 +    commit_load(1'b1);
-+    while ($realtime < raise_ns - 0.5)
-+      reg_cycles(1);
-+    if ($realtime > raise_ns + 0.5)
-+      give_up($sformatf("polarity write planned at %0.1f ns raised at %0.1f ns", raise_ns, $realtime));
++    core_cycles(1);
++    load_ns = core_edge_ns + core_step_ns * cycles_to_load();
++    target_ns = load_ns - (ahead + fraction) * core_step_ns;
++
++    // clk_reg edge to move
++    fall_ns = reg_fall_ns;
++    while (fall_ns < $realtime + reg_step_ns / 8)
++      fall_ns += reg_step_ns;
++    rise_ns = reg_edge_ns;
++    while (rise_ns < fall_ns)
++      rise_ns += reg_step_ns;
++    if (rise_ns > target_ns)
++      give_up($sformatf("no clk_reg edge left for a write %0d cycles ahead of the load at the ports", ahead));
++    while (rise_ns + reg_step_ns <= target_ns)
++      rise_ns += reg_step_ns;
++    reg_slip_ns = target_ns - rise_ns;
++
++    #(target_ns - reg_step_ns / 4 - $realtime);
 +    raise_request(1'b1, HSYNC_START, {!hsync_polarity, 15'(hsync_start)});
++    @(posedge clk_reg);
++    raise_cycle = cycle;
++    if ($realtime < target_ns - 0.01 || $realtime > target_ns + 0.01)
++      give_up($sformatf("clk_reg edge for the polarity write at %0.3f ns, planned %0.3f ns", $realtime, target_ns));
 +    finish_request(ignored);
 +    wait_loads();
-+    if (loaded_ns < load_ns - 0.5 || loaded_ns > load_ns + 0.5)
-+      fail($sformatf("load at the ports at %0.1f ns, predicted %0.1f ns", loaded_ns, load_ns));
-+    offset_ns = load_ns - raise_ns;
++    if (loaded_ns < load_ns - 0.01 || loaded_ns > load_ns + 0.01)
++      fail($sformatf("load at the ports at %0.3f ns, predicted %0.3f ns", loaded_ns, load_ns));
++    counted = int'(loaded_cycle - raise_cycle);
 +    taken = loaded_hsync == hsync_polarity;
 +  endtask
 +
 +  task automatic test_polarity();
 +    logic taken;
-+    real offset_ns;
-+    real target_ns;
-+    real after_ns;
-+    real before_ns;
++    int ahead;
++    int counted;
++    int waited_most;
++    int loaded_least;
++    int steps;
++    string outcome;
 +    logic [1:0] frame_polarity [3] = '{2'b01, 2'b00, 2'b11};
 +
 +    // READ-BACK AND IDLE LEVELS
@@ -409,10 +495,10 @@
 +
 +    // RESETS WHILE IDLE
 +    reg_cycles(1);
-+    #19;
++    #(reg_step_ns * 0.4);
 +    rst_reg_n = 1'b0;
 +    reg_cycles(3);
-+    #17;
++    #(reg_step_ns * 0.35);
 +    rst_reg_n = 1'b1;
 +    reg_expect(HSYNC_START, {1'b1, 15'(hsync_start)}, "after register port reset");
 +    #3.3;
@@ -424,10 +510,15 @@
 +
 +    // LOAD BOUNDARY
 +    // A short frame, with a vertical sync in the load line, so that vsync
-+    // inverts inside its pulse at each load. Every polarity write is
-+    // followed by a frame whose commit loads for certain.
++    // inverts inside its pulse at each load. A line holds two commits with
++    // their room, so the frame follows the measured register access. Every
++    // polarity write is followed by a frame whose commit loads for certain.
 +    check_on = 1'b0;
-+    h_total = 64;
++    h_total = commit_room() + int'($ceil(reg_step_ns / core_step_ns)) + 32;
++    if (h_total < 64)
++      h_total = 64;
++    if (h_total > 2047)
++      give_up($sformatf("register access of %0d core cycles too long for a short frame", longest_access));
 +    h_active = 32;
 +    hsync_end = 26;
 +    v_total = 4;
@@ -441,41 +532,48 @@
 +    reg_write(V_TOTAL, v_total);
 +    idle_write(VSYNC_START, {1'b0, 15'(vsync_start)});
 +    reg_write(VSYNC_END, vsync_end);
++    $display("NOTE load boundary frames of %0d x %0d cycles, core %0.4f ns, clk_reg %0.4f ns, access %0d cycles",
++             h_total, v_total, core_step_ns, reg_step_ns, longest_access);
 +    run_polarity();
-+    after_ns = -1e9;
-+    before_ns = 1e9;
-+    for (int step = 0; step < SWEEP_STEPS && before_ns - after_ns >= core_step_ns; step++) begin
-+      if (step == 0)
-+        target_ns = 70 * core_step_ns;
-+      else if (step == 1)
-+        target_ns = -40 * core_step_ns;
++
++    // The search counts core edges between the clk_reg edge that registers
++    // the write and the load at the ports, and halves the bracket each frame.
++    waited_most = -(LATENCY + 8);
++    loaded_least = commit_room();
++    steps = 0;
++    while (steps < SWEEP_STEPS && (steps < 2 || loaded_least - waited_most > 1)) begin
++      if (steps == 0)
++        ahead = loaded_least;
++      else if (steps == 1)
++        ahead = waited_most;
 +      else
-+        target_ns = (after_ns + before_ns) / 2.0;
-+      sweep_write(target_ns, after_ns, before_ns, taken, offset_ns);
-+      if (taken)
-+        $display("NOTE HSYNC_START write raised %0.1f ns ahead of the load at the ports loads with it", offset_ns);
-+      else
-+        $display("NOTE HSYNC_START write raised %0.1f ns ahead of the load at the ports waits for the next load", offset_ns);
-+      if (step == 0 && !taken)
-+        fail($sformatf("polarity written %0.1f ns ahead of the load at the ports missed it", offset_ns));
-+      if (step == 1 && taken)
-+        fail($sformatf("polarity written %0.1f ns after the load at the ports took effect there", -offset_ns));
-+      if (taken && offset_ns <= after_ns || !taken && offset_ns >= before_ns)
-+        fail($sformatf("polarity write %0.1f ns ahead of the load %s, against writes at %0.1f ns (waited) and %0.1f ns (loaded)",
-+                       offset_ns, taken ? "loaded" : "waited", after_ns, before_ns));
-+      if (taken && offset_ns < before_ns)
-+        before_ns = offset_ns;
-+      if (!taken && offset_ns > after_ns)
-+        after_ns = offset_ns;
++        ahead = (waited_most + loaded_least) / 2;
++      sweep_write(ahead, 0.25 * (1 + steps % 3), taken, counted);
++      outcome = taken ? "loads with it" : "waits for the next load";
++      $display("NOTE HSYNC_START write registered %0d core cycles ahead of the load at the ports %s", counted, outcome);
++      if (counted != ahead)
++        fail($sformatf("polarity write registered %0d core cycles ahead of the load, planned %0d", counted, ahead));
++      if (steps == 0 && !taken)
++        fail($sformatf("polarity written %0d core cycles ahead of the load at the ports missed it", counted));
++      if (steps == 1 && taken)
++        fail($sformatf("polarity written %0d core cycles after the load at the ports took effect there", -counted));
++      if (taken && counted <= waited_most || !taken && counted >= loaded_least)
++        fail($sformatf("polarity write %0d core cycles ahead of the load %s, against %0d (waited) and %0d (loaded)",
++                       counted, taken ? "loaded" : "waited", waited_most, loaded_least));
++      if (taken && counted < loaded_least)
++        loaded_least = counted;
++      if (!taken && counted > waited_most)
++        waited_most = counted;
 +      wait_position(0, 0);
 +      reg_write(VSYNC_START, {!vsync_polarity, 15'(vsync_start)});
 +      commit_load(1'b0);
 +      wait_loads();
++      steps++;
 +    end
-+    $display("NOTE polarity writes load up to %0.1f ns and wait from %0.1f ns ahead of the load at the ports",
-+             before_ns, after_ns);
-+    if (before_ns - after_ns >= core_step_ns)
-+      fail($sformatf("no two polarity writes within a cycle across the load after %0d frames", SWEEP_STEPS));
++    $display("NOTE polarity boundary: writes registered %0d core cycles or more ahead of the load at the ports load with it, %0d or fewer wait",
++             loaded_least, waited_most);
++    if (loaded_least - waited_most > 1)
++      fail($sformatf("no two polarity writes one core cycle apart across the load after %0d frames", steps));
 +
 +    // RESETS WHILE RUNNING
 +    wait_position(0, 0);
@@ -483,10 +581,10 @@
 +    commit_load(1'b0);
 +    wait_loads();
 +    reg_cycles(1);
-+    #19;
++    #(reg_step_ns * 0.4);
 +    rst_reg_n = 1'b0;
 +    reg_cycles(3);
-+    #17;
++    #(reg_step_ns * 0.35);
 +    rst_reg_n = 1'b1;
 +    reg_expect(HSYNC_START, {1'b1, 15'(hsync_start)}, "after register port reset");
 +    #3.3;
@@ -498,16 +596,17 @@
 +
 +    // CORE RESET
 +    polarity_arm = 1'b0;
-+    #2;
++    @(posedge clk_core);
++    #(core_step_ns / 4);
 +    rst_core_n = 1'b0;
-+    #1;
++    #(core_step_ns / 8);
 +    for (int count = 0; count < 8; count++) begin
 +      if (out_hsync || out_vsync || out_de0 || out_de1 || out_de2 || out_de3)
 +        fail($sformatf("out_hsync %0b, out_vsync %0b or out_de high in core reset", out_hsync, out_vsync));
 +      core_cycles(1);
 +    end
 +    @(posedge clk_core);
-+    #3;
++    #(core_step_ns / 2);
 +    rst_core_n = 1'b1;
 +    quiet_check = 1'b1;
 +    reg_expect(HSYNC_START, 4, "after core reset");
@@ -551,9 +650,10 @@
 +    rst_test_n = 1'b0;
 +    core_cycles(8);
 +    rst_test_n = 1'b1;
-+    #13.3;
++    @(negedge clk_reg);
 +    rst_reg_n = 1'b1;
-+    #7.1;
++    @(posedge clk_core);
++    #(core_step_ns / 2);
 +    rst_core_n = 1'b1;
 +    core_cycles(8);
 +    move_stream(0);
@@ -570,7 +670,7 @@
      if (test_name == "registers") begin
        reg_period_ns = 50.3;
        reg_offset_ns = 7.7;
-@@ -1556,27 +2048,33 @@
+@@ -1557,27 +2119,33 @@
        end
      join_none
  

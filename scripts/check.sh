@@ -55,6 +55,7 @@ step top_function signoff_only signoff/mvi_top.toml lock,design,bench,coverage,m
 # RELEASE 1.2 ECO
 step eco_source make eco-source
 step eco_function signoff_only signoff/mvi_top_eco.toml lock,design,bench,coverage,mutants build/check/signoff_top_eco
+step eco_polarity python3 scripts/polarity_sweep.py --work build/check/polarity
 
 # TEST CLOCKING
 step clocking python3 scripts/clocking_sim.py --work build/check/clocking

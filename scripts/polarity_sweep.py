@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Sync polarity segment of the top bench across core periods and register clock phases, and on faulty RTL."""
+
+import argparse
+import concurrent.futures
+import glob
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ECO_SOURCE = os.path.join(ROOT, "build", "mvi_top_eco", "src")
+CELLS = os.path.join(ROOT, "tests", "test_clocking", "cells.sv")
+FAULTS = os.path.join(ROOT, "tests", "cases", "polarity", "faults")
+BOUNDARY = re.compile(r"NOTE polarity boundary: writes registered (-?\d+) core cycles or more")
+
+# Core periods around both speed grades, and clk_reg phases spread over its 50 ns period
+PERIODS = ["6.5", "7.0496", "7.5", "8.0", "8.4595", "9.0", "10.0"]
+PHASES = ["3.1", "17.0", "41.3"]
+BAD_PERIODS = ["7.0496", "8.4595"]
+
+
+class Failure(Exception):
+    pass
+
+
+def require(path):
+    if not os.path.exists(path):
+        raise Failure(f"missing input {path}")
+
+
+def rtl_files(rtl):
+    with open(os.path.join(ROOT, "designs", "mvi_top_eco.json")) as handle:
+        design = json.load(handle)
+    return [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
+
+
+def build(name, rtl, work, timeout):
+    objects = os.path.join(work, name)
+    shutil.rmtree(objects, ignore_errors=True)
+    bench = os.path.join(ECO_SOURCE, "tb")
+    sources = [CELLS] + rtl_files(rtl) + [os.path.join(bench, "sram_model.sv"), os.path.join(bench, "mvi_top_tb.sv")]
+    for path in sources:
+        require(path)
+
+    # Unoptimised C++ builds in a quarter of the time, and the runs stay short.
+    command = ["verilator", "--binary", "--timing", "-j", "1", "--top-module", "mvi_top_tb", "--Mdir", objects,
+               "-o", "mvi_top_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + sources
+    log = os.path.join(work, f"{name}_build.log")
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"build of {name} passed its limit of {timeout} s, see {log}")
+        except FileNotFoundError:
+            raise Failure("verilator is not installed")
+    binary = os.path.join(objects, "mvi_top_tb")
+    if result.returncode != 0 or not os.path.isfile(binary):
+        raise Failure(f"build of {name} failed, see {log}")
+    return binary
+
+
+def faulty_rtl(patch, work):
+    name = os.path.splitext(os.path.basename(patch))[0]
+    copy = os.path.join(work, f"fault_{name}")
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(os.path.join(ECO_SOURCE, "rtl"), os.path.join(copy, "rtl"))
+    with open(patch) as handle:
+        result = subprocess.run(["patch", "-d", copy, "-p1", "--no-backup-if-mismatch"], stdin=handle,
+                                capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f"fault {name} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    return os.path.join(copy, "rtl")
+
+
+def run(binary, name, period, phase, work, timeout):
+    log = os.path.join(work, f"{name}_{period}_{phase}.log")
+    command = [binary, "+test=polarity", f"+reg_phase_ns={phase}", f"+period_ns={period}"]
+    with open(log, "w") as handle:
+        try:
+            subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return "none", f"time-out after {timeout} s", None, log
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    boundary = None
+    for line in lines:
+        match = BOUNDARY.match(line)
+        if match:
+            boundary = int(match.group(1))
+    if any(line.startswith("BENCH FAIL") for line in verdicts):
+        return "FAIL", verdicts[-1], boundary, log
+    if verdicts == ["BENCH PASS"]:
+        return "PASS", "", boundary, log
+    return "none", "no verdict", boundary, log
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "check", "polarity"))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=240)
+    parser.add_argument("--faults", default=FAULTS, help="folder of patches on the patched RTL, each must fail")
+    parser.add_argument("--periods", default=",".join(PERIODS))
+    parser.add_argument("--phases", default=",".join(PHASES))
+    args = parser.parse_args()
+    started = time.time()
+    os.makedirs(args.work, exist_ok=True)
+
+    # BUILDS
+    try:
+        require(os.path.join(ECO_SOURCE, "applied"))
+        faults = sorted(glob.glob(os.path.join(args.faults, "*.patch")))
+        if not faults:
+            raise Failure(f"no fault patches in {args.faults}")
+        sources = {"patched": os.path.join(ECO_SOURCE, "rtl"), "released": os.path.join(ROOT, "rtl")}
+        for patch in faults:
+            sources[os.path.splitext(os.path.basename(patch))[0]] = faulty_rtl(patch, args.work)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            jobs = {name: pool.submit(build, name, rtl, args.work, args.timeout) for name, rtl in sources.items()}
+            binaries = {name: job.result() for name, job in jobs.items()}
+    except Failure as problem:
+        print(f"FAIL polarity sweep: {problem}")
+        sys.exit(1)
+    print(f"NOTE {len(binaries)} benches built in {time.time() - started:.0f} s")
+
+    # RUNS
+    cases = [("patched", period, phase) for period in args.periods.split(",") for phase in args.phases.split(",")]
+    cases += [(name, period, PHASES[0]) for name in binaries if name != "patched" for period in BAD_PERIODS]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = [(case, pool.submit(run, binaries[case[0]], *case, args.work, args.timeout)) for case in cases]
+        results = [(case, job.result()) for case, job in jobs]
+
+    misses = []
+    boundaries = set()
+    print(f"{'RTL':<10} {'period':>8} {'phase':>6}  verdict")
+    for (name, period, phase), (verdict, detail, boundary, log) in results:
+        want = "PASS" if name == "patched" else "FAIL"
+        shown = f"{verdict} {detail}".strip()
+        if name == "patched" and boundary is not None:
+            shown += f" (boundary {boundary} cycles)"
+            boundaries.add(boundary)
+        print(f"{name:<10} {period:>8} {phase:>6}  {shown}")
+        if verdict != want:
+            misses.append(f"{name} at {period} ns, phase {phase} ns: {verdict}, expected {want} ({log})")
+        elif name == "patched" and boundary is None:
+            misses.append(f"patched at {period} ns, phase {phase} ns: no load boundary reported ({log})")
+    if len(boundaries) > 1:
+        misses.append(f"load boundary differs between runs: {sorted(boundaries)} core cycles")
+
+    print(f"NOTE {len(results)} runs in {time.time() - started:.0f} s")
+    if misses:
+        print("\n".join(f"MISS {miss}" for miss in misses))
+        print(f"FAIL polarity sweep: {len(misses)} of {len(results)} runs")
+        sys.exit(1)
+    print("PASS polarity sweep")
+
+
+if __name__ == "__main__":
+    main()

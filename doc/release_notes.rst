@@ -1,6 +1,28 @@
 Nyons-MVI release notes
 =======================
 
+After release 1.2
+-----------------
+
+The polarity segment of the top bench failed at the 141.85 MHz grade's core
+period of 7.0496 ns. Its monitor announced a load when the ``reg_ack`` of the
+commit returned, which at that period came after the ports had shown the
+load, and its search of the load boundary could not converge at core
+periods such as 7.5, 8.0 and 10.0 ns. The RTL of 1.2 was not at fault
+(*Sync polarity bench segment at other clock ratios*). The segment now
+raises a commit only with room for a whole register access before the load
+at the ports, sizes its short frame from the measured access, and places
+each swept write by stretching one ``clk_reg`` low phase, counting core
+edges to the load. ``+reg_phase_ns`` sets the phase of ``clk_reg``.
+
+``make check`` has a new step, ``eco_polarity``, which builds the bench on
+the patched RTL, on the released RTL and on the four faults of
+``tests/cases/polarity/faults``. The segment must pass at core periods of
+6.5 to 10.0 ns and three ``clk_reg`` phases with one load boundary (21 core
+cycles in run ``polarity-sweep-1``), and must fail on the released RTL and
+on every fault. The bench runs of ``signoff/mvi_top_eco.toml`` and
+``signoff/mvi_top_142.toml`` passed with the new segment.
+
 Release 1.2
 -----------
 

@@ -401,6 +401,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``own-checks.rst``, ``top-ir.rst`` (``top-ir-1`` and ``top-ir-2``), ``eco.rst`` (``region-eco-1`` to ``region-eco-3``, ``top-eco-1`` and
 ``top-eco-2``), ``mutants.rst`` and ``mutant-proofs.rst`` (the mutant survivors and their proofs),
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
+``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -136,7 +136,7 @@
        8'h27: begin mask = 32'hFFF; reset = 2174; return READ_WRITE; end
        default: return UNLISTED;
      endcase
-@@ -1533,11 +1573,533 @@
+@@ -1533,11 +1573,534 @@
               change_edges[0], change_edges[1], change_edges[2], change_edges[3], change_edges[TOP]);
    endtask
  
@@ -510,9 +510,10 @@
 +
 +    // LOAD BOUNDARY
 +    // A short frame, with a vertical sync in the load line, so that vsync
-+    // inverts inside its pulse at each load. A line holds two commits with
-+    // their room, so the frame follows the measured register access. Every
-+    // polarity write is followed by a frame whose commit loads for certain.
++    // inverts inside its pulse at each load. A line is longer than the room
++    // that a commit needs, so the frame follows the measured register
++    // access. Every polarity write is followed by a frame whose commit loads
++    // for certain.
 +    check_on = 1'b0;
 +    h_total = commit_room() + int'($ceil(reg_step_ns / core_step_ns)) + 32;
 +    if (h_total < 64)
@@ -670,7 +671,7 @@
      if (test_name == "registers") begin
        reg_period_ns = 50.3;
        reg_offset_ns = 7.7;
-@@ -1557,27 +2119,33 @@
+@@ -1557,27 +2120,33 @@
        end
      join_none
  

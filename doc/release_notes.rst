@@ -23,6 +23,29 @@ cycles in run ``polarity-sweep-1``), and must fail on the released RTL and
 on every fault. The bench runs of ``signoff/mvi_top_eco.toml`` and
 ``signoff/mvi_top_142.toml`` passed with the new segment.
 
+The testbench of 1.2 is locked for the 141.85 MHz grade. ``tests/bench.lock``
+holds the digest of every bench file (benches, vectors, model, the model
+and bench patches of 1.2, the polarity faults and the simulation drivers),
+and the ``bench_lock`` step of ``make check`` fails on any change. The
+grade's RTL changes are judged by this bench. Its known gaps stay listed
+and may be added to, but the bench does not change:
+
+* The polarity segment sweeps only ``HSYNC_START`` writes across a load. It
+  places no polarity write in flight at a register reset, and no
+  ``out_hsync`` pulse spans the load point.
+* Of the top runs only ``test=seams,polarity`` was run at other
+  ``clk_reg`` phases. The others ran at 6.5, 7.0496, 8.4595 and 10.0 ns
+  at the default phase.
+* The load boundary of 21 core cycles is compared across the sweep's runs,
+  not derived from the RTL, so a change that moved it in every run alike
+  would pass.
+* ``signoff --only bench`` does not run the partition's extra shift run,
+  which was run from the bench binary at 8.4595 and 7.0496 ns.
+* BIST and the unknown-value check run on netlists only, since Icarus can't
+  elaborate the top's RTL.
+* The partition's mutant survivor 92 and the top's 105 are undecided, and
+  the top's 27 is open, as in 1.2.
+
 Release 1.2
 -----------
 

@@ -48,6 +48,9 @@ signoff_early() {
 # GENERATED TEST CASES MATCH THEIR GENERATORS
 step cases python3 model/check_cases.py
 
+# TESTBENCH LOCKED FOR THE 141.85 MHZ GRADE
+step bench_lock python3 scripts/bench_lock.py
+
 # FUNCTION
 step region_function signoff_only signoff/mvi_region.toml lock,design,bench,coverage,mutants build/check/signoff_region
 step top_function signoff_only signoff/mvi_top.toml lock,design,bench,coverage,mutants build/check/signoff_top

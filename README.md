@@ -95,12 +95,15 @@ checks of what `signoff` does not measure (`runs/own-checks.rst`).
 
 CI (`.ci/run`) checks that `yosys`, `openroad`, `verilator`, `iverilog` and
 `signoff` are installed and calls this command, with an empty home folder.
-It checks the bench vectors against their generators, runs the sign-off
-function checks (lock, design, bench, coverage, mutants) of both levels and
-of the ECO'd top on the patched sources (`make eco-source`), the test
-clocking benches, builds the partition through placement with its layout
-checks, and runs the early constraint checks of both levels. It took 24
-minutes at `e08a558`, 10 steps passed.
+It checks the bench vectors against their generators and the bench files
+against their lock (`tests/bench.lock`), runs the sign-off function checks
+(lock, design, bench, coverage, mutants) of both levels and of the ECO'd top
+on the patched sources (`make eco-source`), sweeps the polarity segment over
+core periods of 6.5 to 10 ns and three register clock phases and sees it
+fail on the released RTL and four faults, runs the test clocking benches,
+builds the partition through placement with its layout checks, runs the
+early constraint checks of both levels, and synthesizes both levels of the
+141.85 MHz grade and runs their early constraint checks.
 
 ## Build
 

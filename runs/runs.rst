@@ -393,6 +393,15 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 498,403, top 239,837
+   * - ``grade-place-1``
+     - ``ef22c85``, ``make GRADE=142`` in a clean clone (release 1.2 RTL at 7.0496 ns)
+     - both levels placed and through the clock tree, no routing
+     - placed: partition -0.530, top +0.018; clock tree: partition -0.724, top -0.334
+     - placed: partition -80.7, top 0; clock tree: partition -132.6, top -14.6
+     - placed: partition +0.215, top +0.234
+     - not routed
+     - not run
+     - placed: partition 451,105, top 194,562
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
@@ -402,6 +411,8 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``top-eco-2``), ``mutants.rst`` and ``mutant-proofs.rst`` (the mutant survivors and their proofs),
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
 ``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``),
+``bench-grade-audit.rst`` (the other benches and simulations at 7.0496 ns),
+``grade-place.rst`` (``grade-place-1``),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -238,6 +238,14 @@ build/%/channel_a.png: build/%/7_detail_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py build/$*/7_detail_place.def $@ "0 560 840 760" > build/$*/logs/channel_picture.log 2>&1 \
 		|| { tail -20 build/$*/logs/channel_picture.log; exit 1; }
 
+# GAP BY UNIT
+# Both levels placed and through the clock tree, with the failing endpoints
+# of each unit at both stages (make GRADE=142 grade-gap for the grade's
+# record, runs/grade-place.rst).
+.PHONY: grade-gap
+
+grade-gap: place report picture top_place $(REGION)/reports/cts_units.txt $(TOP)/reports/cts_units.txt
+
 # CHECKS
 # Every mode's SDC is read on the placed database, then the layout and the
 # floorplan and scan targets are checked. Each check runs even if an

@@ -17,7 +17,8 @@ partition's clock tree database at the same period. The clock tree stage of
 both levels (``make GRADE=142 THREADS=8 top_cts``, which builds the
 partition's first) and the unit reports (``flow/unit_gap.tcl``, commit
 ``c5f9478`` and the one after it) followed in the same folder. All figures
-are at the slow corner with placement parasitics.
+are at the slow corner with placement parasitics. ``make GRADE=142
+grade-gap`` makes all of them in one command.
 
 The 1.2 build is unchanged by the new setting. In a clean clone of
 ``ef22c85``, ``make THREADS=8 synth place build/mvi_top_eco/synth.v``, and

@@ -4,6 +4,13 @@ Nyons-MVI release notes
 After release 1.2
 -----------------
 
+The SDCs take the core period from ``CORE_PERIOD_NS`` and use 8.4595 ns
+where it is empty, and ``make GRADE=142`` builds the 141.85 MHz grade in
+folders of its own. A clean clone of ``ef22c85`` without the setting gave
+the synthesized netlists of the partition, the released top and the ECO'd
+top, and the placed DEF and netlist of both levels, byte for byte as in
+``signoff-6`` (*Released RTL placed at 7.0496 ns*).
+
 The polarity segment of the top bench failed at the 141.85 MHz grade's core
 period of 7.0496 ns. Its monitor announced a load when the ``reg_ack`` of the
 commit returned, which at that period came after the ports had shown the

@@ -103,7 +103,8 @@ core periods of 6.5 to 10 ns and three register clock phases and sees it
 fail on the released RTL and four faults, runs the test clocking benches,
 builds the partition through placement with its layout checks, runs the
 early constraint checks of both levels, and synthesizes both levels of the
-141.85 MHz grade and runs their early constraint checks.
+141.85 MHz grade and runs their early constraint checks. It took 13
+minutes at `d0b8953`, 15 steps passed.
 
 ## Build
 

@@ -18,7 +18,10 @@ both levels (``make GRADE=142 THREADS=8 top_cts``, which builds the
 partition's first) and the unit reports (``flow/unit_gap.tcl``, commit
 ``c5f9478`` and the one after it) followed in the same folder. All figures
 are at the slow corner with placement parasitics. ``make GRADE=142
-grade-gap`` makes all of them in one command.
+grade-gap`` makes all of them in one command. Run in a clean clone of
+``d49998d`` at 8 threads (after ``make eco-source``), it took 6 minutes and
+gave both placed DEFs, the partition's clock tree database and every unit
+report byte for byte as above.
 
 The 1.2 build is unchanged by the new setting. In a clean clone of
 ``ef22c85``, ``make THREADS=8 synth place build/mvi_top_eco/synth.v``, and

@@ -27,7 +27,9 @@ the patched RTL, on the released RTL and on the four faults of
 ``tests/cases/polarity/faults``. The segment must pass at core periods of
 6.5 to 10.0 ns and three ``clk_reg`` phases with one load boundary (21 core
 cycles in run ``polarity-sweep-1``), and must fail on the released RTL and
-on every fault. The bench runs of ``signoff/mvi_top_eco.toml`` and
+on every fault. The same step runs all twelve top runs at core periods of
+6.5, 7.0496, 8.4595 and 10.0 ns and three ``clk_reg`` phases, each of which
+must pass (run ``polarity-sweep-2``). The bench runs of ``signoff/mvi_top_eco.toml`` and
 ``signoff/mvi_top_142.toml`` passed with the new segment.
 
 The testbench of 1.2 is locked for the 141.85 MHz grade. ``tests/bench.lock``
@@ -40,9 +42,10 @@ and may be added to, but the bench does not change:
 * The polarity segment sweeps only ``HSYNC_START`` writes across a load. It
   places no polarity write in flight at a register reset, and no
   ``out_hsync`` pulse spans the load point.
-* Of the top runs only ``test=seams,polarity`` was run at other
-  ``clk_reg`` phases. The others ran at 6.5, 7.0496, 8.4595 and 10.0 ns
-  at the default phase.
+* Every top run is run at core periods of 6.5, 7.0496, 8.4595 and 10.0 ns
+  and three ``clk_reg`` phases (``eco_polarity`` step, run
+  ``polarity-sweep-2``), but only at the ``clk_reg`` period of 50 ns
+  (50.3 ns in ``test=registers``).
 * The load boundary of 21 core cycles is compared across the sweep's runs,
   not derived from the RTL, so a change that moved it in every run alike
   would pass.

@@ -192,11 +192,49 @@ All twelve runs of the patched bench passed at 6.5, 7.0496, 8.4595 and
 10.0 ns with the default phase (unoptimized Verilator build of the bench,
 outside the sign-off command).
 
+Every run at other register clock phases
+----------------------------------------
+
+``+reg_phase_ns`` moves the first ``clk_reg`` edge in every run, so
+``scripts/polarity_sweep.py`` now also runs each of the twelve runs of
+``designs/mvi_top_eco.json`` at core periods of 6.5, 7.0496, 8.4595 and
+10.0 ns and ``clk_reg`` phases of 3.1, 17.0 and 41.3 ns, and fails on any run
+that does not pass. Run ``polarity-sweep-2`` is the script with its defaults
+on the tree of the commit that adds this part (175 runs, 242 s with four
+jobs): every one of the 144 new runs passed, and the polarity segment gave
+the same results as in ``polarity-sweep-1``.
+
+.. code-block:: text
+
+   bench run (patched RTL)                                passed of 12 (periods 6.5,7.0496,8.4595,10.0 ns, phases 3.1,17.0,41.3 ns)
+   +test=workload                                             12
+   +test=seams,polarity                                       12
+   +test=runahead                                             12
+   +test=reconfig                                             12
+   +test=registers                                            12
+   +test=bist                                                 12
+   +test=bist_fault +sram_fault=u_region2.u_bank1.u_macro ... 12
+   +test=resets                                               12
+   +test=shift                                                12
+   +test=capture                                              12
+   +test=holds                                                12
+   +test=traffic                                              12
+   NOTE 175 runs in 242 s
+   PASS polarity sweep
+
+The same part, given the released RTL (``--spread-rtl released``), failed as
+it should: ``test=seams,polarity`` and ``test=registers`` failed in all 12
+of their runs each (24 misses, for example ``out_hsync 0, out_vsync 0 while
+the timing is idle, polarity bits 1 and 0`` at 6.5 ns), and the other ten
+runs passed. ``test=shift`` runs without the functional clocks, so the phase
+does not reach it. ``test=registers`` sets its own ``clk_reg`` of 50.3 ns,
+whose phase ``+reg_phase_ns`` then sets.
+
 Not covered
 -----------
 
-- The twelve runs other than ``test=polarity`` were not run at other
-  ``clk_reg`` phases or periods.
+- The twelve runs were run at three ``clk_reg`` phases but only at its
+  period of 50 ns (50.3 ns in ``test=registers``).
 - The sweep stretches ``clk_reg`` only to place the swept writes, and only
   ``HSYNC_START`` is swept. A polarity write in flight at a register reset
   and an ``out_hsync`` pulse that spans the load point are still not tested.

@@ -410,7 +410,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``own-checks.rst``, ``top-ir.rst`` (``top-ir-1`` and ``top-ir-2``), ``eco.rst`` (``region-eco-1`` to ``region-eco-3``, ``top-eco-1`` and
 ``top-eco-2``), ``mutants.rst`` and ``mutant-proofs.rst`` (the mutant survivors and their proofs),
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
-``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``),
+``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``, and every top run at other phases, ``polarity-sweep-2``),
 ``bench-grade-audit.rst`` (the other benches and simulations at 7.0496 ns),
 ``grade-place.rst`` (``grade-place-1``),
 and sign-off excerpts in ``excerpts/``.

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Sync polarity segment of the top bench across core periods and register clock phases, and on faulty RTL."""
+"""Sync polarity segment of the top bench across core periods and register clock phases, and on faulty RTL.
+
+Every run of the top bench (the plusargs of designs/mvi_top_eco.json) is also run at four core periods and
+three register clock phases, since each run takes its timing from +period_ns and +reg_phase_ns."""
 
 import argparse
 import concurrent.futures
@@ -22,6 +25,8 @@ BOUNDARY = re.compile(r"NOTE polarity boundary: writes registered (-?\d+) core c
 PERIODS = ["6.5", "7.0496", "7.5", "8.0", "8.4595", "9.0", "10.0"]
 PHASES = ["3.1", "17.0", "41.3"]
 BAD_PERIODS = ["7.0496", "8.4595"]
+# Every bench run at both grades' periods and the ends of the sweep
+SPREAD_PERIODS = ["6.5", "7.0496", "8.4595", "10.0"]
 
 
 class Failure(Exception):
@@ -33,9 +38,13 @@ def require(path):
         raise Failure(f"missing input {path}")
 
 
-def rtl_files(rtl):
+def eco_design():
     with open(os.path.join(ROOT, "designs", "mvi_top_eco.json")) as handle:
-        design = json.load(handle)
+        return json.load(handle)
+
+
+def rtl_files(rtl):
+    design = eco_design()
     return [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
 
 
@@ -78,9 +87,11 @@ def faulty_rtl(patch, work):
     return os.path.join(copy, "rtl")
 
 
-def run(binary, name, period, phase, work, timeout):
-    log = os.path.join(work, f"{name}_{period}_{phase}.log")
-    command = [binary, "+test=polarity", f"+reg_phase_ns={phase}", f"+period_ns={period}"]
+def run(binary, name, period, phase, work, timeout, plusargs="+test=polarity"):
+    label = plusargs.replace("+", "").replace(" ", ",").replace("=", "-")
+    log = os.path.join(work, f"{name}_{period}_{phase}.log" if plusargs == "+test=polarity"
+                       else f"{name}_{label}_{period}_{phase}.log")
+    command = [binary] + plusargs.split() + [f"+reg_phase_ns={phase}", f"+period_ns={period}"]
     with open(log, "w") as handle:
         try:
             subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
@@ -109,6 +120,10 @@ def main():
     parser.add_argument("--faults", default=FAULTS, help="folder of patches on the patched RTL, each must fail")
     parser.add_argument("--periods", default=",".join(PERIODS))
     parser.add_argument("--phases", default=",".join(PHASES))
+    parser.add_argument("--spread-periods", default=",".join(SPREAD_PERIODS),
+                        help="core periods at which every bench run is run, at each phase")
+    parser.add_argument("--spread-rtl", default="patched",
+                        help="RTL for those runs, each of which must pass: patched, released or a fault's name")
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.work, exist_ok=True)
@@ -154,10 +169,33 @@ def main():
     if len(boundaries) > 1:
         misses.append(f"load boundary differs between runs: {sorted(boundaries)} core cycles")
 
-    print(f"NOTE {len(results)} runs in {time.time() - started:.0f} s")
+    # EVERY BENCH RUN AT THE SPREAD OF CLOCKS
+    if args.spread_rtl not in binaries:
+        print(f"FAIL polarity sweep: no RTL named {args.spread_rtl}")
+        sys.exit(1)
+    spread = [(plusargs, period, phase) for plusargs in eco_design()["bench"]["plusargs"]
+              for period in args.spread_periods.split(",") for phase in args.phases.split(",")]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = [(case, pool.submit(run, binaries[args.spread_rtl], args.spread_rtl, case[1], case[2], args.work,
+                                   args.timeout, case[0])) for case in spread]
+        spread_results = [(case, job.result()) for case, job in jobs]
+    if not spread_results:
+        misses.append("no bench runs in the spread")
+    failed = {}
+    for (plusargs, period, phase), (verdict, detail, boundary, log) in spread_results:
+        if verdict != "PASS":
+            failed.setdefault(plusargs, []).append(f"{period} ns, phase {phase} ns: {verdict} {detail} ({log})")
+    runs_per = len(args.spread_periods.split(",")) * len(args.phases.split(","))
+    print(f"{'bench run (' + args.spread_rtl + ' RTL)':<90} passed of {runs_per} (periods {args.spread_periods} ns,"
+          f" phases {args.phases} ns)")
+    for plusargs in eco_design()["bench"]["plusargs"]:
+        print(f"{plusargs:<90} {runs_per - len(failed.get(plusargs, [])):>6}")
+    misses += [f"{plusargs} at {case}" for plusargs, cases in failed.items() for case in cases]
+
+    print(f"NOTE {len(results) + len(spread_results)} runs in {time.time() - started:.0f} s")
     if misses:
         print("\n".join(f"MISS {miss}" for miss in misses))
-        print(f"FAIL polarity sweep: {len(misses)} of {len(results)} runs")
+        print(f"FAIL polarity sweep: {len(misses)} misses in {len(results) + len(spread_results)} runs")
         sys.exit(1)
     print("PASS polarity sweep")
 

@@ -100,7 +100,8 @@ against their lock (`tests/bench.lock`), runs the sign-off function checks
 (lock, design, bench, coverage, mutants) of both levels and of the ECO'd top
 on the patched sources (`make eco-source`), sweeps the polarity segment over
 core periods of 6.5 to 10 ns and three register clock phases and sees it
-fail on the released RTL and four faults, runs the test clocking benches,
+fail on the released RTL and four faults, runs every top bench run at four
+core periods and three register clock phases, runs the test clocking benches,
 builds the partition through placement with its layout checks, runs the
 early constraint checks of both levels, and synthesizes both levels of the
 141.85 MHz grade and runs their early constraint checks. It took 13

@@ -104,8 +104,8 @@ fail on the released RTL and four faults, runs every top bench run at four
 core periods and three register clock phases, runs the test clocking benches,
 builds the partition through placement with its layout checks, runs the
 early constraint checks of both levels, and synthesizes both levels of the
-141.85 MHz grade and runs their early constraint checks. It took 13
-minutes at `d0b8953`, 15 steps passed.
+141.85 MHz grade and runs their early constraint checks. It took 16
+minutes at `3909085`, 15 steps passed.
 
 ## Build
 

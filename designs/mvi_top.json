@@ -76,7 +76,7 @@
     "seconds": 3,
     "plusargs": [
       "+test=workload",
-      "+test=seams",
+      "+test=seams,polarity",
       "+test=runahead",
       "+test=reconfig",
       "+test=registers",

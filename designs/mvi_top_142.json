@@ -1,32 +1,32 @@
 {
   "top": "mvi_top",
   "files": [
-    "build/mvi_top_eco/src/rtl/mvi_pkg.sv",
-    "build/mvi_top_eco/src/rtl/sram_512x64.sv",
-    "build/mvi_top_eco/src/rtl/clock_gate.sv",
-    "build/mvi_top_eco/src/rtl/clock_mux.sv",
-    "build/mvi_top_eco/src/rtl/sync_cell.sv",
-    "build/mvi_top_eco/src/rtl/reset_sync.sv",
-    "build/mvi_top_eco/src/rtl/lockup_latch.sv",
-    "build/mvi_top_eco/src/rtl/test_gate.sv",
-    "build/mvi_top_eco/src/rtl/region_input.sv",
-    "build/mvi_top_eco/src/rtl/phase_unit.sv",
-    "build/mvi_top_eco/src/rtl/request_gen.sv",
-    "build/mvi_top_eco/src/rtl/bank_arbiter.sv",
-    "build/mvi_top_eco/src/rtl/gather_window.sv",
-    "build/mvi_top_eco/src/rtl/write_queue.sv",
-    "build/mvi_top_eco/src/rtl/read_crossbar.sv",
-    "build/mvi_top_eco/src/rtl/bist_collar.sv",
-    "build/mvi_top_eco/src/rtl/blend_unit.sv",
-    "build/mvi_top_eco/src/rtl/region_output.sv",
-    "build/mvi_top_eco/src/rtl/mvi_region.sv",
-    "build/mvi_top_eco/src/rtl/test_clocking.sv",
-    "build/mvi_top_eco/src/rtl/reg_port.sv",
-    "build/mvi_top_eco/src/rtl/reg_file.sv",
-    "build/mvi_top_eco/src/rtl/panel_timing.sv",
-    "build/mvi_top_eco/src/rtl/src_router.sv",
-    "build/mvi_top_eco/src/rtl/mbist_ctrl.sv",
-    "build/mvi_top_eco/src/rtl/mvi_top.sv"
+    "rtl/mvi_pkg.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/lockup_latch.sv",
+    "rtl/test_gate.sv",
+    "rtl/region_input.sv",
+    "rtl/phase_unit.sv",
+    "rtl/request_gen.sv",
+    "rtl/bank_arbiter.sv",
+    "rtl/gather_window.sv",
+    "rtl/write_queue.sv",
+    "rtl/read_crossbar.sv",
+    "rtl/bist_collar.sv",
+    "rtl/blend_unit.sv",
+    "rtl/region_output.sv",
+    "rtl/mvi_region.sv",
+    "rtl/test_clocking.sv",
+    "rtl/reg_port.sv",
+    "rtl/reg_file.sv",
+    "rtl/panel_timing.sv",
+    "rtl/src_router.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/mvi_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -66,8 +66,8 @@
   "bench": {
     "top": "mvi_top_tb",
     "files": [
-      "build/mvi_top_eco/src/tb/sram_model.sv",
-      "build/mvi_top_eco/src/tb/mvi_top_tb.sv"
+      "tb/sram_model.sv",
+      "tb/mvi_top_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -90,7 +90,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/mvi_top_eco/src/model/mvi_model.py",
+  "model": "model/mvi_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "mvi_region"

@@ -139,6 +139,8 @@ module mvi_top
   logic [11:0]              v_active;
   logic [11:0]              vsync_start;
   logic [11:0]              vsync_end;
+  logic                     hsync_pol;
+  logic                     vsync_pol;
 
   reg_file u_reg_file (
     .clk            (core_clk),
@@ -177,7 +179,9 @@ module mvi_top
     .v_total        (v_total),
     .v_active       (v_active),
     .vsync_start    (vsync_start),
-    .vsync_end      (vsync_end)
+    .vsync_end      (vsync_end),
+    .hsync_pol      (hsync_pol),
+    .vsync_pol      (vsync_pol)
   );
 
   // PANEL TIMING
@@ -202,6 +206,8 @@ module mvi_top
     .vsync_start (vsync_start),
     .vsync_end   (vsync_end),
     .row_repeat  (cfg_row_repeat),
+    .hsync_pol   (hsync_pol),
+    .vsync_pol   (vsync_pol),
     .tim_de      (tim_de),
     .tim_hsync   (tim_hsync),
     .tim_vsync   (tim_vsync),

@@ -14,6 +14,8 @@ module panel_timing (
   input  logic [11:0] vsync_start,
   input  logic [11:0] vsync_end,
   input  logic [7:0]  row_repeat,
+  input  logic        hsync_pol,
+  input  logic        vsync_pol,
 
   // TIMING TO THE PARTITIONS
   output logic        tim_de,
@@ -148,6 +150,9 @@ module panel_timing (
   end
 
   // OUTPUT REGISTERS
+  // The sync polarities are applied here, ahead of the partitions' pipeline,
+  // so that a change travels with the waveform and the ports keep their
+  // paths. While stopped each sync is its polarity bit, its inactive level.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tim_de <= 1'b0;
@@ -159,8 +164,8 @@ module panel_timing (
       tim_hold <= 2'b00;
     end else begin
       tim_de <= run && active && (h >= h_start);
-      tim_hsync <= run && (h >= hsync_start) && (h < hsync_end);
-      tim_vsync <= run && (v >= vsync_start) && (v < vsync_end);
+      tim_hsync <= hsync_pol ^ (run && (h >= hsync_start) && (h < hsync_end));
+      tim_vsync <= vsync_pol ^ (run && (v >= vsync_start) && (v < vsync_end));
       tim_line <= run && active && (h == 11'd0);
       tim_frame <= run && active && (v == 12'd0) && (h == 11'd0);
       tim_rdbuf <= run && rdbuf;

@@ -46,7 +46,9 @@ module reg_file
   output logic [11:0]               v_total,
   output logic [11:0]               v_active,
   output logic [11:0]               vsync_start,
-  output logic [11:0]               vsync_end
+  output logic [11:0]               vsync_end,
+  output logic                      hsync_pol,
+  output logic                      vsync_pol
 );
 
   // REGISTER MAP
@@ -77,6 +79,7 @@ module reg_file
   localparam int VSYNC_START = 20;
   localparam int VSYNC_END = 21;
   localparam int SHADOWED = 22;
+  localparam int SYNC_POL = 15;                    // polarity bit of HSYNC_START and VSYNC_START
 
   function automatic logic [7:0] shadow_addr(input int index);
     if (index < FIRST_COL) begin
@@ -104,6 +107,15 @@ module reg_file
     end else begin
       return 12;
     end
+  endfunction
+
+  function automatic logic [31:0] shadow_mask(input int index);
+    logic [31:0] mask;
+    mask = (32'd1 << shadow_width(index)) - 32'd1;
+    if (index == HSYNC_START || index == VSYNC_START) begin
+      mask[SYNC_POL] = 1'b1;
+    end
+    return mask;
   endfunction
 
   function automatic logic [31:0] shadow_reset(input int index);
@@ -237,7 +249,7 @@ module reg_file
 
   for (genvar i = 0; i < SHADOWED; i++) begin : gen_config
     localparam logic [7:0]  ADDR = shadow_addr(i);
-    localparam logic [31:0] MASK = (32'd1 << shadow_width(i)) - 32'd1;
+    localparam logic [31:0] MASK = shadow_mask(i);
     localparam logic [31:0] RESET = shadow_reset(i);
     logic        write_live;
     logic        live_clk;
@@ -313,6 +325,8 @@ module reg_file
   assign v_active = shadow[V_ACTIVE][11:0];
   assign vsync_start = shadow[VSYNC_START][11:0];
   assign vsync_end = shadow[VSYNC_END][11:0];
+  assign hsync_pol = shadow[HSYNC_START][SYNC_POL];
+  assign vsync_pol = shadow[VSYNC_START][SYNC_POL];
 
   // STATUS INPUTS
   logic [REGIONS-1:0] miss_q;

@@ -1,211 +1,0 @@
-include = "signoff/mvi_top.limits.toml"
-design = "designs/mvi_top_eco.json"
-# The top's DRC took over half an hour in its first sign-off run.
-patience = 4
-name = "mvi_top-eco$variant"
-
-# RELEASE 1.2
-# The top with programmable sync polarity, made by an ECO on the routed top
-# of release 1.1 (flow/top_eco_patch.tcl). Everything below the frozen
-# table is the released top's configuration.
-
-# VARIANTS
-# The plain run takes the gather workload. The shift workload is the
-# variant -D variant=-shift -D power_mode=shift -D workload=test=shift
-# -D power_from=shift_start_ns -D power_to=shift_end_ns (make signoff),
-# whose partitions count with the power of the partition's own shift run.
-# stage and region_views name other databases and views of the flow, for
-# checks that can run before the final ones exist (-D stage=7_detail_place
-# -D region_views=build/mvi_top/interim).
-[vars]
-variant = ""
-power_mode = "func"
-workload = "test=workload"
-power_from = "workload_start_ns"
-power_to = "workload_end_ns"
-stage = "final"
-region_views = "build/mvi_region/views"
-
-[files]
-synth = "build/mvi_top_eco/synth.v"
-odb = "build/mvi_top_eco/$stage.odb"
-gds = "build/mvi_top_eco/final.gds"
-
-# FROZEN LAYOUT
-# The ECO starts from the routed top of release 1.1, and every released
-# cell stays where it is. The only released cells that go are the 69 gates
-# of the released cones of tim_hsync, tim_vsync and read_data[15], which the
-# patched netlist replaces and flow/top_eco_patch.tcl removes once nothing
-# reads them (its report eco_patch_removed.txt lists them). The fill comes
-# out and goes in again around the new cells with the same names and places
-# but next to them, and the clock tree gains the four new flops as sinks;
-# neither is kept here.
-[frozen]
-start = "build/mvi_top/final.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = [
-    "_05717_", "_05719_", "_05720_", "_05722_", "_05745_", "_05746_", "_05747_", "_05748_",
-    "_05749_", "_05750_", "_05752_", "_05753_", "_05754_", "_05755_", "_05756_", "_05757_",
-    "_05758_", "_05760_", "_05761_", "_05762_", "_05764_", "_05765_", "_05766_", "_05767_",
-    "_05768_", "_05769_", "_05771_", "_05772_", "_05773_", "_05775_", "_05776_", "_05777_",
-    "_05778_", "_05779_", "_05800_", "_05801_", "_05802_", "_05803_", "_05804_", "_05805_",
-    "_05806_", "_05807_", "_05809_", "_05810_", "_05812_", "_05813_", "_05814_", "_05816_",
-    "_05817_", "_05822_", "_05823_", "_05824_", "_05826_", "_05827_", "_05828_", "_05829_",
-    "_06429_", "_06432_", "_06434_", "_06435_", "_06436_", "_06437_", "_06438_", "_06439_",
-    "_06440_", "_06441_", "_07194_", "_07197_", "place4619",
-]
-reason = "the gates of the three replaced cones, which the patched netlist no longer has"
-
-# ECO TARGETS
-# The patch needs 83 cells: 79 gates of the three changed cones and the four
-# polarity flops. Its buffers come on top: one beside the driver of each
-# released net that reaches a new cell far away or reaches a fanout of 8
-# (27), those of the repair of the patch (2), and antenna diodes (2), 114 in
-# all in the fourth trial of the stage. The bound leaves six more.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 120
-
-[[goal]]
-figure = "cells_removed"
-max = 69
-
-# In the fifth trial 361 nets of the final DEF were new or routed
-# differently from the start, besides the 69 nets of the removed gates.
-[[goal]]
-figure = "nets_rerouted"
-max = 500
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_model.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "gen_scan_lockup*.u_lockup_latch.u_cell/D" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are put in before the power grid and the chains are stitched after global placement; the stitcher moves each top lockup latch's input from scan_in to the last register of its segment, so that input is held low in both netlists, as the latch feeds only the partitions' scan_in pins, which no register reads while scan_en is low"
-
-[[allow]]
-what = "latch"
-names = ["gen_scan_lockup*.u_lockup_latch.u_cell"]
-reason = "each top scan segment ends in a lockup latch (sg13g2_dllrq_1, open while core_clk is low), which is closed while the clock is high, so a bit launched at a rising edge reaches partition 0 only after that edge, whatever the skew between them"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the widest writable fields (SLANT, REGION_PHASE) end at bit 21, and unlisted bits ignore writes, so synthesis removes the held copies of write data bits 31 to 22"
-
-# PARTITIONS
-[[macro]]
-name = "mvi_region"
-lef = "$region_views/mvi_region.lef"
-lib = { slow = "$region_views/mvi_region_slow.lib", typical = "$region_views/mvi_region_typ.lib", fast = "$region_views/mvi_region_fast.lib" }
-gds = "build/mvi_region/final.gds"
-report = "build/signoff/mvi_region$variant/report.json"
-
-# CROSSINGS
-# The partitions take rst_core_n unsynchronized and release it through their
-# own u_reset, which the partition's run holds to the reset scheme.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_region*.rst_n"]
-modes = ["func"]
-reason = "each partition synchronizes rst_n itself in u_reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync and u_reg_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses both synchronizers, so the ports drive the register resets directly as scan inputs, timed with the 10 ns budget of the test modes"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_test_n"]
-reason = "asserted asynchronously and released through u_test_clocking.u_test_reset_sync, which stays in use in test mode because the divider is not scanned"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["request_level"]
-reason = "request level of the register port, from reg_clk into u_reg_file.u_request_sync on core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ack_level"]
-reason = "acknowledge level of the core, from core_clk into u_reg_port.u_ack_sync on reg_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["hold_we", "hold_addr", "hold_wdata"]
-reason = "held in reg_clk from the request until the next one, and loaded in core_clk through u_capture_gate once the synchronized request is seen"
-
-# The stitcher can end a top scan segment on a reg_clk register, which then
-# reaches the segment's lockup latch on core_clk. In function the latch only
-# feeds the partitions' scan_in, which scan_en 0 deselects, and in test mode
-# both clocks are phase 0. The from list follows the final stitching.
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.*"]
-to = ["gen_scan_lockup*.u_lockup_latch.u_cell"]
-modes = ["func"]
-reason = "scan path only, unused in function because scan_en deselects it at the partitions, and on one clock (phase 0) in test mode"
-
-[[crossing]]
-scheme = "qualified"
-from = ["read_data"]
-reason = "steady in core_clk from before the acknowledge rises until the next access, and loaded into reg_rdata once the synchronized acknowledge is seen"
-
-# POWER
-# The gather workload is the bench's full-rate run. The shift workload
-# shifts random scan data at 25 MHz. Each rail is fed from the chip ring at
-# six points on its outermost TopMetal2 straps, north and south, at W/6,
-# W/2 and 5W/6.
-# The points are copied from build/mvi_top/reports/power_sources.txt, which
-# the power grid stage writes, because this file must be readable before
-# anything is built. They move whenever the partition's size does, so
-# scripts/check_final.tcl fails when they differ from that report or miss
-# the final straps.
-[power]
-mode = "$power_mode"
-workload = "$workload"
-from_ns = "$power_from"
-to_ns = "$power_to"
-sources.VDD = [["TopMetal2", 853.68, 2532.71], ["TopMetal2", 2561.04, 2532.71], ["TopMetal2", 4268.40, 2532.71], ["TopMetal2", 853.68, 37.91], ["TopMetal2", 2561.04, 37.91], ["TopMetal2", 4268.40, 37.91]]
-sources.VSS = [["TopMetal2", 853.68, 2494.91], ["TopMetal2", 2561.04, 2494.91], ["TopMetal2", 4268.40, 2494.91], ["TopMetal2", 853.68, 75.71], ["TopMetal2", 2561.04, 75.71], ["TopMetal2", 4268.40, 75.71]]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mvi_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mvi_top/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/mvi_top/capture.sdc"]
-
-# PORT BUDGETS
-# The phase 0 marker's own output budget of 5 ns in every mode is a locked
-# limit.
-
-# The scan ports carry no data in function. They get a quarter of the core
-# period, the share that the 10 ns shift budget takes of the 40 ns phase.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.1]
-output_ns = [0.0, 2.1]

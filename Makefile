@@ -3,26 +3,15 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 PYTHON_EXE ?= python3
 
-# The ECO's rules name both levels' folders in their prerequisites, which
-# make expands as it reads them, so these come ahead of the includes.
-#
-# GRADE=142 builds the 141.85 MHz grade (core period 7.0496 ns) of the same
-# RTL in build/mvi_region_142 and build/mvi_top_142 (configurations
-# mvi_region_142 and mvi_top_142). Without it the 118.21 MHz block is built
-# as released. Every SDC takes the core period from CORE_PERIOD_NS, and
-# uses 8.4595 ns where it is empty.
-GRADE ?=
-GRADE_PERIOD_NS_142 := 7.0496
-ifneq ($(GRADE),)
-ifeq ($(GRADE_PERIOD_NS_$(GRADE)),)
-$(error GRADE=$(GRADE) is not a speed grade of this block; the grades are: 142)
-endif
-endif
-export CORE_PERIOD_NS := $(if $(GRADE),$(GRADE_PERIOD_NS_$(GRADE)))
-REGION := build/mvi_region$(if $(GRADE),_$(GRADE))
-TOP := build/mvi_top$(if $(GRADE),_$(GRADE))
+# The block is built at the 141.85 MHz grade, whose core period of 7.0496 ns
+# every SDC reads from CORE_PERIOD_NS. Both levels are built once, in
+# build/mvi_region_142 and build/mvi_top_142, and signed off at 141.85 MHz
+# (mvi_region_142, mvi_top_142) and at 118.21 MHz (mvi_region, mvi_top).
+export CORE_PERIOD_NS := 7.0496
+REGION := build/mvi_region_142
+TOP := build/mvi_top_142
 
-include flow/mvi_region.mk flow/mvi_top.mk flow/mvi_top_eco.mk flow/mvi_region_142.mk flow/mvi_top_142.mk
+include flow/mvi_region.mk flow/mvi_top.mk flow/mvi_region_142.mk flow/mvi_top_142.mk
 
 # A configuration's design, for a grade's build folder: mvi_region_142 is
 # mvi_region.
@@ -240,8 +229,7 @@ build/%/channel_a.png: build/%/7_detail_place.odb flow/picture.py
 
 # GAP BY UNIT
 # Both levels placed and through the clock tree, with the failing endpoints
-# of each unit at both stages (make GRADE=142 grade-gap for the grade's
-# record, runs/grade-place.rst).
+# of each unit at both stages (make grade-gap, runs/grade-place.rst).
 .PHONY: grade-gap
 
 grade-gap: place report picture top_place $(REGION)/reports/cts_units.txt $(TOP)/reports/cts_units.txt
@@ -277,7 +265,7 @@ check:
 	scripts/check.sh
 
 clean:
-	rm -rf $(REGION) $(TOP) $(ECO)
+	rm -rf $(REGION) $(TOP)
 
 # SIMULATION CHECKS
 # Each takes its netlists as variables, so the same targets run on the
@@ -333,10 +321,10 @@ sim-clocking:
 # mode's SDC with scan_en and the alignment register left free, and times the
 # port against clk_test and the alignment register to every scan flop, at the
 # slow and fast corners. By default it reads the final netlists and the
-# finish stage's parasitics of the partition and the ECO'd top.
-SCAN_EN_TOP_NETLIST ?= $(ECO)/final.v
+# finish stage's parasitics of the partition and the top.
+SCAN_EN_TOP_NETLIST ?= $(TOP)/final.v
 SCAN_EN_REGION_NETLIST ?= $(REGION)/final.v
-SCAN_EN_TOP_SPEF ?= $(ECO)/final.spef
+SCAN_EN_TOP_SPEF ?= $(TOP)/final.spef
 SCAN_EN_REGION_SPEF ?= $(REGION)/final.spef
 
 scan_enable = SCAN_EN_CORNER=$(1) SCAN_EN_SDC=constraints/mvi_top/shift.sdc \
@@ -355,42 +343,44 @@ sta-scan-enable:
 	exit $$status
 
 # SIGN-OFF
-# Rebuilds the partition and the released top from the RTL to the routed
-# database, the top against the partition's final views, then makes the
-# ECO'd top and its views from the released one. The sign-off command runs
-# on the partition and on the ECO'd top, once for each workload, beside the
-# project's own simulations on the final netlists, and the own checks follow.
-# It takes hours. The simulations and the sign-off runs go side by side
-# (make -j3), each run on SIGNOFF_JOBS cores and recording its figures in
-# runs/signoff.csv. The top's runs come after the partition's of the same
-# workload, whose report they read. Every run goes ahead when another one
-# fails: a failed step leaves its name in $(SIGNOFF_OUT)/failed, and the
-# target fails at the end if any did. The released top is signed off by
-# the targets signoff-mvi_top and signoff-mvi_top-shift alone.
+# Rebuilds the partition and the top from the RTL to the routed database,
+# the top against the partition's final views. The sign-off command then
+# judges the same databases at both clocks: mvi_region_142 and mvi_top_142
+# at 141.85 MHz, mvi_region and mvi_top at 118.21 MHz, once for each
+# workload, beside the project's own simulations on the final netlists, and
+# the own checks follow. It takes hours. The simulations and the sign-off
+# runs go side by side (make -j$(SIGNOFF_PARALLEL)), each run on
+# SIGNOFF_JOBS cores and recording its figures in runs/signoff.csv. A top's
+# runs come after the partition's of the same clock and workload, whose
+# report they read. Every run goes ahead when another one fails: a failed
+# step leaves its name in $(SIGNOFF_OUT)/failed, and the target fails at the
+# end if any did.
 FINAL_VIEWS = mvi_top_REGION_LEF=$(REGION)/views/mvi_region.lef \
 	mvi_top_REGION_LIB=$(REGION)/views/mvi_region_slow.lib \
 	mvi_top_REGION_LIB_FAST=$(REGION)/views/mvi_region_fast.lib \
 	mvi_top_REGION_GDS=$(REGION)/final.gds
 
 SIGNOFF_OUT := build/signoff
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 3
 SHIFT_WINDOW := -D variant=-shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 REGION_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D "workload=+test=shift +period_ns=40"
 TOP_SHIFT_WORKLOAD := $(SHIFT_WINDOW) -D workload=test=shift
-ECO_RUN := mvi_top-eco
-SIGNOFF_STEPS := signoff-sims signoff-mvi_region signoff-mvi_region-shift signoff-$(ECO_RUN) signoff-$(ECO_RUN)-shift
+TOP_RUN := mvi_top_142
+REGION_RUN := mvi_region_142
+SIGNOFF_CONFIGS := mvi_region_142 mvi_top_142 mvi_region mvi_top
+SIGNOFF_STEPS := signoff-sims $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config) signoff-$(config)-shift)
 
-.PHONY: signoff own-checks $(SIGNOFF_STEPS) signoff-mvi_top signoff-mvi_top-shift
+.PHONY: signoff own-checks $(SIGNOFF_STEPS)
 
-# Every make below that reaches the released top takes the final views
-# too. Without them it weighs the top against the interim views, which a
-# build from scratch never makes, and would build them and the top again.
+# Every make below that reaches the top takes the final views too. Without
+# them it weighs the top against the interim views, which a build from
+# scratch never makes, and would build them and the top again.
 signoff:
 	$(MAKE) route views
-	$(MAKE) $(FINAL_VIEWS) $(TOP)/final.odb $(TOP)/final.v $(TOP)/synth.v
-	$(MAKE) $(FINAL_VIEWS) eco-route eco-handoff
+	$(MAKE) $(FINAL_VIEWS) top_route top_handoff $(TOP)/synth.v
 	@rm -rf $(SIGNOFF_OUT)/failed && mkdir -p $(SIGNOFF_OUT)/failed
-	$(MAKE) -j3 $(FINAL_VIEWS) $(SIGNOFF_STEPS)
+	$(MAKE) -j$(SIGNOFF_PARALLEL) $(FINAL_VIEWS) $(SIGNOFF_STEPS)
 	@$(MAKE) own-checks || touch $(SIGNOFF_OUT)/failed/own-checks
 	@$(MAKE) ir-maps || touch $(SIGNOFF_OUT)/failed/ir-maps
 	@$(MAKE) handoff || touch $(SIGNOFF_OUT)/failed/handoff
@@ -399,46 +389,37 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-sims:
-	@$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(ECO)/final.v \
-		SIM_TOP_CHAINS=$(ECO)/scan_chains.json > $(SIGNOFF_OUT)/sims.log 2>&1 || touch $(SIGNOFF_OUT)/failed/sims; \
+	@$(MAKE) sim-scan sim-bist sim-x SIM_REGION_NETLIST=$(REGION)/final.v SIM_TOP_NETLIST=$(TOP)/final.v \
+		SIM_TOP_CHAINS=$(TOP)/scan_chains.json > $(SIGNOFF_OUT)/sims.log 2>&1 || touch $(SIGNOFF_OUT)/failed/sims; \
 	grep -h "PASS\|FAIL" $(SIGNOFF_OUT)/sims.log | tail -20
 
-signoff-mvi_region:
-	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_region.toml --out $(SIGNOFF_OUT)/mvi_region \
-		> $(SIGNOFF_OUT)/mvi_region.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_region; \
-	tail -1 $(SIGNOFF_OUT)/mvi_region.log
+# One sign-off run: configuration, run name and extra arguments.
+signoff_run = signoff run -j $(SIGNOFF_JOBS) --record signoff/$(1).toml $(3) --out $(SIGNOFF_OUT)/$(2) \
+	> $(SIGNOFF_OUT)/$(2).log 2>&1 || touch $(SIGNOFF_OUT)/failed/$(2); \
+	tail -1 $(SIGNOFF_OUT)/$(2).log
 
-signoff-mvi_region-shift:
-	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_region.toml $(REGION_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_region-shift \
-		> $(SIGNOFF_OUT)/mvi_region-shift.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_region-shift; \
-	tail -1 $(SIGNOFF_OUT)/mvi_region-shift.log
+signoff-mvi_region_142 signoff-mvi_region:
+	@$(call signoff_run,$(@:signoff-%=%),$(@:signoff-%=%))
 
-signoff-$(ECO_RUN): signoff-mvi_region
-	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top_eco.toml --out $(SIGNOFF_OUT)/$(ECO_RUN) \
-		> $(SIGNOFF_OUT)/$(ECO_RUN).log 2>&1 || touch $(SIGNOFF_OUT)/failed/$(ECO_RUN); \
-	tail -1 $(SIGNOFF_OUT)/$(ECO_RUN).log
+signoff-mvi_region_142-shift signoff-mvi_region-shift:
+	@$(call signoff_run,$(@:signoff-%-shift=%),$(@:signoff-%=%),$(REGION_SHIFT_WORKLOAD))
 
-signoff-$(ECO_RUN)-shift: signoff-mvi_region-shift
-	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top_eco.toml $(TOP_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/$(ECO_RUN)-shift \
-		> $(SIGNOFF_OUT)/$(ECO_RUN)-shift.log 2>&1 || touch $(SIGNOFF_OUT)/failed/$(ECO_RUN)-shift; \
-	tail -1 $(SIGNOFF_OUT)/$(ECO_RUN)-shift.log
-
+signoff-mvi_top_142: signoff-mvi_region_142
 signoff-mvi_top: signoff-mvi_region
-	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top.toml --out $(SIGNOFF_OUT)/mvi_top \
-		> $(SIGNOFF_OUT)/mvi_top.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_top; \
-	tail -1 $(SIGNOFF_OUT)/mvi_top.log
+signoff-mvi_top_142 signoff-mvi_top:
+	@$(call signoff_run,$(@:signoff-%=%),$(@:signoff-%=%))
 
+signoff-mvi_top_142-shift: signoff-mvi_region_142-shift
 signoff-mvi_top-shift: signoff-mvi_region-shift
-	@signoff run -j $(SIGNOFF_JOBS) --record signoff/mvi_top.toml $(TOP_SHIFT_WORKLOAD) --out $(SIGNOFF_OUT)/mvi_top-shift \
-		> $(SIGNOFF_OUT)/mvi_top-shift.log 2>&1 || touch $(SIGNOFF_OUT)/failed/mvi_top-shift; \
-	tail -1 $(SIGNOFF_OUT)/mvi_top-shift.log
+signoff-mvi_top_142-shift signoff-mvi_top-shift:
+	@$(call signoff_run,$(@:signoff-%-shift=%),$(@:signoff-%=%),$(TOP_SHIFT_WORKLOAD))
 
 # OWN CHECKS
-# Final databases, flat timing and IR of the partition and the ECO'd top, on
+# Final databases, flat timing and IR of the partition and the top, on
 # what their sign-off runs above have written: their netlists and their
 # parasitics at the slow and fast corners. Flat timing takes one session
-# for each mode and corner. The ECO keeps the released power grid, so its
-# sources are checked against the released grid stage's report.
+# for each mode and corner. The top's power sources are checked against its
+# grid stage's report.
 OWN := build/own-checks
 CORNER_NAMES := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
@@ -452,32 +433,32 @@ own-checks:
 	echo "== final database, mvi_region"; \
 	$(call own_check,final_mvi_region,DESIGN=mvi_region FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(REGION)/final.odb \
 		$(OPENROAD) scripts/check_final.tcl) || status=1; \
-	echo "== final database, $(ECO_RUN)"; \
-	$(call own_check,final_$(ECO_RUN),DESIGN=mvi_top FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(ECO)/final.odb \
+	echo "== final database, $(TOP_RUN)"; \
+	$(call own_check,final_$(TOP_RUN),DESIGN=mvi_top FLOW_DIR=flow THREADS=$(THREADS) CHECK_ODB=$(TOP)/final.odb \
 		REGION_LIB=$(REGION)/views/mvi_region_slow.lib CHECK_SDC=constraints/mvi_top/func.sdc \
-		CHECK_SPEF=$(SIGNOFF_OUT)/$(ECO_RUN)/parasitics/slow_1p08V_125C.spef \
-		POWER_SOURCES=$(TOP)/reports/power_sources.txt SIGNOFF_CONFIG=signoff/mvi_top_eco.toml \
+		CHECK_SPEF=$(SIGNOFF_OUT)/$(TOP_RUN)/parasitics/slow_1p08V_125C.spef \
+		POWER_SOURCES=$(TOP)/reports/power_sources.txt SIGNOFF_CONFIG=signoff/$(TOP_RUN).toml \
 		$(OPENROAD) scripts/check_final.tcl) || status=1; \
 	for mode in $(TOP_SDC_MODES); do \
 		for pair in $(CORNER_NAMES); do \
 			corner=$${pair%%:*}; name=$${pair#*:}; \
 			echo "== flat timing, $$mode, $$corner"; \
 			$(call own_check,flat_$${mode}_$$corner,FLAT_CORNER=$$corner FLAT_SDC=constraints/mvi_top/$$mode.sdc \
-				FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/$(ECO_RUN)/layout/final.v \
-				FLAT_REGION_NETLIST=$(SIGNOFF_OUT)/mvi_region/layout/final.v \
-				FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(ECO_RUN)/parasitics/$$name.spef \
-				FLAT_REGION_SPEF=$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef \
+				FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP_RUN)/layout/final.v \
+				FLAT_REGION_NETLIST=$(SIGNOFF_OUT)/$(REGION_RUN)/layout/final.v \
+				FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_RUN)/parasitics/$$name.spef \
+				FLAT_REGION_SPEF=$(SIGNOFF_OUT)/$(REGION_RUN)/parasitics/$$name.spef \
 				FLAT_REPORTS=$(OWN) sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl) || status=1; \
 		done; \
 	done; \
 	for pair in $(CORNER_NAMES); do \
 		corner=$${pair%%:*}; name=$${pair#*:}; \
 		echo "== scan enable timing, $$corner"; \
-		$(call own_check,scan_enable_$$corner,$(call scan_enable,$$corner,$(SIGNOFF_OUT)/$(ECO_RUN)/layout/final.v,$(SIGNOFF_OUT)/mvi_region/layout/final.v,$(SIGNOFF_OUT)/$(ECO_RUN)/parasitics/$$name.spef,$(SIGNOFF_OUT)/mvi_region/parasitics/$$name.spef)) || status=1; \
+		$(call own_check,scan_enable_$$corner,$(call scan_enable,$$corner,$(SIGNOFF_OUT)/$(TOP_RUN)/layout/final.v,$(SIGNOFF_OUT)/$(REGION_RUN)/layout/final.v,$(SIGNOFF_OUT)/$(TOP_RUN)/parasitics/$$name.spef,$(SIGNOFF_OUT)/$(REGION_RUN)/parasitics/$$name.spef)) || status=1; \
 	done; \
 	echo "== IR drop of both levels"; \
 	$(call own_check,ir,$(PYTHON_EXE) scripts/check_ir.py --reports $(SIGNOFF_OUT) \
-		--region-odb $(REGION)/final.odb --top-odb $(ECO)/final.odb --top-run $(ECO_RUN)) || status=1; \
+		--region-odb $(REGION)/final.odb --top-odb $(TOP)/final.odb --region-run $(REGION_RUN) --top-run $(TOP_RUN)) || status=1; \
 	echo "== mutant equivalence proofs"; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
@@ -514,7 +495,7 @@ mutant-proofs-open:
 # levels and workloads, and the worst drop of each, under runs/ir/RUN.
 IR_SIGNOFF ?= $(SIGNOFF_OUT)
 IR_OUT ?= runs/ir
-IR_RUNS ?= mvi_region mvi_region-shift $(ECO_RUN) $(ECO_RUN)-shift
+IR_RUNS ?= $(REGION_RUN) $(REGION_RUN)-shift $(TOP_RUN) $(TOP_RUN)-shift
 
 .PHONY: ir-maps
 
@@ -532,16 +513,16 @@ EXCERPT_OWN ?= $(OWN)
 .PHONY: excerpts
 
 excerpts:
-	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), mvi_region, commit $(EXCERPT_COMMIT)" \
-		$(EXCERPT_SIGNOFF)/mvi_region $(EXCERPT_SIGNOFF)/mvi_region-shift > runs/excerpts/$(EXCERPT_RUN)-mvi_region.txt
-	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), $(ECO_RUN), commit $(EXCERPT_COMMIT)" --flat $(EXCERPT_OWN) \
-		$(EXCERPT_SIGNOFF)/$(ECO_RUN) $(EXCERPT_SIGNOFF)/$(ECO_RUN)-shift > runs/excerpts/$(EXCERPT_RUN)-$(ECO_RUN).txt
+	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), $(REGION_RUN), commit $(EXCERPT_COMMIT)" \
+		$(EXCERPT_SIGNOFF)/$(REGION_RUN) $(EXCERPT_SIGNOFF)/$(REGION_RUN)-shift > runs/excerpts/$(EXCERPT_RUN)-$(REGION_RUN).txt
+	python3 scripts/signoff_excerpt.py --title "$(EXCERPT_RUN), $(TOP_RUN), commit $(EXCERPT_COMMIT)" --flat $(EXCERPT_OWN) \
+		$(EXCERPT_SIGNOFF)/$(TOP_RUN) $(EXCERPT_SIGNOFF)/$(TOP_RUN)-shift > runs/excerpts/$(EXCERPT_RUN)-$(TOP_RUN).txt
 
 # README PICTURE
-# The routed ECO'd top with its partitions, SRAM banks and straps, from its
+# The routed top with its partitions, SRAM banks and straps, from its
 # stream and DEF.
-OVERVIEW_GDS ?= $(ECO)/final.gds
-OVERVIEW_DEF ?= $(ECO)/final.def
+OVERVIEW_GDS ?= $(TOP)/final.gds
+OVERVIEW_DEF ?= $(TOP)/final.def
 
 .PHONY: readme-picture
 
@@ -550,9 +531,9 @@ readme-picture:
 
 # HAND-OFF
 # GDS, final netlists, abstracts, Liberty and SPEF at each corner, mode SDCs
-# and chain descriptions of the partition and the ECO'd top, gathered under
+# and chain descriptions of the partition and the top, gathered under
 # build/handoff with a manifest. The SPEF comes from the sign-off runs
-# mvi_region and $(ECO_RUN), which must have judged the databases that are
+# $(REGION_RUN) and $(TOP_RUN), which must have judged the databases that are
 # there now.
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 
@@ -560,6 +541,6 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 
 handoff:
 	$(MAKE) route views $(REGION)/scan_chains.json
-	$(MAKE) $(FINAL_VIEWS) eco-route eco-handoff
-	@$(PYTHON_EXE) scripts/handoff.py --signoff $(HANDOFF_SIGNOFF) --region $(REGION) --region-run mvi_region \
-		--top $(ECO) --top-run $(ECO_RUN) --out build/handoff
+	$(MAKE) $(FINAL_VIEWS) top_route top_handoff
+	@$(PYTHON_EXE) scripts/handoff.py --signoff $(HANDOFF_SIGNOFF) --region $(REGION) --region-run $(REGION_RUN) \
+		--top $(TOP) --top-run $(TOP_RUN) --out build/handoff

@@ -1,6 +1,5 @@
-# The partition at the 141.85 MHz grade (make GRADE=142): the released
-# partition's settings with the grade's core period. Synthesis targets the
-# period, and every SDC takes it from CORE_PERIOD_NS.
+# The partition at the 141.85 MHz grade, the one that make builds: the
+# partition's settings with the grade's core period.
 mvi_region_142_DESIGN := mvi_region
 mvi_region_142_SDC_FLOW := $(mvi_region_SDC_FLOW)
 mvi_region_142_SDC_MODES := $(mvi_region_SDC_MODES)

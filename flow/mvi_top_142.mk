@@ -1,7 +1,5 @@
-# The top at the 141.85 MHz grade (make GRADE=142): the released top's
-# settings with the grade's core period, on the RTL of release 1.2 (the
-# patched copy that eco-source makes). Its rules are those of the released
-# top, in build/mvi_top_142.
+# The top at the 141.85 MHz grade, the one that make builds: the top's
+# settings with the grade's core period. Its rules are in flow/mvi_top.mk.
 mvi_top_142_DESIGN := mvi_top
 mvi_top_142_SDC_FLOW := $(mvi_top_SDC_FLOW)
 mvi_top_142_SDC_MODES := $(mvi_top_SDC_MODES)

@@ -8,12 +8,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # BENCH FILES
-# The benches, their vectors and model, the polarity patch of release 1.2
-# and the simulation drivers.
+# The benches, their vectors and model, and the simulation drivers.
 PATTERNS = [
     "tb/*.sv",
-    "eco/20-model.patch",
-    "eco/30-bench.patch",
     "model/*.py",
     "tests/bist/*",
     "tests/scan/*",

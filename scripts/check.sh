@@ -48,17 +48,19 @@ signoff_early() {
 # GENERATED TEST CASES MATCH THEIR GENERATORS
 step cases python3 model/check_cases.py
 
-# TESTBENCH LOCKED FOR THE 141.85 MHZ GRADE
+# LOCKED TESTBENCH AND ITS INPUTS
 step bench_lock python3 scripts/bench_lock.py
 
-# FUNCTION
-step region_function signoff_only signoff/mvi_region.toml lock,design,bench,coverage,mutants build/check/signoff_region
-step top_function signoff_only signoff/mvi_top.toml lock,design,bench,coverage,mutants build/check/signoff_top
+# FUNCTION AT 141.85 MHZ
+step region_function signoff_only signoff/mvi_region_142.toml lock,design,bench,coverage,mutants build/check/signoff_region_142
+step top_function signoff_only signoff/mvi_top_142.toml lock,design,bench,coverage,mutants build/check/signoff_top_142
 
-# RELEASE 1.2 ECO
-step eco_source make eco-source
-step eco_function signoff_only signoff/mvi_top_eco.toml lock,design,bench,coverage,mutants build/check/signoff_top_eco
-step eco_polarity python3 scripts/polarity_sweep.py --work build/check/polarity
+# FUNCTION AT 118.21 MHZ
+step region_118_function signoff_only signoff/mvi_region.toml lock,design,bench build/check/signoff_region
+step top_118_function signoff_only signoff/mvi_top.toml lock,design,bench build/check/signoff_top
+
+# SYNC POLARITY ACROSS CLOCK RATIOS
+step polarity python3 scripts/polarity_sweep.py --work build/check/polarity
 
 # TEST CLOCKING
 step clocking python3 scripts/clocking_sim.py --work build/check/clocking
@@ -68,13 +70,10 @@ step region_place make synth place
 step region_layout make check-layout
 
 # CONSTRAINTS BEFORE ROUTING
-step region_early signoff_early signoff/mvi_region.toml build/mvi_region/5_global_place.odb build/check/early_region.log
-step top_early signoff_early signoff/mvi_top.toml build/mvi_top/synth.v build/check/early_top.log
-
-# 141.85 MHZ GRADE
-step grade_synth make GRADE=142 build/mvi_region_142/synth.v build/mvi_top_142/synth.v
-step region_142_early signoff_early signoff/mvi_region_142.toml build/mvi_region_142/synth.v build/check/early_region_142.log
-step top_142_early signoff_early signoff/mvi_top_142.toml build/mvi_top_142/synth.v build/check/early_top_142.log
+step region_early signoff_early signoff/mvi_region_142.toml build/mvi_region_142/5_global_place.odb build/check/early_region_142.log
+step top_early signoff_early signoff/mvi_top_142.toml build/mvi_top_142/synth.v build/check/early_top_142.log
+step region_118_early signoff_early signoff/mvi_region.toml build/mvi_region_142/5_global_place.odb build/check/early_region.log
+step top_118_early signoff_early signoff/mvi_top.toml build/mvi_top_142/synth.v build/check/early_top.log
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

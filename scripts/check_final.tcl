@@ -438,7 +438,7 @@ if {$count == 0} {
     finish
 }
 set target [expr {$total / $count}]
-set window [expr {0.02 * 8.4595}]
+set window [expr {0.02 * [get_property [get_clocks core_clk] period]}]
 set before [llength $failures]
 set arrivals {}
 foreach inst $regions {

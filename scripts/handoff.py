@@ -13,8 +13,7 @@ import sys
 LABEL = "handoff"
 DESIGNS = ("mvi_region", "mvi_top")
 # Make targets that stream each level and copy its mode SDCs, by folder.
-TARGETS = {"build/mvi_region": ("route", None), "build/mvi_top": ("top_route", "top_handoff"),
-           "build/mvi_top_eco": ("eco-route", "eco-handoff")}
+TARGETS = {"build/mvi_region_142": ("route", None), "build/mvi_top_142": ("top_route", "top_handoff")}
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift", "capture")
 
@@ -121,10 +120,10 @@ def target_name(design, view, source):
 # MANIFEST
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--region", default="build/mvi_region", help="build folder of the partition")
-    parser.add_argument("--region-run", default="mvi_region", help="the partition's sign-off run")
-    parser.add_argument("--top", default="build/mvi_top_eco", help="build folder of the top, build/mvi_top for release 1.1")
-    parser.add_argument("--top-run", default="mvi_top-eco", help="the top's sign-off run, mvi_top for release 1.1")
+    parser.add_argument("--region", default="build/mvi_region_142", help="build folder of the partition")
+    parser.add_argument("--region-run", default="mvi_region_142", help="the partition's sign-off run")
+    parser.add_argument("--top", default="build/mvi_top_142", help="build folder of the top")
+    parser.add_argument("--top-run", default="mvi_top_142", help="the top's sign-off run")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs of both levels")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()

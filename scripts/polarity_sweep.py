@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Sync polarity segment of the top bench across core periods and register clock phases, and on faulty RTL.
 
-Every run of the top bench (the plusargs of designs/mvi_top_eco.json) is also run at four core periods and
+Every run of the top bench (the plusargs of designs/mvi_top_142.json) is also run at four core periods and
 three register clock phases, since each run takes its timing from +period_ns and +reg_phase_ns."""
 
 import argparse
@@ -16,7 +16,6 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-ECO_SOURCE = os.path.join(ROOT, "build", "mvi_top_eco", "src")
 CELLS = os.path.join(ROOT, "tests", "test_clocking", "cells.sv")
 FAULTS = os.path.join(ROOT, "tests", "cases", "polarity", "faults")
 BOUNDARY = re.compile(r"NOTE polarity boundary: writes registered (-?\d+) core cycles or more")
@@ -38,20 +37,20 @@ def require(path):
         raise Failure(f"missing input {path}")
 
 
-def eco_design():
-    with open(os.path.join(ROOT, "designs", "mvi_top_eco.json")) as handle:
+def top_design():
+    with open(os.path.join(ROOT, "designs", "mvi_top_142.json")) as handle:
         return json.load(handle)
 
 
 def rtl_files(rtl):
-    design = eco_design()
+    design = top_design()
     return [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
 
 
 def build(name, rtl, work, timeout):
     objects = os.path.join(work, name)
     shutil.rmtree(objects, ignore_errors=True)
-    bench = os.path.join(ECO_SOURCE, "tb")
+    bench = os.path.join(ROOT, "tb")
     sources = [CELLS] + rtl_files(rtl) + [os.path.join(bench, "sram_model.sv"), os.path.join(bench, "mvi_top_tb.sv")]
     for path in sources:
         require(path)
@@ -78,7 +77,7 @@ def faulty_rtl(patch, work):
     name = os.path.splitext(os.path.basename(patch))[0]
     copy = os.path.join(work, f"fault_{name}")
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(ECO_SOURCE, "rtl"), os.path.join(copy, "rtl"))
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
     with open(patch) as handle:
         result = subprocess.run(["patch", "-d", copy, "-p1", "--no-backup-if-mismatch"], stdin=handle,
                                 capture_output=True, text=True)
@@ -117,24 +116,23 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "check", "polarity"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=240)
-    parser.add_argument("--faults", default=FAULTS, help="folder of patches on the patched RTL, each must fail")
+    parser.add_argument("--faults", default=FAULTS, help="folder of patches on the RTL, each must fail")
     parser.add_argument("--periods", default=",".join(PERIODS))
     parser.add_argument("--phases", default=",".join(PHASES))
     parser.add_argument("--spread-periods", default=",".join(SPREAD_PERIODS),
                         help="core periods at which every bench run is run, at each phase")
-    parser.add_argument("--spread-rtl", default="patched",
-                        help="RTL for those runs, each of which must pass: patched, released or a fault's name")
+    parser.add_argument("--spread-rtl", default="rtl",
+                        help="RTL for those runs, each of which must pass: rtl or a fault's name")
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.work, exist_ok=True)
 
     # BUILDS
     try:
-        require(os.path.join(ECO_SOURCE, "applied"))
         faults = sorted(glob.glob(os.path.join(args.faults, "*.patch")))
         if not faults:
             raise Failure(f"no fault patches in {args.faults}")
-        sources = {"patched": os.path.join(ECO_SOURCE, "rtl"), "released": os.path.join(ROOT, "rtl")}
+        sources = {"rtl": os.path.join(ROOT, "rtl")}
         for patch in faults:
             sources[os.path.splitext(os.path.basename(patch))[0]] = faulty_rtl(patch, args.work)
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -146,8 +144,8 @@ def main():
     print(f"NOTE {len(binaries)} benches built in {time.time() - started:.0f} s")
 
     # RUNS
-    cases = [("patched", period, phase) for period in args.periods.split(",") for phase in args.phases.split(",")]
-    cases += [(name, period, PHASES[0]) for name in binaries if name != "patched" for period in BAD_PERIODS]
+    cases = [("rtl", period, phase) for period in args.periods.split(",") for phase in args.phases.split(",")]
+    cases += [(name, period, PHASES[0]) for name in binaries if name != "rtl" for period in BAD_PERIODS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [(case, pool.submit(run, binaries[case[0]], *case, args.work, args.timeout)) for case in cases]
         results = [(case, job.result()) for case, job in jobs]
@@ -156,16 +154,16 @@ def main():
     boundaries = set()
     print(f"{'RTL':<10} {'period':>8} {'phase':>6}  verdict")
     for (name, period, phase), (verdict, detail, boundary, log) in results:
-        want = "PASS" if name == "patched" else "FAIL"
+        want = "PASS" if name == "rtl" else "FAIL"
         shown = f"{verdict} {detail}".strip()
-        if name == "patched" and boundary is not None:
+        if name == "rtl" and boundary is not None:
             shown += f" (boundary {boundary} cycles)"
             boundaries.add(boundary)
         print(f"{name:<10} {period:>8} {phase:>6}  {shown}")
         if verdict != want:
             misses.append(f"{name} at {period} ns, phase {phase} ns: {verdict}, expected {want} ({log})")
-        elif name == "patched" and boundary is None:
-            misses.append(f"patched at {period} ns, phase {phase} ns: no load boundary reported ({log})")
+        elif name == "rtl" and boundary is None:
+            misses.append(f"rtl at {period} ns, phase {phase} ns: no load boundary reported ({log})")
     if len(boundaries) > 1:
         misses.append(f"load boundary differs between runs: {sorted(boundaries)} core cycles")
 
@@ -173,7 +171,7 @@ def main():
     if args.spread_rtl not in binaries:
         print(f"FAIL polarity sweep: no RTL named {args.spread_rtl}")
         sys.exit(1)
-    spread = [(plusargs, period, phase) for plusargs in eco_design()["bench"]["plusargs"]
+    spread = [(plusargs, period, phase) for plusargs in top_design()["bench"]["plusargs"]
               for period in args.spread_periods.split(",") for phase in args.phases.split(",")]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [(case, pool.submit(run, binaries[args.spread_rtl], args.spread_rtl, case[1], case[2], args.work,
@@ -188,7 +186,7 @@ def main():
     runs_per = len(args.spread_periods.split(",")) * len(args.phases.split(","))
     print(f"{'bench run (' + args.spread_rtl + ' RTL)':<90} passed of {runs_per} (periods {args.spread_periods} ns,"
           f" phases {args.phases} ns)")
-    for plusargs in eco_design()["bench"]["plusargs"]:
+    for plusargs in top_design()["bench"]["plusargs"]:
         print(f"{plusargs:<90} {runs_per - len(failed.get(plusargs, [])):>6}")
     misses += [f"{plusargs} at {case}" for plusargs, cases in failed.items() for case in cases]
 

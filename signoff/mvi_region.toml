@@ -16,10 +16,13 @@ power_from = "workload_start_ns"
 power_to = "workload_end_ns"
 stage = "final"
 
+# 118.21 MHZ
+# The grade's partition, built in build/mvi_region_142, judged at the core
+# clock of release 1.2 (8.4595 ns).
 [files]
-synth = "build/mvi_region/synth.v"
-odb = "build/mvi_region/$stage.odb"
-gds = "build/mvi_region/final.gds"
+synth = "build/mvi_region_142/synth.v"
+odb = "build/mvi_region_142/$stage.odb"
+gds = "build/mvi_region_142/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -70,6 +73,7 @@ to_ns = "$power_to"
 [[mode]]
 name = "func"
 sdc = ["constraints/mvi_region/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.4595" }
 
 [[mode]]
 name = "shift"

@@ -3,9 +3,8 @@ design = "designs/mvi_region_142.json"
 name = "mvi_region_142$variant"
 
 # 141.85 MHZ GRADE
-# The partition built by make GRADE=142 in build/mvi_region_142. Its SDCs
-# are the released ones, which take the core period of 7.0496 ns from
-# CORE_PERIOD_NS. Everything else is the released partition's configuration.
+# The partition that make builds in build/mvi_region_142, at a core period of
+# 7.0496 ns.
 
 # VARIANTS
 # The plain run takes the gather workload. The shift workload is the variant

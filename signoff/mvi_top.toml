@@ -11,7 +11,7 @@ name = "mvi_top$variant"
 # whose partitions count with the power of the partition's own shift run.
 # stage and region_views name other databases and views of the flow, for
 # checks that can run before the final ones exist (-D stage=7_detail_place
-# -D region_views=build/mvi_top/interim).
+# -D region_views=build/mvi_top_142/interim).
 [vars]
 variant = ""
 power_mode = "func"
@@ -19,12 +19,15 @@ workload = "test=workload"
 power_from = "workload_start_ns"
 power_to = "workload_end_ns"
 stage = "final"
-region_views = "build/mvi_region/views"
+region_views = "build/mvi_region_142/views"
 
+# 118.21 MHZ
+# The grade's top, built in build/mvi_top_142, judged at the core clock of
+# release 1.2 (8.4595 ns) over the 118.21 MHz runs of its partition.
 [files]
-synth = "build/mvi_top/synth.v"
-odb = "build/mvi_top/$stage.odb"
-gds = "build/mvi_top/final.gds"
+synth = "build/mvi_top_142/synth.v"
+odb = "build/mvi_top_142/$stage.odb"
+gds = "build/mvi_top_142/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -52,7 +55,7 @@ reason = "the widest writable fields (SLANT, REGION_PHASE) end at bit 21, and un
 name = "mvi_region"
 lef = "$region_views/mvi_region.lef"
 lib = { slow = "$region_views/mvi_region_slow.lib", typical = "$region_views/mvi_region_typ.lib", fast = "$region_views/mvi_region_fast.lib" }
-gds = "build/mvi_region/final.gds"
+gds = "build/mvi_region_142/final.gds"
 report = "build/signoff/mvi_region$variant/report.json"
 
 # CROSSINGS
@@ -118,7 +121,7 @@ reason = "steady in core_clk from before the acknowledge rises until the next ac
 # shifts random scan data at 25 MHz. Each rail is fed from the chip ring at
 # six points on its outermost TopMetal2 straps, north and south, at W/6,
 # W/2 and 5W/6.
-# The points are copied from build/mvi_top/reports/power_sources.txt, which
+# The points are copied from build/mvi_top_142/reports/power_sources.txt, which
 # the power grid stage writes, because this file must be readable before
 # anything is built. They move whenever the partition's size does, so
 # scripts/check_final.tcl fails when they differ from that report or miss
@@ -135,6 +138,7 @@ sources.VSS = [["TopMetal2", 853.68, 2494.91], ["TopMetal2", 2561.04, 2494.91], 
 [[mode]]
 name = "func"
 sdc = ["constraints/mvi_top/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.4595" }
 
 [[mode]]
 name = "shift"

@@ -5,10 +5,8 @@ patience = 4
 name = "mvi_top_142$variant"
 
 # 141.85 MHZ GRADE
-# The top of release 1.2's function built by make GRADE=142 in
-# build/mvi_top_142, over the grade's partition. Its SDCs are the released
-# ones, which take the core period of 7.0496 ns from CORE_PERIOD_NS.
-# Everything else is the released top's configuration.
+# The top that make builds in build/mvi_top_142 over the grade's partition,
+# at a core period of 7.0496 ns.
 
 # VARIANTS
 # The plain run takes the gather workload. The shift workload is the

@@ -1,10 +1,11 @@
 # CLOCKS
-# The core period is 8.4595 ns (118.21 MHz), or CORE_PERIOD_NS where a
-# configuration sets it: 7.0496 ns (141.85 MHz) for the faster grade.
+# The core period is 7.0496 ns (141.85 MHz), or CORE_PERIOD_NS where a
+# configuration sets it: 8.4595 ns (118.21 MHz) for the sign-off at the
+# clock of release 1.2.
 if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
     set core_period $::env(CORE_PERIOD_NS)
 } else {
-    set core_period 8.4595
+    set core_period 7.0496
 }
 create_clock -name core_clk -period $core_period [get_ports clk_core]
 create_clock -name reg_clk -period 50.0 [get_ports clk_reg]

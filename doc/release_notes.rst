@@ -1,6 +1,31 @@
 Nyons-MVI release notes
 =======================
 
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is the 141.85 MHz grade (core period 7.0496 ns) with the
+function of 1.2, the same outlines, pins and macros.
+
+Release 1.2 is folded into the sources. The RTL, model and bench patches of
+its ECO are applied to ``rtl/``, ``model/`` and ``tb/``, and ``eco/``, the
+ECO stage (``make eco-source``, ``eco-route``, ``eco-handoff``) and the
+ECO'd top's configuration are gone. ``tb/`` equals the locked bench, and
+every open item, the project's own checks included, stands in
+``tb/pending``. ``make`` builds both levels once, at 7.0496 ns, in
+``build/mvi_region_142`` and ``build/mvi_top_142``, and every SDC uses
+7.0496 ns unless ``CORE_PERIOD_NS`` says otherwise. The sign-off runs
+judge the same databases at 141.85 MHz (``mvi_region_142``,
+``mvi_top_142``) and at 118.21 MHz (``mvi_region``, ``mvi_top``, whose
+function mode sets ``CORE_PERIOD_NS`` to 8.4595 ns). The polarity sweep
+(``make check`` step ``polarity``) builds the bench on ``rtl/``, and keeps
+the sync logic of release 1.1 as one of its faults
+(``tests/cases/polarity/faults/no_polarity.patch``).
+
+Release 1.2 is built from its own commit: check out ``e08a558`` (tag
+``v1.2``) in a clean clone and run ``make signoff``, which builds the
+released top, applies the patches of ``eco/`` and makes the ECO'd top.
+
 After release 1.2
 -----------------
 

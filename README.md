@@ -81,13 +81,16 @@ with extracted parasitics, 5% OCV and 0.25 ns of setup uncertainty.
 Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus
 Verilog, KLayout, Python 3.11 and the IHP SG13G2 kit in `$PDK_ROOT`.
 Sign-off is the machine's `signoff` command, which the project needs and
-configures in `signoff/`:
+configures in `signoff/`. The same databases are judged at both clocks:
 
-    signoff run signoff/mvi_top_eco.toml     # the ECO'd top of 1.2
-    signoff run signoff/mvi_region.toml
+    signoff run signoff/mvi_region_142.toml   # partition, 141.85 MHz
+    signoff run signoff/mvi_top_142.toml      # top, 141.85 MHz
+    signoff run signoff/mvi_region.toml       # partition, 118.21 MHz
+    signoff run signoff/mvi_top.toml          # top, 118.21 MHz
 
-Only its SIGNOFF PASS signs a level off. `make own-checks` runs the project's
-checks of what `signoff` does not measure (`runs/own-checks.rst`).
+Only its SIGNOFF PASS signs a level off. Open items stand in `tb/pending`.
+`make own-checks` runs the project's checks of what `signoff` does not
+measure (`runs/own-checks.rst`).
 
 ## Tests
 
@@ -97,42 +100,38 @@ CI (`.ci/run`) checks that `yosys`, `openroad`, `verilator`, `iverilog` and
 `signoff` are installed and calls this command, with an empty home folder.
 It checks the bench vectors against their generators and the bench files
 against their lock (`tests/bench.lock`), runs the sign-off function checks
-(lock, design, bench, coverage, mutants) of both levels and of the ECO'd top
-on the patched sources (`make eco-source`), sweeps the polarity segment over
-core periods of 6.5 to 10 ns and three register clock phases and sees it
-fail on the released RTL and four faults, runs every top bench run at four
-core periods and three register clock phases, runs the test clocking benches,
-builds the partition through placement with its layout checks, runs the
-early constraint checks of both levels, and synthesizes both levels of the
-141.85 MHz grade and runs their early constraint checks. It took 16
-minutes at `3909085`, 15 steps passed.
+of all four configurations (lock, design and bench, with coverage and
+mutants at 141.85 MHz), sweeps the polarity segment over core periods of
+6.5 to 10 ns and three register clock phases and sees it fail on release
+1.1's sync logic and four faults, runs every top bench run at four core
+periods and three register clock phases, runs the test clocking benches,
+builds the partition through placement with its layout checks, and runs
+the early constraint checks of both levels at both clocks. It took 15
+minutes at `a08cb29`, 14 steps passed.
 
 ## Build
 
-    make signoff                   # partition and ECO'd top to GDS, their sign-off runs, own checks, hand-off
+    make signoff                   # both levels to GDS, sign-off at both clocks, own checks, hand-off
     make route views               # partition to GDS and its views
-    make top_route top_handoff     # released top to GDS and its hand-off views
-    make eco-route eco-handoff     # ECO'd top to GDS and its hand-off views
+    make top_route top_handoff     # top to GDS and its hand-off views
 
-`make signoff` took 185 minutes at 8 threads in `signoff-6`. Results go to
-`build/`, which should be a link to a scratch folder.
+Results go to `build/mvi_region_142` and `build/mvi_top_142`; `build/`
+should be a link to a scratch folder. Release 1.2 is built from its own
+commit: `git checkout v1.2` (`e08a558`) in a clean clone, then `make
+signoff`, which took 185 minutes at 8 threads in `signoff-6`.
 
 ## The 141.85 MHz grade
 
 A faster grade for 4096 x 2160 panels at 60 Hz runs the core at 141.85 MHz
 (7.0496 ns) with the function of 1.2 and the same outline, pins and macros.
 Its configurations are `mvi_region_142` and `mvi_top_142`, whose locked
-limits differ from 1.2's only in the core period. `make GRADE=142` builds
-both levels in `build/mvi_region_142` and `build/mvi_top_142`; without it
-the flow builds 1.2, and its synthesis and placed DEF are byte for byte
-those of `signoff-6`. Every SDC takes the core period from `CORE_PERIOD_NS`.
-
-The grade's RTL is not written yet. Its plan is in `doc/grade_plan.rst`,
-its review in the design review, and the gap of the released RTL at
-7.0496 ns in `runs/grade-place.rst` (run `grade-place-1`): after the clock
-tree the partition is at -0.724 ns with 295 failing endpoints (256 of them
-the SRAM read into the crossbar) and the top at -0.334 ns with 131 (the
-source input and register file counters).
+limits differ from 1.2's only in the core period, and `make` builds it by
+default. Its plan is in `doc/grade_plan.rst`, its review in the design
+review, and the gap of the released RTL at 7.0496 ns in
+`runs/grade-place.rst` (run `grade-place-1`): after the clock tree the
+partition was at -0.724 ns with 295 failing endpoints (256 of them the SRAM
+read into the crossbar) and the top at -0.334 ns with 131 (the source input
+and register file counters).
 
 ## Releases
 

@@ -317,6 +317,9 @@ module write_queue
   logic [BANKS-1:0]                              bank_pending;
   logic [BANKS-1:0]                              bank_late;
   logic [BANKS-1:0]                              bank_drop;
+  logic [BANKS-1:0]                              bank_move;
+  logic [BANKS-1:0]                              head_swap;
+  logic [BANKS-1:0][1:0]                         head_mask;
 
   // LATE WRITES
   // A part whose buffer is being read belongs to a row whose swap has
@@ -335,7 +338,12 @@ module write_queue
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic bank_push;
+    logic                 bank_push;
+    logic                 bank_empty;
+    logic                 bank_single;
+    logic [ITEM_BITS-1:0] next_item;
+    logic                 moved_swap;
+    logic [1:0]           moved_mask;
 
     assign bank_push = word_keep && word_bank == 2'(b);
     assign bank_head[b] = bank_order[b][bank_read[b][POINTER_BITS-1:0]];
@@ -343,6 +351,7 @@ module write_queue
     assign bank_late[b] = bank_pending[b] && hold[bank_order_buf[b][bank_read[b][POINTER_BITS-1:0]]];
     assign bank_valid[b] = bank_pending[b] && !bank_late[b];
     assign bank_addr[b] = entry_addr[bank_head[b][ITEM_BITS-1:1]][bank_head[b][0]];
+    assign bank_move[b] = bank_take[b] || bank_drop[b];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -359,31 +368,76 @@ module write_queue
           bank_order_buf[b][bank_write[b][POINTER_BITS-1:0]] <= product_buf;
           bank_write[b] <= bank_write[b] + 1'b1;
         end
-        if (bank_take[b] || bank_drop[b])
+        if (bank_move[b])
           bank_read[b] <= bank_read[b] + 1'b1;
+      end
+    end
+
+    // HEAD COPY
+    // The head part's swap and mask are kept in registers, so that the late
+    // take only has to pick one of four. When the head moves, the copy is
+    // read from the next slot, unless this cycle's push lands there behind a
+    // single part that is taken or dropped now. That slot is still being
+    // written, so the copy is taken from the pushed part, as for a push into
+    // an empty queue. The move selects last because the take is late.
+    assign bank_empty = bank_write[b] == bank_read[b];
+    assign bank_single = bank_write[b] == bank_read[b] + 1'b1;
+    assign next_item = bank_order[b][bank_read[b][POINTER_BITS-1:0] + 1'b1];
+
+    always_comb begin
+      if (bank_push && bank_single) begin
+        moved_swap = word_swap;
+        moved_mask = word_mask;
+      end else begin
+        moved_swap = entry_swap[next_item[ITEM_BITS-1:1]][next_item[0]];
+        moved_mask = entry_mask[next_item[ITEM_BITS-1:1]][next_item[0]];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_swap[b] <= 1'b0;
+        head_mask[b] <= '0;
+      end else if (bank_move[b]) begin
+        head_swap[b] <= moved_swap;
+        head_mask[b] <= moved_mask;
+      end else if (bank_push && bank_empty) begin
+        head_swap[b] <= word_swap;
+        head_mask[b] <= word_mask;
       end
     end
 
     bank_queue_room: assert property (@(posedge clk) disable iff (!rst_n || bist_en)
                                       bank_push |-> bank_write[b] - bank_read[b] < (POINTER_BITS+1)'(ENTRIES));
+    head_copy: assert property (@(posedge clk) disable iff (!rst_n)
+                                bank_pending[b] |-> head_swap[b] == entry_swap[bank_head[b][ITEM_BITS-1:1]][bank_head[b][0]]
+                                                 && head_mask[b] == entry_mask[bank_head[b][ITEM_BITS-1:1]][bank_head[b][0]]);
   end
 
   // ISSUED WRITE
   // One write is issued per cycle at most, so that a single data bus serves
-  // the four banks. Its halves and mask are taken with the take, so that only
-  // the exchange mux follows the entry select on the way to the macro.
+  // the four banks. Its swap and mask come from the taken bank's head copy,
+  // so that only the exchange mux follows the entry select on the way to the
+  // macro.
   logic                                          issued;
   logic [POINTER_BITS-1:0]                       issued_entry;
   logic                                          issued_part;
   logic                                          issued_swap;
   logic [ITEM_BITS-1:0]                          take_item;
+  logic                                          take_swap;
+  logic [1:0]                                    take_mask;
   logic [WORD_BITS-1:0]                          issued_data;
 
   always_comb begin
     take_item = '0;
+    take_swap = 1'b0;
+    take_mask = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_take[b])
+      if (bank_take[b]) begin
         take_item = take_item | bank_head[b];
+        take_swap = take_swap | head_swap[b];
+        take_mask = take_mask | head_mask[b];
+      end
     end
   end
 
@@ -399,8 +453,8 @@ module write_queue
       if (|bank_take) begin
         issued_entry <= take_item[ITEM_BITS-1:1];
         issued_part <= take_item[0];
-        issued_swap <= entry_swap[take_item[ITEM_BITS-1:1]][take_item[0]];
-        write_mask <= entry_mask[take_item[ITEM_BITS-1:1]][take_item[0]];
+        issued_swap <= take_swap;
+        write_mask <= take_mask;
       end
     end
   end
@@ -409,6 +463,7 @@ module write_queue
   assign write_word = issued_swap ? {issued_data[WORD_BITS/2-1:0], issued_data[WORD_BITS-1:WORD_BITS/2]} : issued_data;
 
   single_take: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_take));
+  take_valid: assert property (@(posedge clk) disable iff (!rst_n) (bank_take & ~bank_valid) == '0);
 
   // ENTRY RELEASE
   // An entry is released when its last part has been written or dropped.
@@ -423,6 +478,8 @@ module write_queue
 
   always_comb begin
     drop_item = '0;
+    // Each bank head is decoded ahead of its drop, so that the late drop
+    // meets only an AND-OR on its way to ready.
     for (int b = 0; b < BANKS; b++) begin
       if (bank_drop[b])
         drop_item = drop_item | bank_head[b];
@@ -436,8 +493,12 @@ module write_queue
       part_done[product_entry][product_part] = 1'b1;
     if (issued)
       part_done[issued_entry][issued_part] = 1'b1;
-    if (bank_dropped)
-      part_done[drop_item[ITEM_BITS-1:1]][drop_item[0]] = 1'b1;
+    // Each bank head is decoded ahead of its drop, so that the late drop
+    // meets only an AND-OR on its way to ready.
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_drop[b])
+        part_done[bank_head[b][ITEM_BITS-1:1]][bank_head[b][0]] = 1'b1;
+    end
     if (head_late && head_part)
       part_done[head][1] = 1'b1;
     for (int e = 0; e < ENTRIES; e++)

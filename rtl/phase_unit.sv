@@ -26,6 +26,7 @@ module phase_unit
   localparam int COLUMN_ACC_BITS = COLUMN_BITS + 1 + FRACTION_BITS;  // 28, never wraps
   localparam int PITCH3_BITS = PITCH_BITS + 2;
   localparam int KEPT_BITS = POSITION_BITS - (FRACTION_BITS - PHASE_BITS);
+  localparam int STEP_BITS = VIEWS_BITS + 1;                      // signed, -127 to 3
 
   // Subtract N * 2^16 once when the sum reaches it. Only the integer bits change.
   function automatic logic [POSITION_BITS-1:0] wrap(input logic [POSITION_BITS:0] sum,
@@ -37,18 +38,43 @@ module phase_unit
     return {integer_part[VIEW_BITS-1:0], sum[FRACTION_BITS-1:0]};
   endfunction
 
+  // Wrapped G or B integer part for either fraction carry
+  function automatic logic [VIEW_BITS-1:0] wrap_select(input logic [VIEW_BITS-1:0] position_integer,
+                                                       input logic [1:0]           step_integer,
+                                                       input logic [STEP_BITS-1:0] step_less_count,
+                                                       input logic                 carry);
+    logic [STEP_BITS-1:0] kept [2];
+    logic [STEP_BITS-1:0] reduced [2];
+    logic [VIEW_BITS-1:0] chosen [2];
+    for (int c = 0; c < 2; c++) begin
+      kept[c] = STEP_BITS'(position_integer) + STEP_BITS'(step_integer) + STEP_BITS'(c);
+      reduced[c] = STEP_BITS'(position_integer) + step_less_count + STEP_BITS'(c);
+      chosen[c] = reduced[c][STEP_BITS-1] ? kept[c][VIEW_BITS-1:0] : reduced[c][VIEW_BITS-1:0];
+    end
+    return carry ? chosen[1] : chosen[0];
+  endfunction
+
   // STATIC STEPS
+  // The steps less N lag a change of pitch or N by one cycle, in which the G
+  // and B views still wrap with the old step. The configuration only changes
+  // at its load in vertical blanking or while the timing is stopped.
   logic [PITCH3_BITS-1:0] pitch3;
+  logic [STEP_BITS-1:0]   step_g;         // integer part of pitch - N
+  logic [STEP_BITS-1:0]   step_b;         // integer part of 2 * pitch - N
   logic                   odd_width;
   logic [COLUMN_BITS:0]   last_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pitch3 <= '0;
+      step_g <= '0;
+      step_b <= '0;
       odd_width <= 1'b0;
       last_column <= '0;
     end else begin
       pitch3 <= PITCH3_BITS'(pitch) + {pitch, 1'b0};
+      step_g <= STEP_BITS'(pitch[PITCH_BITS-1]) - STEP_BITS'(views);
+      step_b <= STEP_BITS'(pitch[PITCH_BITS-1 -: 2]) - STEP_BITS'(views);
       odd_width <= width[0];
       last_column <= (COLUMN_BITS+1)'(width) - 1'b1;
     end
@@ -105,12 +131,25 @@ module phase_unit
   logic [WORD_INDEX_BITS-1:0] word_1;
   logic                      half_1;
   logic                      last_1;
+  logic [FRACTION_BITS:0]    fraction_g;
+  logic [FRACTION_BITS:0]    fraction_b;
   logic [KEPT_BITS-1:0]      position_g;
   logic [KEPT_BITS-1:0]      position_b;
 
+  // G and B wrap by carry select
+  // The compare with N would wait for the carry out of the fraction add, so
+  // the integer results for both carries are formed beside that add and the
+  // carry only selects.
+  assign fraction_g = {1'b0, pixel_pos[FRACTION_BITS-1:0]} + {1'b0, pitch[FRACTION_BITS-1:0]};
+  assign fraction_b = {1'b0, pixel_pos[FRACTION_BITS-1:0]} + {pitch[FRACTION_BITS-2:0], 1'b0};
+
   // Bits below the phase only feed carries and are not kept
-  assign position_g = KEPT_BITS'(wrap({1'b0, pixel_pos} + (POSITION_BITS+1)'(pitch), views) >> (POSITION_BITS - KEPT_BITS));
-  assign position_b = KEPT_BITS'(wrap({1'b0, pixel_pos} + (POSITION_BITS+1)'({pitch, 1'b0}), views) >> (POSITION_BITS - KEPT_BITS));
+  assign position_g = {wrap_select(pixel_pos[POSITION_BITS-1:FRACTION_BITS], {1'b0, pitch[PITCH_BITS-1]},
+                                   step_g, fraction_g[FRACTION_BITS]),
+                       fraction_g[FRACTION_BITS-1 -: PHASE_BITS]};
+  assign position_b = {wrap_select(pixel_pos[POSITION_BITS-1:FRACTION_BITS], pitch[PITCH_BITS-1 -: 2],
+                                   step_b, fraction_b[FRACTION_BITS]),
+                       fraction_b[FRACTION_BITS-1 -: PHASE_BITS]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

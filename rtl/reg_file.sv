@@ -345,6 +345,18 @@ module reg_file
     end
   end
 
+  // COUNTER SUM
+  // Only the low byte adds the pulses. The upper bits take their increment,
+  // formed from the count alone, on the carry out of the low byte, so the
+  // carry chain behind the pulse count is 8 bits long.
+  function automatic logic [32:0] count_sum(input logic [31:0] count, input logic [2:0] pulses);
+    logic [8:0]  low;
+    logic [24:0] high;
+    low = {1'b0, count[7:0]} + {6'd0, pulses};
+    high = {1'b0, count[31:8]} + 25'd1;
+    return low[8] ? {high, low[7:0]} : {1'b0, count[31:8], low[7:0]};
+  endfunction
+
   // MISS COUNT
   // A write clears the count, and the misses of that cycle are not counted.
   logic [2:0]  misses;
@@ -359,7 +371,7 @@ module reg_file
     end
   end
 
-  assign miss_sum = {1'b0, miss_count} + {30'd0, misses};
+  assign miss_sum = count_sum(miss_count, misses);
 
   clock_gate u_miss_count_gate (
     .clk         (clk),
@@ -395,7 +407,7 @@ module reg_file
     end
   end
 
-  assign drop_sum = {1'b0, drop_count} + {30'd0, drops};
+  assign drop_sum = count_sum(drop_count, drops);
 
   clock_gate u_drop_count_gate (
     .clk         (clk),

@@ -42,6 +42,10 @@ module src_router
   // INPUT SKID BUFFER
   // The head entry is offered to the links. The spare entry takes a pair
   // accepted while the head waits, and src_ready falls while it is full.
+  // The entries are the port registers. An entry that could take a pair
+  // loads the port whatever src_valid is, so that every src_* bit passes a
+  // single select driven from registers. Only the valid bits and src_ready
+  // follow src_valid.
   logic [ENTRY_BITS-1:0] src_entry;
   logic                  accept;
   logic                  head_valid;
@@ -50,11 +54,17 @@ module src_router
   logic [ENTRY_BITS-1:0] spare_entry;
   logic                  advance;
   logic                  head_free;
+  logic                  port_to_head;
+  logic                  spare_to_head;
+  logic                  port_to_spare;
   logic                  spare_valid_next;
 
   assign src_entry = {src_data, src_view, src_col, src_buf};
   assign accept = src_valid && src_ready;
   assign head_free = advance || !head_valid;
+  assign port_to_head = head_free && !spare_valid;
+  assign spare_to_head = head_free && spare_valid;
+  assign port_to_spare = !head_free && !spare_valid;
   assign spare_valid_next = !head_free && (spare_valid || accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,39 +75,49 @@ module src_router
       spare_entry <= '0;
       src_ready <= 1'b0;
     end else begin
-      if (head_free) begin
+      if (head_free)
         head_valid <= spare_valid || accept;
-        if (spare_valid) begin
-          head_entry <= spare_entry;
-        end else if (accept) begin
-          head_entry <= src_entry;
-        end
-      end else if (accept) begin
+
+      if (port_to_head)
+        head_entry <= src_entry;
+      else if (spare_to_head)
+        head_entry <= spare_entry;
+
+      if (port_to_spare)
         spare_entry <= src_entry;
-      end
+
       spare_valid <= spare_valid_next;
       src_ready <= !spare_valid_next && !bist_busy;
     end
   end
 
   // ROW NUMBERS
-  // Source rows are counted by changes of the buffer tag as pairs reach the
-  // head, panel rows by swaps. lead is the head's row minus the row being
-  // read: 1 for the row written next, 2 for the one after it, and 0 or less
-  // for a row whose swap has passed.
-  logic                  head_load;
-  logic                  load_buf;
+  // Source rows are counted by changes of the buffer tag between pairs in
+  // port order, panel rows by swaps. lead is the head's row minus the row
+  // being read: 1 for the row written next, 2 for the one after it, and 0
+  // or less for a row whose swap has passed.
+  // A pair's tag is compared in its first cycle at the head, not as it
+  // loads, which keeps src_buf out of the row count. Both leads of that
+  // cycle are registered, for a head that continues the newest row and for
+  // one that starts a new row, and the tag compare picks one.
+  logic                  head_buf;
+  logic                  head_loaded;              // head was free in the previous cycle
   logic                  new_row;
+  logic                  newest_buf;
   logic                  rdbuf_q;
   logic                  run_q;
   logic                  swap;
-  logic                  row_buf;                  // buffer of the newest source row
+  logic                  row_buf;                  // buffer of the newest row behind the head
   logic signed [2:0]     lead;
-  logic signed [2:0]     lead_next;
+  logic signed [2:0]     lead_same_row;
+  logic signed [2:0]     lead_new_row;
+  logic signed [2:0]     same_row_next;
+  logic signed [2:0]     new_row_next;
 
-  assign head_load = head_free && (spare_valid || accept);
-  assign load_buf = spare_valid ? spare_entry[0] : src_buf;
-  assign new_row = head_load && (load_buf != row_buf);
+  assign head_buf = head_entry[0];
+  assign new_row = head_valid && head_loaded && (head_buf != row_buf);
+  assign newest_buf = new_row ? head_buf : row_buf;
+  assign lead = new_row ? lead_new_row : lead_same_row;
   assign swap = tim_frame || (tim_line && (tim_rdbuf != rdbuf_q));
 
   // A source that stops for rows would fall further behind at every swap.
@@ -105,40 +125,47 @@ module src_router
   // its parity with the buffers, so that the next row tagged for the free
   // buffer is written again.
   always_comb begin
-    lead_next = lead + 3'(new_row) - 3'(swap);
-    if (lead_next < -3'sd1)
-      lead_next = 3'sd0;
+    same_row_next = lead - 3'(swap);
+    new_row_next = lead + 3'sd1 - 3'(swap);
+    if (same_row_next < -3'sd1)
+      same_row_next = 3'sd0;
+    if (new_row_next < -3'sd1)
+      new_row_next = 3'sd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_loaded <= 1'b0;
       rdbuf_q <= 1'b0;
       run_q <= 1'b0;
       row_buf <= 1'b1;
-      lead <= 3'sd0;
+      lead_same_row <= 3'sd0;
+      lead_new_row <= 3'sd1;
     end else begin
+      head_loaded <= head_free;
       rdbuf_q <= tim_rdbuf;
       run_q <= run;
-      if (new_row)
-        row_buf <= load_buf;
+      row_buf <= newest_buf;
 
       // Clearing RUN numbers the rows afresh: the panel is before its row 0
       // in buffer 0, and the newest source row is row 0 if it is in buffer 0.
-      if (run_q && !run)
-        lead <= (new_row ? load_buf : row_buf) ? 3'sd0 : 3'sd1;
-      else
-        lead <= lead_next;
+      // A head loaded in this cycle that starts a row flips that buffer.
+      if (run_q && !run) begin
+        lead_same_row <= newest_buf ? 3'sd0 : 3'sd1;
+        lead_new_row <= newest_buf ? 3'sd1 : 3'sd0;
+      end else begin
+        lead_same_row <= same_row_next;
+        lead_new_row <= new_row_next;
+      end
     end
   end
 
   // A late head is dropped at once. A head whose buffer is still read, or
   // whose frame waits for its configuration, or that is two rows ahead of
   // the writable one, waits before the range compare.
-  logic                  head_buf;
   logic                  late;
   logic                  writable;
 
-  assign head_buf = head_entry[0];
   assign late = head_valid && (lead < 3'sd1);
   assign writable = head_valid && !late && (lead < 3'sd3) && !tim_hold[head_buf];
 

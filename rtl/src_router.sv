@@ -96,18 +96,18 @@ module src_router
   // port order, panel rows by swaps. lead is the head's row minus the row
   // being read: 1 for the row written next, 2 for the one after it, and 0
   // or less for a row whose swap has passed.
-  // A pair's tag is compared in its first cycle at the head, not as it
-  // loads, which keeps src_buf out of the row count. Both leads of that
-  // cycle are registered, for a head that continues the newest row and for
-  // one that starts a new row, and the tag compare picks one.
+  // The tag is compared once the pair is at the head, not as it loads,
+  // which keeps src_buf out of the row count. A pair thus starts its row in
+  // its first cycle at the head. Both leads of that cycle are registered,
+  // for a head that continues the newest row and for one that starts a new
+  // row, and the tag compare picks one.
   logic                  head_buf;
-  logic                  head_loaded;              // head was free in the previous cycle
   logic                  new_row;
   logic                  newest_buf;
   logic                  rdbuf_q;
   logic                  run_q;
   logic                  swap;
-  logic                  row_buf;                  // buffer of the newest row behind the head
+  logic                  row_buf;                  // buffer of the newest row before the head
   logic signed [2:0]     lead;
   logic signed [2:0]     lead_same_row;
   logic signed [2:0]     lead_new_row;
@@ -115,7 +115,7 @@ module src_router
   logic signed [2:0]     new_row_next;
 
   assign head_buf = head_entry[0];
-  assign new_row = head_valid && head_loaded && (head_buf != row_buf);
+  assign new_row = head_valid && (head_buf != row_buf);
   assign newest_buf = new_row ? head_buf : row_buf;
   assign lead = new_row ? lead_new_row : lead_same_row;
   assign swap = tim_frame || (tim_line && (tim_rdbuf != rdbuf_q));
@@ -123,26 +123,24 @@ module src_router
   // A source that stops for rows would fall further behind at every swap.
   // The lead therefore stops at -1 and steps between -1 and 0, which keeps
   // its parity with the buffers, so that the next row tagged for the free
-  // buffer is written again.
+  // buffer is written again. A new row raises the lead, so that lead
+  // never falls below -1.
   always_comb begin
     same_row_next = lead - 3'(swap);
-    new_row_next = lead + 3'sd1 - 3'(swap);
     if (same_row_next < -3'sd1)
       same_row_next = 3'sd0;
-    if (new_row_next < -3'sd1)
-      new_row_next = 3'sd0;
   end
+
+  assign new_row_next = lead + 3'sd1 - 3'(swap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_loaded <= 1'b0;
       rdbuf_q <= 1'b0;
       run_q <= 1'b0;
       row_buf <= 1'b1;
       lead_same_row <= 3'sd0;
       lead_new_row <= 3'sd1;
     end else begin
-      head_loaded <= head_free;
       rdbuf_q <= tim_rdbuf;
       run_q <= run;
       row_buf <= newest_buf;

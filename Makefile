@@ -509,6 +509,22 @@ mutant-proofs-open:
 		tests/cases/proofs-open/*/ > $(PROOFS)-open/results.txt 2>&1; \
 	status=$$?; cat $(PROOFS)-open/results.txt; exit $$status
 
+# UNIT EQUIVALENCE
+# Bounded runs of the grade's write_queue, phase_unit, src_router and
+# reg_file against their release 1.2 copies in tests/cases/equivalence, then
+# every fault copy of that folder, each of which must be caught.
+EQUIVALENCE := build/equivalence
+EQUIVALENCE_TIMEOUT ?= 900
+
+.PHONY: equivalence
+
+equivalence:
+	@mkdir -p $(EQUIVALENCE)
+	@status=0; \
+	$(PYTHON_EXE) scripts/unit_equiv.py --out $(EQUIVALENCE)/units --timeout $(EQUIVALENCE_TIMEOUT) || status=1; \
+	$(PYTHON_EXE) scripts/unit_equiv.py --faults --out $(EQUIVALENCE)/faults --timeout $(EQUIVALENCE_TIMEOUT) || status=1; \
+	exit $$status
+
 # IR MAPS
 # Pictures of the static drop of both rails for the sign-off runs of both
 # levels and workloads, and the worst drop of each, under runs/ir/RUN.

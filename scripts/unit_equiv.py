@@ -242,14 +242,13 @@ def build_miter(name, unit, reference, candidate, work, limit):
 # The clock toggles at every solver step, so a cycle is two steps. Reset is
 # held low over the first cycle and is a free input after it.
 def write_harness(unit, ports, work, with_covers):
-    declared = set()
     lines = []
     free = [("rst_n_free", 1)] + list(unit.inputs.items())
     driven = set(re.findall(r"assign\s+(\w+)\s*=", unit.environment))
     driven |= set(re.findall(r"\.write_take\s*\((\w+)\)", unit.environment))
 
     connections = []
-    for port, (direction, width) in ports.items():
+    for port, (_, width) in ports.items():
         if port.startswith("in_"):
             signal_name = port[3:]
             if signal_name not in ("clk", "rst_n") and signal_name not in driven:
@@ -260,7 +259,6 @@ def write_harness(unit, ports, work, with_covers):
         elif port.startswith("gold_") or port.startswith("gate_") or port == "trigger":
             lines.append(f"  wire [{width - 1}:0] {port};")
             connections.append(f"    .{port} ({port})")
-        declared.add(port)
 
     for alias, signal_name in unit.witness.items():
         if signal_name not in ports:
@@ -347,7 +345,7 @@ def run_bounded(work, steps, limit):
     if fields[3] == b"0":
         output = header[1].strip()
         status = "PASS" if output == b"0" else "FAIL" if output == b"1" else "ERROR"
-        return status, "all registers merged", time.monotonic() - start
+        return status, "all registers merged, so equal at any depth", time.monotonic() - start
 
     command = f"read_aiger reduced.aig; bmc3 -F {steps} -v"
     result, _ = run(["yosys-abc", "-c", command], work / "bmc.log", work, limit - (time.monotonic() - start))

@@ -1,4 +1,4 @@
-// Fault: reg_file of release 1.2 whose DROP_COUNT upper bits step only when the low byte is all ones, not on its carry out.
+// Fault: reg_file of release 1.2 whose MISS_COUNT clear keeps the misses of the clearing cycle.
 module reg_file
   import mvi_pkg::*;
 (
@@ -372,7 +372,7 @@ module reg_file
     if (!rst_n) begin
       miss_count <= 32'd0;
     end else if (clear_miss) begin
-      miss_count <= 32'd0;
+      miss_count <= {29'd0, misses};
     end else if (miss_sum[32]) begin
       miss_count <= '1;
     end else begin
@@ -395,7 +395,7 @@ module reg_file
     end
   end
 
-  assign drop_sum = {{1'b0, drop_count[31:8]} + 25'(drop_count[7:0] == 8'hff), 8'(drop_count[7:0] + drops)};
+  assign drop_sum = {1'b0, drop_count} + {30'd0, drops};
 
   clock_gate u_drop_count_gate (
     .clk         (clk),

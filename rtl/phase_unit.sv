@@ -67,17 +67,21 @@ module phase_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pitch3 <= '0;
-      step_g <= '0;
-      step_b <= '0;
       odd_width <= 1'b0;
       last_column <= '0;
     end else begin
       pitch3 <= PITCH3_BITS'(pitch) + {pitch, 1'b0};
-      step_g <= STEP_BITS'(pitch[PITCH_BITS-1]) - STEP_BITS'(views);
-      step_b <= STEP_BITS'(pitch[PITCH_BITS-1 -: 2]) - STEP_BITS'(views);
       odd_width <= width[0];
       last_column <= (COLUMN_BITS+1)'(width) - 1'b1;
     end
+  end
+
+  // The wrap steps have no reset, so that they already hold the
+  // configuration when the reset is released and the first wrap after it
+  // matches the unregistered compare.
+  always_ff @(posedge clk) begin
+    step_g <= STEP_BITS'(pitch[PITCH_BITS-1]) - STEP_BITS'(views);
+    step_b <= STEP_BITS'(pitch[PITCH_BITS-1 -: 2]) - STEP_BITS'(views);
   end
 
   // ROW POSITION

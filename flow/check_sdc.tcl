@@ -25,6 +25,19 @@ foreach line [split [string trim $messages] "\n"] {
     }
 }
 
+# TEST CONTROL MULTICYCLE
+# The flow SDC's multicycle on the test controls must fit the mode SDCs
+# beside it.
+if {[file tail $sdc] eq "flow.sdc"} {
+    source $::env(FLOW_DIR)/test_controls.tcl
+    set modes [file dirname $sdc]
+    if {[catch {test_controls::failures $sdc $modes/func.sdc [list $modes/shift.sdc $modes/capture.sdc]} found]} {
+        lappend failures $found
+    } else {
+        lappend failures {*}$found
+    }
+}
+
 foreach failure $failures {
     puts "FAIL $failure"
 }

@@ -9,15 +9,36 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc cell_area {block dbu} {
+proc cell_area {block dbu {pattern *}} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock]} {
+        if {![$master isBlock] && [string match $pattern [$inst getName]]} {
             set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         }
     }
     return $area
+}
+
+# MACRO CLOCK PINS
+# The SRAM's read access leaves no room in the cycle, so in the grade each
+# macro is clocked ahead of its read registers: its clock pins come off the
+# clock net before the tree is built and are hung afterwards on the clock
+# input of their bank's read register gate. The tree builder balances
+# macros against registers and ignores pin latencies.
+set macro_clock_pins {}
+if {[info exists ::env(MACRO_CLOCK_LEAD)] && $::env(MACRO_CLOCK_LEAD)} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach name {A_CLK A_BIST_CLK} {
+            set iterm [$inst findITerm $name]
+            $iterm disconnect
+            lappend macro_clock_pins $iterm
+        }
+    }
+    puts "macro clock pins taken off the clock net [llength $macro_clock_pins]"
 }
 
 # CLOCK TREE
@@ -73,6 +94,31 @@ foreach inst [$block getInsts] {
 puts "delay buffers moved to the end of their chains $moved"
 detailed_placement
 
+# The gate is found from the register that takes A_DOUT[0], up through
+# the buffers of its gated subtree.
+foreach iterm $macro_clock_pins {
+    set macro [$iterm getInst]
+    set register ""
+    foreach load [[[$macro findITerm {A_DOUT[0]}] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} {
+            set register [$load getInst]
+        }
+    }
+    if {$register eq ""} {
+        error "no read register on [$macro getName]/A_DOUT\[0\]"
+    }
+    set gate [[[$register findITerm CLK] getNet] getFirstOutput]
+    while {$gate ne "NULL" && ![string match sg13g2_*lgcp_* [[[$gate getInst] getMaster] getName]]} {
+        set gate [[[[$gate getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$gate eq "NULL"} {
+        error "no clock gate ahead of [$register getName]"
+    }
+    set net [[[$gate getInst] findITerm CLK] getNet]
+    $iterm connect $net
+    puts "[$macro getName]/[[$iterm getMTerm] getName] on [$net getName], ahead of [[$gate getInst] getName]"
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, which is only known
 # once the tree is built, so the SDC is read again.
@@ -88,6 +134,34 @@ report_clock_skew > $reports/cts_skew.txt
 set area_before [cell_area $block $dbu]
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
+
+# REBUFFER CHAINS
+# The setup repair strung 26 sg13g2_buf_1 rebuffers in series on the
+# arbiter's path from write_take to issue_addr, 2.5 ns of delay, and then
+# failed on it (run region-grade-2). Every rebuffer that drives another one
+# alone is removed with it, and the repair runs again by sizing only.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set loads [[[$inst findITerm X] getNet] getITerms]
+    if {[llength $loads] != 2} {
+        continue
+    }
+    foreach iterm $loads {
+        set other [$iterm getInst]
+        if {[$other getName] ne [$inst getName] && [string match rebuffer* [$other getName]]} {
+            dict set chained [$inst getName] 1
+            dict set chained [$other getName] 1
+        }
+    }
+}
+puts "rebuffers in chains [dict size $chained]"
+if {[dict size $chained]} {
+    remove_buffers {*}[dict keys $chained]
+    repair_timing -setup -skip_buffering -repair_tns 100 -verbose
+}
 set area_setup [cell_area $block $dbu]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 set area_after [cell_area $block $dbu]
@@ -102,6 +176,9 @@ set handle [open $reports/cts_summary.txt w]
 puts $handle [format "cell area before repair %.1f um2, after setup repair %.1f um2, after hold repair %.1f um2" \
     $area_before $area_setup $area_after]
 puts $handle [format "hold repair area %.1f um2 (%.2f%% of cell area)" $hold_area [expr {100.0 * $hold_area / $area_after}]]
+puts $handle "rebuffers removed in chains [dict size $chained]"
+set hold_cells [cell_area $block $dbu hold*]
+puts $handle [format "hold cells %.1f um2 (%.2f%% of cell area)" $hold_cells [expr {100.0 * $hold_cells / $area_after}]]
 close $handle
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $reports/cts_summary.txt

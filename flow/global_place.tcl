@@ -139,10 +139,20 @@ foreach bank [lsort [dict keys $banks]] {
         }
         lappend registers [list [pin_x $iterm] [lindex $takers 0]]
     }
+    # The registers take the two nearest rows in turn, with the D pin under
+    # its A_DOUT pin. The pins are 11.2 um apart and a scan flop is 16.8 um
+    # wide, so each row has room. Filling the nearest row first moved the
+    # registers at the ends of each half up to 27 um from their pins, and
+    # their A_DOUT nets to 10.7 fF (run region-grade-1).
     set gates {}
+    set index 0
     foreach entry [lsort -integer -index 0 $registers] {
         lassign $entry x register
-        fix_in_rows $register [lrange [dict get $edge_rows $bank] 0 1] $x
+        set master [$register getMaster]
+        set offset [expr {[pin_x [$register findITerm D]] - [lindex [$register getLocation] 0] - [$master getWidth] / 2}]
+        set row [lindex [dict get $edge_rows $bank] [expr {$index % 2}]]
+        fix_in_rows $register [list $row] [expr {$x - $offset}]
+        incr index
         incr read_registers
         set driver [[[$register findITerm CLK] getNet] getFirstOutput]
         if {$driver ne "NULL"} {

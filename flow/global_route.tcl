@@ -11,6 +11,18 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc cell_area {block dbu {pattern *}} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [string match $pattern [$inst getName]]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    return $area
+}
+set area_tree [cell_area $block $dbu]
+set hold_tree [cell_area $block $dbu hold*]
 
 # PORT DIODES
 # The abstract LEF of the partition carries no antenna values, so the top
@@ -120,6 +132,17 @@ repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05 -max_buffer_perce
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+set area_repair [cell_area $block $dbu]
+
+# AREA RECOVERY
+# Cells on paths with positive slack are downsized, which the recovery
+# stops short of a setup miss. Slack reads lower here than once extracted.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -recover_power 100 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_recover_power.rpt
+set area_recovered [cell_area $block $dbu]
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -130,6 +153,13 @@ check_antennas -report_file $reports/global_route_antennas.txt
 estimate_parasitics -global_routing
 set handle [open $reports/global_route_summary.txt w]
 puts $handle "port diodes $count"
+set area_final [cell_area $block $dbu]
+set hold_final [cell_area $block $dbu hold*]
+puts $handle [format "cell area from the tree %.1f um2, after repair %.1f um2, after recovery %.1f um2, final %.1f um2" \
+    $area_tree $area_repair $area_recovered $area_final]
+puts $handle [format "area recovered by downsizing %.1f um2" [expr {$area_repair - $area_recovered}]]
+puts $handle [format "hold cells %.1f um2 from the tree, %.1f um2 now (%.2f%% of cell area)" \
+    $hold_tree $hold_final [expr {100.0 * $hold_final / $area_final}]]
 close $handle
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $reports/global_route_summary.txt

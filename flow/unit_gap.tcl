@@ -76,3 +76,69 @@ foreach entry $order {
         >> $reports/${stage}_unit_paths.txt
 }
 puts "PASS [dict size $units] units with $violations failing endpoints"
+
+# MACRO CLOCK LEAD AND PORT REGISTERS
+# Partition only. Clock arrivals are taken midway between early and late,
+# which leaves out the derates, as the mean arrival does.
+set block [ord::get_db_block]
+if {$stage ne "7_detail_place" && [$block findInst u_bank0.u_macro] ne "NULL"} {
+    proc clock_latency {inst} {
+        set pin [get_pins [string map {[ \[ ] \]} [$inst getName]]/CLK]
+        return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+    set handle [open $reports/${stage}_clock.txt w]
+    set latest_macro ""
+    set earliest_register ""
+    foreach bank {0 1 2 3} {
+        set macro u_bank$bank.u_macro
+        set macro_clock 0.0
+        foreach name {A_CLK A_BIST_CLK} {
+            set pin [get_pins $macro/$name]
+            set macro_clock [expr {max($macro_clock, ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0)}]
+        }
+        set registers {}
+        set loads {}
+        foreach iterm [[$block findInst $macro] getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set takers 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend registers [clock_latency [$load getInst]]
+                    incr takers
+                }
+            }
+            if {$takers != 1} {
+                puts $handle "$macro/[[$iterm getMTerm] getName] drives $takers loads"
+            }
+            tee -quiet -variable text [list report_net -digits 4 [$net getName]]
+            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+                fail "no capacitance for net [$net getName]"
+            }
+            lappend loads [expr {1000.0 * ($high eq "" ? $low : $high)}]
+        }
+        set first [tcl::mathfunc::min {*}$registers]
+        puts $handle [format "bank %d: macro clock %.3f ns, read registers %.3f to %.3f ns, lead %.3f ns, A_DOUT at most %.1f fF" \
+            $bank $macro_clock $first [tcl::mathfunc::max {*}$registers] [expr {$first - $macro_clock}] \
+            [tcl::mathfunc::max {*}$loads]]
+        set latest_macro [expr {$latest_macro eq "" ? $macro_clock : max($latest_macro, $macro_clock)}]
+        set earliest_register [expr {$earliest_register eq "" ? $first : min($earliest_register, $first)}]
+    }
+    puts $handle [format "lead of every macro clock pin over every read register %.3f ns" \
+        [expr {$earliest_register - $latest_macro}]]
+
+    set mean [mean_clock_arrival core_clk]
+    foreach unit {u_input u_output} {
+        set offsets {}
+        foreach inst [$block getInsts] {
+            if {[string match $unit.* [$inst getName]] && [string match *dfrbp* [[$inst getMaster] getName]]} {
+                lappend offsets [expr {[clock_latency $inst] - $mean}]
+            }
+        }
+        puts $handle [format "%s: %d registers from %+.3f to %+.3f ns of the mean arrival %.3f ns" $unit [llength $offsets] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+    }
+    close $handle
+}

@@ -18,8 +18,8 @@ set_timing_derate -late -net_delay 1.05
 
 # MODE
 # test_mode and scan_en are left free, so that the flow repairs the shift
-# paths and the scan enable tree at the functional period. The sign-off
-# modes hold them by case analysis.
+# paths and the scan enable tree. The sign-off modes hold them by case
+# analysis.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -39,6 +39,21 @@ set outputs [get_ports {wr_ready bist_fail* sts_* out_*}]
 set_output_delay {*}$core -max 5.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
+# test controls
+# Multicycle of as many core periods as fit in the 29.75 ns that a 40 ns
+# test clock phase leaves after the 10 ns input budget and 0.25 ns of
+# uncertainty of the test modes (4 at 7.0496 ns, 3 at 8.4595 ns). Every
+# sign-off mode holds test_mode and scan_en by case analysis, and between
+# the test modes they change only with the test clock phases, so no change
+# has less time. With one period the repair upsized the reset and scan
+# enable trees for paths that no mode times at the core period. The hold
+# multiplier of one less keeps the hold check at the launch edge, so that
+# hold on these paths is still repaired and no RESET_B or SCE pin is padded
+# by the setup multiplier.
+set test_cycles [expr {int(floor((40.0 - 10.0 - 0.25) / $core_period))}]
+set_multicycle_path -setup $test_cycles -from [get_ports {test_mode scan_en}]
+set_multicycle_path -hold [expr {$test_cycles - 1}] -from [get_ports {test_mode scan_en}]
+
 # scan chain ends
 # A quarter of the period, the share that the shift budget of 10 ns gives
 # the chain ends in 40 ns.
@@ -50,6 +65,6 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # RESET
 # rst_n is asserted asynchronously and released through the two-stage
 # reset synchronizer, so its assertion is bounded and has no hold check.
-# With test_mode free this also bounds the bypass to every register reset.
+# This also bounds the test-mode bypass to every register reset.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -402,6 +402,15 @@ cell area without the macros.
      - not routed
      - not run
      - placed: partition 451,105, top 194,562
+   * - ``region-grade-4``
+     - ``d4bf289``, ``make GRADE=142`` (release 1.2 RTL at 7.0496 ns with the grade's partition flow)
+     - partition through global route and the test-mode hold repair
+     - placed -1.175; clock tree -0.340; global route -0.51
+     - placed -84.2; clock tree -1.4
+     - clock tree +0.05, global route +0.01 (flow SDC, fast)
+     - 0
+     - not run
+     - placed 443,819; clock tree 492,069; global route 515,500
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
@@ -412,7 +421,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
 ``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``, and every top run at other phases, ``polarity-sweep-2``),
 ``bench-grade-audit.rst`` (the other benches and simulations at 7.0496 ns),
-``grade-place.rst`` (``grade-place-1``),
+``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

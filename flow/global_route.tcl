@@ -135,8 +135,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 set area_repair [cell_area $block $dbu]
 
 # AREA RECOVERY
-# Cells on paths with positive slack are downsized, which the recovery
-# stops short of a setup miss. Slack reads lower here than once extracted.
+# Cells on paths with positive slack are downsized short of a setup miss.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -recover_power 100 -verbose

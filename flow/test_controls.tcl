@@ -1,11 +1,3 @@
-# The flow SDC gives test_mode and scan_en a multicycle of N core periods.
-# It is sound when the function mode holds both by case analysis, when N
-# core periods fit in what each test mode's clock leaves them after their
-# input budget and setup uncertainty, and when hold stays at the launch edge
-# (N - 1). The SDCs are run in a child interpreter whose SDC commands only
-# record their arguments, so every command that an SDC uses must be known
-# here. Run alone: tclsh flow/test_controls.tcl FLOW_SDC FUNC_SDC TEST_SDC...
-
 namespace eval test_controls {
     variable controls {test_mode scan_en}
     variable recorded {}
@@ -35,6 +27,8 @@ proc test_controls::collection {kind args} {
     return [list @$kind $patterns]
 }
 
+# An SDC is run in a child interpreter whose SDC commands only record their
+# arguments, so a command that is not known here fails the check.
 proc test_controls::read {sdc} {
     variable recorded {}
     variable quiet_commands
@@ -122,6 +116,10 @@ proc test_controls::clock_period {commands sdc} {
     error "$sdc creates no clock"
 }
 
+# The flow SDC's multicycle of N core periods on the test controls is sound
+# when the function mode holds both by case analysis, when N periods fit in
+# what each test mode's clock leaves them after their input budget and setup
+# uncertainty, and when hold stays at the launch edge (N - 1).
 proc test_controls::failures {flow_sdc func_sdc test_sdcs} {
     variable controls
     set failures {}
@@ -212,6 +210,8 @@ proc test_controls::failures {flow_sdc func_sdc test_sdcs} {
     return $failures
 }
 
+# RUN ALONE
+# tclsh flow/test_controls.tcl FLOW_SDC FUNC_SDC TEST_SDC...
 if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {
     if {[llength $argv] < 3} {
         puts "usage: tclsh flow/test_controls.tcl FLOW_SDC FUNC_SDC TEST_SDC..."

@@ -17,6 +17,7 @@ read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-Metal5
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc cell_area {block dbu} {
@@ -29,6 +30,108 @@ proc cell_area {block dbu} {
     }
     return $area
 }
+
+# TEST MODE PREMISE
+# The flow SDC times test_mode at four core periods, which holds only while
+# every sign-off mode keeps it constant. MODE_SDC_DIR points the check at
+# another set of mode SDCs (tests/cases/checks/test_mode_free).
+set mode_sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints/mvi_top"}]
+foreach mode {func shift capture} {
+    set handle [open $mode_sdc_dir/$mode.sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp {(?n)^set_case_analysis [01] \[get_ports test_mode\]} $text]} {
+        error "$mode_sdc_dir/$mode.sdc does not hold test_mode by case analysis"
+    }
+}
+puts "test_mode held by case analysis in func, shift and capture"
+
+# SHADOW CLOCK GATE SPLIT
+# The shadow configuration gate drove 356 registers across the whole band,
+# and its registers were the latest and the most spread of the top's. It is
+# copied once for each register group, so that each copy drives only its own
+# group. A group is a register name without its bit index. The
+# per-partition fields (cfg_first_col, cfg_phase) are flat vectors that
+# reach across the band, so a group wider than 1 mm is split by the nearest
+# partition clk pin. The sync polarity bits belong to the sync start
+# registers. Each copy is placed at the centre of its registers, on the
+# band that the core_clk trunk crosses, and takes the same clock, enable
+# and test enable.
+set shadow_gate [$block findInst u_reg_file.u_shadow_gate.u_cell]
+if {$shadow_gate eq "NULL"} {
+    error "no shadow clock gate u_reg_file.u_shadow_gate.u_cell"
+}
+set shadow_net [[$shadow_gate findITerm GCLK] getNet]
+set partition_x {}
+for {set index 0} {$index < 4} {incr index} {
+    set box [[[$block findInst u_region$index] findITerm clk] getBBox]
+    lappend partition_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set shadow_groups {}
+foreach iterm [$shadow_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set stem [regsub {(\\\[[0-9]+\\\])*_reg$} [$inst getName] {}]
+    set stem [string map {hsync_pol hsync_start vsync_pol vsync_start} $stem]
+    lassign [$inst getLocation] x y
+    set nearest 0
+    foreach pin_x $partition_x index {0 1 2 3} {
+        if {abs($x - $pin_x) < abs($x - [lindex $partition_x $nearest])} {
+            set nearest $index
+        }
+    }
+    dict lappend shadow_groups $stem [list $iterm $x $y $nearest]
+}
+set split_groups {}
+dict for {stem members} $shadow_groups {
+    set xs [lmap member $members {lindex $member 1}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= 1000 * $dbu} {
+        dict set split_groups $stem $members
+        continue
+    }
+    foreach column [lsort -unique [lmap member $members {lindex $member 3}]] {
+        dict set split_groups ${stem}_$column [lsearch -all -inline -index 3 $members $column]
+    }
+}
+set gate_master [$shadow_gate getMaster]
+set copy 0
+dict for {name group} $split_groups {
+    set x 0
+    set y 0
+    foreach member $group {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$copy == 0} {
+        set gate $shadow_gate
+        set net $shadow_net
+    } else {
+        set gate [odb::dbInst_create $block $gate_master u_reg_file.shadow_gate_$copy]
+        foreach pin {CLK GATE SCE} {
+            [$gate findITerm $pin] connect [[$shadow_gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block u_reg_file.shadow_clk_$copy]
+        [$gate findITerm GCLK] connect $net
+        foreach member $group {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "shadow gate %s: %d registers (%s) at (%.1f, %.1f)" [$gate getName] [llength $group] $name \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr copy
+}
+puts "shadow clock gates $copy"
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # CLOCK TREE
 # The Liberty fanout limit of 8 holds for clock nets too, so leaf clusters
@@ -125,13 +228,28 @@ proc register_mean {clock} {
 }
 
 # PARTITION CLOCK BALANCE
-# The tree builder reaches the partitions' clk pins well before the top's
-# registers, because it balances the pins and not the registers behind
-# them. Each partition's registers are clocked at its pin arrival plus the
-# mean of the view's min and max clock tree paths. Clock buffers go in
-# front of each clk pin until that meets the mean arrival of the top's own
-# core_clk registers. Arrivals are read at the slow corner, where the test
-# clock muxes pass clk_core.
+# The tree builder balances the partitions' registers, from the clk pin of
+# the slow view (max_clock_tree_path), against the top's, and pads the
+# earlier paths with delay buffers. Its padding put the top's registers at
+# 4.8 ns and every partition at the latest one's arrival. The delay buffers
+# are removed, each partition keeps the arrival of its own branch, and the
+# top's core_clk registers are balanced to the mean arrival of the
+# partitions' registers at the slow corner: its clk pin plus the mean of the
+# view's min and max clock tree paths, so that the final views set the
+# target. Buffers go ahead of the core clock mux's functional input, so the
+# test phases do not take them.
+set delay_buffers [lmap inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    $inst getName
+}]
+puts "tree builder delay buffers removed [llength $delay_buffers]"
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+estimate_parasitics -placement
+
 set handle [open $::env(REGION_LIB)]
 set view [read $handle]
 close $handle
@@ -140,23 +258,32 @@ if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> tree_min] |
     error "no clock tree paths in $::env(REGION_LIB)"
 }
 set tree_mean [expr {($tree_min + $tree_max) / 2.0}]
-set target [register_mean core_clk]
-set buffer_count 0
-foreach region [get_cells u_region*] {
-    set pin [get_pins [get_full_name $region]/clk]
-    for {set step 0} {$step < 20} {incr step} {
-        set arrival [expr {[get_property $pin arrival_max_rise] + $tree_mean}]
-        if {$arrival > $target - 0.05} {
-            break
-        }
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_full_name $pin]] \
-            -buffer_name balance_[get_name $region]_$step -net_name balance_[get_name $region]_$step
-        incr buffer_count
-        estimate_parasitics -placement
-    }
-    puts [format "partition %s clock %.3f ns against top registers at %.3f ns" [get_full_name $region] $arrival $target]
+proc partition_arrival {region} {
+    global tree_mean
+    expr {[get_property [get_pins $region/clk] arrival_max_rise] + $tree_mean}
 }
-puts "partition clock balance buffers $buffer_count"
+set regions [get_cells u_region*]
+set target 0.0
+foreach region $regions {
+    set target [expr {$target + [partition_arrival [get_full_name $region]] / [llength $regions]}]
+}
+set core_mux u_test_clocking.u_core_clock_mux.u_cell
+set buffer_count 0
+for {set step 0} {$step < 40} {incr step} {
+    if {[register_mean core_clk] > $target - 0.05} {
+        break
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $core_mux/A0] \
+        -buffer_name balance_core_$step -net_name balance_core_$step
+    incr buffer_count
+    estimate_parasitics -placement
+}
+foreach region $regions {
+    puts [format "partition %s pin %.3f ns, registers %.3f ns" [get_full_name $region] \
+        [get_property [get_pins [get_full_name $region]/clk] arrival_max_rise] [partition_arrival [get_full_name $region]]]
+}
+puts [format "top core_clk registers at %.3f ns against the partitions' mean %.3f ns, %d balance buffers" \
+    [register_mean core_clk] $target $buffer_count]
 
 # PARTITION OUTPUTS
 # The partitions' timing views set no capacitance limit on their outputs,
@@ -205,6 +332,58 @@ foreach inst [$block getInsts] {
 puts "partition output buffers $output_buffers"
 detailed_placement
 estimate_parasitics -placement
+
+# LAUNCH FLOPS INTO PARTITION 3
+# Capture hold at partition 3's inputs rests on sg13g2_sdfrbpq_1 launch
+# flops. A _2 takes 0.05 ns less from clock to output at the fast corner,
+# which would use up nearly all of that margin, so every top register whose
+# output reaches a partition 3 input through buffers and inverters only,
+# and is a _1, is kept from resizing through the setup repair. Its output
+# net can still be buffered. The flag is taken off before the hold repair,
+# which otherwise cannot put a hold cell in front of the flop's own D pin
+# (RSZ-3009). Setting the placement's _2 flops back to _1 cost 0.23 ns of
+# setup at u_region3/wr_col[2] in top-grade-1, so they stay.
+set flop_1 [$db findMaster sg13g2_sdfrbpq_1]
+set visited {}
+set pending {}
+foreach iterm [[$block findInst u_region3] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend pending [$iterm getNet]
+    }
+}
+set launch_flops {}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdfrbpq_* $master]} {
+            dict set launch_flops [$inst getName] $inst
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+}
+set kept_flops {}
+dict for {name inst} $launch_flops {
+    if {[$inst getMaster] eq $flop_1} {
+        $inst setDoNotTouch 1
+        lappend kept_flops $inst
+    }
+}
+puts "partition 3 launch flops [dict size $launch_flops], [llength $kept_flops] kept at sg13g2_sdfrbpq_1"
 
 # ELECTRICAL REPAIR
 set area_before [cell_area $block $dbu]
@@ -289,8 +468,13 @@ estimate_parasitics -placement
 # change to routed parasitics.
 repair_timing -setup -repair_tns 100 -verbose
 set area_setup [cell_area $block $dbu]
+foreach inst $kept_flops {
+    $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 set area_after [cell_area $block $dbu]
+set resized_flops [llength [lmap inst $kept_flops {expr {[$inst getMaster] eq $flop_1 ? [continue] : 1}}]]
+puts "partition 3 launch flops resized by the repair $resized_flops"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -12,6 +12,19 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 set ::clock_tree_built 1
 read_sdc constraints/mvi_top/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# SCAN ENABLE PORT
+# Shift holds scan_en by case analysis, so no repair saw the port's path to
+# its synchronizer, and 1.2 ended at +0.004 ns of hold there (own check).
+# In the shift sessions the port is freed and given the tester timing of the
+# own check, so the repair below holds it with its margin, at least 0.05 ns.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    unset_input_delay [get_ports scan_en]
+    set test_edge [at_mean_arrival test_clk]
+    set_input_delay {*}$test_edge -max 5.0 [get_ports scan_en]
+    set_input_delay {*}$test_edge -min 0.0 [get_ports scan_en]
+}
 set routed [expr {$stage eq "9_global_route"}]
 if {$routed} {
     # The database keeps the route guides, but a new session that estimates
@@ -67,6 +80,107 @@ if {$routed} {
 }
 check_placement -verbose
 global_connect
+
+# PARTITION INPUT LAUNCH
+# At the fast corner, in function and capture, every top register that
+# drives a partition input must be clocked at least 0.20 ns after that
+# partition's clk pin, because the partition's fast view asks 0.381 ns of
+# hold at the pin. The stage stops if one is not.
+if {$corner eq "fast" && $mode in {func capture}} {
+    set offsets {}
+    foreach region [get_cells u_region*] {
+        set name [get_full_name $region]
+        set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set inputs [get_pins -filter "direction == input" $name/*]
+        foreach path [find_timing_paths -to $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -unique_paths_to_endpoint] {
+            set start [get_property $path startpoint]
+            if {[get_property $start is_port] || ![string match */CLK [get_full_name $start]]} {
+                continue
+            }
+            set offset [expr {[get_property $start arrival_min_rise] - $pin_arrival}]
+            lappend offsets [list $offset [get_full_name $start] $name]
+        }
+    }
+    set offsets [lsort -real -index 0 $offsets]
+    set handle [open $reports/${stage}_partition_launch_${mode}.txt w]
+    puts $handle [format "%d launch registers into partition inputs, %s %s" [llength $offsets] $mode $corner]
+    foreach entry [lrange $offsets 0 9] {
+        puts $handle [format "%+.3f ns  %s into %s" {*}$entry]
+    }
+    close $handle
+    if {[llength $offsets] && [lindex $offsets 0 0] < 0.20} {
+        error [format "%s is clocked %.3f ns after %s/clk, less than 0.20 ns" [lindex $offsets 0 1] \
+            [lindex $offsets 0 0] [lindex $offsets 0 2]]
+    }
+}
+
+# TREE LATENCY
+# The core_clk registers at this corner, by the clock gate or mux that their
+# branch leaves, against the partitions' clk pins. Reports that take both
+# corners in one session give the fast minimum and the slow maximum as one
+# spread.
+if {$mode eq "func"} {
+    proc branch_root {iterm} {
+        while {1} {
+            set driver NULL
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} {
+                    set driver $load
+                }
+            }
+            if {$driver eq "NULL"} {
+                return port
+            }
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                return [$inst getName]
+            }
+            set iterm [$inst findITerm A]
+        }
+    }
+    set branches {}
+    set arrivals {}
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*dfrbp*" *] {
+        set pin [get_pins [get_full_name $cell]/CLK]
+        if {[lsearch [get_property [get_property $pin clocks] full_name] core_clk] < 0} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        dict lappend branches [branch_root [[sta::sta_to_db_inst $cell] findITerm CLK]] $arrival
+        lappend arrivals $arrival
+    }
+    set handle [open $reports/${stage}_tree_$corner.txt w]
+    set total [tcl::mathop::+ {*}$arrivals]
+    puts $handle [format "core_clk registers %d: %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$total / [llength $arrivals]}] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    foreach region [get_cells u_region*] {
+        puts $handle [format "%s/clk %.3f ns" [get_full_name $region] \
+            [get_property [get_pins [get_full_name $region]/clk] arrival_max_rise]]
+    }
+    puts $handle [format "%-48s %9s %8s %8s %8s" branch registers min mean max]
+    dict for {root values} $branches {
+        puts $handle [format "%-48s %9d %8.3f %8.3f %8.3f" $root [llength $values] [tcl::mathfunc::min {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    }
+    close $handle
+}
+
+# OUTPUT HOLD
+# src_ready and out_* have a 0 ns minimum budget against the mean arrival.
+# Their hold at the fast corner is recorded from the session's own timing.
+if {$corner eq "fast" && $mode eq "func"} {
+    set handle [open $reports/${stage}_output_hold.txt w]
+    foreach port [get_ports {src_ready out_*}] {
+        set path [find_timing_paths -to $port -path_delay min]
+        if {[llength $path]} {
+            puts $handle [format "%+.3f ns  %s from %s" [get_property $path slack] [get_full_name $port] \
+                [get_full_name [get_property $path startpoint]]]
+        }
+    }
+    close $handle
+}
 
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set handle [open $reports/${stage}_test_hold.txt a]

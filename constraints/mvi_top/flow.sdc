@@ -96,6 +96,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the phase 0 marker register, which the sign-off modes hold by case analysis.
 set_false_path -from [get_ports test_mode] -to [get_clocks test_clk]
 
+# The test controls are timed in function at four core periods (28.2 ns at
+# 7.0496 ns), within the 29.75 ns that a 40 ns shift phase leaves after the
+# 10 ns input budget and the uncertainty. At one period the repair would
+# size the reset bypass and scan enable trees for paths that no sign-off
+# mode times at the core period. The hold check stays at the launch edge, so the
+# repair does not pad every RESET_B and SCE pin. test_mode is a mode pin,
+# held by case analysis in every sign-off mode, and the tree stage stops if
+# a mode SDC no longer holds it.
+set_multicycle_path -setup 4 -from [get_ports test_mode]
+set_multicycle_path -hold 3 -from [get_ports test_mode]
+
 # test_mode also gates each scan output, whose other input comes from
 # partition 3 and keeps the chain end budget.
 set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
@@ -104,5 +115,10 @@ set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 # on test_clk. In function test_mode holds scan_shift low, and in the test
 # modes the registers run on the test phases, which the shift and capture
 # SDCs time against it. Its paths to the functional clocks exist only here,
-# where test_mode is left free.
-set_false_path -from [get_pins u_test_clocking.staggered_reg/CLK] -to [get_clocks {core_clk reg_clk}]
+# where test_mode is left free, and take the test controls' four periods so
+# that the scan enable tree is still bounded in the flow. The alignment
+# changes only at a restart while every phase is low, which capture_tb
+# asserts, and the own scan enable check judges these paths at one test
+# clock cycle against the phases.
+set_multicycle_path -setup 4 -from [get_pins u_test_clocking.staggered_reg/CLK] -to [get_clocks {core_clk reg_clk}]
+set_multicycle_path -hold 3 -from [get_pins u_test_clocking.staggered_reg/CLK] -to [get_clocks {core_clk reg_clk}]

@@ -1,0 +1,3 @@
+# MODE
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]

@@ -78,7 +78,7 @@ top_test_hold = @rm -f $(TOP)/reports/$(1)_test_hold.txt; \
 		STAGE=$(1) CORNERS=$$corner MODE=$$mode $(call top_stage,top_test_hold,$(1)_hold_$${mode}_$${corner}); \
 	done; done
 
-$(TOP)/8_cts.odb: $(TOP)/7_detail_place.odb flow/top_cts.tcl flow/top_test_hold.tcl flow/corners.tcl \
+$(TOP)/8_cts.odb: $(TOP)/7_detail_place.odb flow/top_cts.tcl flow/top_test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
 		$(mvi_top_SDC_FLOW) $(foreach mode,$(mvi_top_SDC_MODES),constraints/mvi_top/$(mode).sdc) \
 		$(mvi_top_REGION_LIB) $(mvi_top_REGION_LIB_FAST)
 	CORNERS="slow fast" FUNC_SDC=constraints/mvi_top/func.sdc $(call top_stage,top_cts,8_cts)

@@ -231,13 +231,15 @@ proc register_mean {clock} {
 # The tree builder balances the partitions' registers, from the clk pin of
 # the slow view (max_clock_tree_path), against the top's, and pads the
 # earlier paths with delay buffers. Its padding put the top's registers at
-# 4.8 ns and every partition at the latest one's arrival. The delay buffers
-# are removed, each partition keeps the arrival of its own branch, and the
-# top's core_clk registers are balanced to the mean arrival of the
-# partitions' registers at the slow corner: its clk pin plus the mean of the
-# view's min and max clock tree paths, so that the final views set the
-# target. Buffers go ahead of the core clock mux's functional input, so the
-# test phases do not take them.
+# 4.8 ns. The delay buffers are removed and the long partition clock wires
+# buffered again. The target is then the latest partition's register
+# arrival at the slow corner: its clk pin plus the mean of the view's min
+# and max clock tree paths, so that the final views set it. The other
+# partitions' pins and the top's core_clk registers are padded up to it.
+# Left at their own arrivals, the partitions lay 1.5 ns apart, and paths
+# into partition 0 failed by 0.55 ns (top-grade-3). The top's buffers go
+# ahead of the core clock mux's functional input, so the test phases do not
+# take them.
 set delay_buffers [lmap inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} {
         continue
@@ -248,6 +250,7 @@ puts "tree builder delay buffers removed [llength $delay_buffers]"
 if {[llength $delay_buffers]} {
     remove_buffers {*}$delay_buffers
 }
+repair_clock_nets -max_wire_length 600
 estimate_parasitics -placement
 
 set handle [open $::env(REGION_LIB)]
@@ -262,13 +265,24 @@ proc partition_arrival {region} {
     global tree_mean
     expr {[get_property [get_pins $region/clk] arrival_max_rise] + $tree_mean}
 }
-set regions [get_cells u_region*]
+set regions [lmap region [get_cells u_region*] {get_full_name $region}]
 set target 0.0
 foreach region $regions {
-    set target [expr {$target + [partition_arrival [get_full_name $region]] / [llength $regions]}]
+    set target [expr {max($target, [partition_arrival $region])}]
+}
+set buffer_count 0
+foreach region $regions {
+    for {set step 0} {$step < 20} {incr step} {
+        if {[partition_arrival $region] > $target - 0.05} {
+            break
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $region/clk] \
+            -buffer_name balance_[string map {. _} $region]_$step -net_name balance_[string map {. _} $region]_$step
+        incr buffer_count
+        estimate_parasitics -placement
+    }
 }
 set core_mux u_test_clocking.u_core_clock_mux.u_cell
-set buffer_count 0
 for {set step 0} {$step < 40} {incr step} {
     if {[register_mean core_clk] > $target - 0.05} {
         break
@@ -279,10 +293,10 @@ for {set step 0} {$step < 40} {incr step} {
     estimate_parasitics -placement
 }
 foreach region $regions {
-    puts [format "partition %s pin %.3f ns, registers %.3f ns" [get_full_name $region] \
-        [get_property [get_pins [get_full_name $region]/clk] arrival_max_rise] [partition_arrival [get_full_name $region]]]
+    puts [format "partition %s pin %.3f ns, registers %.3f ns" $region \
+        [get_property [get_pins $region/clk] arrival_max_rise] [partition_arrival $region]]
 }
-puts [format "top core_clk registers at %.3f ns against the partitions' mean %.3f ns, %d balance buffers" \
+puts [format "top core_clk registers at %.3f ns against the latest partition at %.3f ns, %d balance buffers" \
     [register_mean core_clk] $target $buffer_count]
 
 # PARTITION OUTPUTS
@@ -467,6 +481,16 @@ estimate_parasitics -placement
 # corners together. Hold gets 50 ps beyond the SDC uncertainty for the
 # change to routed parasitics.
 repair_timing -setup -repair_tns 100 -verbose
+source $::env(FLOW_DIR)/top_route_procs.tcl
+set chain_cells [remove_rebuffer_chains]
+puts "rebuffer chain cells removed $chain_cells"
+if {$chain_cells} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -verbose
+    set chain_cells [remove_rebuffer_chains]
+    puts "rebuffer chain cells removed after the second repair $chain_cells"
+    estimate_parasitics -placement
+}
 set area_setup [cell_area $block $dbu]
 foreach inst $kept_flops {
     $inst setDoNotTouch 0

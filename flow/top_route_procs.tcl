@@ -57,3 +57,34 @@ proc repair_route_antennas {report} {
     check_placement -verbose
     return [check_antennas -report_file $report]
 }
+
+# REBUFFER CHAINS
+# The setup repair can string dozens of sg13g2_buf_1 rebuffer cells on one
+# path and then fail on it (53 on miss_count[1] after placement and 24 on
+# drop_count[12] after the tree in top-grade-1 and -2). Every rebuffer cell
+# that drives or is driven by another one is removed, so that the repair can
+# start that path again. Returns the number removed.
+proc remove_rebuffer_chains {} {
+    set chain {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [string match rebuffer* [$neighbour getName]]} {
+                    dict set chain [$inst getName] 1
+                }
+            }
+        }
+    }
+    if {[dict size $chain]} {
+        remove_buffers {*}[dict keys $chain]
+    }
+    return [dict size $chain]
+}

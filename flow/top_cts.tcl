@@ -54,9 +54,8 @@ puts "test_mode held by case analysis in func, shift and capture"
 # per-partition fields (cfg_first_col, cfg_phase) are flat vectors that
 # reach across the band, so a group wider than 1 mm is split by the nearest
 # partition clk pin. The sync polarity bits belong to the sync start
-# registers. Each copy is placed at the centre of its registers, on the
-# band that the core_clk trunk crosses, and takes the same clock, enable
-# and test enable.
+# registers. Each copy is placed at the centre of its registers and takes
+# the same clock, enable and test enable.
 set shadow_gate [$block findInst u_reg_file.u_shadow_gate.u_cell]
 if {$shadow_gate eq "NULL"} {
     error "no shadow clock gate u_reg_file.u_shadow_gate.u_cell"

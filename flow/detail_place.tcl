@@ -10,6 +10,12 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Drivers are sized here, with ideal clocks, so that the placed database is
+# judged as the tree stage will start from. The SRAM read into the crossbar
+# stays about 0.3 ns short until the tree gives the macros their lead.
+repair_timing -setup -repair_tns 100
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

@@ -62,6 +62,9 @@ step top_118_function signoff_only signoff/mvi_top.toml lock,design,bench build/
 # SYNC POLARITY ACROSS CLOCK RATIOS
 step polarity python3 scripts/polarity_sweep.py --work build/check/polarity
 
+# CHANGED UNITS AGAINST RELEASE 1.2
+step equivalence make equivalence
+
 # TEST CLOCKING
 step clocking python3 scripts/clocking_sim.py --work build/check/clocking
 

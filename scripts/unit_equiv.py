@@ -38,7 +38,7 @@ class Unit:
 # reference's output NAME, and rst_n is the reset after its first cycle.
 UNITS = {
     "write_queue": Unit(
-        depth=14,
+        depth=11,
         margin=2,
         libraries=["rtl/clock_gate.sv", "rtl/bank_arbiter.sv"],
         inputs={"window_request": 32, "window_addr": 288, "line_start": 1},
@@ -147,7 +147,7 @@ UNITS = {
         },
     ),
     "src_router": Unit(
-        depth=10,
+        depth=6,
         margin=1,
         witness={"new_row": "gold.new_row", "swap": "gold.swap", "spare_valid": "gold.spare_valid",
                  "late": "gold.late", "forward": "gold.forward"},

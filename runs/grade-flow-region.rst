@@ -29,7 +29,7 @@ Runs
    * - ``region-grade-4``
      - ``d4bf289``
      - placed, clock tree, global route with the test-mode hold repair,
-       detailed route started
+       detailed route (no ECO, no finish)
    * - ``region-grade-5``
      - ``d4bf289`` without the macro clock lead, on the placement of
        ``region-grade-4``
@@ -226,9 +226,16 @@ Results against the goals
 Not run
 -------
 
-The partition was not routed in detail before this record was written, so
-there is no routed lead, routed slack or DRC count. No extraction, sign-off
-timing or bench ran: no RTL changed. ``sta-scan-enable`` was not run, since
+Detailed routing of ``region-grade-4`` (``make GRADE=142 THREADS=4
+detail_route``, 18:56 to 19:51 UTC) ended with no router violation and no
+net with an antenna violation after two antenna rounds. The router's
+violations fell from 15,120 in iteration 0 through 10,380, 9,715, 472, 97,
+80, 80, 6 and 6 to none. The ECO rounds, the finish stage and the views
+were not run, so there is no extracted slack and no routed lead. No extraction, sign-off
+timing or bench ran: no RTL changed. The flow changes other than the lead
+also reach the released configuration ``mvi_region`` (a multicycle of 3
+periods there), which was not built again. After these runs only a comment
+of ``flow/global_route.tcl`` changed (``64b4169``). ``sta-scan-enable`` was not run, since
 it reads the final databases. The port budgets' reference register picked
 by the mean arrival moved between sessions on one database: a fresh session
 reading the flow SDC on the tree database of ``region-grade-4`` saw -0.096

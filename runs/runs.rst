@@ -404,12 +404,12 @@ cell area without the macros.
      - placed: partition 451,105, top 194,562
    * - ``region-grade-4``
      - ``d4bf289``, ``make GRADE=142`` (release 1.2 RTL at 7.0496 ns with the grade's partition flow)
-     - partition through global route and the test-mode hold repair
+     - partition through detailed route, no ECO or finish
      - placed -1.175; clock tree -0.340; global route -0.51
      - placed -84.2; clock tree -1.4
      - clock tree +0.05, global route +0.01 (flow SDC, fast)
      - 0
-     - not run
+     - no router violation, no antenna violation; DRC not run
      - placed 443,819; clock tree 492,069; global route 515,500
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,

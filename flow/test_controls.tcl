@@ -60,7 +60,7 @@ proc test_controls::at_mean_arrival {clock} {
     return [list -clock $clock]
 }
 
-# Only the sign-off's port budget helper may be sourced, and it defines
+# Only the sign-off's port budget procedures may be sourced, and it defines
 # nothing that the SDCs time with beyond at_mean_arrival.
 proc test_controls::source_known {file} {
     if {$file ne "/opt/signoff/sdc.tcl"} {

@@ -4,8 +4,8 @@ Top flow at 7.0496 ns: tree balance, shadow gate split and hold rules
 The top of the 141.85 MHz grade (``mvi_top_142``) was taken through placement
 and its clock tree with the released RTL, against the interim views of the
 partition's clock tree database. Every run below is ``make GRADE=142
-THREADS=4 top_place build/mvi_top_142/reports/cts_units.txt`` in the
-worktree of branch ``helper/flowt``. Figures are at the slow corner with
+THREADS=4 top_place build/mvi_top_142/reports/cts_units.txt`` on the
+commit that its row names. Figures are at the slow corner with
 placement parasitics unless a fast corner is named. The reference,
 ``top-grade-0``, is the released flow at ``293d337``, which gave the figures
 of ``grade-place-1`` again (placed +0.018 ns, tree stage -0.334 ns).

@@ -443,6 +443,37 @@ The bounded equivalence runs compare the 1.2 unit and the grade's unit cycle
 by cycle from reset on every output, with yosys, and must first be seen to
 fail on a changed copy. They are planned, not written.
 
+As built
+--------
+
+The RTL follows the decisions above, with three differences that the first
+runs showed.
+
+* The write queue copies each bank head's swap bit and mask (12 registers),
+  but not its last-part flag. While a part waits at its bank head, the other
+  part of the same entry can be written or dropped from another bank, so a
+  copy loaded only when ``bank_read`` moves would go stale. The release is
+  decoded from each bank head ahead of ``bank_drop`` instead, and ``ready``
+  stays the OR of the free flags after the allocation and the release.
+* The phase unit's steps ``pitch - N`` and ``2 * pitch - N`` have no reset,
+  so they hold the configuration when the reset is released. A change of
+  ``PITCH`` or ``N`` reaches ``view_a`` and ``view_b`` one edge later than in
+  1.2. Configuration changes only in vertical blanking or while the timing
+  is stopped (interface, *Partition ports*), when ``pixel_valid`` is low, and
+  the bounded equivalence run holds the configuration from reset.
+* The top tree's 3.5 ns target came from fast corner figures of
+  ``grade-place-1``, whose reports loaded both corners. At the slow corner
+  partition 3's clock pin is reached at 2.78 ns before any padding, because
+  the clock muxes sit at the west edge 4.2 mm away, so its registers are
+  clocked near 4.65 ns. The flow removes the tree builder's delay buffers and
+  pads every partition pin to the latest partition's arrival, taken from the
+  partition's view (``runs/grade-flow-top.rst``).
+
+At synthesis the partition has 25,650 cells and 987,303 um2 with its macros
+(25,676 and 985,225 um2 for the 1.2 RTL at 7.0496 ns), so the changes add
+2,078 um2: 2,048 um2 in the phase unit, less 311 um2 in the write queue.
+The source router and counters add TOP_ADDED to the top.
+
 Open items
 ----------
 

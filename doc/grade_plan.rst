@@ -472,7 +472,11 @@ runs showed.
 At synthesis the partition has 25,650 cells and 987,303 um2 with its macros
 (25,676 and 985,225 um2 for the 1.2 RTL at 7.0496 ns), so the changes add
 2,078 um2: 2,048 um2 in the phase unit, less 311 um2 in the write queue.
-The source router and counters add TOP_ADDED to the top.
+The top has 8,103 cells and 147,638 um2 without its partitions (7,217 and
+142,311 um2 before), so the source router and the counters add 5,327 um2,
+of which 4,425 um2 are in the router. Synthesized alone, the router's port
+registers cost nothing: with the row count's path gone, ABC maps the
+router's selects for speed instead.
 
 Open items
 ----------

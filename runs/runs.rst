@@ -411,6 +411,24 @@ cell area without the macros.
      - 0
      - no router violation, no antenna violation; DRC not run
      - placed 443,819; clock tree 492,069; global route 515,500
+   * - ``top-grade-4``
+     - ``13d4353`` (release 1.2 RTL at 7.0496 ns with the grade's top flow, interim partition views)
+     - top through the clock tree
+     - placed +0.023; clock tree -0.698
+     - placed 0; clock tree -5.35 (73 endpoints)
+     - clock tree: partition inputs +0.398 (func, fast), ``src_ready`` +0.279 (fast)
+     - not routed
+     - not run
+     - clock tree hold cells 6,336
+   * - ``grade-int-1``
+     - ``91c6a9b`` (the grade's RTL and flow)
+     - both levels placed and through the clock tree, the top on interim views of the partition's tree database
+     - placed: partition -0.291, top +0.058; clock tree: partition +0.064, top +0.029
+     - placed: partition -72.0 (256 ``bank_word`` endpoints), top 0; clock tree: 0 at both
+     - placed: partition +0.203, top +0.234
+     - not routed
+     - not run
+     - placed: partition 442,734, top 197,525; clock tree: partition 489,812, top 228,587
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
@@ -421,7 +439,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
 ``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``, and every top run at other phases, ``polarity-sweep-2``),
 ``bench-grade-audit.rst`` (the other benches and simulations at 7.0496 ns),
-``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``),
+``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``), ``grade-flow-top.rst`` (``top-grade-0`` to ``top-grade-4``), ``grade-pass.rst`` (``grade-int-1`` and ``grade-pass-1``),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

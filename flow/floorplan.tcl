@@ -71,10 +71,8 @@ foreach inst [$block getInsts] {
 # added 23.65% to the cell area after scan in signoff-2, where an allowance
 # of 22% ended at 53.27% utilization. The channel buffers of the macro
 # inputs add about 1.5%, so we allow 25%.
-set utilization 0.53
 set repair_growth 0.25
 set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_growth)}]
-set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 
 # CORE AND DIE
 # Sites are 0.48 x 3.78, so the core is snapped to whole sites and rows.
@@ -84,10 +82,11 @@ set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set aspect 1.5
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The outline is that of release 1.2, which the top's floorplan, the pins
+# and the locked die area follow. The estimate above is reported against it.
+set core_width [expr {2459 * $site_width}]
+set core_height [expr {469 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
@@ -267,7 +266,8 @@ set handle [open $reports/floorplan.txt w]
 foreach out [list stdout $handle] {
     puts $out [format "cell area           %10.1f um2 (%d flops)" $cell_area $flop_count]
     puts $out [format "scan growth         %10.1f um2" $scan_growth]
-    puts $out [format "final cell estimate %10.1f um2" $final_cell_area]
+    puts $out [format "final cell estimate %10.1f um2 (%.1f%% utilization with the macros)" $final_cell_area \
+        [expr {100.0 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]
     puts $out [format "macro area          %10.1f um2" $macro_area]
     puts $out [format "core                %.2f x %.2f um (%.4f mm2)" $core_width $core_height [expr {$core_width * $core_height / 1e6}]]
     puts $out [format "die                 %.2f x %.2f um" $die_width $die_height]

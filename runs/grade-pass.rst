@@ -1,0 +1,98 @@
+The grade's first full pass (grade-int-1, grade-pass-1, grade-pass-2)
+=====================================================================
+
+The RTL of the 141.85 MHz grade (the write queue's head copies, the phase
+unit's carry-select wrap, the source port registers and the counters) and
+the grade's flow were taken together through placement and the clock tree
+(``grade-int-1``), then through the whole flow to GDS and the sign-off runs
+at both clocks (``grade-pass-1`` and ``grade-pass-2``). Every run was made
+at 8 threads or fewer in a clean clone. Figures are at the slow corner
+unless a fast corner is named.
+
+Placement and clock tree (grade-int-1)
+--------------------------------------
+
+Commit ``91c6a9b``, ``make THREADS=4 place report
+build/mvi_region_142/reports/cts_units.txt``, then ``make THREADS=4
+top_place build/mvi_top_142/reports/cts_units.txt`` on interim views of
+the partition's tree database.
+
+The first placement of the partition (``4f2f310`` flow without a setup
+repair at placement) was at -0.715 ns. Its worst path ran from
+``u_write_queue.bank_read[2]`` through the arbiter's take to the new head
+copy ``head_mask[4]``, 28 cells with ``sg13g2_nor3_1`` and
+``sg13g2_nor2_1`` cells of 0.75 to 0.81 ns driving 48 to 57 fF. Placement
+repaired only slew and capacitance, so those drivers stayed at ``_1``. A
+setup repair at detailed placement (``flow/detail_place.tcl``) sized them
+and left only the SRAM read into ``u_crossbar``, which the macro clock lead
+of the tree stage covers.
+
+.. table:: grade-int-1
+
+   ==========================  ============================  ===========================
+   Figure                      Partition                     Top
+   ==========================  ============================  ===========================
+   placed WNS, TNS             -0.291 ns, -72.0 ns (256      +0.058 ns, 0
+                               ``bank_word`` endpoints)
+   placed hold                 +0.203 ns                     +0.234 ns
+   tree stage WNS              +0.064 ns, 0 endpoints        +0.029 ns, 0 endpoints
+   placed cell area            442,734 um2                   197,525 um2
+   tree stage cell area        489,812 um2 (hold 0.86%)      228,587 um2 (hold 1.58%)
+   ==========================  ============================  ===========================
+
+Both levels were within 5% of the period at placement (-0.35 ns), so the
+pass went on to routing.
+
+Full pass, wider outline (grade-pass-1)
+---------------------------------------
+
+Commit ``4f2f310``, ``make signoff THREADS=8``, stopped once the
+partition's views were written, and the remaining steps run by hand so
+that the partition's sign-off runs went beside the top's build. The
+partition's floorplan then still sized the core from the synthesized
+area, which for the grade's RTL gave a die of 1201.92 x 1795.50 um, 1.44 um
+wider than release 1.2's, and the top followed it (5127.84 um). The
+outline was fixed to release 1.2's in ``9cceeab`` and the pass was made
+again as ``grade-pass-2``. The figures of this pass stand for the wider
+outline only.
+
+The partition routed with no router or antenna violation after 48 minutes
+at 8 threads. At global route it had 494,036 um2 of cells after the
+downsizing pass, which recovered 2,725 um2, and 5,514 um2 (1.12%) of hold
+cells. Its worst setup path at global route was the write data into
+``u_bank0.u_macro/A_DIN[50]`` (-0.40 ns on the router's estimate), which
+the ECO rounds repaired.
+
+.. table:: grade-pass-1, sign-off
+
+   ===========================  =========================================================
+   Run                          Verdict
+   ===========================  =========================================================
+   ``mvi_region_142``           SIGNOFF PASS (28 passed, lock not applicable in the clone)
+   ``mvi_region_142-shift``     SIGNOFF PASS (28 passed, the same)
+   ``mvi_region``               SIGNOFF PASS (29 passed)
+   ``mvi_top_142``              slack failed, see below
+   ``mvi_top_142-shift``        slack failed, the same path
+   ===========================  =========================================================
+
+``mvi_region_142``: setup +0.082 ns, hold +0.069 ns, cell area 497,091 um2,
+power 73.2 mW with the gather workload, 25,646 cells after synthesis,
+latency 15 cycles at window depth 4.
+
+The top's only timing miss is the scan chain link between partitions in
+function mode:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.33446 ns (at least 0), u_region2/scan_out[4]
+        to u_region3/scan_in[4]; 11 of 4684 endpoints miss, by 1.446 ns in all
+     6.9054 v u_region2/clk (mvi_region)          falling edge, 3.38 ns after it
+     9.5485 ^ u_region2/scan_out[4] (mvi_region)  2.643 ns through the lockup latch
+     9.8647 ^ u_region3/scan_in[4] (mvi_region)   one sg13g2_buf_16 across the channel
+     9.8394 ^ u_region3/clk (mvi_region)          rising edge, 2.79 ns after it
+
+The link launches on the falling edge from the chain's lockup latch, so it
+has half a period, 3.52 ns. Partition 2's clock pin sees the falling edge
+0.59 ns later than partition 3's sees the rising one (3.38 against
+2.79 ns), and that difference is the miss. In release 1.2 the half period
+was 0.70 ns longer.

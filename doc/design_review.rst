@@ -746,3 +746,96 @@ and the reset taken off data-path registers as the area fallback (G12):
   is counted before the RTL changes, with a fallback (G12).
 * The slew cap follows the slow-cell rule, or the rule becomes a guide
   (G13).
+
+Release 2.0 plan: results of the first full pass
+------------------------------------------------
+
+Each row of the grade's review was covered by a test or run of the first
+full pass. The runs are recorded in ``runs/grade-pass.rst``,
+``runs/grade-flow-region.rst`` and ``runs/grade-flow-top.rst``. Sign-off
+figures come from ``grade-pass-1``, whose partition was 1.44 um wider than
+release 1.2's, unless ``grade-pass-2`` is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 64
+
+   * - #
+     - Covered by
+     - Result
+   * - G1
+     - Tree stage per-unit report, ``grade-int-1``
+     - Holds. ``u_arbiter`` and ``u_write_queue`` have no failing endpoint
+       at the tree stage (partition +0.064 ns). The arbiter's path was a
+       chain of 26 ``sg13g2_buf_1`` rebuffers that the setup repair strung
+       (``region-grade-2``); the tree stage now removes such chains and
+       repairs by sizing. A ``sg13g2_nand3_1`` driving 76 fF stays on it
+       (``region-grade-4``).
+   * - G2
+     - ``make equivalence``, the partition bench
+     - Holds. The grade's write queue equals release 1.2's for 11 cycles
+       from reset, with a take and a push on one bank holding one part
+       reached at cycle 5. The copy without the bypass
+       (``write_queue_no_bypass.sv``) differs at cycle 7, and on the locked
+       bench it fails 7 of 12 partition runs on the queue's own assertion
+       and 6 on pixel data with that assertion removed.
+   * - G3
+     - Tree stage report, sign-off setup, the routed lead
+     - Holds. Lead 0.752 ns at the tree stage (``region-grade-4``,
+       ``u_crossbar`` +0.465 ns). After routing (``grade-pass-1``, the
+       finish stage's parasitics, slow corner) the macro clock pins are
+       reached at 1.20 ns and the earliest ``bank_word`` register at
+       1.86 ns, a lead of 0.66 ns, and the SRAM read path has +0.47 ns.
+       ``A_DOUT`` loads at most 6.7 fF. The lead is measured by hand, not
+       by a check of the flow.
+   * - G4
+     - Tree stage per-unit report, partition bench, ``make equivalence``
+     - Holds. No ``u_phase`` endpoint fails at the tree stage
+       (``grade-int-1``). The phase unit equals release 1.2's for 10 cycles
+       from reset with the configuration held, and differs for one edge
+       after a change of ``PITCH`` or ``N`` (plan, *As built*). The row and
+       pixel accumulators were left as they were.
+   * - G5
+     - The top's sign-off, top bench runs
+     - ``src_*`` meet their budgets in ``grade-pass-1``: the top's only
+       setup miss is the scan link of G9. The top bench passes every run.
+   * - G6
+     - Top sign-off against the partition views, flat timing
+     - See ``runs/grade-pass.rst`` for the flat timing of the pass.
+   * - G7
+     - ``flow/test_controls.tcl`` in ``make check-layout``, the tree stage
+     - The multicycle is setup 4 and hold 3 in both flow SDCs, and the
+       check fails on five periods and on a missing hold multiplier. The
+       tree stage has no ``RESET_B`` or ``SCE`` failure (``region-grade-4``,
+       hold repair 4,719 um2). The ``scan_en`` port hold is in the own
+       checks of the pass.
+   * - G8
+     - Top sign-off hold, fast corner
+     - ``src_ready`` +0.279 ns and ``out_*`` +0.508 ns at the tree stage
+       (``top-grade-4``); the top's sign-off hold passes in
+       ``grade-pass-1``.
+   * - G9
+     - Sign-off in shift and capture, ``make sim-scan``
+     - Missed in function mode. The scan links between partitions and from
+       the top's lockup latches into partition 0 miss setup, by up to
+       0.334 ns from partition 2 to partition 3 (11 endpoints, every one a
+       ``scan_in`` pin, ``grade-pass-1``). That link it has half a period and partition 2's pin sees
+       the falling edge 0.59 ns after partition 3's sees the rising one.
+       Shift and capture pass, and every chain shifts intact on the final
+       netlists.
+   * - G10
+     - IR in the sign-off of both levels
+     - The partition's grid and IR checks pass at both workloads
+       (``grade-pass-1``).
+   * - G11
+     - Partition bench
+     - Holds. ``latency_cycles`` 15 at ``window_depth`` 4.
+   * - G12
+     - Tree and global route areas, sign-off cell area
+     - Holds. 489,812 um2 at the tree stage (hold cells 0.86%), 494,036 um2
+       at global route after 2,725 um2 of downsizing, and 497,091 um2 at
+       sign-off (``grade-pass-1``), under 506,000 um2. The reset fallback
+       was not needed.
+   * - G13
+     - Placed and tree stage per-unit reports
+     - The 0.45 ns cell limit is a guide. Stages are judged by slack.

@@ -26,6 +26,44 @@ Release 1.2 is built from its own commit: check out ``e08a558`` (tag
 ``v1.2``) in a clean clone and run ``make signoff``, which builds the
 released top, applies the patches of ``eco/`` and makes the ECO'd top.
 
+The grade's RTL changes are in (plan, *Decisions* and *As built*):
+
+* ``write_queue``: registered swap bit and mask of each bank head (12
+  registers), loaded when the head moves and bypassed by a push into the
+  next head's slot, including a push behind a single part that is taken or
+  dropped in the same cycle (review row G2).
+* ``phase_unit``: the wrap of ``position_g`` and ``position_b`` by carry
+  select from registered steps ``pitch - N`` and ``2 * pitch - N``.
+* ``src_router``: the head and spare entries are the source port
+  registers, loaded through one select driven by registers, and the row
+  count takes the head's tag in the cycle after its load.
+* ``reg_file``: ``DROP_COUNT`` and ``MISS_COUNT`` increment their upper 24
+  bits by carry select on the low byte's carry.
+
+At synthesis they add 2,078 um2 to the partition and 5,327 um2 to the top.
+``make equivalence`` (a step of ``make check``) compares each changed unit
+with its release 1.2 copy in ``tests/cases/equivalence`` cycle by cycle from
+reset, for 6 to 70 cycles, and sees seven faulty copies fail, the write
+queue without the G2 bypass among them. The specification and the
+interface are unchanged, since the units' ports and outputs are those of
+1.2 in every cycle in which the configuration is steady.
+
+The flow at 7.0496 ns adds a setup repair at detailed placement, the
+multicycle of the test controls in the flow SDCs (setup 4, hold 3, checked
+by ``flow/test_controls.tcl``), the macro clock lead (macro clock pins hung
+ahead of their read registers after the tree), the removal of rebuffer
+chains after setup repair, downsizing after the repair at global route,
+the top tree balanced to the partitions' arrival with the ``shadow_clk``
+gate split per register group, and the partition outline of release 1.2 in
+place of one sized from the synthesized area.
+
+RTL freeze
+~~~~~~~~~~
+
+The grade's RTL is frozen at ``9cceeab``. A later RTL change needs a
+reason from a report, a review row or a failing test, named in its
+commit.
+
 After release 1.2
 -----------------
 

@@ -16,34 +16,38 @@ plan and integration notes are in `doc/`.
 
 ## Status
 
-Signed off. Release 1.2 is commit `e08a558`, tagged `v1.2`. It gives each sync a
-programmable polarity (`HSYNC_POL` and `VSYNC_POL`, bit 15 of `HSYNC_START`
-and `VSYNC_START`), made as a functional ECO on the routed top of release
-1.1: `rtl/`, `constraints/`, `flow/` and the sign-off configurations of 1.1
-are unchanged, and the patch lies in `eco/`. Run `signoff-6` (`make signoff`
-from a clean clone) gave SIGNOFF PASS at `mvi_region` and at the ECO'd top
-(`mvi_top-eco`) for both workloads in every mode, with the ECO's frozen
-check and goals met (no released cell moved, 112 cells added, 69 removed,
-429 nets rerouted), and `signoff run --release` passed at both (30 and 32 checks).
-`signoff/pending` is empty. Release 1.1 (`v1.1` at `f698211`, run
-`signoff-5`) and release 1.0 (`v1.0` at `dfa5123`) have active-high syncs
-only. The [release notes](doc/release_notes.rst) give each release's runs,
-and `runs/polarity-eco.rst` the ECO's trials.
+Release 2.0, the 141.85 MHz grade, is not signed off. Its RTL (the write
+queue's head copies, the phase unit's carry-select wrap, the source port
+registers and the counters) is in and frozen at `9cceeab`, and `make`
+builds it by default. In run `grade-pass-2` (commit `9cceeab`, 1.2's
+outlines) both levels were routed to GDS at 7.0496 ns and run through
+`signoff` on all four configurations for both workloads; the record is
+`runs/grade-pass.rst`. The partition misses only the clock slew limit, at
+two pins, at both clocks. The top's misses are listed below.
 
-Open:
+Release 1.2 (`e08a558`, tag `v1.2`, 118.21 MHz) is signed off: run
+`signoff-6` gave SIGNOFF PASS at the partition and at the ECO'd top for
+both workloads in every mode. Release 1.1 (`v1.1` at `f698211`) and 1.0
+(`v1.0` at `dfa5123`) have active-high syncs only. The [release
+notes](doc/release_notes.rst) give each release's runs.
 
-- Mutant survivors partition 92 and top 105 are undecided after three hours
-  of k-induction and of `abc pdr` (`make mutant-proofs-open`), and top 27 is
-  open, with neither a case nor a proof. The proof of top 4 takes both
-  resets together, and that of top 13 holds in function mode only.
-- The `scan_en` port hold is +0.004 ns at the fast corner.
-- The polarity bench segment does not place a polarity write in flight at a
-  register reset, and sweeps only `HSYNC_START` writes across a load.
-- No mutant in the polarity logic was drawn at the mutant check's seed.
+Open (each stands in `tb/pending`):
+
+- Partition clock slew 227 ps against 150 ps at `u_bist.macro_bist_en_reg`
+  (2 of 3,662 pins, typical corner), whose flop hangs on a tree net with
+  269 fF of wire.
+- Top setup in function mode on the scan links between partitions,
+  -0.334 ns in `grade-pass-1`: the link leaves the chain's lockup latch on
+  the falling edge, so it has half a period.
+- Top mutants 83.3% of all against 85%: the new survivor 0 in the write
+  queue is caught by `make equivalence` but not by the locked bench.
+- Partition survivor 28 in the write queue is neither caught nor proved.
+- As in 1.2: survivors partition 92 and top 108 (105 in 1.2) undecided,
+  top 27 open.
 
 ## Targets and results
 
-Figures are from `signoff-6` (commit `e08a558`). The partition's are those
+The table gives release 1.2. Figures are from `signoff-6` (commit `e08a558`). The partition's are those
 of `signoff-5`, and the top's differ from the released top's by at most 1 ps
 of slack. The bench figures (throughput, latency, misses, layouts) are from
 CI at the commit that carries this README. Sign-off times setup and hold

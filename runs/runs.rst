@@ -429,6 +429,24 @@ cell area without the macros.
      - not routed
      - not run
      - placed: partition 442,734, top 197,525; clock tree: partition 489,812, top 228,587
+   * - ``grade-pass-1``
+     - ``4f2f310``, ``make signoff THREADS=8`` in a clean clone, the steps after the partition's views by hand (partition 1.44 um wider than 1.2's)
+     - both levels to GDS, sign-off of ``mvi_region_142``, ``mvi_region`` and ``mvi_top_142`` for both workloads, simulations and own checks on the final netlists
+     - partition +0.082, top -0.334 (function-mode scan links; sign-off)
+     - top -1.446 (11 endpoints)
+     - partition +0.069, top +0.052 (sign-off)
+     - 0
+     - DRC clean at both levels
+     - partition 497,091, top 260,965
+   * - ``grade-pass-2``
+     - ``9cceeab``, the same in a clean clone with 1.2's outlines
+     - both levels to GDS, sign-off of all four configurations for both workloads, simulations on the final netlists
+     - partition +0.102 (sign-off); top: see ``grade-pass.rst``
+     - partition 0
+     - partition +0.045 (sign-off)
+     - 0
+     - partition DRC clean
+     - partition 502,132 (52.69%)
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,

@@ -801,14 +801,21 @@ release 1.2's, unless ``grade-pass-2`` is named.
        setup miss is the scan link of G9. The top bench passes every run.
    * - G6
      - Top sign-off against the partition views, flat timing
-     - See ``runs/grade-pass.rst`` for the flat timing of the pass.
+     - Flat timing of ``grade-pass-1`` passes every mode and corner but
+       function mode at the slow corner, where it fails -0.556 ns on the
+       scan link of G9. The partition side of the inputs holds: the
+       partition signs off its port budgets at both clocks.
    * - G7
      - ``flow/test_controls.tcl`` in ``make check-layout``, the tree stage
      - The multicycle is setup 4 and hold 3 in both flow SDCs, and the
        check fails on five periods and on a missing hold multiplier. The
        tree stage has no ``RESET_B`` or ``SCE`` failure (``region-grade-4``,
-       hold repair 4,719 um2). The ``scan_en`` port hold is in the own
-       checks of the pass.
+       hold repair 4,719 um2). The ``scan_en`` port hold is +0.245 ns at
+       the fast corner (``make sta-scan-enable``, ``grade-pass-1``), above
+       the 0.05 ns margin. The same check misses setup in shift from the
+       alignment register to the partitions' ``SCE`` pins by up to
+       -3.484 ns at the slow corner: with the multicycle the repair leaves
+       the scan enable tree slower than the shift phase allows. Missed.
    * - G8
      - Top sign-off hold, fast corner
      - ``src_ready`` +0.279 ns and ``out_*`` +0.508 ns at the tree stage

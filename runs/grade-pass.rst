@@ -96,3 +96,41 @@ has half a period, 3.52 ns. Partition 2's clock pin sees the falling edge
 0.59 ns later than partition 3's sees the rising one (3.38 against
 2.79 ns), and that difference is the miss. In release 1.2 the half period
 was 0.70 ns longer.
+
+The scan, BIST and four-state simulations passed on the final netlists of
+both levels: every chain shifted intact through the top and the four
+partitions with one aligned capture edge per partition, the stuck bit of
+``u_region2.u_bank1.u_macro`` set ``BIST_FAIL`` bit 9 alone, and no
+control output was unknown in 1,130 core cycles after reset.
+
+The own checks (``make own-checks``) on this pass:
+
+.. table:: grade-pass-1, own checks
+
+   ===================================  ==================================================
+   Check                                Result
+   ===================================  ==================================================
+   hold buffers                         partition 1.78%, top 8.44% (under 10%)
+   partition utilization                52.39%
+   keep-out and channels                clear, 39.84 um
+   top power sources                    differ from the configuration (the wider outline)
+   partition clock balance at the top   missed: partitions 4.286 to 4.524 ns, top 4.858 ns
+   flat timing                          func/slow -0.556 ns on the scan link, others pass
+   ``scan_en`` port hold                +0.654 ns slow, +0.245 ns fast
+   scan enable tree in shift            missed: -0.628 to -3.484 ns at the partitions' SCE
+   IR drop of both levels, 1.25 x       gather 17.26 mV (VSS), shift 4.27 mV, against 24
+   ===================================  ==================================================
+
+The scan enable tree is the cost of the test controls' multicycle in the
+flow SDCs: with setup 4 the repair no longer sizes the tree from the
+alignment register to every ``SCE`` pin for the shift phase, and the own
+check, which the sign-off modes cannot replace because they hold
+``scan_en`` by case analysis, shows it 3.484 ns short in partition 3.
+The top's registers sit 0.33 to 0.57 ns after the partitions' because the
+flow pads the partition pins to the latest partition's arrival but does
+not pull the top's register tree back to them.
+
+The routed macro clock lead was read with OpenSTA on the partition's final
+netlist and the finish stage's parasitics at the slow corner: the macro
+clock pins at 1.20 ns, the earliest ``bank_word`` register at 1.86 ns, and
+the SRAM read path at +0.47 ns.

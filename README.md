@@ -137,6 +137,20 @@ partition was at -0.724 ns with 295 failing endpoints (256 of them the SRAM
 read into the crossbar) and the top at -0.334 ns with 131 (the source input
 and register file counters).
 
+With the grade's RTL and flow (runs `grade-int-1` and `grade-pass-2`, the
+latter at `9cceeab`):
+
+| Figure | Partition | Top |
+|---|---|---|
+| Placed WNS (within 5%: -0.35 ns) | -0.291 ns | +0.058 ns |
+| Clock tree stage WNS | +0.064 ns | +0.029 ns |
+| Sign-off setup, 141.85 MHz | +0.102 ns | -0.329 ns (scan links) |
+| Sign-off hold | +0.045 ns | +0.065 ns |
+| Cell area, utilization | 502,132 um2, 52.69% | 266,626 um2 of cells without fill (final database) |
+| Die | 1,200.48 x 1,795.50 um (as 1.2) | 5,122.08 x 2,562.84 um (as 1.2) |
+| Gather power | 73.7 mW | passed, figure not read |
+| Verdicts | FAIL at both clocks on clock slew only | setup missed at 141.85 MHz on the scan links only; at 118.21 MHz setup +0.375 ns; see `runs/grade-pass.rst` |
+
 ## Releases
 
 Release 1.2 (`v1.2`, `e08a558`, `signoff-6`) adds the sync polarity as an

@@ -134,3 +134,50 @@ The routed macro clock lead was read with OpenSTA on the partition's final
 netlist and the finish stage's parasitics at the slow corner: the macro
 clock pins at 1.20 ns, the earliest ``bank_word`` register at 1.86 ns, and
 the SRAM read path at +0.47 ns.
+
+Full pass at release 1.2's outlines (grade-pass-2)
+--------------------------------------------------
+
+Commit ``9cceeab``, ``make route views`` at 6 threads in a clean clone
+(76 minutes, beside ``grade-pass-1``'s sign-off runs), then the top's build
+and the sign-off runs of all four configurations by hand, the top's four
+runs side by side. The partition is 1,200.48 x 1,795.50 um and the top
+5,122.08 x 2,562.84 um, as in release 1.2. The top's power sources match
+its configuration again.
+
+.. table:: grade-pass-2, sign-off
+
+   ===========================  ==============================================================
+   Run                          Verdict
+   ===========================  ==============================================================
+   ``mvi_region_142``           SIGNOFF FAIL on clocks only (28 passed)
+   ``mvi_region_142-shift``     SIGNOFF FAIL on clocks only (28 passed)
+   ``mvi_region``               SIGNOFF FAIL on clocks only (28 passed)
+   ``mvi_region-shift``         SIGNOFF FAIL on clocks only (28 passed)
+   ``mvi_top_142``              slack missed (scan links); drc and mutants still running
+   ``mvi_top_142-shift``        the same
+   ``mvi_top``                  slack passes (+0.375 ns); drc and mutants still running
+   ``mvi_top-shift``            the same
+   ===========================  ==============================================================
+
+The partition passes setup (+0.102 ns) and hold (+0.045 ns) in every mode
+and corner at 7.0496 ns, DRC, LVS, IR, coverage, mutants and gate-level
+simulation, with 502,132 um2 of cells (52.69%) and 73.7 mW at the gather
+workload. Its one miss is the clock slew at the typical corner:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 227.05 ps (at most 150), u_bist.macro_bist_en_reg/CLK; 2 of 3662 pins over
+   clknet_6_40_0_clk_regs  driver clkbuf_6_40_0_clk_regs/X (sg13g2_buf_16), 7 loads, 0.269 pF of wire
+     6 leaf buffers and u_bist.macro_bist_en_reg/CLK
+
+The flop was left on a tree net between levels rather than on a leaf
+buffer, at the far end of 269 fF of wire. ``grade-pass-1``, placed on the
+wider outline, did not have it.
+
+The top's setup miss is the scan link of ``grade-pass-1`` again, -0.329 ns
+from ``u_region2/scan_out[6]`` to ``u_region3/scan_in[6]``, 6 endpoints,
+-0.916 ns in all. Hold is +0.065 ns at the fast corner, and shift and
+capture have +2.269 ns of setup. The top's clock checks pass. At 118.21 MHz
+the same top has +0.375 ns of setup. The scan, BIST and four-state
+simulations passed on the final netlists as in ``grade-pass-1``.

@@ -5,40 +5,80 @@ mvi_region,bench_pixels_per_cycle,1
 mvi_region,bench_window_depth,4
 mvi_region,bench_workload_end_ns,349948
 mvi_region,bench_workload_start_ns,80078
-mvi_region,cell_area_um2,498403
+mvi_region,cell_area_um2,502132
 mvi_region,core_area_um2,2.09249e+06
 mvi_region,die_area_um2,2.15546e+06
 mvi_region,excepted_endpoints,8
 mvi_region,exceptions,8
-mvi_region,hold_slack_ns,0.049018
+mvi_region,hold_slack_ns,0.045107
 mvi_region,latency_over_window,11
 mvi_region,max_delays_ns,5
 mvi_region,period_ns,8.4595
-mvi_region,power_mw,61.5254
-mvi_region,setup_slack_ns,0.148765
-mvi_region,synth_cells,25672
-mvi_region,timed_endpoints,34562
-mvi_region,wire_length_um,1.93436e+06
+mvi_region,power_mw,61.4513
+mvi_region,setup_slack_ns,1.01263
+mvi_region,synth_cells,25646
+mvi_region,timed_endpoints,34766
+mvi_region,wire_length_um,2.015e+06
 mvi_region-shift,bench_cycles,41365
 mvi_region-shift,bench_latency_cycles,15
 mvi_region-shift,bench_pixels_per_cycle,1
 mvi_region-shift,bench_window_depth,4
 mvi_region-shift,bench_workload_end_ns,349948
 mvi_region-shift,bench_workload_start_ns,80078
-mvi_region-shift,cell_area_um2,498403
+mvi_region-shift,cell_area_um2,502132
 mvi_region-shift,core_area_um2,2.09249e+06
 mvi_region-shift,die_area_um2,2.15546e+06
 mvi_region-shift,excepted_endpoints,8
 mvi_region-shift,exceptions,8
-mvi_region-shift,hold_slack_ns,0.049018
+mvi_region-shift,hold_slack_ns,0.045107
 mvi_region-shift,latency_over_window,11
 mvi_region-shift,max_delays_ns,5
 mvi_region-shift,period_ns,8.4595
-mvi_region-shift,power_mw,18.3377
-mvi_region-shift,setup_slack_ns,0.148765
-mvi_region-shift,synth_cells,25672
-mvi_region-shift,timed_endpoints,34562
-mvi_region-shift,wire_length_um,1.93436e+06
+mvi_region-shift,power_mw,18.3541
+mvi_region-shift,setup_slack_ns,1.01263
+mvi_region-shift,synth_cells,25646
+mvi_region-shift,timed_endpoints,34766
+mvi_region-shift,wire_length_um,2.015e+06
+mvi_region_142,bench_cycles,41365
+mvi_region_142,bench_latency_cycles,15
+mvi_region_142,bench_pixels_per_cycle,1
+mvi_region_142,bench_window_depth,4
+mvi_region_142,bench_workload_end_ns,291623
+mvi_region_142,bench_workload_start_ns,66732
+mvi_region_142,cell_area_um2,502132
+mvi_region_142,core_area_um2,2.09249e+06
+mvi_region_142,die_area_um2,2.15546e+06
+mvi_region_142,excepted_endpoints,8
+mvi_region_142,exceptions,8
+mvi_region_142,hold_slack_ns,0.045107
+mvi_region_142,latency_over_window,11
+mvi_region_142,max_delays_ns,5
+mvi_region_142,period_ns,7.0496
+mvi_region_142,power_mw,73.7375
+mvi_region_142,setup_slack_ns,0.102127
+mvi_region_142,synth_cells,25646
+mvi_region_142,timed_endpoints,34766
+mvi_region_142,wire_length_um,2.015e+06
+mvi_region_142-shift,bench_cycles,41365
+mvi_region_142-shift,bench_latency_cycles,15
+mvi_region_142-shift,bench_pixels_per_cycle,1
+mvi_region_142-shift,bench_window_depth,4
+mvi_region_142-shift,bench_workload_end_ns,291623
+mvi_region_142-shift,bench_workload_start_ns,66732
+mvi_region_142-shift,cell_area_um2,502132
+mvi_region_142-shift,core_area_um2,2.09249e+06
+mvi_region_142-shift,die_area_um2,2.15546e+06
+mvi_region_142-shift,excepted_endpoints,8
+mvi_region_142-shift,exceptions,8
+mvi_region_142-shift,hold_slack_ns,0.045107
+mvi_region_142-shift,latency_over_window,11
+mvi_region_142-shift,max_delays_ns,5
+mvi_region_142-shift,period_ns,7.0496
+mvi_region_142-shift,power_mw,18.3541
+mvi_region_142-shift,setup_slack_ns,0.102127
+mvi_region_142-shift,synth_cells,25646
+mvi_region_142-shift,timed_endpoints,34766
+mvi_region_142-shift,wire_length_um,2.015e+06
 mvi_top,bench_cycles,24587
 mvi_top,bench_pixels_per_cycle,4
 mvi_top,bench_shift_end_ns,164292

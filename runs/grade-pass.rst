@@ -154,10 +154,10 @@ its configuration again.
    ``mvi_region_142-shift``     SIGNOFF FAIL on clocks only (28 passed)
    ``mvi_region``               SIGNOFF FAIL on clocks only (28 passed)
    ``mvi_region-shift``         SIGNOFF FAIL on clocks only (28 passed)
-   ``mvi_top_142``              slack missed (scan links); drc and mutants still running
-   ``mvi_top_142-shift``        the same
-   ``mvi_top``                  slack passes (+0.375 ns); drc and mutants still running
-   ``mvi_top-shift``            the same
+   ``mvi_top_142``              SIGNOFF FAIL: slack (scan links), levels; mutants open
+   ``mvi_top_142-shift``        the same checks (end not read)
+   ``mvi_top``                  SIGNOFF FAIL: levels; mutants open (28 passed)
+   ``mvi_top-shift``            the same checks (end not read)
    ===========================  ==============================================================
 
 The partition passes setup (+0.102 ns) and hold (+0.045 ns) in every mode
@@ -181,3 +181,10 @@ from ``u_region2/scan_out[6]`` to ``u_region3/scan_in[6]``, 6 endpoints,
 capture have +2.269 ns of setup. The top's clock checks pass. At 118.21 MHz
 the same top has +0.375 ns of setup. The scan, BIST and four-state
 simulations passed on the final netlists as in ``grade-pass-1``.
+
+Both top runs at the gather workload passed DRC and LVS. Their ``levels``
+check failed because the partition's own runs in this clone ended in
+SIGNOFF FAIL on the clock slew, whose pending row was written after
+``9cceeab``, and ``mutants`` is open on its pending row (83.3% of all).
+The shift runs of both tops had not ended when this record was written;
+every check they had finished matched the gather runs.

@@ -149,7 +149,7 @@ latter at `9cceeab`):
 | Cell area, utilization | 502,132 um2, 52.69% | 266,626 um2 of cells without fill (final database) |
 | Die | 1,200.48 x 1,795.50 um (as 1.2) | 5,122.08 x 2,562.84 um (as 1.2) |
 | Gather power | 73.7 mW | passed, figure not read |
-| Verdicts | FAIL at both clocks on clock slew only | setup missed at 141.85 MHz on the scan links only; at 118.21 MHz setup +0.375 ns; see `runs/grade-pass.rst` |
+| Verdicts | FAIL at both clocks on clock slew only | FAIL at 141.85 MHz on slack (scan links) and levels (the partition's FAIL); at 118.21 MHz on levels only, setup +0.375 ns; DRC and LVS clean |
 
 ## Releases
 

@@ -157,7 +157,7 @@ its configuration again.
    ``mvi_top_142``              SIGNOFF FAIL: slack (scan links), levels; mutants open
    ``mvi_top_142-shift``        the same checks (end not read)
    ``mvi_top``                  SIGNOFF FAIL: levels; mutants open (28 passed)
-   ``mvi_top-shift``            the same checks (end not read)
+   ``mvi_top-shift``            SIGNOFF FAIL: levels; mutants open (28 passed)
    ===========================  ==============================================================
 
 The partition passes setup (+0.102 ns) and hold (+0.045 ns) in every mode
@@ -186,5 +186,6 @@ Both top runs at the gather workload passed DRC and LVS. Their ``levels``
 check failed because the partition's own runs in this clone ended in
 SIGNOFF FAIL on the clock slew, whose pending row was written after
 ``9cceeab``, and ``mutants`` is open on its pending row (83.3% of all).
-The shift runs of both tops had not ended when this record was written;
-every check they had finished matched the gather runs.
+``mvi_top-shift`` ended as ``mvi_top`` did. ``mvi_top_142-shift`` had not
+ended when this record was written; every check it had finished matched
+the gather run.

@@ -146,19 +146,19 @@ mvi_top-shift,bench_shift_start_ns,82372
 mvi_top-shift,bench_shift_steps,6144
 mvi_top-shift,bench_workload_end_ns,207267
 mvi_top-shift,bench_workload_start_ns,63591
-mvi_top-shift,cell_area_um2,239067
+mvi_top-shift,cell_area_um2,266626
 mvi_top-shift,core_area_um2,1.29597e+07
 mvi_top-shift,die_area_um2,1.31271e+07
-mvi_top-shift,excepted_endpoints,188
+mvi_top-shift,excepted_endpoints,196
 mvi_top-shift,exceptions,21
-mvi_top-shift,hold_slack_ns,0.061943
+mvi_top-shift,hold_slack_ns,0.065382
 mvi_top-shift,max_delays_ns,88.4595
 mvi_top-shift,period_ns,8.4595
-mvi_top-shift,power_mw,83.6404
-mvi_top-shift,setup_slack_ns,0.074272
-mvi_top-shift,synth_cells,7149
-mvi_top-shift,timed_endpoints,18209
-mvi_top-shift,wire_length_um,1.90559e+06
+mvi_top-shift,power_mw,84.4717
+mvi_top-shift,setup_slack_ns,0.375495
+mvi_top-shift,synth_cells,8099
+mvi_top-shift,timed_endpoints,18325
+mvi_top-shift,wire_length_um,2.0543e+06
 mvi_top_142,bench_cycles,24837
 mvi_top_142,bench_pixels_per_cycle,4
 mvi_top_142,bench_shift_end_ns,164292
@@ -179,3 +179,23 @@ mvi_top_142,setup_slack_ns,-0.329455
 mvi_top_142,synth_cells,8099
 mvi_top_142,timed_endpoints,18325
 mvi_top_142,wire_length_um,2.0543e+06
+mvi_top_142-shift,bench_cycles,24837
+mvi_top_142-shift,bench_pixels_per_cycle,4
+mvi_top_142-shift,bench_shift_end_ns,164292
+mvi_top_142-shift,bench_shift_start_ns,82372
+mvi_top_142-shift,bench_shift_steps,6144
+mvi_top_142-shift,bench_workload_end_ns,174386
+mvi_top_142-shift,bench_workload_start_ns,54656
+mvi_top_142-shift,cell_area_um2,266626
+mvi_top_142-shift,core_area_um2,1.29597e+07
+mvi_top_142-shift,die_area_um2,1.31271e+07
+mvi_top_142-shift,excepted_endpoints,196
+mvi_top_142-shift,exceptions,21
+mvi_top_142-shift,hold_slack_ns,0.065382
+mvi_top_142-shift,max_delays_ns,87.0496
+mvi_top_142-shift,period_ns,7.0496
+mvi_top_142-shift,power_mw,84.4717
+mvi_top_142-shift,setup_slack_ns,-0.329455
+mvi_top_142-shift,synth_cells,8099
+mvi_top_142-shift,timed_endpoints,18325
+mvi_top_142-shift,wire_length_um,2.0543e+06

@@ -42,7 +42,8 @@ Renderer
   ``src_ready`` low while the renderer runs ahead, so it never overwrites a
   row that is still shown. A pair that comes after its row's swap is dropped
   and counted in ``DROP_COUNT``. That row shows its old words there, and the
-  rows after it are not affected.
+  rows after it are not affected. A renderer that skips one row whole also
+  loses the row after it.
 - A configuration change ends with a write of ``CTRL`` with ``RUN`` and
   ``COMMIT`` set. The whole set takes effect at the next end of active video,
   for the rows of the next frame, and ``COMMIT`` reads 0 from then on.
@@ -147,9 +148,28 @@ workload's power the two levels add to at most 14.04 mV per rail, against
 Open items
 ----------
 
-The block is signed off at both levels with no pending item. The hold of
-``scan_en`` to its synchronizer has only 4 ps of slack at the fast corner
-with the specification's tester timing, so the tester must keep to it.
+These notes give release 1.2 (tag ``v1.2``, 118.21 MHz), which was signed
+off at both levels with no pending item. In it the hold of ``scan_en`` to its
+synchronizer has only 4 ps of slack at the fast corner with the
+specification's tester timing, so the tester must keep to it.
+
+Release 2.0, the 141.85 MHz grade that ``make`` builds, is not signed off.
+Its open items are the rows of ``tb/pending``, with figures from runs
+``grade-pass-1`` and ``grade-pass-2``:
+
+- the top's mutant score, 83.3% of all against 85%,
+- the partition's mutant survivor 28 in the write queue, neither caught nor
+  proved,
+- the partition's clock slew, 227.05 ps against 150 ps at two pins,
+- the top's setup at 141.85 MHz, -0.329 ns on the function-mode scan links
+  between partitions (at 118.21 MHz it passes),
+- the scan enable tree in shift, -0.628 to -3.484 ns at the partitions' scan
+  flops,
+- the partitions' clock balance at the top, 4.286 to 4.524 ns against the
+  top's 4.858 ns,
+- the flat timing of both levels, -0.556 ns on the same scan link,
+- the top's levels check, which fails on the partition's runs that ended in
+  SIGNOFF FAIL on their clock slew.
 
 Views
 -----

@@ -80,7 +80,8 @@ Top ports
      - in
      - 1
      - ``clk_core``
-     - a source pair is offered
+     - a source pair is offered. ``src_valid`` may fall, and the pair change,
+       before it is taken
    * - ``src_ready``
      - out
      - 1

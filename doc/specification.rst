@@ -293,11 +293,10 @@ Gather misses
 A pixel that retires with an operand missing is output black with ``out_de``
 as usual, and the partition pulses ``sts_miss`` in the cycle that the black
 pixel is on ``out_rgb``. The top counts these pulses in ``MISS_COUNT``. Within
-the supported range this does not happen. Above it the count of missed pixels
-depends on the schedule, so the benches check that each output pixel is either
-the exact blend or black together with ``sts_miss``. For frames without
-writes during display the reference model decides the window cycle by cycle
-as described under *Gather window and bank arbiter*, and such a frame of the
+the supported range this does not happen. Above it, which pixels miss is free:
+each output pixel is the exact blend, or black with ``sts_miss``, and the
+benches check that. For frames without writes during display the reference
+model follows the window's schedule cycle by cycle, and such a frame of the
 partition bench is checked pixel by pixel, misses included.
 
 Source writes
@@ -313,8 +312,8 @@ two-entry input buffer, whether the pair is late, must wait, or can be written
 (see *Buffer swap and write holds*). A late pair is dropped and counted in
 ``DROP_COUNT``. A waiting pair is neither compared, dropped nor forwarded. A
 writable pair is compared with the region ranges and forwarded to every
-partition whose columns hold either of its two columns (at most two
-partitions, in the same port cycle), and a pair that falls in no region is
+partition whose columns hold either of its two columns (in the same port
+cycle, at most two for regions that do not overlap), and a pair in no region is
 dropped and counted. Because the compare waits for the holds, a pair of the
 next frame is always routed with the ranges of that frame.
 
@@ -422,7 +421,10 @@ A waiting pair stops the router's input, and ``src_ready`` falls once its
 input buffer is full. A late pair or a pair in no region never stops it. A
 renderer that runs ahead at the full rate gains 160 cycles a row and would
 overwrite a row still being read after seven rows, and the hold stops it
-instead. The renderer must deliver each row completely before its swap. A
+instead. The renderer must deliver each row completely before its swap. With
+the order given under *Source writes*, a pair taken at the port at least three
+lines (``3 * H_TOTAL`` cycles) before its row's swap is written. The bound
+counts only the bank slots that horizontal blanking leaves free of reads. A
 late pair is dropped, so a late row shows its old words for the missing part
 and every other row is shown whole. For example, with ``ROW_REPEAT`` 4, a last
 pair of row 101 that arrives just after the swap to buffer 1 has a lead of 0
@@ -430,8 +432,11 @@ and is dropped, and row 102 (lead 1) is written while row 101 is shown.
 
 When no pair arrives for a whole row, the lead would fall at every swap. It
 stops at -1 and then steps between -1 and 0, which keeps its parity with the
-buffers. The next source row tagged for the buffer that is not read then has
-a lead of 1 and is written, and a row tagged for the buffer being read counts
+buffers. After an even number of rows without pairs, the next row tagged for
+the buffer that is not read has a lead of 1 and is written. After an odd
+number, that row carries the newest row's tag, so it continues that row, is
+late and is dropped, and the row after it is written. A row tagged for the
+buffer being read counts
 as late. Clearing ``RUN`` numbers the rows afresh: the panel goes back to the
 row before row 0, and the newest source row becomes row 0 if it is in buffer 0
 and the row before it otherwise.
@@ -471,7 +476,10 @@ before the configuration changes.
 Software writes the registers of the new set and then writes ``CTRL`` with
 ``RUN`` and ``COMMIT`` set. The whole set takes effect at the next end of
 active video, and ``CTRL`` reads ``COMMIT`` = 1 until then, so software can see
-which frame took the change. Writes that are not committed stay in the live
+which frame took the change. The first end of active video after ``RUN`` is
+set is that of the first frame's active lines. A frame without active lines
+has no end of active video, so a committed change waits until ``RUN`` is
+cleared. Writes that are not committed stay in the live
 registers, and the shadows keep the old set.
 
 While ``RUN`` is 0 the shadows load in every cycle, whatever ``COMMIT`` is.
@@ -481,12 +489,19 @@ A write in the cycle of a load reaches the live copy only after the shadow has
 taken the old value, so it waits for the next load; this holds for the
 polarity bits as for every shadow.
 
+The router compares a pair with the region ranges when it decides it, and the
+partition places the pair later with the values in effect then. While ``RUN``
+is 0, rows must be sent only after writes of ``VIEWS``, ``SRC_WIDTH`` or a
+``FIRST_COL`` are acknowledged. A pair on its way while one of them changes
+may be lost.
+
 While ``CTRL.RUN`` is 0 the panel timing is idle at the first line of vertical
 blanking: no ``out_de``, each sync at the inactive level of its polarity (low
 for the reset polarities), no write hold. Setting ``RUN`` starts the frame
 there, so that row 0 can be written during the first vertical blanking.
 Clearing ``RUN`` returns the timing to idle at once. Pixels already in the
-pipelines still come out, and so does the end of the syncs' waveform.
+pipelines still come out, and so does the end of the syncs' waveform. Where
+the clear loads a changed configuration, the values of those pixels are free.
 
 Panel timing
 ------------
@@ -519,6 +534,11 @@ partitions together:
 
 ``ROW_REPEAT`` below 4 counts as 4. ``H_TOTAL - H_ACTIVE`` must be at least 32
 so that the swap rule above holds.
+
+A line's activity is decided at its start, so after a load the frame stays in
+vertical blanking to its end, whatever the new ``V_ACTIVE``. A nonzero
+``V_TOTAL`` loaded at or below the current line ends the frame after that
+line.
 
 Sync polarity
 -------------
@@ -613,8 +633,13 @@ macros' BIST ports and compares each read with the expected value a fixed
 number of cycles later, setting a sticky fail bit per macro. Writing 1 to
 ``BIST_CTRL`` bit 0 clears the fail bits and starts a run. While it runs the
 macros belong to the BIST, the partitions output black pixels and accept no
-writes, and ``src_ready`` is low. Writes still in a write queue when it
-starts are dropped. A run leaves all words zero, so the rows must be written
+writes, and ``src_ready`` is low. The black pixels of a run pulse no
+``sts_miss``. A pixel already in a partition's pipeline when a run starts
+comes out blended or black. Writes still in a write queue when it starts are
+dropped. Each link from the router to a partition holds two forwarded pairs.
+While a run holds the partitions, the router goes on dropping late pairs and
+pairs in no region, until a pair for a held partition whose link is full
+reaches its head. A run leaves all words zero, so the rows must be written
 again afterwards.
 
 Clocks and modes

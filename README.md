@@ -23,7 +23,9 @@ builds it by default. In run `grade-pass-2` (commit `9cceeab`, 1.2's
 outlines) both levels were routed to GDS at 7.0496 ns and run through
 `signoff` on all four configurations for both workloads; the record is
 `runs/grade-pass.rst`. The partition misses only the clock slew limit, at
-two pins, at both clocks. The top's misses are listed below.
+two pins, at both clocks. The top misses setup on the scan links at
+141.85 MHz and, at both clocks, the levels check, which reads the
+partition's verdicts.
 
 Release 1.2 (`e08a558`, tag `v1.2`, 118.21 MHz) is signed off: run
 `signoff-6` gave SIGNOFF PASS at the partition and at the ECO'd top for
@@ -31,19 +33,32 @@ both workloads in every mode. Release 1.1 (`v1.1` at `f698211`) and 1.0
 (`v1.0` at `dfa5123`) have active-high syncs only. The [release
 notes](doc/release_notes.rst) give each release's runs.
 
-Open (each stands in `tb/pending`):
+Open, one item for each row of `tb/pending`:
 
-- Partition clock slew 227 ps against 150 ps at `u_bist.macro_bist_en_reg`
-  (2 of 3,662 pins, typical corner), whose flop hangs on a tree net with
-  269 fF of wire.
-- Top setup in function mode on the scan links between partitions,
-  -0.334 ns in `grade-pass-1`: the link leaves the chain's lockup latch on
-  the falling edge, so it has half a period.
-- Top mutants 83.3% of all against 85%: the new survivor 0 in the write
-  queue is caught by `make equivalence` but not by the locked bench.
+- Top mutants 83.3% of all (25 of 30) against 85%: the new survivor 0 in
+  the write queue is caught by `make equivalence` but not by the locked
+  bench. Survivors 4, 13, 29 and 106 have proofs, 27 is open and 108
+  undecided (105 in 1.2).
 - Partition survivor 28 in the write queue is neither caught nor proved.
-- As in 1.2: survivors partition 92 and top 108 (105 in 1.2) undecided,
-  top 27 open.
+  The partition's mutant check passes at 90.0%.
+- Partition clock slew 227.05 ps against 150 ps at
+  `u_bist.macro_bist_en_reg` (2 of 3,662 pins, typical corner,
+  `grade-pass-2`), whose flop hangs on a tree net with 269 fF of wire.
+- Top setup at 141.85 MHz -0.329 ns on the function-mode scan link from
+  `u_region2/scan_out[6]` to `u_region3/scan_in[6]`, 6 of 4,684 endpoints,
+  TNS -0.916 ns (`grade-pass-2`, commit `9cceeab`). The link leaves the
+  chain's lockup latch on the falling edge, so it has half a period. At
+  118.21 MHz slack passes.
+- Scan enable timing in shift (`make sta-scan-enable`) -3.484 ns at
+  `u_region3/u_window.operand_data[55]_reg/SCE`, -0.628 to -3.484 ns over
+  the four partitions (`grade-pass-1`).
+- Partition clock balance at the top: the partitions' registers are clocked
+  at 4.286 to 4.524 ns and the top's at 4.858 ns, more than 0.141 ns apart
+  (`grade-pass-1`).
+- Flat timing of both levels -0.556 ns in function mode at the slow corner,
+  on the scan link of the top's setup row seen flat (`grade-pass-1`).
+- Top levels check: the partition's runs of `grade-pass-2` ended in
+  SIGNOFF FAIL on their clock slew, which the top's check reads.
 
 ## Targets and results
 

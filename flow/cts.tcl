@@ -119,6 +119,92 @@ foreach iterm $macro_clock_pins {
     puts "[$macro getName]/[[$iterm getMTerm] getName] on [$net getName], ahead of [[$gate getInst] getName]"
 }
 
+# SINKS BETWEEN TREE LEVELS
+# The tree builder can leave a sink on a net that drives further tree
+# buffers, at the end of that net's wire. In grade-pass-2 the flop
+# u_bist.macro_bist_en_reg hung on a level net with 269 fF of wire and saw
+# 227 ps of clock slew at the typical corner, against 150. Each such
+# register moves to the output net of the nearest leaf buffer on the same
+# net within 100 um that has room below the fanout limit of 8, so it is
+# clocked through one buffer more, like its neighbours, at a leaf's slew.
+# The tree's balancing loads (clkload) stay.
+proc tree_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]}]
+}
+set sinks_moved 0
+foreach driver [$block getInsts] {
+    if {![string match clkbuf_* [$driver getName]]} {
+        continue
+    }
+    set net [[$driver findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set leaves {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver || ![$iterm isInputSignal]} {
+            continue
+        }
+        if {[tree_buffer $inst]} {
+            set below [[$inst findITerm X] getNet]
+            set leaf [string match clkbuf_* [$inst getName]]
+            foreach load [$below getITerms] {
+                if {[$load isInputSignal] && [tree_buffer [$load getInst]]} {
+                    set leaf 0
+                }
+            }
+            if {$leaf} {
+                lappend leaves $inst
+            }
+        } elseif {![[$inst getMaster] isBlock] && ![string match *lgcp* [[$inst getMaster] getName]]
+                  && ![string match clkload* [$inst getName]]} {
+            # Macro pins hang ahead of their gates, and a clock gate's
+            # subtree was balanced with it, so only registers move.
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $leaves] || ![llength $sinks]} {
+        continue
+    }
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            set below [[$leaf findITerm X] getNet]
+            if {[llength [$below getITerms]] - 1 >= 8} {
+                continue
+            }
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance > 100 * $dbu} {
+                continue
+            }
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "sink [[$iterm getInst] getName] stays on [$net getName]: no leaf with room within 100 um"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm X] getNet]
+        incr sinks_moved
+        puts [format "sink %s moved from %s to the leaf %s, %.1f um away" [[$iterm getInst] getName] \
+            [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    }
+}
+puts "sinks moved from tree nets to leaves $sinks_moved"
+
+# A tree net can still carry a long wire to its far loads. Clock wires
+# longer than 600 um get buffers, as at the top.
+repair_clock_nets -max_wire_length 600
+detailed_placement
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, which is only known
 # once the tree is built, so the SDC is read again.
@@ -126,6 +212,82 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max
+
+# LOCKUP LATCH CLOCK LEAD
+# Each chain's lockup latch launches scan_out on the falling edge, so the
+# link to the next partition has half a period, less the difference of the
+# two partitions' clock arrivals. In grade-pass-2 the top missed setup on
+# these links in function mode by 0.329 ns. The latches sit together at the
+# scan_out pins, where the register tree reaches them 2.3 ns after the
+# clock pin at the slow corner. They get a buffer of their own, fed from
+# the earliest ungated tree net whose driver is within 750 um, if that
+# gains at least 0.4 ns. A latch then holds the last flop's data from a
+# rising edge that reaches it before that flop's clock, so its hold gains.
+set latches {}
+set latch_arrival 0
+set latch_x 0
+set latch_y 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
+        continue
+    }
+    lappend latches $inst
+    lassign [$inst getLocation] x y
+    set latch_x [expr {$latch_x + $x}]
+    set latch_y [expr {$latch_y + $y}]
+    set latch_arrival [expr {max($latch_arrival, [get_property [get_pins [$inst getName]/GATE_N] arrival_max_fall])}]
+}
+set latch_lead 0
+if {[llength $latches]} {
+    set latch_x [expr {$latch_x / [llength $latches]}]
+    set latch_y [expr {$latch_y / [llength $latches]}]
+    set best ""
+    set best_arrival $latch_arrival
+    foreach buffer [$block getInsts] {
+        if {![string match clkbuf_*_clk_regs [$buffer getName]]} {
+            continue
+        }
+        lassign [$buffer getLocation] x y
+        if {abs($x - $latch_x) + abs($y - $latch_y) > 750 * $dbu} {
+            continue
+        }
+        set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_fall]
+        if {$arrival < $best_arrival} {
+            set best $buffer
+            set best_arrival $arrival
+        }
+    }
+    if {$best ne "" && $latch_arrival - $best_arrival >= 0.4} {
+        set lead_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] lockup_clkbuf]
+        set lead_net [odb::dbNet_create $block lockup_clk]
+        $lead_net setSigType CLOCK
+        [$lead_buffer findITerm A] connect [[$best findITerm X] getNet]
+        [$lead_buffer findITerm X] connect $lead_net
+        $lead_buffer setLocation $latch_x $latch_y
+        $lead_buffer setPlacementStatus PLACED
+        foreach inst $latches {
+            set gate [$inst findITerm GATE_N]
+            $gate disconnect
+            $gate connect $lead_net
+        }
+        set latch_lead [llength $latches]
+        puts [format "lockup latches on lockup_clkbuf from %s: %.3f ns at their leaves, %.3f ns at the tap" \
+            [[[$best findITerm X] getNet] getName] $latch_arrival $best_arrival]
+    } else {
+        puts [format "lockup latches stay on their leaves, %.3f ns" $latch_arrival]
+    }
+}
+puts "lockup latches clocked ahead $latch_lead"
+if {$latch_lead} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    report_worst_slack -max
+    foreach inst $latches {
+        puts [format "%s at %.3f ns" [$inst getName] [get_property [get_pins [$inst getName]/GATE_N] arrival_max_fall]]
+    }
+}
 report_clock_skew > $reports/cts_skew.txt
 
 # TIMING REPAIR

@@ -233,8 +233,9 @@ proc register_mean {clock} {
 # 4.8 ns. The delay buffers are removed and the long partition clock wires
 # buffered again. The target is then the latest partition's register
 # arrival at the slow corner: its clk pin plus the mean of the view's min
-# and max clock tree paths, so that the final views set it. The other
-# partitions' pins and the top's core_clk registers are padded up to it.
+# and max clock tree paths, so that the final views set it, or the top's
+# registers if they are later. The other partitions' pins and the top's
+# core_clk registers are padded up to it.
 # Left at their own arrivals, the partitions lay 1.5 ns apart, and paths
 # into partition 0 failed by 0.55 ns (top-grade-3). The top's buffers go
 # ahead of the core clock mux's functional input, so the test phases do not
@@ -269,6 +270,13 @@ set target 0.0
 foreach region $regions {
     set target [expr {max($target, [partition_arrival $region])}]
 }
+# The top's own registers can already lie later than every partition's: in
+# grade-pass-1 they were at 4.86 ns against 4.29 to 4.52 ns, outside the
+# balance window of 2% of the period. The partitions are then padded up to
+# the top's registers.
+set top_mean [register_mean core_clk]
+puts [format "latest partition registers %.3f ns, top core_clk registers %.3f ns" $target $top_mean]
+set target [expr {max($target, $top_mean)}]
 set buffer_count 0
 foreach region $regions {
     for {set step 0} {$step < 20} {incr step} {

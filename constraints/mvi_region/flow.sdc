@@ -55,6 +55,14 @@ set test_cycles [expr {int(floor((40.0 - 10.0 - 0.25) / $core_period))}]
 set_multicycle_path -setup $test_cycles -from [get_ports {test_mode scan_en}]
 set_multicycle_path -hold [expr {$test_cycles - 1}] -from [get_ports {test_mode scan_en}]
 
+# The own scan enable check times scan_en from the top's alignment register
+# to every SCE pin in one 10 ns test clock cycle. Under the multicycle alone
+# the repair left a chain of fourteen sg13g2_buf_1 behind the pin, 10 ns to
+# the farthest SCE at the tree stage, so the path is bounded at about 3 ns
+# after its 5 ns input budget. The bound outranks the multicycle for setup,
+# and hold keeps the multicycle's launch edge.
+set_max_delay 8.5 -from [get_ports scan_en]
+
 # scan chain ends
 # A quarter of the period, the share that the shift budget of 10 ns gives
 # the chain ends in 40 ns.

@@ -506,6 +506,19 @@ equivalence:
 	$(PYTHON_EXE) scripts/unit_equiv.py --faults --out $(EQUIVALENCE)/faults --timeout $(EQUIVALENCE_TIMEOUT) || status=1; \
 	exit $$status
 
+# RTL CASES
+# Directed Verilator runs of the top's RTL: register accesses across a core
+# reset or a register port reset, frames of one source row, and streams at
+# the full port rate across a swap. RTL_CASES_RTL builds them on another
+# copy of the RTL.
+RTL_CASES ?= build/rtl_cases
+RTL_CASES_RTL ?= rtl
+
+.PHONY: rtl-cases
+
+rtl-cases:
+	@$(PYTHON_EXE) scripts/rtl_cases.py --rtl $(RTL_CASES_RTL) --work $(RTL_CASES) --jobs $(THREADS)
+
 # IR MAPS
 # Pictures of the static drop of both rails for the sign-off runs of both
 # levels and workloads, and the worst drop of each, under runs/ir/RUN.

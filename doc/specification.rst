@@ -1061,6 +1061,33 @@ takes each sync's polarity.
      - R12
      - ``scan_phase0`` against phase 0 after divider starts at different
        edges, and low in capture and in function.
+   * - ``make rtl-cases``: ``core_reset_read``, ``core_reset_write``
+     -
+     - A core reset of 1 to 40 cycles, starting 8 to 40 cycles after
+       ``reg_req`` rises, during a read of ``ID`` and during a write of
+       ``VIEWS`` (1,320 trials each). ``reg_ack`` must not rise while
+       ``rst_core_n`` is low or in the ``clk_reg`` cycle after it. The read
+       must return 0x4D564931, and a write that the reset met before its
+       ``reg_ack`` must stand.
+   * - ``make rtl-cases``: ``reg_reset_write``
+     -
+     - A register port reset 0 to 143 ns after the request level rises,
+       during a ``PITCH`` write with ``RUN`` set. The held write, address
+       and data bits must not change until ``reg_ack`` or until the core
+       domain has seen the request fall, the core must capture exactly the
+       request, and no other register may change.
+   * - ``make rtl-cases``: ``one_row_frames``
+     -
+     - Frames of one source row (``V_ACTIVE`` 4, ``ROW_REPEAT`` 4). The
+       last pair of the row two ahead is offered from 10 cycles before to 3
+       cycles after line 0 of the next frame. It must be in the SRAM when
+       its row is shown, whether it was written at once or waited, and
+       ``DROP_COUNT`` must not change.
+   * - ``make rtl-cases``: ``swap_stream_late``, ``swap_stream_no_region``
+     -
+     - Eight swaps, each crossed by 80 pairs at the full port rate, either
+       of the row that the swap shows or of no region. ``src_ready`` must
+       stay high and the pairs must be counted in ``DROP_COUNT``.
    * - ``make sim-scan``
      -
      - Staggered scan on the stitched netlists: shift, capture, shift, with

@@ -65,6 +65,9 @@ step polarity python3 scripts/polarity_sweep.py --work build/check/polarity
 # CHANGED UNITS AGAINST RELEASE 1.2
 step equivalence make equivalence
 
+# DIRECTED CASES OF THE TOP RTL
+step rtl_cases python3 scripts/rtl_cases.py --work build/check/rtl_cases
+
 # TEST CLOCKING
 step clocking python3 scripts/clocking_sim.py --work build/check/clocking
 

@@ -108,7 +108,8 @@ of all four configurations (lock, design and bench, with coverage and
 mutants at 141.85 MHz), sweeps the polarity segment over core periods of
 6.5 to 10 ns and three register clock phases and sees it fail on release
 1.1's sync logic and four faults, runs every top bench run at four core
-periods and three register clock phases, runs the test clocking benches,
+periods and three register clock phases, runs the directed cases of the
+top's RTL (`make rtl-cases`), runs the test clocking benches,
 builds the partition through placement with its layout checks, and runs
 the early constraint checks of both levels at both clocks. It took 15
 minutes at `a08cb29`, 14 steps passed.

@@ -68,8 +68,11 @@ module mvi_top
   );
 
   // RESETS
+  // The register port also takes the core reset, released on reg_clk, so
+  // that an acknowledge which a core reset took back is not used.
   logic core_rst_n;
   logic reg_rst_n;
+  logic core_rst_reg_n;
 
   reset_sync u_core_reset_sync (
     .clk        (core_clk),
@@ -85,6 +88,13 @@ module mvi_top
     .rst_sync_n (reg_rst_n)
   );
 
+  reset_sync u_core_reg_reset_sync (
+    .clk        (reg_clk),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_reg_n)
+  );
+
   // REGISTER PORT
   logic        request_level;
   logic        hold_we;
@@ -96,6 +106,7 @@ module mvi_top
   reg_port u_reg_port (
     .clk            (reg_clk),
     .rst_n          (reg_rst_n),
+    .core_rst_n     (core_rst_reg_n),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

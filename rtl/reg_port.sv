@@ -2,6 +2,7 @@
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,       // core reset, released on clk
 
   // REGISTER PORT
   input  logic        reg_req,
@@ -21,11 +22,17 @@ module reg_port (
 );
 
   // ACKNOWLEDGE SYNCHRONIZER
+  // A core reset clears the acknowledge level, and it clears the stages
+  // here too, so that an acknowledge on its way is not used. The access
+  // then waits until the core has left reset and served it again.
   logic ack_sync;
+  logic ack_rst_n;
+
+  assign ack_rst_n = rst_n && core_rst_n;
 
   sync_cell u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (ack_rst_n),
     .d     (core_ack_level),
     .q     (ack_sync)
   );

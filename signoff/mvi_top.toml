@@ -72,7 +72,7 @@ reason = "each partition synchronizes rst_n itself in u_reset"
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync and u_reg_reset_sync"
+reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync (core_clk), u_reg_reset_sync and u_core_reg_reset_sync (reg_clk); the last clears the register port's acknowledge synchronizer on a core reset"
 
 [[crossing]]
 scheme = "other"
@@ -114,7 +114,7 @@ reason = "scan path only, unused in function because scan_en deselects it at the
 [[crossing]]
 scheme = "qualified"
 from = ["read_data"]
-reason = "steady in core_clk from before the acknowledge rises until the next access, and loaded into reg_rdata once the synchronized acknowledge is seen"
+reason = "loaded in core_clk in the cycle before the acknowledge rises and not reset, so steady until the next access, a core reset included; loaded into reg_rdata once the synchronized acknowledge is seen, which a core reset clears in u_reg_port.u_ack_sync"
 
 # POWER
 # The gather workload is the bench's full-rate run. The shift workload

@@ -448,12 +448,8 @@ module reg_file
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else begin
-      read_data <= read_value;
-    end
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Release 1.2 rtl/reg_file.sv at commit 293d337, unchanged below this line: the reference of the equivalence runs.
+// Release 1.2 rtl/reg_file.sv at commit 293d337 with release 2.0's read data without reset, otherwise unchanged: the reference of the equivalence runs.
 // Core domain register file with live and shadow configuration, status and counters.
 module reg_file
   import mvi_pkg::*;
@@ -449,12 +449,8 @@ module reg_file
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else begin
-      read_data <= read_value;
-    end
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
   end
 
 endmodule

@@ -520,8 +520,9 @@ Resets at the ports
        lands in the register after its reset value.
    * - ``rst_reg_n``
      - The front end is cleared and ``reg_ack`` is low. A request in progress
-       is abandoned; the core domain keeps its registers, the polarity bits
-       among them, and the syncs do not change.
+       is abandoned, and its write lands whole or not at all; the core domain
+       keeps its other registers, the polarity bits among them, and the syncs
+       do not change.
      - A request already high is taken once the front end leaves reset and
        is acknowledged as usual.
    * - ``rst_test_n``

@@ -770,8 +770,9 @@ synchronizer on ``rst_n``, which the top drives from ``rst_core_n``.
   has left reset and served the access. Both polarity bits return to 0
   (active-high) and every register of the sync path to 0, so both syncs are 0
   from the reset on, until the timing runs or a polarity bit is written 1.
-- Register clock reset alone clears the front end. A request in progress is
-  abandoned (its write may or may not have taken effect), ``reg_ack`` is low,
+- Register clock reset alone clears the front end's request and acknowledge,
+  but not the held address and data. A request in progress is abandoned
+  (its write lands whole or not at all), ``reg_ack`` is low,
   and the core domain sees the request level fall and drops its acknowledge.
   The polarity bits and the syncs do not change, but for such an abandoned
   write.

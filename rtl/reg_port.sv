@@ -46,20 +46,24 @@ module reg_port (
 
   // REQUEST
   // Address and data stay in these registers until the next request, so the
-  // core domain samples them steady once it sees the request level.
+  // core domain samples them steady once it sees the request level. They
+  // have no reset: a register port reset drops the request level while the
+  // core may still be capturing them, and must not change them under it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_level <= 1'b0;
-      hold_we <= 1'b0;
-      hold_addr <= 8'd0;
-      hold_wdata <= 32'd0;
     end else if (start) begin
       request_level <= 1'b1;
+    end else if (!reg_req) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       hold_we <= reg_we;
       hold_addr <= reg_addr;
       hold_wdata <= reg_wdata;
-    end else if (!reg_req) begin
-      request_level <= 1'b0;
     end
   end
 

@@ -98,7 +98,7 @@ reason = "acknowledge level of the core, from core_clk into u_reg_port.u_ack_syn
 [[crossing]]
 scheme = "qualified"
 from = ["hold_we", "hold_addr", "hold_wdata"]
-reason = "held in reg_clk from the request until the next one, and loaded in core_clk through u_capture_gate once the synchronized request is seen"
+reason = "held in reg_clk from the request until the next one and not reset, so a register port reset leaves them steady; loaded in core_clk through u_capture_gate once the synchronized request is seen, within three core_clk cycles of the request level, and a new request starts at least two reg_clk cycles after a register port reset ends"
 
 # The stitcher can end a top scan segment on a reg_clk register, which then
 # reaches the segment's lockup latch on core_clk. In function the latch only

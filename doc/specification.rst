@@ -418,7 +418,9 @@ The holds come from ``panel_timing`` as ``tim_hold``:
   the display starts.
 
 A waiting pair stops the router's input, and ``src_ready`` falls once its
-input buffer is full. A late pair or a pair in no region never stops it. A
+input buffer is full. A late pair or a pair in no region never stops it. In
+the cycle of a swap the router judges its head by the lead after that swap,
+so a pair of the row that becomes the read one is dropped in that cycle. A
 renderer that runs ahead at the full rate gains 160 cycles a row and would
 overwrite a row still being read after seven rows, and the hold stops it
 instead. The renderer must deliver each row completely before its swap. With

@@ -161,11 +161,17 @@ module src_router
   // A late head is dropped at once. A head whose buffer is still read, or
   // whose frame waits for its configuration, or that is two rows ahead of
   // the writable one, waits before the range compare.
+  // The holds change in the swap cycle, a cycle before the registered lead
+  // falls, so the head is judged by its lead after the swap. A head of the
+  // row that becomes the read one is then late in that cycle rather than
+  // held, which would stop the port for a cycle.
+  logic signed [2:0]     head_lead;
   logic                  late;
   logic                  writable;
 
-  assign late = head_valid && (lead < 3'sd1);
-  assign writable = head_valid && !late && (lead < 3'sd3) && !tim_hold[head_buf];
+  assign head_lead = lead - 3'(swap);
+  assign late = head_valid && (head_lead < 3'sd1);
+  assign writable = head_valid && !late && (head_lead < 3'sd3) && !tim_hold[head_buf];
 
   // REGION MATCH
   // A pair holds columns 2c and 2c+1 and goes to every region whose range
@@ -246,6 +252,6 @@ module src_router
 
   // A head is held at a lead of three, so no fourth row is ever counted.
   lead_in_range: assert property (@(posedge clk) disable iff (!rst_n) lead <= 3'sd3 && lead >= -3'sd1);
-  no_early_forward: assert property (@(posedge clk) disable iff (!rst_n) forward |-> (lead == 3'sd1 || lead == 3'sd2));
+  no_early_forward: assert property (@(posedge clk) disable iff (!rst_n) forward |-> (head_lead == 3'sd1 || head_lead == 3'sd2));
 
 endmodule

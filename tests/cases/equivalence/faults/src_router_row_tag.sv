@@ -139,8 +139,11 @@ module src_router
   logic                  writable;
 
   assign head_buf = head_entry[0];
-  assign late = head_valid && (lead < 3'sd1);
-  assign writable = head_valid && !late && (lead < 3'sd3) && !tim_hold[head_buf];
+  logic signed [2:0] head_lead;
+
+  assign head_lead = lead - 3'(swap);
+  assign late = head_valid && (head_lead < 3'sd1);
+  assign writable = head_valid && !late && (head_lead < 3'sd3) && !tim_hold[head_buf];
 
   // REGION MATCH
   // A pair holds columns 2c and 2c+1 and goes to every region whose range
@@ -221,6 +224,6 @@ module src_router
 
   // A head is held at a lead of three, so no fourth row is ever counted.
   lead_in_range: assert property (@(posedge clk) disable iff (!rst_n) lead <= 3'sd3 && lead >= -3'sd1);
-  no_early_forward: assert property (@(posedge clk) disable iff (!rst_n) forward |-> (lead == 3'sd1 || lead == 3'sd2));
+  no_early_forward: assert property (@(posedge clk) disable iff (!rst_n) forward |-> (head_lead == 3'sd1 || head_lead == 3'sd2));
 
 endmodule

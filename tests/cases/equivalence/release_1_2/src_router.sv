@@ -1,4 +1,4 @@
-// Release 1.2 rtl/src_router.sv at commit 293d337, unchanged below this line: the reference of the equivalence runs.
+// Release 1.2 rtl/src_router.sv at commit 293d337 with release 2.0's late decision in the swap cycle (head_lead), otherwise unchanged: the reference of the equivalence runs.
 // Source port router: forwards each pixel pair to every region that holds one of its columns.
 module src_router
   import mvi_pkg::*;
@@ -140,8 +140,11 @@ module src_router
   logic                  writable;
 
   assign head_buf = head_entry[0];
-  assign late = head_valid && (lead < 3'sd1);
-  assign writable = head_valid && !late && (lead < 3'sd3) && !tim_hold[head_buf];
+  logic signed [2:0] head_lead;
+
+  assign head_lead = lead - 3'(swap);
+  assign late = head_valid && (head_lead < 3'sd1);
+  assign writable = head_valid && !late && (head_lead < 3'sd3) && !tim_hold[head_buf];
 
   // REGION MATCH
   // A pair holds columns 2c and 2c+1 and goes to every region whose range
@@ -222,6 +225,6 @@ module src_router
 
   // A head is held at a lead of three, so no fourth row is ever counted.
   lead_in_range: assert property (@(posedge clk) disable iff (!rst_n) lead <= 3'sd3 && lead >= -3'sd1);
-  no_early_forward: assert property (@(posedge clk) disable iff (!rst_n) forward |-> (lead == 3'sd1 || lead == 3'sd2));
+  no_early_forward: assert property (@(posedge clk) disable iff (!rst_n) forward |-> (head_lead == 3'sd1 || head_lead == 3'sd2));
 
 endmodule

@@ -398,7 +398,8 @@ therefore numbers the rows on both sides:
      - forwarded, unless both buffers are held at the end of the frame
    * - 2
      - early: its buffer still holds the row being read
-     - waits while its buffer is held
+     - waits while its buffer is held, and in vertical blanking before a
+       frame of one source row
    * - 3
      - two rows ahead
      - waits for the next swap
@@ -409,7 +410,11 @@ The holds come from ``panel_timing`` as ``tim_hold``:
 - From the last swap of a frame until the end of its active video both
   buffers are held, so the next frame's rows wait.
 - At the end of active video a committed configuration loads for reads and
-  writes together (see *Configuration timing*), and the holds end. The router
+  writes together (see *Configuration timing*), and the holds end. If the
+  next frame has one source row (``V_ACTIVE`` up to ``ROW_REPEAT``, or up to
+  4), the row after it belongs to the frame after next, so the router keeps
+  that row's buffer held through vertical blanking. The partitions do not
+  take this hold, and a pair already forwarded is written. The router
   takes the next frame's pairs from the cycle after the load, when the new
   ranges are in place. The renderer fills the next frame's row 0 during
   vertical blanking, with the new layout, and can go on with row 1, whose
@@ -438,8 +443,7 @@ buffers. After an even number of rows without pairs, the next row tagged for
 the buffer that is not read has a lead of 1 and is written. After an odd
 number, that row carries the newest row's tag, so it continues that row, is
 late and is dropped, and the row after it is written. A row tagged for the
-buffer being read counts
-as late. Clearing ``RUN`` numbers the rows afresh: the panel goes back to the
+buffer being read counts as late. Clearing ``RUN`` numbers the rows afresh: the panel goes back to the
 row before row 0, and the newest source row becomes row 0 if it is in buffer 0
 and the row before it otherwise.
 

@@ -203,6 +203,7 @@ module mvi_top
   logic       tim_frame;
   logic       tim_rdbuf;
   logic [1:0] tim_hold;
+  logic [1:0] src_hold;
 
   panel_timing u_panel_timing (
     .clk         (core_clk),
@@ -226,6 +227,7 @@ module mvi_top
     .tim_frame   (tim_frame),
     .tim_rdbuf   (tim_rdbuf),
     .tim_hold    (tim_hold),
+    .src_hold    (src_hold),
     .cfg_load    (cfg_load)
   );
 
@@ -252,7 +254,7 @@ module mvi_top
     .tim_line      (tim_line),
     .tim_frame     (tim_frame),
     .tim_rdbuf     (tim_rdbuf),
-    .tim_hold      (tim_hold),
+    .src_hold      (src_hold),
     .bist_busy     (bist_busy),
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),

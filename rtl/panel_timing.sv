@@ -25,6 +25,7 @@ module panel_timing (
   output logic        tim_frame,
   output logic        tim_rdbuf,
   output logic [1:0]  tim_hold,
+  output logic [1:0]  src_hold,         // holds for the source router
 
   // TOP
   output logic        cfg_load
@@ -66,6 +67,8 @@ module panel_timing (
   logic        rdbuf;
   logic        first_row;          // no row shown since RUN was set
   logic        holdall;
+  logic        holdall_q;
+  logic        one_row;            // the frame has a single source row
   logic        load_pending;
   logic        line_end;
   logic        frame_end;
@@ -78,6 +81,7 @@ module panel_timing (
   assign row_end = row_line >= row_last;
   assign v_next = frame_end ? 12'd0 : v + 12'd1;
   assign active_next = frame_end ? (v_active != 12'd0) : (active && (v_next != v_active));
+  assign one_row = (v_active != 12'd0) && (v_active <= lines_per_row);
 
   // The configuration loads 32 cycles into vertical blanking rather than at
   // its first cycle, so that the last pixels of the frame have left the phase
@@ -93,6 +97,7 @@ module panel_timing (
       rdbuf <= 1'b0;
       first_row <= 1'b1;
       holdall <= 1'b0;
+      holdall_q <= 1'b0;
       load_pending <= 1'b0;
       cfg_load <= 1'b0;
     end else if (!run) begin
@@ -103,10 +108,12 @@ module panel_timing (
       rdbuf <= 1'b0;
       first_row <= 1'b1;
       holdall <= 1'b0;
+      holdall_q <= 1'b0;
       load_pending <= 1'b0;
       cfg_load <= 1'b0;
     end else begin
       cfg_load <= load_pending && (h == LOAD_CYCLE);
+      holdall_q <= holdall;
 
       // CONFIGURATION LOAD
       if (line_end && active && !active_next) begin
@@ -149,6 +156,14 @@ module panel_timing (
     end
   end
 
+  // ROUTER HOLDS
+  // In a frame of a single source row, the row after next belongs to the
+  // frame after next, so in blanking it waits at the router for that
+  // frame's load. Its buffer is the one last read, or buffer 1 before the
+  // first row. The partitions don't see this hold: a pair already forwarded
+  // was routed with its frame's ranges and is written. holdall_q covers the
+  // cycle after the load, before the loaded V_ACTIVE is in place.
+
   // OUTPUT REGISTERS
   // The sync polarities are applied here, ahead of the partitions' pipeline,
   // so that a change travels with the waveform and the ports keep their
@@ -162,6 +177,7 @@ module panel_timing (
       tim_frame <= 1'b0;
       tim_rdbuf <= 1'b0;
       tim_hold <= 2'b00;
+      src_hold <= 2'b00;
     end else begin
       tim_de <= run && active && (h >= h_start);
       tim_hsync <= hsync_pol ^ (run && (h >= hsync_start) && (h < hsync_end));
@@ -171,6 +187,8 @@ module panel_timing (
       tim_rdbuf <= run && rdbuf;
       tim_hold[0] <= run && ((active && !rdbuf) || holdall);
       tim_hold[1] <= run && ((active && rdbuf) || holdall);
+      src_hold[0] <= run && ((active && !rdbuf) || holdall || (!active && (rdbuf == first_row) && (one_row || holdall_q)));
+      src_hold[1] <= run && ((active && rdbuf) || holdall || (!active && (rdbuf != first_row) && (one_row || holdall_q)));
     end
   end
 

@@ -1,4 +1,4 @@
-// Release 1.2 rtl/src_router.sv at commit 293d337 with release 2.0's late decision in the swap cycle (head_lead), otherwise unchanged: the reference of the equivalence runs.
+// Release 1.2 rtl/src_router.sv at commit 293d337 with release 2.0's late decision in the swap cycle (head_lead, src_hold), otherwise unchanged: the reference of the equivalence runs.
 // Source port router: forwards each pixel pair to every region that holds one of its columns.
 module src_router
   import mvi_pkg::*;
@@ -23,7 +23,7 @@ module src_router
   input  logic                   tim_line,
   input  logic                   tim_frame,
   input  logic                   tim_rdbuf,
-  input  logic [1:0]             tim_hold,
+  input  logic [1:0]             src_hold,
   input  logic                   bist_busy,
 
   // PARTITION LINKS
@@ -144,7 +144,7 @@ module src_router
 
   assign head_lead = lead - 3'(swap);
   assign late = head_valid && (head_lead < 3'sd1);
-  assign writable = head_valid && !late && (head_lead < 3'sd3) && !tim_hold[head_buf];
+  assign writable = head_valid && !late && (head_lead < 3'sd3) && !src_hold[head_buf];
 
   // REGION MATCH
   // A pair holds columns 2c and 2c+1 and goes to every region whose range

@@ -37,8 +37,19 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 upsize_overloaded 0.9 $reports/eco_${round}_overloaded.txt
 set mended [mend_electrical $reports/eco_${round}_limits.txt]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# The repair can stop on a net whose incremental route tree it cannot
+# rebuild (RSZ-0074, on a buffer that an earlier round put in, in
+# grade-pass-3). The round then keeps what it has changed, goes on with
+# hold, and the stop is written to the summary; sign-off reads the result.
+set setup_stop ""
+if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
+    set setup_stop $message
+    puts "setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
+    set setup_stop "$setup_stop; hold repair stopped: $message"
+    puts "hold repair stopped: $message"
+}
 place_changed_cells $block
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
@@ -118,6 +129,9 @@ set handle [open $reports/eco_summary.txt a]
 puts $handle "round $round, $mode, [join $corners { and }]"
 puts $handle "  before: $before"
 puts $handle "  after repair, changed nets without wires: $after"
+if {$setup_stop ne ""} {
+    puts $handle "  repair stopped: [string trimleft $setup_stop {; }]"
+}
 puts $handle "  cells added $added, $mended of them at pins over their limits, nets routed again [llength $nets]"
 puts $handle "  router violations $violations"
 puts $handle "  antenna repair rounds $rounds, nets with antenna violations $antenna_nets"

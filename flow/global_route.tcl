@@ -136,9 +136,16 @@ set area_repair [cell_area $block $dbu]
 
 # AREA RECOVERY
 # Cells on paths with positive slack are downsized short of a setup miss.
+# The delay cells count as buffers, and the recovery once swapped a buffer
+# of the reset tree for an sg13g2_dlygate4sd3_1 on a long wire, which took
+# 2.1 ns once routed and missed recovery by 2.9 ns (grade-pass-3), so they
+# are kept out of it.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+set_dont_use $delay_cells
 repair_timing -recover_power 100 -verbose
+unset_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_recover_power.rpt
 set area_recovered [cell_area $block $dbu]

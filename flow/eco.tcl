@@ -41,13 +41,13 @@ set mended [mend_electrical $reports/eco_${round}_limits.txt]
 # rebuild (RSZ-0074, on a buffer that an earlier round put in, in
 # grade-pass-3). The round then keeps what it has changed, goes on with
 # hold, and the stop is written to the summary; sign-off reads the result.
-set setup_stop ""
+set repair_stop ""
 if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
-    set setup_stop $message
-    puts "setup repair stopped: $message"
+    set repair_stop "setup repair stopped: $message"
+    puts $repair_stop
 }
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
-    set setup_stop "$setup_stop; hold repair stopped: $message"
+    set repair_stop [string trimleft "$repair_stop; hold repair stopped: $message" {; }]
     puts "hold repair stopped: $message"
 }
 place_changed_cells $block
@@ -129,8 +129,8 @@ set handle [open $reports/eco_summary.txt a]
 puts $handle "round $round, $mode, [join $corners { and }]"
 puts $handle "  before: $before"
 puts $handle "  after repair, changed nets without wires: $after"
-if {$setup_stop ne ""} {
-    puts $handle "  repair stopped: [string trimleft $setup_stop {; }]"
+if {$repair_stop ne ""} {
+    puts $handle "  $repair_stop"
 }
 puts $handle "  cells added $added, $mended of them at pins over their limits, nets routed again [llength $nets]"
 puts $handle "  router violations $violations"

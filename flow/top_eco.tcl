@@ -40,8 +40,16 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 upsize_overloaded 0.9 $reports/eco_${round}_overloaded.txt
 set mended [mend_electrical $reports/eco_${round}_limits.txt]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# A repair that stops on RSZ-0074 is caught as in the partition's ECO.
+set repair_stop ""
+if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
+    set repair_stop "setup repair stopped: $message"
+    puts $repair_stop
+}
+if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
+    set repair_stop [string trimleft "$repair_stop; hold repair stopped: $message" {; }]
+    puts "hold repair stopped: $message"
+}
 place_changed_cells $block
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
@@ -90,6 +98,9 @@ set handle [open $reports/eco_summary.txt a]
 puts $handle "round $round, $mode, [join $corners { and }]"
 puts $handle "  before: $before"
 puts $handle "  after repair, changed nets without wires: $after"
+if {$repair_stop ne ""} {
+    puts $handle "  $repair_stop"
+}
 puts $handle "  cells added $added, $mended of them at pins over their limits, nets routed again [llength $nets]"
 puts $handle "  router violations $violations"
 puts $handle "  antenna repair rounds $rounds, nets with antenna violations $antenna_nets"

@@ -44,9 +44,9 @@ At synthesis they add 2,078 um2 to the partition and 5,327 um2 to the top.
 ``make equivalence`` (a step of ``make check``) compares each changed unit
 with its release 1.2 copy in ``tests/cases/equivalence`` cycle by cycle from
 reset, for 6 to 70 cycles, and sees seven faulty copies fail, the write
-queue without the G2 bypass among them. The specification and the
-interface are unchanged, since the units' ports and outputs are those of
-1.2 in every cycle in which the configuration is steady.
+queue without the G2 bypass among them. These changes leave the units'
+ports and outputs as in 1.2 in every cycle in which the configuration is
+steady.
 
 The flow at 7.0496 ns adds a setup repair at detailed placement, the
 multicycle of the test controls in the flow SDCs (setup 4, hold 3, checked
@@ -63,6 +63,36 @@ RTL freeze
 The grade's RTL is frozen at ``9cceeab``. A later RTL change needs a
 reason from a report, a review row or a failing test, named in its
 commit.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four faults of the top are mended, each after a directed case of
+``make rtl-cases`` (a step of ``make check``) that fails on the frozen RTL:
+
+* ``core_reset_read``, ``core_reset_write``: a core reset during a
+  register access let a stale acknowledge through, with cleared read data,
+  and lost the write. The register port's acknowledge synchronizer is now
+  also cleared by the core reset (``u_core_reg_reset_sync`` on ``reg_clk``),
+  and the core's read data has no reset (``3c94245``).
+* ``reg_reset_write``: a register port reset during an access cleared the
+  held address, data and write bit while the core could still capture
+  them. They now have no reset, so the write lands whole or not at all
+  (``277b5b2``).
+* ``swap_stream_late``, ``swap_stream_no_region``: the router stopped the
+  source port for one cycle at a swap that made its head late. It now
+  judges its head by the lead after the swap in the swap cycle
+  (``6bb1fed``).
+* ``one_row_frames``: in frames of one source row, pairs of the row after
+  next, forwarded in vertical blanking, were dropped in the partitions at
+  the next frame's only swap. The router now keeps that row waiting until
+  its frame's load (``src_hold`` of ``panel_timing``), and the partitions'
+  holds are unchanged (``67ae81b``).
+
+The specification and interface say the same (*Buffer swap and write
+holds*, *Resets*, *Resets at the ports*). The equivalence references of
+``src_router`` and ``reg_file`` take the same router decision and read data
+register, so ``make equivalence`` still compares the rest with release 1.2.
 
 After release 1.2
 -----------------

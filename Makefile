@@ -80,13 +80,13 @@ build/%/7_detail_place.odb: build/%/6_scan_stitch.odb flow/detail_place.tcl flow
 # ROUTING
 # From the clock tree on, timing is repaired at the slow and fast corners
 # in one session.
-build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/corners.tcl $$($$*_SDC_FLOW)
+build/%/8_cts.odb: build/%/7_detail_place.odb flow/cts.tcl flow/reset_tree.tcl flow/corners.tcl $$($$*_SDC_FLOW)
 	CORNERS="slow fast" $(call stage,cts,8_cts)
 	@cat build/$*/reports/cts_summary.txt
 
 # Hold and removal in the test modes are then repaired at the fast corner,
 # each mode in a session of its own.
-build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
+build/%/9_global_route.odb: build/%/8_cts.odb flow/global_route.tcl flow/reset_tree.tcl flow/test_hold.tcl flow/top_route_procs.tcl flow/corners.tcl \
 		$$($$*_SDC_FLOW) constraints/$$(call design_of,$$*)/shift.sdc constraints/$$(call design_of,$$*)/capture.sdc
 	CORNERS="slow fast" $(call stage,global_route,9_global_route)
 	@rm -f build/$*/reports/9_global_route_test_hold.txt

@@ -290,6 +290,43 @@ if {$latch_lead} {
 }
 report_clock_skew > $reports/cts_skew.txt
 
+# RESET TREE
+# The placement repair left the reset tree of sg13g2_buf_1 and buf_2 on
+# long wires, and the area recovery at global route shrank its larger
+# buffers. Routed, it missed recovery at the crossbar's registers by 1.4 to
+# 2.9 ns, more than the ECO rounds mended, while the router's estimate had
+# passed it (grade-pass-3). Each buffer of the tree whose net spans more
+# than 200 um is sized to sg13g2_buf_8, and a two-input NAND that drives
+# the tree to its larger size, before the repair. The global route stage
+# keeps the tree out of its area recovery.
+source $::env(FLOW_DIR)/reset_tree.tcl
+lassign [reset_tree $block] reset_buffers reset_roots
+set db [ord::get_db]
+set resized 0
+foreach inst [concat $reset_buffers $reset_roots] {
+    set span 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set box [[$iterm getNet] getTermBBox]
+            set span [expr {[$box dx] + [$box dy]}]
+        }
+    }
+    if {$span <= 200 * $dbu} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $inst swapMaster [$db findMaster sg13g2_buf_8]
+        incr resized
+    } elseif {$master eq "sg13g2_nand2_1"} {
+        $inst swapMaster [$db findMaster sg13g2_nand2_2]
+        incr resized
+    }
+}
+puts "reset tree buffers [llength $reset_buffers], gates driving it [llength $reset_roots], cells sized up on nets over 200 um $resized"
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup and hold are repaired at the slow and fast corners together. Hold
 # gets 20 ps beyond the SDC uncertainty for the change to routed parasitics.

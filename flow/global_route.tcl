@@ -142,9 +142,15 @@ set area_repair [cell_area $block $dbu]
 # are kept out of it.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The reset tree, sized at the clock tree stage, is kept as it is.
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
 set_dont_use $delay_cells
+source $::env(FLOW_DIR)/reset_tree.tcl
+lassign [reset_tree $block] reset_buffers reset_roots
+set kept [lmap inst [concat $reset_buffers $reset_roots] {get_cells [$inst getName]}]
+set_dont_touch $kept
 repair_timing -recover_power 100 -verbose
+unset_dont_touch $kept
 unset_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_recover_power.rpt

@@ -127,7 +127,9 @@ foreach iterm $macro_clock_pins {
 # register moves to the output net of the nearest leaf buffer on the same
 # net within 100 um that has room below the fanout limit of 8, so it is
 # clocked through one buffer more, like its neighbours, at a leaf's slew.
-# The tree's balancing loads (clkload) stay.
+# A register with no such leaf gets a buffer of its own (grade-pass-3 left
+# u_bist.macro_bist_en_reg at 222.55 ps without one). The tree's balancing
+# loads (clkload) stay.
 proc tree_buffer {inst} {
     return [expr {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]}]
 }
@@ -188,7 +190,21 @@ foreach driver [$block getInsts] {
             }
         }
         if {$best eq ""} {
-            puts "sink [[$iterm getInst] getName] stays on [$net getName]: no leaf with room within 100 um"
+            # No leaf near: the register gets a buffer of its own at the
+            # driver, so the long wire to it is driven afresh.
+            set name clkbuf_sink_$sinks_moved
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+            set branch [odb::dbNet_create $block $name]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $iterm disconnect
+            $iterm connect $branch
+            lassign [$driver getLocation] driver_x driver_y
+            $buffer setLocation $driver_x $driver_y
+            $buffer setPlacementStatus PLACED
+            incr sinks_moved
+            puts "sink [[$iterm getInst] getName] on [$net getName] gets $name at [$driver getName]"
             continue
         }
         $iterm disconnect
@@ -198,7 +214,8 @@ foreach driver [$block getInsts] {
             [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
     }
 }
-puts "sinks moved from tree nets to leaves $sinks_moved"
+puts "sinks moved from tree nets to leaves or to buffers of their own $sinks_moved"
+global_connect
 
 # A tree net can still carry a long wire to its far loads. Clock wires
 # longer than 600 um get buffers, as at the top.
@@ -219,13 +236,34 @@ report_worst_slack -max
 # link to the next partition has half a period, less the difference of the
 # two partitions' clock arrivals. In grade-pass-2 the top missed setup on
 # these links in function mode by 0.329 ns. The latches sit together at the
-# scan_out pins, where the register tree reaches them 2.3 ns after the
-# clock pin at the slow corner. They get a buffer of their own, fed from
-# the earliest ungated tree net whose driver is within 750 um, if that
-# gains at least 0.4 ns. A latch then holds the last flop's data from a
-# rising edge that reaches it before that flop's clock, so its hold gains.
+# scan_out pins, where the register tree reaches them later than most
+# registers. They get a buffer of their own, fed from an ungated tree net
+# whose driver is within 750 um: the earliest that leaves them no more than
+# 0.3 ns ahead of the registers' mean arrival, since sign-off holds port
+# registers to within 0.5 ns of it. With the earliest net alone they were
+# 0.65 ns ahead once routed (grade-pass-3). A latch then holds the last
+# flop's data from a rising edge that reaches it before that flop's clock,
+# so its own hold gains.
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*" *] {
+        set total [expr {$total + [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+proc latch_earliest {latches} {
+    set earliest ""
+    foreach inst $latches {
+        set arrival [get_property [get_pins [$inst getName]/GATE_N] arrival_max_rise]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
 set latches {}
-set latch_arrival 0
 set latch_x 0
 set latch_y 0
 foreach inst [$block getInsts] {
@@ -236,14 +274,15 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set latch_x [expr {$latch_x + $x}]
     set latch_y [expr {$latch_y + $y}]
-    set latch_arrival [expr {max($latch_arrival, [get_property [get_pins [$inst getName]/GATE_N] arrival_max_fall])}]
 }
 set latch_lead 0
 if {[llength $latches]} {
     set latch_x [expr {$latch_x / [llength $latches]}]
     set latch_y [expr {$latch_y / [llength $latches]}]
-    set best ""
-    set best_arrival $latch_arrival
+    set mean [register_mean]
+    set leaf_arrival [latch_earliest $latches]
+    set leaf_nets [lmap inst $latches {[$inst findITerm GATE_N] getNet}]
+    set taps {}
     foreach buffer [$block getInsts] {
         if {![string match clkbuf_*_clk_regs [$buffer getName]]} {
             continue
@@ -252,42 +291,53 @@ if {[llength $latches]} {
         if {abs($x - $latch_x) + abs($y - $latch_y) > 750 * $dbu} {
             continue
         }
-        set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_fall]
-        if {$arrival < $best_arrival} {
-            set best $buffer
-            set best_arrival $arrival
+        set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+        if {$arrival < $leaf_arrival - 0.2} {
+            lappend taps [list $arrival $buffer]
         }
     }
-    if {$best ne "" && $latch_arrival - $best_arrival >= 0.4} {
-        set lead_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] lockup_clkbuf]
-        set lead_net [odb::dbNet_create $block lockup_clk]
-        $lead_net setSigType CLOCK
-        [$lead_buffer findITerm A] connect [[$best findITerm X] getNet]
-        [$lead_buffer findITerm X] connect $lead_net
-        $lead_buffer setLocation $latch_x $latch_y
-        $lead_buffer setPlacementStatus PLACED
-        foreach inst $latches {
+    set lead_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] lockup_clkbuf]
+    set lead_net [odb::dbNet_create $block lockup_clk]
+    $lead_net setSigType CLOCK
+    [$lead_buffer findITerm X] connect $lead_net
+    $lead_buffer setLocation $latch_x $latch_y
+    $lead_buffer setPlacementStatus PLACED
+    foreach inst $latches {
+        set gate [$inst findITerm GATE_N]
+        $gate disconnect
+        $gate connect $lead_net
+    }
+    set chosen ""
+    foreach tap [lsort -real -index 0 $taps] {
+        set buffer [lindex $tap 1]
+        [$lead_buffer findITerm A] connect [[$buffer findITerm X] getNet]
+        estimate_parasitics -placement
+        set arrival [latch_earliest $latches]
+        if {$arrival >= $mean - 0.3} {
+            set chosen $buffer
+            break
+        }
+        [$lead_buffer findITerm A] disconnect
+    }
+    if {$chosen ne ""} {
+        set latch_lead [llength $latches]
+        puts [format "lockup latches on lockup_clkbuf from %s: %.3f ns, %.3f ns at their leaves, registers' mean %.3f ns" \
+            [[[$chosen findITerm X] getNet] getName] $arrival $leaf_arrival $mean]
+        global_connect
+    } else {
+        foreach inst $latches net $leaf_nets {
             set gate [$inst findITerm GATE_N]
             $gate disconnect
-            $gate connect $lead_net
+            $gate connect $net
         }
-        set latch_lead [llength $latches]
-        puts [format "lockup latches on lockup_clkbuf from %s: %.3f ns at their leaves, %.3f ns at the tap" \
-            [[[$best findITerm X] getNet] getName] $latch_arrival $best_arrival]
-    } else {
-        puts [format "lockup latches stay on their leaves, %.3f ns" $latch_arrival]
+        odb::dbInst_destroy $lead_buffer
+        odb::dbNet_destroy $lead_net
+        puts [format "lockup latches stay on their leaves, %.3f ns, registers' mean %.3f ns" $leaf_arrival $mean]
     }
 }
 puts "lockup latches clocked ahead $latch_lead"
-if {$latch_lead} {
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    report_worst_slack -max
-    foreach inst $latches {
-        puts [format "%s at %.3f ns" [$inst getName] [get_property [get_pins [$inst getName]/GATE_N] arrival_max_fall]]
-    }
-}
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
 
 # RESET TREE

@@ -42,9 +42,15 @@ set mended [mend_electrical $reports/eco_${round}_limits.txt]
 # grade-pass-3). The round then keeps what it has changed, goes on with
 # hold, and the stop is written to the summary; sign-off reads the result.
 set repair_stop ""
-if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
     set repair_stop "setup repair stopped: $message"
     puts $repair_stop
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering} message]} {
+        set repair_stop "$repair_stop; sizing stopped: $message"
+    } else {
+        set repair_stop "$repair_stop, then sized only"
+    }
 }
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
     set repair_stop [string trimleft "$repair_stop; hold repair stopped: $message" {; }]

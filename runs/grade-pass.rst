@@ -189,3 +189,70 @@ SIGNOFF FAIL on the clock slew, whose pending row was written after
 ``mvi_top-shift`` ended as ``mvi_top`` did. ``mvi_top_142-shift`` had not
 ended when this record was written; every check it had finished matched
 the gather run.
+
+Mended RTL, partition flow fixes (grade-pass-3)
+-----------------------------------------------
+
+The top's four RTL mends (``3c94245`` to ``67ae81b``) and the flow changes
+of ``7e7ebec``, built in the working build folder at 8 threads: the
+partition three times from its clock tree stage or global route as each
+fault below was found, then the top on the last partition's views
+(``f38e9fc``). The partition's RTL is that of ``grade-pass-2``. Sign-off
+ran by hand into a scratch folder, without ``--record``; these figures are
+not in ``runs/signoff.csv``.
+
+The first partition (``82fa443``) stopped in its fourth ECO round:
+
+.. code-block:: text
+
+   round 1_func, func, slow and fast
+     before: setup -2.915 ns, hold 0.077 ns
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout13325/X'
+     and net 'net13316' at grid (327600, 651600): found route to 1 pins, expected 4
+
+The -2.915 ns was the recovery check from ``u_reset.second_stage`` to the
+crossbar's ``bank_word`` registers, whose reset tree ran through an
+``sg13g2_dlygate4sd3_1`` (2.1 ns) and ``sg13g2_buf_1`` cells on long wires.
+The area recovery at global route had swapped a buffer there for the delay
+cell while the router's estimate still passed the path by 0.43 ns. With the
+delay cells kept out of the recovery, the second partition read -1.874 ns
+in the first round and -1.393 ns in the fourth, on the same tree with an
+``sg13g2_buf_16`` shrunk to ``buf_1``. ``bdee726`` sizes the tree's cells
+on nets over 200 um at the tree stage (16 cells, 328 um2) and keeps the
+tree out of the recovery: the third partition passed recovery with 1.14 ns
+to spare at global route, and its ECO rounds read -2.697 ns (a
+``sg13g2_nor3_1`` on a long wire into ``u_bist.bist_fail[0]``) and then
+-0.416 ns before the fourth round.
+
+The third partition's sign-off (``mvi_region_142``, all checks):
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.23647 ns, u_phase.pixel_pos[1]_reg/Q to
+                 u_phase.pixel_pos[19]_reg/D; 6 of 8191 endpoints miss, by 0.914 ns in all
+   FAIL  clocks  port_skew/func/slow_1p08V_125C/core_clk: 0.65022 ns (at most 0.5),
+                 g_chain[2].u_lockup.u_cell/GATE_N at 1.435, mean 2.085; 8 of 345 port registers over
+                 slew/*/typ_1p20V_25C: 222.55 ps (at most 150), u_bist.macro_bist_en_reg/CLK; 1 of 3662 pins
+
+Every other check passed, DRC, LVS, IR, gate-level simulation, equivalence
+and the bench among them. The setup miss is the phase unit's 20-bit
+accumulator. Its fourth ECO round had estimated +0.069 ns and stopped
+again on RSZ-0074, this time on ``_33066_``, a gate of that path. Two more
+func rounds on a copy of the database, each retrying with sizing only,
+stopped on the same error (the routed slack before them read -0.236 and
+-0.224 ns), and a round that took its estimates from placement crashed
+OpenROAD, so none of them was kept. The lockup latches
+had been tapped from the earliest tree net, 0.65 ns ahead of the mean, and
+the flop of the slew row found no leaf with room within 100 um. Both are
+mended at the tree stage in ``3f7de0a``.
+
+The top built on this partition passed every timing check that was run:
+slack (setup +0.004 ns, hold +0.050 ns; the scan links between partitions
+pass), clocks, electrical, crossings, SDC, constraints and exceptions. Its
+slow corner's worst setup path is the source router's compare into a link
+register (``u_src_router.even_col[10]_reg`` to ``wr_data[206]_reg``). Its
+``slack`` check failed only because the pending row of the scan links no
+longer had a miss under it. On the final netlists the partition's scan
+chains, BIST and the four-state run passed; the top's scan run had not
+ended when this was written. DRC, LVS, the bench, power and IR of this top
+were not run.

@@ -3,6 +3,22 @@ set reports $build/reports
 
 source $::env(FLOW_DIR)/corners.tcl
 read_db $build/10_eco.odb
+
+# NET NAMES
+# A net that bears the name of an instance reads as that instance in the
+# SPEF's name map: sign-off found no parasitics on seven clock branches to
+# which the tree stage had given a buffer and a net of one name
+# (grade-pass-4). Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from an instance $renamed"
+
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

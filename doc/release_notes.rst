@@ -94,6 +94,27 @@ holds*, *Resets*, *Resets at the ports*). The equivalence references of
 ``src_router`` and ``reg_file`` take the same router decision and read data
 register, so ``make equivalence`` still compares the rest with release 1.2.
 
+The flow gained, in the same period (run records ``grade-pass-3`` and
+``grade-pass-4``):
+
+* Partition tree stage: a register left on a net between tree levels moves
+  to a near leaf or gets a clock buffer of its own; clock wires over 600 um
+  are buffered; the lockup latches at ``scan_out`` take their own buffer
+  from a tree net that leaves them at most 0.3 ns ahead of the registers'
+  mean arrival, which gives the scan links between partitions the setup
+  that they missed in ``grade-pass-2``; the reset tree's cells on nets over
+  200 um are sized up.
+* Partition flow SDC: ``scan_en`` bounded at 8.5 ns, which sizes the scan
+  enable tree for the own scan enable check.
+* Global route stage: the delay cells and the reset tree are kept out of
+  the area recovery.
+* ECO rounds: a repair that stops on RSZ-0074 is caught and written to the
+  round's summary.
+* Top tree stage: the partitions are padded up to the top's own registers
+  when those are the later.
+* Finish stages: a net named like an instance is renamed, since the SPEF
+  name map could not tell them apart.
+
 After release 1.2
 -----------------
 

@@ -126,8 +126,8 @@ mutants at 141.85 MHz), sweeps the polarity segment over core periods of
 periods and three register clock phases, runs the directed cases of the
 top's RTL (`make rtl-cases`), runs the test clocking benches,
 builds the partition through placement with its layout checks, and runs
-the early constraint checks of both levels at both clocks. It took 15
-minutes at `a08cb29`, 14 steps passed.
+the early constraint checks of both levels at both clocks. In a clean
+clone of `776a53b` its 16 steps passed in 20 minutes.
 
 ## Build
 

@@ -256,3 +256,37 @@ longer had a miss under it. On the final netlists the partition's scan
 chains, BIST and the four-state run passed; the top's scan run had not
 ended when this was written. DRC, LVS, the bench, power and IR of this top
 were not run.
+
+Clean clone through ``make signoff`` (grade-pass-4)
+--------------------------------------------------
+
+A clean clone of ``3f7de0a`` built the partition with ``make route views
+THREADS=8``. Its first sign-off subset found the parasitics of seven clock
+branches missing (the net and buffer of one name, mended in ``8ee5887``),
+so the clone took ``8ee5887`` and ``5084777`` (the finish stage and the
+pending rows, no other flow change) and ran ``make route views``, which
+redid the finish stage and the views, and then ``make signoff THREADS=8``:
+the top from its floorplan to GDS and hand-off, the eight sign-off runs
+three at a time with ``--record``, the simulations, the own checks, the IR
+maps and the hand-off. The database is the one that ``make signoff`` makes
+from ``5084777`` (the flow and RTL of the last commit).
+
+The partition's tree stage put the lockup latches on their own buffer at
+1.804 ns against a register mean of 2.100 ns (2.195 ns at their leaves),
+moved five registers off tree nets to leaves and gave eight a clock buffer
+of their own. Its ECO rounds read -0.683 ns before the first and +0.052 ns
+before the fourth, and no repair stopped.
+
+.. table:: grade-pass-4, partition sign-off
+
+   ===========================  ==============================================
+   ``mvi_region_142``           SIGNOFF PASS, 29 passed
+   ``mvi_region_142-shift``     SIGNOFF PASS, 29 passed
+   ``mvi_region``               SIGNOFF PASS, 29 passed
+   ``mvi_region-shift``         SIGNOFF PASS, 29 passed
+   ===========================  ==============================================
+
+At 141.85 MHz the partition has +0.066 ns of setup and +0.060 ns of hold in
+every mode and corner (+1.476 ns of setup at 118.21 MHz), 507,220 um2 of
+cells, 73.9 mW with the gather workload and 18.4 mW with the shift
+workload, and 25,646 cells at synthesis.

@@ -273,7 +273,7 @@ from ``5084777`` (the flow and RTL of the last commit).
 
 The partition's tree stage put the lockup latches on their own buffer at
 1.804 ns against a register mean of 2.100 ns (2.195 ns at their leaves),
-moved five registers off tree nets to leaves and gave eight a clock buffer
+moved six registers off tree nets to leaves and gave seven a clock buffer
 of their own. Its ECO rounds read -0.683 ns before the first and +0.052 ns
 before the fourth, and no repair stopped.
 

@@ -154,22 +154,16 @@ synchronizer has only 4 ps of slack at the fast corner with the
 specification's tester timing, so the tester must keep to it.
 
 Release 2.0, the 141.85 MHz grade that ``make`` builds, is not signed off.
-Its open items are the rows of ``tb/pending``, with figures from runs
-``grade-pass-1`` and ``grade-pass-2``:
+In run ``grade-pass-4`` the partition gave SIGNOFF PASS at both clocks and
+the top passed every check of sign-off but its mutant score. Its open items
+are the rows of ``tb/pending``:
 
-- the top's mutant score, 83.3% of all against 85%,
+- the top's mutant score, 80.0% of all against 85%, whose survivors 0 and
+  11 the project's own equivalence and directed cases catch,
 - the partition's mutant survivor 28 in the write queue, neither caught nor
   proved,
-- the partition's clock slew, 227.05 ps against 150 ps at two pins,
-- the top's setup at 141.85 MHz, -0.329 ns on the function-mode scan links
-  between partitions (at 118.21 MHz it passes),
-- the scan enable tree in shift, -0.628 to -3.484 ns at the partitions' scan
-  flops,
-- the partitions' clock balance at the top, 4.286 to 4.524 ns against the
-  top's 4.858 ns,
-- the flat timing of both levels, -0.556 ns on the same scan link,
-- the top's levels check, which fails on the partition's runs that ended in
-  SIGNOFF FAIL on their clock slew.
+- the flat timing of both levels, -0.351 ns of setup on the source port's
+  input path and up to 0.161 ns of hold at ``src_ready``.
 
 Views
 -----

@@ -16,16 +16,17 @@ plan and integration notes are in `doc/`.
 
 ## Status
 
-Release 2.0, the 141.85 MHz grade, is not signed off. Its RTL (the write
-queue's head copies, the phase unit's carry-select wrap, the source port
-registers and the counters) is in and frozen at `9cceeab`, and `make`
-builds it by default. In run `grade-pass-2` (commit `9cceeab`, 1.2's
-outlines) both levels were routed to GDS at 7.0496 ns and run through
-`signoff` on all four configurations for both workloads; the record is
-`runs/grade-pass.rst`. The partition misses only the clock slew limit, at
-two pins, at both clocks. The top misses setup on the scan links at
-141.85 MHz and, at both clocks, the levels check, which reads the
-partition's verdicts.
+Release 2.0, the 141.85 MHz grade, is not signed off. Its RTL is frozen at
+`9cceeab`, with four faults of the top mended after the freeze, each after
+a directed case that failed on the frozen RTL (`make rtl-cases`, record
+`runs/rtl-cases.rst`): a core reset during a register access, a register
+port reset during a write, frames of one source row, and the source port's
+one-cycle stop at a swap. `make` builds it by default. In run
+`grade-pass-4` (a clean clone, `make signoff` on the flow and RTL of
+`5084777`; record `runs/grade-pass.rst`) the partition gave SIGNOFF PASS
+in all four sign-off runs, both clocks and both workloads. The top passed
+every check but its mutant score, which stands open on its pending row;
+the rows below are the open items.
 
 Release 1.2 (`e08a558`, tag `v1.2`, 118.21 MHz) is signed off: run
 `signoff-6` gave SIGNOFF PASS at the partition and at the ECO'd top for
@@ -35,30 +36,19 @@ notes](doc/release_notes.rst) give each release's runs.
 
 Open, one item for each row of `tb/pending`:
 
-- Top mutants 83.3% of all (25 of 30) against 85%: the new survivor 0 in
-  the write queue is caught by `make equivalence` but not by the locked
-  bench. Survivors 4, 13, 29 and 106 have proofs, 27 is open and 108
-  undecided (105 in 1.2).
+- Top mutants 80.0% of all (24 of 30, one more proved equivalent) against
+  85%, with the RTL of `67ae81b`: survivor 0 in the write queue is caught
+  by `make equivalence` and survivor 11, the register port's core reset
+  synchronizer, by `make rtl-cases`, but the locked bench reaches neither.
+  Survivors 4, 14 and 29 have proofs in `make mutant-proofs`, 27 is open
+  and 108 undecided.
 - Partition survivor 28 in the write queue is neither caught nor proved.
   The partition's mutant check passes at 90.0%.
-- Partition clock slew 227.05 ps against 150 ps at
-  `u_bist.macro_bist_en_reg` (2 of 3,662 pins, typical corner,
-  `grade-pass-2`), whose flop hangs on a tree net with 269 fF of wire.
-- Top setup at 141.85 MHz -0.329 ns on the function-mode scan link from
-  `u_region2/scan_out[6]` to `u_region3/scan_in[6]`, 6 of 4,684 endpoints,
-  TNS -0.916 ns (`grade-pass-2`, commit `9cceeab`). The link leaves the
-  chain's lockup latch on the falling edge, so it has half a period. At
-  118.21 MHz slack passes.
-- Scan enable timing in shift (`make sta-scan-enable`) -3.484 ns at
-  `u_region3/u_window.operand_data[55]_reg/SCE`, -0.628 to -3.484 ns over
-  the four partitions (`grade-pass-1`).
-- Partition clock balance at the top: the partitions' registers are clocked
-  at 4.286 to 4.524 ns and the top's at 4.858 ns, more than 0.141 ns apart
-  (`grade-pass-1`).
-- Flat timing of both levels -0.556 ns in function mode at the slow corner,
-  on the scan link of the top's setup row seen flat (`grade-pass-1`).
-- Top levels check: the partition's runs of `grade-pass-2` ended in
-  SIGNOFF FAIL on their clock slew, which the top's check reads.
+- Flat timing of both levels (own check): function mode at the slow corner
+  misses setup by -0.351 ns at `u_src_router.head_entry[28]_reg/D`, the
+  source port's input path, and the `src_ready` port misses hold by 0.002
+  to 0.161 ns over the modes and corners (`grade-pass-4`). The top's own
+  sign-off, on the partitions' views, passes both.
 
 ## Targets and results
 
@@ -153,19 +143,23 @@ partition was at -0.724 ns with 295 failing endpoints (256 of them the SRAM
 read into the crossbar) and the top at -0.334 ns with 131 (the source input
 and register file counters).
 
-With the grade's RTL and flow (runs `grade-int-1` and `grade-pass-2`, the
-latter at `9cceeab`):
+With the grade's RTL and flow (runs `grade-int-1` at `91c6a9b` and
+`grade-pass-4` at `5084777`, the latter a clean clone through `make
+signoff`; sign-off figures at 141.85 MHz):
 
 | Figure | Partition | Top |
 |---|---|---|
 | Placed WNS (within 5%: -0.35 ns) | -0.291 ns | +0.058 ns |
 | Clock tree stage WNS | +0.064 ns | +0.029 ns |
-| Sign-off setup, 141.85 MHz | +0.102 ns | -0.329 ns (scan links) |
-| Sign-off hold | +0.045 ns | +0.065 ns |
-| Cell area, utilization | 502,132 um2, 52.69% | 266,626 um2 of cells without fill (final database) |
+| Sign-off setup | +0.066 ns (+1.476 ns at 118.21 MHz) | passed |
+| Sign-off hold | +0.060 ns | passed |
+| Cell area, utilization | 507,219 um2, 52.93% | 259,806 um2 of cells |
+| Hold buffers | 2.58% | 7.65% |
 | Die | 1,200.48 x 1,795.50 um (as 1.2) | 5,122.08 x 2,562.84 um (as 1.2) |
-| Gather power | 73.7 mW | passed, figure not read |
-| Verdicts | FAIL at both clocks on clock slew only | FAIL at 141.85 MHz on slack (scan links) and levels (the partition's FAIL); at 118.21 MHz on levels only, setup +0.375 ns; DRC and LVS clean |
+| Gather and shift power | 73.9 and 18.4 mW | see the run record |
+| Partition clock balance at the top | | partitions 4.111 to 4.308 ns against 4.237 ns (window 0.141 ns) |
+| Scan enable in shift (own check) | | +0.388 ns slow, +6.003 ns fast |
+| Verdicts | SIGNOFF PASS in all four runs | every check passed but mutants, open on its row (see the run record) |
 
 ## Releases
 

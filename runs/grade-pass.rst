@@ -290,3 +290,7 @@ At 141.85 MHz the partition has +0.066 ns of setup and +0.060 ns of hold in
 every mode and corner (+1.476 ns of setup at 118.21 MHz), 507,220 um2 of
 cells, 73.9 mW with the gather workload and 18.4 mW with the shift
 workload, and 25,646 cells at synthesis.
+
+``runs/mvi_region_142_route.png`` and ``runs/mvi_top_142_route.png`` are
+this run's routed layouts, drawn by ``flow/picture.py`` and
+``flow/top_picture.py`` (``make route`` and ``make top_route``).

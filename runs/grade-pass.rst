@@ -294,3 +294,32 @@ workload, and 25,646 cells at synthesis.
 ``runs/mvi_region_142_route.png`` and ``runs/mvi_top_142_route.png`` are
 this run's routed layouts, drawn by ``flow/picture.py`` and
 ``flow/top_picture.py`` (``make route`` and ``make top_route``).
+
+.. table:: grade-pass-4, top sign-off
+
+   ===========================  ==================================================================
+   ``mvi_top_142-shift``        SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
+   ===========================  ==================================================================
+
+At 141.85 MHz the top has +0.114 ns of setup and +0.053 ns of hold in every
+mode and corner, the scan links between partitions included, 259,806 um2 of
+cells and 84.5 mW with the shift workload. Its only open check is the
+mutant score, 80% of all (24 of 30, one more proved) against 85%, on its
+pending row. The scan, BIST and four-state simulations passed on the final
+netlists: every chain shifted through the top and the four partitions
+with one aligned capture edge per partition (13,329 flops captured), the
+stuck bit set ``BIST_FAIL`` bit 9 alone, and no control output was unknown
+in 1,130 core cycles after reset.
+
+The own checks, run on these databases and parasitics while the last top
+runs went on: hold buffers 2.58% (partition) and 7.65% (top), utilization
+52.93%, ports on their edges, channels 39.84 um, the keep-out clear, six
+sources per rail, the partitions' registers at 4.111 to 4.308 ns against
+the top's 4.237 ns (window 0.141 ns), and the scan enable timing in shift
+(+0.388 ns slow, +6.003 ns fast from the alignment register) all pass. Flat
+timing fails: setup -0.351 ns in function mode at the slow corner at
+``u_src_router.head_entry[28]_reg/D`` (the source port's input path), and
+hold at the ``src_ready`` port by 0.002 to 0.161 ns over the modes and
+corners. The top's own sign-off passes both against the partitions' views;
+the cause is not yet confirmed. The IR check of both levels needs the
+top's report of its gather run and had not run then.

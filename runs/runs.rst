@@ -447,6 +447,24 @@ cell area without the macros.
      - 0
      - partition DRC clean
      - partition 502,132 (52.69%)
+   * - ``grade-pass-3``
+     - ``82fa443`` to ``bdee726`` (partition), ``f38e9fc`` (top), the working build folder at 8 threads
+     - partition to GDS three times, the top to GDS and hand-off; sign-off by hand, not recorded
+     - partition -0.236 (sign-off, phase unit accumulator); top +0.004 (sign-off)
+     - partition -0.914
+     - partition +0.049, top +0.050 (sign-off)
+     - 0
+     - partition DRC clean; top DRC not run
+     - not read
+   * - ``grade-pass-4``
+     - ``5084777``, clean clone, ``make route views`` then ``make signoff THREADS=8``
+     - both levels to GDS, eight sign-off runs with ``--record``, simulations, own checks
+     - partition +0.066, top +0.114 (sign-off, 141.85 MHz)
+     - 0
+     - partition +0.060, top +0.053 (sign-off)
+     - 0
+     - DRC clean at both levels
+     - partition 507,219 (52.93%), top 259,806
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
@@ -457,7 +475,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
 ``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``, and every top run at other phases, ``polarity-sweep-2``),
 ``bench-grade-audit.rst`` (the other benches and simulations at 7.0496 ns),
-``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``), ``grade-flow-top.rst`` (``top-grade-0`` to ``top-grade-4``), ``grade-pass.rst`` (``grade-int-1`` and ``grade-pass-1``),
+``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``), ``grade-flow-top.rst`` (``top-grade-0`` to ``top-grade-4``), ``grade-pass.rst`` (``grade-int-1``, ``grade-pass-1`` to ``grade-pass-4``), ``rtl-cases.rst`` (the directed cases of the top),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

@@ -151,15 +151,15 @@ signoff`; sign-off figures at 141.85 MHz):
 |---|---|---|
 | Placed WNS (within 5%: -0.35 ns) | -0.291 ns | +0.058 ns |
 | Clock tree stage WNS | +0.064 ns | +0.029 ns |
-| Sign-off setup | +0.066 ns (+1.476 ns at 118.21 MHz) | passed |
-| Sign-off hold | +0.060 ns | passed |
+| Sign-off setup | +0.066 ns (+1.476 ns at 118.21 MHz) | +0.114 ns |
+| Sign-off hold | +0.060 ns | +0.053 ns |
 | Cell area, utilization | 507,219 um2, 52.93% | 259,806 um2 of cells |
 | Hold buffers | 2.58% | 7.65% |
 | Die | 1,200.48 x 1,795.50 um (as 1.2) | 5,122.08 x 2,562.84 um (as 1.2) |
-| Gather and shift power | 73.9 and 18.4 mW | see the run record |
+| Gather and shift power | 73.9 and 18.4 mW | shift 84.5 mW |
 | Partition clock balance at the top | | partitions 4.111 to 4.308 ns against 4.237 ns (window 0.141 ns) |
 | Scan enable in shift (own check) | | +0.388 ns slow, +6.003 ns fast |
-| Verdicts | SIGNOFF PASS in all four runs | every check passed but mutants, open on its row (see the run record) |
+| Verdicts | SIGNOFF PASS in all four runs | `mvi_top_142-shift` SIGNOFF OPEN, 29 checks passed (DRC, LVS, levels among them), mutants open on its row; the other top runs see the run record |
 
 ## Releases
 

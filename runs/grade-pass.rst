@@ -298,12 +298,16 @@ this run's routed layouts, drawn by ``flow/picture.py`` and
 .. table:: grade-pass-4, top sign-off
 
    ===========================  ==================================================================
-   ``mvi_top_142-shift``        SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
+   ``mvi_top_142``              SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
+   ``mvi_top_142-shift``        SIGNOFF OPEN: 29 passed; open: mutants
+   ``mvi_top``                  SIGNOFF OPEN: 29 passed; open: mutants
    ===========================  ==================================================================
 
 At 141.85 MHz the top has +0.114 ns of setup and +0.053 ns of hold in every
 mode and corner, the scan links between partitions included, 259,806 um2 of
-cells and 84.5 mW with the shift workload. Its only open check is the
+cells, 316.2 mW with the gather workload and 84.5 mW with the shift
+workload; at 118.21 MHz it has +1.323 ns of setup and 263.5 mW with the
+gather workload. Its only open check is the
 mutant score, 80% of all (24 of 30, one more proved) against 85%, on its
 pending row. The scan, BIST and four-state simulations passed on the final
 netlists: every chain shifted through the top and the four partitions

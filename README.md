@@ -156,10 +156,10 @@ signoff`; sign-off figures at 141.85 MHz):
 | Cell area, utilization | 507,219 um2, 52.93% | 259,806 um2 of cells |
 | Hold buffers | 2.58% | 7.65% |
 | Die | 1,200.48 x 1,795.50 um (as 1.2) | 5,122.08 x 2,562.84 um (as 1.2) |
-| Gather and shift power | 73.9 and 18.4 mW | shift 84.5 mW |
+| Gather and shift power | 73.9 and 18.4 mW | 316.2 and 84.5 mW |
 | Partition clock balance at the top | | partitions 4.111 to 4.308 ns against 4.237 ns (window 0.141 ns) |
 | Scan enable in shift (own check) | | +0.388 ns slow, +6.003 ns fast |
-| Verdicts | SIGNOFF PASS in all four runs | `mvi_top_142-shift` SIGNOFF OPEN, 29 checks passed (DRC, LVS, levels among them), mutants open on its row; the other top runs see the run record |
+| Verdicts | SIGNOFF PASS in all four runs | SIGNOFF OPEN in `mvi_top_142`, `mvi_top_142-shift` and `mvi_top` (+1.323 ns of setup at 118.21 MHz): 29 checks passed, DRC, LVS and levels among them, mutants open on its row |
 
 ## Releases
 

@@ -325,5 +325,8 @@ timing fails: setup -0.351 ns in function mode at the slow corner at
 ``u_src_router.head_entry[28]_reg/D`` (the source port's input path), and
 hold at the ``src_ready`` port by 0.002 to 0.161 ns over the modes and
 corners. The top's own sign-off passes both against the partitions' views;
-the cause is not yet confirmed. The IR check of both levels needs the
-top's report of its gather run and had not run then.
+the cause is not yet confirmed. Run afterwards on the finished reports,
+the IR check of both levels passed (gather 16.19 mV on VSS and 15.90 mV on
+VDD at 1.25 times the current, shift 4.14 mV, against 24 mV), and the six
+mutant proofs of ``make mutant-proofs`` passed; cases top-4, top-13, top-29
+and top-106 prove the top's survivors 4, 14, 29 and 108 of this RTL.

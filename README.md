@@ -40,8 +40,8 @@ Open, one item for each row of `tb/pending`:
   85%, with the RTL of `67ae81b`: survivor 0 in the write queue is caught
   by `make equivalence` and survivor 11, the register port's core reset
   synchronizer, by `make rtl-cases`, but the locked bench reaches neither.
-  Survivors 4, 14 and 29 have proofs in `make mutant-proofs`, 27 is open
-  and 108 undecided.
+  Survivors 4, 14, 29 and 108 have proofs that pass in `make
+  mutant-proofs` (`grade-pass-4`), and 27 is open.
 - Partition survivor 28 in the write queue is neither caught nor proved.
   The partition's mutant check passes at 90.0%.
 - Flat timing of both levels (own check): function mode at the slow corner

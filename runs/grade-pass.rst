@@ -301,7 +301,12 @@ this run's routed layouts, drawn by ``flow/picture.py`` and
    ``mvi_top_142``              SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
    ``mvi_top_142-shift``        SIGNOFF OPEN: 29 passed; open: mutants
    ``mvi_top``                  SIGNOFF OPEN: 29 passed; open: mutants
+   ``mvi_top-shift``            not ended at the last commit: 27 checks passed, mutants open, DRC running
    ===========================  ==================================================================
+
+``make signoff`` had not reached its own checks, IR maps and hand-off when
+the last commit was made; the own checks above were run by hand with ``make
+own-checks`` on the same databases.
 
 At 141.85 MHz the top has +0.114 ns of setup and +0.053 ns of hold in every
 mode and corner, the scan links between partitions included, 259,806 um2 of

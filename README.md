@@ -159,7 +159,7 @@ signoff`; sign-off figures at 141.85 MHz):
 | Gather and shift power | 73.9 and 18.4 mW | 316.2 and 84.5 mW |
 | Partition clock balance at the top | | partitions 4.111 to 4.308 ns against 4.237 ns (window 0.141 ns) |
 | Scan enable in shift (own check) | | +0.388 ns slow, +6.003 ns fast |
-| Verdicts | SIGNOFF PASS in all four runs | SIGNOFF OPEN in `mvi_top_142`, `mvi_top_142-shift` and `mvi_top` (+1.323 ns of setup at 118.21 MHz): 29 checks passed, DRC, LVS and levels among them, mutants open on its row |
+| Verdicts | SIGNOFF PASS in all four runs | SIGNOFF OPEN in `mvi_top_142`, `mvi_top_142-shift` and `mvi_top` (+1.323 ns of setup at 118.21 MHz): 29 checks passed, DRC, LVS and levels among them, mutants open on its row; `mvi_top-shift` had passed 27 checks, with DRC still running, at the last commit |
 
 ## Releases
 

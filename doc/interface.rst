@@ -458,7 +458,7 @@ Where requests meet
        dropped, so a pixel never sees a word written in its own row period.
    * - A pair of the row after the next one (early)
      - Held at the head of the router until its buffer is released, and
-       and before a frame of one source row until that frame's end of
+       before a frame of one source row until that frame's end of
        active video;
        ``src_ready`` falls once the router's input buffer is full.
    * - A pair of the next frame before the configuration load

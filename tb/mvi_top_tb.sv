@@ -1179,6 +1179,7 @@ module mvi_top_tb;
   endtask
 
   localparam logic [31:0] ACKED_SLANT = 32'h0012_3456;
+  localparam int ACCESS_RESET_TRIALS = 40;             // core resets met by each kind of access
   localparam logic [31:0] LATER_SLANT = 32'h002D_CBA9;
 
   int served_again = 0;
@@ -1407,6 +1408,56 @@ module mvi_top_tb;
     send_rows(rows / 2 + 2, rows - 1);
     wait_pixels(pixels, 2 * h_total * v_total);
     stop_display();
+
+    // CORE RESET DURING AN ACCESS
+    // A core reset of three clk_reg cycles meets a read of ID, then a write
+    // of SLANT: the request is raised after a clk_reg edge, and the reset
+    // falls 2 to 47 ns after that edge or after one of the next three, never
+    // at an edge. An access that reg_ack had not completed when the reset
+    // came waits: reg_ack stays low while the core is in reset, then the
+    // core serves it, so the read returns ID and the write stands.
+    for (int trial = 0; trial < 2 * ACCESS_RESET_TRIALS; trial++) begin
+      logic write;
+      logic acked;
+      int edges;
+      int delay_ns;
+      string kind;
+      write = trial >= ACCESS_RESET_TRIALS;
+      edges = (trial % ACCESS_RESET_TRIALS) / 10;
+      delay_ns = 2 + 5 * (trial % 10);
+      if (write)
+        kind = "write";
+      else
+        kind = "read";
+      reg_cycles(1);
+      raise_request(write, write ? SLANT : ID, write ? ACKED_SLANT : '0);
+      if (edges > 0)
+        reg_cycles(edges);
+      #(delay_ns - 1);
+      acked = reg_ack;
+      rst_core_n = 1'b0;
+      for (int count = 0; count < 3; count++) begin
+        reg_cycles(1);
+        if (reg_ack && !acked) begin
+          fail($sformatf("reg_ack rose in a core reset %0d ns after clk_reg edge %0d of a %s request",
+                         delay_ns, edges, kind));
+          acked = 1'b1;
+        end
+      end
+      @(posedge clk_core);
+      #3;
+      rst_core_n = 1'b1;
+      finish_request(value);
+      if (!write && value != 32'h4D56_4931)
+        fail($sformatf("ID %08h read across a core reset %0d ns after clk_reg edge %0d of the request",
+                       value, delay_ns, edges));
+      if (write && !acked) begin
+        reg_read(SLANT, value);
+        if (value != ACKED_SLANT)
+          fail($sformatf("SLANT %08h after a write met by a core reset %0d ns after clk_reg edge %0d, expected %08h",
+                         value, delay_ns, edges, ACKED_SLANT));
+      end
+    end
   endtask
 
   // SHIFT WORKLOAD

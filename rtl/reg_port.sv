@@ -70,11 +70,15 @@ module reg_port (
   // ACKNOWLEDGE
   // The core read data is steady from before its acknowledge rises until the
   // next request, so it is loaded here once the synchronized level is high.
+  logic rdata_load;
+
+  assign rdata_load = request_level && reg_req && ack_sync && !reg_ack;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
-    end else if (request_level && reg_req && ack_sync && !reg_ack) begin
+    end else if (rdata_load) begin
       reg_ack <= 1'b1;
       reg_rdata <= core_read_data;
     end else if (!reg_req && !ack_sync) begin

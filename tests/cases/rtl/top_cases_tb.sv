@@ -458,6 +458,39 @@ module top_cases_tb;
     ack_last = reg_ack;
   end
 
+  // READ DATA LOAD ENABLE
+  // reg_rdata loads at a clk_reg edge on u_reg_port.rdata_load, and reg_ack
+  // rises at the same edge. The enable may change only at a clk_reg edge,
+  // with reg_req (driven on clk_reg) or with the register port reset. A
+  // change between edges, as from a reset of another domain, reaches the 32
+  // reg_rdata registers and reg_ack within the setup and hold window of an
+  // edge, so that each may take the old or the new value: reg_ack could then
+  // rise with part of reg_rdata still holding the previous read.
+  logic load_watch = 1'b0;
+  realtime reg_edge_ns = -1.0;
+  realtime req_change_ns = -1.0;
+  realtime reg_reset_ns = -1.0;
+  int load_changes = 0;
+
+  always @(posedge clk_reg)
+    reg_edge_ns = $realtime;
+  always @(reg_req)
+    req_change_ns = $realtime;
+  always @(rst_reg_n)
+    reg_reset_ns = $realtime;
+
+  always @(dut.u_reg_port.rdata_load) begin
+    realtime change_ns;
+    change_ns = $realtime;
+    #0.001;
+    if (load_watch && rst_reg_n && change_ns != reg_edge_ns && change_ns != req_change_ns
+        && change_ns != reg_reset_ns) begin
+      load_changes++;
+      fail($sformatf("u_reg_port.rdata_load changed to %0b at %0.3f ns, %0.3f ns after a clk_reg edge, with rst_core_n %0b",
+                     dut.u_reg_port.rdata_load, change_ns, change_ns - reg_edge_ns, rst_core_n));
+    end
+  end
+
   int trial_failures = 0;
   int first_start = 0;
   int last_start = 0;
@@ -537,14 +570,16 @@ module top_cases_tb;
         trials++;
       end
     ack_watch = 1'b0;
-    $display("NOTE %0d of %0d %s trials failed: reg_ack rose in core reset in %0d, in the clk_reg cycle after it in %0d, %s in %0d",
-             trial_failures, trials, access, acks_in_reset, acks_after_reset, write ? "write lost" : "wrong data", wrong_values);
+    $display("NOTE %0d of %0d %s trials failed: reg_ack rose in core reset in %0d, in the clk_reg cycle after it in %0d, %s in %0d, rdata_load changed between clk_reg edges %0d times",
+             trial_failures, trials, access, acks_in_reset, acks_after_reset, write ? "write lost" : "wrong data", wrong_values,
+             load_changes);
     if (trial_failures != 0) begin
       $display("NOTE failing trials: reset from core cycle %0d to %0d after reg_req, %0d to %0d cycles long",
                first_start, last_start, first_length, last_length);
-      summary = $sformatf("%0d of %0d %s trials failed (reset from cycle %0d to %0d after reg_req, %0d to %0d cycles long): reg_ack rose in core reset in %0d, in the clk_reg cycle after it in %0d, %s in %0d",
+      summary = $sformatf("%0d of %0d %s trials failed (reset from cycle %0d to %0d after reg_req, %0d to %0d cycles long): reg_ack rose in core reset in %0d, in the clk_reg cycle after it in %0d, %s in %0d, rdata_load changed between clk_reg edges %0d times",
                           trial_failures, trials, access, first_start, last_start, first_length, last_length,
-                          acks_in_reset, acks_after_reset, write ? "write lost" : "wrong data", wrong_values);
+                          acks_in_reset, acks_after_reset, write ? "write lost" : "wrong data", wrong_values,
+                          load_changes);
     end
   endtask
 
@@ -891,6 +926,7 @@ module top_cases_tb;
       end
     join_none
     reset_all();
+    load_watch = 1'b1;
     case (test_name)
       "core_reset_read": test_core_reset(1'b0);
       "core_reset_write": test_core_reset(1'b1);
@@ -900,7 +936,7 @@ module top_cases_tb;
       "swap_stream_no_region": test_swap_stream(1'b1);
       default: give_up($sformatf("unknown test '%s'", test_name));
     endcase
-    $display("NOTE %0d core cycles", cycle);
+    $display("NOTE %0d core cycles, rdata_load changed between clk_reg edges %0d times", cycle, load_changes);
     finish_run();
   end
 

@@ -39,7 +39,11 @@ module reg_port (
 
   // IDLE
   // A new request starts only after the previous handshake has fully
-  // returned to zero on both sides.
+  // returned to zero on both sides. A core reset can clear ack_sync between
+  // clk edges, but start needs request_level and reg_ack low, and ack_sync
+  // is 1 only while one of them is high: reg_ack stays high until ack_sync
+  // falls, and after a register port reset the core has dropped its
+  // acknowledge before this front end leaves reset.
   logic start;
 
   assign start = reg_req && !request_level && !reg_ack && !ack_sync;
@@ -68,19 +72,30 @@ module reg_port (
   end
 
   // ACKNOWLEDGE
-  // The core read data is steady from before its acknowledge rises until the
-  // next request, so it is loaded here once the synchronized level is high.
+  // A core reset clears ack_sync at any time, so only reg_ack decides on
+  // it. reg_rdata loads the core read data in every cycle of an access
+  // until reg_ack rises, on an enable that changes only at clk edges. The
+  // read data is steady from before its acknowledge rises until the next
+  // access, a core reset included, so the load at the edge where reg_ack
+  // rises takes the whole value; an earlier load may take a changing word,
+  // which reg_rdata does not present while reg_ack is low.
   logic rdata_load;
 
-  assign rdata_load = request_level && reg_req && ack_sync && !reg_ack;
+  assign rdata_load = request_level && reg_req && !reg_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 32'd0;
+    end else if (rdata_load) begin
+      reg_rdata <= core_read_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
-    end else if (rdata_load) begin
+    end else if (rdata_load && ack_sync) begin
       reg_ack <= 1'b1;
-      reg_rdata <= core_read_data;
     end else if (!reg_req && !ack_sync) begin
       reg_ack <= 1'b0;
     end

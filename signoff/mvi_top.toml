@@ -72,7 +72,7 @@ reason = "each partition synchronizes rst_n itself in u_reset"
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync (core_clk), u_reg_reset_sync and u_core_reg_reset_sync (reg_clk); the last clears the register port's acknowledge synchronizer on a core reset"
+reason = "asserted asynchronously and released through the two-stage synchronizers u_core_reset_sync (core_clk), u_reg_reset_sync and u_core_reg_reset_sync (reg_clk); the assertion of the last clears the register port's acknowledge synchronizer at any time, which the ack_level entry covers"
 
 [[crossing]]
 scheme = "other"
@@ -93,7 +93,7 @@ reason = "request level of the register port, from reg_clk into u_reg_file.u_req
 [[crossing]]
 scheme = "synchroniser"
 from = ["ack_level"]
-reason = "acknowledge level of the core, from core_clk into u_reg_port.u_ack_sync on reg_clk"
+reason = "acknowledge level of the core, from core_clk into u_reg_port.u_ack_sync on reg_clk, which a core reset also clears asynchronously; its output reaches reg_ack, a single register, which rises at that edge or once the core has served the access again, and the start of a request (request_level and the hold registers), on which the clear has no effect: start needs request_level and reg_ack low while ack_sync is 1 only when one of them is high, since reg_ack stays high until ack_sync falls and the core drops its acknowledge within three core_clk cycles of a register port reset, before u_reg_reset_sync releases the front end, at least one reg_clk period after the reset ends; reg_rdata loads on request_level, reg_req and reg_ack alone"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,7 +114,7 @@ reason = "scan path only, unused in function because scan_en deselects it at the
 [[crossing]]
 scheme = "qualified"
 from = ["read_data"]
-reason = "loaded in core_clk in the cycle before the acknowledge rises and not reset, so steady until the next access, a core reset included; loaded into reg_rdata once the synchronized acknowledge is seen, which a core reset clears in u_reg_port.u_ack_sync"
+reason = "loaded in core_clk in the cycle before the acknowledge rises and not reset, so steady until the next access, a core reset included; loaded into reg_rdata in every reg_clk cycle of an access until reg_ack rises, on an enable of reg_clk registers and reg_req that a core reset does not change, and valid from the edge at which reg_ack rises, which needs the synchronized acknowledge, at least one reg_clk cycle after read_data is steady"
 
 # POWER
 # The gather workload is the bench's full-rate run. The shift workload

@@ -74,7 +74,11 @@ Four faults of the top are mended, each after a directed case of
   register access let a stale acknowledge through, with cleared read data,
   and lost the write. The register port's acknowledge synchronizer is now
   also cleared by the core reset (``u_core_reg_reset_sync`` on ``reg_clk``),
-  and the core's read data has no reset (``3c94245``).
+  and the core's read data has no reset (``3c94245``). That clear comes at
+  any time, so ``reg_rdata`` loads in every ``clk_reg`` cycle of an access
+  until ``reg_ack`` rises, and only ``reg_ack`` decides on the synchronized
+  acknowledge (``10a815a``; the same cases watch the enable of
+  ``reg_rdata``, which must change only at a ``clk_reg`` edge).
 * ``reg_reset_write``: a register port reset during an access cleared the
   held address, data and write bit while the core could still capture
   them. They now have no reset, so the write lands whole or not at all

@@ -621,7 +621,11 @@ a read; the requester drops ``reg_req``; the block drops ``reg_ack``. The front
 end in the register clock domain passes the request level to the core domain
 through a synchronizer, the core domain performs the access, and its
 acknowledge level returns through another synchronizer. Address, write data
-and read data cross as held data, qualified by the synchronized levels.
+and read data cross as held data, qualified by the synchronized levels. The
+front end loads the read data into ``reg_rdata`` in every ``clk_reg`` cycle
+of an access until ``reg_ack`` rises, so that a core reset, which clears the
+acknowledge synchronizer at any time, decides only ``reg_ack``;
+``reg_rdata`` is valid while ``reg_ack`` is high after a read.
 
 Memory BIST
 -----------
@@ -1058,7 +1062,13 @@ takes each sync's polarity.
        stuck bit.
    * - top ``test=resets``
      -
-     - Each reset alone while the display runs.
+     - Each reset alone while the display runs. Then a core reset of three
+       ``clk_reg`` cycles meets a read of ``ID`` and a write of ``SLANT``,
+       40 times each, falling 2 to 47 ns after one of the first four
+       ``clk_reg`` edges of the request, never at an edge. ``reg_ack`` must
+       not rise while the core is in reset unless it was already high; the
+       read must return 0x4D564931, and a write whose ``reg_ack`` had not
+       risen must stand.
    * - top ``test=shift``, ``test=capture``
      -
      - Shift with random data through every chain for the shift power
@@ -1100,7 +1110,10 @@ takes each sync's polarity.
        ``VIEWS`` (1,320 trials each). ``reg_ack`` must not rise while
        ``rst_core_n`` is low or in the ``clk_reg`` cycle after it. The read
        must return 0x4D564931, and a write that the reset met before its
-       ``reg_ack`` must stand.
+       ``reg_ack`` must stand. In these and the other cases of
+       ``make rtl-cases``, the enable on which ``reg_rdata`` and ``reg_ack``
+       load (``u_reg_port.rdata_load``) must change only at a ``clk_reg``
+       edge, with ``reg_req`` or with ``rst_reg_n``.
    * - ``make rtl-cases``: ``reg_reset_write``
      -
      - A register port reset 0 to 143 ns after the request level rises,

@@ -57,3 +57,40 @@ for the read data, which stays right.
 What was not run: the cases run on the RTL only, not on the final
 netlists, and ``reg_reset_write`` shows the mix of held bits only by its
 assertion, since a simulation without delays clears every bit at once.
+
+Read data load enable
+---------------------
+
+A monitor in the same bench watches ``u_reg_port.rdata_load``, the enable on
+which ``reg_rdata`` loads and ``reg_ack`` rises, in all six cases: it may
+change only at a ``clk_reg`` edge, with ``reg_req`` or with ``rst_reg_n``.
+``95a5113`` names that enable in the RTL without changing its function, and
+``ad103e4`` adds the monitor. We ran ``make rtl-cases`` on 8 cores, 31 s
+each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of ``ad103e4``
+     - RTL of ``10a815a``
+   * - ``core_reset_read``
+     - FAIL: in 283 of 1,320 trials the enable fell between ``clk_reg``
+       edges (the first 0.725 ns after one) while ``rst_core_n`` was low,
+       because the core reset cleared ``u_reg_port.u_ack_sync``; no read
+       returned a wrong value, since a simulation without delays cannot show
+       ``reg_ack`` and ``reg_rdata`` taking different cycles' values.
+     - PASS
+   * - ``core_reset_write``
+     - FAIL: the same in 282 of 1,320 trials.
+     - PASS
+   * - ``reg_reset_write``, ``one_row_frames``, ``swap_stream_late``,
+       ``swap_stream_no_region``
+     - PASS
+     - PASS
+
+The mend (``10a815a``) loads ``reg_rdata`` in every ``clk_reg`` cycle of an
+access until ``reg_ack`` rises, so only ``reg_ack`` decides on the
+synchronized acknowledge. The start of a request also reads
+``u_ack_sync``; the monitor does not watch it, and the crossing entry of
+``ack_level`` gives the reason why the clear cannot change it.

@@ -3,7 +3,7 @@ Directed cases of the top (rtl-cases)
 
 ``make rtl-cases`` builds ``tests/cases/rtl/top_cases_tb.sv`` with Verilator
 on the top's RTL and runs six cases, each against a rule of the
-specification or interface that the locked bench does not reach. We ran it
+specification or interface that the locked bench does not reach. It was run
 on the RTL of ``1d9e2a7`` (the grade's RTL as frozen, with the cases
 added) and on the mended RTL of ``67ae81b``, both on 3 cores, 33 s each.
 
@@ -65,7 +65,7 @@ A monitor in the same bench watches ``u_reg_port.rdata_load``, the enable on
 which ``reg_rdata`` loads and ``reg_ack`` rises, in all six cases: it may
 change only at a ``clk_reg`` edge, with ``reg_req`` or with ``rst_reg_n``.
 ``95a5113`` names that enable in the RTL without changing its function, and
-``ad103e4`` adds the monitor. We ran ``make rtl-cases`` on 8 cores, 31 s
+``ad103e4`` adds the monitor. ``make rtl-cases`` ran on 8 cores, 31 s
 each time.
 
 .. list-table::

@@ -125,6 +125,7 @@ repair_route_antennas $reports/top_global_route_antennas.txt
 # routed, and sign-off read -0.993 ns of setup in the source router. The
 # limits are repaired again here, where the new buffers see the global
 # routes; the detailed route stage checks the antennas again.
+estimate_parasitics -global_routing
 report_check_types -max_fanout -violators > $reports/global_route_fanout_diodes.txt
 repair_design -slew_margin 50 -cap_margin 50
 global_route -start_incremental

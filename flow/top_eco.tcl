@@ -32,11 +32,22 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 # routed. The test modes come one corner to a session, because with two
 # corners loaded their phases' generated clocks take the slow latency up to
 # their registers at the fast corner too.
+#
+# The new cells are sized without wires (EST-0027), so the two smallest
+# buffers are barred from the limit and setup repairs. In grade-pass-5
+# repair_design split six drivers that the antenna diodes of the global
+# route stage had put over the fanout limit of 8 with sg13g2_buf_1 and
+# buf_2 cells, which drove up to 330 fF once routed; the func round after
+# the test modes read -1.636 ns, and sign-off -0.993 ns of setup in the
+# source router. The fanout violators are written before the repair.
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 set terminals [net_terminals $block]
 set placed_masters [instance_masters $block]
 remove_fillers
 set cells_before [llength [$block getInsts]]
+report_check_types -max_fanout -violators > $reports/eco_${round}_fanout.txt
 global_route -start_incremental
+set_dont_use $small_buffers
 repair_design -slew_margin 20 -cap_margin 20
 upsize_overloaded 0.9 $reports/eco_${round}_overloaded.txt
 set mended [mend_electrical $reports/eco_${round}_limits.txt]
@@ -46,6 +57,7 @@ if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
     set repair_stop "setup repair stopped: $message"
     puts $repair_stop
 }
+unset_dont_use $small_buffers
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {
     set repair_stop [string trimleft "$repair_stop; hold repair stopped: $message" {; }]
     puts "hold repair stopped: $message"

@@ -104,7 +104,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
-
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
@@ -116,23 +115,6 @@ puts "hold mending cells $mended"
 
 # ANTENNAS
 repair_route_antennas $reports/top_global_route_antennas.txt
-
-# LIMITS AFTER THE DIODES
-# A diode is a load: in grade-pass-5 the antenna repair gave six placement
-# buffers 9 to 12 loads (up to eight diodes on one net) against the fanout
-# limit of 8. The ECO's repair_design then split them with sg13g2_buf_1 and
-# buf_2 cells chosen without wires (EST-0027), which drove up to 330 fF once
-# routed, and sign-off read -0.993 ns of setup in the source router. The
-# limits are repaired again here, where the new buffers see the global
-# routes; the detailed route stage checks the antennas again.
-estimate_parasitics -global_routing
-report_check_types -max_fanout -violators > $reports/global_route_fanout_diodes.txt
-repair_design -slew_margin 50 -cap_margin 50
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/top_congestion_repair_limits.rpt
-estimate_parasitics -global_routing
-report_check_types -max_fanout -violators > $reports/global_route_fanout.txt
 
 # KEEP-OUT
 # Every obstruction of the keep-out must still be there.

@@ -33,14 +33,17 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 # corners loaded their phases' generated clocks take the slow latency up to
 # their registers at the fast corner too.
 #
-# The new cells are sized without wires (EST-0027), so the two smallest
-# buffers are barred from the limit and setup repairs. In grade-pass-5
-# repair_design split six drivers that the antenna diodes of the global
-# route stage had put over the fanout limit of 8 with sg13g2_buf_1 and
-# buf_2 cells, which drove up to 330 fF once routed; the func round after
-# the test modes read -1.636 ns, and sign-off -0.993 ns of setup in the
-# source router. The fanout violators are written before the repair.
-set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+# The new cells are sized without wires (EST-0027), so the buffers below
+# sg13g2_buf_8 and the delay cells are barred from the limit and setup
+# repairs. In grade-pass-5 repair_design split six drivers that the antenna
+# diodes of the global route stage had put over the fanout limit of 8 with
+# sg13g2_buf_1 and buf_2 cells, which drove up to 330 fF once routed; the
+# func round after the test modes read -1.636 ns, and sign-off -0.993 ns of
+# setup in the source router. With buf_1 and buf_2 barred it took
+# sg13g2_dlygate4sd3_1 cells, 1.5 ns each, and the func round read
+# -2.601 ns (grade-pass-6). The fanout violators are written before the
+# repair.
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_4 */sg13g2_dlygate*}]
 set terminals [net_terminals $block]
 set placed_masters [instance_masters $block]
 remove_fillers

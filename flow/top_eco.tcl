@@ -54,11 +54,18 @@ set_dont_use $small_buffers
 repair_design -slew_margin 20 -cap_margin 20
 upsize_overloaded 0.9 $reports/eco_${round}_overloaded.txt
 set mended [mend_electrical $reports/eco_${round}_limits.txt]
-# A repair that stops on RSZ-0074 is caught as in the partition's ECO.
+# A repair that stops on RSZ-0074 is caught as in the partition's ECO, and
+# sizing alone goes on from there (in grade-pass-7 the last func round
+# stopped at -0.025 ns on a placement buffer's net).
 set repair_stop ""
 if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
     set repair_stop "setup repair stopped: $message"
     puts $repair_stop
+    if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering} message]} {
+        set repair_stop "$repair_stop; sizing stopped: $message"
+    } else {
+        set repair_stop "$repair_stop, then sized only"
+    }
 }
 unset_dont_use $small_buffers
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {

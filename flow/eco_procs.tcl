@@ -213,3 +213,34 @@ proc upsize_overloaded {share report} {
     puts "eco: [dict size $changed] overloaded drivers sized up or buffered"
     return [dict size $changed]
 }
+
+# BUFFERS ON FAILING PATHS
+# Where setup repair stops on RSZ-0074 it leaves its last paths as they are.
+# Each sg13g2_buf_1 or buf_2 on a path within the margin is sized to
+# sg13g2_buf_4, which needs no new route tree, only its own nets routed
+# again. Returns the number of cells sized.
+proc size_path_buffers {margin} {
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin_name [get_full_name [get_property $point pin]]
+            set slash [string last / $pin_name]
+            if {$slash < 0} {
+                continue
+            }
+            set name [string range $pin_name 0 [expr {$slash - 1}]]
+            # Repair buffers have plain names; a register's name has brackets.
+            if {[string first "\[" $name] >= 0} {
+                continue
+            }
+            set master [get_property [get_cells $name] ref_name]
+            if {$master in {sg13g2_buf_1 sg13g2_buf_2} && $name ni $sized} {
+                replace_cell $name sg13g2_buf_4
+                lappend sized $name
+            }
+        }
+    }
+    puts "eco: [llength $sized] buffers on paths within $margin ns sized to sg13g2_buf_4: $sized"
+    return [llength $sized]
+}

@@ -56,7 +56,8 @@ upsize_overloaded 0.9 $reports/eco_${round}_overloaded.txt
 set mended [mend_electrical $reports/eco_${round}_limits.txt]
 # A repair that stops on RSZ-0074 is caught as in the partition's ECO, and
 # sizing alone goes on from there (in grade-pass-7 the last func round
-# stopped at -0.025 ns on a placement buffer's net).
+# stopped at -0.025 ns on a placement buffer's net); the small buffers on
+# the paths that are still within the margin are then sized up.
 set repair_stop ""
 if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
     set repair_stop "setup repair stopped: $message"
@@ -66,6 +67,10 @@ if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100} message]} {
     } else {
         set repair_stop "$repair_stop, then sized only"
     }
+    # In grade-pass-8 both stopped on the net of place5380, and sign-off
+    # read -0.068 ns through rebuffer8057, place5381 and place5380, all
+    # sg13g2_buf_1.
+    set repair_stop "$repair_stop; [size_path_buffers 0.1] path buffers sized up"
 }
 unset_dont_use $small_buffers
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5} message]} {

@@ -118,6 +118,12 @@ The flow gained, in the same period (run records ``grade-pass-3`` and
   when those are the later.
 * Finish stages: a net named like an instance is renamed, since the SPEF
   name map could not tell them apart.
+* Top ECO rounds (run records ``grade-pass-5`` to ``grade-pass-9``): the
+  buffers below ``sg13g2_buf_8`` and the delay cells are barred from the
+  limit and setup repairs, whose new cells are sized without wires; a setup
+  repair that stops on RSZ-0074 goes on by sizing alone, and then sizes the
+  ``sg13g2_buf_1`` and ``buf_2`` cells on the paths within 0.1 ns to
+  ``sg13g2_buf_4``.
 
 After release 1.2
 -----------------

@@ -154,16 +154,21 @@ synchronizer has only 4 ps of slack at the fast corner with the
 specification's tester timing, so the tester must keep to it.
 
 Release 2.0, the 141.85 MHz grade that ``make`` builds, is not signed off.
-In run ``grade-pass-4`` the partition gave SIGNOFF PASS at both clocks and
-the top passed every check of sign-off but its mutant score. Its open items
-are the rows of ``tb/pending``:
+The partition gave SIGNOFF PASS at both clocks in run ``grade-pass-4``,
+and the top, laid out again in ``grade-pass-9``, passed every check of
+sign-off but its mutant score. Its open items are the rows of
+``tb/pending``:
 
-- the top's mutant score, 80.0% of all against 85%, whose survivors 0 and
-  11 the project's own equivalence and directed cases catch,
+- the top's mutant score, 83.3% of all against 85%, whose survivor 0 the
+  project's own equivalence run catches,
 - the partition's mutant survivor 28 in the write queue, neither caught nor
   proved,
-- the flat timing of both levels, -0.351 ns of setup on the source port's
-  input path and up to 0.161 ns of hold at ``src_ready``.
+- the flat timing of both levels, -0.262 ns of setup on the source port's
+  input path and up to 0.240 ns of hold at ``src_ready``,
+- the partition clock balance at the top: ``u_region0``'s registers at
+  4.003 ns against the top's at 4.242 ns, outside the window of 0.141 ns,
+- the scan enable timing in shift at the slow corner, -1.321 ns from the
+  alignment register to ``u_region3``'s scan enable.
 
 Views
 -----

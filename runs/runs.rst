@@ -465,6 +465,51 @@ cell area without the macros.
      - 0
      - DRC clean at both levels
      - partition 507,219 (52.93%), top 259,806
+   * - ``grade-pass-5``
+     - ``10a815a``, clean clone with the partition of ``grade-pass-4``
+     - top to GDS, four top sign-off runs, stopped after slack failed
+     - top -0.993 (sign-off, 141.85 MHz)
+     - top -244.4 (574 endpoints)
+     - not read
+     - 0
+     - top DRC not ended
+     - not read
+   * - ``grade-pass-6``
+     - ``75fee8a``, the same clone
+     - top from global route through the ECO rounds, stopped before finish
+     - top -2.601 (last ECO round, before its repair)
+     - not read
+     - top +0.092 (last ECO round)
+     - 0
+     - not read
+     - not read
+   * - ``grade-pass-7``
+     - ``d5c460d``, the same clone
+     - top ECO rounds, stopped before finish
+     - top -0.025 (last ECO round, after its repair, without the changed wires)
+     - not read
+     - top +0.092 (last ECO round)
+     - 0
+     - not read
+     - not read
+   * - ``grade-pass-8``
+     - ``c693fcb``, the same clone
+     - top ECO rounds to GDS, four top sign-off runs, stopped before DRC ended
+     - top -0.068 (sign-off, 141.85 MHz)
+     - top -0.236 (7 endpoints)
+     - top +0.052 (sign-off)
+     - 0
+     - top DRC not ended
+     - not read
+   * - ``grade-pass-9``
+     - ``dd63133``, a copy of that clone, stages to detailed routing marked current
+     - top ECO rounds to GDS and hand-off views, four top sign-off runs with ``--record``, simulations, own checks
+     - top +0.073 (sign-off, 141.85 MHz)
+     - 0
+     - top +0.052 (sign-off)
+     - 0
+     - @DRC@
+     - top 257,523
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
 ``region-route-8.rst`` (with ``region-route-9`` and ``region-route-10``), ``region-route-11.rst`` (with ``region-route-12``), ``top-place.rst``, ``top-route.rst``, ``top-route-2.rst``,
@@ -475,7 +520,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
 ``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``, and every top run at other phases, ``polarity-sweep-2``),
 ``bench-grade-audit.rst`` (the other benches and simulations at 7.0496 ns),
-``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``), ``grade-flow-top.rst`` (``top-grade-0`` to ``top-grade-4``), ``grade-pass.rst`` (``grade-int-1``, ``grade-pass-1`` to ``grade-pass-4``), ``rtl-cases.rst`` (the directed cases of the top),
+``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``), ``grade-flow-top.rst`` (``top-grade-0`` to ``top-grade-4``), ``grade-pass.rst`` (``grade-int-1``, ``grade-pass-1`` to ``grade-pass-9``), ``rtl-cases.rst`` (the directed cases of the top),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

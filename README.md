@@ -21,12 +21,17 @@ Release 2.0, the 141.85 MHz grade, is not signed off. Its RTL is frozen at
 a directed case that failed on the frozen RTL (`make rtl-cases`, record
 `runs/rtl-cases.rst`): a core reset during a register access, a register
 port reset during a write, frames of one source row, and the source port's
-one-cycle stop at a swap. `make` builds it by default. In run
-`grade-pass-4` (a clean clone, `make signoff` on the flow and RTL of
-`5084777`; record `runs/grade-pass.rst`) the partition gave SIGNOFF PASS
-in all four sign-off runs, both clocks and both workloads. The top passed
-every check but its mutant score, which stands open on its pending row;
-the rows below are the open items.
+one-cycle stop at a swap. A monitor in the same cases then saw a core reset
+change the enable of `reg_rdata` between register clock edges, and the
+register port now loads `reg_rdata` in every cycle of an access
+(`10a815a`). `make` builds it by default. The partition gave SIGNOFF PASS
+in all four sign-off runs of `grade-pass-4` (a clean clone, `make signoff`
+on the flow and RTL of `5084777`), and its inputs have not changed since.
+The top was laid out again in `grade-pass-9` (a clean clone of `dd63133`
+over that partition; record `runs/grade-pass.rst`) and passed every check
+of sign-off but its mutant score, which stands open on its pending row;
+three of the project's own checks fail on it. The rows below are the open
+items.
 
 Release 1.2 (`e08a558`, tag `v1.2`, 118.21 MHz) is signed off: run
 `signoff-6` gave SIGNOFF PASS at the partition and at the ECO'd top for
@@ -36,19 +41,26 @@ notes](doc/release_notes.rst) give each release's runs.
 
 Open, one item for each row of `tb/pending`:
 
-- Top mutants 80.0% of all (24 of 30, one more proved equivalent) against
-  85%, with the RTL of `67ae81b`: survivor 0 in the write queue is caught
-  by `make equivalence` and survivor 11, the register port's core reset
-  synchronizer, by `make rtl-cases`, but the locked bench reaches neither.
-  Survivors 4, 14, 29 and 108 have proofs that pass in `make
-  mutant-proofs` (`grade-pass-4`), and 27 is open.
+- Top mutants 83.3% of all (25 of 30, one more proved equivalent) against
+  85%, with the RTL of `10a815a` and the locked bench's core resets during
+  register accesses, which now catch survivor 11: survivor 0 in the write
+  queue is caught by `make equivalence`, but the locked bench does not
+  reach it. Survivors 4, 14 and 29 of all and 108 of control have proofs
+  that pass in `make mutant-proofs`, and 27 is open.
 - Partition survivor 28 in the write queue is neither caught nor proved.
   The partition's mutant check passes at 90.0%.
 - Flat timing of both levels (own check): function mode at the slow corner
-  misses setup by -0.351 ns at `u_src_router.head_entry[28]_reg/D`, the
-  source port's input path, and the `src_ready` port misses hold by 0.002
-  to 0.161 ns over the modes and corners (`grade-pass-4`). The top's own
+  misses setup by -0.262 ns at `u_src_router.head_entry[30]_reg/D`, the
+  source port's input path, and the `src_ready` port misses hold by 0.040
+  to 0.240 ns over the modes and corners (`grade-pass-9`). The top's own
   sign-off, on the partitions' views, passes both.
+- Partition clock balance at the top (own check): `u_region0`'s registers
+  at 4.003 ns against the top's core_clk registers at 4.242 ns, more than
+  the window of 0.141 ns apart (`grade-pass-9`).
+- Scan enable timing in shift (own check): at the slow corner the path from
+  the alignment register to `u_region3`'s scan enable misses setup by
+  -1.321 ns, through a chain of 18 `sg13g2_buf_1` placement buffers
+  (`grade-pass-9`); the other partitions and the fast corner pass.
 
 ## Targets and results
 

@@ -1,4 +1,4 @@
-The grade's first full pass (grade-int-1, grade-pass-1, grade-pass-2)
+The grade's full passes (grade-int-1, grade-pass-1 to grade-pass-9)
 =====================================================================
 
 The RTL of the 141.85 MHz grade (the write queue's head copies, the phase
@@ -335,3 +335,120 @@ the IR check of both levels passed (gather 16.19 mV on VSS and 15.90 mV on
 VDD at 1.25 times the current, shift 4.14 mV, against 24 mV), and the six
 mutant proofs of ``make mutant-proofs`` passed; cases top-4, top-13, top-29
 and top-106 prove the top's survivors 4, 14, 29 and 108 of this RTL.
+
+Top laid out again for the register port (grade-pass-5 to grade-pass-8)
+-----------------------------------------------------------------------
+
+The register port's change (``10a815a``: ``reg_rdata`` loads in every
+``clk_reg`` cycle of an access until ``reg_ack`` rises) and the locked
+bench's core resets during register accesses (``88c22b0``) change the top
+alone. The partition's inputs are the same as in ``grade-pass-4``
+(``git diff 5084777`` shows no change under its RTL, flow, constraints and
+configuration), so a clean clone took the partition's build folder and its
+four sign-off runs from ``grade-pass-4``, marked them current with ``make
+-t route views``, and built the top with the target list of ``make
+signoff`` (``top_route top_handoff`` against the partition's final views,
+``THREADS=8``). The four top sign-off runs then went side by side, three
+cores each, with ``--record``, beside the scan, BIST and four-state
+simulations on the final netlists.
+
+``grade-pass-5`` (the flow of ``10a815a``): the top routed and its ECO
+rounds ran, but the last func round read -1.636 ns before its repair and
+the repair stopped on RSZ-0074. Sign-off at 141.85 MHz read -0.993 ns of
+setup in function mode at the slow corner
+(``u_src_router.even_col[2]_reg`` to ``wr_data[91]_reg``, 574 endpoints);
+the path ran through ``fanout8772`` (``sg13g2_buf_1``, 132 fF, 0.857 ns)
+and ``fanout8781`` (``sg13g2_buf_2``, 164 fF, 0.714 ns). Both came from
+the first ECO round's ``repair_design``, which split eight drivers over the
+fanout limit of 8 with cells sized without wires (EST-0027). The drivers
+had gone over the limit at global route, in the antenna repair:
+``place6523`` drove eight diodes besides its five gates. The 118.21 MHz
+run of this top passed its 25 checks that ended before the runs were
+stopped (setup among them).
+
+``grade-pass-6``: a second ``repair_design`` in the global route stage
+after the setup repair found no fanout violator there (three slew
+violators); placed after the diode repair it stopped twice with EST-0104
+(inconsistent parasitics state), with and without an incremental route
+around it, so the global route stage stayed as at ``10a815a``. With
+``sg13g2_buf_1`` and ``buf_2`` barred from the ECO's repairs
+(``75fee8a``), ``repair_design`` took ``sg13g2_dlygate4sd3_1`` cells
+(1.5 ns each) for the same splits, and the last func round read
+-2.601 ns.
+
+``grade-pass-7``: with the buffers below ``sg13g2_buf_8`` and the delay
+cells barred (``d5c460d``), the first round read -0.251 ns before and
++0.104 ns after its repair, as before, and the last func round -0.088 ns
+before its repair, which stopped on RSZ-0074 at -0.025 ns.
+
+``grade-pass-8`` (``c693fcb``): after a stop on RSZ-0074 the round sizes
+only, as the partition's ECO does. The last func round went from
+-0.088 ns to +0.029 ns (without the changed nets' wires), its sizing also
+stopping on RSZ-0074, and the finish stage read +0.24 ns. Sign-off at
+141.85 MHz read -0.068 ns of setup in function mode at the slow corner
+(``u_reg_file.cfg_first_col[12]_reg`` to ``u_src_router.wr_data[245]_reg``,
+7 of 4,694 endpoints, 0.236 ns in all), each path through
+``rebuffer8057``, ``place5381`` and ``place5380``, all ``sg13g2_buf_1``
+(0.53, 0.31 and 0.27 ns). The four runs were stopped before their DRC and
+mutant checks ended: ``mvi_top`` and ``mvi_top-shift`` had passed 24
+checks each (slack, LVS, crossings and bench among them), and
+``mvi_top_142-shift`` 20 with slack failed; no other check had failed. The
+scan, BIST and four-state simulations passed on its final netlists.
+
+The global route and detailed route stages of grade-pass-6 to -8 repeated
+those of grade-pass-5 (setup -0.77 ns before and +0.12 ns after repair at
+global route, -0.251 ns before the first ECO round), as runs at a fixed
+thread count do.
+
+``grade-pass-9`` (``dd63133``): where both stop on RSZ-0074, the round
+sizes the ``sg13g2_buf_1`` and ``buf_2`` cells on the paths within 0.1 ns
+to ``sg13g2_buf_4``. The last func round sized 13 and went from -0.088 ns
+to +0.061 ns (without the changed nets' wires). It ran in a copy of the
+grade-pass-8 clone at ``dd63133``, with the stages up to detailed routing
+marked current by ``make -t`` (their inputs unchanged since grade-pass-6).
+
+.. table:: grade-pass-9, top sign-off
+
+   ===========================  ==================================================================
+   ``mvi_top_142``              SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
+   ``mvi_top_142-shift``        SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
+   ``mvi_top``                  SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
+   ``mvi_top-shift``            SIGNOFF OPEN: 29 passed, DRC, LVS and levels among them; open: mutants
+   ===========================  ==================================================================
+
+At 141.85 MHz the top has +0.073 ns of setup (function mode, slow corner)
+and +0.052 ns of hold (capture mode, fast corner), 257,523 um2 of cells, 315.6 mW with the gather workload and 84.3 mW with the shift workload (263.1 mW gather at 118.21 MHz); at 118.21 MHz
+it has +1.313 ns of setup. The scan, BIST and four-state simulations
+passed on the final netlists: every chain shifted through the top and the
+four partitions with one aligned capture edge per partition (13,361 flops
+captured), the stuck bit set ``BIST_FAIL`` bit 9 alone, and no control
+output was unknown in 1,130 core cycles after reset.
+
+The own checks (``make own-checks`` on these databases and the runs'
+parasitics, the partition's from grade-pass-4): hold buffers 2.58%
+(partition) and 7.34% (top, 257,523 um2 of cells), utilization 52.93%,
+ports on their edges, channels 39.84 um, the keep-out clear and six sources
+per rail pass. Three fail:
+
+- partition clock balance: ``u_region0``'s registers at 4.003 ns (clk pin
+  2.482 ns plus the view's 1.521 ns) against the top's core_clk registers
+  at 4.242 ns, more than 0.141 ns apart. The tree stage had the top's
+  registers at 3.978 ns against the partitions' 4.010 to 4.049 ns.
+- flat timing: setup -0.262 ns in function mode at the slow corner at
+  ``u_src_router.head_entry[30]_reg/D``, and hold at the ``src_ready``
+  port by 0.040 (func, slow), 0.066 (func, fast), 0.240 (shift and
+  capture, slow) and 0.144 ns (shift and capture, fast).
+- scan enable timing in shift at the slow corner: -1.321 ns from the
+  alignment register ``u_test_clocking.staggered_reg`` to
+  ``u_region3/u_window.operand_data[77]_reg/SCE``, through 18
+  ``sg13g2_buf_1`` placement buffers (``place7164`` to ``place7138``,
+  8.95 ns) on the top's net to ``u_region3``. In grade-pass-4 the same
+  check passed with +0.388 ns. The fast corner passes.
+
+The IR check of both levels, run once the top's reports were written,
+passed (gather 16.19 mV on VSS and 15.90 mV on VDD at 1.25 times the
+current, shift 4.14 mV, against 24 mV), and the six mutant proofs of
+``make mutant-proofs`` passed. The mutant check of all four runs gave
+83.3% of all (25 of 30, one more proved) against 85%: survivors 0, 4, 14,
+27 and 29 of all and 108 of control; survivor 11 is now caught by the
+locked bench.

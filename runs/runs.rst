@@ -508,7 +508,7 @@ cell area without the macros.
      - 0
      - top +0.052 (sign-off)
      - 0
-     - @DRC@
+     - top DRC clean
      - top 257,523
 
 Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to ``region-route-6.rst``,
@@ -520,7 +520,7 @@ Records: ``region-place.rst``, ``region-route.rst``, ``region-route-3.rst`` to `
 ``polarity-eco.rst`` (``polarity-eco-1`` to ``polarity-eco-5`` and the ECO of ``signoff-6``),
 ``polarity-bench.rst`` (the polarity segment at other clock ratios, ``polarity-sweep-1``, and every top run at other phases, ``polarity-sweep-2``),
 ``bench-grade-audit.rst`` (the other benches and simulations at 7.0496 ns),
-``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``), ``grade-flow-top.rst`` (``top-grade-0`` to ``top-grade-4``), ``grade-pass.rst`` (``grade-int-1``, ``grade-pass-1`` to ``grade-pass-9``), ``rtl-cases.rst`` (the directed cases of the top),
+``grade-place.rst`` (``grade-place-1``), ``grade-flow-region.rst`` (``region-grade-1`` to ``region-grade-6``), ``grade-flow-top.rst`` (``top-grade-0`` to ``top-grade-4``), ``grade-pass.rst`` (``grade-int-1``, ``grade-pass-1`` to ``grade-pass-9``, with the excerpt ``excerpts/grade-pass-9-mvi_top_142.txt``), ``rtl-cases.rst`` (the directed cases of the top),
 and sign-off excerpts in ``excerpts/``.
 Top figures up to ``top-route-2`` use an interim abstract and timing model
 of the placed partition, so they are estimates.

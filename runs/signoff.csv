@@ -86,19 +86,19 @@ mvi_top,bench_shift_start_ns,82372
 mvi_top,bench_shift_steps,6144
 mvi_top,bench_workload_end_ns,207267
 mvi_top,bench_workload_start_ns,63591
-mvi_top,cell_area_um2,259806
+mvi_top,cell_area_um2,257523
 mvi_top,core_area_um2,1.29597e+07
 mvi_top,die_area_um2,1.31271e+07
-mvi_top,excepted_endpoints,230
+mvi_top,excepted_endpoints,210
 mvi_top,exceptions,21
-mvi_top,hold_slack_ns,0.053185
+mvi_top,hold_slack_ns,0.052418
 mvi_top,max_delays_ns,88.4595
 mvi_top,period_ns,8.4595
-mvi_top,power_mw,263.537
-mvi_top,setup_slack_ns,1.32306
-mvi_top,synth_cells,8109
+mvi_top,power_mw,263.083
+mvi_top,setup_slack_ns,1.31314
+mvi_top,synth_cells,8147
 mvi_top,timed_endpoints,18237
-mvi_top,wire_length_um,2.01322e+06
+mvi_top,wire_length_um,1.9241e+06
 mvi_top-eco,bench_cycles,24587
 mvi_top-eco,bench_pixels_per_cycle,4
 mvi_top-eco,bench_shift_end_ns,164292
@@ -146,19 +146,19 @@ mvi_top-shift,bench_shift_start_ns,82372
 mvi_top-shift,bench_shift_steps,6144
 mvi_top-shift,bench_workload_end_ns,207267
 mvi_top-shift,bench_workload_start_ns,63591
-mvi_top-shift,cell_area_um2,266626
+mvi_top-shift,cell_area_um2,257523
 mvi_top-shift,core_area_um2,1.29597e+07
 mvi_top-shift,die_area_um2,1.31271e+07
-mvi_top-shift,excepted_endpoints,196
+mvi_top-shift,excepted_endpoints,210
 mvi_top-shift,exceptions,21
-mvi_top-shift,hold_slack_ns,0.065382
+mvi_top-shift,hold_slack_ns,0.052418
 mvi_top-shift,max_delays_ns,88.4595
 mvi_top-shift,period_ns,8.4595
-mvi_top-shift,power_mw,84.4717
-mvi_top-shift,setup_slack_ns,0.375495
-mvi_top-shift,synth_cells,8099
-mvi_top-shift,timed_endpoints,18325
-mvi_top-shift,wire_length_um,2.0543e+06
+mvi_top-shift,power_mw,84.2707
+mvi_top-shift,setup_slack_ns,1.31314
+mvi_top-shift,synth_cells,8147
+mvi_top-shift,timed_endpoints,18237
+mvi_top-shift,wire_length_um,1.9241e+06
 mvi_top_142,bench_cycles,24837
 mvi_top_142,bench_pixels_per_cycle,4
 mvi_top_142,bench_shift_end_ns,164292
@@ -166,19 +166,19 @@ mvi_top_142,bench_shift_start_ns,82372
 mvi_top_142,bench_shift_steps,6144
 mvi_top_142,bench_workload_end_ns,174386
 mvi_top_142,bench_workload_start_ns,54656
-mvi_top_142,cell_area_um2,259806
+mvi_top_142,cell_area_um2,257523
 mvi_top_142,core_area_um2,1.29597e+07
 mvi_top_142,die_area_um2,1.31271e+07
-mvi_top_142,excepted_endpoints,230
+mvi_top_142,excepted_endpoints,210
 mvi_top_142,exceptions,21
-mvi_top_142,hold_slack_ns,0.053185
+mvi_top_142,hold_slack_ns,0.052418
 mvi_top_142,max_delays_ns,87.0496
 mvi_top_142,period_ns,7.0496
-mvi_top_142,power_mw,316.152
-mvi_top_142,setup_slack_ns,0.114348
-mvi_top_142,synth_cells,8109
+mvi_top_142,power_mw,315.607
+mvi_top_142,setup_slack_ns,0.072983
+mvi_top_142,synth_cells,8147
 mvi_top_142,timed_endpoints,18237
-mvi_top_142,wire_length_um,2.01322e+06
+mvi_top_142,wire_length_um,1.9241e+06
 mvi_top_142-shift,bench_cycles,24837
 mvi_top_142-shift,bench_pixels_per_cycle,4
 mvi_top_142-shift,bench_shift_end_ns,164292
@@ -186,16 +186,16 @@ mvi_top_142-shift,bench_shift_start_ns,82372
 mvi_top_142-shift,bench_shift_steps,6144
 mvi_top_142-shift,bench_workload_end_ns,174386
 mvi_top_142-shift,bench_workload_start_ns,54656
-mvi_top_142-shift,cell_area_um2,259806
+mvi_top_142-shift,cell_area_um2,257523
 mvi_top_142-shift,core_area_um2,1.29597e+07
 mvi_top_142-shift,die_area_um2,1.31271e+07
-mvi_top_142-shift,excepted_endpoints,230
+mvi_top_142-shift,excepted_endpoints,210
 mvi_top_142-shift,exceptions,21
-mvi_top_142-shift,hold_slack_ns,0.053185
+mvi_top_142-shift,hold_slack_ns,0.052418
 mvi_top_142-shift,max_delays_ns,87.0496
 mvi_top_142-shift,period_ns,7.0496
-mvi_top_142-shift,power_mw,84.467
-mvi_top_142-shift,setup_slack_ns,0.114348
-mvi_top_142-shift,synth_cells,8109
+mvi_top_142-shift,power_mw,84.2707
+mvi_top_142-shift,setup_slack_ns,0.072983
+mvi_top_142-shift,synth_cells,8147
 mvi_top_142-shift,timed_endpoints,18237
-mvi_top_142-shift,wire_length_um,2.01322e+06
+mvi_top_142-shift,wire_length_um,1.9241e+06

@@ -155,23 +155,24 @@ partition was at -0.724 ns with 295 failing endpoints (256 of them the SRAM
 read into the crossbar) and the top at -0.334 ns with 131 (the source input
 and register file counters).
 
-With the grade's RTL and flow (runs `grade-int-1` at `91c6a9b` and
-`grade-pass-4` at `5084777`, the latter a clean clone through `make
-signoff`; sign-off figures at 141.85 MHz):
+With the grade's RTL and flow (placement and tree stage figures from run
+`grade-int-1` at `91c6a9b`; the partition's sign-off figures from
+`grade-pass-4` at `5084777`, a clean clone through `make signoff`; the
+top's from `grade-pass-9` at `dd63133`; sign-off figures at 141.85 MHz):
 
 | Figure | Partition | Top |
 |---|---|---|
 | Placed WNS (within 5%: -0.35 ns) | -0.291 ns | +0.058 ns |
 | Clock tree stage WNS | +0.064 ns | +0.029 ns |
-| Sign-off setup | +0.066 ns (+1.476 ns at 118.21 MHz) | +0.114 ns |
-| Sign-off hold | +0.060 ns | +0.053 ns |
-| Cell area, utilization | 507,219 um2, 52.93% | 259,806 um2 of cells |
-| Hold buffers | 2.58% | 7.65% |
+| Sign-off setup | +0.066 ns (+1.476 ns at 118.21 MHz) | +0.073 ns (+1.313 ns at 118.21 MHz) |
+| Sign-off hold | +0.060 ns | +0.052 ns |
+| Cell area, utilization | 507,219 um2, 52.93% | 257,523 um2 of cells |
+| Hold buffers | 2.58% | 7.34% |
 | Die | 1,200.48 x 1,795.50 um (as 1.2) | 5,122.08 x 2,562.84 um (as 1.2) |
-| Gather and shift power | 73.9 and 18.4 mW | 316.2 and 84.5 mW |
-| Partition clock balance at the top | | partitions 4.111 to 4.308 ns against 4.237 ns (window 0.141 ns) |
-| Scan enable in shift (own check) | | +0.388 ns slow, +6.003 ns fast |
-| Verdicts | SIGNOFF PASS in all four runs | SIGNOFF OPEN in `mvi_top_142`, `mvi_top_142-shift` and `mvi_top` (+1.323 ns of setup at 118.21 MHz): 29 checks passed, DRC, LVS and levels among them, mutants open on its row; `mvi_top-shift` had passed 27 checks, with DRC still running, at the last commit |
+| Gather and shift power | 73.9 and 18.4 mW | 315.6 and 84.3 mW |
+| Partition clock balance at the top (own check) | | fails: `u_region0` at 4.003 ns against 4.242 ns (window 0.141 ns) |
+| Scan enable in shift (own check) | | fails: -1.321 ns slow (to `u_region3`), +5.811 ns fast |
+| Verdicts | SIGNOFF PASS in all four runs | SIGNOFF OPEN in all four runs (`mvi_top_142`, `mvi_top_142-shift`, `mvi_top`, `mvi_top-shift`): 29 checks passed, DRC, LVS, crossings and levels among them, mutants open on its row |
 
 ## Releases
 

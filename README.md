@@ -129,7 +129,8 @@ periods and three register clock phases, runs the directed cases of the
 top's RTL (`make rtl-cases`), runs the test clocking benches,
 builds the partition through placement with its layout checks, and runs
 the early constraint checks of both levels at both clocks. In a clean
-clone of `776a53b` its 16 steps passed in 20 minutes.
+clone of `dcde84e`, through `.ci/run` with an empty home folder, its 16
+steps passed in 21 minutes.
 
 ## Build
 
